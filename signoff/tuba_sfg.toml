@@ -1,0 +1,43 @@
+# ============================================================================
+# tuba_sfg.toml : sign-off configuration of the strip top
+# ============================================================================
+include  = "signoff/tuba_sfg.limits.toml"
+design   = "designs/tuba_sfg.json"
+patience = 4
+
+[files]
+synth = "build/tuba_sfg/synth.v"
+odb   = "build/tuba_sfg/final.odb"
+gds   = "build/tuba_sfg/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "tuba_gen"
+lef  = "build/tuba_gen/views/tuba_gen.lef"
+gds  = "build/tuba_gen/final.gds"
+lib  = { slow = "build/tuba_gen/views/tuba_gen_slow.lib", typical = "build/tuba_gen/views/tuba_gen_typical.lib", fast = "build/tuba_gen/views/tuba_gen_fast.lib" }
+
+[[macro]]
+name = "tuba_interp"
+lef  = "build/tuba_interp/views/tuba_interp.lef"
+gds  = "build/tuba_interp/final.gds"
+lib  = { slow = "build/tuba_interp/views/tuba_interp_slow.lib", typical = "build/tuba_interp/views/tuba_interp_typical.lib", fast = "build/tuba_interp/views/tuba_interp_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tuba_sfg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tuba_sfg.shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains are stitched by location after placement"
