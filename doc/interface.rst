@@ -59,9 +59,10 @@ rpl_valid and every coefK_valid are low. scn_ready rises at most 8 cycles
 after the first edge that samples rst_n high.
 
 A reset clears the parser, the window state, the drift unit (positions and
-velocities), the element tables (every offset 0), the power-law table's
-seed, the run flag, the status registers and the underrun bits. It does not
-clear the SRAM contents. The generator is stopped after reset.
+velocities), the element tables (every offset 0), the generator's seed
+register, the run flag, the status registers and the underrun bits. It does not
+clear the SRAM contents, so the power-law table and the segment banks
+keep their words. The generator is stopped after reset.
 
 4 Scenario packets
 ==================
@@ -75,23 +76,23 @@ The tag is returned in the reply and has no other effect.
 
 .. table:: Opcodes
 
-   ======  ===========  =====  ===================================================
-   Code    Name         Beats  Header fields (bits)
-   ======  ===========  =====  ===================================================
-   0x01    DRIFT_VEL    1      row velocity 40:24 (unsigned), column velocity
-                               23:0 (two's complement)
-   0x02    DRIFT_COL    1      column position 29:0
-   0x10    TABLE_WRITE  1      table address 39:32, weights 31:0
-   0x11    SEED_WRITE   1      seed 31:0
-   0x12    RUN          1      run 0 (1 starts, 0 stops)
-   0x20    ELEM_WRITE   1      instance 41:40, element 36:32, row offset 27:14,
-                               column offset 13:0
-   0x21    UNDERRUN_CLR 1      none
-   0x30    PATTERN      3      bank 9:8, word address 7:0; beat 1 holds data
-                               63:0, beat 2 holds data 127:64
-   0x31    COMMIT       1      none
-   0x40    READ         1      register address 7:0
-   ======  ===========  =====  ===================================================
+   ======  ============  =====  ==================================================
+   Code    Name          Beats  Header fields (bits)
+   ======  ============  =====  ==================================================
+   0x01    DRIFT_VEL     1      row velocity 40:24 (unsigned), column velocity
+                                23:0 (two's complement)
+   0x02    DRIFT_COL     1      column position 29:0
+   0x10    TABLE_WRITE   1      table address 39:32, weights 31:0
+   0x11    SEED_WRITE    1      seed 31:0
+   0x12    RUN           1      run 0 (1 starts, 0 stops)
+   0x20    ELEM_WRITE    1      instance 41:40, element 36:32, row offset 27:14,
+                                column offset 13:0
+   0x21    UNDERRUN_CLR  1      none
+   0x30    PATTERN       3      bank 9:8, word address 7:0; beat 1 holds data
+                                63:0, beat 2 holds data 127:64
+   0x31    COMMIT        1      none
+   0x40    READ          1      register address 7:0
+   ======  ============  =====  ==================================================
 
 Header bits that the table does not name are ignored. A header whose opcode
 is not listed is one beat long.

@@ -1,0 +1,142 @@
+=============
+Design review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed before any design work by three reviewers who had no
+part in it. They worked from the requirements and the plan alone, each on one
+kind of failure: ordinary operation, limits, errors and mode changes, and
+budgets. Each finding below is a fault that a reviewer showed with a concrete
+failing case. The plan was then fixed, and the specification describes the
+fixed design. Later work that changes the architecture will be reviewed in the
+same way.
+
+The bench runs are named by their plusargs (+test=NAME). The bank-wrapper
+assertion checks in every run that no 256x128 macro is read and written in one
+cycle. The findings are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - With bank = ky mod 4, the last row-pass writes to bank 3 meet the
+       column pass's bit-reversed reads of bank 3 at the tile boundary. Every
+       IFFT latency from 63 to 124 cycles gave 4 to 8 collisions per tile.
+     - serious
+     - Bank = ky / 16, word address = 16 (ky mod 16) + x / 4, and a write
+       queue of four words that holds a write while its bank is read.
+     - bank-wrapper assertion, and +test=workload, which checks full tiles
+       across the boundary against the model
+   * - R2
+     - Drift above the bound clamps row r to the newest committed row R, so
+       row r+1 = R+1 is read from the slot being written. An offset of 95.5
+       rows does the same at start-up with no error.
+     - serious
+     - A read is legal only if row r+1 is committed. Otherwise rows R-1 and R
+       are read with the whole weight on R, and the sticky underrun bit is
+       set.
+     - +test=underrun (underrun set, output equals the clamped model) and
+       +test=elements (greatest legal offset at the greatest drift, no
+       underrun)
+   * - R3
+     - Least and greatest row offsets kept from configuration writes go stale
+       when the element table is rewritten, so the grant or the underrun check
+       uses a wrong bound. A spread over 45 rows underruns at the greatest
+       drift.
+     - serious
+     - Row offsets are legal from 0 to 45 rows and a write outside is refused.
+       The grant depends on Y alone, and underrun is detected in each lane.
+     - +test=elements (table rewritten while running, spread of 45 rows at
+       the greatest drift) and +test=errors (offset of 46 rows refused)
+   * - R4
+     - The first tile after a reset or a start is blended with crossfade
+       content that nothing wrote, so segment 0 opens on power-up data with
+       valid high.
+     - serious
+     - A blend-valid flag, cleared by reset and by each start and set once a
+       tile has written rows 48 to 63. Until then the new tile has weight 1.
+     - +test=reset_mid and +test=restart check segment 0 against the model,
+       also in the gate-level runs from random starts
+   * - R5
+     - Pattern writes into a slot that is read meet lane reads on a
+       single-port bank, and wait behind generator words, so their ingress
+       depth is not fixed.
+     - serious
+     - Pattern writes only while the generator is stopped and only into the
+       write slot, made readable by a commit packet.
+     - +test=pattern (also times the broadcast latency) and +test=errors
+       (pattern write while running refused)
+   * - R6
+     - The kit's SRAM models OR each write into the old word, so a rewritten
+       word reads back the OR of the old and new values.
+     - serious
+     - Plain-write models with the kit's pins for the project's own
+       simulations. The sign-off tool corrects its own.
+     - +test=pattern (a rewritten word reads back its new value), and the
+       four-state reset run with the plain-write models
+   * - R7
+     - segment_cycles taken between commits can never meet its bound of
+       8,192, because at every legal drift the generator waits on the window (8,256 cycles at a
+       drift of 1/172 row per cycle).
+     - serious
+     - The figure is the generator's own production period while the window
+       does not hold it, read from the START_STAMP and SEGMENT_PERIOD
+       registers.
+     - +test=workload prints FIGURE segment_cycles
+   * - R8
+     - Drift integrated from reset. A legal drift commanded at once puts Y
+       past the committed rows by the time the first two segments commit, and
+       underrun is set at the first valid coefficient.
+     - minor
+     - Drift is held until two segments are committed.
+     - +test=reset_min (drift commanded in the first cycle after reset)
+   * - R9
+     - The icfg bus was 38 bits wide in the interface and 40 in the bus plan.
+     - minor
+     - Row offset field of 14 bits, and icfg 36 bits in both.
+     - the interface specification and the bus plan of the specification
+   * - R10
+     - Repeater spacing of at most 250 um against a channel pitch of 254 um.
+     - minor
+     - Spacing stated as the channel pitch. The 254 um hop is estimated at
+       about 110 ps at SS and the 760 um hop at about 470 ps.
+     - timing of the placed top on the longest broadcast hop
+   * - R11
+     - Port-register spread at FF, with far north-edge registers matched to
+       west-edge ones by buffers, estimated at about 51 ps against the
+       port-skew rule. Not shown to fail.
+     - minor
+     - None, because no failure was shown. The flow places port registers at
+       their pins.
+     - the project's skew script and the sign-off clock checks at every
+       corner
+
+2 Checked and found sound
+=========================
+
+The reviewers also recomputed the following and found them sound:
+
+- the west-port budget of 417 ps inside the strip
+- the widths of tw (141 bits) and of dr without its newest-slot field (31
+  bits)
+- the strip width of 1,179 of 1,185 um and the interpolator macro row of
+  236.6 of 244 um
+- utilization figures implying 0.12 to 0.13 um2 per cell
+- the segment-bank map (192 words, four distinct parity banks, wraps at rows
+  47, 95 and 143 and at column 63)
+- the transpose and crossfade maps, which fill 256 words, and the crossfade
+  read before overwrite
+- the Hermitian keying and the four self-conjugate points
+- the rates of 3,072 points and 768 words per 8,192 cycles
+- the IR shares of 2% and 1%
+- the broadcast latency of 3 cycles, equal in all instances
+- the SRAM read path of about 300 ps
+- the M6 capacity of about 2,340 tracks for the bus bits

@@ -1,0 +1,544 @@
+======================
+tuba-sfg specification
+======================
+
+1 Design
+========
+
+tuba-sfg produces the scintillation fading coefficients for one signal group
+of the GNSS array channel emulator. The emulator ASIC carries four such
+strips. A frozen random ground pattern of phase and log-amplitude is
+synthesized in tiles of 64 x 64 points, converted to complex I/Q gain and
+written into four identical interpolators. Each interpolator samples the
+drifting pattern at the positions of its array elements and passes one
+bilinearly interpolated coefficient per cycle to the convolver array above
+it.
+
+The strip is built in ASAP7 and runs on one clock, core_clk, at 1.125 GHz
+(889 ps). It has three sign-off levels: the generator partition, the
+interpolator partition, which is placed four times, and the top logic that
+joins them. The levels are listed below. Cell counts are planned figures and
+will be corrected at the first synthesis. The cell limit of each level is the
+specification's and stands at twice the planned count.
+
+.. table:: Levels
+
+   ======================  ===========  ======================  =======  ======  =====
+   Level                   Module       Instances               Cells    Limit   SRAMs
+   ======================  ===========  ======================  =======  ======  =====
+   Top logic               tuba_sfg     1                       10,000   20,000  0
+   Generator partition     tuba_gen     u_gen                   25,000   50,000  6
+   Interpolator partition  tuba_interp  u_interp0 to u_interp3  18,000   36,000  12
+   Strip as placed                                              107,000          54
+   ======================  ===========  ======================  =======  ======  =====
+
+The units of each level are listed below in the order of the data flow.
+
+.. table:: Units
+
+   ======================  =============================================================
+   Level                   Units
+   ======================  =============================================================
+   Top logic               ingress, parser, configuration, drift, gain converter, word
+                           gather, broadcast, egress
+   Generator partition     noise source, power-law table, spectrum shaper, IFFT,
+                           transpose store, crossfade
+   Interpolator partition  input registers, bank write, element table, address, read
+                           select, bilinear lane, output registers
+   ======================  =============================================================
+
+The sizing parameter is ELEMENTS, the number of array elements served by one
+interpolator. It is planned at 16 and may be set from 12 to 24. It sizes the
+element table and the round-robin counter. The element index port is five bits
+wide for every legal value, so the interface does not change with ELEMENTS.
+
+2 Data flow
+===========
+
+2.1 Generator
+-------------
+
+The generator builds one tile in exactly 8,192 cycles and sends the 3,072
+points of its segment to the top logic. A counter-based hash of the seed, the
+tile number and the wavenumber gives one complex Gaussian sample per cycle. The
+hash is keyed on the canonical member of each conjugate pair (kx, ky) and
+(-kx, -ky), and the other member takes the complex conjugate, so the spectrum
+is Hermitian for both fields. The four self-conjugate wavenumbers get a real
+value.
+
+The power-law table holds the phase and log-amplitude weights with the
+weak-scatter Fresnel filters folded in. The shaper multiplies each sample by
+(w_phase + j w_logamp), so one complex inverse FFT yields phase as its real
+part and log-amplitude as its imaginary part. The table is written by
+configuration packets while the generator is stopped.
+
+The IFFT is one pipelined 64-point radix-2^2 single-delay-feedback unit in
+decimation-in-time order, with bit-reversed input and natural-order output.
+The noise source produces the row pass in bit-reversed kx order and the column
+pass reads the transpose store in bit-reversed ky order, so no reorder buffer
+is needed. The 4,096 row-pass samples of a tile are followed by its 4,096
+column-pass samples with no idle cycle. This holds only if the IFFT latency,
+from the first sample of a frame in to its first sample out, plus the write
+and read latency of the transpose store, is at most 110 cycles.
+
+The crossfade blends the last 16 rows of tile n-1 into the first 16 rows of
+tile n with power-complementary weights (the cosine and sine of a quarter-turn
+ramp), which keeps the field variance equal in every row. Segment n is rows 0
+to 47 of tile n after blending. Rows 48 to 63 go to the crossfade store for
+the next tile. A blend-valid flag is cleared by reset and by each start of the
+generator, and it is set once a tile has written rows 48 to 63. Until then the
+new tile takes a weight of 1, so no unwritten store content reaches a segment.
+The 48 segment points of each column leave in natural row order.
+
+The index function of the power-law table and the formats of the weights,
+the IFFT words and the points are given in the generator chapter of this
+specification.
+
+2.2 Top logic
+-------------
+
+The ingress registers the 64-bit scenario stream at the west edge. The parser
+decodes drift commands, configuration writes, pattern writes, segment commits
+and register reads, and answers each packet on the 32-bit reply stream. A
+packet that is unknown or illegal gets an error reply and has no other effect.
+The packet formats, registers and reply codes are given in the interface
+specification.
+
+Pattern writes are accepted only while the generator is stopped, and only into
+the slot being written. A commit packet makes that slot readable in the same
+way as the generator's last word. Pattern writes therefore never reach a bank
+that a lane reads, and their ingress depth is fixed.
+
+The drift unit keeps the row position Y modulo 144 rows (three segments) and
+the column position X modulo 64 columns, each with 24 fraction bits. It
+integrates the velocities at each cycle once two segments are committed and
+holds the position before that. The top 8 fraction bits are broadcast.
+
+The gain converter turns each point of phase and log-amplitude into a 16-bit
+I/Q gain at one point per cycle. The exponential follows the table-anchored
+hyperbolic method of Poczekajlo et al., "unified integer-only tanh and sigmoid
+kernel", ICCS 2026, sections 3.2 to 3.4. An anchor table is followed by six
+microrotations whose directions are taken from the residual angle and by a
+linear final correction, and exp(x) is formed as cosh(x) + sinh(x). A
+pipelined circular CORDIC then rotates the magnitude by the phase.
+
+The word gather packs four points of one column and one row parity into a
+128-bit word, which is the interpolator's SRAM word. The broadcast register
+sends the word with its slot, bank and address, and it carries the drift
+position and the window state at every cycle. Segment n is written into slot
+n mod 3 and is committed once its last word has been broadcast. The top also
+grants the generator one segment at a time on gen_go (section 8).
+
+The converter, gather and broadcast stages are given in the top logic chapter
+of this specification.
+
+2.3 Interpolator
+----------------
+
+Each interpolator holds three 48-row segments in twelve 256x128 banks. One
+segment is written while the other two are read, so a bank is never read and
+written in one cycle.
+
+The lane serves one element per cycle in round-robin order, so each element is
+updated every ELEMENTS cycles. It adds the element's offsets to the broadcast
+position, splits the row and the column into an integer part and an 8-bit
+fraction, and reads the four neighbours (r, c), (r, c+1), (r+1, c) and
+(r+1, c+1) from the four parity banks in one cycle. Column c+1 wraps modulo
+64, and row r+1 may fall in the next slot.
+
+A read is legal only if row r+1 is committed. Otherwise the lane reads rows
+R-1 and R, where R is the newest committed row, puts the whole row weight on
+R, and sets the sticky underrun bit of the instance, which returns to the top
+on ist_underrun. The lane therefore never reads the slot being written.
+
+Bank-local logic selects the 32-bit point from each 128-bit word and registers
+it next to the macro's pins. The bilinear lane interpolates I and Q, and the
+output registers drive the coefficient, the element index and valid at the
+north edge. The arithmetic of the lane is given in the interface
+specification, section 6.4, and its pipeline in the interpolator chapter of
+this specification.
+
+3 Memories
+==========
+
+The strip contains 54 single-port SRAMs of two kit macros, each behind one
+wrapper module per macro type. They are listed below.
+
+.. table:: SRAMs
+
+   ================  ===============  =====  =====  ====================================
+   Unit              Macro            Each   Total  Contents
+   ================  ===============  =====  =====  ====================================
+   Power-law table   fakeram7_256x32  1      1      phase and log-amplitude weights
+   Transpose store   fakeram_256x128  4      4      one tile after the row pass
+   Crossfade store   fakeram_256x128  1      1      rows 48 to 63 of the previous tile
+   Segment banks     fakeram_256x128  12     48     three segments of I/Q gain
+   ================  ===============  =====  =====  ====================================
+
+Every 256x128 word holds four 32-bit points, point p in bits 32p+31 to 32p.
+The address maps are given below, where x is the column, ky the row-pass
+wavenumber, row the row within the tile or the segment, and / an integer
+division.
+
+.. table:: Address maps
+
+   ================  ========================================  ========================  ================
+   Store             Macro                                     Word address              Point
+   ================  ========================================  ========================  ================
+   Transpose store   bank ky / 16                              16 (ky mod 16) + x / 4    x mod 4
+   Crossfade store   one                                       4 x + (row - 48) / 4      (row - 48) mod 4
+   Segment banks     4 slot + 2 (row mod 2) + (x mod 2)        6 (x / 2) + row / 8       (row / 2) mod 4
+   ================  ========================================  ========================  ================
+
+The transpose and crossfade maps fill all 256 words. A segment uses 192 words
+of each segment bank, and the four neighbours of a lane read always fall in
+four different parity banks, across the wraps at rows 47, 95 and 143 and at
+column 63 as well.
+
+No macro may be read and written in one cycle. In the interpolator the slot
+discipline of section 2.3 guarantees this. In the transpose store the column
+pass reads the banks in turn, one each cycle, while the last 16 rows of the
+row pass write bank 3 once every four cycles. A write that meets a read on its
+bank waits in a write queue of four words, so no bank is read and written in
+one cycle at any IFFT latency. The crossfade store reads its words during the
+first 16 rows of each column and writes them during rows 48 to 63, so its
+reads and writes fall in different cycles and each word is read before it is
+overwritten. The 256x128 bank wrapper asserts that no read and write fall in
+one cycle.
+
+The kit's simulation models OR each write into the old word. The sign-off tool
+corrects this in its own runs, the testbench runs among them. The project's
+own simulations, the four-state reset run and the scan shift run, use the
+plain-write models in tb/models, which keep the kit's pins. The testbench
+checks that a rewritten word reads back its new value.
+
+4 Clocks, reset and modes
+=========================
+
+4.1 Clock and modes
+-------------------
+
+core_clk is the only clock, and there is no asynchronous domain. The clock
+uncertainty is 27 ps for setup and 8 ps for hold. Setup is checked at SS,
+0.63 V and 100 C, and hold at SS and FF, with an on-chip variation of 5%. The
+SRAMs get 10% because their timing models are typical only. The two modes
+are listed below.
+
+.. table:: Modes
+
+   =====  ========  ========  ===========  ==============
+   Mode   Clock     Period    Case         Port delays
+   =====  ========  ========  ===========  ==============
+   func   core_clk  0.889 ns  scan_en = 0  section 7.1
+   shift  core_clk  10.0 ns   scan_en = 1  3.0 ns
+   =====  ========  ========  ===========  ==============
+
+The design has full scan in twelve chains, two in each placed partition and
+two in the top logic. The pin assignment of the chains is given in the
+interface specification. Clock gates are instantiated through a wrapper on the
+kit's integrated clock gate, whose test enable is driven by scan_en.
+
+4.2 Reset
+---------
+
+rst_n is the only reset and it resets the whole strip, so the strip has one
+reset domain. It is synchronous to core_clk and active low. It is registered
+at the west edge and passed to every level through reset registers of equal
+depth, three registers in all. Each level enters reset three cycles after the
+pin falls and leaves it three cycles after the pin rises, so no partition
+leaves reset while a neighbour is still in it.
+
+Every register that holds a valid bit, a handshake flag, a state or a count is
+reset directly. Registers that carry only data behind a valid bit are not
+reset. A clock gate in front of registers that are reset is held open while
+reset is asserted. No pipeline is cleared by draining, which matters for the
+generator, whose pipelines are about a hundred cycles deep.
+
+rst_n must be held low for at least 16 cycles. The reset pipeline is three
+registers deep and is filled with reset after three edges. At the next edge,
+three cycles after the first edge that samples rst_n low, every level clears
+the state that a reset must clear:
+
+- the scenario and reply handshakes (scn_ready and rpl_valid low)
+- the parser and its reply queue
+- the window, drift and broadcast registers, the broadcast stations and the
+  partitions' input registers
+- the generator's pipelines, write queues and blend-valid flag
+- the lanes, the element tables and the coefficient output registers
+
+One edge of reset at each level is therefore enough, and a reset of one cycle
+at the pin would reach every level for one edge. The minimum of 16 cycles
+leaves a margin of 15 cycles over that.
+
+A reset also clears the configuration registers, the run flag, the status
+registers and the underrun bits, as listed in the interface specification. It
+does not clear any SRAM, the power-law table included. The weights must
+therefore be written after power-up before the first run, and the coefficient
+streams stay invalid until two segments have been committed after a start.
+
+Because the parser is cleared, the first beat accepted after a reset is taken
+as a header. A packet that was partly received when the reset came is lost
+without a reply. A reset in mid-traffic drops every point, word and
+coefficient in flight.
+
+5 Floorplan
+===========
+
+5.1 Strip
+---------
+
+The strip is about 1,185 x 162 um, with an aspect ratio of 7.3. It lies
+between the per-element convolver array on the north and the satellite signal
+generators on the south. The regions are listed below from west to east.
+
+.. table:: Regions
+
+   ======================  ==========  ==========  ======  ============
+   Region                  Width (um)  Core (um)   Macros  Utilization
+   ======================  ==========  ==========  ======  ============
+   tuba_gen                139         139 x 140   6       54%
+   Top logic region        24          24 x 160    0       about 35%
+   Channel (4)             10          10 x 150    0
+   tuba_interp (4)         244         244 x 150   12      52%
+   ======================  ==========  ==========  ======  ============
+
+Each interpolator has a channel of 10 um on its west side, so the instances
+repeat at a pitch of 254 um. The regions add up to 139 + 24 + 4 x 254 =
+1,179 um of the 1,185 um strip. In height, the top logic region takes 160 um
+of the 162 um, and the generator with a 12 um channel along its south edge
+takes 152 um.
+
+The generator sits at the west end because it routes on M6, so no horizontal
+top route can cross it. The 12 um channel on its south edge carries the
+scenario and reply streams, clock, reset and scan from the west edge to the
+top logic region. Its horizontal layers M2, M4 and M6 offer about 770 tracks
+for these 127 signals.
+
+Utilization is the standard-cell and macro area over the core area, measured
+on the synthesized netlist at the floorplan. The macros alone take 38% of the
+generator core and 46% of an interpolator core. The planned utilization then
+leaves the cell areas below for the planned cell counts.
+
+.. table:: Utilization
+
+   =====================  =========  ===========  =========  ===========  ==========
+   Region                 Core       Macros       Cells      Planned      Per cell
+                          (um2)      (um2)        (um2)      cells        (um2)
+   =====================  =========  ===========  =========  ===========  ==========
+   tuba_gen               19,460     7,374        3,135      25,000       0.125
+   tuba_interp            36,600     16,854       2,178      18,000       0.121
+   Top logic region       3,840      0            1,344      10,000       0.134
+   =====================  =========  ===========  =========  ===========  ==========
+
+5.2 Interpolator
+----------------
+
+The twelve banks of an interpolator form one row along its south edge in six
+facing pairs, MY on the west and R0 on the east, so the pins of each pair face
+a pin channel of at least 6 um. A fakeram_256x128 is 16.72 x 84.0 um, so the
+row is 12 x 16.72 + 6 x 6 = 236.6 um long, which fits the 244 um width. The
+pin channels hold the bank-local read select and read registers and the write
+fan-out. The lane, the element table, the drift registers and the output
+registers sit in the north band of 66 um, under the coefficient pins. The
+broadcast input pins are on the west edge.
+
+The generator contains five fakeram_256x128 and one fakeram7_256x32
+(8.36 x 42.0 um), 7,374 um2 of macros in all. Its macros are placed by the
+generator's floorplan script.
+
+5.3 Layers
+----------
+
+Each level routes on the layers listed below. The partitions stop below the
+layers that the top uses over them.
+
+.. table:: Routing layers
+
+   ===========  ==============  ========================================
+   Level        Signal layers   Notes
+   ===========  ==============  ========================================
+   tuba_interp  M1 to M5        M6 and M7 above it belong to the top
+   tuba_gen     M1 to M6        M7 above it belongs to the top
+   tuba_sfg     M1 to M7        M8 and M9 carry power only
+   ===========  ==============  ========================================
+
+5.4 Clock and reset distribution
+--------------------------------
+
+core_clk and rst_n enter on the west edge and run in the generator's south
+channel to the top logic region. From there the top's clock tree drives the
+generator's clock pin and runs east through the channels, where its buffers
+drive the clock pin of each interpolator. Each partition builds its own tree
+from its clock pin. The top balances the arrival at the partitions' clock pins
+against its own registers, because every partition port is registered on both
+sides of the boundary.
+
+6 Bus plan
+==========
+
+Three buses run east from the broadcast register in the top logic region over
+the interpolators on M6, with vertical drops on M7 in the channels, and a
+status bus returns west beside them. The buses are listed below.
+
+.. table:: Buses
+
+   =====================  ====  ======  ===========  =============================
+   Bus                    Bits  Way     Latency      Fields
+   =====================  ====  ======  ===========  =============================
+   tw (tile words)        141   east    3 cycles     valid, slot, bank, addr, data
+   dr (drift and window)  33    east    3 cycles     valid, row, col, newest
+   icfg (element table)   36    east    not bound    valid, inst, elem, row, col
+   ist (status)           4     west    not bound    underrun of each instance
+   =====================  ====  ======  ===========  =============================
+
+Each bit runs as one repeated wire along the strip. Each instance has one
+station in the channel west of it, which registers the eastbound buses for the
+instance and the status bit that the instance returns. Repeaters sit in every
+channel, so they are 254 um apart, the interpolator pitch. The buses pass over
+the interpolators on M6 only, and no partition holds a feedthrough.
+
+The broadcast register is cycle 0. Each station is loaded from it at cycle 1,
+the interpolator's input register at cycle 2, and the SRAM write and the
+lane's drift register at cycle 3. Every instance has the same number of
+registers on the path, so the latency is equal in all four by construction,
+and 3 cycles remain under the specification's bound of 6. The longest hop runs
+from the broadcast register to the station of u_interp3 across three pitches,
+about 760 um (3 x 254 = 762 um). The nearest instance therefore waits as long
+as the farthest.
+
+Neither tracks nor channel area limit the buses. At a pitch of 64 nm, M6 offers about 2,340 tracks
+across the 150 um height of an interpolator for 214 bus bits. A channel of
+10 x 150 um holds a station of about 210 registers (about 62 um2 of
+DFFHQNx1) and up to 210 repeaters (about 55 um2 of BUFx12f), under a tenth of
+its area.
+
+7 Budgets
+=========
+
+All figures in this section are planned or derived by hand. None has been
+measured.
+
+7.1 Timing
+----------
+
+The timing budgets are listed below. The SRAM figures rest on the kit's
+typical-only macro models and are estimates.
+
+.. table:: Timing budgets
+
+   ==============================  ====================================  ===========================
+   Item                            Budget                                Derived
+   ==============================  ====================================  ===========================
+   SRAM read to read register      under 500 ps                          240 ps at the macro
+   Partition ports                 35% inside, 65% to the top            311 ps and 578 ps
+   Strip west ports                445 ps outside                        417 ps inside
+   Strip north ports               355 ps outside                        507 ps inside
+   Longest broadcast hop           one period                            about 470 ps
+   ==============================  ====================================  ===========================
+
+The SRAM read path is the clock-to-output of 218 ps given by the typical model,
+with a 10% derate (240 ps), followed by the point select and the read
+register's setup. The whole path is estimated at about 300 ps against its
+budget of 500 ps, and the rest of the period covers the error of the
+typical-only model. This path and the SRAM-to-lane paths must close at 889 ps
+under the SLVT cap.
+
+At a partition port, 35% of the period (311 ps) is given to the partition and
+65% (578 ps) to the top. Each partition registers its ports next to the pins,
+so the partition's share is mostly slack, and the top's share carries the
+wires to the stations and the top logic region.
+
+The strip ports leave 889 - 445 - 27 = 417 ps inside on the west edge and
+889 - 355 - 27 = 507 ps on the north edge.
+
+A 254 um hop on M6 with BUFx12f repeaters is estimated at about 110 ps at SS.
+The longest hop of about 760 um is estimated at about 470 ps with the register
+overhead, well within the period.
+
+7.2 Power and IR drop
+---------------------
+
+Static IR drop is at most 3% per rail, divided between the levels because
+their drops add. The top takes 2%, from its M9 pins down to the partitions'
+supply pins, and each partition takes 1% from its own supply pins. The
+analysis assumes 3 mW for each fakeram_256x128 and 1 mW for each
+fakeram7_256x32, which gives the macro power below.
+
+.. table:: Macro power for IR analysis
+
+   ======================  ================================  ========
+   Level                   Macros                            Power
+   ======================  ================================  ========
+   tuba_gen                5 x 256x128, 1 x 256x32            16 mW
+   tuba_interp (each)      12 x 256x128                       36 mW
+   Strip                   53 x 256x128, 1 x 256x32           160 mW
+   ======================  ================================  ========
+
+7.3 Threshold voltage mix
+-------------------------
+
+SLVT cells are at most 25% of the cells at each level.
+
+8 Segment window
+================
+
+The top keeps the segment window. A segment of 48 rows takes 8,192 cycles to
+produce, so the window advances by at most one row per 170.7 cycles. The
+specification bounds the row velocity below one row per 171 cycles. In the
+units of the interface (2^-24 row per cycle), the greatest legal row velocity
+is 98,112.
+
+Segment n is stored in slot n mod 3. Because no element row offset is below
+0, the generator may start segment n+1 once Y reaches row 48(n-1), when the
+slot of segment n-2 is no longer read. Until segment n+1 is committed, the
+committed rows are the 96 rows of segments n-1 and n. The leading element
+reads its row r+1, and its position has a fraction, so its position must stay
+within 94 rows of row 48(n-1). The planned depth from the generator to the
+SRAMs is 150 cycles, so a segment must be committed at most 8,192 + 150
+cycles after its grant reaches an idle generator. At the greatest drift, Y
+moves (8,192 + 150) / 171 = 48.8 rows in that time. The spread of the element
+row offsets may therefore be at most
+
+   94 - (8,192 + 150) / 171 = 45.2 rows,
+
+and element row offsets are legal from 0 to 45 rows. A write outside that
+range is refused. The grant on gen_go depends on Y alone, and the underrun
+check is made in each lane, so no copy of the element table is needed in the
+top.
+
+9 Performance
+=============
+
+The testbench prints the figures below in its workload run. Their bounds are
+the specification's.
+
+.. table:: Performance figures
+
+   ======================================  ========  ===================================
+   Figure line                             Maximum   Meaning
+   ======================================  ========  ===================================
+   FIGURE segment_cycles                   8,192     production period of one segment
+   FIGURE coefficient_idle_cycles          0         steady-state cycles with any
+                                                     coefficient stream invalid
+   FIGURE broadcast_latency_cycles         6         broadcast register to SRAM write
+                                                     or lane, worst instance
+   FIGURE broadcast_skew_cycles            0         latest minus earliest instance
+   ======================================  ========  ===================================
+
+segment_cycles is the generator's own production period while the window does
+not hold it. At every legal drift the generator finishes a segment before the
+window frees the next slot, so the interval between commits measures the drift
+and not the generator. The figure is therefore read from the SEGMENT_PERIOD
+register while the first three segments after a start run back to back, after
+the third has started and before the fourth is granted.
+
+coefficient_idle_cycles counts the cycles in which any coefK_valid is low,
+from the first cycle in which all four streams are valid to the end of the
+run, with no stop or reset in between.
+
+broadcast_latency_cycles and broadcast_skew_cycles are measured at the ports.
+A drift step, and a pattern write followed by its commit, are timed from the
+scenario port to each coefficient stream. The fixed ingress and lane depths of
+the interface specification, sections 6.3 and 6.4, are subtracted. The latency
+is the worst instance's, and the skew is the latest instance minus the
+earliest.
