@@ -20,18 +20,18 @@ The data path, in pipeline order, is listed below.
 
 .. table:: Units
 
-   ================  ============  ===================================================
-   Unit              Module        Content
-   ================  ============  ===================================================
-   Sequencer         gen_sequencer frame counter, frame history, credits, tile number
-   Configuration     gen_config    seed, run flag, table writes
-   Noise source      gen_noise     canonical wavenumber, hash, Gaussian
-   Power-law table   gen_table     index function, one sram_256x32
-   Shaper            gen_shaper    X = (w_phase + j w_logamp) S
-   IFFT              gen_ifft      64-point radix-2^2 SDF, decimation in time
-   Transpose store   gen_transpose four sram_256x128, write queue
-   Crossfade         gen_crossfade one sram_256x128, blend multipliers
-   ================  ============  ===================================================
+   ================  ==============  ==================================================
+   Unit              Module          Content
+   ================  ==============  ==================================================
+   Sequencer         gen_sequencer   frame counter, frame history, credits, tile number
+   Configuration     gen_config      seed, run flag, table writes
+   Noise source      gen_noise       canonical wavenumber, hash, Gaussian
+   Power-law table   gen_table       index function, one sram_256x32
+   Shaper            gen_shaper      X = (w_phase + j w_logamp) S
+   IFFT              gen_ifft        64-point radix-2^2 SDF, decimation in time
+   Transpose store   gen_transpose   four sram_256x128, write queue
+   Crossfade         gen_crossfade   one sram_256x128, blend multipliers
+   ================  ==============  ==================================================
 
 The ports are given in the interface specification, section 7. Every port
 except clock, reset and scan is registered next to its pin. scan_out is tied
@@ -79,9 +79,10 @@ The generator produces one segment for each grant. A gen_go pulse adds one
 credit, and the credit count saturates at 3. At each tile boundary the
 sequencer starts the next tile if a credit is available, counting a grant
 registered in the same cycle, and consumes that credit. Otherwise it runs
-one idle frame and checks again at the end of it. A grant therefore starts
-a tile at most 64 cycles after it would have, had it been there at the last
-boundary. While the generator is stopped, gen_go is ignored.
+one idle frame and checks again at the end of it. A grant that arrives while
+idle frames run therefore starts its tile at the next frame boundary, up to
+63 cycles later than an immediate start. While the generator is stopped,
+gen_go is ignored.
 
 2.4 Start and stop
 ------------------
@@ -128,10 +129,12 @@ at which the testbench samples gsmp_valid high.
    Run write with a grant at edge E            first point at E + 4,204
    Grant at edge E while idle frames run       first point at E + 4,204 + w,
                                                w = 0 to 63 (frame alignment)
+   Same grant, last point of the segment       E + 8,283 + w, at most
+                                               E + 8,346
    Tile start to its first point on the pins   4,202
    First point of segment n to that of n + 1   8,192 while credits remain
-   Stop write at edge E                        gsmp_valid may be high up to
-                                               edge E + 2, low from E + 3 on
+   Stop write at edge E                        gsmp_valid sampled high at
+                                               most up to edge E + 2
    ==========================================  ================================
 
 The tile start is the first cycle of the tile's frame 0 at the sequencer.
@@ -191,14 +194,13 @@ A table word holds the phase weight in bits 31:16 and the log-amplitude
 weight in bits 15:0, each a 16-bit two's complement integer. The word at
 address 0 belongs to the mean and should be 0. Writes are taken only while
 the generator is stopped, because the table is read on every row-pass cycle
-and has a single port. A table write reaches the macro two cycles after its
-pin edge.
+and has a single port. A table write is done at the second edge after its pin
+edge.
 
-The field that a weight produces follows from the formats in section 5.2.
-A weight w on a component of unit Gaussian power gives, after both passes, a
-contribution of about w x 147.8 / 2^11 phase units (2^-16 turn) or
-log-amplitude units (2^-12 neper). The same weight value thus means 0.39
-times as much physically in the log-amplitude field as in the phase field.
+The field that a weight produces follows from section 5.2. Both fields come
+from the same complex transform, so one weight unit is 2^-16 turn of phase
+or 2^-12 neper of log-amplitude, and the same weight value means 0.39 times
+as much physically in the log-amplitude field as in the phase field.
 
 4.3 Default table
 -----------------
@@ -262,7 +264,7 @@ holds a sample (cycle 0).
    99       IFFT output register (result view at 99)
    100      row pass: rounded store point; column pass: field point
    101      row pass: write queue entry, presented to its bank unless held
-   103      column pass: blend multiplier input
+   102      column pass: blend multiplier inputs (new point, old point, weights)
    105      column pass: blended point
    106      output register on the pins
    =======  ====================================================================
@@ -274,29 +276,33 @@ All values are two's complement integers. The formats are listed below.
 
 .. table:: Formats
 
-   =========================  ======  =========================================
-   Quantity                   Bits    Definition
-   =========================  ======  =========================================
-   S, real and imaginary      11      byte sum minus 510, -510 to 510
-   Weights                    16      table word fields
-   X, real and imaginary      16      (w S + 2^9) >> 10, never saturates
-   IFFT stage 1, 2            17, 18  exact
-   IFFT twiddle 1, stage 3    19, 20  exact
-   IFFT stage 4, twiddle 2    20      saturated
-   IFFT stage 5, 6            20      saturated
-   Transpose store point      16 + 16 sat((y + 1) >> 1), real in bits 31:16
-   Field phase                18      sat(real part), 2^-16 turn
-   Field log-amplitude        14      sat(imaginary part), 2^-12 neper
-   Crossfade store point      32      phase in bits 31:14, log-amp. in 13:0
-   =========================  ======  =========================================
+   =========================  =======  =========================================
+   Quantity                   Bits     Definition
+   =========================  =======  =========================================
+   S, real and imaginary      11       byte sum minus 510, -510 to 510
+   Weights                    16       table word fields
+   X, real and imaginary      16       (w S + 2^9) >> 10, never saturates
+   IFFT stage 1, 2            17, 18   exact
+   IFFT twiddle 1, stage 3    19, 20   exact
+   IFFT stage 4, twiddle 2    20       saturated
+   IFFT stage 5, 6            20       saturated
+   Transpose store point      16, 16   sat((y + 1) >> 1), real in bits 31:16
+   Field phase                18       sat(real part), 2^-16 turn
+   Field log-amplitude        14       sat(imaginary part), 2^-12 neper
+   Crossfade store point      32       phase in bits 31:14, log-amp. in 13:0
+   =========================  =======  =========================================
 
 Here >> is an arithmetic shift and sat limits to the range of the target
 width. The IFFT does not scale. Its output is the unnormalized inverse DFT,
 because a steep spectrum is concentrated in a few wavenumbers and hardly
-grows in either pass. The whole chain thus gives
-field = sum over k of w(k) S(k) e^(j 2 pi k.r / 64), divided by 2^11, and
-the table sets the amplitude. A flat spectrum grows by up to 64 in each
-pass and needs weights near 1/50 of those of the default table.
+grows in either pass. Apart from rounding, the whole chain gives
+
+   phase + j log-amplitude = 2^-11 x sum over k of
+   (w_phase(k) + j w_logamp(k)) S(k) e^(j 2 pi (kx x + ky y) / 64)
+
+and the table alone sets the amplitude. A table must be scaled so that no
+stage saturates. A flat spectrum grows much more in each pass than a steep
+one and needs correspondingly smaller weights.
 
 The field saturates at 2 neper of log-amplitude, where the top's 16-bit
 gain with 13 fraction bits (at most 4) is exceeded anyway, and at 2 turns
@@ -443,8 +449,9 @@ access from the first edge.
 
 The reference model is model/generator.py, with generate_segments(seed,
 table, count) returning segments 0 to count - 1 after a start. Its
-arithmetic follows section 5 bit for bit, and its floating-point IFFT
-check agrees within rounding.
+arithmetic follows section 5 bit for bit. The unit test first compares the
+model's IFFT with a floating-point inverse DFT, which it must match within
+rounding.
 
 The unit test (tests/unit/gen/run.py) writes the default table and a seed,
 runs tuba_gen in Verilator with the plain-write SRAM models and the kit's
@@ -465,13 +472,14 @@ gsmp_last, with the model. The stimulus and the results are listed below.
                                                            cycles after the grant
    Stop 1,000 points into segment 4                        last point 2 edges
                                                            after the stop edge
-   Restart, grants 100 cycles later, segments 0 to 2       equal to the model's
-                                                           segments 0 to 2
+   Four grants while stopped                               ignored
+   Restart, five grants 100 cycles later                   exactly segments 0 to
+                                                           2, equal to the
+                                                           model's
    Points compared                                         22,508, no mismatch
    Bank read and write in one cycle (wrapper assertion)    never
    Write queue                                             peak 1 word, no hold
    ======================================================  ======================
 
-The same harness also runs under Icarus in four-state mode, where gsmp_valid,
-gsmp_last and scan_out are checked to be low in reset. The test has been
-seen to fail on a deliberately altered expected point in a crossfade row.
+With --icarus the same harness runs in Icarus in four-state mode, where
+gsmp_valid, gsmp_last and scan_out must also be low in reset.
