@@ -1,0 +1,94 @@
+// ============================================================================
+// sfg_window.sv : segment window, generator grants and point admission
+// ============================================================================
+module sfg_window (
+    input  logic       clk,
+    input  logic       rst_n,
+
+    input  logic       run,
+    input  logic       start,
+    input  logic       stop,
+
+    input  logic       window_clear,
+    input  logic       window_commit,
+    input  logic       boundary_crossed,
+
+    output logic [1:0] write_slot,
+    output logic [1:0] newest_slot,
+    output logic [1:0] committed,
+    output logic       readable,
+
+    output logic       points_open,
+    output logic       gen_go
+);
+
+    // ------------------------------------------------------------------------
+    // Window state
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (!rst_n || window_clear) begin
+            write_slot  <= 2'd0;
+            newest_slot <= 2'd0;
+            committed   <= 2'd0;
+            readable    <= 1'b0;
+        end else if (window_commit) begin
+            write_slot  <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+            newest_slot <= write_slot;
+            committed   <= (committed == 2'd2) ? 2'd2 : committed + 2'd1;
+            readable    <= committed != 2'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Settling after RUN
+    // ------------------------------------------------------------------------
+    // Points are refused and no grant is sent for 32 cycles after a start or
+    // stop. This drops points that the generator sent before it saw the
+    // request, and keeps grants behind the start in the generator's input
+    // register. The generator's first point after a start follows its row
+    // pass, thousands of cycles later.
+    logic [4:0] settle;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settle <= 5'd0;
+        end else if (start || stop) begin
+            settle <= 5'd31;
+        end else if (settle != 5'd0) begin
+            settle <= settle - 5'd1;
+        end
+    end
+
+    assign points_open = run & (settle == 5'd0);
+
+    // ------------------------------------------------------------------------
+    // Grants
+    // ------------------------------------------------------------------------
+    // A start grants three segments, and each segment boundary that the drift
+    // row position crosses grants one more. Grants leave one at a time with a
+    // gap cycle between them. Boundaries are thousands of cycles apart, so the
+    // count never passes 3.
+    logic [2:0] credit;
+    logic       grant;
+
+    assign grant = points_open & (credit != 3'd0) & ~gen_go;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !run) begin
+            credit <= 3'd0;
+        end else if (window_clear) begin
+            credit <= 3'd3;
+        end else begin
+            credit <= credit + 3'(boundary_crossed) - 3'(grant);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gen_go <= 1'b0;
+        end else begin
+            gen_go <= grant;
+        end
+    end
+
+endmodule

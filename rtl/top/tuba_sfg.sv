@@ -1,0 +1,560 @@
+// ============================================================================
+// tuba_sfg.sv : scintillation fading generator strip
+// ============================================================================
+module tuba_sfg (
+    input  logic        core_clk,
+    input  logic        rst_n,
+
+    input  logic        scn_valid,
+    input  logic [63:0] scn_data,
+    output logic        scn_ready,
+
+    output logic        rpl_valid,
+    output logic [31:0] rpl_data,
+    input  logic        rpl_ready,
+
+    output logic [15:0] coef0_i,
+    output logic [15:0] coef0_q,
+    output logic [4:0]  coef0_elem,
+    output logic        coef0_valid,
+    output logic [15:0] coef1_i,
+    output logic [15:0] coef1_q,
+    output logic [4:0]  coef1_elem,
+    output logic        coef1_valid,
+    output logic [15:0] coef2_i,
+    output logic [15:0] coef2_q,
+    output logic [4:0]  coef2_elem,
+    output logic        coef2_valid,
+    output logic [15:0] coef3_i,
+    output logic [15:0] coef3_q,
+    output logic [4:0]  coef3_elem,
+    output logic        coef3_valid,
+
+    input  logic        scan_en,
+    input  logic [11:0] scan_in,
+    output logic [11:0] scan_out
+);
+
+    // ------------------------------------------------------------------------
+    // Reset pipeline
+    // ------------------------------------------------------------------------
+    logic middle_rst_n;
+    logic top_rst_n;
+    logic gen_rst_n;
+
+    sfg_reset u_reset (
+        .clk          (core_clk),
+        .rst_n        (rst_n),
+        .middle_rst_n (middle_rst_n),
+        .top_rst_n    (top_rst_n),
+        .gen_rst_n    (gen_rst_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Ingress and replies
+    // ------------------------------------------------------------------------
+    logic        reply_space;
+    logic        beat_valid;
+    logic [63:0] beat_data;
+    logic [1:0]  push_count;
+    logic [31:0] push_first;
+    logic [31:0] push_second;
+
+    sfg_ingress u_ingress (
+        .clk         (core_clk),
+        .rst_n       (rst_n),
+        .top_rst_n   (top_rst_n),
+        .scn_valid   (scn_valid),
+        .scn_data    (scn_data),
+        .scn_ready   (scn_ready),
+        .reply_space (reply_space),
+        .beat_valid  (beat_valid),
+        .beat_data   (beat_data)
+    );
+
+    sfg_reply u_reply (
+        .clk         (core_clk),
+        .rst_n       (rst_n),
+        .top_rst_n   (top_rst_n),
+        .scan_en     (scan_en),
+        .push_count  (push_count),
+        .push_first  (push_first),
+        .push_second (push_second),
+        .space       (reply_space),
+        .rpl_valid   (rpl_valid),
+        .rpl_data    (rpl_data),
+        .rpl_ready   (rpl_ready)
+    );
+
+    // ------------------------------------------------------------------------
+    // Parser
+    // ------------------------------------------------------------------------
+    logic        run;
+    logic        start;
+    logic        stop;
+    logic [63:0] argument;
+    logic [63:0] pattern_low;
+    logic        velocity_load;
+    logic        column_load;
+    logic        gcfg_request;
+    logic [8:0]  gcfg_address;
+    logic        element_write;
+    logic        underrun_clear;
+    logic        pattern_valid;
+    logic [1:0]  pattern_bank;
+    logic [7:0]  pattern_address;
+    logic        commit;
+    logic [7:0]  read_address;
+    logic        read_known;
+    logic [31:0] read_data;
+
+    sfg_parser u_parser (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .scan_en         (scan_en),
+        .beat_valid      (beat_valid),
+        .beat_data       (beat_data),
+        .run             (run),
+        .start           (start),
+        .stop            (stop),
+        .argument        (argument),
+        .pattern_low     (pattern_low),
+        .velocity_load   (velocity_load),
+        .column_load     (column_load),
+        .gcfg_request    (gcfg_request),
+        .gcfg_address    (gcfg_address),
+        .element_write   (element_write),
+        .underrun_clear  (underrun_clear),
+        .pattern_valid   (pattern_valid),
+        .pattern_bank    (pattern_bank),
+        .pattern_address (pattern_address),
+        .commit          (commit),
+        .read_address    (read_address),
+        .read_known      (read_known),
+        .read_data       (read_data),
+        .push_count      (push_count),
+        .push_first      (push_first),
+        .push_second     (push_second)
+    );
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+    logic        gcfg_valid;
+    logic [8:0]  gcfg_addr;
+    logic [31:0] gcfg_data;
+    logic        icfg_next_valid;
+    logic [1:0]  icfg_next_inst;
+    logic [4:0]  icfg_next_elem;
+    logic [13:0] icfg_next_row;
+    logic [13:0] icfg_next_col;
+
+    sfg_config u_config (
+        .clk            (core_clk),
+        .rst_n          (top_rst_n),
+        .scan_en        (scan_en),
+        .argument       (argument),
+        .gcfg_request   (gcfg_request),
+        .gcfg_address   (gcfg_address),
+        .element_write  (element_write),
+        .underrun_clear (underrun_clear),
+        .gcfg_valid     (gcfg_valid),
+        .gcfg_addr      (gcfg_addr),
+        .gcfg_data      (gcfg_data),
+        .icfg_valid     (icfg_next_valid),
+        .icfg_inst      (icfg_next_inst),
+        .icfg_elem      (icfg_next_elem),
+        .icfg_row       (icfg_next_row),
+        .icfg_col       (icfg_next_col)
+    );
+
+    // ------------------------------------------------------------------------
+    // Window and drift
+    // ------------------------------------------------------------------------
+    logic        window_clear;
+    logic        window_commit;
+    logic        boundary_crossed;
+    logic [1:0]  write_slot;
+    logic [1:0]  newest_slot;
+    logic [1:0]  committed;
+    logic        readable;
+    logic        points_open;
+    logic        gen_go;
+    logic [15:0] row_position;
+    logic [13:0] column_position;
+
+    sfg_window u_window (
+        .clk              (core_clk),
+        .rst_n            (top_rst_n),
+        .run              (run),
+        .start            (start),
+        .stop             (stop),
+        .window_clear     (window_clear),
+        .window_commit    (window_commit),
+        .boundary_crossed (boundary_crossed),
+        .write_slot       (write_slot),
+        .newest_slot      (newest_slot),
+        .committed        (committed),
+        .readable         (readable),
+        .points_open      (points_open),
+        .gen_go           (gen_go)
+    );
+
+    sfg_drift u_drift (
+        .clk              (core_clk),
+        .rst_n            (top_rst_n),
+        .scan_en          (scan_en),
+        .argument         (argument),
+        .velocity_load    (velocity_load),
+        .column_load      (column_load),
+        .clear            (window_clear),
+        .readable         (readable),
+        .row_position     (row_position),
+        .column_position  (column_position),
+        .boundary_crossed (boundary_crossed)
+    );
+
+    // ------------------------------------------------------------------------
+    // Generator
+    // ------------------------------------------------------------------------
+    logic        gsmp_valid;
+    logic [15:0] gsmp_phase;
+    logic [15:0] gsmp_logamp;
+    logic [5:0]  gsmp_row;
+    logic [5:0]  gsmp_col;
+    logic        gsmp_last;
+
+    tuba_gen u_gen (
+        .core_clk    (core_clk),
+        .rst_n       (gen_rst_n),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in[1:0]),
+        .scan_out    (scan_out[1:0]),
+        .gcfg_valid  (gcfg_valid),
+        .gcfg_addr   (gcfg_addr),
+        .gcfg_data   (gcfg_data),
+        .gen_go      (gen_go),
+        .gsmp_valid  (gsmp_valid),
+        .gsmp_phase  (gsmp_phase),
+        .gsmp_logamp (gsmp_logamp),
+        .gsmp_row    (gsmp_row),
+        .gsmp_col    (gsmp_col),
+        .gsmp_last   (gsmp_last)
+    );
+
+    // ------------------------------------------------------------------------
+    // Gain converter and word gather
+    // ------------------------------------------------------------------------
+    logic               point_accept;
+    logic               segment_begin;
+    logic               gain_valid;
+    logic signed [15:0] gain_i;
+    logic signed [15:0] gain_q;
+    logic [5:0]         gain_row;
+    logic [5:0]         gain_column;
+    logic               gain_last;
+    logic               gather_valid;
+    logic [1:0]         gather_bank;
+    logic [7:0]         gather_address;
+    logic [127:0]       gather_data;
+    logic               gather_last;
+
+    assign point_accept  = gsmp_valid & points_open;
+    assign segment_begin = point_accept & (gsmp_row == 6'd0) & (gsmp_col == 6'd0);
+
+    sfg_gain u_gain (
+        .clk        (core_clk),
+        .rst_n      (top_rst_n),
+        .flush      (~run),
+        .in_valid   (point_accept),
+        .in_phase   (gsmp_phase),
+        .in_logamp  (gsmp_logamp),
+        .in_row     (gsmp_row),
+        .in_column  (gsmp_col),
+        .in_last    (gsmp_last),
+        .out_valid  (gain_valid),
+        .out_i      (gain_i),
+        .out_q      (gain_q),
+        .out_row    (gain_row),
+        .out_column (gain_column),
+        .out_last   (gain_last)
+    );
+
+    sfg_gather u_gather (
+        .clk          (core_clk),
+        .scan_en      (scan_en),
+        .point_valid  (gain_valid),
+        .point_i      (gain_i),
+        .point_q      (gain_q),
+        .point_row    (gain_row),
+        .point_column (gain_column),
+        .point_last   (gain_last),
+        .word_valid   (gather_valid),
+        .word_bank    (gather_bank),
+        .word_address (gather_address),
+        .word_data    (gather_data),
+        .word_last    (gather_last)
+    );
+
+    // ------------------------------------------------------------------------
+    // Broadcast register
+    // ------------------------------------------------------------------------
+    logic         tw_valid;
+    logic [1:0]   tw_slot;
+    logic [1:0]   tw_bank;
+    logic [7:0]   tw_addr;
+    logic [127:0] tw_data;
+    logic         dr_valid;
+    logic [15:0]  dr_row;
+    logic [13:0]  dr_col;
+    logic [1:0]   dr_newest;
+    logic         icfg_valid;
+    logic [1:0]   icfg_inst;
+    logic [4:0]   icfg_elem;
+    logic [13:0]  icfg_row;
+    logic [13:0]  icfg_col;
+
+    sfg_broadcast u_broadcast (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .run             (run),
+        .gather_valid    (gather_valid),
+        .gather_bank     (gather_bank),
+        .gather_address  (gather_address),
+        .gather_data     (gather_data),
+        .gather_last     (gather_last),
+        .pattern_valid   (pattern_valid),
+        .pattern_bank    (pattern_bank),
+        .pattern_address (pattern_address),
+        .argument        (argument),
+        .pattern_low     (pattern_low),
+        .commit          (commit),
+        .start           (start),
+        .write_slot      (write_slot),
+        .newest_slot     (newest_slot),
+        .readable        (readable),
+        .row_position    (row_position),
+        .column_position (column_position),
+        .icfg_in_valid   (icfg_next_valid),
+        .icfg_in_inst    (icfg_next_inst),
+        .icfg_in_elem    (icfg_next_elem),
+        .icfg_in_row     (icfg_next_row),
+        .icfg_in_col     (icfg_next_col),
+        .window_commit   (window_commit),
+        .window_clear    (window_clear),
+        .tw_valid        (tw_valid),
+        .tw_slot         (tw_slot),
+        .tw_bank         (tw_bank),
+        .tw_addr         (tw_addr),
+        .tw_data         (tw_data),
+        .dr_valid        (dr_valid),
+        .dr_row          (dr_row),
+        .dr_col          (dr_col),
+        .dr_newest       (dr_newest),
+        .icfg_valid      (icfg_valid),
+        .icfg_inst       (icfg_inst),
+        .icfg_elem       (icfg_elem),
+        .icfg_row        (icfg_row),
+        .icfg_col        (icfg_col)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stations and interpolators
+    // ------------------------------------------------------------------------
+    logic [3:0] underrun;
+    logic [3:0] ist_underrun;
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+        logic         inst_rst_n;
+        logic         station_tw_valid;
+        logic [1:0]   station_tw_slot;
+        logic [1:0]   station_tw_bank;
+        logic [7:0]   station_tw_addr;
+        logic [127:0] station_tw_data;
+        logic         station_dr_valid;
+        logic [15:0]  station_dr_row;
+        logic [13:0]  station_dr_col;
+        logic [1:0]   station_dr_newest;
+        logic         station_icfg_valid;
+        logic [1:0]   station_icfg_inst;
+        logic [4:0]   station_icfg_elem;
+        logic [13:0]  station_icfg_row;
+        logic [13:0]  station_icfg_col;
+
+        sfg_station u_station (
+            .clk             (core_clk),
+            .middle_rst_n    (middle_rst_n),
+            .scan_en         (scan_en),
+            .tw_in_valid     (tw_valid),
+            .tw_in_slot      (tw_slot),
+            .tw_in_bank      (tw_bank),
+            .tw_in_addr      (tw_addr),
+            .tw_in_data      (tw_data),
+            .dr_in_valid     (dr_valid),
+            .dr_in_row       (dr_row),
+            .dr_in_col       (dr_col),
+            .dr_in_newest    (dr_newest),
+            .icfg_in_valid   (icfg_valid),
+            .icfg_in_inst    (icfg_inst),
+            .icfg_in_elem    (icfg_elem),
+            .icfg_in_row     (icfg_row),
+            .icfg_in_col     (icfg_col),
+            .ist_in_underrun (ist_underrun[k]),
+            .inst_rst_n      (inst_rst_n),
+            .tw_valid        (station_tw_valid),
+            .tw_slot         (station_tw_slot),
+            .tw_bank         (station_tw_bank),
+            .tw_addr         (station_tw_addr),
+            .tw_data         (station_tw_data),
+            .dr_valid        (station_dr_valid),
+            .dr_row          (station_dr_row),
+            .dr_col          (station_dr_col),
+            .dr_newest       (station_dr_newest),
+            .icfg_valid      (station_icfg_valid),
+            .icfg_inst       (station_icfg_inst),
+            .icfg_elem       (station_icfg_elem),
+            .icfg_row        (station_icfg_row),
+            .icfg_col        (station_icfg_col),
+            .underrun        (underrun[k])
+        );
+    end
+
+    tuba_interp u_interp0 (
+        .core_clk     (core_clk),
+        .rst_n        (g_lane[0].inst_rst_n),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in[3:2]),
+        .scan_out     (scan_out[3:2]),
+        .inst_id      (2'd0),
+        .tw_valid     (g_lane[0].station_tw_valid),
+        .tw_slot      (g_lane[0].station_tw_slot),
+        .tw_bank      (g_lane[0].station_tw_bank),
+        .tw_addr      (g_lane[0].station_tw_addr),
+        .tw_data      (g_lane[0].station_tw_data),
+        .dr_valid     (g_lane[0].station_dr_valid),
+        .dr_row       (g_lane[0].station_dr_row),
+        .dr_col       (g_lane[0].station_dr_col),
+        .dr_newest    (g_lane[0].station_dr_newest),
+        .icfg_valid   (g_lane[0].station_icfg_valid),
+        .icfg_inst    (g_lane[0].station_icfg_inst),
+        .icfg_elem    (g_lane[0].station_icfg_elem),
+        .icfg_row     (g_lane[0].station_icfg_row),
+        .icfg_col     (g_lane[0].station_icfg_col),
+        .coef_i       (coef0_i),
+        .coef_q       (coef0_q),
+        .coef_elem    (coef0_elem),
+        .coef_valid   (coef0_valid),
+        .ist_underrun (ist_underrun[0])
+    );
+
+    tuba_interp u_interp1 (
+        .core_clk     (core_clk),
+        .rst_n        (g_lane[1].inst_rst_n),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in[5:4]),
+        .scan_out     (scan_out[5:4]),
+        .inst_id      (2'd1),
+        .tw_valid     (g_lane[1].station_tw_valid),
+        .tw_slot      (g_lane[1].station_tw_slot),
+        .tw_bank      (g_lane[1].station_tw_bank),
+        .tw_addr      (g_lane[1].station_tw_addr),
+        .tw_data      (g_lane[1].station_tw_data),
+        .dr_valid     (g_lane[1].station_dr_valid),
+        .dr_row       (g_lane[1].station_dr_row),
+        .dr_col       (g_lane[1].station_dr_col),
+        .dr_newest    (g_lane[1].station_dr_newest),
+        .icfg_valid   (g_lane[1].station_icfg_valid),
+        .icfg_inst    (g_lane[1].station_icfg_inst),
+        .icfg_elem    (g_lane[1].station_icfg_elem),
+        .icfg_row     (g_lane[1].station_icfg_row),
+        .icfg_col     (g_lane[1].station_icfg_col),
+        .coef_i       (coef1_i),
+        .coef_q       (coef1_q),
+        .coef_elem    (coef1_elem),
+        .coef_valid   (coef1_valid),
+        .ist_underrun (ist_underrun[1])
+    );
+
+    tuba_interp u_interp2 (
+        .core_clk     (core_clk),
+        .rst_n        (g_lane[2].inst_rst_n),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in[7:6]),
+        .scan_out     (scan_out[7:6]),
+        .inst_id      (2'd2),
+        .tw_valid     (g_lane[2].station_tw_valid),
+        .tw_slot      (g_lane[2].station_tw_slot),
+        .tw_bank      (g_lane[2].station_tw_bank),
+        .tw_addr      (g_lane[2].station_tw_addr),
+        .tw_data      (g_lane[2].station_tw_data),
+        .dr_valid     (g_lane[2].station_dr_valid),
+        .dr_row       (g_lane[2].station_dr_row),
+        .dr_col       (g_lane[2].station_dr_col),
+        .dr_newest    (g_lane[2].station_dr_newest),
+        .icfg_valid   (g_lane[2].station_icfg_valid),
+        .icfg_inst    (g_lane[2].station_icfg_inst),
+        .icfg_elem    (g_lane[2].station_icfg_elem),
+        .icfg_row     (g_lane[2].station_icfg_row),
+        .icfg_col     (g_lane[2].station_icfg_col),
+        .coef_i       (coef2_i),
+        .coef_q       (coef2_q),
+        .coef_elem    (coef2_elem),
+        .coef_valid   (coef2_valid),
+        .ist_underrun (ist_underrun[2])
+    );
+
+    tuba_interp u_interp3 (
+        .core_clk     (core_clk),
+        .rst_n        (g_lane[3].inst_rst_n),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in[9:8]),
+        .scan_out     (scan_out[9:8]),
+        .inst_id      (2'd3),
+        .tw_valid     (g_lane[3].station_tw_valid),
+        .tw_slot      (g_lane[3].station_tw_slot),
+        .tw_bank      (g_lane[3].station_tw_bank),
+        .tw_addr      (g_lane[3].station_tw_addr),
+        .tw_data      (g_lane[3].station_tw_data),
+        .dr_valid     (g_lane[3].station_dr_valid),
+        .dr_row       (g_lane[3].station_dr_row),
+        .dr_col       (g_lane[3].station_dr_col),
+        .dr_newest    (g_lane[3].station_dr_newest),
+        .icfg_valid   (g_lane[3].station_icfg_valid),
+        .icfg_inst    (g_lane[3].station_icfg_inst),
+        .icfg_elem    (g_lane[3].station_icfg_elem),
+        .icfg_row     (g_lane[3].station_icfg_row),
+        .icfg_col     (g_lane[3].station_icfg_col),
+        .coef_i       (coef3_i),
+        .coef_q       (coef3_q),
+        .coef_elem    (coef3_elem),
+        .coef_valid   (coef3_valid),
+        .ist_underrun (ist_underrun[3])
+    );
+
+    // ------------------------------------------------------------------------
+    // Status
+    // ------------------------------------------------------------------------
+    sfg_status u_status (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .scan_en         (scan_en),
+        .run             (run),
+        .readable        (readable),
+        .committed       (committed),
+        .newest_slot     (newest_slot),
+        .write_slot      (write_slot),
+        .underrun        (underrun),
+        .row_position    (dr_row),
+        .column_position (dr_col),
+        .window_clear    (window_clear),
+        .window_commit   (window_commit),
+        .segment_begin   (segment_begin),
+        .read_address    (read_address),
+        .read_known      (read_known),
+        .read_data       (read_data)
+    );
+
+    // top logic chains are stitched at scan insertion
+    assign scan_out[11:10] = 2'b00;
+
+endmodule
