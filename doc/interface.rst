@@ -54,9 +54,13 @@ It is registered at the west edge and passed to the partitions through a
 pipeline of reset registers, so every partition sees the same reset three
 cycles after the pin.
 
-While rst_n is low and until the reset has cleared every partition, scn_ready,
-rpl_valid and every coefK_valid are low. scn_ready rises at most 8 cycles
-after the first edge that samples rst_n high.
+scn_ready and rpl_valid are low after the first edge that samples rst_n low.
+No transfer takes place at an edge that samples rst_n low, whatever scn_ready
+showed before it, so the sequencer must treat its own beat at that edge as
+not sent. The coefficient streams are driven by the interpolators, which see
+the reset three edges after the pin, so every coefK_valid is low after the
+fourth edge that samples rst_n low. scn_ready rises three cycles after the
+first edge that samples rst_n high, when every partition has left reset.
 
 A reset clears the parser, the window state, the drift unit (positions and
 velocities), the element tables (every offset 0), the generator's seed
@@ -189,6 +193,12 @@ register, whether the word came from the generator or from a PATTERN packet
 followed by COMMIT. A commit therefore reaches the lanes after the words of
 its segment have been written.
 
+The lanes act on a window that is three edges old. To keep a lane from
+reading the new write slot in the cycle that a PATTERN word is written into
+it, scn_ready is low for two cycles after a COMMIT is decoded. The first
+PATTERN word after a COMMIT then enters the broadcast register at least three
+cycles after the commit.
+
 6.2 Generator run
 -----------------
 
@@ -219,8 +229,25 @@ The broadcast register loads the window state and the top 8 fraction bits of
 Y and X at every edge, so a value set at edge a + 3 is broadcast after edge
 a + 4. It reaches each instance's station after edge a + 5, the instance's
 input register after a + 6, and the lane's drift register after a + 7. Tile
-words take the same path, and are written into the SRAM at edge a + 7 when
-the broadcast register loaded them at edge a + 4.
+words take the same path, and are written into the SRAM three edges after
+they enter the broadcast register.
+
+The depths from the scenario port to the broadcast register are listed below.
+Edge a is the edge at which the packet's last beat is accepted. Every path
+then takes one edge to the station, one to the instance's input register and
+one to the SRAM write or the lane's drift register.
+
+.. table:: Depths to the broadcast register
+
+   ==========================  =================================================
+   Packet                      Broadcast register loads after edge
+   ==========================  =================================================
+   DRIFT_VEL, DRIFT_COL        a + 4 (value set at a + 3)
+   PATTERN word                a + 2
+   COMMIT (newest slot)        a + 4
+   ELEM_WRITE                  a + 2
+   UNDERRUN_CLR, instance k    a + 3 + k, when no ELEM_WRITE is sent meanwhile
+   ==========================  =================================================
 
 6.4 Coefficients
 ----------------

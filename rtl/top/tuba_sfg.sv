@@ -54,6 +54,7 @@ module tuba_sfg (
     // Ingress and replies
     // ------------------------------------------------------------------------
     logic        reply_space;
+    logic        commit;
     logic        beat_valid;
     logic [63:0] beat_data;
     logic [1:0]  push_count;
@@ -68,6 +69,7 @@ module tuba_sfg (
         .scn_data    (scn_data),
         .scn_ready   (scn_ready),
         .reply_space (reply_space),
+        .commit      (commit),
         .beat_valid  (beat_valid),
         .beat_data   (beat_data)
     );
@@ -103,7 +105,6 @@ module tuba_sfg (
     logic        pattern_valid;
     logic [1:0]  pattern_bank;
     logic [7:0]  pattern_address;
-    logic        commit;
     logic [7:0]  read_address;
     logic        read_known;
     logic [31:0] read_data;
