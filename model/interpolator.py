@@ -1,12 +1,17 @@
 # ============================================================================
 # interpolator.py : bit-accurate model of the interpolator partition
 # ============================================================================
+import re
+from pathlib import Path
+
 import numpy as np
 
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
-ELEMENTS      = 16
+# ELEMENTS follows the RTL's package, so model and RTL cannot disagree
+PACKAGE       = Path(__file__).resolve().parent.parent / "rtl" / "common" / "tuba_pkg.sv"
+ELEMENTS      = int(re.search(r"ELEMENTS\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
 ROWS          = 144
 COLUMNS       = 64
 SEGMENT_ROWS  = 48

@@ -252,7 +252,7 @@ module top_tb;
         send('{header(8'h40, 8'h11, 48'h00)});
         expect_replies('{32'h4011_0001, 32'h7553_0001}, "READ ID");
         send('{header(8'h40, 8'h12, 48'h08), header(8'h40, 8'h13, 48'h09), header(8'h55, 8'h14, 48'h0)});
-        expect_replies('{32'h4012_0001, 32'd16, 32'h4013_0300, 32'h5514_0100}, "READ ELEMENTS, bad address, unknown");
+        expect_replies('{32'h4012_0001, 32'(tuba_pkg::ELEMENTS), 32'h4013_0300, 32'h5514_0100}, "READ ELEMENTS, bad address, unknown");
 
         // --------------------------------------------------------------------
         // Element writes
