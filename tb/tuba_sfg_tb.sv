@@ -1,0 +1,2454 @@
+// ============================================================================
+// tuba_sfg_tb.sv : self-checking top-level testbench of the strip
+// ============================================================================
+`timescale 1ns/1ps
+
+module tuba_sfg_tb;
+
+    // ========================================================================
+    // Constants
+    // ========================================================================
+    localparam int          INSTANCES      = 4;
+    localparam int          SLOTS          = 3;
+    localparam int          SEGMENT_ROWS   = 48;
+    localparam int          WINDOW_ROWS    = 144;
+    localparam int          COLUMNS        = 64;
+    localparam int          SEGMENT_POINTS = 3072;
+    localparam int          MODEL_SEGMENTS = 6;
+    localparam int          ROW_SPAN       = 36864;
+    localparam int          COLUMN_SPAN    = 16384;
+    localparam longint      Y_SPAN         = 64'd144 << 24;
+    localparam longint      X_SPAN         = 64'd1 << 30;
+    localparam longint      ROW_UNIT       = 64'd1 << 24;
+    localparam int          ROW_OFFSET_MAX = 11520;
+    localparam logic [31:0] ID_VALUE       = 32'h7553_0001;
+    localparam longint      NEVER          = 64'h3fff_ffff_ffff_ffff;
+
+    // opcodes
+    localparam logic [7:0] OP_DRIFT_VEL    = 8'h01;
+    localparam logic [7:0] OP_DRIFT_COL    = 8'h02;
+    localparam logic [7:0] OP_TABLE_WRITE  = 8'h10;
+    localparam logic [7:0] OP_SEED_WRITE   = 8'h11;
+    localparam logic [7:0] OP_RUN          = 8'h12;
+    localparam logic [7:0] OP_ELEM_WRITE   = 8'h20;
+    localparam logic [7:0] OP_UNDERRUN_CLR = 8'h21;
+    localparam logic [7:0] OP_PATTERN      = 8'h30;
+    localparam logic [7:0] OP_COMMIT       = 8'h31;
+    localparam logic [7:0] OP_READ         = 8'h40;
+
+    // reply status
+    localparam logic [7:0] STATUS_OK       = 8'h00;
+    localparam logic [7:0] STATUS_UNKNOWN  = 8'h01;
+    localparam logic [7:0] STATUS_BUSY     = 8'h02;
+    localparam logic [7:0] STATUS_RANGE    = 8'h03;
+
+    // registers
+    localparam int REG_ID              = 8'h00;
+    localparam int REG_STATUS          = 8'h01;
+    localparam int REG_CYCLE           = 8'h02;
+    localparam int REG_COMMITS         = 8'h03;
+    localparam int REG_START_STAMP     = 8'h04;
+    localparam int REG_SEGMENT_PERIOD  = 8'h05;
+    localparam int REG_ROW_POSITION    = 8'h06;
+    localparam int REG_COLUMN_POSITION = 8'h07;
+    localparam int REG_ELEMENTS        = 8'h08;
+
+    // cycle counts stated by the interface
+    localparam int DRIFT_DEPTH       = 3;
+    localparam int INGRESS_DEPTH     = 4;
+    localparam int BROADCAST_DEPTH   = 3;
+    localparam int LANE_DEPTH        = 8;
+    localparam int MODEL_LAG         = INGRESS_DEPTH - DRIFT_DEPTH + BROADCAST_DEPTH + LANE_DEPTH;
+    localparam int RESET_MIN         = 16;
+    localparam int READY_AFTER_RESET = 8;
+    localparam int PARTITION_RESET   = 3;
+    localparam int RESET_ENTRY_DEPTH = 3;
+
+    // Depths that the interface leaves open. Each one is a bound that the
+    // design must meet, and the bench accepts any cycle within it.
+    localparam int ELEMENT_SETTLE    = 32;          // release to first checked element index
+    localparam int ICFG_DEPTH_MAX    = 48;          // ELEM_WRITE accepted to lane
+    localparam int CONTROL_DEPTH_MAX = 48;          // RUN, COMMIT, UNDERRUN_CLR accepted to effect
+    localparam int SEGMENT_MIN       = 8192 - 64;   // grant or previous commit to commit
+    localparam int GRANT_TO_COMMIT   = 8192 + 512;  // grant or previous commit to commit
+    localparam int REPLY_QUEUE_MAX   = 64;          // packets taken while replies are held
+    localparam int REPLY_WAIT_MAX    = 4000;
+    localparam int READ_SLACK        = 2;
+    localparam int CYCLE_OFFSET_MAX  = 8;           // release to CYCLE = 0
+    localparam int UNDERRUN_DELAY    = 16;          // clamped read to sticky bit visible
+    localparam int HISTORY           = 4096;
+    localparam int ERROR_LIMIT       = 20;
+
+    localparam int EVENT_NONE        = 0;
+    localparam int EVENT_COMMIT      = 1;
+    localparam int EVENT_CLEAR       = 2;
+
+    // ========================================================================
+    // Ports and design
+    // ========================================================================
+    logic        core_clk;
+    logic        rst_n;
+    logic        scn_valid;
+    logic [63:0] scn_data;
+    logic        scn_ready;
+    logic        rpl_valid;
+    logic [31:0] rpl_data;
+    logic        rpl_ready;
+    logic [15:0] coef0_i, coef1_i, coef2_i, coef3_i;
+    logic [15:0] coef0_q, coef1_q, coef2_q, coef3_q;
+    logic [4:0]  coef0_elem, coef1_elem, coef2_elem, coef3_elem;
+    logic        coef0_valid, coef1_valid, coef2_valid, coef3_valid;
+    logic        scan_en;
+    logic [11:0] scan_in;
+    logic [11:0] scan_out;
+
+    tuba_sfg dut (
+        .core_clk    (core_clk),
+        .rst_n       (rst_n),
+        .scn_valid   (scn_valid),
+        .scn_data    (scn_data),
+        .scn_ready   (scn_ready),
+        .rpl_valid   (rpl_valid),
+        .rpl_data    (rpl_data),
+        .rpl_ready   (rpl_ready),
+        .coef0_i     (coef0_i),
+        .coef0_q     (coef0_q),
+        .coef0_elem  (coef0_elem),
+        .coef0_valid (coef0_valid),
+        .coef1_i     (coef1_i),
+        .coef1_q     (coef1_q),
+        .coef1_elem  (coef1_elem),
+        .coef1_valid (coef1_valid),
+        .coef2_i     (coef2_i),
+        .coef2_q     (coef2_q),
+        .coef2_elem  (coef2_elem),
+        .coef2_valid (coef2_valid),
+        .coef3_i     (coef3_i),
+        .coef3_q     (coef3_q),
+        .coef3_elem  (coef3_elem),
+        .coef3_valid (coef3_valid),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    logic [15:0] coef_i     [INSTANCES];
+    logic [15:0] coef_q     [INSTANCES];
+    logic [4:0]  coef_elem  [INSTANCES];
+    logic        coef_valid [INSTANCES];
+
+    assign coef_i[0]     = coef0_i;
+    assign coef_i[1]     = coef1_i;
+    assign coef_i[2]     = coef2_i;
+    assign coef_i[3]     = coef3_i;
+    assign coef_q[0]     = coef0_q;
+    assign coef_q[1]     = coef1_q;
+    assign coef_q[2]     = coef2_q;
+    assign coef_q[3]     = coef3_q;
+    assign coef_elem[0]  = coef0_elem;
+    assign coef_elem[1]  = coef1_elem;
+    assign coef_elem[2]  = coef2_elem;
+    assign coef_elem[3]  = coef3_elem;
+    assign coef_valid[0] = coef0_valid;
+    assign coef_valid[1] = coef1_valid;
+    assign coef_valid[2] = coef2_valid;
+    assign coef_valid[3] = coef3_valid;
+
+    // ========================================================================
+    // Clock, edge count and watchdog
+    // ========================================================================
+    real     period_ns;
+    realtime high_time;
+    realtime low_time;
+    longint  edge_count;
+    longint  watchdog_edges;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.889;
+        high_time = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+        low_time  = period_ns - high_time;
+        core_clk  = 1'b0;
+        forever begin
+            #(low_time) core_clk = 1'b1;
+            #(high_time) core_clk = 1'b0;
+        end
+    end
+
+    initial edge_count = 0;
+
+    always @(posedge core_clk)
+        edge_count <= edge_count + 1;
+
+    // ========================================================================
+    // Random numbers
+    // ========================================================================
+    longint unsigned random_state;
+
+    function automatic int unsigned random_word();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 7);
+        random_state = random_state ^ (random_state << 17);
+        return random_state[47:16];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    // ========================================================================
+    // Failure reporting
+    // ========================================================================
+    int error_count;
+
+    function automatic void fail(string message);
+        error_count++;
+        if (error_count <= ERROR_LIMIT)
+            $display("ERROR edge %0d: %s", edge_count, message);
+        if (error_count == ERROR_LIMIT)
+            $display("ERROR limit reached, further errors are counted only");
+    endfunction
+
+    // ========================================================================
+    // Model data
+    // ========================================================================
+    logic [31:0] model_points [MODEL_SEGMENTS * SEGMENT_POINTS];
+    logic [31:0] table_words  [256];
+    logic [31:0] seed_words   [1];
+    bit          model_loaded;
+    string       cases_path;
+
+    function automatic bit file_exists(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            return 0;
+        $fclose(handle);
+        return 1;
+    endfunction
+
+    task automatic load_model();
+        string segments_file;
+        string table_file;
+        string seed_file;
+        segments_file = {cases_path, "/segments.hex"};
+        table_file    = {cases_path, "/power_law_table.hex"};
+        seed_file     = {cases_path, "/seed.hex"};
+        model_loaded  = 0;
+        if (!file_exists(segments_file) || !file_exists(table_file) || !file_exists(seed_file)) begin
+            fail($sformatf("model vectors missing in %s", cases_path));
+            return;
+        end
+        for (int index = 0; index < MODEL_SEGMENTS * SEGMENT_POINTS; index++)
+            model_points[index] = 'x;
+        seed_words[0] = 'x;
+        $readmemh(segments_file, model_points);
+        $readmemh(table_file, table_words);
+        $readmemh(seed_file, seed_words);
+        if ($isunknown(model_points[MODEL_SEGMENTS * SEGMENT_POINTS - 1]) || $isunknown(seed_words[0]) ||
+            $isunknown(table_words[255])) begin
+            fail("model vectors incomplete");
+            return;
+        end
+        model_loaded = 1;
+    endtask
+
+    // ========================================================================
+    // Slot contents as the lanes see them
+    // ========================================================================
+    // One flat array, indexed slot x 3072 + row x 64 + column. Loops over it
+    // run point by point, because nested loops are unrolled by Verilator and
+    // make the bench slow to build.
+    logic [31:0] shadow_point [SLOTS * SEGMENT_POINTS];
+    bit          shadow_known [SLOTS * SEGMENT_POINTS];
+
+    function automatic int point_index(int row, int column);
+        return (row / SEGMENT_ROWS) * SEGMENT_POINTS + (row % SEGMENT_ROWS) * COLUMNS + column;
+    endfunction
+
+    function automatic void shadow_forget(int slot);
+        for (int index = 0; index < SEGMENT_POINTS; index++)
+            shadow_known[slot * SEGMENT_POINTS + index] = 0;
+    endfunction
+
+    function automatic void shadow_load_segment(int slot, int segment);
+        if (segment >= MODEL_SEGMENTS || !model_loaded) begin
+            shadow_forget(slot);
+            return;
+        end
+        for (int index = 0; index < SEGMENT_POINTS; index++) begin
+            shadow_point[slot * SEGMENT_POINTS + index] = model_points[segment * SEGMENT_POINTS + index];
+            shadow_known[slot * SEGMENT_POINTS + index] = 1;
+        end
+    endfunction
+
+    // word address and bank to the four points of a word
+    function automatic void shadow_write_word(int slot, int bank, int address, logic [127:0] data, bit known);
+        int row;
+        int column;
+        if (address >= 192)
+            return;
+        for (int point = 0; point < 4; point++) begin
+            row    = 8 * (address % 6) + 2 * point + bank / 2;
+            column = 2 * (address / 6) + bank % 2;
+            shadow_point[slot * SEGMENT_POINTS + row * COLUMNS + column] = data[32 * point +: 32];
+            shadow_known[slot * SEGMENT_POINTS + row * COLUMNS + column] = known;
+        end
+    endfunction
+
+    // ========================================================================
+    // Coefficient formula
+    // ========================================================================
+    function automatic bit row_committed(int row, int newest);
+        int slot;
+        slot = row / SEGMENT_ROWS;
+        return (slot == newest) || (slot == (newest + 2) % 3);
+    endfunction
+
+    function automatic void predict(input int y8, input int x8, input int newest,
+                                    input int row_offset, input int column_offset,
+                                    output logic [15:0] value_i, output logic [15:0] value_q,
+                                    output bit clamp, output bit known);
+        int          position_row;
+        int          position_column;
+        int          row;
+        int          row_next;
+        int          column;
+        int          column_next;
+        int          fraction_row;
+        int          fraction_column;
+        int          rows    [4];
+        int          columns [4];
+        longint      weights [4];
+        longint      sum_i;
+        longint      sum_q;
+        logic [31:0] point;
+
+        position_row    = (y8 + row_offset) % ROW_SPAN;
+        position_column = (x8 + column_offset) % COLUMN_SPAN;
+        row             = position_row / 256;
+        fraction_row    = position_row % 256;
+        column          = position_column / 256;
+        fraction_column = position_column % 256;
+        column_next     = (column + 1) % COLUMNS;
+        row_next        = (row + 1) % WINDOW_ROWS;
+        clamp           = !(row_committed(row, newest) && row_committed(row_next, newest));
+        if (clamp) begin
+            row          = SEGMENT_ROWS * newest + SEGMENT_ROWS - 2;
+            row_next     = row + 1;
+            fraction_row = 256;
+        end
+
+        rows[0]    = row;
+        rows[1]    = row;
+        rows[2]    = row_next;
+        rows[3]    = row_next;
+        columns[0] = column;
+        columns[1] = column_next;
+        columns[2] = column;
+        columns[3] = column_next;
+        weights[0] = longint'(256 - fraction_row) * longint'(256 - fraction_column);
+        weights[1] = longint'(256 - fraction_row) * longint'(fraction_column);
+        weights[2] = longint'(fraction_row) * longint'(256 - fraction_column);
+        weights[3] = longint'(fraction_row) * longint'(fraction_column);
+
+        known = 1;
+        sum_i = 32768;
+        sum_q = 32768;
+        for (int corner = 0; corner < 4; corner++) begin
+            if (weights[corner] != 0) begin
+                if (!shadow_known[point_index(rows[corner], columns[corner])])
+                    known = 0;
+                point = shadow_point[point_index(rows[corner], columns[corner])];
+                sum_i += weights[corner] * longint'($signed(point[31:16]));
+                sum_q += weights[corner] * longint'($signed(point[15:0]));
+            end
+        end
+        value_i = 16'(sum_i >>> 16);
+        value_q = 16'(sum_q >>> 16);
+    endfunction
+
+    // ========================================================================
+    // Model state
+    // ========================================================================
+    typedef struct {
+        int     count;
+        int     newest;
+        int     write_slot;
+        bit     readable;
+        longint total;
+    } window_t;
+
+    typedef struct {
+        longint edge_number;
+        int     row_velocity;
+        int     column_velocity;
+    } velocity_t;
+
+    typedef struct {
+        longint edge_number;
+        longint position;
+    } column_load_t;
+
+    typedef struct {
+        int     kind;
+        longint accept;
+        int     epoch;
+        bit     model_data;
+    } packet_event_t;
+
+    typedef struct {
+        longint edge_number;
+        bit     run;
+    } run_change_t;
+
+    typedef struct {
+        bit          valid;
+        longint      edge_number;
+        int          y8;
+        int          x8;
+        logic [7:0]  status_low;
+        logic [7:0]  status_high;
+        longint      commits_low;
+        longint      commits_high;
+        bit          count_zero_low;
+        bit          count_zero_high;
+    } snapshot_t;
+
+    window_t         window;
+    longint          y_position;
+    longint          y_unwrapped;
+    longint          x_position;
+    int              row_velocity;
+    int              column_velocity;
+    velocity_t       velocity_queue [$];
+    column_load_t    column_queue   [$];
+    packet_event_t   packet_events  [$];
+    longint          stop_queue     [$];
+    run_change_t     run_queue      [$];
+    bit              run_at_model;
+
+    // pending window event
+    int              event_kind;
+    longint          event_earliest;
+    longint          event_latest;
+    longint          event_accept;
+    int              event_segment;
+    int              event_epoch;
+    longint          last_resolution;
+    longint          last_commit;
+    longint          last_commit_low;
+    longint          high_streak;
+    int              commit_depth;
+    int              clear_depth;
+
+    // generator as seen through the window
+    bit              generator_running;
+    int              generator_segment;
+    longint          generator_grant;
+    longint          generator_grant_low;
+    longint          generator_start;
+    longint          generator_start_low;
+    int              start_epoch;
+    int              stop_epoch;
+    bit              generator_model_data;
+    bit              event_model_data;
+    bit              table_matches [256];
+    logic [31:0]     seed_value;
+
+    // element tables
+    int              offset_row     [INSTANCES][32];
+    int              offset_column  [INSTANCES][32];
+    bit              pending_active [INSTANCES][32];
+    int              pending_row    [INSTANCES][32];
+    int              pending_column [INSTANCES][32];
+    longint          pending_first  [INSTANCES][32];
+    longint          pending_last   [INSTANCES][32];
+
+    // underrun tracking in model edges
+    longint          underrun_clear_accept;
+    longint          underrun_clear_done;
+    longint          underrun_clear_open;
+    longint          underrun_definite_first [INSTANCES];
+    longint          underrun_any_first      [INSTANCES];
+    longint          clamp_count;
+
+    // packet-order state
+    bit              run_flag;
+    bit              run_since_reset;
+    int              packet_write_slot;
+    int              elements;
+    bit              elements_known;
+
+    // snapshots for register reads
+    snapshot_t       history [HISTORY];
+
+    // model timing
+    bit              model_active;
+    longint          model_start;
+
+    // counters
+    longint          checked_coefficients;
+    longint          checked_invalid;
+    longint          unknown_coefficients;
+    longint          checked_replies;
+    longint          checked_registers;
+    longint          error_replies;
+
+    // ========================================================================
+    // Window helpers
+    // ========================================================================
+    function automatic window_t window_commit(window_t state);
+        window_t next;
+        next            = state;
+        next.newest     = state.write_slot;
+        next.write_slot = (state.write_slot + 1) % 3;
+        next.count      = state.count + 1;
+        next.total      = state.total + 1;
+        next.readable   = next.count >= 2;
+        return next;
+    endfunction
+
+    function automatic window_t window_clear(window_t state);
+        window_t next;
+        next            = state;
+        next.newest     = 0;
+        next.write_slot = 0;
+        next.count      = 0;
+        next.readable   = 0;
+        return next;
+    endfunction
+
+    function automatic window_t event_applied(window_t state);
+        if (event_kind == EVENT_COMMIT)
+            return window_commit(state);
+        if (event_kind == EVENT_CLEAR)
+            return window_clear(state);
+        return state;
+    endfunction
+
+    function automatic logic [7:0] status_of(window_t state, bit run);
+        logic [7:0] value;
+        value      = '0;
+        value[0]   = run;
+        value[1]   = state.readable;
+        value[3:2] = (state.count >= 2) ? 2'd2 : 2'(state.count);
+        value[5:4] = 2'(state.newest);
+        value[7:6] = 2'(state.write_slot);
+        return value;
+    endfunction
+
+    // ========================================================================
+    // Model reset
+    // ========================================================================
+    function automatic void model_reset(longint release_edge);
+        window                = '{count: 0, newest: 0, write_slot: 0, readable: 0, total: 0};
+        y_position            = 0;
+        y_unwrapped           = 0;
+        x_position            = 0;
+        row_velocity          = 0;
+        column_velocity       = 0;
+        velocity_queue.delete();
+        column_queue.delete();
+        packet_events.delete();
+        stop_queue.delete();
+        run_queue.delete();
+        run_at_model          = 0;
+        event_kind            = EVENT_NONE;
+        last_resolution       = release_edge;
+        last_commit           = release_edge;
+        last_commit_low       = release_edge;
+        high_streak           = NEVER;
+        generator_running     = 0;
+        generator_segment     = 0;
+        generator_grant       = NEVER;
+        generator_grant_low   = NEVER;
+        generator_start       = NEVER;
+        generator_start_low   = NEVER;
+        start_epoch           = 0;
+        stop_epoch            = 0;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            for (int element = 0; element < 32; element++) begin
+                offset_row[lane][element]     = 0;
+                offset_column[lane][element]  = 0;
+                pending_active[lane][element] = 0;
+            end
+            underrun_definite_first[lane] = NEVER;
+            underrun_any_first[lane]      = NEVER;
+        end
+        underrun_clear_accept = release_edge;
+        underrun_clear_done   = release_edge;
+        underrun_clear_open   = release_edge;
+        first_run_accept      = NEVER;
+        run_flag              = 0;
+        run_since_reset       = 0;
+        seed_value            = '0;
+        packet_write_slot     = 0;
+        for (int index = 0; index < HISTORY; index++)
+            history[index].valid = 0;
+        model_start           = release_edge;
+        model_active          = 1;
+    endfunction
+
+    // ========================================================================
+    // Window events
+    // ========================================================================
+    function automatic void activate_event(longint model_edge);
+        longint base;
+        if (event_kind != EVENT_NONE)
+            return;
+        high_streak = NEVER;
+        if (packet_events.size() > 0) begin
+            if (packet_events[0].accept >= model_edge)
+                return;
+            event_kind    = packet_events[0].kind;
+            event_accept  = packet_events[0].accept;
+            event_epoch   = packet_events[0].epoch;
+            event_model_data = packet_events[0].model_data;
+            event_segment = -1;
+            void'(packet_events.pop_front());
+            if (event_kind == EVENT_COMMIT && commit_depth >= 0) begin
+                event_earliest = event_accept + commit_depth;
+                event_latest   = event_earliest;
+            end
+            else if (event_kind == EVENT_CLEAR && clear_depth >= 0) begin
+                event_earliest = event_accept + clear_depth;
+                event_latest   = event_earliest;
+            end
+            else begin
+                event_earliest = event_accept + 1;
+                event_latest   = event_accept + CONTROL_DEPTH_MAX;
+            end
+            if (event_earliest <= last_resolution)
+                event_earliest = last_resolution + 1;
+            if (event_latest < event_earliest)
+                event_latest = event_earliest;
+            return;
+        end
+        if (!generator_running || generator_grant == NEVER)
+            return;
+        // Bounds run from the earliest and the latest that the grant and the
+        // previous commit can have been, since an unseen commit is taken late.
+        base           = (generator_segment == 0) ? generator_grant_low
+                       : (generator_grant_low > last_commit_low ? generator_grant_low : last_commit_low);
+        event_earliest = base + SEGMENT_MIN;
+        base           = (generator_segment == 0) ? generator_grant
+                       : (generator_grant > last_commit ? generator_grant : last_commit);
+        event_latest   = base + GRANT_TO_COMMIT;
+        event_kind     = EVENT_COMMIT;
+        event_segment  = generator_segment;
+        event_accept   = -1;
+        if (generator_model_data)
+            shadow_load_segment(generator_segment % 3, generator_segment);
+        else
+            shadow_forget(generator_segment % 3);
+    endfunction
+
+    function automatic void resolve_event(longint model_edge, bit observed);
+        longint low;
+        low = (high_streak != NEVER) ? high_streak : model_edge;
+        if (event_kind == EVENT_COMMIT) begin
+            window          = window_commit(window);
+            last_commit     = model_edge;
+            last_commit_low = low;
+            if (event_segment >= 0) begin
+                generator_segment++;
+                generator_grant     = (generator_segment <= 2) ? generator_start : NEVER;
+                generator_grant_low = (generator_segment <= 2) ? generator_start_low : NEVER;
+            end
+            else if (observed && commit_depth < 0) begin
+                commit_depth = int'(model_edge - event_accept);
+                $display("NOTE commit packet takes effect %0d edges after it is accepted", commit_depth);
+            end
+        end
+        else if (event_kind == EVENT_CLEAR) begin
+            window      = window_clear(window);
+            y_position  = 0;
+            y_unwrapped = 0;
+            x_position  = 0;
+            if (observed && clear_depth < 0) begin
+                clear_depth = int'(model_edge - event_accept);
+                $display("NOTE start takes effect %0d edges after it is accepted", clear_depth);
+            end
+            if (stop_epoch < event_epoch) begin
+                generator_running    = 1;
+                generator_model_data = event_model_data;
+                generator_segment    = 0;
+                generator_start      = model_edge;
+                generator_grant      = model_edge;
+                generator_start_low  = low;
+                generator_grant_low  = low;
+            end
+            else
+                shadow_forget(window.write_slot);
+        end
+        last_resolution = model_edge;
+        event_kind      = EVENT_NONE;
+    endfunction
+
+    // ========================================================================
+    // Coefficient check for one model edge
+    // ========================================================================
+    bit measure_active;
+    longint measure_accept;
+    int  measure_x_old;
+    int  measure_x_new;
+    longint measure_first [INSTANCES];
+
+    task automatic model_step(longint model_edge, longint output_edge);
+        window_t     low;
+        window_t     high;
+        bit          alternative;
+        bit          readable_before;
+        bit          column_loaded;
+        int          y8;
+        int          x8;
+        int          element [INSTANCES];
+        bit          pending [INSTANCES];
+        bit          match   [INSTANCES][2][2];
+        bit          clamp   [INSTANCES][2][2];
+        bit          known   [INSTANCES][2][2];
+        logic [15:0] value_i [INSTANCES][2][2];
+        logic [15:0] value_q [INSTANCES][2][2];
+        bit          low_fits;
+        bit          high_fits;
+        bit          high_valid;
+        int          chosen;
+        bit          use_low;
+        bit          use_high;
+        bit          fits_old;
+        bit          fits_new;
+        bit          any_clamp;
+        bit          all_clamp;
+        bit          any_known;
+        int          row_offset;
+        int          column_offset;
+        window_t     state;
+        snapshot_t   snapshot;
+
+        // velocities and run flag due at this edge
+        while (velocity_queue.size() > 0 && velocity_queue[0].edge_number <= model_edge) begin
+            row_velocity    = velocity_queue[0].row_velocity;
+            column_velocity = velocity_queue[0].column_velocity;
+            void'(velocity_queue.pop_front());
+        end
+        while (run_queue.size() > 0 && run_queue[0].edge_number <= model_edge) begin
+            run_at_model = run_queue[0].run;
+            void'(run_queue.pop_front());
+        end
+
+        // drift
+        readable_before = window.readable;
+        column_loaded   = 0;
+        if (readable_before) begin
+            y_position  = (y_position + longint'(row_velocity)) % Y_SPAN;
+            y_unwrapped = y_unwrapped + longint'(row_velocity);
+        end
+        while (column_queue.size() > 0 && column_queue[0].edge_number <= model_edge) begin
+            x_position    = column_queue[0].position;
+            column_loaded = 1;
+            void'(column_queue.pop_front());
+        end
+        if (readable_before && !column_loaded)
+            x_position = (x_position + longint'(column_velocity) + X_SPAN) % X_SPAN;
+
+        // generator stop
+        while (stop_queue.size() > 0 && stop_queue[0] <= model_edge) begin
+            if (generator_running) begin
+                generator_running = 0;
+                shadow_forget(window.write_slot);
+                if (event_kind == EVENT_COMMIT && event_segment >= 0)
+                    event_kind = EVENT_NONE;
+            end
+            void'(stop_queue.pop_front());
+        end
+
+        // grant of segment k once Y has crossed k - 2 boundaries
+        if (generator_running && generator_segment >= 3 && generator_grant == NEVER &&
+            y_unwrapped >= longint'(generator_segment - 2) * SEGMENT_ROWS * ROW_UNIT) begin
+            generator_grant     = model_edge;
+            generator_grant_low = model_edge;
+        end
+
+        // window candidates
+        activate_event(model_edge);
+        if (event_kind != EVENT_NONE && model_edge >= event_latest)
+            resolve_event(model_edge, 0);
+        alternative = (event_kind != EVENT_NONE) && (model_edge >= event_earliest);
+        low         = window;
+        high        = alternative ? event_applied(window) : window;
+        y8          = int'(y_position >> 16);
+        x8          = int'(x_position >> 16);
+
+        // predictions
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            element[lane] = elem_locked ? elem_expected : int'(coef_elem[lane]);
+            pending[lane] = 0;
+            if (pending_active[lane][element[lane]]) begin
+                if (output_edge > pending_last[lane][element[lane]]) begin
+                    offset_row[lane][element[lane]]     = pending_row[lane][element[lane]];
+                    offset_column[lane][element[lane]]  = pending_column[lane][element[lane]];
+                    pending_active[lane][element[lane]] = 0;
+                end
+                else if (output_edge >= pending_first[lane][element[lane]])
+                    pending[lane] = 1;
+            end
+            for (int choice = 0; choice < 2; choice++) begin
+                state = choice ? high : low;
+                for (int version = 0; version < 2; version++) begin
+                    row_offset    = version ? pending_row[lane][element[lane]]
+                                            : offset_row[lane][element[lane]];
+                    column_offset = version ? pending_column[lane][element[lane]]
+                                            : offset_column[lane][element[lane]];
+                    clamp[lane][choice][version] = 0;
+                    known[lane][choice][version] = 0;
+                    if (!state.readable)
+                        match[lane][choice][version] = !coef_valid[lane];
+                    else begin
+                        predict(y8, x8, state.newest, row_offset, column_offset,
+                                value_i[lane][choice][version], value_q[lane][choice][version],
+                                clamp[lane][choice][version], known[lane][choice][version]);
+                        match[lane][choice][version] = coef_valid[lane] &&
+                            (!known[lane][choice][version] ||
+                             (coef_i[lane] === value_i[lane][choice][version] &&
+                              coef_q[lane] === value_q[lane][choice][version]));
+                    end
+                    if (version == 1 && !pending[lane])
+                        match[lane][choice][version] = 0;
+                end
+                if (choice == 1 && !alternative) begin
+                    match[lane][1][0] = 0;
+                    match[lane][1][1] = 0;
+                end
+            end
+        end
+
+        // window decision, common to every lane
+        low_fits   = 1;
+        high_fits  = alternative;
+        high_valid = alternative;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            if (!(match[lane][0][0] || match[lane][0][1]))
+                low_fits = 0;
+            if (!(match[lane][1][0] || match[lane][1][1]))
+                high_fits = 0;
+            if (coef_valid[lane] !== high.readable || coef_valid[lane] === low.readable)
+                high_valid = 0;
+        end
+        if (alternative && (high_fits || high_valid)) begin
+            if (high_streak == NEVER)
+                high_streak = model_edge;
+        end
+        else
+            high_streak = NEVER;
+        use_low  = 1;
+        use_high = 0;
+        if (!low_fits && (high_fits || high_valid)) begin
+            resolve_event(model_edge, 1);
+            use_low  = 0;
+            use_high = 1;
+        end
+        else if (low_fits && high_fits)
+            use_high = 1;
+
+        // A mismatch is reported against the window that the valid bits show.
+        if (!low_fits && !high_fits) begin
+            chosen = use_high ? 1 : 0;
+            state  = use_high ? high : low;
+            for (int lane = 0; lane < INSTANCES; lane++)
+                if (!(match[lane][chosen][0] || match[lane][chosen][1]))
+                    fail($sformatf("coef%0d edge %0d element %0d: expected valid %0d i %0d q %0d, seen valid %0d i %0d q %0d (Y %0d X %0d newest %0d offsets %0d %0d%s)",
+                                   lane, output_edge, element[lane], state.readable,
+                                   $signed(value_i[lane][chosen][0]), $signed(value_q[lane][chosen][0]),
+                                   coef_valid[lane], $signed(coef_i[lane]), $signed(coef_q[lane]),
+                                   y8, x8, state.newest, offset_row[lane][element[lane]],
+                                   offset_column[lane][element[lane]],
+                                   clamp[lane][chosen][0] ? ", clamped" : ""));
+        end
+
+        // offsets, counts and underrun per lane
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            fits_old = (use_low && match[lane][0][0]) || (use_high && match[lane][1][0]);
+            fits_new = (use_low && match[lane][0][1]) || (use_high && match[lane][1][1]);
+            if (pending[lane] && !fits_old && fits_new) begin
+                offset_row[lane][element[lane]]     = pending_row[lane][element[lane]];
+                offset_column[lane][element[lane]]  = pending_column[lane][element[lane]];
+                pending_active[lane][element[lane]] = 0;
+            end
+            any_clamp = 0;
+            all_clamp = 1;
+            any_known = 0;
+            for (int choice = 0; choice < 2; choice++)
+                for (int version = 0; version < 2; version++)
+                    if (match[lane][choice][version] && ((choice == 0 && use_low) || (choice == 1 && use_high))) begin
+                        state = choice ? high : low;
+                        if (state.readable && clamp[lane][choice][version])
+                            any_clamp = 1;
+                        else
+                            all_clamp = 0;
+                        if (state.readable && known[lane][choice][version])
+                            any_known = 1;
+                    end
+            if (coef_valid[lane] && any_known)
+                checked_coefficients++;
+            else if (coef_valid[lane])
+                unknown_coefficients++;
+            else
+                checked_invalid++;
+            if (any_clamp) begin
+                clamp_count++;
+                if (model_edge > underrun_clear_accept - 8 && underrun_any_first[lane] == NEVER) begin
+                    underrun_any_first[lane] = model_edge;
+                    $display("NOTE first clamped read of instance %0d at edge %0d: element %0d, Y %0d, offset %0d, newest slot %0d",
+                             lane, output_edge, element[lane], y8, offset_row[lane][element[lane]], use_high ? high.newest : low.newest);
+                end
+                if (all_clamp && model_edge > underrun_clear_done && underrun_definite_first[lane] == NEVER)
+                    underrun_definite_first[lane] = model_edge;
+            end
+        end
+
+        // broadcast step measurement
+        if (measure_active && output_edge > measure_accept)
+            measure_step(output_edge, y8, element, low.newest);
+
+        // snapshot for register reads
+        snapshot.valid           = 1;
+        snapshot.edge_number     = model_edge;
+        snapshot.y8              = int'(y_position >> 16);
+        snapshot.x8              = int'(x_position >> 16);
+        snapshot.status_low      = status_of(window, run_at_model);
+        snapshot.commits_low     = window.total;
+        snapshot.count_zero_low  = window.count == 0;
+        state                    = (event_kind != EVENT_NONE && model_edge >= event_earliest) ? event_applied(window) : window;
+        snapshot.status_high     = status_of(state, run_at_model);
+        snapshot.commits_high    = state.total;
+        snapshot.count_zero_high = state.count == 0;
+        history[model_edge % HISTORY] = snapshot;
+    endtask
+
+    // Timing of a column step from the scenario port to each coefficient
+    // stream. Column velocity is zero during the step, so only the load moves X.
+    function automatic void measure_step(longint output_edge, int y8, int element [INSTANCES], int newest);
+        logic [15:0] old_i;
+        logic [15:0] old_q;
+        logic [15:0] new_i;
+        logic [15:0] new_q;
+        bit          clamp;
+        bit          known_old;
+        bit          known_new;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            if (measure_first[lane] != NEVER)
+                continue;
+            predict(y8, measure_x_old, newest, offset_row[lane][element[lane]],
+                    offset_column[lane][element[lane]], old_i, old_q, clamp, known_old);
+            predict(y8, measure_x_new, newest, offset_row[lane][element[lane]],
+                    offset_column[lane][element[lane]], new_i, new_q, clamp, known_new);
+            if (known_old && known_new && {old_i, old_q} != {new_i, new_q} &&
+                coef_valid[lane] && {coef_i[lane], coef_q[lane]} == {new_i, new_q})
+                measure_first[lane] = output_edge;
+        end
+        if (output_edge > measure_accept + 64)
+            measure_active = 0;
+    endfunction
+
+    // ========================================================================
+    // Register reads
+    // ========================================================================
+    typedef struct {
+        int          address;
+        longint      accept;
+        longint      reply;
+        logic [31:0] value;
+    } read_check_t;
+
+    typedef struct {
+        logic [31:0] word;
+        bit          is_value;
+        int          address;
+        longint      accept;
+    } reply_t;
+
+    read_check_t read_checks  [$];
+    read_check_t read_log     [$];
+    reply_t      reply_queue  [$];
+    longint      cycle_base_low;
+    longint      cycle_base_high;
+    longint      first_run_accept;
+    longint      dropped_reads;
+
+    function automatic bit underrun_may(int lane, longint reply);
+        return underrun_any_first[lane] <= reply || reply <= underrun_clear_open;
+    endfunction
+
+    function automatic bit underrun_must(int lane, longint accept);
+        return underrun_definite_first[lane] + UNDERRUN_DELAY <= accept;
+    endfunction
+
+    function automatic void evaluate_read(read_check_t check);
+        bit     found;
+        longint first;
+        longint last;
+        longint low;
+        longint high;
+        int     index;
+        bit     bit_value;
+
+        checked_registers++;
+        first = check.accept - READ_SLACK;
+        last  = check.reply + READ_SLACK;
+        found = 0;
+        case (check.address)
+            REG_ID: begin
+                if (check.value !== ID_VALUE)
+                    fail($sformatf("ID read %h, expected %h", check.value, ID_VALUE));
+            end
+            REG_ELEMENTS: begin
+                if (check.value < 12 || check.value > 24 || check.value != elements)
+                    fail($sformatf("ELEMENTS read %0d, expected one value from 12 to 24 (%0d)", check.value, elements));
+            end
+            REG_STATUS: begin
+                for (longint edge_number = first; edge_number <= last; edge_number++) begin
+                    index = int'(edge_number % HISTORY);
+                    if (!history[index].valid || history[index].edge_number != edge_number)
+                        continue;
+                    if (check.value[7:0] == history[index].status_low ||
+                        (history[index].count_zero_low && check.value[7:6] == history[index].status_low[7:6] &&
+                         check.value[3:0] == history[index].status_low[3:0]))
+                        found = 1;
+                    if (check.value[7:0] == history[index].status_high ||
+                        (history[index].count_zero_high && check.value[7:6] == history[index].status_high[7:6] &&
+                         check.value[3:0] == history[index].status_high[3:0]))
+                        found = 1;
+                end
+                if (!found)
+                    fail($sformatf("STATUS read %h at edges %0d to %0d, window or run field not as modelled (expected %h)",
+                                   check.value, check.accept, check.reply,
+                                   history[int'(check.accept % HISTORY)].status_low));
+                if (check.value[31:12] != 0)
+                    fail($sformatf("STATUS read %h has unnamed bits set", check.value));
+                for (int lane = 0; lane < INSTANCES; lane++) begin
+                    bit_value = check.value[8 + lane];
+                    if (bit_value && !underrun_may(lane, check.reply))
+                        fail($sformatf("STATUS underrun bit of instance %0d set with no clamped read", lane));
+                    if (!bit_value && underrun_must(lane, check.accept))
+                        fail($sformatf("STATUS underrun bit of instance %0d clear after a clamped read at model edge %0d",
+                                       lane, underrun_definite_first[lane]));
+                end
+            end
+            REG_CYCLE: begin
+                low  = check.accept - longint'(check.value);
+                high = check.reply - longint'(check.value);
+                if (low > cycle_base_low)
+                    cycle_base_low = low;
+                if (high < cycle_base_high)
+                    cycle_base_high = high;
+                if (cycle_base_low > cycle_base_high)
+                    fail($sformatf("CYCLE read %0d at edges %0d to %0d does not count edges since reset",
+                                   check.value, check.accept, check.reply));
+            end
+            REG_COMMITS: begin
+                for (longint edge_number = first; edge_number <= last; edge_number++) begin
+                    index = int'(edge_number % HISTORY);
+                    if (!history[index].valid || history[index].edge_number != edge_number)
+                        continue;
+                    if (check.value == history[index].commits_low || check.value == history[index].commits_high)
+                        found = 1;
+                end
+                if (!found)
+                    fail($sformatf("COMMITS read %0d, expected %0d", check.value,
+                                   history[int'(check.accept % HISTORY)].commits_low));
+            end
+            REG_START_STAMP: begin
+                // a start clears the stamp, so 0 is taken as no segment yet
+                if (check.value != 0 && longint'(check.value) + cycle_base_low > check.reply)
+                    fail($sformatf("START_STAMP %0d lies after the read", check.value));
+                if (check.value != 0 && longint'(check.value) + cycle_base_high < first_run_accept)
+                    fail($sformatf("START_STAMP %0d lies before the first start", check.value));
+                if (!run_since_reset && check.value != 0)
+                    fail($sformatf("START_STAMP %0d before any start", check.value));
+            end
+            REG_SEGMENT_PERIOD: begin
+                if (!run_since_reset && check.value != 0)
+                    fail($sformatf("SEGMENT_PERIOD %0d before any segment started", check.value));
+            end
+            REG_ROW_POSITION, REG_COLUMN_POSITION: begin
+                for (longint edge_number = first; edge_number <= last; edge_number++) begin
+                    index = int'(edge_number % HISTORY);
+                    if (!history[index].valid || history[index].edge_number != edge_number)
+                        continue;
+                    if (check.value == longint'(check.address == REG_ROW_POSITION ? history[index].y8 : history[index].x8))
+                        found = 1;
+                end
+                if (!found)
+                    fail($sformatf("%s read %0d, expected %0d",
+                                   check.address == REG_ROW_POSITION ? "ROW_POSITION" : "COLUMN_POSITION",
+                                   check.value,
+                                   check.address == REG_ROW_POSITION ? history[int'(check.accept % HISTORY)].y8
+                                                                     : history[int'(check.accept % HISTORY)].x8));
+            end
+            default: fail($sformatf("read of address %0d answered with a value", check.address));
+        endcase
+    endfunction
+
+    function automatic void evaluate_reads(longint model_edge);
+        while (read_checks.size() > 0 && read_checks[0].reply + READ_SLACK <= model_edge) begin
+            evaluate_read(read_checks[0]);
+            void'(read_checks.pop_front());
+        end
+    endfunction
+
+    // ========================================================================
+    // Packet semantics
+    // ========================================================================
+    typedef struct {
+        logic [63:0] beat [3];
+        int          beats;
+    } packet_t;
+
+    typedef struct {
+        longint accept;
+        int     slot;
+        int     bank;
+        int     address;
+    } pattern_record_t;
+
+    pattern_record_t pattern_log [$];
+
+    function automatic void expect_reply(logic [7:0] opcode, logic [7:0] tag, logic [7:0] status, int words,
+                                         int address, longint accept);
+        reply_t reply;
+        reply.word     = {opcode, tag, status, 8'(words)};
+        reply.is_value = 0;
+        reply.address  = address;
+        reply.accept   = accept;
+        reply_queue.push_back(reply);
+        if (words == 1) begin
+            reply.is_value = 1;
+            reply_queue.push_back(reply);
+        end
+        if (status != STATUS_OK)
+            error_replies++;
+    endfunction
+
+    function automatic void process_packet(packet_t packet, longint accept);
+        logic [63:0]     header;
+        logic [7:0]      opcode;
+        logic [7:0]      tag;
+        logic [7:0]      status;
+        int              words;
+        int              lane;
+        int              element;
+        int              row;
+        int              column;
+        velocity_t       velocity;
+        run_change_t     change;
+        column_load_t    load;
+        packet_event_t   window_event;
+        logic [127:0]    data;
+        pattern_record_t record;
+
+        header = packet.beat[0];
+        opcode = header[63:56];
+        tag    = header[55:48];
+        status = STATUS_OK;
+        words  = 0;
+        case (opcode)
+            OP_DRIFT_VEL: begin
+                velocity.edge_number     = accept + DRIFT_DEPTH;
+                velocity.row_velocity    = int'({15'd0, header[40:24]});
+                velocity.column_velocity = int'($signed(header[23:0]));
+                velocity_queue.push_back(velocity);
+            end
+            OP_DRIFT_COL: begin
+                load.edge_number = accept + DRIFT_DEPTH;
+                load.position    = longint'(header[29:0]);
+                column_queue.push_back(load);
+            end
+            OP_TABLE_WRITE: begin
+                if (run_flag)
+                    status = STATUS_BUSY;
+                else
+                    table_matches[header[39:32]] = model_loaded && header[31:0] == table_words[header[39:32]];
+            end
+            OP_SEED_WRITE: begin
+                if (run_flag)
+                    status = STATUS_BUSY;
+                else
+                    seed_value = header[31:0];
+            end
+            OP_RUN: begin
+                if (header[0] && !run_flag) begin
+                    run_flag                = 1;
+                    start_epoch++;
+                    window_event.kind       = EVENT_CLEAR;
+                    window_event.accept     = accept;
+                    window_event.epoch      = start_epoch;
+                    window_event.model_data = model_loaded && seed_value == seed_words[0];
+                    for (int address = 0; address < 256; address++)
+                        if (!table_matches[address])
+                            window_event.model_data = 0;
+                    packet_events.push_back(window_event);
+                    packet_write_slot       = 0;
+                    if (!run_since_reset)
+                        first_run_accept = accept;
+                    run_since_reset         = 1;
+                    change.edge_number      = accept + 1;
+                    change.run              = 1;
+                    run_queue.push_back(change);
+                end
+                else if (!header[0] && run_flag) begin
+                    run_flag                = 0;
+                    stop_epoch              = start_epoch;
+                    stop_queue.push_back(accept);
+                    change.edge_number      = accept + 1;
+                    change.run              = 0;
+                    run_queue.push_back(change);
+                end
+            end
+            OP_ELEM_WRITE: begin
+                lane = int'(header[41:40]);
+                element  = int'(header[36:32]);
+                row      = int'(header[27:14]);
+                column   = int'(header[13:0]);
+                if (!elements_known)
+                    fail("ELEM_WRITE sent before ELEMENTS was read");
+                if (element >= elements || row > ROW_OFFSET_MAX)
+                    status = STATUS_RANGE;
+                else begin
+                    if (pending_active[lane][element]) begin
+                        offset_row[lane][element]    = pending_row[lane][element];
+                        offset_column[lane][element] = pending_column[lane][element];
+                    end
+                    pending_active[lane][element] = 1;
+                    pending_row[lane][element]    = row;
+                    pending_column[lane][element] = column;
+                    pending_first[lane][element]  = accept + 1 + LANE_DEPTH;
+                    pending_last[lane][element]   = accept + ICFG_DEPTH_MAX + LANE_DEPTH;
+                end
+            end
+            OP_UNDERRUN_CLR: begin
+                underrun_clear_accept = accept;
+                underrun_clear_done   = accept + CONTROL_DEPTH_MAX;
+                underrun_clear_open   = accept + CONTROL_DEPTH_MAX + UNDERRUN_DELAY;
+                for (int index = 0; index < INSTANCES; index++) begin
+                    underrun_definite_first[index] = NEVER;
+                    underrun_any_first[index]      = NEVER;
+                end
+            end
+            OP_PATTERN: begin
+                if (run_flag)
+                    status = STATUS_BUSY;
+                else begin
+                    data           = {packet.beat[2], packet.beat[1]};
+                    shadow_write_word(packet_write_slot, int'(header[9:8]), int'(header[7:0]), data, 1);
+                    record.accept  = accept;
+                    record.slot    = packet_write_slot;
+                    record.bank    = int'(header[9:8]);
+                    record.address = int'(header[7:0]);
+                    pattern_log.push_back(record);
+                    if (pattern_log.size() > 64)
+                        void'(pattern_log.pop_front());
+                end
+            end
+            OP_COMMIT: begin
+                if (run_flag)
+                    status = STATUS_BUSY;
+                else begin
+                    window_event.kind   = EVENT_COMMIT;
+                    window_event.accept = accept;
+                    window_event.epoch  = start_epoch;
+                    window_event.model_data = 0;
+                    packet_events.push_back(window_event);
+                    packet_write_slot   = (packet_write_slot + 1) % 3;
+                end
+            end
+            OP_READ: begin
+                if (header[7:0] <= 8'h08)
+                    words = 1;
+                else
+                    status = STATUS_RANGE;
+            end
+            default: status = STATUS_UNKNOWN;
+        endcase
+        expect_reply(opcode, tag, status, words, int'(header[7:0]), accept);
+    endfunction
+
+    // ========================================================================
+    // Stream drivers and monitors
+    // ========================================================================
+    packet_t     transmit_queue [$];
+    int          transmit_beat;
+    bit          scenario_taken;
+    int          gap_percent;
+    int          ready_percent;
+    bit          reply_hold;
+    bit          junk_bits;
+    logic [7:0]  next_tag;
+
+    int          reset_request;
+    longint      reset_low_edge;
+    longint      reset_high_edge;
+    bit          reset_seen;
+    bit          replies_flushed;
+    bit          reply_waiting;
+    logic [31:0] reply_waiting_data;
+
+    bit          ready_seen;
+    bit          elem_locked;
+    logic [31:0] capture_value [INSTANCES][32];
+    bit          capture_seen  [INSTANCES][32];
+    int          capture_mode;
+    longint      capture_checks;
+    int          elem_expected;
+    bit          all_valid;
+    longint      accepted_packets;
+    longint      last_accept_edge;
+
+    function automatic void receive_reply(logic [31:0] word, longint reply_edge);
+        reply_t      expected;
+        read_check_t check;
+        if (reply_queue.size() == 0) begin
+            fail($sformatf("reply %h with no packet waiting for one", word));
+            return;
+        end
+        expected = reply_queue.pop_front();
+        checked_replies++;
+        if (!expected.is_value) begin
+            if (word !== expected.word)
+                fail($sformatf("reply %h, expected %h (opcode, tag, status, words)", word, expected.word));
+            return;
+        end
+        check.address = expected.address;
+        check.accept  = expected.accept;
+        check.reply   = reply_edge;
+        check.value   = word;
+        if (expected.address == REG_ELEMENTS && !elements_known) begin
+            elements       = int'(word);
+            elements_known = 1;
+            if (elements < 12 || elements > 24) begin
+                fail($sformatf("ELEMENTS read %0d, outside 12 to 24", elements));
+                elements = 16;
+            end
+        end
+        read_checks.push_back(check);
+        read_log.push_back(check);
+    endfunction
+
+    // values after edge t, and the reset rules
+    task automatic monitor_outputs(longint t);
+        bit quiet;
+        if (!reset_seen)
+            return;
+
+        quiet = (t >= reset_low_edge + RESET_ENTRY_DEPTH) && (t <= reset_high_edge + PARTITION_RESET - 1);
+        if (quiet) begin
+            if (scn_ready !== 1'b0)
+                fail("scn_ready high during reset");
+            if (rpl_valid !== 1'b0)
+                fail("rpl_valid high during reset");
+            for (int lane = 0; lane < INSTANCES; lane++)
+                if (coef_valid[lane] !== 1'b0)
+                    fail($sformatf("coef%0d_valid high during reset", lane));
+        end
+        if (!replies_flushed && t >= reset_low_edge + RESET_ENTRY_DEPTH) begin
+            dropped_reads += read_checks.size();
+            reply_queue.delete();
+            read_checks.delete();
+            replies_flushed = 1;
+        end
+        // scn_ready must have risen by edge h + 8; it may fall again later
+        if (t >= reset_high_edge && t <= reset_high_edge + READY_AFTER_RESET && scn_ready === 1'b1)
+            ready_seen = 1;
+        if (t == reset_high_edge + READY_AFTER_RESET && !ready_seen)
+            fail($sformatf("scn_ready still low %0d edges after the first edge that sampled rst_n high (edge %0d)",
+                           READY_AFTER_RESET, reset_high_edge));
+
+        // reply held by the bench must stay
+        if (reply_waiting && rst_n && (rpl_valid !== 1'b1 || rpl_data !== reply_waiting_data))
+            fail("reply word withdrawn or changed while rpl_ready was low");
+
+        // element order
+        if (rst_n && elements_known && t >= reset_high_edge + ELEMENT_SETTLE) begin
+            if (!elem_locked) begin
+                elem_locked   = 1;
+                elem_expected = int'(coef_elem[0]);
+                if (elem_expected >= elements) begin
+                    fail($sformatf("element index %0d not below ELEMENTS", elem_expected));
+                    elem_expected = 0;
+                end
+            end
+            else
+                elem_expected = (elem_expected + 1) % elements;
+            for (int lane = 0; lane < INSTANCES; lane++)
+                if (int'(coef_elem[lane]) != elem_expected)
+                    fail($sformatf("coef%0d_elem %0d, expected %0d", lane, coef_elem[lane], elem_expected));
+        end
+
+        // coefficients
+        all_valid = 1;
+        for (int lane = 0; lane < INSTANCES; lane++)
+            if (coef_valid[lane] !== 1'b1)
+                all_valid = 0;
+        // coefficients of a still pattern, recorded in one run and compared in another
+        if (capture_mode != 0 && all_valid)
+            for (int lane = 0; lane < INSTANCES; lane++) begin
+                if (capture_mode == 1 && !capture_seen[lane][coef_elem[lane]]) begin
+                    capture_value[lane][coef_elem[lane]] = {coef_i[lane], coef_q[lane]};
+                    capture_seen[lane][coef_elem[lane]]  = 1;
+                end
+                else if (!capture_seen[lane][coef_elem[lane]])
+                    fail($sformatf("coef%0d element %0d never seen in the recorded run", lane, coef_elem[lane]));
+                else if (capture_value[lane][coef_elem[lane]] !== {coef_i[lane], coef_q[lane]})
+                    fail($sformatf("coef%0d element %0d: %h, the recorded run gave %h", lane, coef_elem[lane],
+                                   {coef_i[lane], coef_q[lane]}, capture_value[lane][coef_elem[lane]]));
+                capture_checks++;
+            end
+        if (model_active && rst_n && t - MODEL_LAG >= model_start) begin
+            model_step(t - MODEL_LAG, t);
+            evaluate_reads(t - MODEL_LAG);
+        end
+        else if (t >= reset_low_edge + RESET_ENTRY_DEPTH)
+            for (int lane = 0; lane < INSTANCES; lane++)
+                if (coef_valid[lane] !== 1'b0)
+                    fail($sformatf("coef%0d_valid high before two segments are committed", lane));
+    endtask
+
+    // inputs for edge t + 1
+    task automatic drive_inputs(longint t);
+        // reset
+        if (reset_request > 0 && rst_n) begin
+            rst_n           = 1'b0;
+            reset_low_edge  = t + 1;
+            reset_high_edge = NEVER;
+            reset_seen      = 1;
+            replies_flushed = 0;
+            model_active    = 0;
+            reply_waiting   = 0;
+            transmit_queue.delete();
+            transmit_beat   = 0;
+            scn_valid       = 1'b0;
+            scenario_taken  = 0;
+            foreach (pattern_log[index])
+                if (pattern_log[index].accept >= t - 16)
+                    shadow_write_word(pattern_log[index].slot, pattern_log[index].bank,
+                                      pattern_log[index].address, '0, 0);
+            if (generator_running)
+                shadow_forget(window.write_slot);
+        end
+        else if (!rst_n && t == reset_low_edge + reset_request - 1) begin
+            rst_n           = 1'b1;
+            reset_high_edge = t + 1;
+            reset_request   = 0;
+            ready_seen      = 0;
+            model_reset(reset_high_edge);
+            elem_locked     = 0;
+            cycle_base_low  = reset_high_edge - 1;
+            cycle_base_high = reset_high_edge + CYCLE_OFFSET_MAX;
+        end
+
+        // scenario stream
+        if (scenario_taken) begin
+            scn_valid      = 1'b0;
+            scenario_taken = 0;
+        end
+        if (!rst_n)
+            scn_valid = 1'b0;
+        else if (!scn_valid && transmit_queue.size() > 0 && random_range(0, 99) >= gap_percent) begin
+            scn_valid = 1'b1;
+            scn_data  = transmit_queue[0].beat[transmit_beat];
+        end
+        if (!scn_valid)
+            scn_data = {random_word(), random_word()};
+
+        // reply stream
+        if (reply_hold)
+            rpl_ready = 1'b0;
+        else
+            rpl_ready = random_range(0, 99) < ready_percent;
+    endtask
+
+    // transfers at edge t + 1
+    task automatic sample_transfers(longint t);
+        if (scn_valid && scn_ready) begin
+            scenario_taken = 1;
+            transmit_beat++;
+            if (transmit_beat == transmit_queue[0].beats) begin
+                accepted_packets++;
+                last_accept_edge = t + 1;
+                process_packet(transmit_queue[0], t + 1);
+                void'(transmit_queue.pop_front());
+                transmit_beat = 0;
+            end
+        end
+        reply_waiting = 0;
+        if (rst_n && rpl_valid === 1'b1) begin
+            if (rpl_ready)
+                receive_reply(rpl_data, t + 1);
+            else begin
+                reply_waiting      = 1;
+                reply_waiting_data = rpl_data;
+            end
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        monitor_outputs(edge_count);
+        drive_inputs(edge_count);
+        #0.010;
+        sample_transfers(edge_count);
+        if (edge_count > watchdog_edges) begin
+            fail($sformatf("watchdog: run exceeded %0d edges", watchdog_edges));
+            $display("BENCH FAIL: %0d errors", error_count);
+            $finish;
+        end
+    end
+
+    // ========================================================================
+    // Packet builders
+    // ========================================================================
+    function automatic logic [63:0] header_word(logic [7:0] opcode, logic [47:0] fields, logic [47:0] named);
+        logic [47:0] junk;
+        junk     = junk_bits ? {random_word(), random_word()} : '0;
+        next_tag = next_tag + 1;
+        return {opcode, next_tag, (fields & named) | (junk & ~named)};
+    endfunction
+
+    function automatic void send(logic [63:0] beat0, logic [63:0] beat1 = '0, logic [63:0] beat2 = '0,
+                                 int beats = 1);
+        packet_t packet;
+        packet.beat[0] = beat0;
+        packet.beat[1] = beat1;
+        packet.beat[2] = beat2;
+        packet.beats   = beats;
+        transmit_queue.push_back(packet);
+    endfunction
+
+    function automatic void send_drift_velocity(int row, int column);
+        send(header_word(OP_DRIFT_VEL, {7'd0, 17'(row), 24'(column)}, 48'h01ff_ffff_ffff));
+    endfunction
+
+    function automatic void send_drift_column(longint position);
+        send(header_word(OP_DRIFT_COL, 48'(position), 48'h0000_3fff_ffff));
+    endfunction
+
+    function automatic void send_table(int address, logic [31:0] weights);
+        send(header_word(OP_TABLE_WRITE, {8'd0, 8'(address), weights}, 48'h00ff_ffff_ffff));
+    endfunction
+
+    function automatic void send_seed(logic [31:0] seed);
+        send(header_word(OP_SEED_WRITE, {16'd0, seed}, 48'h0000_ffff_ffff));
+    endfunction
+
+    function automatic void send_run(bit run);
+        send(header_word(OP_RUN, {47'd0, run}, 48'h0000_0000_0001));
+    endfunction
+
+    function automatic void send_element(int lane, int element, int row, int column);
+        send(header_word(OP_ELEM_WRITE, {6'd0, 2'(lane), 3'd0, 5'(element), 4'd0, 14'(row), 14'(column)},
+                         48'h031f_0fff_ffff));
+    endfunction
+
+    function automatic void send_underrun_clear();
+        send(header_word(OP_UNDERRUN_CLR, '0, '0));
+    endfunction
+
+    function automatic void send_pattern(int bank, int address, logic [127:0] data);
+        send(header_word(OP_PATTERN, {38'd0, 2'(bank), 8'(address)}, 48'h0000_0000_03ff), data[63:0], data[127:64], 3);
+    endfunction
+
+    function automatic void send_commit();
+        send(header_word(OP_COMMIT, '0, '0));
+    endfunction
+
+    function automatic void send_read(int address);
+        send(header_word(OP_READ, {40'd0, 8'(address)}, 48'h0000_0000_00ff));
+    endfunction
+
+    function automatic void send_unknown(logic [7:0] opcode);
+        send(header_word(opcode, {random_word(), random_word()}, '1));
+    endfunction
+
+    // ========================================================================
+    // Sequence helpers
+    // ========================================================================
+    task automatic wait_cycles(int cycles);
+        repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task automatic wait_sent();
+        int waited;
+        waited = 0;
+        while (transmit_queue.size() > 0) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > 200000) begin
+                fail("scenario stream stalled");
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic wait_idle();
+        int waited;
+        wait_sent();
+        waited = 0;
+        while (reply_queue.size() > 0) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > REPLY_WAIT_MAX) begin
+                fail($sformatf("%0d reply words missing", reply_queue.size()));
+                reply_queue.delete();
+            end
+        end
+    endtask
+
+    // packets sent between these two are offered from the first cycle after reset
+    task automatic begin_reset(int cycles);
+        reset_request = cycles;
+        while (rst_n)
+            @(negedge core_clk);
+    endtask
+
+    task automatic end_reset();
+        while (!rst_n)
+            @(negedge core_clk);
+    endtask
+
+    task automatic wait_valid(int limit);
+        int waited;
+        waited = 0;
+        while (!all_valid) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > limit) begin
+                fail("coefficient streams never became valid");
+                finish_run();
+            end
+        end
+    endtask
+
+    function automatic logic [31:0] random_point();
+        logic [31:0] point;
+        point = random_word();
+        case (random_range(0, 15))
+            0: point[31:16] = 16'h8000;
+            1: point[31:16] = 16'h7fff;
+            2: point[15:0]  = 16'h8000;
+            3: point[15:0]  = 16'h7fff;
+            default: ;
+        endcase
+        return point;
+    endfunction
+
+    function automatic logic [127:0] random_data();
+        return {random_point(), random_point(), random_point(), random_point()};
+    endfunction
+
+    task automatic fill_slot();
+        // bank 0 last, so the broadcast register is left holding a bank 0 word
+        for (int bank = 3; bank >= 0; bank--)
+            for (int address = 0; address < 192; address++)
+                send_pattern(bank, address, random_data());
+        wait_sent();
+    endtask
+
+    // commit and wait until the bench model has seen it
+    task automatic commit_slot();
+        send_commit();
+        wait_sent();
+        wait_cycles(CONTROL_DEPTH_MAX + MODEL_LAG + 8);
+    endtask
+
+    task automatic read_all_registers();
+        for (int address = 0; address <= 8; address++)
+            send_read(address);
+    endtask
+
+    task automatic start_run(int reset_cycles);
+        begin_reset(reset_cycles);
+        send_read(REG_ELEMENTS);
+        send_read(REG_ID);
+        end_reset();
+        wait_idle();
+        if (!elements_known) begin
+            fail("ELEMENTS unknown after reset");
+            finish_run();
+        end
+    endtask
+
+    task automatic load_table(bit rewrite);
+        if (rewrite)
+            for (int address = 0; address < 256; address++)
+                send_table(address, ~table_words[address]);
+        for (int address = 0; address < 256; address++)
+            send_table(address, table_words[address]);
+        send_seed(seed_words[0]);
+    endtask
+
+    // row offsets spread from low to high, columns spread over the tile
+    task automatic place_elements(int row_low, int row_high, int column_seed);
+        int row;
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < elements; element++) begin
+                row = row_low + ((row_high - row_low) * ((element * 7 + lane * 3) % elements)) / (elements - 1);
+                send_element(lane, element, row, (column_seed + element * 1029 + lane * 4111) % COLUMN_SPAN);
+            end
+    endtask
+
+    task automatic require(bit condition, string message);
+        if (!condition)
+            fail(message);
+    endtask
+
+    // ========================================================================
+    // End of a run
+    // ========================================================================
+    longint minimum_checks;
+
+    task automatic finish_run();
+        if (model_active)
+            wait_cycles(MODEL_LAG + 2 * READ_SLACK + 4);
+        $display("checked coefficients %0d, invalid cycles checked %0d, coefficients on unknown data %0d",
+                 checked_coefficients, checked_invalid, unknown_coefficients);
+        $display("checked reply words %0d (error replies %0d), register values %0d, clamped reads %0d, reads dropped by reset %0d",
+                 checked_replies, error_replies, checked_registers, clamp_count, dropped_reads);
+        if (reply_queue.size() > 0)
+            fail($sformatf("%0d reply words never arrived", reply_queue.size()));
+        if (checked_coefficients < minimum_checks)
+            fail($sformatf("only %0d coefficients checked, at least %0d expected", checked_coefficients, minimum_checks));
+        if (checked_replies == 0)
+            fail("no reply checked");
+        if (error_count > 0)
+            $display("BENCH FAIL: %0d errors", error_count);
+        else
+            $display("BENCH PASS");
+        $finish;
+    endtask
+
+    // ========================================================================
+    // Run: workload
+    // ========================================================================
+    task automatic run_workload();
+        longint run_edge;
+        longint valid_edge;
+        longint idle_cycles;
+        longint stamps [$];
+        longint periods [$];
+        longint last_stamp;
+        longint segment_cycles;
+        int     latency;
+        int     skew;
+        int     earliest;
+        int     latest;
+
+        load_model();
+        if (!model_loaded)
+            finish_run();
+        minimum_checks = 100000;
+        start_run(20);
+        send_read(REG_SEGMENT_PERIOD);
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        load_table(1);
+        place_elements(128, ROW_OFFSET_MAX, 77);
+        send_drift_velocity(98000, 0);
+        send_run(1);
+        wait_idle();
+
+        run_edge    = last_accept_edge;
+        valid_edge  = NEVER;
+        idle_cycles = 0;
+        while (y_unwrapped < 150 * ROW_UNIT) begin
+            // status registers every 1024 cycles from the start
+            if ((edge_count - run_edge) % 1024 == 0) begin
+                send_read(REG_START_STAMP);
+                send_read(REG_SEGMENT_PERIOD);
+                send_read(REG_START_STAMP);
+                send_read(REG_COMMITS);
+                send_read(REG_STATUS);
+                send_read(REG_ROW_POSITION);
+                send_read(REG_COLUMN_POSITION);
+                send_read(REG_CYCLE);
+            end
+            if (valid_edge == NEVER && all_valid) begin
+                valid_edge = edge_count;
+                $display("coefficients valid from edge %0d, %0d after the start", valid_edge, valid_edge - run_edge);
+            end
+
+            // column step for the broadcast latency
+            if (valid_edge != NEVER && edge_count == valid_edge + 12000) begin
+                wait_sent();
+                measure_x_old  = int'(x_position >> 16);
+                measure_x_new  = (measure_x_old + 17 * 256 + 77) % COLUMN_SPAN;
+                for (int lane = 0; lane < INSTANCES; lane++)
+                    measure_first[lane] = NEVER;
+                send_drift_column(longint'(measure_x_new) << 16);
+                wait_sent();
+                measure_accept = last_accept_edge;
+                measure_active = 1;
+            end
+
+            @(negedge core_clk);
+            if (valid_edge != NEVER && !all_valid)
+                idle_cycles++;
+            if (edge_count > run_edge + 80000) begin
+                fail("drift position never reached 150 rows");
+                break;
+            end
+        end
+        send_read(REG_STATUS);
+        wait_idle();
+        wait_cycles(64);
+
+        // greatest legal offset at the greatest legal drift
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_definite_first[lane] == NEVER,
+                    $sformatf("instance %0d had a clamped read at a legal drift and offset", lane));
+        require(read_log.size() > 0 && read_log[$].address == REG_STATUS && read_log[$].value[11:8] == 0,
+                "underrun bits set at a legal drift and offset");
+
+        // production period of the unheld segments
+        last_stamp     = -1;
+        segment_cycles = -1;
+        foreach (read_log[entry]) begin
+            if (read_log[entry].address == REG_START_STAMP && read_log[entry].accept > first_run_accept &&
+                longint'(read_log[entry].value) + cycle_base_high >= first_run_accept &&
+                longint'(read_log[entry].value) != last_stamp) begin
+                if (entry >= 2 && read_log[entry - 2].address == REG_START_STAMP &&
+                    read_log[entry - 2].value == read_log[entry].value &&
+                    read_log[entry - 1].address == REG_SEGMENT_PERIOD) begin
+                    stamps.push_back(longint'(read_log[entry].value));
+                    periods.push_back(longint'(read_log[entry - 1].value));
+                    last_stamp = longint'(read_log[entry].value);
+                end
+            end
+        end
+        for (int entry = 1; entry < stamps.size(); entry++)
+            if (periods[entry] != stamps[entry] - stamps[entry - 1] && periods[entry] != 0)
+                fail($sformatf("SEGMENT_PERIOD %0d, START_STAMP moved by %0d", periods[entry],
+                               stamps[entry] - stamps[entry - 1]));
+        // read after the third segment started and before the fourth was granted
+        if (stamps.size() >= 3) begin
+            segment_cycles = periods[2];
+            $display("FIGURE segment_cycles %0d", segment_cycles);
+        end
+        else
+            fail($sformatf("only %0d segment starts seen in START_STAMP", stamps.size()));
+
+        $display("FIGURE coefficient_idle_cycles %0d", idle_cycles);
+
+        earliest = 1 << 30;
+        latest   = -1;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            if (measure_first[lane] == NEVER) begin
+                fail($sformatf("column step never reached coef%0d", lane));
+                continue;
+            end
+            latency = int'(measure_first[lane] - measure_accept) - INGRESS_DEPTH - LANE_DEPTH;
+            $display("column step reached coef%0d %0d edges after the scenario port", lane,
+                     measure_first[lane] - measure_accept);
+            if (latency < earliest)
+                earliest = latency;
+            if (latency > latest)
+                latest = latency;
+        end
+        if (latest >= 0) begin
+            skew = latest - earliest;
+            $display("FIGURE broadcast_latency_cycles %0d", latest);
+            $display("FIGURE broadcast_skew_cycles %0d", skew);
+        end
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: drift and configuration commands
+    // ========================================================================
+    task automatic run_drift();
+        load_model();
+        if (!model_loaded)
+            finish_run();
+        minimum_checks = 30000;
+        junk_bits      = 1;
+        start_run(20);
+        load_table(0);
+        place_elements(128, 640, 301);
+        send_drift_velocity(98000, 45000);
+        send_run(1);
+        send_read(REG_ROW_POSITION);
+        wait_idle();
+        wait_valid(40000);
+
+        wait_cycles(2000);
+        send_drift_velocity(96500, -70000);
+        send_read(REG_ROW_POSITION);
+        send_read(REG_COLUMN_POSITION);
+        wait_cycles(600);
+        send_drift_column(longint'(random_word() % 32'h4000_0000));
+        wait_cycles(40);
+        send_read(REG_COLUMN_POSITION);
+        wait_cycles(1500);
+
+        // element table rewritten from the lowest rows to the highest while running
+        place_elements(11008, ROW_OFFSET_MAX, 907);
+        wait_idle();
+        wait_cycles(3000);
+        send_drift_velocity(98000, 12345);
+        send_read(REG_STATUS);
+        send_read(REG_ROW_POSITION);
+        wait_cycles(4500);
+        send_drift_velocity(97000, -1);
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_cycles(1500);
+        read_all_registers();
+        wait_idle();
+        require(window.total >= 3, "third segment never committed");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: pattern writes and commits
+    // ========================================================================
+    task automatic run_pattern();
+        logic [127:0] first;
+        int           address [16];
+        int           bank    [16];
+        int           row;
+        int           column;
+        longint       commit_edge;
+        longint       valid_edge;
+
+        minimum_checks = 8000;
+        start_run(20);
+        read_all_registers();
+
+        // slot 0, with sixteen words written twice
+        fill_slot();
+        for (int index = 0; index < 16; index++) begin
+            bank[index]    = index % 4;
+            address[index] = (index * 11) % 30 * 6 + index % 5;
+            first          = random_data() | {4{32'h0f0f_5a5a}};
+            send_pattern(bank[index], address[index], first);
+            send_pattern(bank[index], address[index], ~first);
+        end
+        commit_slot();
+        send_read(REG_STATUS);
+
+        // slot 1, then the second commit makes the window readable
+        fill_slot();
+        send_commit();
+        wait_sent();
+        commit_edge = last_accept_edge;
+        wait_valid(200);
+        valid_edge = edge_count;
+        $display("commit packet to first valid coefficient: %0d edges", valid_edge - commit_edge);
+
+        // elements on the rewritten points, exactly on the grid
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < elements; element++) begin
+                row    = 8 * (address[element % 16] % 6) + 2 * lane + bank[element % 16] / 2;
+                column = 2 * (address[element % 16] / 6) + bank[element % 16] % 2;
+                send_element(lane, element, row * 256, column * 256);
+            end
+        wait_idle();
+        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_cycles(400);
+
+        // moving and interpolated, while slot 2 is written
+        place_elements(0, ROW_OFFSET_MAX, 5);
+        send_drift_velocity(30000, 52000);
+        fill_slot();
+        send_read(REG_ROW_POSITION);
+        send_read(REG_COLUMN_POSITION);
+        commit_slot();
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_cycles(1500);
+        wait_idle();
+        require(window.total == 3, "three commits expected");
+
+        // slot 0 again, with its last words sent right before the commit
+        send_drift_velocity(0, 0);
+        fill_slot();
+        wait_idle();
+        wait_cycles(MODEL_LAG + 8);
+        for (int index = 0; index < 16; index++) begin
+            bank[index]    = index % 4;
+            address[index] = (index * 7) % 32 * 6 + 2 + index % 3;
+        end
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < elements; element++) begin
+                row    = 8 * (address[element % 16] % 6) + 2 * lane + bank[element % 16] / 2;
+                column = 2 * (address[element % 16] / 6) + bank[element % 16] % 2;
+                send_element(lane, element, row * 256 - int'(y_position >> 16),
+                             (column * 256 - int'(x_position >> 16) + COLUMN_SPAN) % COLUMN_SPAN);
+            end
+        wait_idle();
+        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        for (int index = 0; index < 16; index++)
+            send_pattern(bank[index], address[index], random_data());
+        send_commit();
+        wait_sent();
+        wait_cycles(CONTROL_DEPTH_MAX + MODEL_LAG + 8 * elements);
+        send_read(REG_STATUS);
+        wait_idle();
+        require(window.total == 4, "four commits expected");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: error replies and the ELEMENTS bound
+    // ========================================================================
+    task automatic run_errors();
+        logic [7:0] unknown_codes [10] = '{8'h00, 8'h03, 8'h0f, 8'h13, 8'h22, 8'h2f, 8'h32, 8'h41, 8'h80, 8'hff};
+
+        minimum_checks = 4000;
+        junk_bits      = 1;
+        start_run(20);
+
+        // unknown opcodes are one beat long
+        foreach (unknown_codes[index]) begin
+            send_unknown(unknown_codes[index]);
+            send_read(REG_ID);
+        end
+        send_read(8'h09);
+        send_read(8'h7f);
+        send_read(8'hff);
+
+        // busy while the generator runs
+        send_run(1);
+        send_table(3, 32'h1234_5678);
+        send_seed(32'h9abc_def0);
+        send_pattern(1, 7, random_data());
+        send_commit();
+        send_run(1);
+        send_read(REG_STATUS);
+        wait_idle();
+        wait_cycles(100);
+        send_read(REG_STATUS);
+        send_run(0);
+        send_run(0);
+        wait_idle();
+        wait_cycles(100);
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+
+        // readable window from patterns
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        commit_slot();
+        place_elements(0, ROW_OFFSET_MAX, 11);
+        send_drift_velocity(20000, 61000);
+        wait_idle();
+        wait_cycles(200);
+
+        // range: element at ELEMENTS and above, row offsets above 45 rows
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            send_element(lane, elements, 256, 256);
+            send_element(lane, 31, 256, 256);
+            send_element(lane, (lane * 5) % elements, ROW_OFFSET_MAX + 1, 0);
+            send_element(lane, (lane * 5 + 1) % elements, 46 * 256, 0);
+            send_element(lane, (lane * 5 + 2) % elements, 16383, 16383);
+        end
+        wait_idle();
+        wait_cycles(200);
+
+        // the last element and the greatest offset are taken
+        for (int lane = 0; lane < INSTANCES; lane++)
+            send_element(lane, elements - 1, ROW_OFFSET_MAX, 16383 - lane);
+        send_read(REG_ELEMENTS);
+        send_read(REG_STATUS);
+        wait_idle();
+        wait_cycles(3 * elements + ICFG_DEPTH_MAX + 100);
+
+        send_pattern(0, 0, random_data());
+        read_all_registers();
+        wait_idle();
+        wait_cycles(1500);
+        require(error_replies >= 10 + 3 + 4 + 5 * INSTANCES, "fewer error replies than sent");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: backpressure on both streams
+    // ========================================================================
+    task automatic run_backpressure();
+        longint accepted_before;
+        longint low_cycles;
+
+        minimum_checks = 6000;
+        junk_bits      = 1;
+        start_run(20);
+        gap_percent   = 30;
+        ready_percent = 50;
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        commit_slot();
+        place_elements(0, ROW_OFFSET_MAX, 99);
+        send_drift_velocity(25000, -33000);
+        wait_idle();
+        wait_valid(200);
+
+        // reply stream held until the parser stops
+        reply_hold      = 1;
+        gap_percent     = 0;
+        accepted_before = accepted_packets;
+        for (int index = 0; index < 3 * REPLY_QUEUE_MAX; index++)
+            send_read(index % 9);
+        low_cycles = 0;
+        for (int cycle = 0; cycle < 600; cycle++) begin
+            @(negedge core_clk);
+            if (!scn_ready)
+                low_cycles++;
+        end
+        require(accepted_packets - accepted_before <= REPLY_QUEUE_MAX,
+                $sformatf("%0d packets taken while replies were held", accepted_packets - accepted_before));
+        require(accepted_packets > accepted_before, "no packet taken while replies were held");
+        require(low_cycles > 400, "scn_ready did not fall while replies were held");
+        reply_hold    = 0;
+        ready_percent = 30;
+        gap_percent   = 40;
+        wait_idle();
+
+        // mixed traffic with both streams throttled
+        for (int round = 0; round < 6; round++) begin
+            send_drift_velocity(random_range(0, 60000), random_range(-80000, 80000));
+            send_read(REG_ROW_POSITION);
+            for (int index = 0; index < 40; index++)
+                send_pattern(random_range(0, 3), random_range(0, 191), random_data());
+            send_element(round % INSTANCES, random_range(0, elements - 1), random_range(0, ROW_OFFSET_MAX),
+                         random_range(0, 16383));
+            send_read(REG_STATUS);
+            send_drift_column(longint'(random_word() % 32'h4000_0000));
+            send_read(REG_COLUMN_POSITION);
+            wait_sent();
+            wait_cycles(ICFG_DEPTH_MAX + 2 * elements);
+            if (round == 3) begin
+                reply_hold = 1;
+                read_all_registers();
+                wait_cycles(300);
+                reply_hold = 0;
+            end
+        end
+        wait_idle();
+        wait_cycles(200);
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: reset in mid-traffic
+    // ========================================================================
+    task automatic run_reset_traffic();
+        int cycles;
+
+        minimum_checks = 6000;
+        start_run(20);
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        commit_slot();
+        place_elements(0, ROW_OFFSET_MAX, 3);
+        send_drift_velocity(40000, 20000);
+        wait_idle();
+        wait_cycles(500);
+
+        // third slot drops rows 0 to 47, so low offsets clamp
+        fill_slot();
+        commit_slot();
+        wait_cycles(200);
+        send_read(REG_STATUS);
+        wait_idle();
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_definite_first[lane] != NEVER,
+                    $sformatf("no clamped read in instance %0d before reset", lane));
+
+        // traffic, then reset at a random cycle within it
+        gap_percent = 20;
+        for (int index = 0; index < 60; index++) begin
+            send_pattern(random_range(0, 3), random_range(96, 191), random_data());
+            send_read(index % 9);
+            send_element(index % INSTANCES, (index / INSTANCES) % elements, random_range(0, ROW_OFFSET_MAX),
+                         random_range(0, 16383));
+            send_drift_velocity(random_range(0, 90000), random_range(-9000, 9000));
+        end
+        wait_cycles(random_range(40, 300));
+        cycles = RESET_MIN + random_range(0, 6);
+        begin_reset(cycles);
+        send_drift_velocity(61000, -47000);
+        send_read(REG_STATUS);
+        send_read(REG_ELEMENTS);
+        end_reset();
+        gap_percent = 0;
+        wait_idle();
+
+        // everything but the SRAM contents is cleared
+        read_all_registers();
+        send_read(REG_STATUS);
+        wait_idle();
+        commit_slot();
+        send_read(REG_STATUS);
+        commit_slot();
+        wait_valid(200);
+        wait_cycles(3000);
+        read_all_registers();
+        wait_idle();
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: underrun
+    // ========================================================================
+    task automatic run_underrun();
+        minimum_checks = 6000;
+        start_run(20);
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        place_elements(0, ROW_OFFSET_MAX, 41);
+        send_drift_velocity(110000, 7000);
+        commit_slot();
+
+        // committed rows are 48 to 143, and Y moves past 48 - 45 rows
+        wait_cycles(1800);
+        send_read(REG_STATUS);
+        send_read(REG_ROW_POSITION);
+        wait_idle();
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_definite_first[lane] != NEVER,
+                    $sformatf("no clamped read in instance %0d", lane));
+
+        // on to 60 rows at the greatest velocity field, then stop
+        send_drift_velocity(131071, 7000);
+        while (y_unwrapped < 60 * ROW_UNIT) begin
+            @(negedge core_clk);
+            if (edge_count > 60000) begin
+                fail("drift position never reached 60 rows");
+                break;
+            end
+        end
+        send_drift_velocity(0, 7000);
+        wait_idle();
+        wait_cycles(32);
+
+        // Move every element into rows 96 to 104 of slot 2, whose last word
+        // was a bank 0 word, then clear.
+        place_elements(int'(96 * 256 - (y_position >> 16)) + 64, int'(96 * 256 - (y_position >> 16)) + 2000, 41);
+        wait_idle();
+        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        send_read(REG_STATUS);
+        send_underrun_clear();
+        wait_idle();
+        wait_cycles(2 * CONTROL_DEPTH_MAX + UNDERRUN_DELAY);
+        send_read(REG_STATUS);
+        wait_cycles(500);
+        send_read(REG_STATUS);
+        wait_idle();
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_any_first[lane] == NEVER,
+                    $sformatf("clamped read in instance %0d after the offsets were moved", lane));
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: reset from a random point, then stop and start
+    // ========================================================================
+    task automatic run_restart();
+        load_model();
+        if (!model_loaded)
+            finish_run();
+        minimum_checks = 12000;
+        start_run(20);
+        load_table(0);
+        place_elements(128, ROW_OFFSET_MAX, 5);
+        send_run(1);
+        wait_idle();
+        wait_cycles(random_range(2000, 12000));
+
+        // The even seeds start once with the seed that reset cleared and once with
+        // seed 0 written, and compare the two on a still pattern.
+        if (seed % 2 == 0) begin
+            run_cleared_seed();
+            return;
+        end
+
+        // minimum reset, with a drift command in the first cycle after it
+        begin_reset(RESET_MIN);
+        send_drift_velocity(98000, 20000);
+        send_read(REG_ELEMENTS);
+        end_reset();
+        wait_idle();
+        send_read(REG_STATUS);
+        send_read(REG_SEGMENT_PERIOD);
+        send_seed(seed_words[0]);
+        place_elements(128, ROW_OFFSET_MAX, 505);
+        send_run(1);
+        wait_idle();
+        wait_valid(40000);
+        send_read(REG_ROW_POSITION);
+        wait_cycles(2500);
+        send_read(REG_STATUS);
+
+        // stop during the third segment, then start again
+        wait_cycles(random_range(1000, 4000));
+        send_run(0);
+        wait_idle();
+        wait_cycles(random_range(50, 400));
+        send_read(REG_STATUS);
+        send_run(1);
+        wait_idle();
+        wait_cycles(100);
+        require(!all_valid, "window still readable after a start");
+        wait_valid(40000);
+        wait_cycles(2500);
+        read_all_registers();
+        wait_idle();
+        finish_run();
+    endtask
+
+    task automatic run_cleared_seed();
+        minimum_checks = 8000;
+        begin_reset(RESET_MIN);
+        send_read(REG_ELEMENTS);
+        end_reset();
+        wait_idle();
+        send_read(REG_STATUS);
+        place_elements(0, ROW_OFFSET_MAX, 707);
+        for (int mode = 1; mode <= 2; mode++) begin
+            if (mode == 2)
+                send_seed(32'h0);
+            send_run(1);
+            wait_idle();
+            wait_cycles(100);
+            require(!all_valid, "window readable right after a start");
+            wait_valid(40000);
+            capture_mode = mode;
+            wait_cycles(8 * elements);
+            capture_mode = 0;
+
+            // at zero drift no segment after the third is granted
+            if (mode == 1) begin
+                wait_cycles(12000);
+                send_read(REG_COMMITS);
+                send_read(REG_STATUS);
+                wait_idle();
+                require(window.total == 3, "three commits expected at zero drift");
+            end
+            send_run(0);
+            wait_idle();
+            wait_cycles(200);
+        end
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < elements; element++)
+                require(capture_seen[lane][element], "element missing from the recorded run");
+
+        // model seed, segments 0 and 1 after a restart
+        send_seed(seed_words[0]);
+        send_drift_velocity(98000, 20000);
+        place_elements(128, ROW_OFFSET_MAX, 505);
+        wait_idle();
+        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        send_run(1);
+        wait_idle();
+        wait_cycles(100);
+        require(!all_valid, "window readable right after a start");
+        wait_valid(40000);
+        wait_cycles(2500);
+        read_all_registers();
+        wait_idle();
+        $display("coefficients compared between the cleared seed and seed 0: %0d", capture_checks);
+        require(capture_checks >= 8 * elements * INSTANCES, "too few coefficients compared");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+    string   test_name;
+    int      seed;
+
+    initial begin
+        rst_n                = 1'b1;
+        scn_valid            = 1'b0;
+        scn_data             = '0;
+        rpl_ready            = 1'b1;
+        scan_en              = 1'b0;
+        scan_in              = '0;
+        error_count          = 0;
+        transmit_beat        = 0;
+        scenario_taken       = 0;
+        gap_percent          = 0;
+        ready_percent        = 100;
+        reply_hold           = 0;
+        junk_bits            = 0;
+        next_tag             = 8'h00;
+        reset_request        = 0;
+        reset_low_edge       = NEVER;
+        reset_high_edge      = NEVER;
+        reset_seen           = 0;
+        replies_flushed      = 1;
+        reply_waiting        = 0;
+        elem_locked          = 0;
+        elements             = 16;
+        elements_known       = 0;
+        model_active         = 0;
+        model_start          = NEVER;
+        commit_depth         = -1;
+        clear_depth          = -1;
+        measure_active       = 0;
+        capture_mode         = 0;
+        capture_checks       = 0;
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < 32; element++)
+                capture_seen[lane][element] = 0;
+        checked_coefficients = 0;
+        checked_invalid      = 0;
+        unknown_coefficients = 0;
+        checked_replies      = 0;
+        checked_registers    = 0;
+        error_replies        = 0;
+        clamp_count          = 0;
+        dropped_reads        = 0;
+        accepted_packets     = 0;
+        first_run_accept     = NEVER;
+        minimum_checks       = 1;
+        watchdog_edges       = 200000;
+        for (int slot = 0; slot < SLOTS; slot++)
+            shadow_forget(slot);
+        for (int address = 0; address < 256; address++)
+            table_matches[address] = 0;
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("cases=%s", cases_path))
+            cases_path = "tests/cases";
+        random_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed) * 64'h1000_0000_01b3;
+        void'(random_word());
+        $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+        wait_cycles(3);
+        case (test_name)
+            "workload":      run_workload();
+            "drift":         run_drift();
+            "pattern":       run_pattern();
+            "errors":        run_errors();
+            "backpressure":  run_backpressure();
+            "reset_traffic": run_reset_traffic();
+            "underrun":      run_underrun();
+            "restart":       run_restart();
+            default: begin
+                fail($sformatf("unknown test %s", test_name));
+                finish_run();
+            end
+        endcase
+    end
+
+endmodule
