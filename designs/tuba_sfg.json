@@ -48,7 +48,9 @@
   "model": "model/vectors.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "tuba_gen",
+    "tuba_interp"
   ],
   "platform": "asap7",
   "flow": {
