@@ -285,6 +285,45 @@ w11 = fr fc, and >> an arithmetic shift. The result always fits 16 bits.
 The underrun bit of an instance is set by a clamped read and stays set until
 reset or UNDERRUN_CLR. Its state is visible in STATUS.
 
+6.6 Conflicts
+-------------
+
+Where two requests can meet on one address or resource, the outcome is as
+listed below. Packets are carried out in the order in which they are
+accepted, so the order between two packets is always the stream's order.
+
+.. table:: Conflicts at the strip ports
+
+   ==========================================  ===========================================
+   Case                                        Outcome
+   ==========================================  ===========================================
+   TABLE_WRITE or SEED_WRITE while running     refused with BUSY, table and seed unchanged
+   PATTERN or COMMIT while running             refused with BUSY, no word written
+   PATTERN into a slot that lanes read         not possible: PATTERN always writes the
+                                               write slot, which no lane reads
+   PATTERN right after COMMIT                  held by scn_ready for two cycles
+                                               (section 6.1), then written
+   RUN start while running, or stop while      no effect, answered OK
+   stopped
+   DRIFT_VEL or DRIFT_COL in the cycle of a    both act. The commit changes the window at
+   segment commit                              its edge, the drift command at a + 3. The
+                                               order between them is free, because the
+                                               lanes see both through the same broadcast
+                                               register
+   DRIFT_COL and an advance of X at one edge   the load wins, and X does not advance at
+                                               that edge
+   ELEM_WRITE while the lane serves that       the lane uses the old offsets in that cycle
+   element                                     and the new ones from the element's next
+                                               turn
+   UNDERRUN_CLR and a clamped read at one      the bit stays set
+   edge
+   A packet in the cycles of a reset           no transfer: scn_ready is low (section 3).
+                                               A configuration in flight when reset is
+                                               asserted is lost without a reply
+   A generator point after a stop              dropped; the unfinished segment is not
+                                               committed
+   ==========================================  ===========================================
+
 7 Partition ports
 =================
 
