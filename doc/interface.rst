@@ -140,7 +140,8 @@ word that holds the register's value.
    0x00    OK            the packet was carried out
    0x01    UNKNOWN       the opcode is not listed
    0x02    BUSY          TABLE_WRITE, SEED_WRITE, PATTERN or COMMIT while the
-                         generator runs
+                         generator runs; PATTERN or COMMIT while the window
+                         lags (section 6.1)
    0x03    RANGE         ELEM_WRITE with an element of ELEMENTS or more or a
                          row offset above 11,520; READ of an unlisted address
    ======  ============  =====================================================
@@ -192,6 +193,17 @@ A segment is committed at the edge after its last word enters the broadcast
 register, whether the word came from the generator or from a PATTERN packet
 followed by COMMIT. A commit therefore reaches the lanes after the words of
 its segment have been written.
+
+The lanes read the two segments of the readable window. Its upper slot
+(the window top) is the newest committed slot, except when three segments
+are committed and the drift row position Y still lies in the oldest of them.
+The window is then the oldest and the middle segment, because every element
+still needs those rows (offsets are 0 to 45 rows). The top tracks this with
+the number of commits less the number of 48-row boundaries that Y has crossed
+since the last start or reset: at 3 the window lags. While the window lags,
+the write slot is the slot that Y lies in, so PATTERN and COMMIT are refused
+with BUSY until Y crosses into the next segment. The generator never writes
+that slot then, because its next segment is granted only when Y crosses.
 
 The lanes act on a window that is three edges old. To keep a lane from
 reading the new write slot in the cycle that a PATTERN word is written into
@@ -266,10 +278,11 @@ For element e with offsets (row_e, col_e) and broadcast positions (Y, X) in
 - column position q = (X + col_e) mod 16,384, c = q div 256, fc = q mod 256;
 - c1 = (c + 1) mod 64 and r1 = (r + 1) mod 144.
 
-The committed rows are the 96 rows of the newest slot and the slot before it.
+The committed rows are the 96 rows of the window top (dr_newest) and the slot
+before it.
 If r and r1 are both committed, the four points P00 = (r, c), P01 = (r, c1),
 P10 = (r1, c) and P11 = (r1, c1) are read. Otherwise, with R the last row of
-the newest slot (48 x newest + 47), r is set to R - 1, r1 to R and fr to 256,
+the window top (48 x top + 47), r is set to R - 1, r1 to R and fr to 256,
 and the instance's underrun bit is set.
 
 The coefficient is, for I and for Q alike,
@@ -299,8 +312,8 @@ accepted, so the order between two packets is always the stream's order.
    ==========================================  ===========================================
    TABLE_WRITE or SEED_WRITE while running     refused with BUSY, table and seed unchanged
    PATTERN or COMMIT while running             refused with BUSY, no word written
-   PATTERN into a slot that lanes read         not possible: PATTERN always writes the
-                                               write slot, which no lane reads
+   PATTERN into a slot that lanes read         refused with BUSY: the write slot is read
+                                               only while the window lags
    PATTERN right after COMMIT                  held by scn_ready for two cycles
                                                (section 6.1), then written
    RUN start while running, or stop while      no effect, answered OK
@@ -371,7 +384,7 @@ partition next to its pin.
    dr_valid        in     1      window readable
    dr_row          in     16     row position Y, 8.8 format
    dr_col          in     14     column position X, 6.8 format
-   dr_newest       in     2      newest committed slot
+   dr_newest       in     2      window top: upper slot of the readable window
    icfg_valid      in     1      element table write
    icfg_inst       in     2      instance addressed
    icfg_elem       in     5      element (31 clears the underrun bit)

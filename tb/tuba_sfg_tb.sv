@@ -60,22 +60,29 @@ module tuba_sfg_tb;
     localparam int LANE_DEPTH        = 8;
     localparam int MODEL_LAG         = INGRESS_DEPTH - DRIFT_DEPTH + BROADCAST_DEPTH + LANE_DEPTH;
     localparam int RESET_MIN         = 16;
-    localparam int READY_AFTER_RESET = 8;
     localparam int PARTITION_RESET   = 3;
-    localparam int RESET_ENTRY_DEPTH = 3;
 
-    // Depths that the interface leaves open. Each one is a bound that the
+    // cycle counts of the top logic and interpolator chapters
+    localparam int READY_AFTER_RESET = 3;   // first edge sampling rst_n high to scn_ready high
+    localparam int COEF_RESET_DEPTH  = 3;   // rst_n sampled low to coefK_valid low
+    localparam int REPLY_DEPTH       = 3;   // accepted to the earliest reply transfer
+    localparam int ELEMENT_DEPTH     = 13;  // ELEM_WRITE accepted to the first coefficient with it
+    localparam int COMMIT_DEPTH      = 3;   // COMMIT accepted to the window change
+    localparam int START_DEPTH       = 3;   // RUN start accepted to the window clear
+    localparam int CLEAR_DEPTH       = 6;   // UNDERRUN_CLR accepted to the bit clear of instance 0
+    localparam int UNDERRUN_DEPTH    = 7;   // model edge of a clamped read to its bit set
+    localparam int STATUS_DEPTH      = 2;   // underrun bit to STATUS
+
+    // Depths that the specification leaves open. Each one is a bound that the
     // design must meet, and the bench accepts any cycle within it.
     localparam int ELEMENT_SETTLE    = 32;          // release to first checked element index
-    localparam int ICFG_DEPTH_MAX    = 48;          // ELEM_WRITE accepted to lane
-    localparam int CONTROL_DEPTH_MAX = 48;          // RUN, COMMIT, UNDERRUN_CLR accepted to effect
     localparam int SEGMENT_MIN       = 8192 - 64;   // grant or previous commit to commit
     localparam int GRANT_TO_COMMIT   = 8192 + 512;  // grant or previous commit to commit
     localparam int REPLY_QUEUE_MAX   = 64;          // packets taken while replies are held
     localparam int REPLY_WAIT_MAX    = 4000;
-    localparam int READ_SLACK        = 2;
+    localparam int READ_SLACK        = 2;           // reply to the evaluation of its value
+    localparam int SETTLE_CYCLES     = 48;          // wait of the sequences after a write
     localparam int CYCLE_OFFSET_MAX  = 8;           // release to CYCLE = 0
-    localparam int UNDERRUN_DELAY    = 16;          // clamped read to sticky bit visible
     localparam int HISTORY           = 4096;
     localparam int ERROR_LIMIT       = 20;
 
@@ -282,6 +289,22 @@ module tuba_sfg_tb;
         end
     endfunction
 
+    function automatic void shadow_read_word(int slot, int bank, int address, output logic [127:0] data,
+                                             output logic [3:0] known);
+        int row;
+        int column;
+        data  = '0;
+        known = '0;
+        if (address >= 192)
+            return;
+        for (int point = 0; point < 4; point++) begin
+            row    = 8 * (address % 6) + 2 * point + bank / 2;
+            column = 2 * (address / 6) + bank % 2;
+            data[32 * point +: 32] = shadow_point[slot * SEGMENT_POINTS + row * COLUMNS + column];
+            known[point]           = shadow_known[slot * SEGMENT_POINTS + row * COLUMNS + column];
+        end
+    endfunction
+
     // word address and bank to the four points of a word
     function automatic void shadow_write_word(int slot, int bank, int address, logic [127:0] data, bit known);
         int row;
@@ -413,6 +436,8 @@ module tuba_sfg_tb;
         longint      commits_high;
         bit          count_zero_low;
         bit          count_zero_high;
+        bit          underrun         [INSTANCES];
+        bit          underrun_unknown [INSTANCES];
     } snapshot_t;
 
     window_t         window;
@@ -439,8 +464,6 @@ module tuba_sfg_tb;
     longint          last_commit;
     longint          last_commit_low;
     longint          high_streak;
-    int              commit_depth;
-    int              clear_depth;
 
     // generator as seen through the window
     bit              generator_running;
@@ -467,10 +490,11 @@ module tuba_sfg_tb;
 
     // underrun tracking in model edges
     longint          underrun_clear_accept;
-    longint          underrun_clear_done;
-    longint          underrun_clear_open;
     longint          underrun_definite_first [INSTANCES];
     longint          underrun_any_first      [INSTANCES];
+    bit              underrun_bit            [INSTANCES];
+    bit              underrun_unknown        [INSTANCES];
+    longint          underrun_clears         [$];
     longint          clamp_count;
 
     // packet-order state
@@ -577,8 +601,11 @@ module tuba_sfg_tb;
             underrun_any_first[lane]      = NEVER;
         end
         underrun_clear_accept = release_edge;
-        underrun_clear_done   = release_edge;
-        underrun_clear_open   = release_edge;
+        underrun_clears.delete();
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            underrun_bit[lane]     = 0;
+            underrun_unknown[lane] = 0;
+        end
         first_run_accept      = NEVER;
         run_flag              = 0;
         run_since_reset       = 0;
@@ -607,22 +634,8 @@ module tuba_sfg_tb;
             event_model_data = packet_events[0].model_data;
             event_segment = -1;
             void'(packet_events.pop_front());
-            if (event_kind == EVENT_COMMIT && commit_depth >= 0) begin
-                event_earliest = event_accept + commit_depth;
-                event_latest   = event_earliest;
-            end
-            else if (event_kind == EVENT_CLEAR && clear_depth >= 0) begin
-                event_earliest = event_accept + clear_depth;
-                event_latest   = event_earliest;
-            end
-            else begin
-                event_earliest = event_accept + 1;
-                event_latest   = event_accept + CONTROL_DEPTH_MAX;
-            end
-            if (event_earliest <= last_resolution)
-                event_earliest = last_resolution + 1;
-            if (event_latest < event_earliest)
-                event_latest = event_earliest;
+            event_earliest = event_accept + (event_kind == EVENT_COMMIT ? COMMIT_DEPTH : START_DEPTH);
+            event_latest   = event_earliest;
             return;
         end
         if (!generator_running || generator_grant == NEVER)
@@ -656,20 +669,12 @@ module tuba_sfg_tb;
                 generator_grant     = (generator_segment <= 2) ? generator_start : NEVER;
                 generator_grant_low = (generator_segment <= 2) ? generator_start_low : NEVER;
             end
-            else if (observed && commit_depth < 0) begin
-                commit_depth = int'(model_edge - event_accept);
-                $display("NOTE commit packet takes effect %0d edges after it is accepted", commit_depth);
-            end
         end
         else if (event_kind == EVENT_CLEAR) begin
             window      = window_clear(window);
             y_position  = 0;
             y_unwrapped = 0;
             x_position  = 0;
-            if (observed && clear_depth < 0) begin
-                clear_depth = int'(model_edge - event_accept);
-                $display("NOTE start takes effect %0d edges after it is accepted", clear_depth);
-            end
             if (stop_epoch < event_epoch) begin
                 generator_running    = 1;
                 generator_model_data = event_model_data;
@@ -902,10 +907,26 @@ module tuba_sfg_tb;
                     $display("NOTE first clamped read of instance %0d at edge %0d: element %0d, Y %0d, offset %0d, newest slot %0d",
                              lane, output_edge, element[lane], y8, offset_row[lane][element[lane]], use_high ? high.newest : low.newest);
                 end
-                if (all_clamp && model_edge > underrun_clear_done && underrun_definite_first[lane] == NEVER)
+                if (all_clamp && underrun_definite_first[lane] == NEVER)
                     underrun_definite_first[lane] = model_edge;
             end
+
+            // The clear of instance k and a clamped read meet on the bit at model
+            // edge accept - 1 + k, and the read wins.
+            foreach (underrun_clears[index])
+                if (underrun_clears[index] + CLEAR_DEPTH + lane - UNDERRUN_DEPTH == model_edge) begin
+                    underrun_bit[lane]     = 0;
+                    underrun_unknown[lane] = 0;
+                end
+            if (any_clamp && all_clamp)
+                underrun_bit[lane] = 1;
+            else if (any_clamp && !underrun_bit[lane])
+                underrun_unknown[lane] = 1;
+            snapshot.underrun[lane]         = underrun_bit[lane];
+            snapshot.underrun_unknown[lane] = underrun_unknown[lane];
         end
+        while (underrun_clears.size() > 0 && underrun_clears[0] + CLEAR_DEPTH + INSTANCES - UNDERRUN_DEPTH < model_edge)
+            void'(underrun_clears.pop_front());
 
         // broadcast step measurement
         if (measure_active && output_edge > measure_accept)
@@ -976,14 +997,6 @@ module tuba_sfg_tb;
     longint      first_run_accept;
     longint      dropped_reads;
 
-    function automatic bit underrun_may(int lane, longint reply);
-        return underrun_any_first[lane] <= reply || reply <= underrun_clear_open;
-    endfunction
-
-    function automatic bit underrun_must(int lane, longint accept);
-        return underrun_definite_first[lane] + UNDERRUN_DELAY <= accept;
-    endfunction
-
     function automatic void evaluate_read(read_check_t check);
         bit     found;
         longint first;
@@ -994,8 +1007,8 @@ module tuba_sfg_tb;
         bit     bit_value;
 
         checked_registers++;
-        first = check.accept - READ_SLACK;
-        last  = check.reply + READ_SLACK;
+        first = check.accept;
+        last  = check.accept;
         found = 0;
         case (check.address)
             REG_ID: begin
@@ -1026,18 +1039,19 @@ module tuba_sfg_tb;
                                    history[int'(check.accept % HISTORY)].status_low));
                 if (check.value[31:12] != 0)
                     fail($sformatf("STATUS read %h has unnamed bits set", check.value));
-                for (int lane = 0; lane < INSTANCES; lane++) begin
-                    bit_value = check.value[8 + lane];
-                    if (bit_value && !underrun_may(lane, check.reply))
-                        fail($sformatf("STATUS underrun bit of instance %0d set with no clamped read", lane));
-                    if (!bit_value && underrun_must(lane, check.accept))
-                        fail($sformatf("STATUS underrun bit of instance %0d clear after a clamped read at model edge %0d",
-                                       lane, underrun_definite_first[lane]));
-                end
+                // underrun bits as left by the reads of edge a - 9
+                index = int'((check.accept - UNDERRUN_DEPTH - STATUS_DEPTH) % HISTORY);
+                if (history[index].valid && history[index].edge_number == check.accept - UNDERRUN_DEPTH - STATUS_DEPTH)
+                    for (int lane = 0; lane < INSTANCES; lane++) begin
+                        bit_value = check.value[8 + lane];
+                        if (!history[index].underrun_unknown[lane] && bit_value != history[index].underrun[lane])
+                            fail($sformatf("STATUS underrun bit of instance %0d is %0d at edge %0d, expected %0d",
+                                           lane, bit_value, check.accept, history[index].underrun[lane]));
+                    end
             end
             REG_CYCLE: begin
                 low  = check.accept - longint'(check.value);
-                high = check.reply - longint'(check.value);
+                high = low;
                 if (low > cycle_base_low)
                     cycle_base_low = low;
                 if (high < cycle_base_high)
@@ -1071,8 +1085,9 @@ module tuba_sfg_tb;
                 if (!run_since_reset && check.value != 0)
                     fail($sformatf("SEGMENT_PERIOD %0d before any segment started", check.value));
             end
+            // the broadcast register holds the position of the edge before
             REG_ROW_POSITION, REG_COLUMN_POSITION: begin
-                for (longint edge_number = first; edge_number <= last; edge_number++) begin
+                for (longint edge_number = first - 1; edge_number <= last - 1; edge_number++) begin
                     index = int'(edge_number % HISTORY);
                     if (!history[index].valid || history[index].edge_number != edge_number)
                         continue;
@@ -1103,16 +1118,30 @@ module tuba_sfg_tb;
     typedef struct {
         logic [63:0] beat [3];
         int          beats;
+        int          reset_delay;
     } packet_t;
 
     typedef struct {
-        longint accept;
-        int     slot;
-        int     bank;
-        int     address;
+        longint       accept;
+        int           slot;
+        int           bank;
+        int           address;
+        logic [127:0] old_data;
+        logic [3:0]   old_known;
     } pattern_record_t;
 
     pattern_record_t pattern_log [$];
+
+    function automatic void restore_point(pattern_record_t record, int point);
+        int row;
+        int column;
+        if (record.address >= 192)
+            return;
+        row    = 8 * (record.address % 6) + 2 * point + record.bank / 2;
+        column = 2 * (record.address / 6) + record.bank % 2;
+        shadow_point[record.slot * SEGMENT_POINTS + row * COLUMNS + column] = record.old_data[32 * point +: 32];
+        shadow_known[record.slot * SEGMENT_POINTS + row * COLUMNS + column] = record.old_known[point];
+    endfunction
 
     function automatic void expect_reply(logic [7:0] opcode, logic [7:0] tag, logic [7:0] status, int words,
                                          int address, longint accept);
@@ -1222,14 +1251,13 @@ module tuba_sfg_tb;
                     pending_active[lane][element] = 1;
                     pending_row[lane][element]    = row;
                     pending_column[lane][element] = column;
-                    pending_first[lane][element]  = accept + 1 + LANE_DEPTH;
-                    pending_last[lane][element]   = accept + ICFG_DEPTH_MAX + LANE_DEPTH;
+                    pending_first[lane][element]  = accept + ELEMENT_DEPTH;
+                    pending_last[lane][element]   = accept + ELEMENT_DEPTH - 1;
                 end
             end
             OP_UNDERRUN_CLR: begin
                 underrun_clear_accept = accept;
-                underrun_clear_done   = accept + CONTROL_DEPTH_MAX;
-                underrun_clear_open   = accept + CONTROL_DEPTH_MAX + UNDERRUN_DELAY;
+                underrun_clears.push_back(accept);
                 for (int index = 0; index < INSTANCES; index++) begin
                     underrun_definite_first[index] = NEVER;
                     underrun_any_first[index]      = NEVER;
@@ -1240,6 +1268,8 @@ module tuba_sfg_tb;
                     status = STATUS_BUSY;
                 else begin
                     data           = {packet.beat[2], packet.beat[1]};
+                    shadow_read_word(packet_write_slot, int'(header[9:8]), int'(header[7:0]),
+                                     record.old_data, record.old_known);
                     shadow_write_word(packet_write_slot, int'(header[9:8]), int'(header[7:0]), data, 1);
                     record.accept  = accept;
                     record.slot    = packet_write_slot;
@@ -1251,6 +1281,7 @@ module tuba_sfg_tb;
                 end
             end
             OP_COMMIT: begin
+                last_commit_accept = accept;
                 if (run_flag)
                     status = STATUS_BUSY;
                 else begin
@@ -1263,6 +1294,7 @@ module tuba_sfg_tb;
                 end
             end
             OP_READ: begin
+                last_read_accept = accept;
                 if (header[7:0] <= 8'h08)
                     words = 1;
                 else
@@ -1286,6 +1318,10 @@ module tuba_sfg_tb;
     logic [7:0]  next_tag;
 
     int          reset_request;
+    longint      reset_at_drive;
+    int          reset_marked_cycles;
+    bit          present_lost_beat;
+    longint      lost_beats;
     longint      reset_low_edge;
     longint      reset_high_edge;
     bit          reset_seen;
@@ -1294,6 +1330,9 @@ module tuba_sfg_tb;
     logic [31:0] reply_waiting_data;
 
     bit          ready_seen;
+    int          ready_streak;
+    longint      last_read_accept;
+    longint      last_commit_accept;
     bit          elem_locked;
     logic [31:0] capture_value [INSTANCES][32];
     bit          capture_seen  [INSTANCES][32];
@@ -1313,6 +1352,8 @@ module tuba_sfg_tb;
         end
         expected = reply_queue.pop_front();
         checked_replies++;
+        if (reply_edge < expected.accept + REPLY_DEPTH)
+            fail($sformatf("reply %h at edge %0d for a packet accepted at %0d", word, reply_edge, expected.accept));
         if (!expected.is_value) begin
             if (word !== expected.word)
                 fail($sformatf("reply %h, expected %h (opcode, tag, status, words)", word, expected.word));
@@ -1340,17 +1381,18 @@ module tuba_sfg_tb;
         if (!reset_seen)
             return;
 
-        quiet = (t >= reset_low_edge + RESET_ENTRY_DEPTH) && (t <= reset_high_edge + PARTITION_RESET - 1);
+        quiet = (t >= reset_low_edge) && (t <= reset_high_edge + PARTITION_RESET - 1);
         if (quiet) begin
             if (scn_ready !== 1'b0)
                 fail("scn_ready high during reset");
             if (rpl_valid !== 1'b0)
                 fail("rpl_valid high during reset");
-            for (int lane = 0; lane < INSTANCES; lane++)
-                if (coef_valid[lane] !== 1'b0)
-                    fail($sformatf("coef%0d_valid high during reset", lane));
+            if (t >= reset_low_edge + COEF_RESET_DEPTH)
+                for (int lane = 0; lane < INSTANCES; lane++)
+                    if (coef_valid[lane] !== 1'b0)
+                        fail($sformatf("coef%0d_valid high during reset", lane));
         end
-        if (!replies_flushed && t >= reset_low_edge + RESET_ENTRY_DEPTH) begin
+        if (!replies_flushed && t >= reset_low_edge) begin
             dropped_reads += read_checks.size();
             reply_queue.delete();
             read_checks.delete();
@@ -1362,6 +1404,12 @@ module tuba_sfg_tb;
         if (t == reset_high_edge + READY_AFTER_RESET && !ready_seen)
             fail($sformatf("scn_ready still low %0d edges after the first edge that sampled rst_n high (edge %0d)",
                            READY_AFTER_RESET, reset_high_edge));
+
+        // With rpl_ready high the reply queue fills only by READ bursts, and a
+        // COMMIT holds scn_ready low for two cycles after it is decoded.
+        if (rst_n && ready_streak >= 8 && t >= reset_high_edge + READY_AFTER_RESET && t >= last_read_accept + 8 &&
+            !(t > last_commit_accept && t <= last_commit_accept + 3) && scn_ready !== 1'b1)
+            fail("scn_ready low while rpl_ready has been high for 8 cycles");
 
         // reply held by the bench must stay
         if (reply_waiting && rst_n && (rpl_valid !== 1'b1 || rpl_data !== reply_waiting_data))
@@ -1403,11 +1451,13 @@ module tuba_sfg_tb;
                                    {coef_i[lane], coef_q[lane]}, capture_value[lane][coef_elem[lane]]));
                 capture_checks++;
             end
+        // The model runs MODEL_LAG edges behind the outputs, so a commit inside
+        // the design is taken from the first coefficients that depend on it.
         if (model_active && rst_n && t - MODEL_LAG >= model_start) begin
             model_step(t - MODEL_LAG, t);
             evaluate_reads(t - MODEL_LAG);
         end
-        else if (t >= reset_low_edge + RESET_ENTRY_DEPTH)
+        else if (t >= reset_low_edge + COEF_RESET_DEPTH)
             for (int lane = 0; lane < INSTANCES; lane++)
                 if (coef_valid[lane] !== 1'b0)
                     fail($sformatf("coef%0d_valid high before two segments are committed", lane));
@@ -1416,7 +1466,7 @@ module tuba_sfg_tb;
     // inputs for edge t + 1
     task automatic drive_inputs(longint t);
         // reset
-        if (reset_request > 0 && rst_n) begin
+        if (reset_request > 0 && rst_n && t >= reset_at_drive) begin
             rst_n           = 1'b0;
             reset_low_edge  = t + 1;
             reset_high_edge = NEVER;
@@ -1428,10 +1478,12 @@ module tuba_sfg_tb;
             transmit_beat   = 0;
             scn_valid       = 1'b0;
             scenario_taken  = 0;
-            foreach (pattern_log[index])
-                if (pattern_log[index].accept >= t - 16)
-                    shadow_write_word(pattern_log[index].slot, pattern_log[index].bank,
-                                      pattern_log[index].address, '0, 0);
+            reset_at_drive  = 0;
+            // A word accepted at l - 2 is written and one accepted at l - 1 is dropped.
+            for (int index = pattern_log.size() - 1; index >= 0; index--)
+                if (pattern_log[index].accept >= reset_low_edge - 1)
+                    for (int point = 0; point < 4; point++)
+                        restore_point(pattern_log[index], point);
             if (generator_running)
                 shadow_forget(window.write_slot);
         end
@@ -1459,22 +1511,36 @@ module tuba_sfg_tb;
         end
         if (!scn_valid)
             scn_data = {random_word(), random_word()};
+        if (!rst_n && present_lost_beat && t + 1 == reset_low_edge) begin
+            scn_valid = 1'b1;
+            scn_data  = {OP_READ, 8'hee, 48'h0};
+        end
 
         // reply stream
         if (reply_hold)
             rpl_ready = 1'b0;
         else
             rpl_ready = random_range(0, 99) < ready_percent;
+        ready_streak = rpl_ready ? ready_streak + 1 : 0;
     endtask
 
     // transfers at edge t + 1
     task automatic sample_transfers(longint t);
-        if (scn_valid && scn_ready) begin
+        if (scn_valid && scn_ready && !rst_n) begin
+            // taken at the first edge that samples rst_n low, so lost
+            scenario_taken = 1;
+            lost_beats++;
+        end
+        else if (scn_valid && scn_ready) begin
             scenario_taken = 1;
             transmit_beat++;
             if (transmit_beat == transmit_queue[0].beats) begin
                 accepted_packets++;
                 last_accept_edge = t + 1;
+                if (transmit_queue[0].reset_delay > 0) begin
+                    reset_at_drive = t + transmit_queue[0].reset_delay;
+                    reset_request  = reset_marked_cycles;
+                end
                 process_packet(transmit_queue[0], t + 1);
                 void'(transmit_queue.pop_front());
                 transmit_beat = 0;
@@ -1520,6 +1586,7 @@ module tuba_sfg_tb;
         packet.beat[1] = beat1;
         packet.beat[2] = beat2;
         packet.beats   = beats;
+        packet.reset_delay = 0;
         transmit_queue.push_back(packet);
     endfunction
 
@@ -1656,7 +1723,7 @@ module tuba_sfg_tb;
     task automatic commit_slot();
         send_commit();
         wait_sent();
-        wait_cycles(CONTROL_DEPTH_MAX + MODEL_LAG + 8);
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG + 8);
     endtask
 
     task automatic read_all_registers();
@@ -1710,8 +1777,8 @@ module tuba_sfg_tb;
             wait_cycles(MODEL_LAG + 2 * READ_SLACK + 4);
         $display("checked coefficients %0d, invalid cycles checked %0d, coefficients on unknown data %0d",
                  checked_coefficients, checked_invalid, unknown_coefficients);
-        $display("checked reply words %0d (error replies %0d), register values %0d, clamped reads %0d, reads dropped by reset %0d",
-                 checked_replies, error_replies, checked_registers, clamp_count, dropped_reads);
+        $display("checked reply words %0d (error replies %0d), register values %0d, clamped reads %0d, reads dropped by reset %0d, beats lost to reset %0d",
+                 checked_replies, error_replies, checked_registers, clamp_count, dropped_reads, lost_beats);
         if (reply_queue.size() > 0)
             fail($sformatf("%0d reply words never arrived", reply_queue.size()));
         if (checked_coefficients < minimum_checks)
@@ -1903,6 +1970,15 @@ module tuba_sfg_tb;
         read_all_registers();
         wait_idle();
         require(window.total >= 3, "third segment never committed");
+
+        // Y held inside segment 1: segment 3 is committed and segment 4 never granted
+        send_drift_velocity(0, -1);
+        wait_cycles(20000);
+        send_read(REG_COMMITS);
+        send_read(REG_STATUS);
+        send_read(REG_ROW_POSITION);
+        wait_idle();
+        require(window.total == 4, "four commits expected with Y held in segment 1");
         finish_run();
     endtask
 
@@ -1951,7 +2027,7 @@ module tuba_sfg_tb;
                 send_element(lane, element, row * 256, column * 256);
             end
         wait_idle();
-        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
         send_read(REG_STATUS);
         send_read(REG_COMMITS);
         wait_cycles(400);
@@ -1986,12 +2062,12 @@ module tuba_sfg_tb;
                              (column * 256 - int'(x_position >> 16) + COLUMN_SPAN) % COLUMN_SPAN);
             end
         wait_idle();
-        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
         for (int index = 0; index < 16; index++)
             send_pattern(bank[index], address[index], random_data());
         send_commit();
         wait_sent();
-        wait_cycles(CONTROL_DEPTH_MAX + MODEL_LAG + 8 * elements);
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG + 8 * elements);
         send_read(REG_STATUS);
         wait_idle();
         require(window.total == 4, "four commits expected");
@@ -2063,7 +2139,7 @@ module tuba_sfg_tb;
         send_read(REG_ELEMENTS);
         send_read(REG_STATUS);
         wait_idle();
-        wait_cycles(3 * elements + ICFG_DEPTH_MAX + 100);
+        wait_cycles(3 * elements + SETTLE_CYCLES + 100);
 
         send_pattern(0, 0, random_data());
         read_all_registers();
@@ -2127,7 +2203,7 @@ module tuba_sfg_tb;
             send_drift_column(longint'(random_word() % 32'h4000_0000));
             send_read(REG_COLUMN_POSITION);
             wait_sent();
-            wait_cycles(ICFG_DEPTH_MAX + 2 * elements);
+            wait_cycles(SETTLE_CYCLES + 2 * elements);
             if (round == 3) begin
                 reply_hold = 1;
                 read_all_registers();
@@ -2144,8 +2220,6 @@ module tuba_sfg_tb;
     // Run: reset in mid-traffic
     // ========================================================================
     task automatic run_reset_traffic();
-        int cycles;
-
         minimum_checks = 6000;
         start_run(20);
         fill_slot();
@@ -2176,15 +2250,25 @@ module tuba_sfg_tb;
                          random_range(0, 16383));
             send_drift_velocity(random_range(0, 90000), random_range(-9000, 9000));
         end
-        wait_cycles(random_range(40, 300));
-        cycles = RESET_MIN + random_range(0, 6);
-        begin_reset(cycles);
+        // The last packet rewrites the word of point (0, 0) of slot 0. Reset
+        // follows one edge after it (the word is dropped) for odd seeds and two
+        // edges after it (the word is written) for even ones, and a READ beat is
+        // offered at the first edge of reset, where it is lost.
+        send_pattern(0, 0, random_data());
+        transmit_queue[$].reset_delay = (seed % 2 == 1) ? 1 : 2;
+        reset_marked_cycles = RESET_MIN + random_range(0, 6);
+        present_lost_beat   = 1;
+        while (rst_n)
+            @(negedge core_clk);
+        present_lost_beat   = 0;
         send_drift_velocity(61000, -47000);
         send_read(REG_STATUS);
         send_read(REG_ELEMENTS);
         end_reset();
         gap_percent = 0;
         wait_idle();
+
+        require(lost_beats == 1, "no beat offered at the first edge of reset");
 
         // everything but the SRAM contents is cleared
         read_all_registers();
@@ -2241,11 +2325,11 @@ module tuba_sfg_tb;
         // was a bank 0 word, then clear.
         place_elements(int'(96 * 256 - (y_position >> 16)) + 64, int'(96 * 256 - (y_position >> 16)) + 2000, 41);
         wait_idle();
-        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
         send_read(REG_STATUS);
         send_underrun_clear();
         wait_idle();
-        wait_cycles(2 * CONTROL_DEPTH_MAX + UNDERRUN_DELAY);
+        wait_cycles(2 * SETTLE_CYCLES + 16);
         send_read(REG_STATUS);
         wait_cycles(500);
         send_read(REG_STATUS);
@@ -2353,7 +2437,7 @@ module tuba_sfg_tb;
         send_drift_velocity(98000, 20000);
         place_elements(128, ROW_OFFSET_MAX, 505);
         wait_idle();
-        wait_cycles(ICFG_DEPTH_MAX + 3 * elements);
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
         send_run(1);
         wait_idle();
         wait_cycles(100);
@@ -2389,6 +2473,13 @@ module tuba_sfg_tb;
         junk_bits            = 0;
         next_tag             = 8'h00;
         reset_request        = 0;
+        reset_at_drive       = 0;
+        ready_streak         = 0;
+        last_read_accept     = 0;
+        last_commit_accept   = -10;
+        reset_marked_cycles  = RESET_MIN;
+        present_lost_beat    = 0;
+        lost_beats           = 0;
         reset_low_edge       = NEVER;
         reset_high_edge      = NEVER;
         reset_seen           = 0;
@@ -2399,8 +2490,6 @@ module tuba_sfg_tb;
         elements_known       = 0;
         model_active         = 0;
         model_start          = NEVER;
-        commit_depth         = -1;
-        clear_depth          = -1;
         measure_active       = 0;
         capture_mode         = 0;
         capture_checks       = 0;

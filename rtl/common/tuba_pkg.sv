@@ -4,6 +4,6 @@
 package tuba_pkg;
 
     // array elements served by one interpolator (12 to 24)
-    localparam int ELEMENTS = 12;
+    localparam int ELEMENTS = 24;
 
 endpackage

@@ -10,6 +10,7 @@ module sfg_parser
 
     input  logic         beat_valid,
     input  logic [63:0]  beat_data,
+    input  logic         lagging,
 
     output logic         run,
     output logic         start,
@@ -86,7 +87,7 @@ module sfg_parser
     always_ff @(posedge clk) begin
         if (header && opcode == PATTERN) begin
             pattern_tag     <= tag;
-            pattern_refused <= run;
+            pattern_refused <= run | lagging;
             pattern_bank    <= beat_data[9:8];
             pattern_address <= beat_data[7:0];
         end
@@ -134,7 +135,7 @@ module sfg_parser
             element_write  <= header & (opcode == ELEM_WRITE) & element_legal;
             underrun_clear <= header & (opcode == UNDERRUN_CLR);
             pattern_valid  <= beat_valid & (pattern_beat == 2'd1) & ~pattern_refused;
-            commit         <= header & (opcode == COMMIT) & ~run;
+            commit         <= header & (opcode == COMMIT) & ~run & ~lagging;
         end
     end
 
@@ -181,7 +182,8 @@ module sfg_parser
     always_comb begin
         case (opcode)
             DRIFT_VEL, DRIFT_COL, RUN, UNDERRUN_CLR: status = OK;
-            TABLE_WRITE, SEED_WRITE, PATTERN, COMMIT: status = run ? BUSY : OK;
+            TABLE_WRITE, SEED_WRITE: status = run ? BUSY : OK;
+            PATTERN, COMMIT        : status = (run | lagging) ? BUSY : OK;
             ELEM_WRITE : status = element_legal ? OK : RANGE;
             READ       : status = read_known ? OK : RANGE;
             default    : status = UNKNOWN;

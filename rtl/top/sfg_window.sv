@@ -17,6 +17,8 @@ module sfg_window (
     output logic [1:0] newest_slot,
     output logic [1:0] committed,
     output logic       readable,
+    output logic       lagging,
+    output logic [1:0] window_top,
 
     output logic       points_open,
     output logic       gen_go
@@ -38,6 +40,30 @@ module sfg_window (
             readable    <= committed != 2'd0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Readable window
+    // ------------------------------------------------------------------------
+    // lead counts commits less the segment boundaries that the drift row
+    // position has crossed. At 3 the drift still lies in the oldest of the
+    // three stored segments, whose slot is also the write slot, so the lanes
+    // are given the two older segments and the write slot stays closed to
+    // PATTERN and COMMIT until the drift moves on. lead stops at -4 when the
+    // drift runs ahead of the window.
+    logic signed [3:0] lead;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || window_clear) begin
+            lead <= 4'sd0;
+        end else if (window_commit && !boundary_crossed) begin
+            lead <= lead + 4'sd1;
+        end else if (boundary_crossed && !window_commit && lead != -4'sd4) begin
+            lead <= lead - 4'sd1;
+        end
+    end
+
+    assign lagging    = lead == 4'sd3;
+    assign window_top = !lagging ? newest_slot : (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
 
     // ------------------------------------------------------------------------
     // Settling after RUN

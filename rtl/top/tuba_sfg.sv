@@ -55,6 +55,8 @@ module tuba_sfg (
     // ------------------------------------------------------------------------
     logic        reply_space;
     logic        commit;
+    logic        lagging;
+    logic [1:0]  window_top;
     logic        beat_valid;
     logic [63:0] beat_data;
     logic [1:0]  push_count;
@@ -115,6 +117,7 @@ module tuba_sfg (
         .scan_en         (scan_en),
         .beat_valid      (beat_valid),
         .beat_data       (beat_data),
+        .lagging         (lagging),
         .run             (run),
         .start           (start),
         .stop            (stop),
@@ -197,6 +200,8 @@ module tuba_sfg (
         .newest_slot      (newest_slot),
         .committed        (committed),
         .readable         (readable),
+        .lagging          (lagging),
+        .window_top       (window_top),
         .points_open      (points_open),
         .gen_go           (gen_go)
     );
@@ -332,7 +337,7 @@ module tuba_sfg (
         .commit          (commit),
         .start           (start),
         .write_slot      (write_slot),
-        .newest_slot     (newest_slot),
+        .newest_slot     (window_top),
         .readable        (readable),
         .row_position    (row_position),
         .column_position (column_position),

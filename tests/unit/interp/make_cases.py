@@ -89,8 +89,8 @@ def build(seed):
     sequence.reset()
     offsets = [sequence.config(element, *sequence.random_offset()) for element in range(model.ELEMENTS)]
     offsets += [sequence.config(3, 0x3FFF, 0x3FFF, instance=1),
-                sequence.config(20, 0x1234, 0x0567),
-                sequence.config(16, 0x2345, 0x0678)]
+                sequence.config(model.ELEMENTS + 4, 0x1234, 0x0567),
+                sequence.config(model.ELEMENTS, 0x2345, 0x0678)]
     sequence.write_slot(0, offsets[:8])
     sequence.write_slot(1, offsets[8:])
 

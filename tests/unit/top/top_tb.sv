@@ -261,7 +261,7 @@ module top_tb;
         send('{header(8'h20, 8'h21, {6'd0, 2'd2, 3'd0, 5'd5, 4'd0, 14'd11520, 14'h1234})});
         a = accepted[0];
         send('{header(8'h20, 8'h22, {6'd0, 2'd1, 3'd0, 5'd5, 4'd0, 14'd11521, 14'h0})});
-        send('{header(8'h20, 8'h23, {6'd0, 2'd1, 3'd0, 5'd16, 4'd0, 14'd0, 14'h0})});
+        send('{header(8'h20, 8'h23, {6'd0, 2'd1, 3'd0, 5'(tuba_pkg::ELEMENTS), 4'd0, 14'd0, 14'h0})});
         expect_replies('{32'h2021_0000, 32'h2022_0300, 32'h2023_0300}, "ELEM_WRITE");
         check(elements.size() == 1, $sformatf("%0d element writes seen, 1 expected", elements.size()));
         if (elements.size() > 0) begin
