@@ -15,6 +15,32 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "rst_n"                      # last register of the top's reset pipeline at the pin
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name      = "*"                          # registered boundary: 65% of the period to the top
+modes     = ["func"]
+input_ns  = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name      = "*"                          # scan shift from the tester at 100 MHz
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/tuba_gen.func.sdc"]

@@ -1,0 +1,67 @@
+# ==============================================================================
+# tuba_gen.func.sdc : generator partition, functional mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+create_clock -name core_clk -period 889 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+# Scan shift is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The stores and the power-law table have a typical view only, so their
+# delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+set reset   [get_ports rst_n]
+set inputs  {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "rst_n"} {
+        lappend inputs $port
+    }
+}
+set outputs [all_outputs]
+
+# The timing model is written without drivers, because write_timing_model adds
+# the clock driver's delay to every arc.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 $outputs
+
+# ------------------------------------------------------------------------------
+# Configuration and segment point ports
+# ------------------------------------------------------------------------------
+# Every port is registered next to its pin. The top owns 65% of the period
+# (578 ps) from its configuration register and to its gain converter input.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set_input_delay  {*}$outside -max 578 $inputs
+set_input_delay  {*}$outside -min   0 $inputs
+set_output_delay {*}$outside -max 578 $outputs
+set_output_delay {*}$outside -min   0 $outputs
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+# The reset is not registered in the partition. The last register of the top's
+# reset pipeline sits at this pin, so the top keeps 200 ps (clock-to-output and
+# the pin buffer) and the reset tree inside gets the rest of the period.
+set_input_delay  {*}$outside -max 200 $reset
+set_input_delay  {*}$outside -min   0 $reset

@@ -1,0 +1,50 @@
+# ==============================================================================
+# tuba_interp.shift.sdc : interpolator partition, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+# Every scan flop takes its scan input in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The banks have a typical view only, so their delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+# The timing model is written without drivers, because write_timing_model adds
+# the clock driver's delay to every arc.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 $outputs
+
+# ------------------------------------------------------------------------------
+# Scan and data ports
+# ------------------------------------------------------------------------------
+# The tester drives and samples the strip at 100 MHz with 3 ns on each side.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set_input_delay  {*}$outside -max 3000 $inputs
+set_input_delay  {*}$outside -min    0 $inputs
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min    0 $outputs

@@ -1,0 +1,100 @@
+# ==============================================================================
+# scan.tcl : scan flop swap and chain stitching
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+# DFFHQN and SDFH share CLK, D and QN, so each flop is rebuilt as a scan flop
+# on the same nets, with its scan enable on the port and its scan input tied
+# to the enable until the chains are stitched.
+proc swap_scan_flops {} {
+    global plain_flop scan_flop
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $scan_flop]
+    set enable [[$block findBTerm scan_en] getNet]
+    set count  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $plain_flop} continue
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block $master $name]
+        dict for {pin net} $nets {
+            [$flop findITerm $pin] connect $net
+        }
+        [$flop findITerm SE] connect $enable
+        [$flop findITerm SI] connect $enable
+        incr count
+    }
+    puts "scan: $count flops swapped to $scan_flop"
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+# Flops are ordered in a serpentine over bands of 5 um across the short side
+# of the die, so that no link spans the die, and cut into equal chains, one
+# for each port index given. A chain ends on its scan_out port, which the RTL
+# ties low.
+proc stitch_scan_chains {chains} {
+    set count [llength $chains]
+    set block [ord::get_db_block]
+    set band_width [expr {5 * [$block getDbUnitsPerMicron]}]
+    set die   [$block getDieArea]
+    set wide  [expr {[$die dx] > [$die dy]}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::scan_flop} continue
+        lassign [$inst getLocation] x y
+        if {$wide} {
+            lassign [list $y $x] x y
+        }
+        set band [expr {$y / $band_width}]
+        set key  [expr {$band % 2 ? -$x : $x}]
+        lappend flops [list $band $key $inst]
+    }
+    set flops  [lsort -integer -index 1 $flops]
+    set flops  [lsort -integer -index 0 $flops]
+    set length [expr {([llength $flops] + $count - 1) / $count}]
+
+    foreach chain $chains {
+        set first   [expr {[lsearch $chains $chain] * $length}]
+        set members [lrange $flops $first [expr {$first + $length - 1}]]
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach member $members {
+            set flop [lindex $member 2]
+            set si   [$flop findITerm SI]
+            $si disconnect
+            $si connect $net
+            set output [$flop findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$flop getName]_scan"]
+                $output connect $net
+            }
+        }
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tie  [$port getNet]
+        $port disconnect
+        $port connect $net
+        remove_dangling $tie
+        puts "scan: chain $chain has [llength $members] flops"
+    }
+}
+
+proc remove_dangling {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 1} return
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}

@@ -1,0 +1,38 @@
+# ==============================================================================
+# setup.tcl : interpolator partition settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+set design       tuba_interp
+set rtl_files    [lsort [glob rtl/common/*.sv rtl/interp/*.sv]]
+set blackboxes   {}
+set keep_modules {}
+set clock_period 889
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_width        244.0
+set core_height       150.0
+set target_util       52
+set top_routing_layer M5
+set top_supply_layer  M5
+set macro_halo        {1.0 2.0}
+set pin_channel       6.0
+set pin_sides         {coef_* top * left}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density    0.55
+set scan_chains      {0 1}
+set max_displacement {27 27}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin       6

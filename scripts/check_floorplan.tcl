@@ -1,0 +1,349 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ==============================================================================
+
+set level $::env(LEVEL)
+set failures 0
+
+proc verdict {name problems {note ""}} {
+    global failures
+    if {[llength $problems] == 0} {
+        puts "floorplan $name: PASS $note"
+        return
+    }
+    incr failures
+    puts "floorplan $name: FAIL ([llength $problems]) $note"
+    foreach problem [lrange $problems 0 19] {
+        puts "    $problem"
+    }
+}
+
+proc stop {message} {
+    puts "floorplan FAIL: $message"
+    exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+if {[info exists ::env(CHECK_DB)]} {
+    set database $::env(CHECK_DB)
+} else {
+    set database ""
+    foreach stage {3_place 3_global 2_floorplan} {
+        if {[file exists build/$level/$stage.odb]} {
+            set database build/$level/$stage.odb
+            break
+        }
+    }
+}
+if {$database eq "" || ![file readable $database]} {
+    stop "no database for $level"
+}
+set limits signoff/$level.limits.toml
+if {![file readable $limits]} {
+    stop "no limits file $limits"
+}
+source flow/$level/setup.tcl
+source flow/lib/platform.tcl
+read_db $database
+set block [ord::get_db_block]
+
+# Global placement is not legal yet. Keep-outs are judged on a legalized copy,
+# which is not saved.
+if {[string match *3_global* $database]} {
+    detailed_placement -max_displacement $max_displacement
+}
+set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
+puts "floorplan: $level from $database"
+
+proc um {value} {
+    return [expr {$value * $::scale}]
+}
+
+proc limit {section key} {
+    set handle [open $::limits]
+    set current ""
+    set found ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*\[(\S+)\]} $line -> current]} continue
+        if {$current eq $section && [regexp "^\\s*$key\\s*=\\s*\"?(\[^\"#\\s\]+)" $line -> found]} break
+    }
+    close $handle
+    if {$found eq ""} {
+        stop "$::limits has no $section.$key"
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Die and utilization
+# ------------------------------------------------------------------------------
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set problems {}
+if {abs([um [$die dx]] - $core_width) > 0.5 || abs([um [$die dy]] - $core_height) > 0.5} {
+    lappend problems [format "die %.2f x %.2f um, planned %.1f x %.1f" [um [$die dx]] [um [$die dy]] $core_width $core_height]
+}
+verdict die $problems
+
+# Taps are left out; the band is wider once placement has added buffers.
+set cell_area  0.0
+set macro_area 0.0
+set counts     {L 0 R 0 SL 0}
+set cells      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+}
+set percent [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+set upper   [expr {$target_util + ([string match *floorplan* $database] ? 3 : 6)}]
+set problems {}
+if {$percent < $target_util - 3 || $percent > $upper} {
+    lappend problems [format "%.1f%% outside %d to %d" $percent [expr {$target_util - 3}] $upper]
+}
+verdict utilization $problems [format "(%.1f%%, target %d)" $percent $target_util]
+
+set slvt [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]
+set problems {}
+if {$slvt > 25.0} {
+    lappend problems [format "SLVT is %.1f%% of %d cells" $slvt $cells]
+}
+verdict "vt mix" $problems [format "(SLVT %.1f%%, LVT %d, RVT %d)" $slvt [dict get $counts L] [dict get $counts R]]
+
+# ------------------------------------------------------------------------------
+# Macros: keep-outs, orientation and pin channels
+# ------------------------------------------------------------------------------
+lassign $macro_halo halo_x halo_y
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+set problems {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[um [$box xMin]] < [um [$keep xMax]] + $halo_x && [um [$box xMax]] > [um [$keep xMin]] - $halo_x &&
+            [um [$box yMin]] < [um [$keep yMax]] + $halo_y && [um [$box yMax]] > [um [$keep yMin]] - $halo_y} {
+            lappend problems "[$inst getName] in the keep-out of [$macro getName]"
+            break
+        }
+    }
+}
+verdict keep-outs $problems
+
+# The signal pins of a macro must face a channel of pin_channel or more, up to
+# the next macro or the core edge.
+set problems {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+            incr west
+        } else {
+            incr east
+        }
+    }
+    set side [expr {$west >= $east ? "west" : "east"}]
+    if {$side eq "west"} {
+        set gap [expr {[$box xMin] - [$core xMin]}]
+    } else {
+        set gap [expr {[$core xMax] - [$box xMax]}]
+    }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+        if {$side eq "west" && [$other_box xMax] <= [$box xMin]} {
+            set gap [expr {min($gap, [$box xMin] - [$other_box xMax])}]
+        }
+        if {$side eq "east" && [$other_box xMin] >= [$box xMax]} {
+            set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]
+        }
+    }
+    if {[um $gap] < $pin_channel} {
+        lappend problems [format "%s (%s) faces %s with %.2f um free" [$macro getName] [$macro getOrient] $side [um $gap]]
+    }
+}
+verdict "macro pins" $problems "([llength $macros] macros)"
+
+# ------------------------------------------------------------------------------
+# Ports: sides and layers
+# ------------------------------------------------------------------------------
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set top_layer   [limit routing top_layer]
+set top_supply  [limit routing top_supply_layer]
+set problems {}
+if {$top_layer ne $top_routing_layer} {
+    lappend problems "flow routes to $top_routing_layer, the limits allow $top_layer"
+}
+if {$top_supply ne $top_supply_layer} {
+    lappend problems "flow grid ends on $top_supply_layer, the limits allow $top_supply"
+}
+set highest [lsearch $layer_order $top_layer]
+set highest_supply [lsearch $layer_order $top_supply]
+
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    set supply [expr {[$port getSigType] in {POWER GROUND}}]
+    foreach bpin [$port getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[lsearch $layer_order $layer] > ($supply ? $highest_supply : $highest)} {
+                lappend problems "$name on $layer"
+            }
+            if {$supply} continue
+            set edges {}
+            if {[$box xMin] <= [$die xMin]} { lappend edges left }
+            if {[$box xMax] >= [$die xMax]} { lappend edges right }
+            if {[$box yMin] <= [$die yMin]} { lappend edges bottom }
+            if {[$box yMax] >= [$die yMax]} { lappend edges top }
+            foreach {pattern side} $pin_sides {
+                if {[string match $pattern $name]} break
+            }
+            if {$side ni $edges} {
+                lappend problems "$name is on [expr {[llength $edges] ? $edges : {no edge}}], planned $side"
+            }
+        }
+    }
+    if {[llength [$port getBPins]] == 0 && !$supply} {
+        lappend problems "$name is not placed"
+    }
+}
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            if {[lsearch $layer_order [[$box getTechLayer] getName]] > $highest_supply} {
+                lappend problems "[$net getName] has a strap on [[$box getTechLayer] getName]"
+                break
+            }
+        }
+    }
+}
+verdict "ports and layers" $problems "(signals to $top_layer, supplies to $top_supply)"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set plain {}
+set scan  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+        lappend plain [$inst getName]
+    } elseif {[string match SDF* $master]} {
+        dict set scan [$inst getName] 0
+    }
+}
+set problems [lmap name $plain { string cat "$name is not a scan flop" }]
+
+# A chain is followed from its scan_in port through each flop's SI and QN to
+# its scan_out port. Repair can put buffers or inverter pairs on a link, so
+# the next SI is searched through up to 40 of them, as on a scan_out wire
+# across the strip.
+proc next_flop {net finish} {
+    set front [list $net]
+    for {set depth 0} {$depth <= 40} {incr depth} {
+        set next {}
+        foreach candidate $front {
+            if {$finish ne "NULL" && [$finish getNet] eq $candidate} {
+                return [list port $candidate]
+            }
+            foreach iterm [$candidate getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    return [list flop $inst]
+                }
+                if {[regexp {^(BUF|HB|INV)} $master]} {
+                    set output [output_net $inst]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return {none {}}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+set stitched 0
+foreach chain $scan_chains {
+    set start  [$block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL"} {
+        lappend problems "no port scan_in\[$chain\]"
+        continue
+    }
+    set finish [$block findBTerm "scan_out\[$chain\]"]
+    set net [$start getNet]
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+        lassign [next_flop $net $finish] kind found
+        if {$kind eq "port"} {
+            set ended 1
+            break
+        }
+        if {$kind ne "flop"} {
+            break
+        }
+        if {[dict exists $scan [$found getName]] && [dict get $scan [$found getName]]} {
+            lappend problems "chain $chain passes [$found getName] twice"
+            break
+        }
+        dict set scan [$found getName] 1
+        incr length
+        set net [[$found findITerm QN] getNet]
+    }
+    if {$length > 0} {
+        set stitched 1
+        if {!$ended} {
+            lappend problems "chain $chain stops after $length flops short of scan_out\[$chain\]"
+        }
+        puts "floorplan: chain $chain has $length flops"
+    }
+}
+if {$stitched} {
+    dict for {name used} $scan {
+        if {!$used} {
+            lappend problems "$name is on no chain"
+        }
+    }
+}
+verdict scan $problems [expr {$stitched ? "([llength $scan_chains] chains, [dict size $scan] scan flops)" : "([dict size $scan] scan flops, chains not stitched yet)"}]
+
+if {$failures} {
+    puts "floorplan: $failures failed"
+    exit 1
+}
+puts "floorplan: all passed"
