@@ -44,7 +44,7 @@ cycle. The findings are listed below.
        are read with the whole weight on R, and the sticky underrun bit is
        set.
      - +test=underrun (underrun set, output equals the clamped model) and
-       +test=elements (greatest legal offset at the greatest drift, no
+       +test=workload (offsets up to 45 rows at a drift of 98,000, no
        underrun)
    * - R3
      - Least and greatest row offsets kept from configuration writes go stale
@@ -54,8 +54,9 @@ cycle. The findings are listed below.
      - serious
      - Row offsets are legal from 0 to 45 rows and a write outside is refused.
        The grant depends on Y alone, and underrun is detected in each lane.
-     - +test=elements (table rewritten while running, spread of 45 rows at
-       the greatest drift) and +test=errors (offset of 46 rows refused)
+     - +test=drift (table rewritten while running), +test=workload (spread
+       of 45 rows at the greatest drift) and +test=errors (offset of 46 rows
+       refused)
    * - R4
      - The first tile after a reset or a start is blended with crossfade
        content that nothing wrote, so segment 0 opens on power-up data with
@@ -63,8 +64,8 @@ cycle. The findings are listed below.
      - serious
      - A blend-valid flag, cleared by reset and by each start and set once a
        tile has written rows 48 to 63. Until then the new tile has weight 1.
-     - +test=reset_mid and +test=restart check segment 0 against the model,
-       also in the gate-level runs from random starts
+     - +test=restart checks segment 0 against the model after a 16-cycle
+       reset from a random point and after a stop and start
    * - R5
      - Pattern writes into a slot that is read meet lane reads on a
        single-port bank, and wait behind generator words, so their ingress
@@ -97,7 +98,7 @@ cycle. The findings are listed below.
        underrun is set at the first valid coefficient.
      - minor
      - Drift is held until two segments are committed.
-     - +test=reset_min (drift commanded in the first cycle after reset)
+     - +test=restart (drift commanded in the first cycle after reset)
    * - R9
      - The icfg bus was 38 bits wide in the interface and 40 in the bus plan.
      - minor
@@ -119,7 +120,42 @@ cycle. The findings are listed below.
      - the project's skew script and the sign-off clock checks at every
        corner
 
-2 Checked and found sound
+2 Findings after the review
+===========================
+
+Verification of the RTL found two more faults of the plan, which were fixed
+in the same way. They are listed below.
+
+.. list-table:: Later findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R12
+     - With the readable window fixed to the newest two segments, a commit
+       drops rows that elements with small offsets still read. At 1/200 row
+       per cycle an element at offset 0 sits near row 90 when segment 3
+       commits, so it clamps and sets underrun at a legal drift.
+     - serious
+     - The top counts commits less the segment boundaries that Y has
+       crossed. At three it broadcasts the middle slot as the window top, and
+       PATTERN and COMMIT are refused until Y moves on.
+     - +test=workload and +test=drift (low drift through a commit, offsets
+       from 0 rows), +test=pattern (BUSY while the window lags)
+   * - R13
+     - The lanes act on a window three edges old. A PATTERN word sent right
+       after a COMMIT can be written into the freed slot in a cycle in which
+       a lane still reads it.
+     - minor
+     - scn_ready is held low for two cycles after a COMMIT is decoded.
+     - bank-wrapper assertion in +test=pattern, which sends a PATTERN right
+       behind a COMMIT
+
+3 Checked and found sound
 =========================
 
 The reviewers also recomputed the following and found them sound:

@@ -202,7 +202,9 @@ still needs those rows (offsets are 0 to 45 rows). The top tracks this with
 the number of commits less the number of 48-row boundaries that Y has crossed
 since the last start or reset: at 3 the window lags. While the window lags,
 the write slot is the slot that Y lies in, so PATTERN and COMMIT are refused
-with BUSY until Y crosses into the next segment. The generator never writes
+with BUSY until Y crosses into the next segment. A COMMIT counts from the
+edge after it is accepted, so a PATTERN or COMMIT right behind the COMMIT that
+makes the window lag is refused too. The generator never writes
 that slot then, because its next segment is granted only when Y crosses.
 
 The lanes act on a window that is three edges old. To keep a lane from

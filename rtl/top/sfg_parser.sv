@@ -11,6 +11,8 @@ module sfg_parser
     input  logic         beat_valid,
     input  logic [63:0]  beat_data,
     input  logic         lagging,
+    input  logic         lag_next,
+    input  logic         commit_in_flight,
 
     output logic         run,
     output logic         start,
@@ -87,7 +89,7 @@ module sfg_parser
     always_ff @(posedge clk) begin
         if (header && opcode == PATTERN) begin
             pattern_tag     <= tag;
-            pattern_refused <= run | lagging;
+            pattern_refused <= run | window_closed;
             pattern_bank    <= beat_data[9:8];
             pattern_address <= beat_data[7:0];
         end
@@ -96,6 +98,13 @@ module sfg_parser
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // A COMMIT reaches the window two edges after it is decoded, so a PATTERN
+    // or COMMIT right behind it is checked against the window that it will
+    // leave.
+    logic window_closed;
+
+    assign window_closed = lagging | (lag_next & (commit | commit_in_flight));
+
     logic element_legal;
     logic run_request;
 
@@ -135,7 +144,7 @@ module sfg_parser
             element_write  <= header & (opcode == ELEM_WRITE) & element_legal;
             underrun_clear <= header & (opcode == UNDERRUN_CLR);
             pattern_valid  <= beat_valid & (pattern_beat == 2'd1) & ~pattern_refused;
-            commit         <= header & (opcode == COMMIT) & ~run & ~lagging;
+            commit         <= header & (opcode == COMMIT) & ~run & ~window_closed;
         end
     end
 
@@ -183,7 +192,7 @@ module sfg_parser
         case (opcode)
             DRIFT_VEL, DRIFT_COL, RUN, UNDERRUN_CLR: status = OK;
             TABLE_WRITE, SEED_WRITE: status = run ? BUSY : OK;
-            PATTERN, COMMIT        : status = (run | lagging) ? BUSY : OK;
+            PATTERN, COMMIT        : status = (run | window_closed) ? BUSY : OK;
             ELEM_WRITE : status = element_legal ? OK : RANGE;
             READ       : status = read_known ? OK : RANGE;
             default    : status = UNKNOWN;

@@ -18,6 +18,7 @@ module sfg_window (
     output logic [1:0] committed,
     output logic       readable,
     output logic       lagging,
+    output logic       lag_next,
     output logic [1:0] window_top,
 
     output logic       points_open,
@@ -63,6 +64,7 @@ module sfg_window (
     end
 
     assign lagging    = lead == 4'sd3;
+    assign lag_next   = lead == 4'sd2;
     assign window_top = !lagging ? newest_slot : (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
 
     // ------------------------------------------------------------------------

@@ -56,6 +56,8 @@ module tuba_sfg (
     logic        reply_space;
     logic        commit;
     logic        lagging;
+    logic        lag_next;
+    logic        window_commit;
     logic [1:0]  window_top;
     logic        beat_valid;
     logic [63:0] beat_data;
@@ -118,6 +120,8 @@ module tuba_sfg (
         .beat_valid      (beat_valid),
         .beat_data       (beat_data),
         .lagging         (lagging),
+        .lag_next        (lag_next),
+        .commit_in_flight (window_commit),
         .run             (run),
         .start           (start),
         .stop            (stop),
@@ -176,7 +180,6 @@ module tuba_sfg (
     // Window and drift
     // ------------------------------------------------------------------------
     logic        window_clear;
-    logic        window_commit;
     logic        boundary_crossed;
     logic [1:0]  write_slot;
     logic [1:0]  newest_slot;
@@ -201,6 +204,7 @@ module tuba_sfg (
         .committed        (committed),
         .readable         (readable),
         .lagging          (lagging),
+        .lag_next         (lag_next),
         .window_top       (window_top),
         .points_open      (points_open),
         .gen_go           (gen_go)
