@@ -38,7 +38,8 @@
       "+test=pattern",
       "+test=errors",
       "+test=backpressure",
-      "+test=reset_traffic",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_traffic +seed=2",
       "+test=underrun",
       "+test=restart +seed=1",
       "+test=restart +seed=2"

@@ -200,7 +200,8 @@ are committed and the drift row position Y still lies in the oldest of them.
 The window is then the oldest and the middle segment, because every element
 still needs those rows (offsets are 0 to 45 rows). The top tracks this with
 the number of commits less the number of 48-row boundaries that Y has crossed
-since the last start or reset: at 3 the window lags. While the window lags,
+since the last start or reset: at 3 the window lags. The count stops at -4
+when Y runs ahead of the commits. While the window lags,
 the write slot is the slot that Y lies in, so PATTERN and COMMIT are refused
 with BUSY until Y crosses into the next segment. A COMMIT counts from the
 edge after it is accepted, so a PATTERN or COMMIT right behind the COMMIT that

@@ -83,6 +83,7 @@ module tuba_sfg_tb;
     localparam int READ_SLACK        = 2;           // reply to the evaluation of its value
     localparam int SETTLE_CYCLES     = 48;          // wait of the sequences after a write
     localparam int CYCLE_OFFSET_MAX  = 8;           // release to CYCLE = 0
+    localparam int LAG_SLACK         = 4;           // crossing to the BUSY decision, either side
     localparam int HISTORY           = 4096;
     localparam int ERROR_LIMIT       = 20;
 
@@ -289,22 +290,6 @@ module tuba_sfg_tb;
         end
     endfunction
 
-    function automatic void shadow_read_word(int slot, int bank, int address, output logic [127:0] data,
-                                             output logic [3:0] known);
-        int row;
-        int column;
-        data  = '0;
-        known = '0;
-        if (address >= 192)
-            return;
-        for (int point = 0; point < 4; point++) begin
-            row    = 8 * (address % 6) + 2 * point + bank / 2;
-            column = 2 * (address / 6) + bank % 2;
-            data[32 * point +: 32] = shadow_point[slot * SEGMENT_POINTS + row * COLUMNS + column];
-            known[point]           = shadow_known[slot * SEGMENT_POINTS + row * COLUMNS + column];
-        end
-    endfunction
-
     // word address and bank to the four points of a word
     function automatic void shadow_write_word(int slot, int bank, int address, logic [127:0] data, bit known);
         int row;
@@ -322,13 +307,13 @@ module tuba_sfg_tb;
     // ========================================================================
     // Coefficient formula
     // ========================================================================
-    function automatic bit row_committed(int row, int newest);
+    function automatic bit row_committed(int row, int top);
         int slot;
         slot = row / SEGMENT_ROWS;
-        return (slot == newest) || (slot == (newest + 2) % 3);
+        return (slot == top) || (slot == (top + 2) % 3);
     endfunction
 
-    function automatic void predict(input int y8, input int x8, input int newest,
+    function automatic void predict(input int y8, input int x8, input int top,
                                     input int row_offset, input int column_offset,
                                     output logic [15:0] value_i, output logic [15:0] value_q,
                                     output bit clamp, output bit known);
@@ -355,9 +340,9 @@ module tuba_sfg_tb;
         fraction_column = position_column % 256;
         column_next     = (column + 1) % COLUMNS;
         row_next        = (row + 1) % WINDOW_ROWS;
-        clamp           = !(row_committed(row, newest) && row_committed(row_next, newest));
+        clamp           = !(row_committed(row, top) && row_committed(row_next, top));
         if (clamp) begin
-            row          = SEGMENT_ROWS * newest + SEGMENT_ROWS - 2;
+            row          = SEGMENT_ROWS * top + SEGMENT_ROWS - 2;
             row_next     = row + 1;
             fraction_row = 256;
         end
@@ -426,10 +411,19 @@ module tuba_sfg_tb;
     } run_change_t;
 
     typedef struct {
+        longint       accept;
+        int           slot;
+        int           bank;
+        int           address;
+        logic [127:0] data;
+    } pattern_word_t;
+
+    typedef struct {
         bit          valid;
         longint      edge_number;
         int          y8;
         int          x8;
+        longint      crossings;
         logic [7:0]  status_low;
         logic [7:0]  status_high;
         longint      commits_low;
@@ -451,6 +445,7 @@ module tuba_sfg_tb;
     packet_event_t   packet_events  [$];
     longint          stop_queue     [$];
     run_change_t     run_queue      [$];
+    pattern_word_t   pattern_words  [$];
     bit              run_at_model;
 
     // pending window event
@@ -500,7 +495,8 @@ module tuba_sfg_tb;
     // packet-order state
     bit              run_flag;
     bit              run_since_reset;
-    int              packet_write_slot;
+    longint          lag_refusals;
+    longint          lag_accepts;
     int              elements;
     bit              elements_known;
 
@@ -510,6 +506,7 @@ module tuba_sfg_tb;
     // model timing
     bit              model_active;
     longint          model_start;
+    longint          model_edge_done;
 
     // counters
     longint          checked_coefficients;
@@ -549,6 +546,20 @@ module tuba_sfg_tb;
         if (event_kind == EVENT_CLEAR)
             return window_clear(state);
         return state;
+    endfunction
+
+    // boundaries that Y has crossed since the last start or reset
+    function automatic longint crossings_of(longint unwrapped);
+        return unwrapped / (SEGMENT_ROWS * ROW_UNIT);
+    endfunction
+
+    function automatic bit window_lags(window_t state, longint crossings);
+        return longint'(state.count) - crossings == 3;
+    endfunction
+
+    // upper slot of the readable window
+    function automatic int window_top(window_t state, longint crossings);
+        return window_lags(state, crossings) ? (state.newest + 2) % 3 : state.newest;
     endfunction
 
     function automatic logic [7:0] status_of(window_t state, bit run);
@@ -610,10 +621,11 @@ module tuba_sfg_tb;
         run_flag              = 0;
         run_since_reset       = 0;
         seed_value            = '0;
-        packet_write_slot     = 0;
+        pattern_words.delete();
         for (int index = 0; index < HISTORY; index++)
             history[index].valid = 0;
         model_start           = release_edge;
+        model_edge_done       = release_edge - 1;
         model_active          = 1;
     endfunction
 
@@ -708,6 +720,7 @@ module tuba_sfg_tb;
         bit          column_loaded;
         int          y8;
         int          x8;
+        longint      crossings;
         int          element [INSTANCES];
         bit          pending [INSTANCES];
         bit          match   [INSTANCES][2][2];
@@ -730,6 +743,13 @@ module tuba_sfg_tb;
         int          column_offset;
         window_t     state;
         snapshot_t   snapshot;
+
+        // PATTERN words, which go only into a slot that the lanes do not read
+        while (pattern_words.size() > 0 && pattern_words[0].accept <= model_edge) begin
+            shadow_write_word(pattern_words[0].slot, pattern_words[0].bank, pattern_words[0].address,
+                              pattern_words[0].data, 1);
+            void'(pattern_words.pop_front());
+        end
 
         // velocities and run flag due at this edge
         while (velocity_queue.size() > 0 && velocity_queue[0].edge_number <= model_edge) begin
@@ -784,6 +804,7 @@ module tuba_sfg_tb;
         high        = alternative ? event_applied(window) : window;
         y8          = int'(y_position >> 16);
         x8          = int'(x_position >> 16);
+        crossings   = crossings_of(y_unwrapped);
 
         // predictions
         for (int lane = 0; lane < INSTANCES; lane++) begin
@@ -810,7 +831,7 @@ module tuba_sfg_tb;
                     if (!state.readable)
                         match[lane][choice][version] = !coef_valid[lane];
                     else begin
-                        predict(y8, x8, state.newest, row_offset, column_offset,
+                        predict(y8, x8, window_top(state, crossings), row_offset, column_offset,
                                 value_i[lane][choice][version], value_q[lane][choice][version],
                                 clamp[lane][choice][version], known[lane][choice][version]);
                         match[lane][choice][version] = coef_valid[lane] &&
@@ -862,11 +883,11 @@ module tuba_sfg_tb;
             state  = use_high ? high : low;
             for (int lane = 0; lane < INSTANCES; lane++)
                 if (!(match[lane][chosen][0] || match[lane][chosen][1]))
-                    fail($sformatf("coef%0d edge %0d element %0d: expected valid %0d i %0d q %0d, seen valid %0d i %0d q %0d (Y %0d X %0d newest %0d offsets %0d %0d%s)",
+                    fail($sformatf("coef%0d edge %0d element %0d: expected valid %0d i %0d q %0d, seen valid %0d i %0d q %0d (Y %0d X %0d top %0d offsets %0d %0d%s)",
                                    lane, output_edge, element[lane], state.readable,
                                    $signed(value_i[lane][chosen][0]), $signed(value_q[lane][chosen][0]),
                                    coef_valid[lane], $signed(coef_i[lane]), $signed(coef_q[lane]),
-                                   y8, x8, state.newest, offset_row[lane][element[lane]],
+                                   y8, x8, window_top(state, crossings), offset_row[lane][element[lane]],
                                    offset_column[lane][element[lane]],
                                    clamp[lane][chosen][0] ? ", clamped" : ""));
         end
@@ -904,8 +925,9 @@ module tuba_sfg_tb;
                 clamp_count++;
                 if (model_edge > underrun_clear_accept - 8 && underrun_any_first[lane] == NEVER) begin
                     underrun_any_first[lane] = model_edge;
-                    $display("NOTE first clamped read of instance %0d at edge %0d: element %0d, Y %0d, offset %0d, newest slot %0d",
-                             lane, output_edge, element[lane], y8, offset_row[lane][element[lane]], use_high ? high.newest : low.newest);
+                    $display("NOTE first clamped read of instance %0d at edge %0d: element %0d, Y %0d, offset %0d, top slot %0d",
+                             lane, output_edge, element[lane], y8, offset_row[lane][element[lane]],
+                             window_top(use_high ? high : low, crossings));
                 end
                 if (all_clamp && underrun_definite_first[lane] == NEVER)
                     underrun_definite_first[lane] = model_edge;
@@ -930,13 +952,14 @@ module tuba_sfg_tb;
 
         // broadcast step measurement
         if (measure_active && output_edge > measure_accept)
-            measure_step(output_edge, y8, element, low.newest);
+            measure_step(output_edge, y8, element, window_top(low, crossings));
 
         // snapshot for register reads
         snapshot.valid           = 1;
         snapshot.edge_number     = model_edge;
         snapshot.y8              = int'(y_position >> 16);
         snapshot.x8              = int'(x_position >> 16);
+        snapshot.crossings       = crossings;
         snapshot.status_low      = status_of(window, run_at_model);
         snapshot.commits_low     = window.total;
         snapshot.count_zero_low  = window.count == 0;
@@ -945,11 +968,12 @@ module tuba_sfg_tb;
         snapshot.commits_high    = state.total;
         snapshot.count_zero_high = state.count == 0;
         history[model_edge % HISTORY] = snapshot;
+        model_edge_done               = model_edge;
     endtask
 
     // Timing of a column step from the scenario port to each coefficient
     // stream. Column velocity is zero during the step, so only the load moves X.
-    function automatic void measure_step(longint output_edge, int y8, int element [INSTANCES], int newest);
+    function automatic void measure_step(longint output_edge, int y8, int element [INSTANCES], int top);
         logic [15:0] old_i;
         logic [15:0] old_q;
         logic [15:0] new_i;
@@ -960,9 +984,9 @@ module tuba_sfg_tb;
         for (int lane = 0; lane < INSTANCES; lane++) begin
             if (measure_first[lane] != NEVER)
                 continue;
-            predict(y8, measure_x_old, newest, offset_row[lane][element[lane]],
+            predict(y8, measure_x_old, top, offset_row[lane][element[lane]],
                     offset_column[lane][element[lane]], old_i, old_q, clamp, known_old);
-            predict(y8, measure_x_new, newest, offset_row[lane][element[lane]],
+            predict(y8, measure_x_new, top, offset_row[lane][element[lane]],
                     offset_column[lane][element[lane]], new_i, new_q, clamp, known_new);
             if (known_old && known_new && {old_i, old_q} != {new_i, new_q} &&
                 coef_valid[lane] && {coef_i[lane], coef_q[lane]} == {new_i, new_q})
@@ -1121,26 +1145,96 @@ module tuba_sfg_tb;
         int          reset_delay;
     } packet_t;
 
-    typedef struct {
-        longint       accept;
-        int           slot;
-        int           bank;
-        int           address;
-        logic [127:0] old_data;
-        logic [3:0]   old_known;
-    } pattern_record_t;
+    // Window after the commits and starts of every packet taken so far. A
+    // generator commit that is still open is left out.
+    function automatic window_t packet_window();
+        window_t state;
+        state = window;
+        if (event_kind != EVENT_NONE && event_accept >= 0)
+            state = event_applied(state);
+        foreach (packet_events[index])
+            state = packet_events[index].kind == EVENT_COMMIT ? window_commit(state) : window_clear(state);
+        return state;
+    endfunction
 
-    pattern_record_t pattern_log [$];
+    // Crossings from LAG_SLACK edges before the header to LAG_SLACK after the
+    // last beat: from the history up to the model edge, forecast beyond it.
+    function automatic void packet_crossings(longint header, longint accept, output longint low,
+                                             output longint high);
+        longint        first;
+        longint        last;
+        longint        unwrapped;
+        longint        crossings;
+        int            velocity;
+        int            index;
+        window_t       state;
+        packet_event_t active;
+        packet_event_t events [$];
+        first = header - LAG_SLACK;
+        last  = accept + LAG_SLACK;
+        low   = NEVER;
+        high  = -1;
+        for (longint edge_number = first; edge_number <= model_edge_done; edge_number++) begin
+            index = int'(edge_number % HISTORY);
+            if (edge_number < model_start || !history[index].valid || history[index].edge_number != edge_number)
+                continue;
+            if (history[index].crossings < low)
+                low = history[index].crossings;
+            if (history[index].crossings > high)
+                high = history[index].crossings;
+        end
+        unwrapped = y_unwrapped;
+        velocity  = row_velocity;
+        state     = window;
+        events    = packet_events;
+        if (event_kind != EVENT_NONE && event_accept >= 0) begin
+            active.kind   = event_kind;
+            active.accept = event_accept;
+            events.push_front(active);
+        end
+        for (longint edge_number = model_edge_done + 1; edge_number <= last; edge_number++) begin
+            foreach (velocity_queue[entry])
+                if (velocity_queue[entry].edge_number <= edge_number)
+                    velocity = velocity_queue[entry].row_velocity;
+            if (state.readable)
+                unwrapped += longint'(velocity);
+            while (events.size() > 0 &&
+                   events[0].accept + (events[0].kind == EVENT_COMMIT ? COMMIT_DEPTH : START_DEPTH) <= edge_number) begin
+                if (events[0].kind == EVENT_COMMIT)
+                    state = window_commit(state);
+                else begin
+                    state     = window_clear(state);
+                    unwrapped = 0;
+                end
+                void'(events.pop_front());
+            end
+            crossings = crossings_of(unwrapped);
+            if (edge_number >= first && crossings < low)
+                low = crossings;
+            if (edge_number >= first && crossings > high)
+                high = crossings;
+        end
+    endfunction
 
-    function automatic void restore_point(pattern_record_t record, int point);
-        int row;
-        int column;
-        if (record.address >= 192)
-            return;
-        row    = 8 * (record.address % 6) + 2 * point + record.bank / 2;
-        column = 2 * (record.address / 6) + record.bank % 2;
-        shadow_point[record.slot * SEGMENT_POINTS + row * COLUMNS + column] = record.old_data[32 * point +: 32];
-        shadow_known[record.slot * SEGMENT_POINTS + row * COLUMNS + column] = record.old_known[point];
+    // PATTERN and COMMIT are refused while the window lags.
+    function automatic bit packet_lags(longint header, longint accept);
+        window_t state;
+        longint  low;
+        longint  high;
+        longint  lagging;
+        state   = packet_window();
+        packet_crossings(header, accept, low, high);
+        lagging = longint'(state.count) - 3;
+        if (low != high && low <= lagging && lagging <= high)
+            fail($sformatf("bench: packet accepted at edge %0d within %0d edges of a boundary crossing", accept,
+                           LAG_SLACK));
+        if (low == lagging) begin
+            lag_refusals++;
+            return 1;
+        end
+        if (state.count >= 3)
+            lag_accepts++;
+        return 0;
     endfunction
 
     function automatic void expect_reply(logic [7:0] opcode, logic [7:0] tag, logic [7:0] status, int words,
@@ -1159,7 +1253,7 @@ module tuba_sfg_tb;
             error_replies++;
     endfunction
 
-    function automatic void process_packet(packet_t packet, longint accept);
+    function automatic void process_packet(packet_t packet, longint header_edge, longint accept);
         logic [63:0]     header;
         logic [7:0]      opcode;
         logic [7:0]      tag;
@@ -1173,8 +1267,7 @@ module tuba_sfg_tb;
         run_change_t     change;
         column_load_t    load;
         packet_event_t   window_event;
-        logic [127:0]    data;
-        pattern_record_t record;
+        pattern_word_t   word;
 
         header = packet.beat[0];
         opcode = header[63:56];
@@ -1217,7 +1310,6 @@ module tuba_sfg_tb;
                         if (!table_matches[address])
                             window_event.model_data = 0;
                     packet_events.push_back(window_event);
-                    packet_write_slot       = 0;
                     if (!run_since_reset)
                         first_run_accept = accept;
                     run_since_reset         = 1;
@@ -1264,25 +1356,20 @@ module tuba_sfg_tb;
                 end
             end
             OP_PATTERN: begin
-                if (run_flag)
+                if (run_flag || packet_lags(header_edge, accept))
                     status = STATUS_BUSY;
                 else begin
-                    data           = {packet.beat[2], packet.beat[1]};
-                    shadow_read_word(packet_write_slot, int'(header[9:8]), int'(header[7:0]),
-                                     record.old_data, record.old_known);
-                    shadow_write_word(packet_write_slot, int'(header[9:8]), int'(header[7:0]), data, 1);
-                    record.accept  = accept;
-                    record.slot    = packet_write_slot;
-                    record.bank    = int'(header[9:8]);
-                    record.address = int'(header[7:0]);
-                    pattern_log.push_back(record);
-                    if (pattern_log.size() > 64)
-                        void'(pattern_log.pop_front());
+                    word.accept  = accept;
+                    word.slot    = packet_window().write_slot;
+                    word.bank    = int'(header[9:8]);
+                    word.address = int'(header[7:0]);
+                    word.data    = {packet.beat[2], packet.beat[1]};
+                    pattern_words.push_back(word);
                 end
             end
             OP_COMMIT: begin
                 last_commit_accept = accept;
-                if (run_flag)
+                if (run_flag || packet_lags(header_edge, accept))
                     status = STATUS_BUSY;
                 else begin
                     window_event.kind   = EVENT_COMMIT;
@@ -1290,7 +1377,6 @@ module tuba_sfg_tb;
                     window_event.epoch  = start_epoch;
                     window_event.model_data = 0;
                     packet_events.push_back(window_event);
-                    packet_write_slot   = (packet_write_slot + 1) % 3;
                 end
             end
             OP_READ: begin
@@ -1310,6 +1396,7 @@ module tuba_sfg_tb;
     // ========================================================================
     packet_t     transmit_queue [$];
     int          transmit_beat;
+    longint      header_edge;
     bit          scenario_taken;
     int          gap_percent;
     int          ready_percent;
@@ -1480,10 +1567,11 @@ module tuba_sfg_tb;
             scenario_taken  = 0;
             reset_at_drive  = 0;
             // A word accepted at l - 2 is written and one accepted at l - 1 is dropped.
-            for (int index = pattern_log.size() - 1; index >= 0; index--)
-                if (pattern_log[index].accept >= reset_low_edge - 1)
-                    for (int point = 0; point < 4; point++)
-                        restore_point(pattern_log[index], point);
+            foreach (pattern_words[index])
+                if (pattern_words[index].accept < reset_low_edge - 1)
+                    shadow_write_word(pattern_words[index].slot, pattern_words[index].bank,
+                                      pattern_words[index].address, pattern_words[index].data, 1);
+            pattern_words.delete();
             if (generator_running)
                 shadow_forget(window.write_slot);
         end
@@ -1533,6 +1621,8 @@ module tuba_sfg_tb;
         end
         else if (scn_valid && scn_ready) begin
             scenario_taken = 1;
+            if (transmit_beat == 0)
+                header_edge = t + 1;
             transmit_beat++;
             if (transmit_beat == transmit_queue[0].beats) begin
                 accepted_packets++;
@@ -1541,7 +1631,7 @@ module tuba_sfg_tb;
                     reset_at_drive = t + transmit_queue[0].reset_delay;
                     reset_request  = reset_marked_cycles;
                 end
-                process_packet(transmit_queue[0], t + 1);
+                process_packet(transmit_queue[0], header_edge, t + 1);
                 void'(transmit_queue.pop_front());
                 transmit_beat = 0;
             end
@@ -1762,6 +1852,42 @@ module tuba_sfg_tb;
             end
     endtask
 
+    // one element of every lane on the point of its lane number in a word
+    task automatic place_on_word(int element, int slot, int bank, int address);
+        int row;
+        int column;
+        int offset;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            row    = SEGMENT_ROWS * slot + 8 * (address % 6) + 2 * lane + bank / 2;
+            column = 2 * (address / 6) + bank % 2;
+            offset = (row * 256 - int'(y_position >> 16) + ROW_SPAN) % ROW_SPAN;
+            if (offset > ROW_OFFSET_MAX)
+                fail($sformatf("bench: row %0d out of reach from Y %0d", row, y_position >> 16));
+            send_element(lane, element, offset, (column * 256 - int'(x_position >> 16) + COLUMN_SPAN) % COLUMN_SPAN);
+        end
+    endtask
+
+    // drift stopped, and the model at rest
+    task automatic hold_drift();
+        send_drift_velocity(0, 0);
+        wait_idle();
+        wait_cycles(MODEL_LAG + 8);
+    endtask
+
+    // until Y has moved a number of rows since the start, counted without the modulo
+    task automatic wait_rows(int rows, int limit);
+        int waited;
+        waited = 0;
+        while (y_unwrapped < longint'(rows) * ROW_UNIT) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("drift position never reached %0d rows", rows));
+                finish_run();
+            end
+        end
+    endtask
+
     task automatic require(bit condition, string message);
         if (!condition)
             fail(message);
@@ -1779,6 +1905,8 @@ module tuba_sfg_tb;
                  checked_coefficients, checked_invalid, unknown_coefficients);
         $display("checked reply words %0d (error replies %0d), register values %0d, clamped reads %0d, reads dropped by reset %0d, beats lost to reset %0d",
                  checked_replies, error_replies, checked_registers, clamp_count, dropped_reads, lost_beats);
+        $display("PATTERN and COMMIT refused while the window lagged %0d, taken with three or more commits %0d",
+                 lag_refusals, lag_accepts);
         if (reply_queue.size() > 0)
             fail($sformatf("%0d reply words never arrived", reply_queue.size()));
         if (checked_coefficients < minimum_checks)
@@ -1817,7 +1945,7 @@ module tuba_sfg_tb;
         send_read(REG_STATUS);
         send_read(REG_COMMITS);
         load_table(1);
-        place_elements(128, ROW_OFFSET_MAX, 77);
+        place_elements(0, ROW_OFFSET_MAX, 77);
         send_drift_velocity(98000, 0);
         send_run(1);
         wait_idle();
@@ -1938,14 +2066,26 @@ module tuba_sfg_tb;
         junk_bits      = 1;
         start_run(20);
         load_table(0);
-        place_elements(128, 640, 301);
-        send_drift_velocity(98000, 45000);
+        place_elements(0, ROW_OFFSET_MAX, 301);
+        send_drift_velocity(83886, 45000);
         send_run(1);
         send_read(REG_ROW_POSITION);
         wait_idle();
         wait_valid(40000);
 
-        wait_cycles(2000);
+        // At 1/200 row per cycle the third segment is committed with Y near 41
+        // rows, and offsets 0 and 45 rows read until Y crosses 48 rows.
+        wait_rows(SEGMENT_ROWS + 1, 12000);
+        send_read(REG_COMMITS);
+        send_read(REG_STATUS);
+        wait_idle();
+        require(window.total >= 3, "third segment not committed before Y crossed 48 rows");
+        require(read_log.size() > 0 && read_log[$].address == REG_STATUS && read_log[$].value[11:8] == 0,
+                "underrun bits set at 1/200 row per cycle");
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_any_first[lane] == NEVER,
+                    $sformatf("clamped read in instance %0d at 1/200 row per cycle", lane));
+
         send_drift_velocity(96500, -70000);
         send_read(REG_ROW_POSITION);
         send_read(REG_COLUMN_POSITION);
@@ -1958,15 +2098,15 @@ module tuba_sfg_tb;
         // element table rewritten from the lowest rows to the highest while running
         place_elements(11008, ROW_OFFSET_MAX, 907);
         wait_idle();
-        wait_cycles(3000);
+        wait_cycles(2000);
         send_drift_velocity(98000, 12345);
         send_read(REG_STATUS);
         send_read(REG_ROW_POSITION);
-        wait_cycles(4500);
+        wait_cycles(1500);
         send_drift_velocity(97000, -1);
         send_read(REG_STATUS);
         send_read(REG_COMMITS);
-        wait_cycles(1500);
+        wait_cycles(500);
         read_all_registers();
         wait_idle();
         require(window.total >= 3, "third segment never committed");
@@ -1989,12 +2129,13 @@ module tuba_sfg_tb;
         logic [127:0] first;
         int           address [16];
         int           bank    [16];
-        int           row;
-        int           column;
+        int           group;
         longint       commit_edge;
         longint       valid_edge;
+        longint       refusals;
+        longint       accepts;
 
-        minimum_checks = 8000;
+        minimum_checks = 20000;
         start_run(20);
         read_all_registers();
 
@@ -2020,57 +2161,91 @@ module tuba_sfg_tb;
         $display("commit packet to first valid coefficient: %0d edges", valid_edge - commit_edge);
 
         // elements on the rewritten points, exactly on the grid
-        for (int lane = 0; lane < INSTANCES; lane++)
-            for (int element = 0; element < elements; element++) begin
-                row    = 8 * (address[element % 16] % 6) + 2 * lane + bank[element % 16] / 2;
-                column = 2 * (address[element % 16] / 6) + bank[element % 16] % 2;
-                send_element(lane, element, row * 256, column * 256);
-            end
+        for (int element = 0; element < elements; element++)
+            place_on_word(element, 0, bank[element % 16], address[element % 16]);
         wait_idle();
         wait_cycles(SETTLE_CYCLES + 3 * elements);
         send_read(REG_STATUS);
         send_read(REG_COMMITS);
         wait_cycles(400);
 
-        // moving and interpolated, while slot 2 is written
+        // Moving and interpolated while slot 2 is written. The third commit
+        // leaves Y in slot 0, so the window lags and keeps rows 0 to 95.
         place_elements(0, ROW_OFFSET_MAX, 5);
-        send_drift_velocity(30000, 52000);
+        send_drift_velocity(131071, 52000);
         fill_slot();
-        send_read(REG_ROW_POSITION);
-        send_read(REG_COLUMN_POSITION);
         commit_slot();
         send_read(REG_STATUS);
         send_read(REG_COMMITS);
         wait_cycles(1500);
         wait_idle();
         require(window.total == 3, "three commits expected");
-
-        // slot 0 again, with its last words sent right before the commit
-        send_drift_velocity(0, 0);
-        fill_slot();
-        wait_idle();
-        wait_cycles(MODEL_LAG + 8);
-        for (int index = 0; index < 16; index++) begin
-            bank[index]    = index % 4;
-            address[index] = (index * 7) % 32 * 6 + 2 + index % 3;
-        end
         for (int lane = 0; lane < INSTANCES; lane++)
-            for (int element = 0; element < elements; element++) begin
-                row    = 8 * (address[element % 16] % 6) + 2 * lane + bank[element % 16] / 2;
-                column = 2 * (address[element % 16] / 6) + bank[element % 16] % 2;
-                send_element(lane, element, row * 256 - int'(y_position >> 16),
-                             (column * 256 - int'(x_position >> 16) + COLUMN_SPAN) % COLUMN_SPAN);
-            end
+            require(underrun_any_first[lane] == NEVER,
+                    $sformatf("clamped read in instance %0d at offsets 0 to 45 rows with three segments", lane));
+
+        // lagging: a PATTERN into slot 0 under element 0, and a COMMIT, are refused
+        hold_drift();
+        group = int'(y_position >> 24) / 8 + 1;
+        require(group <= 5, "bench: Y too far into slot 0");
+        place_on_word(0, 0, 1, 13 * 6 + group);
         wait_idle();
         wait_cycles(SETTLE_CYCLES + 3 * elements);
+        refusals = lag_refusals;
+        send_pattern(1, 13 * 6 + group, random_data());
+        send_commit();
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
+        require(lag_refusals == refusals + 2, "PATTERN and COMMIT not refused with the window lagging");
+
+        // Y crosses into slot 1, and slot 0 takes words again
+        send_drift_velocity(131071, -20000);
+        wait_rows(SEGMENT_ROWS + 1, 10000);
+        accepts = lag_accepts;
+        fill_slot();
+        send_read(REG_STATUS);
+        wait_idle();
+        require(lag_accepts == accepts + 768, "PATTERN not taken after Y crossed 48 rows");
+
+        // Past 96 rows the window is slots 1 and 2. Slot 0 gets sixteen words
+        // with the commit right behind them, and the elements read them at once.
+        wait_rows(2 * SEGMENT_ROWS + 12, 20000);
+        hold_drift();
+        for (int index = 0; index < 16; index++) begin
+            bank[index]    = index % 4;
+            address[index] = (index * 7) % 32 * 6;
+        end
+        place_on_word(0, 2, 2, 9);
+        for (int element = 1; element < elements; element++)
+            place_on_word(element, 0, bank[element % 16], address[element % 16]);
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
+        accepts = lag_accepts;
         for (int index = 0; index < 16; index++)
             send_pattern(bank[index], address[index], random_data());
         send_commit();
         wait_sent();
         wait_cycles(SETTLE_CYCLES + MODEL_LAG + 8 * elements);
         send_read(REG_STATUS);
+        send_read(REG_COMMITS);
         wait_idle();
+        require(lag_accepts == accepts + 17, "PATTERN and COMMIT not taken with Y past 96 rows");
         require(window.total == 4, "four commits expected");
+
+        // A fifth commit leaves Y in the oldest slot, which is then the write
+        // slot: a PATTERN right behind the commit, on the word that element 0
+        // reads, is refused.
+        refusals = lag_refusals;
+        send_commit();
+        send_pattern(2, 9, random_data());
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG + 3 * elements);
+        require(lag_refusals == refusals + 1, "PATTERN right behind a lagging commit not refused");
+        require(window.total == 5, "five commits expected");
         finish_run();
     endtask
 
@@ -2079,6 +2254,7 @@ module tuba_sfg_tb;
     // ========================================================================
     task automatic run_errors();
         logic [7:0] unknown_codes [10] = '{8'h00, 8'h03, 8'h0f, 8'h13, 8'h22, 8'h2f, 8'h32, 8'h41, 8'h80, 8'hff};
+        longint     refusals;
 
         minimum_checks = 4000;
         junk_bits      = 1;
@@ -2146,6 +2322,17 @@ module tuba_sfg_tb;
         wait_idle();
         wait_cycles(1500);
         require(error_replies >= 10 + 3 + 4 + 5 * INSTANCES, "fewer error replies than sent");
+
+        // the third commit leaves Y in slot 0: a COMMIT right behind it is refused
+        fill_slot();
+        refusals = lag_refusals;
+        send_commit();
+        send_commit();
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG + 3 * elements);
+        require(lag_refusals == refusals + 1, "COMMIT right behind a lagging commit not refused");
         finish_run();
     endtask
 
@@ -2227,19 +2414,23 @@ module tuba_sfg_tb;
         fill_slot();
         commit_slot();
         place_elements(0, ROW_OFFSET_MAX, 3);
-        send_drift_velocity(40000, 20000);
-        wait_idle();
-        wait_cycles(500);
+        send_drift_velocity(131071, 20000);
 
-        // third slot drops rows 0 to 47, so low offsets clamp
+        // slot 2 written while Y passes 48 rows, where offsets near 45 rows
+        // reach past row 95 and clamp
         fill_slot();
-        commit_slot();
-        wait_cycles(200);
+        wait_rows(SEGMENT_ROWS + 8, 10000);
         send_read(REG_STATUS);
         wait_idle();
         for (int lane = 0; lane < INSTANCES; lane++)
             require(underrun_definite_first[lane] != NEVER,
                     $sformatf("no clamped read in instance %0d before reset", lane));
+
+        // with Y past 48 rows the third commit does not lag, so slot 0 takes words
+        send_drift_velocity(40000, 20000);
+        commit_slot();
+        send_read(REG_STATUS);
+        wait_idle();
 
         // traffic, then reset at a random cycle within it
         gap_percent = 20;
@@ -2288,19 +2479,21 @@ module tuba_sfg_tb;
     // Run: underrun
     // ========================================================================
     task automatic run_underrun();
+        load_model();
+        if (!model_loaded)
+            finish_run();
         minimum_checks = 6000;
         start_run(20);
-        fill_slot();
-        commit_slot();
-        fill_slot();
-        commit_slot();
-        fill_slot();
+        load_table(0);
         place_elements(0, ROW_OFFSET_MAX, 41);
         send_drift_velocity(110000, 7000);
-        commit_slot();
+        send_run(1);
+        wait_idle();
+        wait_valid(40000);
 
-        // committed rows are 48 to 143, and Y moves past 48 - 45 rows
-        wait_cycles(1800);
+        // Above the greatest legal drift Y passes 48 rows before the third
+        // segment is committed, and offsets near 45 rows reach past row 95.
+        wait_rows(SEGMENT_ROWS + 4, 12000);
         send_read(REG_STATUS);
         send_read(REG_ROW_POSITION);
         wait_idle();
@@ -2308,22 +2501,17 @@ module tuba_sfg_tb;
             require(underrun_definite_first[lane] != NEVER,
                     $sformatf("no clamped read in instance %0d", lane));
 
-        // on to 60 rows at the greatest velocity field, then stop
-        send_drift_velocity(131071, 7000);
-        while (y_unwrapped < 60 * ROW_UNIT) begin
+        // Y held until the third segment is committed, then the elements
+        // move and the bits are cleared
+        send_drift_velocity(0, 7000);
+        for (int cycle = 0; window.total < 3; cycle++) begin
             @(negedge core_clk);
-            if (edge_count > 60000) begin
-                fail("drift position never reached 60 rows");
+            if (cycle > GRANT_TO_COMMIT) begin
+                fail("third segment never committed");
                 break;
             end
         end
-        send_drift_velocity(0, 7000);
-        wait_idle();
-        wait_cycles(32);
-
-        // Move every element into rows 96 to 104 of slot 2, whose last word
-        // was a bank 0 word, then clear.
-        place_elements(int'(96 * 256 - (y_position >> 16)) + 64, int'(96 * 256 - (y_position >> 16)) + 2000, 41);
+        place_elements(0, ROW_OFFSET_MAX, 43);
         wait_idle();
         wait_cycles(SETTLE_CYCLES + 3 * elements);
         send_read(REG_STATUS);
@@ -2334,9 +2522,11 @@ module tuba_sfg_tb;
         wait_cycles(500);
         send_read(REG_STATUS);
         wait_idle();
+        require(read_log.size() > 0 && read_log[$].address == REG_STATUS && read_log[$].value[11:8] == 0,
+                "underrun bits still set after UNDERRUN_CLR");
         for (int lane = 0; lane < INSTANCES; lane++)
             require(underrun_any_first[lane] == NEVER,
-                    $sformatf("clamped read in instance %0d after the offsets were moved", lane));
+                    $sformatf("clamped read in instance %0d after the third segment", lane));
         finish_run();
     endtask
 
@@ -2505,6 +2695,8 @@ module tuba_sfg_tb;
         clamp_count          = 0;
         dropped_reads        = 0;
         accepted_packets     = 0;
+        lag_refusals         = 0;
+        lag_accepts          = 0;
         first_run_accept     = NEVER;
         minimum_checks       = 1;
         watchdog_edges       = 200000;
