@@ -62,6 +62,16 @@ module sfg_parser
     localparam logic [13:0] ROW_OFFSET_MAX = 14'd11520;
 
     // ------------------------------------------------------------------------
+    // Window check
+    // ------------------------------------------------------------------------
+    // A COMMIT reaches the window two edges after it is decoded, so a PATTERN
+    // or COMMIT right behind it is checked against the window that it will
+    // leave.
+    logic window_closed;
+
+    assign window_closed = lagging | (lag_next & (commit | commit_in_flight));
+
+    // ------------------------------------------------------------------------
     // Packet state
     // ------------------------------------------------------------------------
     // pattern_beat counts the PATTERN data beats still to come.
@@ -98,13 +108,6 @@ module sfg_parser
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    // A COMMIT reaches the window two edges after it is decoded, so a PATTERN
-    // or COMMIT right behind it is checked against the window that it will
-    // leave.
-    logic window_closed;
-
-    assign window_closed = lagging | (lag_next & (commit | commit_in_flight));
-
     logic element_legal;
     logic run_request;
 
