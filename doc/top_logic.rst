@@ -124,6 +124,17 @@ window, the positions and the segment stamps and sets three grants at a + 3,
 so a COMMIT accepted one cycle before a start is undone by it, in packet
 order.
 
+The lanes are given the window top, not always the newest slot. The window
+unit counts commits less the 48-row boundaries that Y has crossed since the
+last start or reset, and the count stops at -4. At 3 the drift still lies in
+the oldest stored segment, so the window top is the middle slot and the lanes
+read the oldest and the middle segment. The parser then answers PATTERN and
+COMMIT with BUSY. A COMMIT reaches the window two edges after it is decoded,
+so the parser also refuses a PATTERN or COMMIT decoded while a COMMIT that
+brings the count to 3 is on its way. After a COMMIT is decoded, scn_ready is
+held low for two cycles, so that the first PATTERN word of the new write slot
+enters the broadcast register three cycles after the commit does.
+
 A tile word takes the write slot that holds when it enters the broadcast
 register. A segment's first word enters it at least seven cycles after the
 last generator word of the segment before, and at least three cycles after a
@@ -345,7 +356,7 @@ converter, with bank 2 x (row mod 2) + (column mod 2), address (column / 2) x
 The broadcast register loads at every edge. It takes a PATTERN word when the
 parser has one, otherwise the gather's word. The two never meet, because
 PATTERN is refused while the generator runs and generator words are dropped
-while it is stopped. The dr fields (window readable, Y, X and the newest slot)
+while it is stopped. The dr fields (window readable, Y, X and the window top)
 and the icfg fields are loaded at every edge.
 
 Each instance has one station in the channel west of it. A station registers
