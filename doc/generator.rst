@@ -335,11 +335,16 @@ W_N = e^(+j 2 pi / N), and rev2 swaps the two bits of its argument. A
 butterfly stage stores the first half of each group of 2 x delay samples,
 then sends out a + b and stores a - b while the second half arrives, and
 sends out the stored differences while the next group's first half
-arrives. Its output register adds one cycle to the delay. The twiddle
-coefficients are cos and sin scaled by 2^14 and rounded, looked up one
-cycle ahead. A twiddle stage computes (a c - b s + 2^13) >> 14 and
-(a s + b c + 2^13) >> 14 over two multiplier stages and one adder stage.
-Every multiplier is split into two partial products in its first stage.
+arrives. Its output register adds one cycle to the delay. A butterfly
+registers its half and turn flags from the position one cycle ahead, which
+the IFFT receives one cycle before the sample. The twiddle coefficients are
+cos and sin scaled by 2^14 and rounded, looked up one cycle ahead and
+registered in radix-4 Booth code. A twiddle stage computes
+(a c - b s + 2^13) >> 14 and (a s + b c + 2^13) >> 14 over two multiplier
+stages and one adder stage. Every multiplier is split into two partial
+products in its first stage; in a twiddle these are the sums over the low
+and the high four Booth digits, and the carry in of each fourth digit is
+added in the second stage.
 
 The latency from a frame's first sample in the input register to its first
 sample in the output register is L = 75 cycles, the sum of the column

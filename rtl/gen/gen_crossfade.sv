@@ -178,7 +178,16 @@ module gen_crossfade (
         weight_old <= weights[15:0];
     end
 
-    assign old_point  = hold[32 * row_line[2][1:0] +: 32];
+    // The old point is selected a cycle ahead. The hold register loads only
+    // while row_line[1] holds the first row of the four, so that point comes
+    // straight from the store.
+    always_ff @(posedge clk) begin
+        if (hold_load)
+            old_point <= read_data[31:0];
+        else
+            old_point <= hold[32 * row_line[1][1:0] +: 32];
+    end
+
     assign old_phase  = old_point[31:14];
     assign old_logamp = old_point[13:0];
 

@@ -10,7 +10,7 @@ module gen_ifft_butterfly #(
     parameter int OFFSET    = 0
 ) (
     input  logic                        clk,
-    input  logic [5:0]                  in_position,
+    input  logic [5:0]                  next_position,
     input  logic signed [IN_WIDTH-1:0]  in_real,
     input  logic signed [IN_WIDTH-1:0]  in_imaginary,
     output logic signed [OUT_WIDTH-1:0] out_real,
@@ -30,15 +30,21 @@ module gen_ifft_butterfly #(
     localparam logic signed [SUM_WIDTH-1:0] HIGH = SUM_WIDTH'((2 ** (OUT_WIDTH - 1)) - 1);
     localparam logic signed [SUM_WIDTH-1:0] LOW  = -SUM_WIDTH'(2 ** (OUT_WIDTH - 1));
 
-    logic [5:0] position;
+    // control, decoded from the position one cycle ahead
+    logic [5:0] position_ahead;
     logic       second_half;
     logic       turn;
 
-    assign position    = in_position - SHIFT;
-    assign second_half = position[SPAN];
+    assign position_ahead = next_position - SHIFT;
+
+    always_ff @(posedge clk) begin
+        second_half <= position_ahead[SPAN];
+    end
 
     if (ROTATE) begin : g_rotate
-        assign turn = position[SPAN-1];
+        always_ff @(posedge clk) begin
+            turn <= position_ahead[SPAN-1];
+        end
     end
     else begin : g_plain
         assign turn = 1'b0;
@@ -59,33 +65,39 @@ module gen_ifft_butterfly #(
         end
     end
 
-    // butterfly, with b multiplied by j where the stage rotates
+    // Butterfly, with b multiplied by j where the stage rotates. The negation
+    // of the -j turn and of the differences is an inversion plus a carry in.
     logic signed [SUM_WIDTH-1:0] a_real;
     logic signed [SUM_WIDTH-1:0] a_imaginary;
-    logic signed [SUM_WIDTH-1:0] b_real;
-    logic signed [SUM_WIDTH-1:0] b_imaginary;
+    logic signed [SUM_WIDTH-1:0] wide_real;
+    logic signed [SUM_WIDTH-1:0] wide_imaginary;
+    logic signed [SUM_WIDTH-1:0] operand_real;
+    logic signed [SUM_WIDTH-1:0] operand_imaginary;
     logic signed [SUM_WIDTH-1:0] sum_real;
     logic signed [SUM_WIDTH-1:0] sum_imaginary;
     logic signed [SUM_WIDTH-1:0] difference_real;
     logic signed [SUM_WIDTH-1:0] difference_imaginary;
 
-    assign a_real      = SUM_WIDTH'(line_real[DELAY-1]);
-    assign a_imaginary = SUM_WIDTH'(line_imaginary[DELAY-1]);
-    assign b_real      = turn ? -SUM_WIDTH'(in_imaginary) : SUM_WIDTH'(in_real);
-    assign b_imaginary = turn ?  SUM_WIDTH'(in_real)      : SUM_WIDTH'(in_imaginary);
+    assign a_real         = SUM_WIDTH'(line_real[DELAY-1]);
+    assign a_imaginary    = SUM_WIDTH'(line_imaginary[DELAY-1]);
+    assign wide_real      = SUM_WIDTH'(in_real);
+    assign wide_imaginary = SUM_WIDTH'(in_imaginary);
 
-    assign sum_real             = a_real + b_real;
-    assign sum_imaginary        = a_imaginary + b_imaginary;
-    assign difference_real      = a_real - b_real;
-    assign difference_imaginary = a_imaginary - b_imaginary;
+    // b_real is -in_imaginary on a turn, so its operand is ~in_imaginary
+    assign operand_real      = turn ? ~wide_imaginary : wide_real;
+    assign operand_imaginary = turn ?  wide_real      : wide_imaginary;
 
+    assign sum_real             = a_real + operand_real + SUM_WIDTH'(turn);
+    assign sum_imaginary        = a_imaginary + operand_imaginary;
+    assign difference_real      = a_real + ~operand_real + SUM_WIDTH'(!turn);
+    assign difference_imaginary = a_imaginary + ~operand_imaginary + SUM_WIDTH'(1);
+
+    // out of range exactly when the bits above the output sign differ from it
     function automatic logic signed [OUT_WIDTH-1:0] limit(input logic signed [SUM_WIDTH-1:0] value);
-        if (!SATURATE)
-            limit = OUT_WIDTH'(value);
-        else if (value > HIGH)
-            limit = HIGH[OUT_WIDTH-1:0];
-        else if (value < LOW)
-            limit = LOW[OUT_WIDTH-1:0];
+        logic [SUM_WIDTH-OUT_WIDTH:0] top;
+        top = value[SUM_WIDTH-1:OUT_WIDTH-1];
+        if (SATURATE && top != '0 && top != '1)
+            limit = value[SUM_WIDTH-1] ? LOW[OUT_WIDTH-1:0] : HIGH[OUT_WIDTH-1:0];
         else
             limit = OUT_WIDTH'(value);
     endfunction

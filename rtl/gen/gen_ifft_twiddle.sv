@@ -16,6 +16,7 @@ module gen_ifft_twiddle #(
     output logic signed [OUT_WIDTH-1:0] out_imaginary
 );
 
+    localparam int         PART_WIDTH    = IN_WIDTH + 8;
     localparam int         PRODUCT_WIDTH = IN_WIDTH + 16;
     localparam int         SUM_WIDTH     = PRODUCT_WIDTH + 1;
     localparam logic [5:0] SHIFT         = 6'(OFFSET - 1);
@@ -28,8 +29,6 @@ module gen_ifft_twiddle #(
     // the inverse-transform angle, scaled by 2^14.
     logic [5:0]         next_position;
     logic signed [31:0] coefficient;
-    logic signed [15:0] cosine;
-    logic signed [15:0] sine;
 
     assign next_position = in_position - SHIFT;
 
@@ -126,44 +125,96 @@ module gen_ifft_twiddle #(
         end
     end
 
+    // Booth radix-4 code of the coefficients, registered. Digit k is
+    // {negative, two, one}, worth -2 to 2 times 4^k.
+    function automatic logic [23:0] booth_code(input logic signed [15:0] value);
+        logic [16:0] bits;
+        logic        high;
+        logic        middle;
+        logic        low;
+        bits = {value, 1'b0};
+        for (int digit = 0; digit < 8; digit++) begin
+            high   = bits[2*digit+2];
+            middle = bits[2*digit+1];
+            low    = bits[2*digit];
+            booth_code[3*digit+2] = high & ~(middle & low);
+            booth_code[3*digit+1] = high ? (~middle & ~low) : (middle & low);
+            booth_code[3*digit]   = middle ^ low;
+        end
+    endfunction
+
+    logic [23:0] cosine;
+    logic [23:0] sine;
+
     always_ff @(posedge clk) begin
-        cosine <= coefficient[31:16];
-        sine   <= coefficient[15:0];
+        cosine <= booth_code(coefficient[31:16]);
+        sine   <= booth_code(coefficient[15:0]);
     end
 
-    // products
+    // Products over two stages: the low four digits and the high four
+    // digits first, then their sum. The carry in of a negative digit sits in
+    // the free low bits of the next digit's row; that of the fourth digit is
+    // added in the second stage, so that each part is a sum of four rows.
+    function automatic logic signed [PART_WIDTH-1:0] part(input logic signed [IN_WIDTH-1:0] value,
+                                                          input logic [11:0]                code);
+        logic [PART_WIDTH-1:0] single;
+        logic [PART_WIDTH-1:0] chosen;
+        logic [PART_WIDTH-1:0] row;
+        single = PART_WIDTH'(value);
+        part   = '0;
+        for (int digit = 0; digit < 4; digit++) begin
+            chosen = ({PART_WIDTH{code[3*digit]}} & single)
+                   | ({PART_WIDTH{code[3*digit+1]}} & (single << 1));
+            chosen = chosen ^ {PART_WIDTH{code[3*digit+2]}};
+            row    = chosen << (2 * digit);
+            if (digit > 0)
+                row = row | (PART_WIDTH'(code[3*digit-1]) << (2 * digit - 2));
+            part = part + row;
+        end
+    endfunction
+
+    function automatic logic signed [PRODUCT_WIDTH-1:0] whole(input logic signed [PART_WIDTH-1:0] high,
+                                                              input logic signed [PART_WIDTH-1:0] low,
+                                                              input logic [1:0]                   carry);
+        whole = ((PRODUCT_WIDTH'(high) <<< 8) | (PRODUCT_WIDTH'(carry[0]) << 6))
+              + PRODUCT_WIDTH'(low) + (PRODUCT_WIDTH'(carry[1]) << 14);
+    endfunction
+
+    logic signed [PART_WIDTH-1:0] real_cosine_low;
+    logic signed [PART_WIDTH-1:0] real_cosine_high;
+    logic signed [PART_WIDTH-1:0] imaginary_sine_low;
+    logic signed [PART_WIDTH-1:0] imaginary_sine_high;
+    logic signed [PART_WIDTH-1:0] real_sine_low;
+    logic signed [PART_WIDTH-1:0] real_sine_high;
+    logic signed [PART_WIDTH-1:0] imaginary_cosine_low;
+    logic signed [PART_WIDTH-1:0] imaginary_cosine_high;
+    logic [1:0]                   cosine_carry;
+    logic [1:0]                   sine_carry;
+
+    always_ff @(posedge clk) begin
+        real_cosine_low       <= part(in_real, cosine[11:0]);
+        real_cosine_high      <= part(in_real, cosine[23:12]);
+        imaginary_sine_low    <= part(in_imaginary, sine[11:0]);
+        imaginary_sine_high   <= part(in_imaginary, sine[23:12]);
+        real_sine_low         <= part(in_real, sine[11:0]);
+        real_sine_high        <= part(in_real, sine[23:12]);
+        imaginary_cosine_low  <= part(in_imaginary, cosine[11:0]);
+        imaginary_cosine_high <= part(in_imaginary, cosine[23:12]);
+        cosine_carry          <= {cosine[23], cosine[11]};
+        sine_carry            <= {sine[23], sine[11]};
+    end
+
     logic signed [PRODUCT_WIDTH-1:0] real_cosine;
     logic signed [PRODUCT_WIDTH-1:0] imaginary_sine;
     logic signed [PRODUCT_WIDTH-1:0] real_sine;
     logic signed [PRODUCT_WIDTH-1:0] imaginary_cosine;
 
-    gen_multiplier #(.A_WIDTH(IN_WIDTH), .B_WIDTH(16), .SPLIT(8)) u_real_cosine (
-        .clk     (clk),
-        .a       (in_real),
-        .b       (cosine),
-        .product (real_cosine)
-    );
-
-    gen_multiplier #(.A_WIDTH(IN_WIDTH), .B_WIDTH(16), .SPLIT(8)) u_imaginary_sine (
-        .clk     (clk),
-        .a       (in_imaginary),
-        .b       (sine),
-        .product (imaginary_sine)
-    );
-
-    gen_multiplier #(.A_WIDTH(IN_WIDTH), .B_WIDTH(16), .SPLIT(8)) u_real_sine (
-        .clk     (clk),
-        .a       (in_real),
-        .b       (sine),
-        .product (real_sine)
-    );
-
-    gen_multiplier #(.A_WIDTH(IN_WIDTH), .B_WIDTH(16), .SPLIT(8)) u_imaginary_cosine (
-        .clk     (clk),
-        .a       (in_imaginary),
-        .b       (cosine),
-        .product (imaginary_cosine)
-    );
+    always_ff @(posedge clk) begin
+        real_cosine      <= whole(real_cosine_high, real_cosine_low, cosine_carry);
+        imaginary_sine   <= whole(imaginary_sine_high, imaginary_sine_low, sine_carry);
+        real_sine        <= whole(real_sine_high, real_sine_low, sine_carry);
+        imaginary_cosine <= whole(imaginary_cosine_high, imaginary_cosine_low, cosine_carry);
+    end
 
     // sum, round by 2^-14, saturate
     logic signed [SUM_WIDTH-1:0]  sum_real;

@@ -91,12 +91,16 @@ module gen_sequencer (
     // noise of a tile has left the hash long before its column pass ends.
     logic        key_enable;
     logic        key_clk;
-    logic [31:0] tile_following;
-    logic [31:0] parity_following;
+    logic        clear;
+    logic [31:0] tile_next;
+    logic [31:0] parity_base;
+    logic [31:0] parity_next;
 
-    assign key_enable       = start | tile_end | ~rst_n;
-    assign tile_following   = (start || !rst_n) ? 32'd0 : tile + 32'd1;
-    assign parity_following = KEY_PARITY ^ seed ^ tile_following;
+    assign clear       = start | ~rst_n;
+    assign key_enable  = clear | tile_end;
+    assign tile_next   = tile + 32'd1;
+    assign parity_base = KEY_PARITY ^ seed;
+    assign parity_next = parity_base ^ tile_next;
 
     clock_gate u_key_gate (
         .clk         (clk),
@@ -106,11 +110,19 @@ module gen_sequencer (
     );
 
     always_ff @(posedge key_clk) begin
-        tile             <= tile_following;
-        key_parity       <= parity_following;
-        key_parity_plus1 <= parity_following + 32'd1;
-        seed_plus2       <= seed + 32'd2;
-        tile_plus3       <= tile_following + 32'd3;
+        if (clear) begin
+            tile             <= 32'd0;
+            key_parity       <= parity_base;
+            key_parity_plus1 <= parity_base + 32'd1;
+            tile_plus3       <= 32'd3;
+        end
+        else begin
+            tile             <= tile_next;
+            key_parity       <= parity_next;
+            key_parity_plus1 <= parity_next + 32'd1;
+            tile_plus3       <= tile + 32'd4;
+        end
+        seed_plus2 <= seed + 32'd2;
     end
 
 endmodule

@@ -257,14 +257,12 @@ module tuba_gen (
     // -------------------------------------------------------------------------
     logic signed [15:0] stored_real;
     logic signed [15:0] stored_imaginary;
-    logic [5:0]         ifft_position;
     logic signed [15:0] ifft_real;
     logic signed [15:0] ifft_imaginary;
     logic signed [19:0] result_real;
     logic signed [19:0] result_imaginary;
 
     always_ff @(posedge core_clk) begin
-        ifft_position <= input_position;
         if (input_valid && !input_pass) begin
             ifft_real      <= shaped_real;
             ifft_imaginary <= shaped_imaginary;
@@ -281,7 +279,7 @@ module tuba_gen (
 
     gen_ifft u_ifft (
         .clk           (core_clk),
-        .in_position   (ifft_position),
+        .next_position (input_position),
         .in_real       (ifft_real),
         .in_imaginary  (ifft_imaginary),
         .out_real      (result_real),
