@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := tuba_interp tuba_gen tuba_sfg
 
-.PHONY: all vectors unit bench function ci early signoff clean
+.PHONY: all vectors unit bench function four-state scan-shift ci early signoff clean
 
 all: vectors
 
@@ -41,6 +41,16 @@ unit:
 -include flow/flow.mk
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+four-state:
+	bash scripts/four_state_reset.sh
+
+# Needs the placed databases of every level.
+scan-shift:
+	bash scripts/scan_shift.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 early: flow-ci synth-tuba_gen synth-tuba_sfg
@@ -51,7 +61,7 @@ early: flow-ci synth-tuba_gen synth-tuba_sfg
 	$(SIGNOFF) run signoff/tuba_sfg.toml --early $(FLOW_BUILD)/tuba_sfg/synth.v \
 	    --out build/signoff/early_tuba_sfg
 
-ci: unit function early
+ci: unit four-state function early
 
 clean:
 	rm -rf build/*

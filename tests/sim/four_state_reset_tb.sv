@@ -1,0 +1,193 @@
+// ============================================================================
+// four_state_reset_tb.sv : unknown control outputs around reset
+// ============================================================================
+`timescale 1ns/1ps
+
+module four_state_reset_tb;
+
+    localparam int RESET_CYCLES = 16;
+    localparam int AFTER_CYCLES = 400;
+    localparam int READY_DELAY  = 3;
+    localparam int LANE_DELAY   = 4;
+    localparam int READ_CYCLE   = 40;
+    localparam int REGISTERS    = 9;
+
+    logic        core_clk = 1'b0;
+    logic        rst_n;
+    logic        scn_valid;
+    logic [63:0] scn_data;
+    logic        scn_ready;
+    logic        rpl_valid;
+    logic [31:0] rpl_data;
+    logic        rpl_ready;
+    logic [15:0] coef_i [0:3];
+    logic [15:0] coef_q [0:3];
+    logic [4:0]  coef_elem [0:3];
+    logic [3:0]  coef_valid;
+    logic        scan_en;
+    logic [11:0] scan_in;
+    logic [11:0] scan_out;
+
+    always #0.5 core_clk = ~core_clk;
+
+    tuba_sfg dut (
+        .core_clk    (core_clk),
+        .rst_n       (rst_n),
+        .scn_valid   (scn_valid),
+        .scn_data    (scn_data),
+        .scn_ready   (scn_ready),
+        .rpl_valid   (rpl_valid),
+        .rpl_data    (rpl_data),
+        .rpl_ready   (rpl_ready),
+        .coef0_i     (coef_i[0]),
+        .coef0_q     (coef_q[0]),
+        .coef0_elem  (coef_elem[0]),
+        .coef0_valid (coef_valid[0]),
+        .coef1_i     (coef_i[1]),
+        .coef1_q     (coef_q[1]),
+        .coef1_elem  (coef_elem[1]),
+        .coef1_valid (coef_valid[1]),
+        .coef2_i     (coef_i[2]),
+        .coef2_q     (coef_q[2]),
+        .coef2_elem  (coef_elem[2]),
+        .coef2_valid (coef_valid[2]),
+        .coef3_i     (coef_i[3]),
+        .coef3_q     (coef_q[3]),
+        .coef3_elem  (coef_elem[3]),
+        .coef3_valid (coef_valid[3]),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    int   edges;
+    int   errors;
+    int   replies;
+    int   reads;
+    logic ready_before;
+
+    task automatic expect_low(input string name, input logic value);
+        if (value !== 1'b0) begin
+            errors++;
+            $display("FOUR_STATE ERROR edge %0d: %s is %b in reset, expected 0", edges, name, value);
+        end
+    endtask
+
+    task automatic expect_known(input string name, input logic value);
+        if ($isunknown(value)) begin
+            errors++;
+            $display("FOUR_STATE ERROR edge %0d: %s is %b after reset", edges, name, value);
+        end
+    endtask
+
+    // Outputs are sampled a quarter cycle after each edge, so they show the
+    // state after edge number edges.
+    task automatic check_outputs;
+        int first_high;
+        first_high = RESET_CYCLES + 1;
+
+        // stream outputs
+        if (edges >= 1 && edges < first_high + READY_DELAY) begin
+            expect_low("scn_ready", scn_ready);
+        end
+        if (edges >= 1 && edges < first_high) begin
+            expect_low("rpl_valid", rpl_valid);
+        end
+        if (edges >= first_high) begin
+            expect_known("rpl_valid", rpl_valid);
+        end
+        if (edges >= first_high + READY_DELAY) begin
+            expect_known("scn_ready", scn_ready);
+        end
+        if (edges == first_high + READY_DELAY && scn_ready !== 1'b1) begin
+            errors++;
+            $display("FOUR_STATE ERROR edge %0d: scn_ready is %b, expected to rise", edges, scn_ready);
+        end
+
+        // coefficient streams
+        for (int k = 0; k < 4; k++) begin
+            string name;
+            name = $sformatf("coef%0d_valid", k);
+            if (edges >= LANE_DELAY && edges < first_high) begin
+                expect_low(name, coef_valid[k]);
+            end
+            if (edges >= first_high) begin
+                expect_known(name, coef_valid[k]);
+            end
+        end
+
+        // reply words
+        if (edges >= first_high && rpl_valid === 1'b1) begin
+            replies++;
+            if ($isunknown(rpl_data)) begin
+                errors++;
+                $display("FOUR_STATE ERROR edge %0d: rpl_data is %h with rpl_valid", edges, rpl_data);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
+    initial begin
+        rst_n        = 1'b0;
+        scn_valid    = 1'b0;
+        scn_data     = '0;
+        rpl_ready    = 1'b1;
+        scan_en      = 1'b0;
+        scan_in      = '0;
+        edges        = 0;
+        errors       = 0;
+        replies      = 0;
+        reads        = 0;
+        ready_before = 1'b0;
+
+        repeat (RESET_CYCLES + AFTER_CYCLES) begin
+            @(posedge core_clk);
+            edges++;
+            #0.25;
+            check_outputs();
+
+            // SRAM wrapper assertions up to here saw enables not yet reset
+            if (edges == LANE_DELAY) begin
+                $display("FOUR_STATE RESET_ACTED %0d ps", longint'($realtime * 1000.0));
+            end
+
+            // rst_n is sampled low at edges 1 to RESET_CYCLES
+            if (edges == RESET_CYCLES) begin
+                rst_n = 1'b1;
+            end
+
+            // a READ of every register, so that the state that reset
+            // clears crosses the reply stream
+            if (scn_valid && ready_before) begin
+                scn_valid = 1'b0;
+                scn_data  = '0;
+                reads++;
+            end
+            if (edges >= RESET_CYCLES + READ_CYCLE && reads < REGISTERS && !scn_valid) begin
+                scn_valid = 1'b1;
+                scn_data  = {8'h40, 8'(reads), 40'h0, 8'(reads)};
+            end
+            ready_before = scn_ready;
+        end
+
+        if (replies != 2 * REGISTERS) begin
+            errors++;
+            $display("FOUR_STATE ERROR: %0d reply words for %0d READ packets, expected %0d",
+                     replies, REGISTERS, 2 * REGISTERS);
+        end
+
+        if (errors == 0) begin
+            $display("FOUR_STATE PASS: control outputs known after reset of %0d cycles, %0d cycles checked",
+                     RESET_CYCLES, edges);
+        end else begin
+            $display("FOUR_STATE FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
