@@ -70,6 +70,9 @@ proc set_parasitics {} {
     source $platform_dir/setRC.tcl
     # The kit's clock estimate is 51 ohm/um; the tree is routed on M5 (19).
     set_wire_rc -clock -layer M5
+    if {[info exists ::signal_layers]} {
+        set_wire_rc -signal -layers $::signal_layers
+    }
 }
 
 proc open_stage {stage} {

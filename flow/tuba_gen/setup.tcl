@@ -14,7 +14,9 @@ set clock_period 889
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-set core_width        139.0
+# The plan's 139 um core held 73% of the first netlist. The height stays at
+# 140 um within the strip, so the core is widened to 54%.
+set core_width        189.0
 set core_height       140.0
 set target_util       54
 set top_routing_layer M6

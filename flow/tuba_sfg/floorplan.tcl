@@ -27,17 +27,24 @@ swap_scan_flops
 # Partitions
 # ------------------------------------------------------------------------------
 # From the west: the generator over a 12 um channel that carries the west
-# streams, clock, reset and scan east, then the 24 um top logic region, then
-# the interpolators at a 254 um pitch with 10 um channels for the stations.
+# streams, clock, reset and scan east, then the top logic region, then the
+# interpolators at a 254 um pitch with 10 um channels for the stations.
 proc on_site {value} {
     return [expr {$::site_width * round($value / $::site_width)}]
 }
 
-set gen_x       [on_site 2.0]
-set gen_y       [expr {$row_height * 45}]
-set region_x    [expr {$gen_x + 139.0}]
-set interp_x    [expr {$region_x + 24.0 + 10.0}]
-set interp_y    [expr {$row_height * 23}]
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set gen_width    [expr {[[[ord::get_db] findMaster tuba_gen] getWidth] / double($dbu)}]
+set gen_x        [on_site 2.0]
+set gen_y        [expr {$row_height * 45}]
+set region_x     [expr {$gen_x + $gen_width}]
+# The top logic outside the stations is about 2,360 um2 with scan flops, 35%
+# of a 42 um wide region.
+set region_width 42.0
+set channel      10.0
+set interp_x     [expr {$region_x + $region_width + $channel}]
+set interp_y     [expr {$row_height * 23}]
 set interp_pitch 254.0
 
 place_macro -macro_name u_gen -location [list $gen_x $gen_y] -orientation R0 -exact
@@ -52,6 +59,220 @@ for {set index 0} {$index < 4} {incr index} {
 lassign $macro_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ------------------------------------------------------------------------------
+# Bus stations and repeaters
+# ------------------------------------------------------------------------------
+# Channel k lies west of u_interp<k>. The top logic region abuts channel 0 and
+# counts as part of it.
+set channels {}
+for {set index 0} {$index < 4} {incr index} {
+    set east [expr {[[[$block findInst u_interp$index] getBBox] xMin] / double($dbu)}]
+    lappend channels [list [expr {$east - $channel + $halo_x}] [expr {$east - $halo_x}]]
+}
+
+# Inverters and reset gates at a station's pins came out of mapping at the
+# top level. A cell that feeds only one station, or whose every input comes
+# from one station, its glue or its interpolator, belongs to that station.
+proc station_of {inst {depth 0}} {
+    set pattern {^g_lane\\?\[(\d+)\\?\]\.u_station\.}
+    if {[regexp $pattern [$inst getName] -> index]} {
+        return $index
+    }
+    if {$depth == 0 && ![[$inst getMaster] isBlock] && ![string match bus_repeater_* [$inst getName]]} {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                set loads {}
+                break
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend loads [expr {[regexp $pattern [[$other getInst] getName] -> index] ? $index : -1}]
+                }
+            }
+        }
+        if {[llength [lsort -unique $loads]] == 1 && [lindex $loads 0] >= 0} {
+            return [lindex $loads 0]
+        }
+    }
+    if {[regexp {^u_interp(\d+)$} [$inst getName] -> index]} {
+        return [expr {$depth > 0 ? $index : -1}]
+    }
+    if {$depth > 2 || [[$inst getMaster] isBlock] || [string match bus_repeater_* [$inst getName]]} {
+        return -1
+    }
+    set found -1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 40} {
+            return -1
+        }
+        set source -1
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set source [station_of [$other getInst] [expr {$depth + 1}]]
+            }
+        }
+        if {$source < 0 || ($found >= 0 && $source != $found)} {
+            return -1
+        }
+        set found $source
+    }
+    return $found
+}
+
+proc channel_of {inst} {
+    if {[regexp {^u_interp(\d+)$} [$inst getName] -> index]} {
+        return $index
+    }
+    return [expr {max(0, [station_of $inst])}]
+}
+
+# Every net between the top logic and a station, or between stations, gets a
+# repeater in each channel that it passes, so no wire spans more than one
+# interpolator pitch. Nets from ports (clock, scan enable) are left to repair.
+set bus_nets {}
+foreach inst [$block getInsts] {
+    if {[station_of $inst] < 0} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set bus_nets [$net getName] $net
+        }
+    }
+}
+
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeaters {}
+set hops      {}
+dict for {name net} $bus_nets {
+    if {[llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set sinks  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] ni {CLK SE}} {
+            lappend sinks [list [channel_of [$iterm getInst]] $iterm]
+        }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} continue
+    set start     [channel_of [$driver getInst]]
+    set positions [lmap sink $sinks {lindex $sink 0}]
+    if {[tcl::mathfunc::max {*}$positions] > $start} {
+        set step 1
+    } elseif {[tcl::mathfunc::min {*}$positions] < $start} {
+        set step -1
+    } else {
+        continue
+    }
+    set current $net
+    for {set position $start} {1} {incr position $step} {
+        set loads {}
+        foreach sink $sinks {
+            if {$step * ([lindex $sink 0] - $position) > 0} {
+                lappend loads [lindex $sink 1]
+            }
+        }
+        if {[llength $loads] == 0} break
+        set buffer [odb::dbInst_create $block $repeater bus_repeater_[llength $hops]]
+        set next   [odb::dbNet_create $block bus_hop_[llength $hops]]
+        [$buffer findITerm A] connect $current
+        [$buffer findITerm Y] connect $next
+        foreach load $loads {
+            $load disconnect
+            $load connect $next
+        }
+        dict lappend repeaters $position $buffer
+        lappend hops $next
+        set current $next
+    }
+}
+# Repair may size the repeaters but leaves the hops as planned. A repeater
+# itself is not marked, because the timing-driven placer's repair stops on a
+# net that has a marked load (RSZ-3006).
+foreach net $hops {
+    $net setDoNotTouch 1
+}
+puts "floorplan: [dict size $bus_nets] station nets, repeaters by channel [dict map {key value} $repeaters {llength $value}]"
+
+# Stations and repeaters fill their channel row by row from the top of the
+# bank row, beside the interpolator's west pins, and are fixed for the placer.
+proc fill_channel {insts x_min x_max y_min y_max} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set site  [expr {round($::site_width * $dbu)}]
+    set left  [expr {round($x_min * $dbu)}]
+    set right [expr {round($x_max * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y_min * $dbu || [$box yMax] > $y_max * $dbu} continue
+        if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+        lappend rows [list [$box yMin] $row]
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set queue $insts
+    foreach entry [lsort -integer -index 0 $rows] {
+        lassign $entry y row
+        set origin [[$row getBBox] xMin]
+        set limit  [expr {min($right, [[$row getBBox] xMax])}]
+        set x [expr {$origin + ((max($left, $origin) - $origin + $site - 1) / $site) * $site}]
+        while {[llength $queue] > 0} {
+            set inst  [lindex $queue 0]
+            set width [[$inst getMaster] getWidth]
+            if {$x + $width > $limit} break
+            set clash ""
+            foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set clash [lindex $span 1]
+                }
+            }
+            if {$clash ne ""} {
+                set x [expr {$origin + (($clash - $origin + $site - 1) / $site) * $site}]
+                continue
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $width}]
+            set queue [lrange $queue 1 end]
+        }
+        if {[llength $queue] == 0} break
+    }
+    if {[llength $queue] > 0} {
+        error "floorplan: [llength $queue] cells do not fit the channel at $x_min um"
+    }
+}
+
+set band_bottom [expr {$interp_y + 86.0}]
+set band_top    [expr {$interp_y + 149.0}]
+for {set index 0} {$index < 4} {incr index} {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[station_of $inst] == $index} {
+            lappend members [list [$inst getName] $inst]
+        }
+    }
+    if {[dict exists $repeaters $index]} {
+        foreach buffer [dict get $repeaters $index] {
+            lappend members [list [$buffer getName] $buffer]
+        }
+    }
+    set members [lmap member [lsort -index 0 $members] {lindex $member 1}]
+    lassign [lindex $channels $index] west east
+    fill_channel $members $west $east $band_bottom $band_top
+    puts "floorplan: channel $index holds [llength $members] station and repeater cells"
+}
 
 # ------------------------------------------------------------------------------
 # Pins

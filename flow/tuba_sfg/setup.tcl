@@ -15,8 +15,9 @@ set clock_period 889
 # Floorplan
 # ------------------------------------------------------------------------------
 # The partitions fill most of the strip, so the utilization target is theirs
-# plus the top logic at the plan's size.
-set core_width        1185.0
+# plus the top logic. Width from the west: 2 um margin, generator 189, top
+# logic 42, channel 10, interpolators 3 x 254 + 244, 4 um margin.
+set core_width        1253.0
 set core_height       162.0
 set target_util       87
 set top_routing_layer M7
@@ -36,11 +37,16 @@ foreach partition {tuba_gen tuba_interp} {
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# The top's long wires are the buses on M6 over the interpolators with drops
+# on M7, so wires are estimated on those layers instead of the kit's average.
+set signal_layers    {M6 M7}
 set place_density    0.60
 set scan_chains      {10 11}
-# The ingress registers crowd the channel under the generator next to the west
-# pins, so the legalizer may move cells up to 108 um along it.
-set max_displacement {108 27}
+# The ingress registers run along the 12 um channel under the generator, and
+# the timing-driven placer leaves some of them up to 55 um inside the
+# generator's outline, so the legalizer may move cells 108 um along the
+# channel and 60 um across it.
+set max_displacement {108 60}
 
 # ------------------------------------------------------------------------------
 # Clock tree
