@@ -32,9 +32,11 @@ set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 
 # The timing model is written without drivers, because write_timing_model adds
-# the clock driver's delay to every arc.
+# the clock driver's delay to every arc. The clock pin is driven by a leaf of
+# the top's clock trunk.
 if {![info exists ::timing_model] || !$::timing_model} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 3 $outputs
 

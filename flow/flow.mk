@@ -12,16 +12,54 @@ RTL_tuba_interp := $(RTL_COMMON) $(wildcard rtl/interp/*.sv)
 RTL_tuba_gen    := $(RTL_COMMON) $(wildcard rtl/gen/*.sv)
 RTL_tuba_sfg    := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/interp/*.sv rtl/gen/*.sv)
 
+# The top is built on the partitions' routed views and layouts.
 VIEWS_tuba_sfg  := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
+GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
 
-FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl
+FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl
 flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(FLOW_THREADS) TMPDIR=/tmp
-view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(FLOW_THREADS)
+view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(FLOW_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 openroad  := openroad -no_init -exit
 run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# Each stage depends on a stamp that holds the checksums of its inputs, and the
+# stamp is rewritten only when they change. A fresh checkout gives every file
+# a new date, so dates alone would rebuild every stage.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .SECONDEXPANSION:
-.PRECIOUS: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_global.odb $(FLOW_BUILD)/%/3_place.odb
+# Stamps and stage databases are kept however they were reached.
+.SECONDARY:
+
+$(FLOW_BUILD)/%/synth.inputs: $$(RTL_$$*) flow/lib/synth.tcl flow/lib/platform.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/floorplan.inputs: $(FLOW_BUILD)/%/synth.v $$(VIEWS_$$*) $(FLOW_BASE) \
+                                  flow/$$*/floorplan.tcl constraints/$$*.func.sdc FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/global.inputs: $(FLOW_BUILD)/%/2_floorplan.odb flow/lib/global.tcl $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/place.inputs: $(FLOW_BUILD)/%/3_global.odb flow/lib/place.tcl flow/lib/picture.py $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/cts.inputs: $(FLOW_BUILD)/%/3_place.odb flow/lib/clock.tcl flow/lib/clock_sinks.tcl $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/route.tcl $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/gds.inputs: $(FLOW_BUILD)/%/final.odb $$(GDS_$$*) flow/lib/stream.sh FORCE
+	$(stamp)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -31,38 +69,61 @@ floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb ;
 global-%:    $(FLOW_BUILD)/%/3_global.odb ;
 place-%:     $(FLOW_BUILD)/%/3_place.odb ;
 cts-%:       $(FLOW_BUILD)/%/4_cts.odb ;
+groute-%:    $(FLOW_BUILD)/%/5_groute.odb ;
+route-%:     $(FLOW_BUILD)/%/5_route.odb ;
+final-%:     $(FLOW_BUILD)/%/final.odb ;
+gds-%:       $(FLOW_BUILD)/%/final.gds ;
 abstract-%:  $(FLOW_BUILD)/$$*/views/$$*.lef ;
 
-$(FLOW_BUILD)/%/synth.v: $$(RTL_$$*) flow/lib/synth.tcl flow/lib/platform.tcl
-	@mkdir -p $(@D)
+$(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.inputs
 	$(flow_env) yosys -c flow/lib/synth.tcl $(call run_log,$(@D)/synth.log)
 	@grep -m1 -E " cells$$" $(@D)/synth_stat.txt
 
-$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/synth.v $$(VIEWS_$$*) $(FLOW_BASE) \
-                                 flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc
+$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/floorplan.inputs
 	$(flow_env) $(openroad) flow/$*/floorplan.tcl $(call run_log,$(@D)/floorplan.log)
 	-$(flow_env) UTIL_DB=$@ $(openroad) scripts/utilization.tcl > $(@D)/utilization.log 2>&1
 	@grep -E "^utilization" $(@D)/utilization.log
 
-$(FLOW_BUILD)/%/3_global.odb: $(FLOW_BUILD)/%/2_floorplan.odb flow/lib/global.tcl
+$(FLOW_BUILD)/%/3_global.odb: $(FLOW_BUILD)/%/global.inputs
 	$(flow_env) $(openroad) flow/lib/global.tcl $(call run_log,$(@D)/global.log)
 	@grep -E "^global " $(@D)/global.log
 
-$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/3_global.odb flow/lib/place.tcl flow/lib/picture.py
+$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/place.inputs
 	$(flow_env) $(openroad) flow/lib/place.tcl $(call run_log,$(@D)/place.log)
 	@grep -E "^(design|3_place) " $(@D)/place.log
 
-$(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/3_place.odb flow/lib/clock.tcl
+$(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/cts.inputs
 	$(flow_env) $(openroad) flow/lib/clock.tcl $(call run_log,$(@D)/clock.log)
-	@grep -E "^(tree|4_cts) " $(@D)/clock.log
+	@grep -E "^(tree|4_cts|vt) " $(@D)/clock.log
+
+$(FLOW_BUILD)/%/5_groute.odb: $(FLOW_BUILD)/%/groute.inputs
+	$(flow_env) $(openroad) flow/lib/route.tcl $(call run_log,$(@D)/groute.log)
+	@grep -E "^(groute|5_groute|vt) " $(@D)/groute.log
+
+$(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs
+	$(flow_env) $(openroad) flow/lib/detail.tcl $(call run_log,$(@D)/route.log)
+	@grep -E "^route" $(@D)/route.log
+
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
+	$(flow_env) $(openroad) flow/lib/final.tcl $(call run_log,$(@D)/final.log)
+	@grep -E "^final" $(@D)/final.log
+
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/gds.inputs
+	$(flow_env) GDS_IN="$(GDS_$*)" bash flow/lib/stream.sh $(call run_log,$(@D)/stream.log)
+	@grep -E "^stream" $(@D)/stream.log
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
 # Each timing view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
+ABSTRACT_SOURCE ?= final
+
 define partition_views
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/3_place.odb flow/lib/abstract.tcl constraints/$(1).func.sdc
+$(FLOW_BUILD)/$(1)/views.inputs: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/lib/abstract.tcl \
+                                 constraints/$(1).func.sdc FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.inputs
 	@mkdir -p $$(@D)
 	for corner in slow typical fast; do \
 	    $(call view_env,$(1)) VIEW_CORNER=$$$$corner $(openroad) flow/lib/abstract.tcl \

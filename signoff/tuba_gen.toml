@@ -10,7 +10,8 @@ odb   = "build/tuba_gen/final.odb"
 gds   = "build/tuba_gen/final.gds"
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -18,6 +19,13 @@ name = "fakeram7_256x32"
 # ----------------------------------------------------------------------------
 # Partition port budgets
 # ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "core_clk"                   # driven by a leaf of the top's clock trunk
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx8_ASAP7_75t_R"
+load_ff   = 3
+
 [[timing.port]]
 name      = "rst_n"                      # last register of the top's reset pipeline at the pin
 modes     = ["func"]

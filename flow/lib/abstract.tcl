@@ -3,7 +3,11 @@
 # ==============================================================================
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/3_place.odb
+# The views come from the routed database. An early top may start from the
+# tree's database, whose clock latency reads about 40 ps short of the routed
+# one, so the top is timed again on the final views.
+set source $::env(ABSTRACT_SOURCE)
+read_db $build_dir/$source.odb
 set views $build_dir/views
 file mkdir $views
 
@@ -25,7 +29,14 @@ foreach lib [concat [corner_libs [dict get {slow SS typical TT fast FF} $corner]
     read_liberty $lib
 }
 set ::timing_model 1
+set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 set_parasitics
-estimate_parasitics -placement
+if {$source eq "final"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -2,28 +2,41 @@
 # clock.tcl : clock tree, then hold and setup repair on the built tree
 # ==============================================================================
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lib/clock_sinks.tcl
 
 open_stage 3_place
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the flops beside them and costs hold buffers on every SRAM input.
+# Their clock pins are taken off before the tree and hung on its leaves after.
+set sram_pins [detach_macro_clocks]
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable
+    -sink_clustering_enable -sink_clustering_size $cluster_size -dont_use_dummy_load \
+    -sink_clustering_max_diameter $cluster_diameter
+attach_macro_clocks $sram_pins
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean register arrival once the tree exists, so
 # the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree
+report_clock_latency_spread
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Flat timing read hold 4 to 6 ps worse inside a block than alone, so the
+# Flat timing reads hold 4 to 6 ps worse inside a block than alone, so the
 # partitions repair hold with that margin.
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -repair_tns 100 -max_passes 4
@@ -31,6 +44,7 @@ detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_cts
+report_vt_mix
 
 save_stage 4_cts
 save_picture 4_cts

@@ -75,11 +75,16 @@ proc set_parasitics {} {
     }
 }
 
+# From the tree on, port budgets count from the mean register arrival.
 proc open_stage {stage} {
     global build_dir design
     read_db $build_dir/$stage.odb
     read_corners
+    set ::clock_tree_built [expr {$stage ni {2_floorplan 3_global 3_place}}]
     read_sdc constraints/$design.func.sdc
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_parasitics
     set_dont_use $::dont_use_cells
 }

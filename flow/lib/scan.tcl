@@ -36,34 +36,61 @@ proc swap_scan_flops {} {
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
-# Flops are ordered in a serpentine over bands of 5 um across the short side
-# of the die, so that no link spans the die, and cut into equal chains, one
-# for each port index given. A chain ends on its scan_out port, which the RTL
-# ties low.
+# Each chain takes an equal slab of flops across the die's short side. It
+# runs away from the scan ports along the lower half of its slab and comes
+# back along the upper half, in a serpentine over bands of 5 um, so that both
+# of its ends lie beside the ports and no link spans the die. A chain ends on
+# its scan_out port, which the RTL ties low.
+proc serpentine {flops band_width direction} {
+    set ordered {}
+    foreach flop $flops {
+        lassign $flop along across inst
+        set band [expr {$direction * ($along / $band_width)}]
+        set key  [expr {$band % 2 ? -$across : $across}]
+        lappend ordered [list $band $key $inst]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    return [lsort -integer -index 0 $ordered]
+}
+
 proc stitch_scan_chains {chains} {
     set count [llength $chains]
     set block [ord::get_db_block]
     set band_width [expr {5 * [$block getDbUnitsPerMicron]}]
     set die   [$block getDieArea]
     set wide  [expr {[$die dx] > [$die dy]}]
+
+    # Distances along the long side count from the ports' end of the die.
+    set port_box [[lindex [[$block findBTerm "scan_out\[[lindex $chains 0]\]"] getBPins] 0] getBBox]
+    if {$wide} {
+        set far [expr {[$port_box xMin] > [$die xCenter]}]
+        set span [$die xMax]
+    } else {
+        set far [expr {[$port_box yMin] > [$die yCenter]}]
+        set span [$die yMax]
+    }
+
     set flops {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::scan_flop} continue
         lassign [$inst getLocation] x y
-        if {$wide} {
+        if {!$wide} {
             lassign [list $y $x] x y
         }
-        set band [expr {$y / $band_width}]
-        set key  [expr {$band % 2 ? -$x : $x}]
-        lappend flops [list $band $key $inst]
+        if {$far} {
+            set x [expr {$span - $x}]
+        }
+        lappend flops [list $x $y $inst]
     }
     set flops  [lsort -integer -index 1 $flops]
-    set flops  [lsort -integer -index 0 $flops]
     set length [expr {([llength $flops] + $count - 1) / $count}]
 
     foreach chain $chains {
         set first   [expr {[lsearch $chains $chain] * $length}]
-        set members [lrange $flops $first [expr {$first + $length - 1}]]
+        set slab    [lrange $flops $first [expr {$first + $length - 1}]]
+        set half    [expr {[llength $slab] / 2}]
+        set members [concat [serpentine [lrange $slab 0 [expr {$half - 1}]] $band_width 1] \
+                            [serpentine [lrange $slab $half end] $band_width -1]]
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach member $members {
             set flop [lindex $member 2]

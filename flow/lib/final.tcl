@@ -1,0 +1,32 @@
+# ==============================================================================
+# final.tcl : final database, netlist, DEF and extracted timing
+# ==============================================================================
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lib/clock_sinks.tcl
+
+open_stage 5_route
+
+# ------------------------------------------------------------------------------
+# Hand-off files
+# ------------------------------------------------------------------------------
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
+write_sdc $build_dir/final.sdc
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+# The kit's rules have one corner, which serves both timing corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_stage final
+report_vt_mix
+report_clock_latency_spread
+save_picture final

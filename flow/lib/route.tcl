@@ -1,0 +1,31 @@
+# ==============================================================================
+# route.tcl : global route and repair on its parasitics
+# ==============================================================================
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_cts
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_groute
+report_vt_mix
+
+save_stage 5_groute
