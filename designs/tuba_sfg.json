@@ -42,7 +42,9 @@
       "+test=reset_traffic +seed=2",
       "+test=underrun",
       "+test=restart +seed=1",
-      "+test=restart +seed=2"
+      "+test=restart +seed=2",
+      "+test=stop",
+      "+test=grants"
     ]
   },
   "spec": "doc/specification.rst",

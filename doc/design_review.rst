@@ -155,7 +155,66 @@ in the same way. They are listed below.
      - bank-wrapper assertion in +test=pattern, which sends a PATTERN right
        behind a COMMIT
 
-3 Checked and found sound
+3 Second review of the plan
+===========================
+
+A second reading of the plan against the requirements gave four more cases.
+Each held for the plan as written. The design had already settled three of
+them in its own way, and the first showed a fault that remained in the
+design, which was fixed. They are listed below.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R14
+     - With the generator stopped after two commits and the drift near its
+       bound, Y runs past the committed rows. At Y = 117 the plan's dr_ bus
+       looks the same as a lawful slow drift with three segments stored.
+       The design's lagging window told these apart, but once Y ran two
+       segments ahead of the commits it wrapped onto an older slot with the
+       same row numbers and read stale rows without an underrun.
+     - serious
+     - Y holds in the last row of its segment while the next slot is the
+       write slot, and moves on after the commit. A held Y clamps every lane
+       and sets underrun.
+     - +test=stop (Y held for more than 144 rows of drift, then released by
+       a commit), +test=grants (a lawful Y of 117 rows through the lagging
+       window)
+   * - R15
+     - The plan does not define a stopped generator, so PATTERN words sent
+       right after a stop could meet generator words in flight at the
+       broadcast register, and table writes could alter a running tile.
+     - serious
+     - Already handled: a stop takes effect at once. The top flushes the
+       gain converter and drops generator words at the broadcast register
+       from the stop's edge, and the table is written only while stopped.
+     - +test=stop (PATTERN back to back after a stop at cycle 6,000 of a
+       tile), and the write-log check of every SRAM write in every run
+   * - R16
+     - Read as a level, gen_go can let the generator start segment 3 on a
+       stale permission, before Y crosses 48 rows, and overwrite slot 0
+       while the lanes read it.
+     - serious
+     - Already handled: gen_go is a one-cycle grant that the generator
+       counts, one for each segment that it starts.
+     - +test=grants (a quarter of the greatest drift), and the write-log
+       check that no SRAM write goes into a slot the lanes read
+   * - R17
+     - A port-level bench times tile writes through the later commit, so an
+       extra register on one instance's tw_ bus would show no skew.
+     - minor
+     - The bench logs every write at the SRAM pins of all four instances and
+       times it from the broadcast register. One extra register on the tw_
+       bus of u_interp3 made every run fail, with latency 4 and skew 1.
+     - every run (broadcast_latency_cycles and broadcast_skew_cycles)
+
+4 Checked and found sound
 =========================
 
 The reviewers also recomputed the following and found them sound:

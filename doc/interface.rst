@@ -200,8 +200,7 @@ are committed and the drift row position Y still lies in the oldest of them.
 The window is then the oldest and the middle segment, because every element
 still needs those rows (offsets are 0 to 45 rows). The top tracks this with
 the number of commits less the number of 48-row boundaries that Y has crossed
-since the last start or reset: at 3 the window lags. The count stops at -4
-when Y runs ahead of the commits. While the window lags,
+since the last start or reset: at 3 the window lags. While the window lags,
 the write slot is the slot that Y lies in, so PATTERN and COMMIT are refused
 with BUSY until Y crosses into the next segment. A COMMIT counts from the
 edge after it is accepted, so a PATTERN or COMMIT right behind the COMMIT that
@@ -223,12 +222,17 @@ committed, not readable), the row and column positions and the segment
 bookkeeping. RUN with bit 0 clear stops the generator at once. Words of an
 unfinished segment that are already in the write slot stay there, and the
 segment is not committed. Points that the generator had in flight are
-dropped.
+dropped. No generator word enters the broadcast register after the edge at
+which the stop is accepted, and the generator reads its table only while it
+runs, so a PATTERN, TABLE_WRITE or SEED_WRITE may follow a stop at once.
 
 While the generator runs, the top grants it one segment at a time on gen_go.
 Segment k after a start is granted once the drift row position has crossed
 k - 2 segment boundaries (48, 96, 144 rows and so on, counted without the
-modulo). The first three segments are therefore granted at once.
+modulo). The first three segments are therefore granted at once. A grant
+is a one-cycle pulse that the generator counts, and each segment that it
+starts uses one. The generator never starts a segment without a grant in
+hand, and no grant is lost while it is busy, because it holds up to three.
 
 6.3 Drift
 ---------
@@ -236,7 +240,13 @@ modulo). The first three segments are therefore granted at once.
 The drift unit keeps the row position Y modulo 144 rows and the column
 position X modulo 64 columns, each with 24 fraction bits. At each edge at
 which the window is readable, Y and X advance by the row and column
-velocities. Before that they hold. A DRIFT_VEL packet accepted at edge a is
+velocities. Before that they hold. Y never enters the write slot. While Y
+lies in the last row of a segment (rows 47, 95 and 143) and the next slot is
+the write slot, Y holds and X goes on. Y moves on from the edge after the
+commit that changes the write slot. A held Y lies in the last row of the
+window top, so every element reads a clamped coefficient and sets the
+underrun bit (section 6.4), and Y's slot together with the window top always
+names the committed rows. A DRIFT_VEL packet accepted at edge a is
 first added at edge a + 3. A DRIFT_COL packet accepted at edge a loads X at
 edge a + 3, in place of that edge's advance of X.
 

@@ -126,7 +126,8 @@ order.
 
 The lanes are given the window top, not always the newest slot. The window
 unit counts commits less the 48-row boundaries that Y has crossed since the
-last start or reset, and the count stops at -4. At 3 the drift still lies in
+last start or reset. The count is 1 or more once the window is readable,
+because Y never enters the write slot. At 3 the drift still lies in
 the oldest stored segment, so the window top is the middle slot and the lanes
 read the oldest and the middle segment. The parser then answers PATTERN and
 COMMIT with BUSY. A COMMIT reaches the window two edges after it is decoded,
@@ -179,6 +180,13 @@ when it is not negative, so the wrap needs no compare after the add. A
 DRIFT_COL replaces that edge's advance of X with the loaded value. The top 8
 fraction bits of both positions go to the broadcast register at every edge (dr
 row 8.8, dr column 6.8).
+
+Y holds while its integer row is 47, 95 or 143 and the next slot is the write
+slot. The hold is decoded from the registered Y, so it adds no logic behind
+the adder. A drift that outruns the commits then stops in the last row of the
+window top, where every lane clamps and flags underrun, and Y can neither
+reach rows that are still being written nor wrap round to an older segment's
+rows of the same number.
 
 A boundary crossing is found by comparing the segment of Y (Y below 48, below
 96, or above) with its value one cycle before. At the greatest legal velocity

@@ -13,6 +13,9 @@ gds   = "build/tuba_interp/final.gds"
 name  = "fakeram_256x128"
 model = "tb/models/fakeram_256x128.v"
 
+[[macro]]
+name  = "fakeram7_256x32"
+
 # ----------------------------------------------------------------------------
 # Partition port budgets
 # ----------------------------------------------------------------------------

@@ -11,7 +11,8 @@ odb   = "build/tuba_sfg/final.odb"
 gds   = "build/tuba_sfg/final.gds"
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
 
 [[macro]]
 name = "fakeram7_256x32"

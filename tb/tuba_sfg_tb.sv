@@ -59,6 +59,8 @@ module tuba_sfg_tb;
     localparam int BROADCAST_DEPTH   = 3;
     localparam int LANE_DEPTH        = 8;
     localparam int MODEL_LAG         = INGRESS_DEPTH - DRIFT_DEPTH + BROADCAST_DEPTH + LANE_DEPTH;
+    localparam int TILE_WRITE_DEPTH  = 3;   // broadcast register to the SRAM write
+    localparam int PATTERN_DEPTH     = 2;   // PATTERN accepted to the broadcast register
     localparam int RESET_MIN         = 16;
     localparam int PARTITION_RESET   = 3;
 
@@ -72,6 +74,11 @@ module tuba_sfg_tb;
     localparam int CLEAR_DEPTH       = 6;   // UNDERRUN_CLR accepted to the bit clear of instance 0
     localparam int UNDERRUN_DEPTH    = 7;   // model edge of a clamped read to its bit set
     localparam int STATUS_DEPTH      = 2;   // underrun bit to STATUS
+    localparam int RUN_FLAG_DEPTH    = 1;   // RUN accepted to the run flag
+    localparam int GENERATOR_DEPTH   = 24;  // gsmp sampled to the broadcast register
+    localparam int COLUMN_CYCLES     = 64;  // one column of a segment on gsmp
+    localparam int SEGMENT_WORDS     = 768;
+    localparam int SEGMENT_MACROS    = 12;
 
     // Depths that the specification leaves open. Each one is a bound that the
     // design must meet, and the bench accepts any cycle within it.
@@ -84,6 +91,8 @@ module tuba_sfg_tb;
     localparam int SETTLE_CYCLES     = 48;          // wait of the sequences after a write
     localparam int CYCLE_OFFSET_MAX  = 8;           // release to CYCLE = 0
     localparam int LAG_SLACK         = 4;           // crossing to the BUSY decision, either side
+    localparam int WRITE_PAIR_LIMIT  = 16;          // one instance's write to the same word in the others
+    localparam int STAMP_REACH       = 4096;        // segment start to its first word write, at most
     localparam int HISTORY           = 4096;
     localparam int ERROR_LIMIT       = 20;
 
@@ -432,6 +441,8 @@ module tuba_sfg_tb;
         bit          count_zero_high;
         bit          underrun         [INSTANCES];
         bit          underrun_unknown [INSTANCES];
+        int          read_low;
+        int          read_high;
     } snapshot_t;
 
     window_t         window;
@@ -459,6 +470,8 @@ module tuba_sfg_tb;
     longint          last_commit;
     longint          last_commit_low;
     longint          high_streak;
+    longint          held_open_edge;
+    longint          boundary_edge [8];
 
     // generator as seen through the window
     bit              generator_running;
@@ -562,6 +575,22 @@ module tuba_sfg_tb;
         return window_lags(state, crossings) ? (state.newest + 2) % 3 : state.newest;
     endfunction
 
+    // slots that the lanes read, one bit each
+    function automatic int read_slots(window_t state, longint crossings);
+        int top;
+        if (!state.readable)
+            return 0;
+        top = window_top(state, crossings);
+        return (1 << top) | (1 << ((top + 2) % 3));
+    endfunction
+
+    // Y waits in the last row of its segment while the next slot is the write slot
+    function automatic bit row_hold(longint position, int write_slot);
+        int row;
+        row = int'(position >> 24);
+        return (row % SEGMENT_ROWS == SEGMENT_ROWS - 1) && ((row / SEGMENT_ROWS + 1) % 3 == write_slot);
+    endfunction
+
     function automatic logic [7:0] status_of(window_t state, bit run);
         logic [7:0] value;
         value      = '0;
@@ -594,6 +623,9 @@ module tuba_sfg_tb;
         last_commit           = release_edge;
         last_commit_low       = release_edge;
         high_streak           = NEVER;
+        held_open_edge        = NEVER;
+        for (int index = 0; index < 8; index++)
+            boundary_edge[index] = NEVER;
         generator_running     = 0;
         generator_segment     = 0;
         generator_grant       = NEVER;
@@ -636,7 +668,8 @@ module tuba_sfg_tb;
         longint base;
         if (event_kind != EVENT_NONE)
             return;
-        high_streak = NEVER;
+        high_streak    = NEVER;
+        held_open_edge = NEVER;
         if (packet_events.size() > 0) begin
             if (packet_events[0].accept >= model_edge)
                 return;
@@ -676,6 +709,11 @@ module tuba_sfg_tb;
             window          = window_commit(window);
             last_commit     = model_edge;
             last_commit_low = low;
+            // The commit releases a held Y, and the bench takes a generator
+            // commit only when the coefficients show it.
+            if (event_segment >= 0 && held_open_edge < model_edge)
+                fail($sformatf("bench: Y held from edge %0d while a generator commit was open, release edge unknown",
+                               held_open_edge));
             if (event_segment >= 0) begin
                 generator_segment++;
                 generator_grant     = (generator_segment <= 2) ? generator_start : NEVER;
@@ -687,6 +725,8 @@ module tuba_sfg_tb;
             y_position  = 0;
             y_unwrapped = 0;
             x_position  = 0;
+            for (int index = 0; index < 8; index++)
+                boundary_edge[index] = NEVER;
             if (stop_epoch < event_epoch) begin
                 generator_running    = 1;
                 generator_model_data = event_model_data;
@@ -701,6 +741,7 @@ module tuba_sfg_tb;
         end
         last_resolution = model_edge;
         event_kind      = EVENT_NONE;
+        held_open_edge  = NEVER;
     endfunction
 
     // ========================================================================
@@ -717,6 +758,7 @@ module tuba_sfg_tb;
         window_t     high;
         bit          alternative;
         bit          readable_before;
+        bit          row_held;
         bit          column_loaded;
         int          y8;
         int          x8;
@@ -765,7 +807,11 @@ module tuba_sfg_tb;
         // drift
         readable_before = window.readable;
         column_loaded   = 0;
-        if (readable_before) begin
+        row_held        = readable_before && row_hold(y_position, window.write_slot);
+        if (row_held && event_kind == EVENT_COMMIT && event_segment >= 0 && model_edge >= event_earliest &&
+            held_open_edge == NEVER)
+            held_open_edge = model_edge;
+        if (readable_before && !row_held) begin
             y_position  = (y_position + longint'(row_velocity)) % Y_SPAN;
             y_unwrapped = y_unwrapped + longint'(row_velocity);
         end
@@ -782,8 +828,10 @@ module tuba_sfg_tb;
             if (generator_running) begin
                 generator_running = 0;
                 shadow_forget(window.write_slot);
-                if (event_kind == EVENT_COMMIT && event_segment >= 0)
-                    event_kind = EVENT_NONE;
+                if (event_kind == EVENT_COMMIT && event_segment >= 0) begin
+                    event_kind     = EVENT_NONE;
+                    held_open_edge = NEVER;
+                end
             end
             void'(stop_queue.pop_front());
         end
@@ -805,6 +853,8 @@ module tuba_sfg_tb;
         y8          = int'(y_position >> 16);
         x8          = int'(x_position >> 16);
         crossings   = crossings_of(y_unwrapped);
+        if (crossings > 0 && crossings < 8 && boundary_edge[crossings] == NEVER)
+            boundary_edge[crossings] = model_edge;
 
         // predictions
         for (int lane = 0; lane < INSTANCES; lane++) begin
@@ -967,8 +1017,11 @@ module tuba_sfg_tb;
         snapshot.status_high     = status_of(state, run_at_model);
         snapshot.commits_high    = state.total;
         snapshot.count_zero_high = state.count == 0;
+        snapshot.read_low        = read_slots(window, crossings);
+        snapshot.read_high       = read_slots(state, crossings);
         history[model_edge % HISTORY] = snapshot;
         model_edge_done               = model_edge;
+        check_write_slots(model_edge);
     endtask
 
     // Timing of a column step from the scenario port to each coefficient
@@ -1137,6 +1190,413 @@ module tuba_sfg_tb;
     endfunction
 
     // ========================================================================
+    // SRAM write log
+    // ========================================================================
+    // Every fakeram_256x128 model logs its writes in sram_write_log. The
+    // bench pairs the writes of the four instances, matches each word with
+    // the PATTERN word or generator word that should have made it, and times
+    // it from the edge at which that word was in the broadcast register.
+    localparam int MACRO_GENERATOR = -1;
+    localparam int MACRO_UNKNOWN   = -2;
+
+    typedef struct {
+        longint       edge_number;
+        int           slot;
+        int           bank;
+        int           address;
+        logic [127:0] data;
+    } sram_write_t;
+
+    typedef struct {
+        longint       edges [INSTANCES];
+        int           slot;
+        int           bank;
+        int           address;
+        logic [127:0] data;
+    } word_write_t;
+
+    typedef struct {
+        longint accept;
+        longint last_write;
+        bit     model_data;
+        int     segment;
+        int     word;
+    } generator_run_t;
+
+    typedef struct {
+        longint first_edge;
+        int     number;
+    } generator_segment_t;
+
+    typedef struct {
+        longint edges [INSTANCES];
+        int     offset;
+        int     segment;
+    } generator_word_t;
+
+    typedef struct {
+        longint first_edge;
+        longint last_edge;
+        int     slot;
+    } slot_check_t;
+
+    int                 macro_instance [$];
+    int                 macro_slot     [$];
+    int                 macro_bank     [$];
+    sram_write_t        instance_writes [INSTANCES][$];
+    pattern_word_t      expected_patterns [$];
+    generator_run_t     write_runs [$];
+    generator_segment_t generator_segments [$];
+    generator_word_t    generator_words [$];
+    slot_check_t        slot_checks [$];
+    realtime            last_collect_time;
+    bit                 write_check_active;
+    longint             generator_internal_writes;
+    longint             tile_words;
+    longint             pattern_words_timed;
+    longint             generator_words_seen;
+    longint             generator_words_timed;
+    longint             generator_words_untimed;
+    int                 tile_latency_worst;
+    int                 tile_skew_worst;
+    int                 drift_latency_worst;
+    int                 drift_skew_worst;
+    longint             segment_written [16];
+
+    function automatic bit has_text(string text, string key);
+        for (int index = 0; index + key.len() <= text.len(); index++)
+            if (text.substr(index, index + key.len() - 1) == key)
+                return 1;
+        return 0;
+    endfunction
+
+    // Number written after key, or -1. Netlists escape the generate names,
+    // so brackets, underscores, dots and backslashes may stand in between.
+    function automatic int number_after(string text, string key);
+        int position;
+        int value;
+        position = -1;
+        for (int index = 0; index + key.len() <= text.len(); index++)
+            if (position < 0 && text.substr(index, index + key.len() - 1) == key)
+                position = index + key.len();
+        if (position < 0)
+            return -1;
+        while (position < text.len() && (text[position] == "[" || text[position] == "_" ||
+                                         text[position] == "." || text[position] == "\\"))
+            position++;
+        value = -1;
+        while (position < text.len() && text[position] >= "0" && text[position] <= "9") begin
+            value = (value < 0 ? 0 : 10 * value) + int'(text[position] - "0");
+            position++;
+        end
+        return value;
+    endfunction
+
+    // instance, slot and bank of each macro from its own path
+    function automatic void attribute_macros();
+        string name;
+        int    lane;
+        int    macro;
+        for (int identity = macro_instance.size(); identity < sram_write_log::macro_name.size(); identity++) begin
+            name  = sram_write_log::macro_name[identity];
+            lane  = number_after(name, "u_interp");
+            macro = number_after(name, "bank_macro");
+            if (lane >= 0 && lane < INSTANCES && macro >= 0 && macro < SEGMENT_MACROS) begin
+                macro_instance.push_back(lane);
+                macro_slot.push_back(macro / 4);
+                macro_bank.push_back(macro % 4);
+            end
+            else begin
+                macro_instance.push_back(lane < 0 && has_text(name, "u_gen") ? MACRO_GENERATOR : MACRO_UNKNOWN);
+                macro_slot.push_back(-1);
+                macro_bank.push_back(-1);
+            end
+        end
+    endfunction
+
+    function automatic void check_macro_map();
+        int count [INSTANCES][SLOTS][4];
+        int found;
+        attribute_macros();
+        found = 0;
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int slot = 0; slot < SLOTS; slot++)
+                for (int bank = 0; bank < 4; bank++)
+                    count[lane][slot][bank] = 0;
+        foreach (macro_instance[identity])
+            if (macro_instance[identity] >= 0) begin
+                count[macro_instance[identity]][macro_slot[identity]][macro_bank[identity]]++;
+                found++;
+            end
+            else if (macro_instance[identity] == MACRO_UNKNOWN)
+                fail($sformatf("SRAM macro %s cannot be attributed to an instance, slot and bank",
+                               sram_write_log::macro_name[identity]));
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int slot = 0; slot < SLOTS; slot++)
+                for (int bank = 0; bank < 4; bank++)
+                    if (count[lane][slot][bank] != 1)
+                        fail($sformatf("%0d SRAM macros found for instance %0d slot %0d bank %0d", count[lane][slot][bank],
+                                       lane, slot, bank));
+        $display("SRAM macros: %0d segment banks in the four instances, %0d in all", found, macro_instance.size());
+    endfunction
+
+    // writes of the edge before this negative edge
+    function automatic void collect_writes(longint t);
+        int           identity;
+        realtime      stamp;
+        int           address;
+        logic [127:0] data;
+        sram_write_t  entry;
+        attribute_macros();
+        if (!write_check_active && reset_seen && t > reset_low_edge + PARTITION_RESET)
+            write_check_active = 1;
+        while (sram_write_log::write_macro.size() > 0) begin
+            identity = sram_write_log::write_macro.pop_front();
+            stamp    = sram_write_log::write_time.pop_front();
+            address  = int'(sram_write_log::write_address.pop_front());
+            data     = sram_write_log::write_data.pop_front();
+            if (identity < 0 || identity >= macro_instance.size() || macro_instance[identity] == MACRO_UNKNOWN) begin
+                fail($sformatf("SRAM write at %0t cannot be attributed: %s", stamp,
+                               (identity >= 0 && identity < macro_instance.size()) ? sram_write_log::macro_name[identity]
+                                                                                   : "no macro of that number"));
+                continue;
+            end
+            if (macro_instance[identity] == MACRO_GENERATOR) begin
+                generator_internal_writes++;
+                continue;
+            end
+            if (!write_check_active)
+                continue;
+            if (stamp <= last_collect_time || stamp > $realtime)
+                fail($sformatf("bench: SRAM write logged at %0t, outside the cycle before edge %0d ended", stamp, t));
+            entry.edge_number = t;
+            entry.slot        = macro_slot[identity];
+            entry.bank        = macro_bank[identity];
+            entry.address     = address;
+            entry.data        = data;
+            instance_writes[macro_instance[identity]].push_back(entry);
+        end
+        last_collect_time = $realtime;
+        pair_writes(t);
+    endfunction
+
+    // one word in all four instances, in the order of their writes
+    function automatic void pair_writes(longint t);
+        word_write_t word;
+        sram_write_t entry;
+        bit          complete;
+        while (1) begin
+            complete = 1;
+            for (int lane = 0; lane < INSTANCES; lane++)
+                if (instance_writes[lane].size() == 0)
+                    complete = 0;
+            if (!complete)
+                break;
+            word.slot    = instance_writes[0][0].slot;
+            word.bank    = instance_writes[0][0].bank;
+            word.address = instance_writes[0][0].address;
+            word.data    = instance_writes[0][0].data;
+            for (int lane = 0; lane < INSTANCES; lane++) begin
+                entry            = instance_writes[lane].pop_front();
+                word.edges[lane] = entry.edge_number;
+                if (entry.slot != word.slot || entry.bank != word.bank || entry.address != word.address ||
+                    entry.data !== word.data)
+                    fail($sformatf("instance %0d wrote slot %0d bank %0d address %0d at edge %0d, instance 0 slot %0d bank %0d address %0d at edge %0d",
+                                   lane, entry.slot, entry.bank, entry.address, entry.edge_number, word.slot, word.bank,
+                                   word.address, word.edges[0]));
+            end
+            classify_write(word);
+        end
+        for (int lane = 0; lane < INSTANCES; lane++)
+            while (instance_writes[lane].size() > 0 && instance_writes[lane][0].edge_number + WRITE_PAIR_LIMIT < t) begin
+                entry = instance_writes[lane].pop_front();
+                fail($sformatf("slot %0d bank %0d address %0d written at edge %0d in instance %0d and not in every other instance",
+                               entry.slot, entry.bank, entry.address, entry.edge_number, lane));
+            end
+        while (expected_patterns.size() > 0 &&
+               expected_patterns[0].accept + PATTERN_DEPTH + TILE_WRITE_DEPTH + WRITE_PAIR_LIMIT < t) begin
+            fail($sformatf("PATTERN word accepted at edge %0d (slot %0d bank %0d address %0d) never written",
+                           expected_patterns[0].accept, expected_patterns[0].slot, expected_patterns[0].bank,
+                           expected_patterns[0].address));
+            void'(expected_patterns.pop_front());
+        end
+    endfunction
+
+    function automatic logic [127:0] generator_word_data(int segment, int column, int group, int parity);
+        logic [127:0] data;
+        for (int point = 0; point < 4; point++)
+            data[32 * point +: 32] = model_points[segment * SEGMENT_POINTS +
+                                                 (8 * group + 2 * point + parity) * COLUMNS + column];
+        return data;
+    endfunction
+
+    // PATTERN words in packet order, else the next word of the generator
+    function automatic void classify_write(word_write_t word);
+        longint          first;
+        longint          last;
+        slot_check_t     check;
+        generator_run_t  run;
+        generator_word_t timed;
+        int              column;
+        int              group;
+        int              parity;
+        int              slot;
+        int              bank;
+        int              address;
+        logic [127:0]    expected;
+
+        first = NEVER;
+        last  = -1;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            if (word.edges[lane] < first)
+                first = word.edges[lane];
+            if (word.edges[lane] > last)
+                last = word.edges[lane];
+        end
+        tile_words++;
+        if (last - first != 0)
+            fail($sformatf("slot %0d bank %0d address %0d written from edge %0d to edge %0d, a skew of %0d edges",
+                           word.slot, word.bank, word.address, first, last, last - first));
+        if (int'(last - first) > tile_skew_worst)
+            tile_skew_worst = int'(last - first);
+        check.first_edge = first;
+        check.last_edge  = last;
+        check.slot       = word.slot;
+        slot_checks.push_back(check);
+
+        if (expected_patterns.size() > 0 && expected_patterns[0].slot == word.slot &&
+            expected_patterns[0].bank == word.bank && expected_patterns[0].address == word.address &&
+            expected_patterns[0].data === word.data) begin
+            time_word(word.edges, expected_patterns[0].accept + PATTERN_DEPTH, "PATTERN word");
+            pattern_words_timed++;
+            void'(expected_patterns.pop_front());
+            return;
+        end
+
+        while (write_runs.size() > 0 && write_runs[0].last_write < first)
+            void'(write_runs.pop_front());
+        if (write_runs.size() == 0 || first <= write_runs[0].accept) begin
+            if (expected_patterns.size() > 0)
+                fail($sformatf("slot %0d bank %0d address %0d written at edge %0d, expected the PATTERN word accepted at edge %0d (slot %0d bank %0d address %0d)",
+                               word.slot, word.bank, word.address, first, expected_patterns[0].accept,
+                               expected_patterns[0].slot, expected_patterns[0].bank, expected_patterns[0].address));
+            else
+                fail($sformatf("slot %0d bank %0d address %0d written at edge %0d with no PATTERN or generator word due",
+                               word.slot, word.bank, word.address, first));
+            return;
+        end
+
+        // Words leave the gather in column order, and within a column by the
+        // row that closes them (8m + 6 for the even rows, 8m + 7 for the odd).
+        run = write_runs[0];
+        if (run.word == SEGMENT_WORDS) begin
+            run.segment++;
+            run.word = 0;
+        end
+        if (run.word == 0) begin
+            generator_segments.push_back('{first_edge: first, number: run.segment});
+            if (run.segment < 16 && write_runs.size() == 1)
+                segment_written[run.segment] = first;
+        end
+        column  = run.word / 12;
+        group   = (run.word % 12) / 2;
+        parity  = run.word % 2;
+        slot    = run.segment % 3;
+        bank    = 2 * parity + column % 2;
+        address = (column / 2) * 6 + group;
+        generator_words_seen++;
+        if (word.slot != slot || word.bank != bank || word.address != address)
+            fail($sformatf("slot %0d bank %0d address %0d written at edge %0d, expected generator word %0d of segment %0d (slot %0d bank %0d address %0d)",
+                           word.slot, word.bank, word.address, first, run.word, run.segment, slot, bank, address));
+        else if (run.model_data && run.segment < MODEL_SEGMENTS) begin
+            expected = generator_word_data(run.segment, column, group, parity);
+            if (word.data !== expected)
+                fail($sformatf("generator word %0d of segment %0d written at edge %0d as %h, model %h", run.word,
+                               run.segment, first, word.data, expected));
+        end
+        timed.edges   = word.edges;
+        timed.offset  = COLUMN_CYCLES * column + 8 * group + 6 + parity;
+        timed.segment = generator_segments.size() - 1;
+        generator_words.push_back(timed);
+        run.word++;
+        write_runs[0] = run;
+    endfunction
+
+    function automatic void time_word(longint edges [INSTANCES], longint broadcast, string kind);
+        int latency;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            latency = int'(edges[lane] - broadcast);
+            if (latency != TILE_WRITE_DEPTH)
+                fail($sformatf("%s in the broadcast register at edge %0d written %0d edges later in instance %0d, expected %0d",
+                               kind, broadcast, latency, lane, TILE_WRITE_DEPTH));
+            if (latency > tile_latency_worst)
+                tile_latency_worst = latency;
+        end
+    endfunction
+
+    // A generator word enters the broadcast register GENERATOR_DEPTH edges
+    // after its closing point is sampled on gsmp. The point of row r and
+    // column x of a segment is sampled at edge START_STAMP + CYCLE base + 1 +
+    // 64 x + r, so the segments whose START_STAMP was read are timed here.
+    function automatic void time_generator_words();
+        longint starts [$];
+        longint start_of [$];
+        longint base;
+        longint start;
+        if (generator_words.size() == 0)
+            return;
+        base = cycle_base_low;
+        if (cycle_base_low == cycle_base_high)
+            foreach (read_log[entry])
+                if (read_log[entry].address == REG_START_STAMP && read_log[entry].value != 0 &&
+                    read_log[entry].accept > reset_high_edge)
+                    starts.push_back(longint'(read_log[entry].value) + base + 1);
+        foreach (generator_segments[index]) begin
+            start = NEVER;
+            foreach (starts[entry])
+                if (starts[entry] <= generator_segments[index].first_edge &&
+                    generator_segments[index].first_edge - starts[entry] < STAMP_REACH &&
+                    (start == NEVER || starts[entry] > start))
+                    start = starts[entry];
+            start_of.push_back(start);
+        end
+        foreach (generator_words[index]) begin
+            start = start_of[generator_words[index].segment];
+            if (start == NEVER)
+                generator_words_untimed++;
+            else begin
+                time_word(generator_words[index].edges, start + generator_words[index].offset + GENERATOR_DEPTH,
+                          "generator word");
+                generator_words_timed++;
+            end
+        end
+        generator_words.delete();
+        generator_segments.delete();
+    endfunction
+
+    // A write at edge w meets the reads of the lanes whose drift registers
+    // hold the windows of model edges w - 6 to w - 4.
+    function automatic void check_write_slots(longint model_edge);
+        int index;
+        int definite;
+        while (slot_checks.size() > 0 && slot_checks[0].last_edge - 4 <= model_edge) begin
+            for (longint edge_number = slot_checks[0].first_edge - 6; edge_number <= slot_checks[0].last_edge - 4;
+                 edge_number++) begin
+                index = int'(edge_number % HISTORY);
+                if (edge_number < model_start || !history[index].valid || history[index].edge_number != edge_number)
+                    continue;
+                definite = history[index].read_low & history[index].read_high;
+                if (definite[slot_checks[0].slot]) begin
+                    fail($sformatf("SRAM write into slot %0d at edge %0d while the lanes read it (window of edge %0d)",
+                                   slot_checks[0].slot, slot_checks[0].first_edge, edge_number));
+                    break;
+                end
+            end
+            void'(slot_checks.pop_front());
+        end
+    endfunction
+
+    // ========================================================================
     // Packet semantics
     // ========================================================================
     typedef struct {
@@ -1196,7 +1656,7 @@ module tuba_sfg_tb;
             foreach (velocity_queue[entry])
                 if (velocity_queue[entry].edge_number <= edge_number)
                     velocity = velocity_queue[entry].row_velocity;
-            if (state.readable)
+            if (state.readable && !row_hold(unwrapped % Y_SPAN, state.write_slot))
                 unwrapped += longint'(velocity);
             while (events.size() > 0 &&
                    events[0].accept + (events[0].kind == EVENT_COMMIT ? COMMIT_DEPTH : START_DEPTH) <= edge_number) begin
@@ -1268,6 +1728,7 @@ module tuba_sfg_tb;
         column_load_t    load;
         packet_event_t   window_event;
         pattern_word_t   word;
+        generator_run_t  run;
 
         header = packet.beat[0];
         opcode = header[63:56];
@@ -1310,6 +1771,14 @@ module tuba_sfg_tb;
                         if (!table_matches[address])
                             window_event.model_data = 0;
                     packet_events.push_back(window_event);
+                    run.accept     = accept;
+                    run.last_write = NEVER;
+                    run.model_data = window_event.model_data;
+                    run.segment    = 0;
+                    run.word       = 0;
+                    write_runs.push_back(run);
+                    for (int index = 0; index < 16; index++)
+                        segment_written[index] = NEVER;
                     if (!run_since_reset)
                         first_run_accept = accept;
                     run_since_reset         = 1;
@@ -1321,6 +1790,10 @@ module tuba_sfg_tb;
                     run_flag                = 0;
                     stop_epoch              = start_epoch;
                     stop_queue.push_back(accept);
+                    last_stop_accept        = accept;
+                    // no generator word enters the broadcast register after the run flag falls
+                    if (write_runs.size() > 0 && write_runs[$].last_write == NEVER)
+                        write_runs[$].last_write = accept + RUN_FLAG_DEPTH + TILE_WRITE_DEPTH;
                     change.edge_number      = accept + 1;
                     change.run              = 0;
                     run_queue.push_back(change);
@@ -1365,6 +1838,9 @@ module tuba_sfg_tb;
                     word.address = int'(header[7:0]);
                     word.data    = {packet.beat[2], packet.beat[1]};
                     pattern_words.push_back(word);
+                    expected_patterns.push_back(word);
+                    if (first_pattern_after_stop < last_stop_accept)
+                        first_pattern_after_stop = accept;
                 end
             end
             OP_COMMIT: begin
@@ -1420,6 +1896,8 @@ module tuba_sfg_tb;
     int          ready_streak;
     longint      last_read_accept;
     longint      last_commit_accept;
+    longint      last_stop_accept;
+    longint      first_pattern_after_stop;
     bit          elem_locked;
     logic [31:0] capture_value [INSTANCES][32];
     bit          capture_seen  [INSTANCES][32];
@@ -1554,6 +2032,7 @@ module tuba_sfg_tb;
     task automatic drive_inputs(longint t);
         // reset
         if (reset_request > 0 && rst_n && t >= reset_at_drive) begin
+            time_generator_words();
             rst_n           = 1'b0;
             reset_low_edge  = t + 1;
             reset_high_edge = NEVER;
@@ -1566,7 +2045,14 @@ module tuba_sfg_tb;
             scn_valid       = 1'b0;
             scenario_taken  = 0;
             reset_at_drive  = 0;
-            // A word accepted at l - 2 is written and one accepted at l - 1 is dropped.
+            // A word accepted at l - 2 is written and one accepted at l - 1 is
+            // dropped. A generator word is written if it was in the broadcast
+            // register by edge l, and may be dropped.
+            while (expected_patterns.size() > 0 && expected_patterns[$].accept >= reset_low_edge - 1)
+                void'(expected_patterns.pop_back());
+            foreach (write_runs[index])
+                if (write_runs[index].last_write > reset_low_edge + TILE_WRITE_DEPTH)
+                    write_runs[index].last_write = reset_low_edge + TILE_WRITE_DEPTH;
             foreach (pattern_words[index])
                 if (pattern_words[index].accept < reset_low_edge - 1)
                     shadow_write_word(pattern_words[index].slot, pattern_words[index].bank,
@@ -1636,8 +2122,9 @@ module tuba_sfg_tb;
                 transmit_beat = 0;
             end
         end
+        // nothing is judged before the first reset has acted
         reply_waiting = 0;
-        if (rst_n && rpl_valid === 1'b1) begin
+        if (rst_n && reset_seen && rpl_valid === 1'b1) begin
             if (rpl_ready)
                 receive_reply(rpl_data, t + 1);
             else begin
@@ -1648,6 +2135,7 @@ module tuba_sfg_tb;
     endtask
 
     always @(negedge core_clk) begin
+        collect_writes(edge_count);
         monitor_outputs(edge_count);
         drive_inputs(edge_count);
         #0.010;
@@ -1898,6 +2386,33 @@ module tuba_sfg_tb;
     // ========================================================================
     longint minimum_checks;
 
+    // tile writes from the write log, the drift step from the ports
+    function automatic void report_broadcast();
+        int latency;
+        int skew;
+        time_generator_words();
+        $display("SRAM writes: %0d words in all four instances, %0d PATTERN and %0d generator words timed, %0d generator words without a START_STAMP, %0d writes inside the generator",
+                 tile_words, pattern_words_timed, generator_words_timed, generator_words_untimed,
+                 generator_internal_writes);
+        if (generator_words_seen != generator_words_timed + generator_words_untimed)
+            fail($sformatf("bench: %0d generator words seen, %0d sorted", generator_words_seen,
+                           generator_words_timed + generator_words_untimed));
+        if (tile_latency_worst >= 0)
+            $display("tile write: %0d edges from the broadcast register at worst, skew %0d", tile_latency_worst,
+                     tile_skew_worst);
+        else if (tile_words > 0)
+            $display("tile write: no word timed, skew %0d", tile_skew_worst);
+        if (drift_latency_worst >= 0)
+            $display("drift step: %0d edges from the broadcast register at worst, skew %0d", drift_latency_worst,
+                     drift_skew_worst);
+        latency = tile_latency_worst > drift_latency_worst ? tile_latency_worst : drift_latency_worst;
+        skew    = tile_skew_worst > drift_skew_worst ? tile_skew_worst : drift_skew_worst;
+        if (latency >= 0) begin
+            $display("FIGURE broadcast_latency_cycles %0d", latency);
+            $display("FIGURE broadcast_skew_cycles %0d", skew);
+        end
+    endfunction
+
     task automatic finish_run();
         if (model_active)
             wait_cycles(MODEL_LAG + 2 * READ_SLACK + 4);
@@ -1907,6 +2422,7 @@ module tuba_sfg_tb;
                  checked_replies, error_replies, checked_registers, clamp_count, dropped_reads, lost_beats);
         $display("PATTERN and COMMIT refused while the window lagged %0d, taken with three or more commits %0d",
                  lag_refusals, lag_accepts);
+        report_broadcast();
         if (reply_queue.size() > 0)
             fail($sformatf("%0d reply words never arrived", reply_queue.size()));
         if (checked_coefficients < minimum_checks)
@@ -1932,7 +2448,6 @@ module tuba_sfg_tb;
         longint last_stamp;
         longint segment_cycles;
         int     latency;
-        int     skew;
         int     earliest;
         int     latest;
 
@@ -2048,10 +2563,12 @@ module tuba_sfg_tb;
                 latest = latency;
         end
         if (latest >= 0) begin
-            skew = latest - earliest;
-            $display("FIGURE broadcast_latency_cycles %0d", latest);
-            $display("FIGURE broadcast_skew_cycles %0d", skew);
+            drift_latency_worst = latest;
+            drift_skew_worst    = latest - earliest;
         end
+        require(generator_words_seen >= 3 * SEGMENT_WORDS, "fewer than three generator segments written");
+        time_generator_words();
+        require(generator_words_timed >= 3 * SEGMENT_WORDS, "fewer than three generator segments timed");
         finish_run();
     endtask
 
@@ -2642,6 +3159,175 @@ module tuba_sfg_tb;
     endtask
 
     // ========================================================================
+    // Run: stop in mid-tile, the held drift and a quick restart
+    // ========================================================================
+    task automatic run_stop();
+        longint run_accept;
+        longint valid_edge;
+        longint words_before;
+
+        load_model();
+        if (!model_loaded)
+            finish_run();
+        minimum_checks = 40000;
+        start_run(20);
+        load_table(0);
+        place_elements(0, ROW_OFFSET_MAX, 613);
+        send_drift_velocity(98000, 23000);
+        send_run(1);
+        wait_sent();
+        run_accept = last_accept_edge;
+        send_read(REG_CYCLE);
+        wait_idle();
+        wait_valid(40000);
+        valid_edge = edge_count;
+
+        // Stop at cycle 6,000 of the third tile, in its column pass. PATTERN
+        // words, a TABLE_WRITE and a whole slot follow back to back.
+        while (edge_count < run_accept + 2 * 8192 + 6000)
+            @(negedge core_clk);
+        words_before = generator_words_seen;
+        send_run(0);
+        for (int index = 0; index < 16; index++)
+            send_pattern(index % 4, 6 * index + 1, random_data());
+        send_table(5, table_words[5]);
+        fill_slot();
+        send_read(REG_COMMITS);
+        send_read(REG_STATUS);
+        wait_idle();
+        $display("stop accepted at edge %0d, first PATTERN %0d edges later, %0d words of the third segment written before it",
+                 last_stop_accept, first_pattern_after_stop - last_stop_accept, words_before - 2 * SEGMENT_WORDS);
+        require(first_pattern_after_stop == last_stop_accept + 3, "PATTERN not accepted right behind the stop");
+        require(words_before > 2 * SEGMENT_WORDS, "no word of the third segment written before the stop");
+        require(window.total == 2, "the unfinished third segment was committed");
+
+        // No third commit yet: Y holds in row 95 and every element clamps,
+        // where without the hold it would have wrapped past 144 rows.
+        while (edge_count < valid_edge + 146 * ROW_UNIT / 98000)
+            @(negedge core_clk);
+        send_read(REG_ROW_POSITION);
+        send_read(REG_STATUS);
+        wait_idle();
+        require(int'(y_position >> 24) == 2 * SEGMENT_ROWS - 1,
+                $sformatf("Y in row %0d, expected held in row 95", y_position >> 24));
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_definite_first[lane] != NEVER,
+                    $sformatf("no clamped read in instance %0d with Y held", lane));
+        require(read_log.size() > 0 && read_log[$].address == REG_STATUS && read_log[$].value[11:8] == 4'hf,
+                "underrun bits not all set with Y held");
+
+        // The third commit releases Y, and offsets up to 20 rows read the pattern.
+        place_elements(0, 20 * 256, 617);
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES + 3 * elements);
+        send_commit();
+        send_read(REG_COMMITS);
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG);
+        send_underrun_clear();
+        wait_idle();
+        wait_cycles(2500);
+        send_read(REG_ROW_POSITION);
+        send_read(REG_STATUS);
+        wait_idle();
+        require(window.total == 3, "three commits expected");
+        require(int'(y_position >> 24) >= 2 * SEGMENT_ROWS, "Y not released by the third commit");
+        require(read_log.size() > 0 && read_log[$].address == REG_STATUS && read_log[$].value[11:8] == 0,
+                "underrun bits set after the third commit and UNDERRUN_CLR");
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_any_first[lane] == NEVER,
+                    $sformatf("clamped read in instance %0d after the third commit", lane));
+
+        // A start, then a stop and a start back to back while segment 0 is
+        // sent. Every word written after them must be one of the new segment 0.
+        send_run(1);
+        wait_sent();
+        run_accept = last_accept_edge;
+        while (edge_count < run_accept + 6000)
+            @(negedge core_clk);
+        send_run(0);
+        send_run(1);
+        wait_idle();
+        words_before = generator_words_seen;
+        wait_cycles(4204 + 1200);
+        read_all_registers();
+        wait_idle();
+        require(generator_words_seen >= words_before + 100, "segment 0 not written after the restart");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run: grants at a quarter of the greatest drift, then slow drift
+    // ========================================================================
+    // until a generator segment of the current start has its first word written
+    task automatic wait_segment(int number, int limit);
+        int waited;
+        waited = 0;
+        while (segment_written[number] == NEVER) begin
+            if (waited % 1024 == 0 && transmit_queue.size() == 0)
+                send_read(REG_START_STAMP);
+            @(negedge core_clk);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("segment %0d never written", number));
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic run_grants();
+        int waited;
+
+        load_model();
+        if (!model_loaded)
+            finish_run();
+        minimum_checks = 60000;
+        start_run(20);
+        load_table(0);
+        place_elements(0, ROW_OFFSET_MAX, 1201);
+        send_drift_velocity(24528, -9000);
+        send_run(1);
+        send_read(REG_CYCLE);
+        wait_idle();
+        wait_valid(40000);
+
+        // segment 3 goes into slot 0, which the lanes read until Y crosses 48 rows
+        wait_segment(3, 60000);
+        $display("Y crossed 48 rows at edge %0d, segment 3 first written at edge %0d", boundary_edge[1],
+                 segment_written[3]);
+        require(boundary_edge[1] != NEVER && segment_written[3] > boundary_edge[1],
+                "segment 3 written before Y crossed 48 rows");
+
+        // At 1/400 row per cycle segment 4 is committed with Y near 117 rows.
+        // The window then lags, and the lanes read slots 2 and 0.
+        send_drift_velocity(41943, -9000);
+        wait_segment(4, 30000);
+        waited = 0;
+        while (window.total < 5) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > GRANT_TO_COMMIT) begin
+                fail("segment 4 never committed");
+                finish_run();
+            end
+        end
+        $display("segment 4 committed with Y in row %0d", y_position >> 24);
+        require(y_position >> 24 >= 110 && y_position >> 24 < 124, "segment 4 not committed with Y near 117 rows");
+        require(window_lags(window, crossings_of(y_unwrapped)) && window_top(window, crossings_of(y_unwrapped)) == 0,
+                "window not lagging on slots 2 and 0 after the fifth commit");
+        wait_rows(3 * SEGMENT_ROWS - 20, 8000);
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+        require(read_log.size() > 0 && read_log[$ - 1].address == REG_STATUS && read_log[$ - 1].value[11:8] == 0,
+                "underrun bits set at slow drift");
+        for (int lane = 0; lane < INSTANCES; lane++)
+            require(underrun_any_first[lane] == NEVER,
+                    $sformatf("clamped read in instance %0d at slow drift", lane));
+        finish_run();
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     string   test_name;
@@ -2705,6 +3391,24 @@ module tuba_sfg_tb;
         for (int address = 0; address < 256; address++)
             table_matches[address] = 0;
 
+        // write log
+        last_stop_accept          = -1;
+        first_pattern_after_stop  = -1;
+        last_collect_time         = 0;
+        write_check_active        = 0;
+        generator_internal_writes = 0;
+        tile_words                = 0;
+        pattern_words_timed       = 0;
+        generator_words_seen      = 0;
+        generator_words_timed     = 0;
+        generator_words_untimed   = 0;
+        tile_latency_worst        = -1;
+        tile_skew_worst           = -1;
+        drift_latency_worst       = -1;
+        drift_skew_worst          = -1;
+        for (int index = 0; index < 16; index++)
+            segment_written[index] = NEVER;
+
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
@@ -2716,6 +3420,7 @@ module tuba_sfg_tb;
         $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
         wait_cycles(3);
+        check_macro_map();
         case (test_name)
             "workload":      run_workload();
             "drift":         run_drift();
@@ -2725,6 +3430,8 @@ module tuba_sfg_tb;
             "reset_traffic": run_reset_traffic();
             "underrun":      run_underrun();
             "restart":       run_restart();
+            "stop":          run_stop();
+            "grants":        run_grants();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();

@@ -12,6 +12,7 @@ module sfg_drift (
 
     input  logic         clear,
     input  logic         readable,
+    input  logic [1:0]   write_slot,
 
     output logic [15:0]  row_position,
     output logic [13:0]  column_position,
@@ -76,10 +77,23 @@ module sfg_drift (
     // ------------------------------------------------------------------------
     // Positions
     // ------------------------------------------------------------------------
+    // Y holds in the last row of its segment while the next slot is the write
+    // slot. Otherwise a drift that outruns the commits would carry Y into rows
+    // that are not written yet, or around to a slot with older rows of the
+    // same number, and the lanes could not tell those from committed ones.
     logic [31:0]        row;
+    logic [1:0]         segment;
+    logic [1:0]         segment_next;
+    logic               last_row;
+    logic               row_hold;
     logic [29:0]        column;
     logic [32:0]        row_sum;
     logic signed [33:0] row_wrapped;
+
+    assign segment      = (row[31:24] >= 8'd96) ? 2'd2 : (row[31:24] >= 8'd48) ? 2'd1 : 2'd0;
+    assign segment_next = (segment == 2'd2) ? 2'd0 : segment + 2'd1;
+    assign last_row     = (row[31:24] == 8'd47) | (row[31:24] == 8'd95) | (row[31:24] == 8'd143);
+    assign row_hold     = last_row & (segment_next == write_slot);
 
     assign row_sum     = {1'b0, row} + {16'd0, row_velocity};
     assign row_wrapped = $signed({2'b00, row}) + 34'(row_velocity_wrapped);
@@ -87,7 +101,7 @@ module sfg_drift (
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
             row <= '0;
-        end else if (readable) begin
+        end else if (readable && !row_hold) begin
             row <= row_wrapped[33] ? row_sum[31:0] : row_wrapped[31:0];
         end
     end
@@ -108,10 +122,7 @@ module sfg_drift (
     // ------------------------------------------------------------------------
     // Segment boundaries
     // ------------------------------------------------------------------------
-    logic [1:0] segment;
     logic [1:0] segment_before;
-
-    assign segment = (row[31:24] >= 8'd96) ? 2'd2 : (row[31:24] >= 8'd48) ? 2'd1 : 2'd0;
 
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin

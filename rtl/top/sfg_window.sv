@@ -49,22 +49,22 @@ module sfg_window (
     // position has crossed. At 3 the drift still lies in the oldest of the
     // three stored segments, whose slot is also the write slot, so the lanes
     // are given the two older segments and the write slot stays closed to
-    // PATTERN and COMMIT until the drift moves on. lead stops at -4 when the
-    // drift runs ahead of the window.
-    logic signed [3:0] lead;
+    // PATTERN and COMMIT until the drift moves on. The drift never enters the
+    // write slot, so lead stays at 1 or more once the window is readable.
+    logic [1:0] lead;
 
     always_ff @(posedge clk) begin
         if (!rst_n || window_clear) begin
-            lead <= 4'sd0;
+            lead <= 2'd0;
         end else if (window_commit && !boundary_crossed) begin
-            lead <= lead + 4'sd1;
-        end else if (boundary_crossed && !window_commit && lead != -4'sd4) begin
-            lead <= lead - 4'sd1;
+            lead <= lead + 2'd1;
+        end else if (boundary_crossed && !window_commit) begin
+            lead <= lead - 2'd1;
         end
     end
 
-    assign lagging    = lead == 4'sd3;
-    assign lag_next   = lead == 4'sd2;
+    assign lagging    = lead == 2'd3;
+    assign lag_next   = lead == 2'd2;
     assign window_top = !lagging ? newest_slot : (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
 
     // ------------------------------------------------------------------------

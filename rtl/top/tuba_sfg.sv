@@ -219,6 +219,7 @@ module tuba_sfg (
         .column_load      (column_load),
         .clear            (window_clear),
         .readable         (readable),
+        .write_slot       (write_slot),
         .row_position     (row_position),
         .column_position  (column_position),
         .boundary_crossed (boundary_crossed)

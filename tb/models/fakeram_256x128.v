@@ -1,6 +1,16 @@
 // ============================================================================
 // fakeram_256x128.v : plain-write model with the kit macro's pins
 // ============================================================================
+// Each macro enters its own path in macro_name at time 0, and each write
+// pushes one entry into the write queues. The testbench empties them.
+package sram_write_log;
+    string        macro_name    [$];
+    int           write_macro   [$];
+    realtime      write_time    [$];
+    logic [7:0]   write_address [$];
+    logic [127:0] write_data    [$];
+endpackage
+
 module fakeram_256x128 (
     output reg  [128-1:0] rd_out,
     input  wire [7:0]    addr_in,
@@ -9,14 +19,26 @@ module fakeram_256x128 (
     input  wire          clk,
     input  wire          ce_in
 );
+    import sram_write_log::*;
 
     reg [128-1:0] mem [0:255];
+    integer       identity;
+
+    initial begin
+        identity = macro_name.size();
+        macro_name.push_back($sformatf("%m"));
+    end
 
     // a write replaces the word, and a read returns the old word
     always @(posedge clk) begin
         if (ce_in) begin
-            if (we_in)
+            if (we_in) begin
                 mem[addr_in] <= wd_in;
+                write_macro.push_back(identity);
+                write_time.push_back($realtime);
+                write_address.push_back(addr_in);
+                write_data.push_back(wd_in);
+            end
             rd_out <= mem[addr_in];
         end
         else begin
