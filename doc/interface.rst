@@ -309,7 +309,9 @@ w11 = fr fc, and >> an arithmetic shift. The result always fits 16 bits.
 ------------
 
 The underrun bit of an instance is set by a clamped read and stays set until
-reset or UNDERRUN_CLR. Its state is visible in STATUS.
+reset or UNDERRUN_CLR. Its state is visible in STATUS. The bit of instance k
+passes west through the stations of instances k to 0, one edge each, so it
+reaches STATUS k + 1 edges after the instance's own underrun output changes.
 
 6.6 Conflicts
 -------------

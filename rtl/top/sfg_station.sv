@@ -24,6 +24,7 @@ module sfg_station (
     input  logic [13:0]  icfg_in_col,
 
     input  logic         ist_in_underrun,
+    input  logic [3:0]   status_in,
 
     output logic         inst_rst_n,
 
@@ -44,7 +45,7 @@ module sfg_station (
     output logic [13:0]  icfg_row,
     output logic [13:0]  icfg_col,
 
-    output logic         underrun
+    output logic [3:0]   status
 );
 
     // ------------------------------------------------------------------------
@@ -102,11 +103,15 @@ module sfg_station (
     // ------------------------------------------------------------------------
     // Westbound status
     // ------------------------------------------------------------------------
+    // The underrun bits pass west one station a cycle, each station shifting
+    // its own bit in below those from the east. A single hop from the east
+    // end to the top logic region ran against the clock trunk, which clocks
+    // the far stations about 340 ps after the region.
     always_ff @(posedge clk) begin
         if (!inst_rst_n) begin
-            underrun <= 1'b0;
+            status <= 4'd0;
         end else begin
-            underrun <= ist_in_underrun;
+            status <= {status_in[2:0], ist_in_underrun};
         end
     end
 

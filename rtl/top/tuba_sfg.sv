@@ -374,6 +374,10 @@ module tuba_sfg (
     // ------------------------------------------------------------------------
     logic [3:0] underrun;
     logic [3:0] ist_underrun;
+    logic [3:0] lane_status [5];
+
+    assign lane_status[4] = 4'd0;
+    assign underrun       = lane_status[0];
 
     for (genvar k = 0; k < 4; k++) begin : g_lane
         logic         inst_rst_n;
@@ -411,6 +415,7 @@ module tuba_sfg (
             .icfg_in_row     (icfg_row),
             .icfg_in_col     (icfg_col),
             .ist_in_underrun (ist_underrun[k]),
+            .status_in       (lane_status[k + 1]),
             .inst_rst_n      (inst_rst_n),
             .tw_valid        (station_tw_valid),
             .tw_slot         (station_tw_slot),
@@ -426,7 +431,7 @@ module tuba_sfg (
             .icfg_elem       (station_icfg_elem),
             .icfg_row        (station_icfg_row),
             .icfg_col        (station_icfg_col),
-            .underrun        (underrun[k])
+            .status          (lane_status[k])
         );
     end
 
