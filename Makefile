@@ -6,9 +6,9 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := tuba_interp tuba_gen tuba_sfg
 
-.PHONY: all vectors unit bench function four-state scan-shift ci early signoff clean
+.PHONY: all vectors unit bench function four-state scan-shift ci early views handoff signoff clean
 
-all: vectors
+all: vectors handoff
 
 # ----------------------------------------------------------------------------
 # Model vectors
@@ -26,7 +26,7 @@ bench:
 function:
 	$(SIGNOFF) run signoff/tuba_interp.toml --only lock,design --out build/signoff/ci_tuba_interp
 	$(SIGNOFF) run signoff/tuba_gen.toml --only lock,design --out build/signoff/ci_tuba_gen
-	$(SIGNOFF) run signoff/tuba_sfg.toml --only lock,design,bench,mutants --out build/signoff/ci_tuba_sfg
+	$(SIGNOFF) run signoff/tuba_sfg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tuba_sfg
 
 unit:
 	$(PYTHON) tests/unit/gen/run.py
@@ -49,6 +49,74 @@ four-state:
 # Needs the placed databases of every level.
 scan-shift:
 	bash scripts/scan_shift.sh
+
+# These need the final databases, netlists and parasitics of every level. Each
+# log goes to build/scripts, and its verdict and table are printed.
+.PHONY: vt-share flat-timing bus-plan
+
+vt-share:
+	@mkdir -p build/scripts
+	@status=0; for level in $(LEVELS); do \
+	    LEVEL=$$level openroad -no_init -threads 2 -exit scripts/vt_share.tcl \
+	        > build/scripts/vt_share_$$level.log 2>&1 || status=1; \
+	    sed -n '/^vt_share /,$$p' build/scripts/vt_share_$$level.log; \
+	done; exit $$status
+
+flat-timing:
+	@mkdir -p build/scripts
+	@status=0; for corner in slow fast; do \
+	    CORNER=$$corner sta -no_init -threads 2 -exit scripts/flat_timing.tcl \
+	        > build/scripts/flat_timing_$$corner.log 2>&1 || status=1; \
+	    sed -n '/^flat_timing /,$$p' build/scripts/flat_timing_$$corner.log; \
+	done; exit $$status
+
+bus-plan:
+	@mkdir -p build/scripts
+	@openroad -no_init -threads 2 -exit scripts/bus_plan.tcl > build/scripts/bus_plan.log 2>&1; \
+	    status=$$?; sed -n '/^bus_plan /,$$p' build/scripts/bus_plan.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The partitions are built first, because the top is placed on their views
+# and streamed with their layouts.
+HANDOFF := build/handoff
+
+views: abstract-tuba_interp abstract-tuba_gen gds-tuba_interp gds-tuba_gen
+
+handoff: views
+	$(MAKE) gds-tuba_sfg
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp build/tuba_interp/views/*.lef build/tuba_interp/views/*.lib $(HANDOFF)/tuba_interp/
+	cp build/tuba_gen/views/*.lef build/tuba_gen/views/*.lib $(HANDOFF)/tuba_gen/
+	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from the checkout to GDS, then the command on each level,
+# partitions first, and the project's own scripts. It takes hours.
+BUMPS := signoff/tuba_sfg.bumps.toml
+
+signoff: handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) vt-share || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) bus-plan || status=1; \
+	exit $$status
+
+# The bump feed points are generated from the top's floorplan and committed.
+bumps: floorplan-tuba_sfg
+	BUMP_DB=build/tuba_sfg/2_floorplan.odb BUMP_OUT=$(BUMPS) openroad -no_init -exit scripts/bumps.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -5,7 +5,7 @@ tuba-sfg integration notes
 1 Placement in the chip
 =======================
 
-tuba-sfg is a hard block of about 1,185 x 162 um, placed once for each of the
+tuba-sfg is a hard block of 1,253 x 162 um, placed once for each of the
 four scintillating signal groups of the emulator ASIC. Its long side runs east
 to west. The per-element convolver array abuts its north edge, and the
 satellite signal generators abut its south edge. The scenario sequencer is

@@ -287,8 +287,8 @@ coefficient in flight.
 5.1 Strip
 ---------
 
-The strip is about 1,185 x 162 um, with an aspect ratio of 7.3. It lies
-between the per-element convolver array on the north and the satellite signal
+The strip is 1,253 x 162 um, with an aspect ratio of 7.7. It lies between
+the per-element convolver array on the north and the satellite signal
 generators on the south. The regions are listed below from west to east.
 
 .. table:: Regions
@@ -296,23 +296,46 @@ generators on the south. The regions are listed below from west to east.
    ======================  ==========  ==========  ======  ============
    Region                  Width (um)  Core (um)   Macros  Utilization
    ======================  ==========  ==========  ======  ============
-   tuba_gen                139         139 x 140   6       54%
-   Top logic region        24          24 x 160    0       about 35%
-   Channel (4)             10          10 x 150    0
+   tuba_gen                189         189 x 140   6       54%
+   Top logic region        42          42 x 161    0       about 35%
+   Channel (4)             10.4        10 x 150    0
    tuba_interp (4)         244         244 x 150   12      52%
    ======================  ==========  ==========  ======  ============
 
-Each interpolator has a channel of 10 um on its west side, so the instances
-repeat at a pitch of 254 um. The regions add up to 139 + 24 + 4 x 254 =
-1,179 um of the 1,185 um strip. In height, the top logic region takes 160 um
-of the 162 um, and the generator with a 12 um channel along its south edge
-takes 152 um.
+Each interpolator has a channel of about 10 um on its west side, so the
+instances repeat at a pitch of 254.016 um. The partitions stand on a grid of
+1.728 um in x and 8.64 um in y, the least common multiple of the site, the
+rows and the M4 to M7 track pitches, so that every partition pin lies on the
+top's routing tracks. The generator stands 1.728 um from the west edge and
+the first interpolator at 243.648 um, and the last ends at 1,249.7 um. The
+generator is 189 um wide, against 139 um in the plan, because its netlist
+has 44,570 cells against the planned 25,000. In height, the generator leaves
+a channel of 8.4 um along its south edge and the interpolators stand 8.64 um
+above the south edge.
 
 The generator sits at the west end because it routes on M6, so no horizontal
-top route can cross it. The 12 um channel on its south edge carries the
-scenario and reply streams, clock, reset and scan from the west edge to the
-top logic region. Its horizontal layers M2, M4 and M6 offer about 770 tracks
-for these 127 signals.
+top route can cross it. The channel on its south edge carries the scenario
+and reply streams, clock, reset and scan from the west edge to the top logic
+region. Its horizontal layers M4 and M6 offer about 300 tracks for these 127
+signals.
+
+The outline of each level at RTL freeze is listed below. Each is derived
+from the cell and macro area measured on the synthesized netlist at the
+floorplan and the planned utilization, and held at the planned height.
+
+.. table:: Outlines at RTL freeze
+
+   ===========  ===========  ==========  ============  ==============  ===========
+   Level        Die (um)     Area (um2)  Cells (um2)   Macros (um2)    Utilization
+   ===========  ===========  ==========  ============  ==============  ===========
+   tuba_interp  244 x 150    36,600      2,664         16,854          53.6%
+   tuba_gen     189 x 140    26,460      6,673         7,374           53.3%
+   tuba_sfg     1,253 x 162  202,986     2,853         172,860         86.9%
+   ===========  ===========  ==========  ============  ==============  ===========
+
+The interpolator's measured area at 52% would need 37,500 um2. Its planned
+width is kept because 53.6% lies within the target's band of 3 points. The
+top's macros are its five partitions.
 
 Utilization is the standard-cell and macro area over the core area, measured
 on the synthesized netlist at the floorplan. The macros alone take 38% of the
@@ -366,12 +389,33 @@ layers that the top uses over them.
 --------------------------------
 
 core_clk and rst_n enter on the west edge and run in the generator's south
-channel to the top logic region. From there the top's clock tree drives the
-generator's clock pin and runs east through the channels, where its buffers
-drive the clock pin of each interpolator. Each partition builds its own tree
-from its clock pin. The top balances the arrival at the partitions' clock pins
-against its own registers, because every partition port is registered on both
-sides of the boundary.
+channel to the top logic region. The clock runs as a trunk of BUFx12f
+buffers, one beside the clock pin, one at a tap in the top logic region and
+one at a tap in each channel, so the taps are one interpolator pitch apart.
+The region's tap drives the generator's clock pin, and each channel's tap
+drives its interpolator's clock pin. Each tap also drives a tree over the
+top registers around it through a chain of BUFx4 pads, which puts those
+registers at the partition pin's arrival plus the partition's own insertion
+delay, taken as the midpoint of the earliest and latest register arrival in
+its slow timing view. Where the top registers come later than that, the
+partition's pin is padded instead. Every partition port is registered on
+both sides of the boundary, so each partition is balanced against the top
+registers beside it. No register path joins two partitions, so the taps are
+not balanced among themselves. The paths that cross taps are the eastbound
+buses, which gain the trunk's delay, and the westbound status bits and scan
+links, which pass one station at a time.
+
+Inside a partition the tree is built on M5 wire estimates from a root buffer
+of BUFx12f, with leaf clusters of at most 20 sinks within 40 um. The SRAM
+clock pins are taken off before the tree is built, because the tree builder
+would give the macros a tree of their own that is clocked well before the
+flops around them. Each SRAM then gets a BUFx4 of its own at its clock pin,
+fed from the net of the nearest flop's branch at which it arrives closest to
+30 ps before the median flop. An SRAM's inputs need 50 ps of hold, and an
+early SRAM clock also shortens its read path. Clock gates stay where the tree
+builder puts them. Their registers are clocked about 150 ps before the rest,
+which costs fewer hold buffers than moving them, because they load from
+ungated registers and feed paths of several gates.
 
 6 Bus plan
 ==========
@@ -388,7 +432,7 @@ status bus returns west beside them. The buses are listed below.
    tw (tile words)        141   east    3 cycles     valid, slot, bank, addr, data
    dr (drift and window)  33    east    3 cycles     valid, row, col, newest
    icfg (element table)   36    east    not bound    valid, inst, elem, row, col
-   ist (status)           4     west    not bound    underrun of each instance
+   ist (status)           4     west    1 per hop    underrun of each instance
    =====================  ====  ======  ===========  =============================
 
 Each bit runs as one repeated wire along the strip. Each instance has one

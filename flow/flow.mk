@@ -12,7 +12,9 @@ RTL_tuba_interp := $(RTL_COMMON) $(wildcard rtl/interp/*.sv)
 RTL_tuba_gen    := $(RTL_COMMON) $(wildcard rtl/gen/*.sv)
 RTL_tuba_sfg    := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/interp/*.sv rtl/gen/*.sv)
 
-# The top is built on the partitions' routed views and layouts.
+# The top is built on the partitions' routed views and layouts. They are
+# checksummed into the top's stamps but are not its prerequisites, so that a
+# top stage never starts a partition's flow. The views target builds them.
 VIEWS_tuba_sfg  := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
 GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
 
@@ -30,8 +32,8 @@ run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 # a new date, so dates alone would rebuild every stage.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sums=$$(sha256sum $(filter-out FORCE,$^) $(1)) && \
+    if [ "$$sums" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sums" > $@; fi
 endef
 
 .PHONY: FORCE
@@ -43,23 +45,25 @@ FORCE:
 
 $(FLOW_BUILD)/%/synth.inputs: $$(RTL_$$*) flow/lib/synth.tcl flow/lib/platform.tcl FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/floorplan.inputs: $(FLOW_BUILD)/%/synth.v $$(VIEWS_$$*) $(FLOW_BASE) \
+$(FLOW_BUILD)/%/floorplan.inputs: $(FLOW_BUILD)/%/synth.v $(FLOW_BASE) \
                                   flow/$$*/floorplan.tcl constraints/$$*.func.sdc FORCE
-	$(stamp)
+	$(call stamp,$(VIEWS_$*))
 $(FLOW_BUILD)/%/global.inputs: $(FLOW_BUILD)/%/2_floorplan.odb flow/lib/global.tcl $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/place.inputs: $(FLOW_BUILD)/%/3_global.odb flow/lib/place.tcl flow/lib/picture.py $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/cts.inputs: $(FLOW_BUILD)/%/3_place.odb flow/lib/clock.tcl flow/lib/clock_sinks.tcl $(FLOW_BASE) FORCE
+$(FLOW_BUILD)/%/cts.inputs: $(FLOW_BUILD)/%/3_place.odb flow/lib/clock.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
+                            $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/route.tcl $(FLOW_BASE) FORCE
+$(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/route.tcl flow/%/clock.tcl $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl $(FLOW_BASE) FORCE
+$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
+                              $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/gds.inputs: $(FLOW_BUILD)/%/final.odb $$(GDS_$$*) flow/lib/stream.sh FORCE
-	$(stamp)
+$(FLOW_BUILD)/%/gds.inputs: $(FLOW_BUILD)/%/final.odb flow/lib/stream.sh FORCE
+	$(call stamp,$(GDS_$*))
 
 # ------------------------------------------------------------------------------
 # Stages

@@ -26,7 +26,7 @@ proc strap_centres {net_name} {
     set net [[ord::get_db_block] findNet $net_name]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] ne "M9"} continue
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
         }
     }

@@ -1,7 +1,7 @@
 # ============================================================================
 # tuba_sfg.toml : sign-off configuration of the strip top
 # ============================================================================
-include  = "signoff/tuba_sfg.limits.toml"
+include  = ["signoff/tuba_sfg.limits.toml", "signoff/tuba_sfg.bumps.toml"]
 design   = "designs/tuba_sfg.json"
 patience = 4
 
@@ -42,3 +42,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                  # the specification's outline at RTL freeze
+max    = 202986

@@ -3,6 +3,7 @@
 # ==============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/lib/clock_sinks.tcl
+source $flow_dir/$level/clock.tcl
 
 open_stage 3_place
 estimate_parasitics -placement
@@ -12,17 +13,24 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the flops beside them and costs hold buffers on every SRAM input.
-# Their clock pins are taken off before the tree and hung on its leaves after.
+# Their clock pins are taken off before the tree and hung on the register tree
+# after.
 set sram_pins [detach_macro_clocks]
 
 # ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $cluster_size -dont_use_dummy_load \
-    -sink_clustering_max_diameter $cluster_diameter
-attach_macro_clocks $sram_pins
+# A level with a clock trunk of its own builds it and its local trees in its
+# clock file.
+if {[info procs build_clock_trunk] ne ""} {
+    build_clock_trunk
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable -sink_clustering_size $cluster_size -dont_use_dummy_load \
+        -sink_clustering_max_diameter $cluster_diameter
+}
 set_propagated_clock [all_clocks]
+attach_macro_clocks $sram_pins
 
 # Port budgets count from the mean register arrival once the tree exists, so
 # the constraints are read again.
@@ -38,9 +46,12 @@ report_clock_latency_spread
 # ------------------------------------------------------------------------------
 # Flat timing reads hold 4 to 6 ps worse inside a block than alone, so the
 # partitions repair hold with that margin.
+# The delay cells serve hold repair only, which then needs half the cells.
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -repair_tns 100 -max_passes 4
-detailed_placement -max_displacement $max_displacement
+set_dont_use [get_lib_cells */HB*]
+repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap
+detailed_placement -max_displacement $repair_displacement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_cts

@@ -7,6 +7,16 @@ source $flow_dir/lib/scan.tcl
 open_stage 2_floorplan
 
 global_placement -timing_driven -density $place_density
+
+# Regions only steer the global placer. Repair buffers join no group, and the
+# legalizer treats a region as a fence, so they are dropped here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 stitch_scan_chains $scan_chains
 estimate_parasitics -placement
 report_stage global

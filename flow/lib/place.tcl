@@ -18,7 +18,7 @@ report_stage design
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
-repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 # route.tcl : global route and repair on its parasitics
 # ==============================================================================
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/$level/clock.tcl
 
 open_stage 4_cts
 
@@ -19,9 +20,11 @@ report_stage groute
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $max_displacement
+set_dont_use [get_lib_cells */HB*]
+detailed_placement -max_displacement $repair_displacement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

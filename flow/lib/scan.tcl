@@ -37,10 +37,12 @@ proc swap_scan_flops {} {
 # Stitch
 # ------------------------------------------------------------------------------
 # Each chain takes an equal slab of flops across the die's short side. It
-# runs away from the scan ports along the lower half of its slab and comes
-# back along the upper half, in a serpentine over bands of 5 um, so that both
-# of its ends lie beside the ports and no link spans the die. A chain ends on
-# its scan_out port, which the RTL ties low.
+# runs away from the scan ports through every other flop of its slab and
+# comes back through the rest, each way in a serpentine over bands of 5 um,
+# so that both of its ends lie beside the ports and no link spans the die.
+# Taking the halves by position instead left a half of the top's slab without
+# the far stations, and its turn back was one link across the strip. A chain
+# ends on its scan_out port, which the RTL ties low.
 proc serpentine {flops band_width direction} {
     set ordered {}
     foreach flop $flops {
@@ -88,9 +90,16 @@ proc stitch_scan_chains {chains} {
     foreach chain $chains {
         set first   [expr {[lsearch $chains $chain] * $length}]
         set slab    [lrange $flops $first [expr {$first + $length - 1}]]
-        set half    [expr {[llength $slab] / 2}]
-        set members [concat [serpentine [lrange $slab 0 [expr {$half - 1}]] $band_width 1] \
-                            [serpentine [lrange $slab $half end] $band_width -1]]
+        set outward {}
+        set inward  {}
+        foreach flop [lsort -integer -index 0 $slab] {
+            if {[llength $outward] <= [llength $inward]} {
+                lappend outward $flop
+            } else {
+                lappend inward $flop
+            }
+        }
+        set members [concat [serpentine $outward $band_width 1] [serpentine $inward $band_width -1]]
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach member $members {
             set flop [lindex $member 2]

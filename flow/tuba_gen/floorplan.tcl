@@ -50,7 +50,13 @@ set bank_height 84.0
 set table_width 8.36
 set table_height 42.0
 set channel     8.0
-set bank_y      [expr {$core_top - $bank_height}]
+
+# The stores' pins lie on the M4 track grid only if their origins lie on it,
+# or the router finds no access to them.
+proc on_m4_track {y} {
+    return [expr {0.048 * floor($y / 0.048 + 1e-9)}]
+}
+set bank_y [on_m4_track [expr {$core_top - $bank_height}]]
 
 set x 0.0
 foreach {west east} {transpose0 transpose1 transpose2 transpose3} {
@@ -60,7 +66,7 @@ foreach {west east} {transpose0 transpose1 transpose2 transpose3} {
     set x [expr {$x + $bank_width}]
 }
 place_macro -macro_name [dict get $stores table] \
-    -location [list $x [expr {$core_top - $table_height}]] -orientation MY -exact
+    -location [list $x [on_m4_track [expr {$core_top - $table_height}]]] -orientation MY -exact
 set x [expr {$x + $table_width + $channel}]
 place_macro -macro_name [dict get $stores crossfade] -location [list $x $bank_y] -orientation MY -exact
 puts "floorplan: store row ends at [format %.2f [expr {$x + $bank_width}]] um"

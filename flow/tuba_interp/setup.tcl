@@ -31,18 +31,7 @@ set scan_chains      {0 1}
 set max_displacement {27 27}
 
 # ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cluster_size      20
-set cluster_diameter  40
-set sram_clock_pin    clk
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_lift   2
-set hold_margin       6
-
-# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 set route_adjustment  0.25
+set hold_margin       6

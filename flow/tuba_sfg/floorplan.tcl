@@ -26,30 +26,36 @@ swap_scan_flops
 # ------------------------------------------------------------------------------
 # Partitions
 # ------------------------------------------------------------------------------
-# From the west: the generator over a 12 um channel that carries the west
-# streams, clock, reset and scan east, then the top logic region, then the
+# From the west: the generator over a channel that carries the west streams,
+# clock, reset and scan east, then the top logic region, then the
 # interpolators at a 254 um pitch with 10 um channels for the stations.
-proc on_site {value} {
-    return [expr {$::site_width * round($value / $::site_width)}]
+# Partition origins lie on a grid of 1.728 um in x and 8.64 um in y, the
+# least common multiples of the site, the row and the M4 to M7 track pitches,
+# so that every partition pin lies on the top's tracks. Off the tracks, the
+# router found no access point for the interpolators' clock pins.
+set grid_x 1.728
+set grid_y 8.64
+proc on_grid {value step} {
+    return [expr {$step * ceil($value / $step - 1e-9)}]
 }
 
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set gen_width    [expr {[[[ord::get_db] findMaster tuba_gen] getWidth] / double($dbu)}]
-set gen_x        [on_site 2.0]
-set gen_y        [expr {$row_height * 45}]
+set gen_x        $grid_x
+set gen_y        $grid_y
 set region_x     [expr {$gen_x + $gen_width}]
 # The top logic outside the stations is about 2,360 um2 with scan flops, 35%
 # of a 42 um wide region.
 set region_width 42.0
 set channel      10.0
-set interp_x     [expr {$region_x + $region_width + $channel}]
-set interp_y     [expr {$row_height * 23}]
-set interp_pitch 254.0
+set interp_x     [on_grid [expr {$region_x + $region_width + $channel}] $grid_x]
+set interp_y     $grid_y
+set interp_pitch [on_grid 254.0 $grid_x]
 
 place_macro -macro_name u_gen -location [list $gen_x $gen_y] -orientation R0 -exact
 for {set index 0} {$index < 4} {incr index} {
-    set x [on_site [expr {$interp_x + $index * $interp_pitch}]]
+    set x [expr {$interp_x + $index * $interp_pitch}]
     place_macro -macro_name u_interp$index -location [list $x $interp_y] -orientation R0 -exact
 }
 

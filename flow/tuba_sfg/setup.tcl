@@ -42,15 +42,16 @@ foreach partition {tuba_gen tuba_interp} {
 set signal_layers    {M6 M7}
 set place_density    0.60
 set scan_chains      {10 11}
-# The ingress registers run along the 12 um channel under the generator, and
-# the timing-driven placer leaves some of them up to 55 um inside the
-# generator's outline, so the legalizer may move cells 108 um along the
-# channel and 60 um across it.
-set max_displacement {108 60}
+# The ingress registers run along the channel under the generator, and the
+# timing-driven placer leaves some of them up to 55 um inside the generator's
+# outline. Repair buffers on long wires can land over the middle of an
+# interpolator, 122 um from the nearest channel, or of the generator, 70 um
+# from the nearest row. So the legalizer may move cells 130 um along the strip
+# and 90 um across it.
+set max_displacement {130 90}
 
 # ------------------------------------------------------------------------------
-# Clock tree
+# Routing
 # ------------------------------------------------------------------------------
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set route_adjustment  0.25
 set hold_margin       6

@@ -1,0 +1,226 @@
+# ==============================================================================
+# clock.tcl : strip top clock trunk and tree settings
+# ==============================================================================
+
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cluster_size      20
+set cluster_diameter  40
+
+# SRAM clock pins (none at the top)
+set sram_clock_pin    clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead   30
+
+# Legalizing the hold buffers along the channel under the generator
+set repair_displacement {130 90}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+# The clock runs from its west pin along the channel under the generator to
+# a tap in the top logic region, then east through the channels with one tap
+# in each. A tap drives its partition's clock pin directly and the local tree
+# of the top registers around it through a chain of pad buffers, so that those
+# registers are clocked with the partition's own registers, at the pin's
+# arrival plus the insertion delay that the partition's view gives. Taps lie
+# one interpolator pitch apart, and no register path joins two partitions, so
+# the taps need no balance among themselves.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set pad_buffer   BUFx4_ASAP7_75t_L
+
+# Midpoint of the view's earliest and latest register clock arrival
+proc view_insertion {partition} {
+    set handle [open $::build_dir/../$partition/views/${partition}_slow.lib]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"" \
+                $text -> value]} {
+            error "clock: no $kind in the slow view of $partition"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc place_at {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input output} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [$block findNet $output]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $output]
+        $net setSigType CLOCK
+    }
+    [$buffer findITerm A] connect [$block findNet $input]
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+proc median_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc build_clock_trunk {} {
+    global trunk_buffer pad_buffer clock_root_buffer clock_buffers cluster_size cluster_diameter
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set root  [[$block findBTerm core_clk] getNet]
+
+    # Tap places
+    set gen_box [[$block findInst u_gen] getBBox]
+    set west_edges {}
+    set pin_y {}
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [$block findInst u_interp$index]
+        lappend west_edges [expr {[[$inst getBBox] xMin] / double($dbu)}]
+        lassign [[$inst findITerm core_clk] getAvgXY] found x y
+        lappend pin_y [expr {$y / double($dbu)}]
+    }
+    lassign [[[$block findInst u_gen] findITerm core_clk] getAvgXY] found gen_x gen_y
+    set gen_x [expr {$gen_x / double($dbu)}]
+    set gen_y [expr {$gen_y / double($dbu)}]
+    lassign [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] port_box
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+    # Sinks by tap: the region west of the first channel, then each channel
+    # with the stretch of strip east of it.
+    set sinks [dict create region {} 0 {} 1 {} 2 {} 3 {}]
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            $iterm disconnect
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set tap region
+        for {set index 0} {$index < 4} {incr index} {
+            if {$x >= [lindex $west_edges $index] - 12.0} {
+                set tap $index
+            }
+        }
+        dict lappend sinks $tap [list $iterm [$inst getName]/[[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+
+    # Trunk buffers
+    set buffer [new_buffer $trunk_buffer clk_trunk_port core_clk clknet_trunk_port]
+    place_at $buffer 3.0 $port_y
+    set buffer [new_buffer $trunk_buffer clk_trunk_region clknet_trunk_port clknet_tap_region]
+    place_at $buffer [expr {$gen_x + 2.0}] $gen_y
+    [[$block findInst u_gen] findITerm core_clk] connect [$block findNet clknet_tap_region]
+    set previous clknet_tap_region
+    for {set index 0} {$index < 4} {incr index} {
+        set buffer [new_buffer $trunk_buffer clk_trunk_$index $previous clknet_tap_$index]
+        place_at $buffer [expr {[lindex $west_edges $index] - 5.0}] [lindex $pin_y $index]
+        [[$block findInst u_interp$index] findITerm core_clk] connect [$block findNet clknet_tap_$index]
+        set previous clknet_tap_$index
+    }
+
+    # Local trees, each behind its first pad buffer
+    set local_nets {}
+    dict for {tap members} $sinks {
+        set buffer [new_buffer $pad_buffer clk_pad_${tap}_0 clknet_tap_$tap clknet_local_$tap]
+        set first [[lindex $members 0 0] getInst]
+        lassign [$first getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach member $members {
+            [lindex $member 0] connect [$block findNet clknet_local_$tap]
+        }
+        lappend local_nets clknet_local_$tap
+        puts "clock: tap $tap drives [llength $members] top sinks"
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable -sink_clustering_size $cluster_size -dont_use_dummy_load \
+        -sink_clustering_max_diameter $cluster_diameter -clk_nets [join $local_nets]
+    set_propagated_clock [all_clocks]
+
+    # Pads: each tap's registers follow its partition's registers.
+    dict for {tap members} $sinks {
+        if {$tap eq "region"} {
+            set partition tuba_gen
+            set pin u_gen/core_clk
+        } else {
+            set partition tuba_interp
+            set pin u_interp$tap/core_clk
+        }
+        set flops {}
+        foreach member $members {
+            if {[[[[lindex $member 0] getInst] getMaster] isSequential] &&
+                ![string match ICG* [[[[lindex $member 0] getInst] getMaster] getName]]} {
+                lappend flops [lindex $member 1]
+            }
+        }
+        set local_pins [lmap member $members {lindex $member 1}]
+        set insertion [view_insertion $partition]
+        set count 1
+        while {1} {
+            estimate_parasitics -placement
+            set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}]
+            set local  [median_arrival [expr {[llength $flops] > 0 ? $flops : $local_pins}]]
+            if {$count > 1} {
+                set step [expr {$local - $last}]
+            } else {
+                set step 25.0
+            }
+            if {$local + $step / 2.0 > $target || $count >= 24} break
+            set last $local
+            set net   [$block findNet clknet_tap_$tap]
+            set first [$block findInst clk_pad_${tap}_0]
+            set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] clk_pad_${tap}_$count]
+            set link  [odb::dbNet_create $block clknet_pad_${tap}_$count]
+            $link setSigType CLOCK
+            set chain_input [[$block findInst clk_pad_${tap}_[expr {$count - 1}]] findITerm A]
+            $chain_input disconnect
+            [$pad findITerm A] connect $net
+            [$pad findITerm Y] connect $link
+            $chain_input connect $link
+            lassign [$first getLocation] x y
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            incr count
+        }
+
+        # Where the local registers come later than the partition's, the
+        # partition's clock pin is padded instead.
+        set partition_pads 0
+        set step 25.0
+        while {$local > $target + $step / 2.0 && $partition_pads < 24} {
+            set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm core_clk]
+            set feed  [$iterm getNet]
+            set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] \
+                clk_pin_pad_${tap}_$partition_pads]
+            set link  [odb::dbNet_create $block clknet_pin_pad_${tap}_$partition_pads]
+            $link setSigType CLOCK
+            $iterm disconnect
+            [$pad findITerm A] connect $feed
+            [$pad findITerm Y] connect $link
+            $iterm connect $link
+            lassign [$iterm getAvgXY] found x y
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            incr partition_pads
+            estimate_parasitics -placement
+            set before $target
+            set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}]
+            set step [expr {max($target - $before, 5.0)}]
+        }
+        puts [format "clock: tap %-6s %2d pads, %2d pin pads, registers at %.1f ps, %s at %.1f ps plus %.1f ps inside" \
+            $tap $count $partition_pads $local $pin [get_property [get_pins $pin] arrival_max_rise] $insertion]
+    }
+}
