@@ -46,7 +46,7 @@ unit:
 four-state:
 	bash scripts/four_state_reset.sh
 
-# Needs the placed databases of every level.
+# Needs the final databases of every level.
 scan-shift:
 	bash scripts/scan_shift.sh
 

@@ -437,8 +437,10 @@ status bus returns west beside them. The buses are listed below.
 
 Each bit runs as one repeated wire along the strip. Each instance has one
 station in the channel west of it, which registers the eastbound buses for the
-instance and the status bit that the instance returns. Repeaters sit in every
-channel, so they are 254 um apart, the interpolator pitch. The buses pass over
+instance and the status bits that pass west. Repeaters sit in every channel
+that a bus passes, so they are 254 um apart, the interpolator pitch. The
+eastbound buses end at the station of u_interp3 and need none in its channel,
+and the status bits are registered in every station. The buses pass over
 the interpolators on M6 only, and no partition holds a feedthrough.
 
 The broadcast register is cycle 0. Each station is loaded from it at cycle 1,

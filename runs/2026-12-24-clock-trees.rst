@@ -109,24 +109,61 @@ reached the top's registers at 707 to 1,866 ps. The top now has a trunk of
 BUFx12f from the clock pin, along the channel under the generator, to a tap
 in the top logic region, then one tap in each channel. A tap drives its
 partition's clock pin and, through a chain of BUFx4 pads, a tree over the
-top registers around it. The pads are added until those registers come with
-the partition's own, at the pin's arrival plus the midpoint of the
-insertion delay in the partition's slow view. Where the top registers come
-later, the partition's pin is padded instead.
+top registers around it.
+
+Balancing each tap alone (cts-5's first form) held each partition with the
+registers beside it, but the taps lay 134 ps apart along the trunk:
 
 ::
 
     clock: tap region  1 pads,  3 pin pads, registers at 593.5 ps, u_gen/core_clk at 303.7 ps plus 286.3 ps inside
-    clock: tap 0       4 pads,  0 pin pads, registers at 522.3 ps, u_interp0/core_clk at 266.4 ps plus 262.3 ps inside
-    clock: tap 1       6 pads,  0 pin pads, registers at 650.1 ps, u_interp1/core_clk at 399.8 ps plus 262.3 ps inside
-    clock: tap 2       6 pads,  0 pin pads, registers at 783.3 ps, u_interp2/core_clk at 532.9 ps plus 262.3 ps inside
     clock: tap 3       7 pads,  0 pin pads, registers at 918.8 ps, u_interp3/core_clk at 648.3 ps plus 262.3 ps inside
 
-The taps are 134 ps apart. No register path joins two partitions, so the
-taps need no balance among themselves, but two paths of the top cross taps
-against the trunk. The underrun bits returned west from station 3 to the top
-logic region in one hop and missed setup by 357 ps after the tree. They now
-pass west one station a cycle. A scan chain whose halves were taken by
-position turned back from station 3 to the gain converter in one link
-(-238 ps), so each chain now takes every other flop of its slab outward and
-the rest back.
+That left the port registers of the west and north edges 330 ps apart, and
+two paths of the top ran against the trunk. The underrun bits returned west
+from station 3 to the top logic region in one hop and missed setup by 357 ps.
+They now pass west one station a cycle. A scan chain whose halves were taken
+by position turned back from station 3 to the gain converter in one link
+(-238 ps), so the top's chains now each take every other flop of the whole
+strip outward and the rest back.
+
+In its present form every tap is padded to the latest register of the strip,
+the top's in front of their local trees and the partitions' in front of
+their clock pins, and each clock gate's input is padded until its registers
+come to the same goal:
+
+::
+
+    clock: tap region 13 pads, 16 pin pads, registers at 913.9 ps, u_gen/core_clk at 635.5 ps plus 286.3 ps inside
+    clock: tap 0      18 pads, 14 pin pads, registers at 882.2 ps, u_interp0/core_clk at 662.1 ps plus 262.3 ps inside
+    clock: tap 1      15 pads,  8 pin pads, registers at 898.5 ps, u_interp1/core_clk at 659.3 ps plus 262.3 ps inside
+    clock: tap 2       9 pads,  1 pin pads, registers at 895.7 ps, u_interp2/core_clk at 630.2 ps plus 262.3 ps inside
+    clock: tap 3       4 pads,  0 pin pads, registers at 919.9 ps, u_interp3/core_clk at 700.1 ps plus 262.3 ps inside
+    clock: every register aimed at 916.6 ps, 19 gates padded
+
+The pads are balanced at SS only. At FF the pad chains shrink more than the
+local trees, and the gain converter's registers, which the floorplan splits
+between the region's tap and tap 0, came 190 ps apart. Hold repair stopped
+there because the same paths are short of setup:
+
+::
+
+    4_cts      wns   -80.6 ps  tns   -1861.7 ps  hold -126.2 ps  cells 29746
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    u_gain.u_rotator.stage_y[5][1] (tap 0, 484.0 ps at FF) -> stage_y[5][5] (region, 672.2 ps)
+
+The next form assigns top registers to taps by unit instead of position,
+keeping all of the top logic region on one tap, and balances the pads at
+both corners. Until then the top's hold is a listed miss.
+
+5 Results of this session
+=========================
+
+tuba_gen reached GDS. Its detailed route left 3 router markers after 64
+rounds, and its extracted timing at the final stage reads +6.7 ps setup at SS
+and -9.2 ps hold at FF, before any ECO (estimates, on the SRAMs'
+typical-only views). tuba_interp was routed with 583 global-route overflow
+left after 15 rounds, all of it at the mouths of pairs 2 and 3, and without
+repair on global-route parasitics, which did not finish a pass in 20 minutes.
+The top was carried to global route on the tree above. The whole sign-off
+runs are recorded in signoff/pending and in the runs table.

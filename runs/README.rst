@@ -6,11 +6,14 @@ Run log
 ===============
 
 Every implementation run that decided something is listed below, oldest
-first. Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps setup
-uncertainty, with an ideal clock, because no level has a clock tree yet.
-Overflow and DRC count are empty until a level is routed. Utilization is
-cell and macro area over core area, measured by scripts/utilization.tcl on
-the synthesized netlist at the floorplan.
+first. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and 27 ps
+setup uncertainty. Placement runs have an ideal clock, tree and global-route
+runs propagated clocks with estimated parasitics, and final runs extracted
+parasitics. Overflow is the global router's after its last round, and DRC
+the detailed router's markers. Utilization is cell and macro area over core
+area, measured by scripts/utilization.tcl on the synthesized netlist at the
+floorplan. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 .. table:: Runs
 
@@ -24,8 +27,20 @@ the synthesized netlist at the floorplan.
    place-2             tuba_gen     placement  -27.7      -77.7       -12.1     n/a       n/a  54.0%        generator placement
    place-3             tuba_gen     placement  -0.6       -0.6        -12.1     n/a       n/a  53.3%        generator placement
    place-2             tuba_sfg     placement  +0.2       0           0.0       n/a       n/a  86.8%        top placement
+   cts-1               tuba_interp  tree       -120.0     -138.4      -10.7     n/a       n/a  53.3%        clock trees
+   cts-1               tuba_gen     tree       failed     failed      failed    n/a       n/a  53.3%        clock trees
+   groute-1            tuba_interp  groute     stopped    stopped     n/a       49,783    n/a  53.3%        clock trees
+   route-1             tuba_gen     route      failed     failed      n/a       0         n/a  53.3%        clock trees (off-grid pins)
+   cts-3               tuba_interp  tree       -15.1      -184.8      +3.2      n/a       n/a  53.6%        clock trees
+   groute-5            tuba_interp  groute     -166.3     -14,972     -0.6      583       n/a  53.6%        clock trees
+   cts-4               tuba_gen     tree       -47.7      -228.5      -1.4      n/a       n/a  53.3%        clock trees
+   groute-4            tuba_gen     groute     -5.5       -34.3       +3.7      0         n/a  53.3%        clock trees
+   route-4             tuba_gen     final      +6.7       0           -9.2      0         3    53.3%        clock trees
+   cts-5               tuba_sfg     tree       -80.6      -1,862      -126.2    n/a       n/a  86.9%        clock trees (top trunk)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
-Hold is reported before any hold repair. The records are
+Hold at placement is reported before any hold repair. The records are
 2026-12-23-synthesis.rst (first synthesis and ELEMENTS),
-2026-12-23-generator-placement.rst and 2026-12-23-top-placement.rst.
+2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
+2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
+runs.

@@ -36,15 +36,9 @@ levels=()
 for level in tuba_interp tuba_gen tuba_sfg; do
     levels+=("$level")
     [ -n "${netlist[$level]:-}" ] && continue
-    database="$root/build/$level/3_place.odb"
-    if [ ! -f "$database" ]; then
-        if [ "$level" = tuba_sfg ]; then
-            echo "scan_shift: no placed database for tuba_sfg, the top is not checked"
-            unset 'levels[-1]'
-            continue
-        fi
-        fail "missing $database"
-    fi
+    # The final database by default, SCAN_STAGE=3_place for an earlier look.
+    database="$root/build/$level/${SCAN_STAGE:-final}.odb"
+    [ -f "$database" ] || fail "missing $database"
     SCAN_DB="$database" SCAN_NETLIST="$work/$level.v" timeout 120 \
         openroad -no_init -exit "$root/scripts/scan_netlist.tcl" > "$work/$level.write.log" 2>&1 \
         || { tail -5 "$work/$level.write.log"; fail "netlist of $level not written"; }

@@ -1,7 +1,8 @@
 # ==============================================================================
-# strip_picture.py : placed strip picture with partition contents
+# strip_picture.py : strip picture with partition contents
 # ==============================================================================
 # Run as: openroad -python -no_init -exit scripts/strip_picture.py [OUT.png]
+import os
 import struct
 import sys
 import zlib
@@ -21,6 +22,19 @@ MACRO = (216, 208, 176)
 TOP_CELL = (224, 128, 48)
 PARTITION_CELL = (64, 96, 176)
 OUTLINE = (0, 0, 0)
+
+
+# The latest stage that each level has reached
+STAGES = ["final", "5_route", "5_groute", "4_cts", "3_place"]
+
+
+def latest(level):
+    for stage in STAGES:
+        path = f"{BUILD}/{level}/{stage}.odb"
+        if os.path.exists(path):
+            print(f"strip_picture: {level} from {stage}")
+            return path
+    raise SystemExit(f"strip_picture: {level} has no placed database")
 
 
 def read_block(path):
@@ -44,7 +58,7 @@ def boxes(block, dx=0, dy=0):
 # ------------------------------------------------------------------------------
 # Collect
 # ------------------------------------------------------------------------------
-top = read_block(f"{BUILD}/tuba_sfg/3_place.odb")
+top = read_block(latest("tuba_sfg"))
 scale = top.getDbUnitsPerMicron()
 die = top.getDieArea()
 width = int(die.xMax() / scale / PIXEL_UM) + 1
@@ -55,7 +69,7 @@ image = np.full((height, width, 3), WHITE, dtype=float)
 
 partitions = {}
 for name in ("tuba_gen", "tuba_interp"):
-    partitions[name] = list(boxes(read_block(f"{BUILD}/{name}/3_place.odb")))
+    partitions[name] = list(boxes(read_block(latest(name))))
 
 outlines = []
 

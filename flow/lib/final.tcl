@@ -13,6 +13,7 @@ open_stage 5_route
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/final.odb
+save_picture final
 write_def $build_dir/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
 write_sdc $build_dir/final.sdc
@@ -30,4 +31,3 @@ foreach corner {slow fast} {
 report_stage final
 report_vt_mix
 report_clock_latency_spread
-save_picture final

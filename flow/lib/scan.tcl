@@ -41,8 +41,11 @@ proc swap_scan_flops {} {
 # comes back through the rest, each way in a serpentine over bands of 5 um,
 # so that both of its ends lie beside the ports and no link spans the die.
 # Taking the halves by position instead left a half of the top's slab without
-# the far stations, and its turn back was one link across the strip. A chain
-# ends on its scan_out port, which the RTL ties low.
+# the far stations, and its turn back was one link across the strip. Where
+# registers are sparse and far apart, as at the top, scan_interleave gives
+# each chain every other flop of the whole die instead of a slab, because a
+# slab edge can still leave one far flop in a chain. A chain ends on its
+# scan_out port, which the RTL ties low.
 proc serpentine {flops band_width direction} {
     set ordered {}
     foreach flop $flops {
@@ -90,6 +93,16 @@ proc stitch_scan_chains {chains} {
     foreach chain $chains {
         set first   [expr {[lsearch $chains $chain] * $length}]
         set slab    [lrange $flops $first [expr {$first + $length - 1}]]
+        if {[info exists ::scan_interleave] && $::scan_interleave} {
+            set slab {}
+            set index 0
+            foreach flop [lsort -integer -index 0 $flops] {
+                if {$index % $count == [lsearch $chains $chain]} {
+                    lappend slab $flop
+                }
+                incr index
+            }
+        }
         set outward {}
         set inward  {}
         foreach flop [lsort -integer -index 0 $slab] {

@@ -20,12 +20,13 @@ set repair_displacement {130 90}
 # ------------------------------------------------------------------------------
 # The clock runs from its west pin along the channel under the generator to
 # a tap in the top logic region, then east through the channels with one tap
-# in each. A tap drives its partition's clock pin directly and the local tree
-# of the top registers around it through a chain of pad buffers, so that those
-# registers are clocked with the partition's own registers, at the pin's
-# arrival plus the insertion delay that the partition's view gives. Taps lie
-# one interpolator pitch apart, and no register path joins two partitions, so
-# the taps need no balance among themselves.
+# in each. A tap drives its partition's clock pin and, through a chain of
+# pads, the local tree of the top registers around it. The taps are one
+# interpolator pitch apart, 134 ps on the trunk, so pads in front of every
+# partition's clock pin and behind every local tree bring all registers of
+# the strip to the latest of them: a partition's registers at its pin's
+# arrival plus the insertion delay that its view gives. Port registers on the
+# west and north edges are then clocked together.
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer   BUFx4_ASAP7_75t_L
 
@@ -150,7 +151,10 @@ proc build_clock_trunk {} {
         -sink_clustering_max_diameter $cluster_diameter -clk_nets [join $local_nets]
     set_propagated_clock [all_clocks]
 
-    # Pads: each tap's registers follow its partition's registers.
+    # Pads. Every register of the strip, the top's and the partitions', is
+    # brought to the latest of them: the top registers by pads behind their
+    # tap, each partition by pads in front of its clock pin.
+    set taps {}
     dict for {tap members} $sinks {
         if {$tap eq "region"} {
             set partition tuba_gen
@@ -161,66 +165,97 @@ proc build_clock_trunk {} {
         }
         set flops {}
         foreach member $members {
-            if {[[[[lindex $member 0] getInst] getMaster] isSequential] &&
-                ![string match ICG* [[[[lindex $member 0] getInst] getMaster] getName]]} {
+            set master [[[lindex $member 0] getInst] getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 lappend flops [lindex $member 1]
             }
         }
-        set local_pins [lmap member $members {lindex $member 1}]
-        set insertion [view_insertion $partition]
-        set count 1
-        while {1} {
-            estimate_parasitics -placement
-            set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}]
-            set local  [median_arrival [expr {[llength $flops] > 0 ? $flops : $local_pins}]]
-            if {$count > 1} {
-                set step [expr {$local - $last}]
-            } else {
-                set step 25.0
-            }
-            if {$local + $step / 2.0 > $target || $count >= 24} break
-            set last $local
-            set net   [$block findNet clknet_tap_$tap]
-            set first [$block findInst clk_pad_${tap}_0]
-            set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] clk_pad_${tap}_$count]
-            set link  [odb::dbNet_create $block clknet_pad_${tap}_$count]
-            $link setSigType CLOCK
-            set chain_input [[$block findInst clk_pad_${tap}_[expr {$count - 1}]] findITerm A]
-            $chain_input disconnect
-            [$pad findITerm A] connect $net
-            [$pad findITerm Y] connect $link
-            $chain_input connect $link
-            lassign [$first getLocation] x y
-            $pad setLocation $x $y
-            $pad setPlacementStatus PLACED
-            incr count
-        }
-
-        # Where the local registers come later than the partition's, the
-        # partition's clock pin is padded instead.
-        set partition_pads 0
-        set step 25.0
-        while {$local > $target + $step / 2.0 && $partition_pads < 24} {
-            set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm core_clk]
-            set feed  [$iterm getNet]
-            set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] \
-                clk_pin_pad_${tap}_$partition_pads]
-            set link  [odb::dbNet_create $block clknet_pin_pad_${tap}_$partition_pads]
-            $link setSigType CLOCK
-            $iterm disconnect
-            [$pad findITerm A] connect $feed
-            [$pad findITerm Y] connect $link
-            $iterm connect $link
-            lassign [$iterm getAvgXY] found x y
-            $pad setLocation $x $y
-            $pad setPlacementStatus PLACED
-            incr partition_pads
-            estimate_parasitics -placement
-            set before $target
-            set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}]
-            set step [expr {max($target - $before, 5.0)}]
-        }
-        puts [format "clock: tap %-6s %2d pads, %2d pin pads, registers at %.1f ps, %s at %.1f ps plus %.1f ps inside" \
-            $tap $count $partition_pads $local $pin [get_property [get_pins $pin] arrival_max_rise] $insertion]
+        lappend taps [list $tap $pin [view_insertion $partition] $flops]
     }
+
+    estimate_parasitics -placement
+    set goal 0.0
+    foreach entry $taps {
+        lassign $entry tap pin insertion flops
+        set goal [expr {max($goal, [get_property [get_pins $pin] arrival_max_rise] + $insertion,
+                             [median_arrival $flops])}]
+    }
+
+    foreach entry $taps {
+        lassign $entry tap pin insertion flops
+        set local_pads [pad_branch clk_pad_${tap}_0 A clk_delay_$tap $goal [list median_arrival $flops]]
+        set inst [lindex [split $pin /] 0]
+        set pin_pads [pad_branch $inst core_clk clk_pin_pad_$tap [expr {$goal - $insertion}] \
+            [list pin_arrival $pin]]
+        puts [format "clock: tap %-6s %2d pads, %2d pin pads, registers at %.1f ps, %s at %.1f ps plus %.1f ps inside" \
+            $tap $local_pads $pin_pads [median_arrival $flops] $pin \
+            [get_property [get_pins $pin] arrival_max_rise] $insertion]
+    }
+
+    # The tree builder does not balance the branches behind clock gates
+    # against the rest, and left them up to 160 ps early. Each gate's clock
+    # input is padded until its registers come to the same goal.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[llength [gated_sinks [[$inst findITerm GCLK] getNet]]] == 0} continue
+        incr gates [expr {[pad_branch [$inst getName] CLK clk_gate_pad_$gates $goal \
+            [list gated_median [$inst getName]]] > 0}]
+    }
+    puts [format "clock: every register aimed at %.1f ps, %d gates padded" $goal $gates]
+}
+
+# Clock pins behind a gated net, through any buffers of its tree.
+proc gated_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            lappend pins {*}[gated_sinks [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [$inst getName]/CLK
+        }
+    }
+    return $pins
+}
+
+proc gated_median {inst_name} {
+    set net [[[[ord::get_db_block] findInst $inst_name] findITerm GCLK] getNet]
+    return [median_arrival [gated_sinks $net]]
+}
+
+proc pin_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Adds BUFx4 pads in front of an instance's clock input until the measure
+# comes within half a pad of the goal, and returns how many it added.
+proc pad_branch {inst_name pin_name prefix goal measure} {
+    global pad_buffer
+    set block [ord::get_db_block]
+    set count 0
+    set step  25.0
+    estimate_parasitics -placement
+    set value [{*}$measure]
+    while {$value + $step / 2.0 < $goal && $count < 40} {
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set feed  [$iterm getNet]
+        set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] ${prefix}_$count]
+        set link  [odb::dbNet_create $block ${prefix}_net_$count]
+        $link setSigType CLOCK
+        $iterm disconnect
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $link
+        $iterm connect $link
+        lassign [$iterm getAvgXY] found x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        incr count
+        estimate_parasitics -placement
+        set before $value
+        set value [{*}$measure]
+        set step [expr {max($value - $before, 5.0)}]
+    }
+    return $count
 }

@@ -42,6 +42,7 @@ foreach partition {tuba_gen tuba_interp} {
 set signal_layers    {M6 M7}
 set place_density    0.60
 set scan_chains      {10 11}
+set scan_interleave  1
 # The ingress registers run along the channel under the generator, and the
 # timing-driven placer leaves some of them up to 55 um inside the generator's
 # outline. Repair buffers on long wires can land over the middle of an

@@ -10,43 +10,71 @@ SRAMs and about 128,000 cells after synthesis.
 
 ![Placed strip](doc/layout.png)
 
-The picture shows the placed strip of run place-2 (scripts/strip_picture.py): from west to east the generator, the top logic region (orange), and four interpolators, each with its twelve banks along the south edge and its station (orange) in the channel to its west.
+The picture (scripts/strip_picture.py) shows each level at the latest stage
+it reached in this session's runs: the top after its clock tree (cts-5), the
+generator routed (route-4) and the interpolator at global route (groute-5).
+From west to east: the generator, the top logic region and its stations
+(orange), and four interpolators, each with its twelve banks along the south
+edge, its read registers and channel buffers above the bank row, and its
+station in the channel to its west.
 
 ## Targets and results
 
 The design is **not signed off**. The table gives the specification's
-targets against the latest measured figures; each figure names the run that
-made it. Open items are listed in signoff/pending.
+targets against the latest measured figures, and each figure names the run
+that made it. Open items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | after placement, ideal clock: tuba_interp +0.3 ps, tuba_gen -0.6 ps, tuba_sfg +0.2 ps (estimates: typical-only SRAM views) | place-2, place-3 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +6.7 ps extracted; tuba_interp -15.1 ps and tuba_sfg -80.6 ps after the tree (estimates: typical-only SRAM views) | route-4, cts-3, cts-5 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen -9.3 ps (one scan input); tuba_interp +3.2 ps; tuba_sfg -126.2 ps | route-4, cts-3, cts-5 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
-| Broadcast latency, skew | at most 6 cycles, 0 | 3, 0 | bench +test=workload |
-| Utilization at floorplan | 52% interpolator, 54% generator | 53.3%, 53.3% | place-2, place-3 |
-| SLVT share | at most 25% of cells | 1.9% interpolator, 10.0% generator, 6.3% top | place-2, place-3 |
-| Cells after synthesis | 18,000 / 25,000 / 10,000 planned | 16,880 / 44,570 / 16,686 | place-2, place-3 (runs/README.rst); first synthesis record for the sweep |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | top placement |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants |
-| Scan chains | every chain shifts | 12 chains, 20,437 flops, all shift | scan_shift.sh |
+| Broadcast latency, skew, at the SRAM pins | at most 6 cycles, 0 | 3, 0 | bench, every run |
+| Utilization at floorplan | 52% interpolator, 54% generator | 53.6%, 53.3% | cts-3, cts-4 |
+| SLVT share | at most 25% of cells | 2.2% interpolator, 12.7% generator, 12.2% top | groute-5, route-4, cts-5 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen passes over its M6 pins (estimate: SRAM power as stated); others not run | signoff tuba_gen |
+| DRC, LVS | clean | tuba_gen: DRC clean on 54 of 266 windows, 2 pin shorts to VSS on M6; others not run | signoff tuba_gen |
+| Cells after synthesis | 18,000 / 25,000 / 10,000 planned | 17,870 / 44,564 / 16,845 | cts-3, signoff tuba_gen, cts-5 |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | cts-5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff tuba_gen |
+| Coverage | 90% of lines and branches | 97.0%, 93.2% | signoff coverage |
+| Scan chains | every chain shifts | placed netlists of the last session: 12 chains, 20,437 flops; not run on final netlists | scan_shift.sh |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Static IR drop, DRC, LVS, routed timing | 3%, clean, clean, met | not run: no level is routed yet | |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen FAIL, misses listed; tuba_interp and tuba_sfg not routed to GDS | signoff tuba_gen |
 
-Run names refer to runs/README.rst. The clock tree, routing, GDS and a whole
-signoff run at every level are the next work.
+Run names refer to runs/README.rst.
+
+## RTL freeze
+
+The RTL is frozen at commit f5956a8 (Pass the underrun bits west one station
+a cycle). From there an RTL change needs a reason from a report, a review or
+a failing test, and CI runs coverage. The outline of each level at freeze is
+given below and in the specification's floorplan section.
+
+| Level | Die | Area |
+|---|---|---|
+| tuba_interp | 244 x 150 um | 36,600 um2 |
+| tuba_gen | 189 x 140 um | 26,460 um2 |
+| tuba_sfg | 1,253 x 162 um | 202,986 um2 |
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: unit tests, signoff's lock, design, bench and mutant checks, the interpolator through global placement with its floorplan, scan and constraint checks, and signoff's early run at every level |
+| `make ci` | the test command that CI runs: unit tests, signoff's lock, design, bench, mutant and coverage checks, the interpolator through global placement with its floorplan, scan and constraint checks, and signoff's early run at every level |
 | `make unit` | the unit tests of each partition and of the top logic against the bit-accurate models |
 | `make vectors` | rewrites the bench's vectors in tests/cases from the models |
-| `make place-LEVEL` | synthesis, floorplan and placement of tuba_interp, tuba_gen or tuba_sfg |
+| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `final-`, `gds-LEVEL` | one level through that stage of the flow |
+| `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
+| `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
+| `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
+| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, and the bus plan against the routed top |
+| `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
 
-The build folder is build/. The flow is a small Tcl library in flow/, with
-settings and floorplan scripts per level, driven by flow/flow.mk.
+The build folder is build/. A stage is rebuilt when the checksums of its
+inputs change. The flow is a small Tcl library in flow/lib, with setup,
+floorplan and clock files per level in flow/LEVEL, driven by flow/flow.mk.
 
 ## Tools
 
@@ -59,5 +87,4 @@ $FLOW_HOME. .ci/run installs what a package manager can provide.
 
 doc/ holds the specification with its generator, top logic and interpolator
 chapters, the interface specification, the design review and the
-integration notes. runs/ holds the table of runs and their
-records.
+integration notes. runs/ holds the table of runs and their records.
