@@ -109,7 +109,9 @@ cycle. The findings are listed below.
      - minor
      - Spacing stated as the channel pitch. The 254 um hop is estimated at
        about 110 ps at SS and the 760 um hop at about 470 ps.
-     - timing of the placed top on the longest broadcast hop
+     - timing of the placed top on the longest broadcast hop (place-2,
+       +343 ps); at global route (groute-5) the hop fails by 1,201.6 ps
+       because the router left M6 and M7, which is still open
    * - R11
      - Port-register spread at FF, with far north-edge registers matched to
        west-edge ones by buffers, estimated at about 51 ps against the
@@ -118,7 +120,8 @@ cycle. The findings are listed below.
      - None, because no failure was shown. The flow places port registers at
        their pins.
      - the project's skew script and the sign-off clock checks at every
-       corner
+       corner; the top's clock trunk (cts-5) now pads every tap to one
+       arrival, and neither check has run on a routed top yet
 
 2 Findings after the review
 ===========================

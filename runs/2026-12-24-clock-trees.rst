@@ -165,5 +165,22 @@ and -9.2 ps hold at FF, before any ECO (estimates, on the SRAMs'
 typical-only views). tuba_interp was routed with 583 global-route overflow
 left after 15 rounds, all of it at the mouths of pairs 2 and 3, and without
 repair on global-route parasitics, which did not finish a pass in 20 minutes.
-The top was carried to global route on the tree above. The whole sign-off
-runs are recorded in signoff/pending and in the runs table.
+The top was carried to global route on the tree above, its first global
+route to finish. It left 1,172 overflow (404 on M6), and the broadcast hop
+that the placement estimate had put at +343 ps failed by 1,201.6 ps on
+global-route parasitics:
+
+::
+
+    bus_repeater_312 (channel 0)           40.3
+    bus_repeater_313 (channel 1, 254 um)  699.0
+    bus_repeater_314 (channel 2, 254 um)  674.4
+    station D (channel 3, 254 um wire)    418.4   slew 1,258.9 ps
+    u_broadcast.tw_data[119] -> g_lane[3].u_station.tw_data[119]   slack -1201.6 ps
+
+A 254 um hop on M6 was estimated at about 120 ps, so the router has not kept
+the buses on M6 and M7 over the interpolators. The trunk's hops also read
+152 to 223 ps against 134 ps. Holding the bus and trunk nets to M6 and M7
+and judging the hop again at global route is the next step for review
+finding R10. The whole sign-off run of tuba_gen is recorded in
+signoff/pending and in the runs table.

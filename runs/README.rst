@@ -37,6 +37,7 @@ estimates.
    groute-4            tuba_gen     groute     -5.5       -34.3       +3.7      0         n/a  53.3%        clock trees
    route-4             tuba_gen     final      +6.7       0           -9.2      0         3    53.3%        clock trees
    cts-5               tuba_sfg     tree       -80.6      -1,862      -126.2    n/a       n/a  86.9%        clock trees (top trunk)
+   groute-5            tuba_sfg     groute     -1,201.6   -279,904    -252.5    1,172     n/a  86.9%        clock trees (bus hops)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
