@@ -41,7 +41,7 @@ that made it. Open items are listed in signoff/pending.
 | Coverage | 90% of lines and branches | 97.0%, 93.2% | signoff coverage |
 | Scan chains | every chain shifts | placed netlists of the last session: 12 chains, 20,437 flops; not run on final netlists | scan_shift.sh |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen FAIL, misses listed; tuba_interp and tuba_sfg not routed to GDS | signoff tuba_gen |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen: 22 checks pass, 6 open (rtl, routing, lvs, slack, clocks, electrical), figures in runs/signoff.csv; tuba_interp and tuba_sfg not routed to GDS | signoff tuba_gen |
 
 Run names refer to runs/README.rst.
 
