@@ -210,6 +210,15 @@ module top_tb;
         return 32'((start + velocity * steps) % ROW_SPAN);
     endfunction
 
+    // Y holds once it reaches the last row of a segment whose next slot is the
+    // write slot; here that is row 95, with slot 2 being written.
+    function automatic logic [31:0] held_row_after(input longint start, input longint velocity,
+                                                   input longint steps, input longint hold_row);
+        longint hold_steps;
+        hold_steps = ((hold_row << 24) - start + velocity - 1) / velocity;
+        return row_after(start, velocity, (steps < hold_steps) ? steps : hold_steps);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -336,7 +345,7 @@ module top_tb;
         mismatches = 0;
         repeat (30000) begin
             @(negedge core_clk);
-            if (dut.g_lane[0].station_dr_row != row_after(0, row_velocity, edge_after() - a - 4)[31:16]) mismatches++;
+            if (dut.g_lane[0].station_dr_row != held_row_after(0, row_velocity, edge_after() - a - 4, 95)[31:16]) mismatches++;
             if (dut.g_lane[0].station_dr_col != 14'(((column_velocity * (edge_after() - a - 4)) >>> 16))) mismatches++;
         end
         check(mismatches == 0, $sformatf("%0d drift mismatches at the station over 30,000 cycles", mismatches));
@@ -360,7 +369,7 @@ module top_tb;
         expect_replies('{32'h4053_0001}, "READ ROW_POSITION");
         while (replies.size() == 0) @(negedge core_clk);
         value = replies.pop_front();
-        check(value == {16'd0, row_after(0, row_velocity, b - 1 - a - 2)[31:16]},
+        check(value == {16'd0, held_row_after(0, row_velocity, b - 1 - a - 2, 95)[31:16]},
               $sformatf("ROW_POSITION %h", value));
 
         send('{header(8'h01, 8'h54, 48'h0)});
