@@ -40,7 +40,8 @@
   "spec": "doc/specification.rst",
   "model": "model/interpolator.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {
