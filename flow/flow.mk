@@ -55,9 +55,10 @@ $(FLOW_BUILD)/%/place.inputs: $(FLOW_BUILD)/%/3_global.odb flow/lib/place.tcl fl
 $(FLOW_BUILD)/%/cts.inputs: $(FLOW_BUILD)/%/3_place.odb flow/lib/clock.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
                             $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/route.tcl flow/%/clock.tcl $(FLOW_BASE) FORCE
+$(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/groute.tcl flow/lib/repair.tcl flow/%/clock.tcl \
+                               $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl $(FLOW_BASE) FORCE
+$(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl flow/lib/fill.tcl $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
                               $(FLOW_BASE) FORCE
@@ -101,7 +102,7 @@ $(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/cts.inputs
 	@grep -E "^(tree|4_cts|vt) " $(@D)/clock.log
 
 $(FLOW_BUILD)/%/5_groute.odb: $(FLOW_BUILD)/%/groute.inputs
-	$(flow_env) $(openroad) flow/lib/route.tcl $(call run_log,$(@D)/groute.log)
+	$(flow_env) $(openroad) flow/lib/groute.tcl $(call run_log,$(@D)/groute.log)
 	@grep -E "^(groute|5_groute|vt) " $(@D)/groute.log
 
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs

@@ -20,7 +20,8 @@ set repair_displacement {130 90}
 # ------------------------------------------------------------------------------
 # The clock runs from its west pin along the channel under the generator to
 # a tap in the top logic region, then east through the channels with one tap
-# in each. A tap drives its partition's clock pin and, through a chain of
+# in each. The port buffer is a tap too, for the port registers beside the
+# west pins. A tap drives its partition's clock pin and, through a chain of
 # pads, the local tree of the top registers around it. The taps are one
 # interpolator pitch apart, 134 ps on the trunk, so pads in front of every
 # partition's clock pin and behind every local tree bring all registers of
@@ -65,8 +66,8 @@ proc new_buffer {master name input output} {
     return $buffer
 }
 
-proc median_arrival {pins} {
-    set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+proc median_arrival {pins {property arrival_max_rise}} {
+    set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] $property}]]
     return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
@@ -92,23 +93,25 @@ proc build_clock_trunk {} {
     lassign [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] port_box
     set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 
-    # Sinks by tap: the region west of the first channel, then each channel
-    # with the stretch of strip east of it.
-    set sinks [dict create region {} 0 {} 1 {} 2 {} 3 {}]
+    # Sinks by tap: each lane's station on the tap of its channel, the port
+    # registers along the channel under the generator on a tap at the clock
+    # port, and every other register on the region's tap. Assigned by place
+    # alone, the gain converter straddled the region's tap and the first
+    # channel's, and its inner paths missed hold by 126 ps at FF. On the
+    # region's tree, the port registers 190 um west came 140 ps late.
+    set west_limit [expr {[$gen_box xMax] / double($dbu) - 12.0}]
+    set sinks [dict create west {} region {} 0 {} 1 {} 2 {} 3 {}]
     foreach iterm [$root getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
             $iterm disconnect
             continue
         }
-        lassign [$inst getLocation] x y
-        set x [expr {$x / double($dbu)}]
         set tap region
-        for {set index 0} {$index < 4} {incr index} {
-            if {$x >= [lindex $west_edges $index] - 12.0} {
-                set tap $index
-            }
+        if {[lindex [$inst getLocation] 0] / double($dbu) < $west_limit} {
+            set tap west
         }
+        regexp {^g_lane\\\[(\d+)\\\]\.} [$inst getName] -> tap
         dict lappend sinks $tap [list $iterm [$inst getName]/[[$iterm getMTerm] getName]]
         $iterm disconnect
     }
@@ -128,9 +131,14 @@ proc build_clock_trunk {} {
     }
 
     # Local trees, each behind its first pad buffer
+    set feeds [dict create west clknet_trunk_port region clknet_tap_region]
+    for {set index 0} {$index < 4} {incr index} {
+        dict set feeds $index clknet_tap_$index
+    }
+    set sinks [dict filter $sinks script {tap members} {expr {[llength $members] > 0}}]
     set local_nets {}
     dict for {tap members} $sinks {
-        set buffer [new_buffer $pad_buffer clk_pad_${tap}_0 clknet_tap_$tap clknet_local_$tap]
+        set buffer [new_buffer $pad_buffer clk_pad_${tap}_0 [dict get $feeds $tap] clknet_local_$tap]
         set first [[lindex $members 0 0] getInst]
         lassign [$first getLocation] x y
         $buffer setLocation $x $y
@@ -156,7 +164,10 @@ proc build_clock_trunk {} {
     # tap, each partition by pads in front of its clock pin.
     set taps {}
     dict for {tap members} $sinks {
-        if {$tap eq "region"} {
+        if {$tap eq "west"} {
+            set partition ""
+            set pin ""
+        } elseif {$tap eq "region"} {
             set partition tuba_gen
             set pin u_gen/core_clk
         } else {
@@ -170,26 +181,30 @@ proc build_clock_trunk {} {
                 lappend flops [lindex $member 1]
             }
         }
-        lappend taps [list $tap $pin [view_insertion $partition] $flops]
+        set insertion [expr {$partition eq "" ? 0.0 : [view_insertion $partition]}]
+        lappend taps [list $tap $pin $insertion $flops]
     }
 
     estimate_parasitics -placement
     set goal 0.0
     foreach entry $taps {
         lassign $entry tap pin insertion flops
-        set goal [expr {max($goal, [get_property [get_pins $pin] arrival_max_rise] + $insertion,
-                             [median_arrival $flops])}]
+        set goal [expr {max($goal, [median_arrival $flops])}]
+        if {$pin ne ""} {
+            set goal [expr {max($goal, [pin_arrival $pin] + $insertion)}]
+        }
     }
 
     foreach entry $taps {
         lassign $entry tap pin insertion flops
         set local_pads [pad_branch clk_pad_${tap}_0 A clk_delay_$tap $goal [list median_arrival $flops]]
+        puts [format "clock: tap %-6s %2d pads, registers at %.1f ps" $tap $local_pads [median_arrival $flops]]
+        if {$pin eq ""} continue
         set inst [lindex [split $pin /] 0]
         set pin_pads [pad_branch $inst core_clk clk_pin_pad_$tap [expr {$goal - $insertion}] \
             [list pin_arrival $pin]]
-        puts [format "clock: tap %-6s %2d pads, %2d pin pads, registers at %.1f ps, %s at %.1f ps plus %.1f ps inside" \
-            $tap $local_pads $pin_pads [median_arrival $flops] $pin \
-            [get_property [get_pins $pin] arrival_max_rise] $insertion]
+        puts [format "clock: tap %-6s %2d pads at %s, at %.1f ps plus %.1f ps inside" \
+            $tap $pin_pads $pin [pin_arrival $pin] $insertion]
     }
 
     # The tree builder does not balance the branches behind clock gates
@@ -203,6 +218,15 @@ proc build_clock_trunk {} {
             [list gated_median [$inst getName]]] > 0}]
     }
     puts [format "clock: every register aimed at %.1f ps, %d gates padded" $goal $gates]
+
+    # The pads are set at SS. Early arrivals at FF show what hold repair
+    # is left with between taps.
+    estimate_parasitics -placement
+    foreach entry $taps {
+        lassign $entry tap pin insertion flops
+        puts [format "clock: tap %-6s registers at %.1f ps late SS, %.1f ps early FF" $tap \
+            [median_arrival $flops] [median_arrival $flops arrival_min_rise]]
+    }
 }
 
 # Clock pins behind a gated net, through any buffers of its tree.

@@ -205,12 +205,73 @@ foreach net $hops {
 }
 puts "floorplan: [dict size $bus_nets] station nets, repeaters by channel [dict map {key value} $repeaters {llength $value}]"
 
-# Stations and repeaters fill their channel row by row from the top of the
-# bank row, beside the interpolator's west pins, and are fixed for the placer.
-proc fill_channel {insts x_min x_max y_min y_max} {
+# Stations fill the east of their channel row by row from the top of the
+# bank row, beside the interpolator's west pins. Repeaters are spread over the
+# channel's whole height in its west part, one row apart or more, because a
+# hop crosses the next interpolator on M6, the only level layer open over it,
+# at its repeater's height. Packed above the bank row with the stations, the
+# hops overflowed M6 there and the router took them round the interpolators
+# on M2 and M3, 460 um for a 254 um hop. The via stacks that join the M8
+# straps to the interpolators' M5 pins close M6 under each strap, so rows
+# under a strap stay empty. Every cell is fixed for the placer.
+set strap_offset  4.0
+set strap_pitch   16.0
+set strap_width   1.6
+set strap_spacing 1.6
+set station_share 0.7
+
+proc under_strap {y_min y_max} {
+    global strap_offset strap_pitch strap_width strap_spacing row_height
+    set margin 0.2
+    set first [expr {$row_height + $strap_offset - $strap_width / 2.0}]
+    set k [expr {floor(($y_min - $first) / $strap_pitch)}]
+    foreach index [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        set bottom [expr {$first + $index * $strap_pitch}]
+        foreach strap [list $bottom [expr {$bottom + $strap_width + $strap_spacing}]] {
+            if {$y_max > $strap - $margin && $y_min < $strap + $strap_width + $margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Places an instance at the first free site of a row, and returns 1 if it fits.
+proc place_in_row {inst entry left right taken_name cursor_name} {
+    upvar $taken_name taken $cursor_name cursor
+    set site [expr {round($::site_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign $entry y row
+    set origin [[$row getBBox] xMin]
+    set limit  [expr {min($right, [[$row getBBox] xMax])}]
+    set x [expr {$origin + ((max($left, $origin) - $origin + $site - 1) / $site) * $site}]
+    if {[dict exists $cursor $y]} {
+        set x [dict get $cursor $y]
+    }
+    set width [[$inst getMaster] getWidth]
+    while {$x + $width <= $limit} {
+        set clash ""
+        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set clash [lindex $span 1]
+            }
+        }
+        if {$clash eq ""} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            dict set cursor $y [expr {$x + $width}]
+            return 1
+        }
+        set x [expr {$origin + (($clash - $origin + $site - 1) / $site) * $site}]
+    }
+    return 0
+}
+
+# With spread set, the instances are dealt over the rows evenly; otherwise
+# each goes to the lowest row with room.
+proc fill_channel {insts x_min x_max y_min y_max spread} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set site  [expr {round($::site_width * $dbu)}]
     set left  [expr {round($x_min * $dbu)}]
     set right [expr {round($x_max * $dbu)}]
     set rows {}
@@ -218,8 +279,10 @@ proc fill_channel {insts x_min x_max y_min y_max} {
         set box [$row getBBox]
         if {[$box yMin] < $y_min * $dbu || [$box yMax] > $y_max * $dbu} continue
         if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+        if {[under_strap [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]} continue
         lappend rows [list [$box yMin] $row]
     }
+    set rows [lsort -integer -index 0 $rows]
     set taken {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
@@ -227,57 +290,43 @@ proc fill_channel {insts x_min x_max y_min y_max} {
         if {[$box xMax] <= $left || [$box xMin] >= $right} continue
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
-    set queue $insts
-    foreach entry [lsort -integer -index 0 $rows] {
-        lassign $entry y row
-        set origin [[$row getBBox] xMin]
-        set limit  [expr {min($right, [[$row getBBox] xMax])}]
-        set x [expr {$origin + ((max($left, $origin) - $origin + $site - 1) / $site) * $site}]
-        while {[llength $queue] > 0} {
-            set inst  [lindex $queue 0]
-            set width [[$inst getMaster] getWidth]
-            if {$x + $width > $limit} break
-            set clash ""
-            foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-                    set clash [lindex $span 1]
-                }
-            }
-            if {$clash ne ""} {
-                set x [expr {$origin + (($clash - $origin + $site - 1) / $site) * $site}]
-                continue
-            }
-            $inst setOrient [$row getOrient]
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            set x [expr {$x + $width}]
-            set queue [lrange $queue 1 end]
+    set cursor {}
+    set count [llength $insts]
+    set index 0
+    foreach inst $insts {
+        set first [expr {$spread ? int($index * [llength $rows] / double($count)) : 0}]
+        set placed 0
+        for {set row $first} {$row < [llength $rows] && !$placed} {incr row} {
+            set placed [place_in_row $inst [lindex $rows $row] $left $right taken cursor]
         }
-        if {[llength $queue] == 0} break
-    }
-    if {[llength $queue] > 0} {
-        error "floorplan: [llength $queue] cells do not fit the channel at $x_min um"
+        if {!$placed} {
+            error "floorplan: [expr {$count - $index}] cells do not fit the channel at $x_min um"
+        }
+        incr index
     }
 }
 
 set band_bottom [expr {$interp_y + 86.0}]
 set band_top    [expr {$interp_y + 149.0}]
 for {set index 0} {$index < 4} {incr index} {
-    set members {}
+    set stations {}
     foreach inst [$block getInsts] {
         if {[station_of $inst] == $index} {
-            lappend members [list [$inst getName] $inst]
+            lappend stations [list [$inst getName] $inst]
         }
     }
+    set stations [lmap member [lsort -index 0 $stations] {lindex $member 1}]
+    set buffers {}
     if {[dict exists $repeaters $index]} {
-        foreach buffer [dict get $repeaters $index] {
-            lappend members [list [$buffer getName] $buffer]
-        }
+        set buffers [lsort -command {apply {{a b} {
+            expr {[scan [$a getName] bus_repeater_%d] - [scan [$b getName] bus_repeater_%d]}
+        }}} [dict get $repeaters $index]]
     }
-    set members [lmap member [lsort -index 0 $members] {lindex $member 1}]
     lassign [lindex $channels $index] west east
-    fill_channel $members $west $east $band_bottom $band_top
-    puts "floorplan: channel $index holds [llength $members] station and repeater cells"
+    set split [expr {$east - ($east - $west) * $station_share}]
+    fill_channel $stations $split $east $band_bottom $band_top 0
+    fill_channel $buffers $west $split [expr {$interp_y + 1.0}] $band_top 1
+    puts "floorplan: channel $index holds [llength $stations] station cells and [llength $buffers] repeaters"
 }
 
 # ------------------------------------------------------------------------------
@@ -312,7 +361,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.0 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,10 +1,41 @@
 # ==============================================================================
-# route.tcl : global route and repair on its parasitics
+# groute.tcl : global route and repair on its parasitics
 # ==============================================================================
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lib/repair.tcl
 source $flow_dir/$level/clock.tcl
 
 open_stage 4_cts
+clear_pins_of_straps
+
+# ------------------------------------------------------------------------------
+# Scan enable and hold
+# ------------------------------------------------------------------------------
+# The constraints hold scan_en at 0, and repair leaves a net under case
+# analysis alone. It is freed for repair, so that it gets its buffer tree and
+# hold repair sees the shift paths too. Both run before global routing as
+# well, because the tree built on global-route parasitics took over 15
+# minutes without ending.
+set scan_ports [get_ports -quiet scan_en]
+proc repair_with_scan_free {} {
+    global scan_ports hold_margin
+    if {[llength $scan_ports] > 0} {
+        unset_case_analysis $scan_ports
+    }
+    repair_design
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $hold_margin
+    mend_hold
+    set_dont_use [get_lib_cells */HB*]
+    if {[llength $scan_ports] > 0} {
+        set_case_analysis 0 $scan_ports
+    }
+}
+
+estimate_parasitics -placement
+repair_with_scan_free
+detailed_placement -max_displacement $repair_displacement
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -22,19 +53,16 @@ report_stage groute
 # Repair
 # ------------------------------------------------------------------------------
 # A level whose repair on global-route parasitics does not finish keeps the
-# tree stage's repair and leaves the rest to the ECO on the routed database.
+# repair made before global routing.
 if {![info exists groute_repair] || $groute_repair} {
     global_route -start_incremental
-    repair_design
+    repair_with_scan_free
     repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap
-    unset_dont_use [get_lib_cells */HB*]
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use [get_lib_cells */HB*]
     detailed_placement -max_displacement $repair_displacement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+    estimate_parasitics -global_routing
 }
-estimate_parasitics -global_routing
 report_stage 5_groute
 report_vt_mix
 
