@@ -38,10 +38,14 @@ estimates.
    route-4             tuba_gen     final      +6.7       0           -9.2      0         3    53.3%        clock trees
    cts-5               tuba_sfg     tree       -80.6      -1,862      -126.2    n/a       n/a  86.9%        clock trees (top trunk)
    groute-5            tuba_sfg     groute     -1,201.6   -279,904    -252.5    1,172     n/a  86.9%        clock trees (bus hops)
+   groute-5            tuba_gen     groute     -21.7      -60.1       +4.0      0         n/a  53.3%        first routed pass
+   route-5             tuba_gen     final      +8.9       0           -9.2      0         1    53.3%        first routed pass
+   groute-6            tuba_interp  groute     -283.6     -10,403     +1.1      549       n/a  53.6%        first routed pass
+   route-6             tuba_interp  final      -238.9     -6,136      +0.7      549       31   53.6%        first routed pass
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
 2026-12-23-synthesis.rst (first synthesis and ELEMENTS),
 2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
-runs.
+runs, and 2026-12-24-first-routed-pass.rst.

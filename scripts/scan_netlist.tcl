@@ -2,4 +2,6 @@
 # scan_netlist.tcl : netlist with scan chains from a placed database
 # ==============================================================================
 read_db $::env(SCAN_DB)
-write_verilog $::env(SCAN_NETLIST)
+
+# Fill and decap cells of a routed database have no function to simulate.
+write_verilog -remove_cells {FILLER* DECAP*} $::env(SCAN_NETLIST)

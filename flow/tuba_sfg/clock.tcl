@@ -15,6 +15,10 @@ set sram_clock_lead   30
 # Legalizing the hold buffers along the channel under the generator
 set repair_displacement {130 90}
 
+# The electrical repair on global-route parasitics had not ended its first
+# pass after 18 minutes, so the repair made before global routing stands.
+set groute_repair 0
+
 # ------------------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------------------
