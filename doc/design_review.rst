@@ -110,8 +110,11 @@ cycle. The findings are listed below.
      - Spacing stated as the channel pitch. The 254 um hop is estimated at
        about 110 ps at SS and the 760 um hop at about 470 ps.
      - timing of the placed top on the longest broadcast hop (place-2,
-       +343 ps); at global route (groute-5) the hop fails by 1,201.6 ps
-       because the router left M6 and M7, which is still open
+       +343 ps). Judged on the routed top (route-8), the finding stands:
+       the broadcast hops take 740 to 752 ps each, and setup misses by
+       1,054.6 ps at SS, because global routing takes hops round the
+       interpolators on M2 to M4 instead of over them on M6, up to 771 um
+       for a 254 um hop. Still open (runs record on the first routed pass)
    * - R11
      - Port-register spread at FF, with far north-edge registers matched to
        west-edge ones by buffers, estimated at about 51 ps against the
@@ -120,8 +123,13 @@ cycle. The findings are listed below.
      - None, because no failure was shown. The flow places port registers at
        their pins.
      - the project's skew script and the sign-off clock checks at every
-       corner; the top's clock trunk (cts-5) now pads every tap to one
-       arrival, and neither check has run on a routed top yet
+       corner. Judged on the routed top (route-8): the port registers have
+       a tap of their own at the clock port; at FF the taps' registers
+       arrive 381 to 540 ps from west to east after the tree, and lane 3's
+       registers 453 ps after the broadcast register once routed (hold
+       -157.3 ps). Sign-off reads port skew of 58.3 ps at FF against
+       44.45 ps on the ingress port registers, and flat timing puts port
+       registers up to 277.1 ps from the mean arrival. Still open
 
 2 Findings after the review
 ===========================
@@ -177,7 +185,7 @@ design, which was fixed. They are listed below.
      - Covered by
    * - R14
      - With the generator stopped after two commits and the drift near its
-       bound, Y runs past the committed rows. At Y = 117 the plan's dr_ bus
+       bound, Y runs past the committed rows. At Y = 117 the plan's ``dr_`` bus
        looks the same as a lawful slow drift with three segments stored.
        The design's lagging window told these apart, but once Y ran two
        segments ahead of the commits it wrapped onto an older slot with the
@@ -210,10 +218,10 @@ design, which was fixed. They are listed below.
        check that no SRAM write goes into a slot the lanes read
    * - R17
      - A port-level bench times tile writes through the later commit, so an
-       extra register on one instance's tw_ bus would show no skew.
+       extra register on one instance's ``tw_`` bus would show no skew.
      - minor
      - The bench logs every write at the SRAM pins of all four instances and
-       times it from the broadcast register. One extra register on the tw_
+       times it from the broadcast register. One extra register on the ``tw_``
        bus of u_interp3 made every run fail, with latency 4 and skew 1.
      - every run (broadcast_latency_cycles and broadcast_skew_cycles)
 

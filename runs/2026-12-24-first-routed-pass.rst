@@ -1,6 +1,6 @@
-==============================
+================================
 First routed pass at every level
-==============================
+================================
 
 1 Scan enable, pins and hold in the partitions
 ==============================================
@@ -151,7 +151,86 @@ west to east in cts-8, because the trunk's wire does not scale with the
 corner and the pads do. Hold repair takes up what is left between
 neighbouring taps.
 
-4 Whole sign-off runs
+4 The routed top
+================
+
+The top was routed on the routed partitions' views (route-8). The detailed
+router left 67 markers after 16 passes: 25 metal spacing, 22 end-of-line
+keep-out, 8 shorts, 7 end-of-line spacing and 5 cut spacing. Extracted,
+setup misses by 1,054.6 ps at SS on the broadcast hops (740 and 752 ps on
+the worst path's last two), and hold by 157.3 ps at FF, where lane 3's
+registers are clocked at 831 ps against the broadcast register's 378 ps.
+Both follow from the routes round the interpolators in section 2, which
+the trunk's wires take as well.
+
+::
+
+    final      wns -1054.6 ps  tns  -96642.6 ps  hold -157.3 ps  cells 119263
+
+5 Whole sign-off runs
 =====================
 
-Each figure is in runs/signoff.csv.
+Each run's figures are in runs/signoff.csv.
+
+.. table:: Whole sign-off runs
+
+   ===========  =======  ======  ==================================================
+   Level        Verdict  Passed  Open
+   ===========  =======  ======  ==================================================
+   tuba_gen     OPEN     25      rtl, routing, slack
+   tuba_interp  OPEN     23      gatesim, routing, lvs, slack, electrical
+   tuba_sfg     FAIL     9       gatesim, crossings, macros, grid, routing, ir, drc,
+                                 lvs, slack, clocks, electrical, levels
+   ===========  =======  ======  ==================================================
+
+The first runs of tuba_gen and tuba_interp in this pass failed only where a
+pending row had nothing left to cover (tuba_gen's lvs, clocks and
+electrical, and 16 rows of tuba_interp). The rows were removed and both
+levels were run again. The top's run failed in the same way on 10 rows, which
+are removed, but it was not run again in this pass.
+
+Beyond the timing of section 4, the top's run found three faults of its
+power grid. The generator's VDD is not joined to the top's grid, because
+its M6 straps run parallel to the top's M8 straps and no VDD strap of one
+overlaps one of the other (VSS does). The via stacks from the
+interpolators' M5 pins to the M8 straps give 59,577 V6 spacing markers
+and 1,029 M6 width markers, so they need a cut pitch and landing shapes
+of their own. VSS drops 5.89% in u_interp3 against 2%. The west-edge
+pins, placed one track apart on M4 to M7, give most of the 63 routing
+markers and 8 shorts.
+
+
+tuba_interp's gatesim runs with registers started at one or at random
+values stop at cycle 0 on the single-port assertion in the RTL wrapper of the generator's
+crossfade store, which the bench holds as RTL while it tests the
+interpolator's netlists. The assertion has no reset guard, so the
+register values before the first edge trip it. The generator's own run,
+with its own netlists, passes.
+
+6 The project's own scripts
+===========================
+
+All of them were run on the final databases and netlists of this pass.
+
+.. table:: Own scripts on the routed levels
+
+   ==================  =======  =====================================================
+   Script              Verdict  Figures
+   ==================  =======  =====================================================
+   scan_shift.sh       PASS     2 chains of 1,188 flops in tuba_interp, 2 of 3,585 and
+                                3,586 in tuba_gen, 12 at the strip with 20,441 flops
+   vt_share.tcl        PASS     SLVT 2.2% tuba_interp, 12.9% tuba_gen, 6.4% tuba_sfg
+   flat_timing.tcl     FAIL     setup -1,049.7 ps at SS (views: -1,054.6 ps), hold
+                                -159.4 ps at FF, port registers up to 277.1 ps from
+                                the mean arrival against 44.5 ps
+   bus_plan.tcl        FAIL     buses on M2 for 244 to 488 um beside interpolators 0
+                                and 1; underrun status counted as other
+   ==================  =======  =====================================================
+
+The scan netlist script now leaves out fill and decap cells, which have no
+model; on the routed databases it first stopped with "no model for
+DECAPx10_ASAP7_75t_L". Flat timing shows the partitions' register means
+at SS from 707.9 ps in u_interp0 to 1,033.5 ps in u_interp3, where the tree
+stage aimed every register at 712.4 ps. The routed trunk is slower than its
+estimate, as the hops are, and the script's 12 unannotated drivers are
+noted in its log.

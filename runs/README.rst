@@ -42,6 +42,11 @@ estimates.
    route-5             tuba_gen     final      +8.9       0           -9.2      0         1    53.3%        first routed pass
    groute-6            tuba_interp  groute     -283.6     -10,403     +1.1      549       n/a  53.6%        first routed pass
    route-6             tuba_interp  final      -238.9     -6,136      +0.7      549       31   53.6%        first routed pass
+   groute-6            tuba_sfg     groute     -1,235.2   -158,602    -88.6     542       n/a  86.9%        first routed pass (stopped)
+   cts-8               tuba_sfg     tree       -31.9      -470.3      -2.4      n/a       n/a  86.9%        first routed pass
+   groute-8            tuba_sfg     groute     -1,478.8   -136,277    -32.4     108       n/a  86.9%        first routed pass
+   trial               tuba_sfg     groute     -655.2     -72,421     -398.9    4         n/a  86.9%        first routed pass (not taken)
+   route-8             tuba_sfg     final      -1,054.6   -96,643     -157.3    108       67   86.9%        first routed pass
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are

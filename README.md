@@ -10,13 +10,12 @@ SRAMs and about 128,000 cells after synthesis.
 
 ![Placed strip](doc/layout.png)
 
-The picture (scripts/strip_picture.py) shows each level at the latest stage
-it reached in this session's runs: the top after its clock tree (cts-5), the
-generator routed (route-4) and the interpolator at global route (groute-5).
-From west to east: the generator, the top logic region and its stations
-(orange), and four interpolators, each with its twelve banks along the south
-edge, its read registers and channel buffers above the bank row, and its
-station in the channel to its west.
+The picture (scripts/strip_picture.py) shows every level from its final
+database: the top routed (route-8), the generator (route-5) and the
+interpolator (route-6). From west to east: the generator, the top logic
+region and its stations (orange), and four interpolators, each with its
+twelve banks along the south edge, its read registers and channel buffers
+above the bank row, and its station in the channel to its west.
 
 ## Targets and results
 
@@ -26,22 +25,22 @@ that made it. Open items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +6.7 ps extracted; tuba_interp -15.1 ps and tuba_sfg -80.6 ps after the tree (estimates: typical-only SRAM views) | route-4, cts-3, cts-5 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen -9.3 ps (one scan input); tuba_interp +3.2 ps; tuba_sfg -126.2 ps | route-4, cts-3, cts-5 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +8.9 ps and tuba_interp -238.9 ps extracted; tuba_sfg -1,054.6 ps extracted on the broadcast hops (estimates: typical-only SRAM views) | route-5, route-6, route-8 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen -8.5 ps (one scan input); tuba_interp +0.7 ps; tuba_sfg -157.3 ps (lane 3 against the broadcast register) | signoff tuba_gen, route-6, route-8 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew, at the SRAM pins | at most 6 cycles, 0 | 3, 0 | bench, every run |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.6%, 53.3% | cts-3, cts-4 |
-| SLVT share | at most 25% of cells | 2.2% interpolator, 12.7% generator, 12.2% top | groute-5, route-4, cts-5 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen passes over its M6 pins (estimate: SRAM power as stated); others not run | signoff tuba_gen |
-| DRC, LVS | clean | tuba_gen: DRC clean on 54 of 266 windows, 2 pin shorts to VSS on M6; others not run | signoff tuba_gen |
-| Cells after synthesis | 18,000 / 25,000 / 10,000 planned | 17,870 / 44,564 / 16,845 | cts-3, signoff tuba_gen, cts-5 |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | cts-5 |
+| SLVT share | at most 25% of cells | 2.2% interpolator, 12.9% generator, 6.4% top | route-6, route-5, route-8 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen and tuba_interp pass over their own supply pins (estimates: SRAM power as stated); tuba_sfg VSS 5.89% against 2%, with VDD not judged because the generator's VDD is open at the top | signoff tuba_gen, tuba_interp, tuba_sfg |
+| DRC, LVS | clean | tuba_gen clean; tuba_interp DRC clean, LVS 2 shorts to the supplies at a channel mouth; tuba_sfg 59,577 V6 spacing and 1,029 M6 width markers in the via stacks to the M8 straps and 36 among the west pins (429 of 2,142 windows), LVS 8 shorts and the generator's VDD open | signoff tuba_gen, tuba_interp, tuba_sfg |
+| Cells after synthesis | 18,000 / 25,000 / 10,000 planned | 16,868 / 44,564 / 16,845 | signoff tuba_interp, tuba_gen, cts-5 |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-8 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff tuba_gen |
 | Coverage | 90% of lines and branches | 97.0%, 93.2% | signoff coverage |
-| Scan chains | every chain shifts | placed netlists of the last session: 12 chains, 20,437 flops; not run on final netlists | scan_shift.sh |
+| Scan chains | every chain shifts | final netlists: 2 chains in each partition, 12 at the strip with 20,441 flops, all shift | scan_shift.sh |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen: 22 checks pass, 6 open (rtl, routing, lvs, slack, clocks, electrical), figures in runs/signoff.csv; tuba_interp and tuba_sfg not routed to GDS | signoff tuba_gen |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen OPEN, 25 checks pass (rtl, routing, slack open); tuba_interp OPEN, 23 pass (gatesim, routing, lvs, slack, electrical open); tuba_sfg FAIL, 9 pass and 12 open; the other 10 failed only on pending rows with nothing left to cover, which are removed; figures in runs/signoff.csv | signoff, each level |
 
 Run names refer to runs/README.rst.
 
