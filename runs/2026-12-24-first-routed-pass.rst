@@ -207,6 +207,9 @@ interpolator's netlists. The assertion has no reset guard, so the
 register values before the first edge trip it. The generator's own run,
 with its own netlists, passes.
 
+The runs used FLOW_THREADS of 6 for tuba_gen, 7 for tuba_interp and 8 for
+tuba_sfg, and repeat exactly only at those counts.
+
 6 The project's own scripts
 ===========================
 

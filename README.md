@@ -12,7 +12,8 @@ SRAMs and about 128,000 cells after synthesis.
 
 The picture (scripts/strip_picture.py) shows every level from its final
 database: the top routed (route-8), the generator (route-5) and the
-interpolator (route-6). From west to east: the generator, the top logic
+interpolator (route-6). These runs, and the figures below, come from the
+flow at commit e185715. From west to east: the generator, the top logic
 region and its stations (orange), and four interpolators, each with its
 twelve banks along the south edge, its read registers and channel buffers
 above the bank row, and its station in the channel to its west.
