@@ -63,9 +63,3 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains are stitched by location after placement"
 
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"                  # the specification's outline at RTL freeze
-max    = 36600
