@@ -25,7 +25,7 @@ proc repair_with_scan_free {} {
     repair_design
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin
-    mend_hold
+    mend_hold $hold_margin
     set_dont_use [get_lib_cells */HB*]
     if {[llength $scan_ports] > 0} {
         set_case_analysis 0 $scan_ports

@@ -9,13 +9,18 @@ proc clear_pins_of_straps {} {
     set block [ord::get_db_block]
     set moved {}
     set straps {}
+    set widest {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia]} continue
-                dict lappend straps [[$box getTechLayer] getName] \
-                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set name  [[$box getTechLayer] getName]
+                set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+                dict lappend straps $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {![dict exists $widest $name] || [dict get $widest $name] < $width} {
+                    dict set widest $name $width
+                }
             }
         }
     }
@@ -37,9 +42,12 @@ proc clear_pins_of_straps {} {
             set layer [$box getTechLayer]
             set name  [$layer getName]
             if {![dict exists $straps $name]} continue
-            # A wide strap needs more than the minimum spacing: keep a pitch.
-            set space [expr {max([$layer getSpacing], [$layer getPitch])}]
+            # A wide strap needs more than the minimum spacing. The layer's
+            # spacing table gives it for the widest strap over the pin's length.
             set rect  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set run   [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+            set wide  [$layer getSpacing [dict get $widest $name] $run]
+            set space [expr {max([$layer getSpacing], [$layer getPitch], $wide)}]
             if {![rect_clashes $rect [dict get $straps $name] $space]} continue
             set grid  [$block findTrackGrid $layer]
             set level [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -88,12 +96,12 @@ proc by_distance {centre a b} {
 }
 
 # Hold repair leaves a few endpoints unmended (RSZ-0064), such as a scan
-# input behind its port buffer. Each gets a delay cell in front of its pin,
-# for up to four rounds.
-proc mend_hold {} {
+# input behind its port buffer. Each endpoint under the hold margin gets a
+# delay cell in front of its pin, for up to four rounds.
+proc mend_hold {margin} {
     set mended 0
     for {set round 0} {$round < 4} {incr round} {
-        set paths [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0 -sort_by_slack]
+        set paths [find_timing_paths -path_delay min -group_path_count 200 -slack_max $margin -sort_by_slack]
         if {[llength $paths] == 0} break
         set pins [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
         foreach pin $pins {
