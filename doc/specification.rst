@@ -17,19 +17,25 @@ it.
 The strip is built in ASAP7 and runs on one clock, core_clk, at 1.125 GHz
 (889 ps). It has three sign-off levels: the generator partition, the
 interpolator partition, which is placed four times, and the top logic that
-joins them. The levels are listed below. Cell counts are planned figures and
-will be corrected at the first synthesis. The cell limit of each level is the
-specification's and stands at twice the planned count.
+joins them. The levels are listed below with their sizes after synthesis at
+RTL freeze (commit f5956a8). The plan before synthesis counted 25,000 cells
+in the generator and 10,000 in the top logic. The generator is larger
+because the IFFT's feedback delay lines keep 63 complex words (about 2,400
+bits) in registers, and its twiddle multipliers are Booth coded to meet the
+period. The top logic is
+larger because the gain converter's exponential and rotator take about 11,000
+cells. The design is neither padded nor cut to the plan. The cell limit of
+each level is the specification's, twice the planned count before synthesis.
 
 .. table:: Levels
 
    ======================  ===========  ======================  =======  ======  =====
    Level                   Module       Instances               Cells    Limit   SRAMs
    ======================  ===========  ======================  =======  ======  =====
-   Top logic               tuba_sfg     1                       10,000   20,000  0
-   Generator partition     tuba_gen     u_gen                   25,000   50,000  6
-   Interpolator partition  tuba_interp  u_interp0 to u_interp3  18,000   36,000  12
-   Strip as placed                                              107,000          54
+   Top logic               tuba_sfg     1                       16,845   20,000  0
+   Generator partition     tuba_gen     u_gen                   44,570   50,000  6
+   Interpolator partition  tuba_interp  u_interp0 to u_interp3  16,868   36,000  12
+   Strip as placed                                              128,887          54
    ======================  ===========  ======================  =======  ======  =====
 
 The units of each level are listed below in the order of the data flow.
