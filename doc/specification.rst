@@ -20,7 +20,7 @@ interpolator partition, which is placed four times, and the top logic that
 joins them. The levels are listed below with their sizes after synthesis at
 RTL freeze (commit f5956a8). The plan before synthesis counted 25,000 cells
 in the generator and 10,000 in the top logic. The generator is larger
-because the IFFT's feedback delay lines keep 63 complex words (about 2,400
+because the IFFT's feedback delay lines keep 63 complex words (about 2,500
 bits) in registers, and its twiddle multipliers are Booth coded to meet the
 period. The top logic is
 larger because the gain converter's exponential and rotator take about 11,000
