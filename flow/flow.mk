@@ -2,7 +2,11 @@
 # flow.mk : implementation flow targets per level
 # ==============================================================================
 
-FLOW_THREADS    ?= 4
+# Thread counts are pinned per level, because placement and routing repeat
+# exactly only at a fixed count.
+FLOW_THREADS_tuba_interp ?= 7
+FLOW_THREADS_tuba_gen    ?= 6
+FLOW_THREADS_tuba_sfg    ?= 8
 FLOW_BUILD      ?= build
 FLOW_PARTITIONS := tuba_interp tuba_gen
 FLOW_LEVELS     := $(FLOW_PARTITIONS) tuba_sfg
@@ -19,8 +23,8 @@ VIEWS_tuba_sfg  := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/vie
 GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
 
 FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl
-flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(FLOW_THREADS) TMPDIR=/tmp
-view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(FLOW_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$*)) TMPDIR=/tmp
+view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$(1))) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 openroad  := openroad -no_init -exit
 run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
