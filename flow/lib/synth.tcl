@@ -50,6 +50,13 @@ foreach module $keep_modules {
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
+# Register arrays are mapped one word at a time before synthesis. Its memory
+# pass joins their constant-index ports into wide words (a 32-tap delay line
+# became two words of 320 bits), which names each flop by its place in the
+# wide word rather than by its RTL word and bit.
+procs
+memory -nowiden -nordff
+
 # The stock full-adder map gives ripple chains, so adders stay as generic gates
 # for ABC, and carry chains use a Kogge-Stone prefix. Products are Booth coded
 # and sums of many terms become adder trees: the shift-add multipliers missed
