@@ -55,7 +55,7 @@ foreach module $keep_modules {
 # became two words of 320 bits), which names each flop by its place in the
 # wide word rather than by its RTL word and bit.
 procs
-memory -nowiden -nordff
+memory -nowiden
 
 # The stock full-adder map gives ripple chains, so adders stay as generic gates
 # for ABC, and carry chains use a Kogge-Stone prefix. Products are Booth coded
