@@ -16,9 +16,16 @@ module interp_address
     input  logic [13:0] read_row,
     input  logic [13:0] read_column,
 
-    output logic [11:0] read_enable,
-    output logic [7:0]  bank_address [4],
-    output logic [1:0]  bank_point   [4],
+    output logic        request_valid,
+    output logic        request_legal,
+    output logic [1:0]  request_newest,
+    output logic [1:0]  request_row_slot,
+    output logic [5:0]  request_row_segment,
+    output logic [1:0]  request_next_slot,
+    output logic [5:0]  request_next_segment,
+    output logic        request_column_parity,
+    output logic [7:0]  request_column_base,
+    output logic [7:0]  request_next_column_base,
 
     output logic        lane_valid,
     output logic [4:0]  lane_element,
@@ -145,17 +152,25 @@ module interp_address
     assign column      = column_1[13:8];
     assign next_column = column + 6'd1;
 
+    // The bank pairs register the read request in their own channels and
+    // clamp it there, which keeps the clamp mux off this path.
+    assign request_valid            = valid_1;
+    assign request_legal            = legal;
+    assign request_newest           = newest_1;
+    assign request_row_slot         = row_slot;
+    assign request_row_segment      = row_segment;
+    assign request_next_slot        = next_slot;
+    assign request_next_segment     = next_segment;
+    assign request_column_parity    = column[0];
+    assign request_column_base      = 8'(column[5:1]) * 8'd6;
+    assign request_next_column_base = 8'(next_column[5:1]) * 8'd6;
+
     logic        valid_2;
     logic [4:0]  element_2;
     logic        clamped_2;
-    logic [1:0]  row_slot_2;
-    logic [5:0]  row_segment_2;
-    logic [1:0]  next_slot_2;
-    logic [5:0]  next_segment_2;
+    logic        row_parity_2;
     logic [8:0]  row_fraction_2;
     logic        column_parity_2;
-    logic [7:0]  column_base_2;
-    logic [7:0]  next_column_base_2;
     logic [7:0]  column_fraction_2;
 
     always_ff @(posedge clk) begin
@@ -173,58 +188,17 @@ module interp_address
 
     // clamped reads take rows 46 and 47 of the newest slot with the whole weight on 47
     always_ff @(posedge clk) begin
-        if (legal) begin
-            row_slot_2     <= row_slot;
-            row_segment_2  <= row_segment;
-            next_slot_2    <= next_slot;
-            next_segment_2 <= next_segment;
-            row_fraction_2 <= {1'b0, row_sum_1[7:0]};
-        end
-        else begin
-            row_slot_2     <= newest_1;
-            row_segment_2  <= 6'd46;
-            next_slot_2    <= newest_1;
-            next_segment_2 <= 6'd47;
-            row_fraction_2 <= 9'd256;
-        end
-        column_parity_2    <= column[0];
-        column_base_2      <= 8'(column[5:1]) * 8'd6;
-        next_column_base_2 <= 8'(next_column[5:1]) * 8'd6;
-        column_fraction_2  <= column_1[7:0];
+        row_parity_2      <= legal & row_segment[0];
+        row_fraction_2    <= legal ? {1'b0, row_sum_1[7:0]} : 9'd256;
+        column_parity_2   <= column[0];
+        column_fraction_2 <= column_1[7:0];
     end
 
     assign underrun_set = clamped_2;
 
     // ------------------------------------------------------------------------
-    // Stage 3: bank addresses, sampled by the macros
+    // Stage 3: lane weights
     // ------------------------------------------------------------------------
-    logic       row_parity_2;
-    logic [1:0] bank_slot [4];
-
-    assign row_parity_2 = row_segment_2[0];
-
-    for (genvar bank = 0; bank < 4; bank++) begin : bank_read
-        logic       row_side;
-        logic       column_side;
-        logic [5:0] segment;
-        logic [7:0] base;
-
-        // a bank holds row r or row r + 1 by its row parity, column c or c + 1 by its column parity
-        assign row_side    = (bank / 2 == 1) ^ row_parity_2;
-        assign column_side = (bank % 2 == 1) ^ column_parity_2;
-        assign segment     = row_side ? next_segment_2 : row_segment_2;
-        assign base        = column_side ? next_column_base_2 : column_base_2;
-
-        assign bank_slot[bank]    = row_side ? next_slot_2 : row_slot_2;
-        assign bank_address[bank] = base + 8'(segment[5:3]);
-        assign bank_point[bank]   = segment[2:1];
-    end
-
-    for (genvar macro = 0; macro < 12; macro++) begin : macro_read
-        assign read_enable[macro] = valid_2 & (bank_slot[macro % 4] == 2'(macro / 4));
-    end
-
-    // lane side
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lane_valid   <= 1'b0;

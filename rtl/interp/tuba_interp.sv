@@ -125,9 +125,16 @@ module tuba_interp (
     // ------------------------------------------------------------------------
     // Address
     // ------------------------------------------------------------------------
-    logic [11:0] read_enable;
-    logic [7:0]  bank_address [4];
-    logic [1:0]  bank_point   [4];
+    logic        request_valid;
+    logic        request_legal;
+    logic [1:0]  request_newest;
+    logic [1:0]  request_row_slot;
+    logic [5:0]  request_row_segment;
+    logic [1:0]  request_next_slot;
+    logic [5:0]  request_next_segment;
+    logic        request_column_parity;
+    logic [7:0]  request_column_base;
+    logic [7:0]  request_next_column_base;
     logic        lane_valid;
     logic [4:0]  lane_element;
     logic [8:0]  lane_row_weight    [2];
@@ -135,37 +142,73 @@ module tuba_interp (
     logic        underrun_set;
 
     interp_address u_address (
-        .clk                  (core_clk),
-        .rst_n                (rst_n),
-        .position_valid       (position_valid),
-        .position_row         (position_row),
-        .position_column      (position_column),
-        .position_newest      (position_newest),
-        .read_select          (read_select),
-        .read_row             (read_row),
-        .read_column          (read_column),
-        .read_enable          (read_enable),
-        .bank_address         (bank_address),
-        .bank_point           (bank_point),
-        .lane_valid           (lane_valid),
-        .lane_element         (lane_element),
-        .lane_row_weight      (lane_row_weight),
-        .lane_column_weight   (lane_column_weight),
-        .underrun_set         (underrun_set)
+        .clk                      (core_clk),
+        .rst_n                    (rst_n),
+        .position_valid           (position_valid),
+        .position_row             (position_row),
+        .position_column          (position_column),
+        .position_newest          (position_newest),
+        .read_select              (read_select),
+        .read_row                 (read_row),
+        .read_column              (read_column),
+        .request_valid            (request_valid),
+        .request_legal            (request_legal),
+        .request_newest           (request_newest),
+        .request_row_slot         (request_row_slot),
+        .request_row_segment      (request_row_segment),
+        .request_next_slot        (request_next_slot),
+        .request_next_segment     (request_next_segment),
+        .request_column_parity    (request_column_parity),
+        .request_column_base      (request_column_base),
+        .request_next_column_base (request_next_column_base),
+        .lane_valid               (lane_valid),
+        .lane_element             (lane_element),
+        .lane_row_weight          (lane_row_weight),
+        .lane_column_weight       (lane_column_weight),
+        .underrun_set             (underrun_set)
     );
 
     // ------------------------------------------------------------------------
     // Segment banks, macro 4 x slot + bank
     // ------------------------------------------------------------------------
-    logic [31:0] read_point [12];
+    // Pair 2 x slot + bank / 2 holds macros 2 x pair (west) and 2 x pair + 1
+    // (east). Its read control sits in the west macro's scope, so that the
+    // floorplan keeps it at the mouth of the pair's pin channel.
+    logic            pair_read_enable  [6];
+    logic [1:0][7:0] pair_read_address [6];
+    logic [1:0]      pair_point        [6];
+    logic [31:0]     read_point        [12];
 
     for (genvar macro = 0; macro < 12; macro++) begin : bank_macro
         logic [127:0] read_data;
 
+        if (macro % 2 == 0) begin : pair
+            interp_read_control #(
+                .SLOT       (macro / 4),
+                .ROW_PARITY ((macro / 2) % 2)
+            ) u_read_control (
+                .clk                      (core_clk),
+                .rst_n                    (rst_n),
+                .request_valid            (request_valid),
+                .request_legal            (request_legal),
+                .request_newest           (request_newest),
+                .request_row_slot         (request_row_slot),
+                .request_row_segment      (request_row_segment),
+                .request_next_slot        (request_next_slot),
+                .request_next_segment     (request_next_segment),
+                .request_column_parity    (request_column_parity),
+                .request_column_base      (request_column_base),
+                .request_next_column_base (request_next_column_base),
+                .read_enable              (pair_read_enable[macro / 2]),
+                .read_address             (pair_read_address[macro / 2]),
+                .point                    (pair_point[macro / 2])
+            );
+        end
+
         sram_256x128 u_sram (
             .clk           (core_clk),
-            .read_enable   (read_enable[macro]),
-            .read_address  (bank_address[macro % 4]),
+            .read_enable   (pair_read_enable[macro / 2]),
+            .read_address  (pair_read_address[macro / 2][macro % 2]),
             .write_enable  (write_enable[macro]),
             .write_address (tile_address),
             .write_data    (tile_data),
@@ -175,8 +218,8 @@ module tuba_interp (
         interp_read_select u_read_select (
             .clk         (core_clk),
             .rst_n       (rst_n),
-            .read_enable (read_enable[macro]),
-            .point       (bank_point[macro % 4]),
+            .read_enable (pair_read_enable[macro / 2]),
+            .point       (pair_point[macro / 2]),
             .read_data   (read_data),
             .read_point  (read_point[macro])
         );
