@@ -26,7 +26,8 @@ and are not repeated here.
    input registers         interp_input               port registers of tw, dr, icfg and inst_id
    bank write              interp_bank_write          write enable of macro 4 x slot + bank
    element table           interp_element_table       row and column offset per element
-   address                 interp_address             drift register, turn, offset add, window check, bank addresses
+   address                 interp_address             drift register, turn, offset add, window check, read request
+   read control            interp_read_control (6)    copy of the read request, clamp, enable and addresses of a pair
    segment banks           sram_256x128 (12)          three slots of four parity banks
    read select             interp_read_select (12)    point select and read register
    bilinear lane           interp_lane                weights, slot merge, carry-save products
@@ -101,10 +102,12 @@ edge d + 8. The stages are listed below.
    d      address          none                                          drift register, turn
    d+1    address, table   one-hot table select, offset add              row sum (17 bits), column
                                                                          position (14 bits)
-   d+2    address          row mod 144, slots, row r1, legality, clamp,  slot and segment row of r and
-                           column word bases                             r1, row fraction, bases, clamp
-   d+3    address          bank row and column by parity, word address,  macro inputs (sampled), read
-                           read enables, row and column weights          flag and point, weights
+   d+2    address          row mod 144, slots, row r1, legality,         read request per pair (slots,
+                           column word bases, weight clamp               segment rows, legality, bases),
+                                                                         row fraction, clamp
+   d+3    read control,    request clamp, bank row and column by         macro inputs (sampled), read
+          address          parity, word address, read enables, row and   flag and point, weights
+                           column weights
    d+4    read select      macro access, point select                    32-bit read register per macro,
                                                                          weight partial products
    d+5    lane             slot merge (OR of three macros), bank         4 points, 36 Booth digits
@@ -251,11 +254,14 @@ A pair holds one slot and one row parity, so its two macros share the row part
 of the read address.
 
 The pin channel holds the read select and read register of both macros and
-the write fan-out of tw data, address and enables. The drift register, element
-table, address stages, lane and output registers sit in the north band under
-the coefficient pins. The broadcast inputs (tw, dr, icfg, inst_id) and
-ist_underrun are on the west edge, and the coefficient outputs on the north
-edge.
+the write fan-out of tw data, address and enables. Each pair registers its
+own copy of the read request and forms its own enable, addresses and point
+select from it, so that no read net leaves the pair's channel. In the routed
+run route-6 a point select shared by six macros in three pairs missed setup
+by 238.9 ps at SS. The drift register, element table, address stages, lane
+and output registers sit in the north band under the coefficient pins. The
+broadcast inputs (tw, dr, icfg, inst_id) and ist_underrun are on the west
+edge, and the coefficient outputs on the north edge.
 
 9 Size and verification
 =======================
