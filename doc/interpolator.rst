@@ -103,11 +103,11 @@ edge d + 8. The stages are listed below.
    d+1    address, table   one-hot table select, offset add              row sum (17 bits), column
                                                                          position (14 bits)
    d+2    address          row mod 144, slots, row r1, legality,         read request per pair (slots,
-                           column word bases, weight clamp               segment rows, legality, bases),
-                                                                         row fraction, clamp
-   d+3    read control,    request clamp, bank row and column by         macro inputs (sampled), read
-          address          parity, word address, read enables, row and   flag and point, weights
-                           column weights
+                           column word bases, weight clamp               segment rows, newest slot,
+                                                                         bases), row fraction, clamp
+   d+3    read control,    window check and clamp of the request, bank   macro inputs (sampled), read
+          address          row and column by parity, word address, read  flag and point, weights
+                           enables, row and column weights
    d+4    read select      macro access, point select                    32-bit read register per macro,
                                                                          weight partial products
    d+5    lane             slot merge (OR of three macros), bank         4 points, 36 Booth digits

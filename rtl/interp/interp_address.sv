@@ -17,7 +17,6 @@ module interp_address
     input  logic [13:0] read_column,
 
     output logic        request_valid,
-    output logic        request_legal,
     output logic [1:0]  request_newest,
     output logic [1:0]  request_row_slot,
     output logic [5:0]  request_row_segment,
@@ -153,9 +152,8 @@ module interp_address
     assign next_column = column + 6'd1;
 
     // The bank pairs register the read request in their own channels and
-    // clamp it there, which keeps the clamp mux off this path.
+    // check and clamp it there, which keeps the clamp off this path.
     assign request_valid            = valid_1;
-    assign request_legal            = legal;
     assign request_newest           = newest_1;
     assign request_row_slot         = row_slot;
     assign request_row_segment      = row_segment;

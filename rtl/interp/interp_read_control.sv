@@ -14,7 +14,6 @@ module interp_read_control #(
     input  logic            rst_n,
 
     input  logic            request_valid,
-    input  logic            request_legal,
     input  logic [1:0]      request_newest,
     input  logic [1:0]      request_row_slot,
     input  logic [5:0]      request_row_segment,
@@ -33,7 +32,6 @@ module interp_read_control #(
     // Request copy
     // ------------------------------------------------------------------------
     logic       valid;
-    logic       legal;
     logic [1:0] newest;
     logic [1:0] row_slot;
     logic [5:0] row_segment;
@@ -54,7 +52,6 @@ module interp_read_control #(
 
     // column bases are multiples of six, so bit 0 is not stored
     always_ff @(posedge clk) begin
-        legal            <= request_legal;
         newest           <= request_newest;
         row_slot         <= request_row_slot;
         row_segment      <= request_row_segment;
@@ -68,12 +65,26 @@ module interp_read_control #(
     // ------------------------------------------------------------------------
     // Clamp
     // ------------------------------------------------------------------------
-    // clamped reads take rows 46 and 47 of the newest slot
+    // The pair repeats the window check on its copy, which keeps the check's
+    // fan-out off the path into the copy. A clamped read takes rows 46 and 47
+    // of the newest slot.
+    logic [1:0] write_slot;
+    logic       legal;
     logic [1:0] slot_r;
     logic [5:0] segment_r;
     logic [1:0] slot_r1;
     logic [5:1] segment_r1;
 
+    always_comb begin
+        case (newest)
+            2'd0:    write_slot = 2'd1;
+            2'd1:    write_slot = 2'd2;
+            2'd2:    write_slot = 2'd0;
+            default: write_slot = 2'd3;
+        endcase
+    end
+
+    assign legal      = (row_slot != write_slot) & (next_slot != write_slot);
     assign slot_r     = legal ? row_slot     : newest;
     assign segment_r  = legal ? row_segment  : 6'd46;
     assign slot_r1    = legal ? next_slot    : newest;

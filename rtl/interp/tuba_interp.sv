@@ -126,7 +126,6 @@ module tuba_interp (
     // Address
     // ------------------------------------------------------------------------
     logic        request_valid;
-    logic        request_legal;
     logic [1:0]  request_newest;
     logic [1:0]  request_row_slot;
     logic [5:0]  request_row_segment;
@@ -152,7 +151,6 @@ module tuba_interp (
         .read_row                 (read_row),
         .read_column              (read_column),
         .request_valid            (request_valid),
-        .request_legal            (request_legal),
         .request_newest           (request_newest),
         .request_row_slot         (request_row_slot),
         .request_row_segment      (request_row_segment),
@@ -190,7 +188,6 @@ module tuba_interp (
                 .clk                      (core_clk),
                 .rst_n                    (rst_n),
                 .request_valid            (request_valid),
-                .request_legal            (request_legal),
                 .request_newest           (request_newest),
                 .request_row_slot         (request_row_slot),
                 .request_row_segment      (request_row_segment),
