@@ -446,8 +446,8 @@ reaches those registers.
 
 rst_n is synchronous. Control registers are reset, data registers are not.
 Every SRAM enable is held low while rst_n is low, so no macro is accessed
-during reset, and the single-port check in each wrapper sees a defined
-access from the first edge.
+during reset. The single-port check in each wrapper starts once the wrapper
+has seen rst_n low.
 
 8 Verification
 ==============

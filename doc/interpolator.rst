@@ -295,11 +295,9 @@ register.
    Check                                 Result
    ====================================  =======================================
    cycles compared                       5,611, every output port every cycle
-   valid coefficients compared           3,377, no mismatch, in Verilator and
+   valid coefficients compared           3,352, no mismatch, in Verilator and
                                          in Icarus
-   wrapper assertions                    none fired in Verilator. Icarus reports
-                                         each macro's assertion once at the first
-                                         edge, on enables still unknown before reset
+   wrapper assertions                    none fired, in Verilator and in Icarus
    run with the rounding term left out   2,561 mismatches, fails as expected
    of the model
    run with the model dropping the word  1 mismatch, fails as expected

@@ -209,8 +209,9 @@ bank waits in a write queue of four words, so no bank is read and written in
 one cycle at any IFFT latency. The crossfade store reads its words during the
 first 16 rows of each column and writes them during rows 48 to 63, so its
 reads and writes fall in different cycles and each word is read before it is
-overwritten. The 256x128 bank wrapper asserts that no read and write fall in
-one cycle.
+overwritten. Both SRAM wrappers assert that no read and write fall in one
+cycle. The check starts at the first edge at which the wrapper sees rst_n low,
+because before that the enables hold power-up values.
 
 The kit's simulation models OR each write into the old word. The sign-off tool
 corrects this in its own runs, the testbench runs among them. The project's

@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_256x128 (
     input  logic         clk,
+    input  logic         rst_n,
     input  logic         read_enable,
     input  logic [7:0]   read_address,
     input  logic         write_enable,
@@ -26,9 +27,20 @@ module sram_256x128 (
         .rd_out  (read_data)
     );
 
-    // single port: a read and a write in one cycle would lose one of them
+    // Single port: a read and a write in one cycle would lose one of them.
+    // The check starts once rst_n has been seen low, because the enables come
+    // from registers that hold power-up values until the reset pipeline
+    // reaches this level, and rst_n itself is one of them.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        assert (!(read_enable && write_enable));
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && rst_n)
+            assert (!(read_enable && write_enable));
     end
 
 endmodule

@@ -120,6 +120,7 @@ module gen_crossfade (
     // enables held off during reset, as for the table
     sram_256x128 u_store (
         .clk           (clk),
+        .rst_n         (rst_n),
         .read_enable   (read_enable & rst_n),
         .read_address  (read_address),
         .write_enable  (write_enable & rst_n),

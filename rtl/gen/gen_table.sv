@@ -84,10 +84,11 @@ module gen_table (
     // weights
     logic [31:0] read_data;
 
-    // Enables are held off during reset, so the single-port check in the
-    // wrapper sees no unknown or random access before the registers clear.
+    // Enables are held off during reset, so an access in flight when reset
+    // arrives is dropped.
     sram_256x32 u_table (
         .clk           (clk),
+        .rst_n         (rst_n),
         .read_enable   (read_enable & rst_n),
         .read_address  (read_address),
         .write_enable  (write_enable & rst_n),

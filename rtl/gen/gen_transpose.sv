@@ -137,6 +137,7 @@ module gen_transpose (
 
         sram_256x128 u_bank (
             .clk           (clk),
+            .rst_n         (rst_n),
             .read_enable   (read_enable[bank] & rst_n),
             .read_address  (read_address),
             .write_enable  (write_enable[bank]),

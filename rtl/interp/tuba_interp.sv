@@ -204,6 +204,7 @@ module tuba_interp (
 
         sram_256x128 u_sram (
             .clk           (core_clk),
+            .rst_n         (rst_n),
             .read_enable   (pair_read_enable[macro / 2]),
             .read_address  (pair_read_address[macro / 2][macro % 2]),
             .write_enable  (write_enable[macro]),
