@@ -256,10 +256,12 @@ pin falls and leaves it three cycles after the pin rises, so no partition
 leaves reset while a neighbour is still in it.
 
 Every register that holds a valid bit, a handshake flag, a state or a count is
-reset directly. Registers that carry only data behind a valid bit are not
-reset. A clock gate in front of registers that are reset is held open while
-reset is asserted. No pipeline is cleared by draining, which matters for the
-generator, whose pipelines are about a hundred cycles deep.
+reset directly, including a flag that is loaded only with a packet header and
+a valid bit that would clear a cycle after the run flag in any case. Registers
+that carry only data behind a valid bit are not reset. A clock gate in front of
+registers that are reset is held open while reset is asserted. No pipeline is
+cleared by draining, which matters for the generator, whose pipelines are about
+a hundred cycles deep.
 
 rst_n must be held low for at least 16 cycles. The reset pipeline is three
 registers deep and is filled with reset after three edges. At the next edge,

@@ -5,6 +5,7 @@ module gen_frame_view #(
     parameter int DELAY = 1
 ) (
     input  logic       clk,
+    input  logic       rst_n,
     input  logic       run,
     input  logic [5:0] index,
     input  logic [7:0] frame_now,
@@ -38,7 +39,13 @@ module gen_frame_view #(
     end
 
     always_ff @(posedge clk) begin
-        valid    <= run & selected[7];
+        if (!rst_n)
+            valid <= 1'b0;
+        else
+            valid <= run & selected[7];
+    end
+
+    always_ff @(posedge clk) begin
         pass     <= selected[6];
         frame    <= selected[5:0];
         position <= index - PART;

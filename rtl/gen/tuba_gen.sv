@@ -138,6 +138,7 @@ module tuba_gen (
 
     gen_frame_view #(.DELAY(TABLE_VIEW)) u_table_view (
         .clk         (core_clk),
+        .rst_n       (rst_n),
         .run         (run),
         .index       (index),
         .frame_now   (frame_now),
@@ -151,6 +152,7 @@ module tuba_gen (
 
     gen_frame_view #(.DELAY(FLAG_VIEW)) u_flag_view (
         .clk         (core_clk),
+        .rst_n       (rst_n),
         .run         (run),
         .index       (index),
         .frame_now   (frame_now),
@@ -164,6 +166,7 @@ module tuba_gen (
 
     gen_frame_view #(.DELAY(READ_VIEW)) u_read_view (
         .clk         (core_clk),
+        .rst_n       (rst_n),
         .run         (run),
         .index       (index),
         .frame_now   (frame_now),
@@ -177,6 +180,7 @@ module tuba_gen (
 
     gen_frame_view #(.DELAY(INPUT_VIEW)) u_input_view (
         .clk         (core_clk),
+        .rst_n       (rst_n),
         .run         (run),
         .index       (index),
         .frame_now   (frame_now),
@@ -190,6 +194,7 @@ module tuba_gen (
 
     gen_frame_view #(.DELAY(RESULT_VIEW)) u_result_view (
         .clk         (core_clk),
+        .rst_n       (rst_n),
         .run         (run),
         .index       (index),
         .frame_now   (frame_now),

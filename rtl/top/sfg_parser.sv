@@ -97,9 +97,16 @@ module sfg_parser
     end
 
     always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pattern_refused <= 1'b0;
+        end else if (header && opcode == PATTERN) begin
+            pattern_refused <= run | window_closed;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (header && opcode == PATTERN) begin
             pattern_tag     <= tag;
-            pattern_refused <= run | window_closed;
             pattern_bank    <= beat_data[9:8];
             pattern_address <= beat_data[7:0];
         end
