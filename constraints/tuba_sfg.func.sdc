@@ -12,6 +12,11 @@ set_clock_uncertainty -hold   8 [get_clocks core_clk]
 # Scan shift is off in this mode.
 set_case_analysis 0 [get_ports scan_en]
 
+# The chip holds every scan input low in this mode, as the integration notes
+# require, so no register sees a scan input change. The scan links from the
+# west edge to the partitions are long plain wires, timed in shift mode.
+set_case_analysis 0 [get_ports scan_in*]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
@@ -26,7 +31,11 @@ set_timing_derate -late  1.05 -net_delay
 set north_outputs [get_ports coef*]
 set west_outputs  [get_ports {scn_ready rpl_valid rpl_data[*] scan_out[*]}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model is written without drivers, because write_timing_model adds
+# the clock driver's delay to every arc.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 $north_outputs
 set_load 5 $west_outputs
 
@@ -41,11 +50,10 @@ set_input_delay  {*}$outside -min   0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 445 $west_outputs
 set_output_delay {*}$outside -min   0 $west_outputs
 
-# Scan data is captured only in shift mode, which has constraints of its own.
-# With scan_en at 0 no register takes its scan input, so the long scan wires to
-# the partitions carry no setup requirement here. Hold is still checked.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to   [get_ports scan_out*]
+# The tester samples scan_out only in shift mode, which has constraints of its
+# own. The last register of each chain also drives scan_out in this mode, over
+# the same long links, so only its hold to the port is checked here.
+set_false_path -setup -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # North edge: coefficient streams
