@@ -3,6 +3,7 @@
 # ============================================================================
 SHELL   := /bin/bash
 PYTHON  ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 LEVELS  := tuba_interp tuba_gen tuba_sfg
 
@@ -79,21 +80,35 @@ bus-plan:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The partitions are built first, because the top is placed on their views
-# and streamed with their layouts.
+# and streamed with their layouts. Every view is copied from the level's
+# final database and its views folder, and then read back.
 HANDOFF := build/handoff
+CORNERS := slow typical fast
 
 views: abstract-tuba_interp abstract-tuba_gen gds-tuba_interp gds-tuba_gen
 
 handoff: views
-	$(MAKE) gds-tuba_sfg
+	$(MAKE) gds-tuba_sfg abstract-tuba_sfg
 	@for level in $(LEVELS); do \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	    cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$$level.*.sdc $(HANDOFF)/$$level/; \
+	    for corner in $(CORNERS); do \
+	        cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_$$corner.spef $(HANDOFF)/$$level/; \
+	    done; \
 	done
-	cp build/tuba_interp/views/*.lef build/tuba_interp/views/*.lib $(HANDOFF)/tuba_interp/
-	cp build/tuba_gen/views/*.lef build/tuba_gen/views/*.lib $(HANDOFF)/tuba_gen/
-	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
+	$(MAKE) check-handoff
+
+.PHONY: check-handoff
+# The check is also run on a copy with planted faults, which it must find.
+check-handoff:
+	@mkdir -p build/scripts
+	@HANDOFF=$(HANDOFF) $(PYTHON_EXE) scripts/check_handoff.py > build/scripts/check_handoff.log 2>&1; \
+	    status=$$?; cat build/scripts/check_handoff.log; \
+	    PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/bad_handoff.sh > build/scripts/bad_handoff.log 2>&1 || status=1; \
+	    tail -1 build/scripts/bad_handoff.log; \
+	    exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -122,25 +122,34 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/gds.inputs
 	@grep -E "^stream" $(@D)/stream.log
 
 # ------------------------------------------------------------------------------
-# Partition views for the top
+# Views
 # ------------------------------------------------------------------------------
-# Each timing view is written in a session of its own, because with several
-# corners loaded every view gets the slow clock-to-output.
+# The partitions' views are the top's macros, and the top's views are the
+# strip's hand-off. Each Liberty and SPEF corner and each SDC mode is written
+# in a session of its own. The top's timing model is built on the partitions'.
 ABSTRACT_SOURCE ?= final
+VIEW_CORNERS    := slow typical fast
+VIEW_MODES      := func shift
+LIBS_tuba_sfg   := $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),\
+                       $(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib))
 
-define partition_views
+define level_views
 $(FLOW_BUILD)/$(1)/views.inputs: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/lib/abstract.tcl \
-                                 constraints/$(1).func.sdc FORCE
-	$$(stamp)
+                                 constraints/$(1).func.sdc constraints/$(1).shift.sdc $(VIEWS_$(1)) FORCE
+	$$(call stamp,$(LIBS_$(1)))
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.inputs
 	@mkdir -p $$(@D)
-	for corner in slow typical fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	    $(call view_env,$(1)) VIEW_CORNER=$$$$corner $(openroad) flow/lib/abstract.tcl \
 	        $$(call run_log,$$(@D)/$$$$corner.log); \
 	done
+	for mode in $(VIEW_MODES); do \
+	    $(call view_env,$(1)) VIEW_MODE=$$$$mode $(openroad) flow/lib/abstract.tcl \
+	        $$(call run_log,$$(@D)/$$$$mode.log); \
+	done
 	$(call view_env,$(1)) $(openroad) flow/lib/abstract.tcl $$(call run_log,$$(@D)/lef.log)
 endef
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call partition_views,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_views,$(level))))
 
 # ------------------------------------------------------------------------------
 # Checks
