@@ -63,13 +63,17 @@ vt-share:
 	    sed -n '/^vt_share /,$$p' build/scripts/vt_share_$$level.log; \
 	done; exit $$status
 
+# The port budgets are also checked on parasitics with a planted slow net,
+# which they must catch.
 flat-timing:
 	@mkdir -p build/scripts
 	@status=0; for corner in slow fast; do \
 	    CORNER=$$corner sta -no_init -threads 2 -exit scripts/flat_timing.tcl \
 	        > build/scripts/flat_timing_$$corner.log 2>&1 || status=1; \
 	    sed -n '/^flat_timing /,$$p' build/scripts/flat_timing_$$corner.log; \
-	done; exit $$status
+	done; \
+	bash tests/cases/bad_budget.sh > build/scripts/bad_budget.out 2>&1 || status=1; \
+	tail -1 build/scripts/bad_budget.out; exit $$status
 
 bus-plan:
 	@mkdir -p build/scripts

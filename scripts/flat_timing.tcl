@@ -240,6 +240,104 @@ if {$offset > $bar} {
 }
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Each path through a partition pin is split at the partition's first or last
+# cell on it, and counted from the partition's mean register arrival. The
+# partition's part holds the setup time and the clock uncertainty, as its own
+# constraints do. The net that crosses the boundary goes to the top's part,
+# because the timer gives a hierarchical pin no arrival of its own, and every
+# partition buffers its ports next to the pins.
+set partition_share [expr {0.35 * $period}]
+set top_share       [expr {0.65 * $period}]
+
+# The reset is not registered in a partition, and its constraints leave the
+# top 200 ps of the period.
+set top_budgets [dict create rst_n 200.0]
+
+proc boundary_split {path inst entering} {
+    set arrivals {}
+    foreach point [get_property $path points] {
+        lappend arrivals [string match $inst/* [get_full_name [get_property $point pin]]] [get_property $point arrival]
+    }
+    set split ""
+    foreach {inside arrival} $arrivals {
+        if {$entering && $inside} {
+            return $arrival
+        }
+        if {!$entering && $inside} {
+            set split $arrival
+        }
+    }
+    return $split
+}
+
+set budget_rows {}
+set untimed     {}
+foreach {inst level} $partitions {
+    set mean_inside [lindex [dict get $levels $inst] 2]
+    set groups {}
+    foreach pin [get_pins $inst/*] {
+        set port [string range [get_full_name $pin] [string length $inst/] end]
+        if {$port eq "core_clk"} continue
+        set group [regsub {\[\d+\]$} $port ""]
+        set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1] 0]
+        if {$path eq "" || [$path is_unconstrained]} {
+            dict lappend untimed $inst $group
+            continue
+        }
+        set entering [expr {[get_property $pin direction] eq "input"}]
+        set split [boundary_split $path $inst $entering]
+        if {$split eq ""} {
+            lappend problems "$inst/$port: no cell of $inst on its worst path"
+            continue
+        }
+        set total [expr {$period - [get_property $path slack]}]
+        if {$entering} {
+            set top [expr {$split - $mean_inside}]
+            set inside [expr {$total - $top}]
+        } else {
+            # The required time less the clock edge, capture latency and setup
+            # leaves the uncertainty net of pessimism removal.
+            set margin [expr {$period + [sta::time_sta_ui [$path target_clk_delay]] \
+                - [sta::time_sta_ui [$path margin]] - [sta::time_sta_ui [$path data_required_time]]}]
+            set inside [expr {$split - $mean_inside + $margin}]
+            set top [expr {$total - $inside}]
+        }
+        set top_budget [expr {[dict exists $top_budgets $group] ? [dict get $top_budgets $group] : $top_share}]
+        set inside_budget [expr {$period - $top_budget}]
+        if {![dict exists $groups $group]} {
+            dict set groups $group [list 0 -1e9 "" -1e9 "" $inside_budget $top_budget 0]
+        }
+        lassign [dict get $groups $group] count worst_inside inside_pin worst_top top_pin - - over
+        incr count
+        if {$inside > $worst_inside} {
+            lassign [list $inside $port] worst_inside inside_pin
+        }
+        if {$top > $worst_top} {
+            lassign [list $top $port] worst_top top_pin
+        }
+        if {$inside > $inside_budget || $top > $top_budget} {
+            incr over
+        }
+        dict set groups $group [list $count $worst_inside $inside_pin $worst_top $top_pin $inside_budget $top_budget $over]
+    }
+    if {[dict size $groups] == 0} {
+        lappend problems "no timed path through a pin of $inst"
+    }
+    dict for {group figures} $groups {
+        lassign $figures count worst_inside inside_pin worst_top top_pin inside_budget top_budget over
+        lappend budget_rows [list $inst $group {*}$figures]
+        if {$worst_inside > $inside_budget} {
+            lappend problems [format "%s %s: partition part %.1f ps over %.1f at %s" $inst $group $worst_inside $inside_budget $inside_pin]
+        }
+        if {$worst_top > $top_budget} {
+            lappend problems [format "%s %s: top part %.1f ps over %.1f at %s" $inst $group $worst_top $top_budget $top_pin]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Comparison with the views
 # ------------------------------------------------------------------------------
 set ::env(FLAT_VIEWS) 1
@@ -273,6 +371,17 @@ foreach {label flat view} [list "setup slack" $setup $view_setup "setup tns" $se
 puts [format "    %-9s %-5s %8s  %s" crossing check slack path]
 foreach line $crossings {
     puts $line
+}
+
+# Port budgets by partition and port group
+puts [format "    %-9s %-14s %5s %10s %8s %10s %8s %5s" partition group pins partition budget top budget over]
+foreach row $budget_rows {
+    lassign $row inst group count worst_inside - worst_top - inside_budget top_budget over
+    puts [format "    %-9s %-14s %5d %10.1f %8.1f %10.1f %8.1f %5d" $inst $group $count $worst_inside $inside_budget \
+        $worst_top $top_budget $over]
+}
+dict for {inst groups} $untimed {
+    puts "    $inst has no timed setup path through [join [lsort -unique $groups] {, }]"
 }
 
 # Clock arrival by level
