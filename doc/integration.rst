@@ -72,6 +72,12 @@ the test enable of every clock gate. The twelve chains run between scan_in
 and scan_out on the west edge, and shift at up to 100 MHz. Their lengths will
 be known after scan insertion.
 
+In functional mode the chip must hold every scan_in low, and must not sample
+scan_out. Ten of the chains start at the partitions, and their scan inputs
+run from the west edge as plain wires up to about 1,000 um long, which are
+timed in shift mode only. The functional constraints hold scan_in at 0 and
+time no setup to scan_out.
+
 4 Power
 =======
 
@@ -90,26 +96,60 @@ been measured yet.
 5 Hand-off views
 ================
 
-The Makefile is to build the hand-off views of each level through the flow.
-They are listed below, with the state of each at the time of writing. The
-Liberty views and the SDC cover the func and shift modes.
-
-.. table:: Hand-off views
-
-   ===========  ===============================  ===============================
-   View         Levels                           State
-   ===========  ===============================  ===============================
-   GDS          tuba_gen, tuba_interp, tuba_sfg  not built yet
-   LEF          tuba_gen, tuba_interp, tuba_sfg  not built yet
-   Liberty      tuba_gen, tuba_interp, tuba_sfg  not built yet
-   Netlist      tuba_gen, tuba_interp, tuba_sfg  not built yet
-   SPEF         tuba_gen, tuba_interp, tuba_sfg  not built yet
-   SDC          tuba_gen, tuba_interp, tuba_sfg  written by hand, one per mode
-   ===========  ===============================  ===============================
-
-No level has been synthesized, placed or routed yet, and the Makefile does not
-yet hold the rules that write the layout views, the Liberty views and the
-netlists. The SDC of each level and mode is kept with the constraints. The
+``make handoff`` builds the views of every level from its final database into
+build/handoff/LEVEL and reads them back with scripts/check_handoff.py. The
 chip uses the views of tuba_sfg, whose GDS contains the partitions. The views
 of tuba_gen and tuba_interp are needed only for a flat timing run or to
 rebuild the strip.
+
+Each level's views are listed below. LEVEL stands for the level's name.
+
+.. table:: Hand-off views of each level
+
+   ==========================  ========================================  ==========================
+   File                        Content                                   Made by
+   ==========================  ========================================  ==========================
+   LEVEL.gds                   layout with the kit's cells               ``make gds-LEVEL``
+   LEVEL.lef                   abstract, pins and blockages              ``make abstract-LEVEL``
+   LEVEL_slow.lib              timing model, SS, func mode               ``make abstract-LEVEL``
+   LEVEL_typical.lib           timing model, TT, func mode               ``make abstract-LEVEL``
+   LEVEL_fast.lib              timing model, FF, func mode               ``make abstract-LEVEL``
+   LEVEL.v                     final netlist, without fill and taps      ``make final-LEVEL``
+   LEVEL_slow.spef             extracted parasitics                      ``make abstract-LEVEL``
+   LEVEL_typical.spef          extracted parasitics                      ``make abstract-LEVEL``
+   LEVEL_fast.spef             extracted parasitics                      ``make abstract-LEVEL``
+   LEVEL.func.sdc              constraints of the functional mode        ``make abstract-LEVEL``
+   LEVEL.shift.sdc             constraints of the scan shift mode        ``make abstract-LEVEL``
+   ==========================  ========================================  ==========================
+
+Each Liberty corner, SPEF corner and SDC mode is written in an OpenROAD
+session of its own. The timing models are written from the functional
+constraints without their driving cells, because write_timing_model would
+add the clock driver's delay to every arc. The top's models are built on the
+partitions' models of the same corner. No shift-mode timing model is
+written. The SDC views are the constraints as the timer read them, with the
+reference pins of the port delays resolved, so they need none of the
+project's Tcl. The kit's extraction rules have one corner, so the three SPEF
+views of a level hold the same extraction.
+
+The views rest on the runs and inputs below. The final databases come from
+the flow at commit e185715, and the views were built by the view scripts at
+commit 09fcf60.
+
+.. table:: Sources of the hand-off views
+
+   ===========  ==============  ===============================================================
+   Level        Final run       Views rest on
+   ===========  ==============  ===============================================================
+   tuba_gen     route-5         typical-only SRAM models with a 10% derate (estimates)
+   tuba_interp  route-6         typical-only SRAM models with a 10% derate (estimates)
+   tuba_sfg     route-8         the partitions' models above (estimates), and the top's
+                                functional constraints as changed after route-8
+   ===========  ==============  ===============================================================
+
+Every timing figure taken from a Liberty view at any corner is an estimate,
+because every level contains the kit's SRAMs, whose only model is typical.
+The kit's SRAMs have no layout, so their cells are empty in every GDS. No
+view carries power. The IR drop figures rest on the specification's macro
+power (3 mW per 256x128 and 1 mW per 256x32) and are estimates. None of the
+levels is signed off. The open items stand in signoff/pending.
