@@ -64,7 +64,10 @@ $(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/groute.tcl flo
 	$(stamp)
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl flow/lib/fill.tcl $(FLOW_BASE) FORCE
 	$(stamp)
-$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
+$(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/eco.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
+                            $(FLOW_BASE) FORCE
+	$(stamp)
+$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_eco.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
                               $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/gds.inputs: $(FLOW_BUILD)/%/final.odb flow/lib/stream.sh FORCE
@@ -80,6 +83,7 @@ place-%:     $(FLOW_BUILD)/%/3_place.odb ;
 cts-%:       $(FLOW_BUILD)/%/4_cts.odb ;
 groute-%:    $(FLOW_BUILD)/%/5_groute.odb ;
 route-%:     $(FLOW_BUILD)/%/5_route.odb ;
+eco-%:       $(FLOW_BUILD)/%/5_eco.odb ;
 final-%:     $(FLOW_BUILD)/%/final.odb ;
 gds-%:       $(FLOW_BUILD)/%/final.gds ;
 abstract-%:  $(FLOW_BUILD)/$$*/views/$$*.lef ;
@@ -112,6 +116,11 @@ $(FLOW_BUILD)/%/5_groute.odb: $(FLOW_BUILD)/%/groute.inputs
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs
 	$(flow_env) $(openroad) flow/lib/detail.tcl $(call run_log,$(@D)/route.log)
 	@grep -E "^route" $(@D)/route.log
+
+$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
+	$(flow_env) ECO_STEP=plan $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco.log)
+	$(flow_env) ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_apply.log)
+	@grep -E "^(eco|5_eco)" $(@D)/eco.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
 	$(flow_env) $(openroad) flow/lib/final.tcl $(call run_log,$(@D)/final.log)

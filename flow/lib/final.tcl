@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/lib/clock_sinks.tcl
 source $flow_dir/$level/clock.tcl
 
-open_stage 5_route
+open_stage 5_eco
 
 # ------------------------------------------------------------------------------
 # Hand-off files
