@@ -61,6 +61,8 @@ module tuba_sfg_tb;
     localparam int MODEL_LAG         = INGRESS_DEPTH - DRIFT_DEPTH + BROADCAST_DEPTH + LANE_DEPTH;
     localparam int TILE_WRITE_DEPTH  = 3;   // broadcast register to the SRAM write
     localparam int PATTERN_DEPTH     = 2;   // PATTERN accepted to the broadcast register
+    localparam int LANE_DRIFT_DEPTH  = 3;   // broadcast register to the lane's drift register
+    localparam int BROADCAST_BOUND   = 6;   // broadcast register to SRAM write or lane, at most
     localparam int RESET_MIN         = 16;
     localparam int PARTITION_RESET   = 3;
 
@@ -76,6 +78,7 @@ module tuba_sfg_tb;
     localparam int STATUS_DEPTH      = 2;   // underrun bit to STATUS
     localparam int RUN_FLAG_DEPTH    = 1;   // RUN accepted to the run flag
     localparam int GENERATOR_DEPTH   = 24;  // gsmp sampled to the broadcast register
+    localparam int READ_DEPTH        = 3;   // drift register to the read inputs of the macros
     localparam int COLUMN_CYCLES     = 64;  // one column of a segment on gsmp
     localparam int SEGMENT_WORDS     = 768;
     localparam int SEGMENT_MACROS    = 12;
@@ -322,24 +325,18 @@ module tuba_sfg_tb;
         return (slot == top) || (slot == (top + 2) % 3);
     endfunction
 
-    function automatic void predict(input int y8, input int x8, input int top,
-                                    input int row_offset, input int column_offset,
-                                    output logic [15:0] value_i, output logic [15:0] value_q,
-                                    output bit clamp, output bit known);
-        int          position_row;
-        int          position_column;
-        int          row;
-        int          row_next;
-        int          column;
-        int          column_next;
-        int          fraction_row;
-        int          fraction_column;
-        int          rows    [4];
-        int          columns [4];
-        longint      weights [4];
-        longint      sum_i;
-        longint      sum_q;
-        logic [31:0] point;
+    // P00, P01, P10 and P11 after the clamp
+    function automatic void corner_points(input int y8, input int x8, input int top,
+                                          input int row_offset, input int column_offset,
+                                          output int rows [4], output int columns [4],
+                                          output int fraction_row, output int fraction_column,
+                                          output bit clamp);
+        int position_row;
+        int position_column;
+        int row;
+        int row_next;
+        int column;
+        int column_next;
 
         position_row    = (y8 + row_offset) % ROW_SPAN;
         position_column = (x8 + column_offset) % COLUMN_SPAN;
@@ -364,6 +361,22 @@ module tuba_sfg_tb;
         columns[1] = column_next;
         columns[2] = column;
         columns[3] = column_next;
+    endfunction
+
+    function automatic void predict(input int y8, input int x8, input int top,
+                                    input int row_offset, input int column_offset,
+                                    output logic [15:0] value_i, output logic [15:0] value_q,
+                                    output bit clamp, output bit known);
+        int          fraction_row;
+        int          fraction_column;
+        int          rows    [4];
+        int          columns [4];
+        longint      weights [4];
+        longint      sum_i;
+        longint      sum_q;
+        logic [31:0] point;
+
+        corner_points(y8, x8, top, row_offset, column_offset, rows, columns, fraction_row, fraction_column, clamp);
         weights[0] = longint'(256 - fraction_row) * longint'(256 - fraction_column);
         weights[1] = longint'(256 - fraction_row) * longint'(fraction_column);
         weights[2] = longint'(fraction_row) * longint'(256 - fraction_column);
@@ -745,13 +758,89 @@ module tuba_sfg_tb;
     endfunction
 
     // ========================================================================
+    // SRAM reads of one edge
+    // ========================================================================
+    // The read inputs of the macros are sampled READ_DEPTH edges after the
+    // lane's drift register loads, so each lane's reads at edge t - 5 carry the
+    // position and element of the coefficient that leaves at edge t. Every
+    // readable cycle reads one macro of each parity bank.
+    typedef struct {
+        longint edge_number;
+        int     slot;
+        int     bank;
+        int     address;
+    } sram_read_t;
+
+    sram_read_t instance_reads [INSTANCES][$];
+    int         lane_read_count   [INSTANCES];
+    bit         lane_read_double  [INSTANCES];
+    int         lane_read_slot    [INSTANCES][4];
+    int         lane_read_address [INSTANCES][4];
+    longint     checked_reads;
+
+    function automatic void take_reads(longint read_edge);
+        sram_read_t entry;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            lane_read_count[lane]  = 0;
+            lane_read_double[lane] = 0;
+            for (int bank = 0; bank < 4; bank++)
+                lane_read_slot[lane][bank] = -1;
+            while (instance_reads[lane].size() > 0 && instance_reads[lane][0].edge_number < read_edge)
+                void'(instance_reads[lane].pop_front());
+            while (instance_reads[lane].size() > 0 && instance_reads[lane][0].edge_number == read_edge) begin
+                entry = instance_reads[lane].pop_front();
+                lane_read_count[lane]++;
+                if (lane_read_slot[lane][entry.bank] >= 0)
+                    lane_read_double[lane] = 1;
+                lane_read_slot[lane][entry.bank]    = entry.slot;
+                lane_read_address[lane][entry.bank] = entry.address;
+            end
+        end
+    endfunction
+
+    // the lane's reads against one position, window top and element offsets
+    function automatic bit reads_fit(int lane, bit readable, int y8, int x8, int top, int row_offset,
+                                     int column_offset);
+        int rows    [4];
+        int columns [4];
+        int fraction_row;
+        int fraction_column;
+        int bank;
+        bit clamp;
+        if (!readable)
+            return lane_read_count[lane] == 0;
+        if (lane_read_count[lane] != 4 || lane_read_double[lane])
+            return 0;
+        corner_points(y8, x8, top, row_offset, column_offset, rows, columns, fraction_row, fraction_column, clamp);
+        for (int corner = 0; corner < 4; corner++) begin
+            bank = 2 * (rows[corner] % 2) + columns[corner] % 2;
+            if (lane_read_slot[lane][bank] != rows[corner] / SEGMENT_ROWS ||
+                lane_read_address[lane][bank] != (columns[corner] / 2) * 6 + (rows[corner] % SEGMENT_ROWS) / 8)
+                return 0;
+        end
+        return 1;
+    endfunction
+
+    function automatic string reads_text(int lane);
+        string text;
+        text = $sformatf("%0d reads", lane_read_count[lane]);
+        for (int bank = 0; bank < 4; bank++)
+            if (lane_read_slot[lane][bank] >= 0)
+                text = {text, $sformatf(", bank %0d slot %0d address %0d", bank, lane_read_slot[lane][bank],
+                                        lane_read_address[lane][bank])};
+        return text;
+    endfunction
+
+    // ========================================================================
     // Coefficient check for one model edge
     // ========================================================================
-    bit measure_active;
+    bit     measure_active;
+    bit     measure_started;
     longint measure_accept;
-    int  measure_x_old;
-    int  measure_x_new;
-    longint measure_first [INSTANCES];
+    int     measure_x_old;
+    int     measure_x_new;
+    longint measure_first      [INSTANCES];
+    longint measure_read_first [INSTANCES];
 
     task automatic model_step(longint model_edge, longint output_edge);
         window_t     low;
@@ -781,6 +870,7 @@ module tuba_sfg_tb;
         bit          any_clamp;
         bit          all_clamp;
         bit          any_known;
+        bit          read_fits;
         int          row_offset;
         int          column_offset;
         window_t     state;
@@ -942,6 +1032,31 @@ module tuba_sfg_tb;
                                    clamp[lane][chosen][0] ? ", clamped" : ""));
         end
 
+        // SRAM reads, against the window and offsets that the coefficients allow
+        take_reads(output_edge - (LANE_DEPTH - READ_DEPTH));
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            read_fits = 0;
+            for (int choice = 0; choice < 2; choice++)
+                for (int version = 0; version < 2; version++)
+                    if (((choice == 0 && use_low) || (choice == 1 && use_high)) && (version == 0 || pending[lane])) begin
+                        state         = choice ? high : low;
+                        row_offset    = version ? pending_row[lane][element[lane]] : offset_row[lane][element[lane]];
+                        column_offset = version ? pending_column[lane][element[lane]]
+                                                : offset_column[lane][element[lane]];
+                        if (reads_fit(lane, state.readable, y8, x8, window_top(state, crossings), row_offset,
+                                      column_offset))
+                            read_fits = 1;
+                    end
+            if (read_fits)
+                checked_reads += lane_read_count[lane];
+            else begin
+                state = use_high ? high : low;
+                fail($sformatf("instance %0d SRAM reads at edge %0d (%s) do not fit element %0d at Y %0d X %0d top %0d, readable %0d",
+                               lane, output_edge - (LANE_DEPTH - READ_DEPTH), reads_text(lane), element[lane], y8, x8,
+                               window_top(state, crossings), state.readable));
+            end
+        end
+
         // offsets, counts and underrun per lane
         for (int lane = 0; lane < INSTANCES; lane++) begin
             fits_old = (use_low && match[lane][0][0]) || (use_high && match[lane][1][0]);
@@ -1024,8 +1139,9 @@ module tuba_sfg_tb;
         check_write_slots(model_edge);
     endtask
 
-    // Timing of a column step from the scenario port to each coefficient
-    // stream. Column velocity is zero during the step, so only the load moves X.
+    // Timing of a column step from the scenario port to the SRAM reads and
+    // the coefficient stream of each instance. Column velocity is zero during
+    // the step, so only the load moves X.
     function automatic void measure_step(longint output_edge, int y8, int element [INSTANCES], int top);
         logic [15:0] old_i;
         logic [15:0] old_q;
@@ -1035,6 +1151,12 @@ module tuba_sfg_tb;
         bit          known_old;
         bit          known_new;
         for (int lane = 0; lane < INSTANCES; lane++) begin
+            if (measure_read_first[lane] == NEVER &&
+                reads_fit(lane, 1, y8, measure_x_new, top, offset_row[lane][element[lane]],
+                          offset_column[lane][element[lane]]) &&
+                !reads_fit(lane, 1, y8, measure_x_old, top, offset_row[lane][element[lane]],
+                           offset_column[lane][element[lane]]))
+                measure_read_first[lane] = output_edge - (LANE_DEPTH - READ_DEPTH);
             if (measure_first[lane] != NEVER)
                 continue;
             predict(y8, measure_x_old, top, offset_row[lane][element[lane]],
@@ -1192,7 +1314,7 @@ module tuba_sfg_tb;
     // ========================================================================
     // SRAM write log
     // ========================================================================
-    // Every fakeram_256x128 model logs its writes in sram_write_log. The
+    // Every fakeram_256x128 model logs its writes in sram_access_log. The
     // bench pairs the writes of the four instances, matches each word with
     // the PATTERN word or generator word that should have made it, and times
     // it from the edge at which that word was in the broadcast register.
@@ -1259,8 +1381,8 @@ module tuba_sfg_tb;
     longint             generator_words_untimed;
     int                 tile_latency_worst;
     int                 tile_skew_worst;
-    int                 drift_latency_worst;
-    int                 drift_skew_worst;
+    int                 tile_latency_low  [INSTANCES];
+    int                 tile_latency_high [INSTANCES];
     longint             segment_written [16];
 
     function automatic bit has_text(string text, string key);
@@ -1297,8 +1419,8 @@ module tuba_sfg_tb;
         string name;
         int    lane;
         int    macro;
-        for (int identity = macro_instance.size(); identity < sram_write_log::macro_name.size(); identity++) begin
-            name  = sram_write_log::macro_name[identity];
+        for (int identity = macro_instance.size(); identity < sram_access_log::macro_name.size(); identity++) begin
+            name  = sram_access_log::macro_name[identity];
             lane  = number_after(name, "u_interp");
             macro = number_after(name, "bank_macro");
             if (lane >= 0 && lane < INSTANCES && macro >= 0 && macro < SEGMENT_MACROS) begin
@@ -1330,7 +1452,7 @@ module tuba_sfg_tb;
             end
             else if (macro_instance[identity] == MACRO_UNKNOWN)
                 fail($sformatf("SRAM macro %s cannot be attributed to an instance, slot and bank",
-                               sram_write_log::macro_name[identity]));
+                               sram_access_log::macro_name[identity]));
         for (int lane = 0; lane < INSTANCES; lane++)
             for (int slot = 0; slot < SLOTS; slot++)
                 for (int bank = 0; bank < 4; bank++)
@@ -1350,14 +1472,14 @@ module tuba_sfg_tb;
         attribute_macros();
         if (!write_check_active && reset_seen && t > reset_low_edge + PARTITION_RESET)
             write_check_active = 1;
-        while (sram_write_log::write_macro.size() > 0) begin
-            identity = sram_write_log::write_macro.pop_front();
-            stamp    = sram_write_log::write_time.pop_front();
-            address  = int'(sram_write_log::write_address.pop_front());
-            data     = sram_write_log::write_data.pop_front();
+        while (sram_access_log::write_macro.size() > 0) begin
+            identity = sram_access_log::write_macro.pop_front();
+            stamp    = sram_access_log::write_time.pop_front();
+            address  = int'(sram_access_log::write_address.pop_front());
+            data     = sram_access_log::write_data.pop_front();
             if (identity < 0 || identity >= macro_instance.size() || macro_instance[identity] == MACRO_UNKNOWN) begin
                 fail($sformatf("SRAM write at %0t cannot be attributed: %s", stamp,
-                               (identity >= 0 && identity < macro_instance.size()) ? sram_write_log::macro_name[identity]
+                               (identity >= 0 && identity < macro_instance.size()) ? sram_access_log::macro_name[identity]
                                                                                    : "no macro of that number"));
                 continue;
             end
@@ -1378,6 +1500,20 @@ module tuba_sfg_tb;
         end
         last_collect_time = $realtime;
         pair_writes(t);
+
+        // reads of the segment banks, for the lanes' check
+        while (sram_access_log::read_macro.size() > 0) begin
+            identity = sram_access_log::read_macro.pop_front();
+            address  = int'(sram_access_log::read_address.pop_front());
+            if (identity < 0 || identity >= macro_instance.size() || macro_instance[identity] == MACRO_UNKNOWN) begin
+                fail($sformatf("SRAM read before edge %0d cannot be attributed", t));
+                continue;
+            end
+            if (macro_instance[identity] == MACRO_GENERATOR || !model_active)
+                continue;
+            instance_reads[macro_instance[identity]].push_back('{edge_number: t, slot: macro_slot[identity],
+                                                                bank: macro_bank[identity], address: address});
+        end
     endfunction
 
     // one word in all four instances, in the order of their writes
@@ -1531,6 +1667,10 @@ module tuba_sfg_tb;
                                kind, broadcast, latency, lane, TILE_WRITE_DEPTH));
             if (latency > tile_latency_worst)
                 tile_latency_worst = latency;
+            if (tile_latency_low[lane] < 0 || latency < tile_latency_low[lane])
+                tile_latency_low[lane] = latency;
+            if (latency > tile_latency_high[lane])
+                tile_latency_high[lane] = latency;
         end
     endfunction
 
@@ -2386,27 +2526,127 @@ module tuba_sfg_tb;
     // ========================================================================
     longint minimum_checks;
 
-    // tile writes from the write log, the drift step from the ports
+    // The same latency in every instance and at most BROADCAST_BOUND edges
+    function automatic void check_broadcast(string kind, int latency [INSTANCES], int depth);
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            if (latency[lane] > BROADCAST_BOUND)
+                fail($sformatf("%s: %0d edges from the broadcast register in instance %0d, above the bound of %0d",
+                               kind, latency[lane], lane, BROADCAST_BOUND));
+            if (latency[lane] != latency[0])
+                fail($sformatf("%s: %0d edges in instance %0d, %0d in instance 0", kind, latency[lane], lane,
+                               latency[0]));
+            if (latency[lane] != depth)
+                fail($sformatf("%s: %0d edges in instance %0d, the interface states %0d", kind, latency[lane], lane,
+                               depth));
+        end
+    endfunction
+
+    function automatic int worst_of(int latency [INSTANCES]);
+        int worst;
+        worst = latency[0];
+        for (int lane = 1; lane < INSTANCES; lane++)
+            if (latency[lane] > worst)
+                worst = latency[lane];
+        return worst;
+    endfunction
+
+    function automatic int spread_of(int latency [INSTANCES]);
+        int best;
+        best = latency[0];
+        for (int lane = 1; lane < INSTANCES; lane++)
+            if (latency[lane] < best)
+                best = latency[lane];
+        return worst_of(latency) - best;
+    endfunction
+
+    // A column step is timed at the SRAM read pins and at the coefficient
+    // ports, and both give the edge at which each lane's drift register took it.
+    function automatic void time_drift_step(output int latency_read [INSTANCES], output int latency_coef [INSTANCES],
+                                            output bit complete);
+        longint broadcast;
+        complete  = 1;
+        broadcast = measure_accept + INGRESS_DEPTH;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            latency_read[lane] = -1;
+            latency_coef[lane] = -1;
+            if (measure_read_first[lane] == NEVER) begin
+                fail($sformatf("column step never reached the SRAM reads of instance %0d", lane));
+                complete = 0;
+            end
+            else
+                latency_read[lane] = int'(measure_read_first[lane] - READ_DEPTH - broadcast);
+            if (measure_first[lane] == NEVER) begin
+                fail($sformatf("column step never reached coef%0d", lane));
+                complete = 0;
+            end
+            else
+                latency_coef[lane] = int'(measure_first[lane] - LANE_DEPTH - broadcast);
+            $display("column step in the broadcast register at edge %0d: SRAM reads of instance %0d at edge %0d, coef%0d at edge %0d",
+                     broadcast, lane, measure_read_first[lane], lane, measure_first[lane]);
+        end
+    endfunction
+
+    // tile writes at the SRAM pins, the drift step at the SRAM reads and the ports
     function automatic void report_broadcast();
+        int latency_tile [INSTANCES];
+        int latency_read [INSTANCES];
+        int latency_coef [INSTANCES];
+        int latency_lane [INSTANCES];
         int latency;
         int skew;
+        bit complete;
         time_generator_words();
         $display("SRAM writes: %0d words in all four instances, %0d PATTERN and %0d generator words timed, %0d generator words without a START_STAMP, %0d writes inside the generator",
                  tile_words, pattern_words_timed, generator_words_timed, generator_words_untimed,
                  generator_internal_writes);
+        $display("SRAM reads: %0d checked against the lanes' positions", checked_reads);
         if (generator_words_seen != generator_words_timed + generator_words_untimed)
             fail($sformatf("bench: %0d generator words seen, %0d sorted", generator_words_seen,
                            generator_words_timed + generator_words_untimed));
-        if (tile_latency_worst >= 0)
-            $display("tile write: %0d edges from the broadcast register at worst, skew %0d", tile_latency_worst,
-                     tile_skew_worst);
+        latency = -1;
+        skew    = -1;
+
+        // tile writes
+        if (tile_latency_worst >= 0) begin
+            for (int lane = 0; lane < INSTANCES; lane++) begin
+                latency_tile[lane] = tile_latency_high[lane];
+                $display("tile write: instance %0d written %0d to %0d edges after the broadcast register", lane,
+                         tile_latency_low[lane], tile_latency_high[lane]);
+                $display("FIGURE tile_write_latency_interp%0d_cycles %0d", lane, latency_tile[lane]);
+                if (tile_latency_low[lane] != tile_latency_high[lane])
+                    fail($sformatf("tile write: instance %0d written %0d to %0d edges after the broadcast register",
+                                   lane, tile_latency_low[lane], tile_latency_high[lane]));
+            end
+            check_broadcast("tile write", latency_tile, TILE_WRITE_DEPTH);
+            latency = worst_of(latency_tile);
+            skew    = spread_of(latency_tile) > tile_skew_worst ? spread_of(latency_tile) : tile_skew_worst;
+            $display("FIGURE tile_write_latency_cycles %0d", latency);
+            $display("FIGURE tile_write_skew_cycles %0d", skew);
+        end
         else if (tile_words > 0)
             $display("tile write: no word timed, skew %0d", tile_skew_worst);
-        if (drift_latency_worst >= 0)
-            $display("drift step: %0d edges from the broadcast register at worst, skew %0d", drift_latency_worst,
-                     drift_skew_worst);
-        latency = tile_latency_worst > drift_latency_worst ? tile_latency_worst : drift_latency_worst;
-        skew    = tile_skew_worst > drift_skew_worst ? tile_skew_worst : drift_skew_worst;
+
+        // drift at the lanes
+        if (measure_started) begin
+            time_drift_step(latency_read, latency_coef, complete);
+            if (complete) begin
+                check_broadcast("drift at the SRAM reads", latency_read, LANE_DRIFT_DEPTH);
+                check_broadcast("drift at the coefficient ports", latency_coef, LANE_DRIFT_DEPTH);
+                for (int lane = 0; lane < INSTANCES; lane++) begin
+                    latency_lane[lane] = latency_read[lane] > latency_coef[lane] ? latency_read[lane] : latency_coef[lane];
+                    $display("drift step: lane %0d drift register %0d edges after the broadcast register (SRAM reads %0d, coefficient port %0d)",
+                             lane, latency_lane[lane], latency_read[lane], latency_coef[lane]);
+                    $display("FIGURE drift_lane_latency_interp%0d_cycles %0d", lane, latency_lane[lane]);
+                end
+                $display("FIGURE drift_lane_latency_cycles %0d", worst_of(latency_lane));
+                $display("FIGURE drift_lane_skew_cycles %0d", spread_of(latency_lane));
+                if (worst_of(latency_lane) > latency)
+                    latency = worst_of(latency_lane);
+                if (spread_of(latency_lane) > skew)
+                    skew = spread_of(latency_lane);
+            end
+        end
+
         if (latency >= 0) begin
             $display("FIGURE broadcast_latency_cycles %0d", latency);
             $display("FIGURE broadcast_skew_cycles %0d", skew);
@@ -2447,9 +2687,6 @@ module tuba_sfg_tb;
         longint periods [$];
         longint last_stamp;
         longint segment_cycles;
-        int     latency;
-        int     earliest;
-        int     latest;
 
         load_model();
         if (!model_loaded)
@@ -2490,12 +2727,15 @@ module tuba_sfg_tb;
                 wait_sent();
                 measure_x_old  = int'(x_position >> 16);
                 measure_x_new  = (measure_x_old + 17 * 256 + 77) % COLUMN_SPAN;
-                for (int lane = 0; lane < INSTANCES; lane++)
-                    measure_first[lane] = NEVER;
+                for (int lane = 0; lane < INSTANCES; lane++) begin
+                    measure_first[lane]      = NEVER;
+                    measure_read_first[lane] = NEVER;
+                end
                 send_drift_column(longint'(measure_x_new) << 16);
                 wait_sent();
-                measure_accept = last_accept_edge;
-                measure_active = 1;
+                measure_accept  = last_accept_edge;
+                measure_active  = 1;
+                measure_started = 1;
             end
 
             @(negedge core_clk);
@@ -2547,25 +2787,6 @@ module tuba_sfg_tb;
 
         $display("FIGURE coefficient_idle_cycles %0d", idle_cycles);
 
-        earliest = 1 << 30;
-        latest   = -1;
-        for (int lane = 0; lane < INSTANCES; lane++) begin
-            if (measure_first[lane] == NEVER) begin
-                fail($sformatf("column step never reached coef%0d", lane));
-                continue;
-            end
-            latency = int'(measure_first[lane] - measure_accept) - INGRESS_DEPTH - LANE_DEPTH;
-            $display("column step reached coef%0d %0d edges after the scenario port", lane,
-                     measure_first[lane] - measure_accept);
-            if (latency < earliest)
-                earliest = latency;
-            if (latency > latest)
-                latest = latency;
-        end
-        if (latest >= 0) begin
-            drift_latency_worst = latest;
-            drift_skew_worst    = latest - earliest;
-        end
         require(generator_words_seen >= 3 * SEGMENT_WORDS, "fewer than three generator segments written");
         time_generator_words();
         require(generator_words_timed >= 3 * SEGMENT_WORDS, "fewer than three generator segments timed");
@@ -3367,6 +3588,9 @@ module tuba_sfg_tb;
         model_active         = 0;
         model_start          = NEVER;
         measure_active       = 0;
+        measure_started      = 0;
+        checked_reads        = 0;
+        sram_access_log::read_enable = 1;
         capture_mode         = 0;
         capture_checks       = 0;
         for (int lane = 0; lane < INSTANCES; lane++)
@@ -3404,8 +3628,10 @@ module tuba_sfg_tb;
         generator_words_untimed   = 0;
         tile_latency_worst        = -1;
         tile_skew_worst           = -1;
-        drift_latency_worst       = -1;
-        drift_skew_worst          = -1;
+        for (int lane = 0; lane < INSTANCES; lane++) begin
+            tile_latency_low[lane]  = -1;
+            tile_latency_high[lane] = -1;
+        end
         for (int index = 0; index < 16; index++)
             segment_written[index] = NEVER;
 

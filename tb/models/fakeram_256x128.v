@@ -2,13 +2,17 @@
 // fakeram_256x128.v : plain-write model with the kit macro's pins
 // ============================================================================
 // Each macro enters its own path in macro_name at time 0, and each write
-// pushes one entry into the write queues. The testbench empties them.
-package sram_write_log;
+// pushes one entry into the write queues. Reads are queued only while
+// read_enable is set. The testbench empties the queues.
+package sram_access_log;
     string        macro_name    [$];
     int           write_macro   [$];
     realtime      write_time    [$];
     logic [7:0]   write_address [$];
     logic [127:0] write_data    [$];
+    bit           read_enable;
+    int           read_macro    [$];
+    logic [7:0]   read_address  [$];
 endpackage
 
 module fakeram_256x128 (
@@ -19,7 +23,7 @@ module fakeram_256x128 (
     input  wire          clk,
     input  wire          ce_in
 );
-    import sram_write_log::*;
+    import sram_access_log::*;
 
     reg [128-1:0] mem [0:255];
     integer       identity;
@@ -38,6 +42,10 @@ module fakeram_256x128 (
                 write_time.push_back($realtime);
                 write_address.push_back(addr_in);
                 write_data.push_back(wd_in);
+            end
+            else if (read_enable) begin
+                read_macro.push_back(identity);
+                read_address.push_back(addr_in);
             end
             rd_out <= mem[addr_in];
         end
