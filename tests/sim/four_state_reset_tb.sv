@@ -130,6 +130,77 @@ module four_state_reset_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Partition ports
+    // ------------------------------------------------------------------------
+    // Control outputs of the partitions are judged from LANE_DELAY on, when
+    // the partitions' own reset has acted. The control inputs that the top
+    // logic drives into them are judged once rst_n is released, because the
+    // station payload registers take the cleared values only after reset.
+    logic [3:0] interp_coef_valid;
+    logic [4:0] interp_coef_elem [0:3];
+    logic [3:0] interp_underrun;
+    logic [3:0] interp_tw_valid;
+    logic [3:0] interp_dr_valid;
+    logic [1:0] interp_dr_newest [0:3];
+    logic [3:0] interp_icfg_valid;
+
+    assign interp_coef_valid   = {dut.u_interp3.coef_valid, dut.u_interp2.coef_valid,
+                                  dut.u_interp1.coef_valid, dut.u_interp0.coef_valid};
+    assign interp_coef_elem[0] = dut.u_interp0.coef_elem;
+    assign interp_coef_elem[1] = dut.u_interp1.coef_elem;
+    assign interp_coef_elem[2] = dut.u_interp2.coef_elem;
+    assign interp_coef_elem[3] = dut.u_interp3.coef_elem;
+    assign interp_underrun     = {dut.u_interp3.ist_underrun, dut.u_interp2.ist_underrun,
+                                  dut.u_interp1.ist_underrun, dut.u_interp0.ist_underrun};
+    assign interp_tw_valid     = {dut.u_interp3.tw_valid, dut.u_interp2.tw_valid,
+                                  dut.u_interp1.tw_valid, dut.u_interp0.tw_valid};
+    assign interp_dr_valid     = {dut.u_interp3.dr_valid, dut.u_interp2.dr_valid,
+                                  dut.u_interp1.dr_valid, dut.u_interp0.dr_valid};
+    assign interp_dr_newest[0] = dut.u_interp0.dr_newest;
+    assign interp_dr_newest[1] = dut.u_interp1.dr_newest;
+    assign interp_dr_newest[2] = dut.u_interp2.dr_newest;
+    assign interp_dr_newest[3] = dut.u_interp3.dr_newest;
+    assign interp_icfg_valid   = {dut.u_interp3.icfg_valid, dut.u_interp2.icfg_valid,
+                                  dut.u_interp1.icfg_valid, dut.u_interp0.icfg_valid};
+
+    task automatic expect_known_bits(input string name, input logic [4:0] value);
+        if ($isunknown(value)) begin
+            errors++;
+            $display("FOUR_STATE ERROR edge %0d: %s is %b after reset", edges, name, value);
+        end
+    endtask
+
+    task automatic check_partitions;
+        if (edges < LANE_DELAY)
+            return;
+
+        // generator outputs and inputs
+        expect_known("u_gen.gsmp_valid", dut.u_gen.gsmp_valid);
+        expect_known("u_gen.gsmp_last", dut.u_gen.gsmp_last);
+        if (dut.u_gen.gsmp_valid === 1'b1) begin
+            expect_known_bits("u_gen.gsmp_row", 5'(dut.u_gen.gsmp_row));
+            expect_known_bits("u_gen.gsmp_col", 5'(dut.u_gen.gsmp_col));
+        end
+        if (edges > RESET_CYCLES) begin
+            expect_known("u_gen.gen_go", dut.u_gen.gen_go);
+            expect_known("u_gen.gcfg_valid", dut.u_gen.gcfg_valid);
+        end
+
+        // interpolator outputs and inputs
+        for (int k = 0; k < 4; k++) begin
+            expect_known($sformatf("u_interp%0d.coef_valid", k), interp_coef_valid[k]);
+            expect_known_bits($sformatf("u_interp%0d.coef_elem", k), interp_coef_elem[k]);
+            expect_known($sformatf("u_interp%0d.ist_underrun", k), interp_underrun[k]);
+            if (edges > RESET_CYCLES) begin
+                expect_known($sformatf("u_interp%0d.tw_valid", k), interp_tw_valid[k]);
+                expect_known($sformatf("u_interp%0d.dr_valid", k), interp_dr_valid[k]);
+                expect_known_bits($sformatf("u_interp%0d.dr_newest", k), 5'(interp_dr_newest[k]));
+                expect_known($sformatf("u_interp%0d.icfg_valid", k), interp_icfg_valid[k]);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------------
     initial begin
@@ -150,6 +221,7 @@ module four_state_reset_tb;
             edges++;
             #0.25;
             check_outputs();
+            check_partitions();
 
             // SRAM wrapper assertions up to here saw enables not yet reset
             if (edges == LANE_DELAY) begin
