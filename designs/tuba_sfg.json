@@ -41,7 +41,7 @@
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",
       "+test=underrun",
-      "+test=restart +seed=1",
+      "+test=restart +seed=1 +verilator+rand+reset+2",
       "+test=restart +seed=2",
       "+test=stop",
       "+test=grants"

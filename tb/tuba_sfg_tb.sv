@@ -221,9 +221,10 @@ module tuba_sfg_tb;
     // ========================================================================
     int error_count;
 
-    function automatic void fail(string message);
+    // The broadcast checks at the end of a run are printed past the limit.
+    function automatic void fail(string message, bit always_print = 0);
         error_count++;
-        if (error_count <= ERROR_LIMIT)
+        if (error_count <= ERROR_LIMIT || always_print)
             $display("ERROR edge %0d: %s", edge_count, message);
         if (error_count == ERROR_LIMIT)
             $display("ERROR limit reached, further errors are counted only");
@@ -2531,13 +2532,13 @@ module tuba_sfg_tb;
         for (int lane = 0; lane < INSTANCES; lane++) begin
             if (latency[lane] > BROADCAST_BOUND)
                 fail($sformatf("%s: %0d edges from the broadcast register in instance %0d, above the bound of %0d",
-                               kind, latency[lane], lane, BROADCAST_BOUND));
+                               kind, latency[lane], lane, BROADCAST_BOUND), 1);
             if (latency[lane] != latency[0])
                 fail($sformatf("%s: %0d edges in instance %0d, %0d in instance 0", kind, latency[lane], lane,
-                               latency[0]));
+                               latency[0]), 1);
             if (latency[lane] != depth)
                 fail($sformatf("%s: %0d edges in instance %0d, the interface states %0d", kind, latency[lane], lane,
-                               depth));
+                               depth), 1);
         end
     endfunction
 
@@ -2562,27 +2563,31 @@ module tuba_sfg_tb;
     // A column step is timed at the SRAM read pins and at the coefficient
     // ports, and both give the edge at which each lane's drift register took it.
     function automatic void time_drift_step(output int latency_read [INSTANCES], output int latency_coef [INSTANCES],
-                                            output bit complete);
+                                            output bit read_complete, output bit coef_complete);
         longint broadcast;
-        complete  = 1;
-        broadcast = measure_accept + INGRESS_DEPTH;
+        read_complete = 1;
+        coef_complete = 1;
+        broadcast     = measure_accept + INGRESS_DEPTH;
+        $display("column step in the broadcast register at edge %0d", broadcast);
         for (int lane = 0; lane < INSTANCES; lane++) begin
             latency_read[lane] = -1;
             latency_coef[lane] = -1;
             if (measure_read_first[lane] == NEVER) begin
-                fail($sformatf("column step never reached the SRAM reads of instance %0d", lane));
-                complete = 0;
+                fail($sformatf("column step never reached the SRAM reads of instance %0d", lane), 1);
+                read_complete = 0;
             end
-            else
+            else begin
                 latency_read[lane] = int'(measure_read_first[lane] - READ_DEPTH - broadcast);
-            if (measure_first[lane] == NEVER) begin
-                fail($sformatf("column step never reached coef%0d", lane));
-                complete = 0;
+                $display("column step at the SRAM reads of instance %0d at edge %0d", lane, measure_read_first[lane]);
             end
-            else
+            if (measure_first[lane] == NEVER) begin
+                fail($sformatf("column step never reached coef%0d", lane), 1);
+                coef_complete = 0;
+            end
+            else begin
                 latency_coef[lane] = int'(measure_first[lane] - LANE_DEPTH - broadcast);
-            $display("column step in the broadcast register at edge %0d: SRAM reads of instance %0d at edge %0d, coef%0d at edge %0d",
-                     broadcast, lane, measure_read_first[lane], lane, measure_first[lane]);
+                $display("column step at coef%0d at edge %0d", lane, measure_first[lane]);
+            end
         end
     endfunction
 
@@ -2594,7 +2599,8 @@ module tuba_sfg_tb;
         int latency_lane [INSTANCES];
         int latency;
         int skew;
-        bit complete;
+        bit read_complete;
+        bit coef_complete;
         time_generator_words();
         $display("SRAM writes: %0d words in all four instances, %0d PATTERN and %0d generator words timed, %0d generator words without a START_STAMP, %0d writes inside the generator",
                  tile_words, pattern_words_timed, generator_words_timed, generator_words_untimed,
@@ -2615,7 +2621,7 @@ module tuba_sfg_tb;
                 $display("FIGURE tile_write_latency_interp%0d_cycles %0d", lane, latency_tile[lane]);
                 if (tile_latency_low[lane] != tile_latency_high[lane])
                     fail($sformatf("tile write: instance %0d written %0d to %0d edges after the broadcast register",
-                                   lane, tile_latency_low[lane], tile_latency_high[lane]));
+                                   lane, tile_latency_low[lane], tile_latency_high[lane]), 1);
             end
             check_broadcast("tile write", latency_tile, TILE_WRITE_DEPTH);
             latency = worst_of(latency_tile);
@@ -2628,10 +2634,12 @@ module tuba_sfg_tb;
 
         // drift at the lanes
         if (measure_started) begin
-            time_drift_step(latency_read, latency_coef, complete);
-            if (complete) begin
+            time_drift_step(latency_read, latency_coef, read_complete, coef_complete);
+            if (read_complete)
                 check_broadcast("drift at the SRAM reads", latency_read, LANE_DRIFT_DEPTH);
+            if (coef_complete)
                 check_broadcast("drift at the coefficient ports", latency_coef, LANE_DRIFT_DEPTH);
+            if (read_complete || coef_complete) begin
                 for (int lane = 0; lane < INSTANCES; lane++) begin
                     latency_lane[lane] = latency_read[lane] > latency_coef[lane] ? latency_read[lane] : latency_coef[lane];
                     $display("drift step: lane %0d drift register %0d edges after the broadcast register (SRAM reads %0d, coefficient port %0d)",
@@ -3276,7 +3284,7 @@ module tuba_sfg_tb;
         if (!model_loaded)
             finish_run();
         minimum_checks = 12000;
-        start_run(20);
+        start_run(RESET_MIN);
         load_table(0);
         place_elements(128, ROW_OFFSET_MAX, 5);
         send_run(1);
