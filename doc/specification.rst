@@ -591,9 +591,11 @@ coefficient_idle_cycles counts the cycles in which any coefK_valid is low,
 from the first cycle in which all four streams are valid to the end of the
 run, with no stop or reset in between.
 
-broadcast_latency_cycles and broadcast_skew_cycles are measured at the ports.
-A drift step, and a pattern write followed by its commit, are timed from the
-scenario port to each coefficient stream. The fixed ingress and lane depths of
-the interface specification, sections 6.3 and 6.4, are subtracted. The latency
-is the worst instance's, and the skew is the latest instance minus the
-earliest.
+broadcast_latency_cycles and broadcast_skew_cycles are measured in every
+instance. Each tile word is timed from the broadcast register to its write at
+the SRAM pins. A DRIFT_COL step is timed from the broadcast register to each
+lane's drift register, which is found from the first SRAM reads at the new
+column (3 edges after the drift register) and from the first coefficient of
+the new column (8 edges after it, section 6.4 of the interface
+specification). The latency is the worst instance's, and the skew is the
+latest instance minus the earliest.

@@ -30,7 +30,7 @@ that made it. Open items are listed in signoff/pending.
 | Hold at SS and FF | met with 8 ps uncertainty | tuba_gen -8.5 ps (one scan input); tuba_interp +0.7 ps; tuba_sfg -157.3 ps (lane 3 against the broadcast register) | signoff tuba_gen, route-6, route-8 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
-| Broadcast latency, skew, at the SRAM pins | at most 6 cycles, 0 | 3, 0 | bench, every run |
+| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.6%, 53.3% | cts-3, cts-4 |
 | SLVT share | at most 25% of cells | 2.2% interpolator, 12.9% generator, 6.4% top | route-6, route-5, route-8 |
 | Static IR drop | 1% per partition, 2% top | tuba_gen and tuba_interp pass over their own supply pins (estimates: SRAM power as stated); tuba_sfg VSS 5.89% against 2%, with VDD not judged because the generator's VDD is open at the top | signoff tuba_gen, tuba_interp, tuba_sfg |
