@@ -47,10 +47,17 @@ estimates.
    groute-8            tuba_sfg     groute     -1,478.8   -136,277    -32.4     108       n/a  86.9%        first routed pass
    trial               tuba_sfg     groute     -655.2     -72,421     -398.9    4         n/a  86.9%        first routed pass (not taken)
    route-8             tuba_sfg     final      -1,054.6   -96,643     -157.3    108       67   86.9%        first routed pass
+   groute-9            tuba_gen     groute     -18.2      -111.8      +6.0      0         n/a  53.2%        partition closure
+   route-9             tuba_gen     final      -7.5       -10.9       +5.5      0         0    53.2%        partition closure
+   route-9             tuba_gen     swaps      +5.8       0           +3.1      0         0    53.2%        partition closure
+   groute-10           tuba_interp  groute     -48.4      -2,178      +4.6      0         n/a  53.8%        partition closure
+   route-10            tuba_interp  final      -46.1      -929        +1.3      0         5    53.8%        partition closure
+   route-10            tuba_interp  swaps      -22.2      -266        +1.6      0         5    53.8%        partition closure
+   groute-11           tuba_interp  groute     -1.0       -1.0        -0.2      0         n/a  53.8%        partition closure
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
 2026-12-23-synthesis.rst (first synthesis and ELEMENTS),
 2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
-runs, and 2026-12-24-first-routed-pass.rst.
+runs, 2026-12-24-first-routed-pass.rst and 2026-12-24-partition-closure.rst.

@@ -14,7 +14,3 @@ set sram_clock_lead   30
 
 # Legalizing the hold buffers
 set repair_displacement {27 27}
-
-# Repair on global-route parasitics did not finish one pass in 20 minutes on
-# the detours at the channel mouths, so the tree stage's repair stands.
-set groute_repair 0

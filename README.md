@@ -12,36 +12,39 @@ SRAMs and about 128,000 cells after synthesis.
 
 The picture (scripts/strip_picture.py) shows every level from its final
 database: the top routed (route-8), the generator (route-5) and the
-interpolator (route-6). These runs, and the figures below, come from the
-flow at commit e185715. From west to east: the generator, the top logic
+interpolator (route-6), all from the flow at commit e185715. The partitions'
+figures below come from route-9 (tuba_gen) and route-10 (tuba_interp), made
+from the flow at commit 07c90e2 and signed off at commit 32a7ef4; the top's
+come from route-8. From west to east: the generator, the top logic
 region and its stations (orange), and four interpolators, each with its
 twelve banks along the south edge, its read registers and channel buffers
 above the bank row, and its station in the channel to its west.
 
 ## Targets and results
 
-The design is **not signed off**. The table gives the specification's
+The generator partition tuba_gen is signed off (SIGNOFF PASS on route-9).
+The interpolator and the strip are **not signed off**. The table gives the specification's
 targets against the latest measured figures, and each figure names the run
 that made it. Open items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +8.9 ps and tuba_interp -238.9 ps extracted; tuba_sfg -1,054.6 ps extracted on the broadcast hops (estimates: typical-only SRAM views) | route-5, route-6, route-8 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen -8.5 ps (one scan input); tuba_interp +0.7 ps; tuba_sfg -157.3 ps (lane 3 against the broadcast register) | signoff tuba_gen, route-6, route-8 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp -14.1 ps on 13 endpoints; tuba_sfg -1,054.6 ps on the broadcast hops (all extracted; estimates: typical-only SRAM views) | signoff on route-9, route-10, route-8 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +3.1 ps; tuba_interp -3.2 ps on 4 tile-data inputs; tuba_sfg -157.3 ps (lane 3 against the broadcast register) | signoff on route-9, route-10; route-8 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
-| Utilization at floorplan | 52% interpolator, 54% generator | 53.6%, 53.3% | cts-3, cts-4 |
-| SLVT share | at most 25% of cells | 2.2% interpolator, 12.9% generator, 6.4% top | route-6, route-5, route-8 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen and tuba_interp pass over their own supply pins (estimates: SRAM power as stated); tuba_sfg VSS 5.89% against 2%, with VDD not judged because the generator's VDD is open at the top | signoff tuba_gen, tuba_interp, tuba_sfg |
-| DRC, LVS | clean | tuba_gen clean; tuba_interp DRC clean, LVS 2 shorts to the supplies at a channel mouth; tuba_sfg 59,577 V6 spacing and 1,029 M6 width markers in the via stacks to the M8 straps and 36 among the west pins (429 of 2,142 windows), LVS 8 shorts and the generator's VDD open | signoff tuba_gen, tuba_interp, tuba_sfg |
-| Cells after synthesis | 18,000 / 25,000 / 10,000 planned | 16,868 / 44,564 / 16,845 | signoff tuba_interp, tuba_gen, cts-5 |
+| Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-10, route-9 |
+| SLVT share | at most 25% of cells | 2.5% interpolator and 16.0% generator (final reports), 6.4% top | route-10, route-9, route-8 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen and tuba_interp pass over their own supply pins (estimates: SRAM power as stated); tuba_sfg VSS 5.89% against 2%, with VDD not judged because the generator's VDD is open at the top | signoff on route-9, route-10, route-8 |
+| DRC, LVS | clean | tuba_gen clean; tuba_interp DRC clean, 5 router markers and one short to VDD over bank 2; tuba_sfg 59,577 V6 spacing and 1,029 M6 width markers in the via stacks to the M8 straps and 36 among the west pins (429 of 2,142 windows), LVS 8 shorts and the generator's VDD open | signoff on route-9, route-10, route-8 |
+| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,845 | signoff on route-10, route-9; cts-5 |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-8 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff tuba_gen |
-| Coverage | 90% of lines and branches | 97.0%, 93.2% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (3 survivors listed in signoff/pending) | signoff on route-9 |
+| Coverage | 90% of lines and branches | 96.9%, 95.5% | signoff on route-9 |
 | Scan chains | every chain shifts | final netlists: 2 chains in each partition, 12 at the strip with 20,441 flops, all shift | scan_shift.sh |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen OPEN, 25 checks pass (rtl, routing, slack open); tuba_interp OPEN, 23 pass (gatesim, routing, lvs, slack, electrical open); tuba_sfg FAIL, 9 pass and 12 open; the other 10 failed only on pending rows with nothing left to cover, which are removed; figures in runs/signoff.csv | signoff, each level |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**; tuba_interp OPEN, 24 checks pass (routing, lvs, slack, electrical open); tuba_sfg FAIL, 9 pass and 12 open, not run again on the new partitions; figures in runs/signoff.csv | signoff on route-9, route-10, route-8 |
 
 Run names refer to runs/README.rst.
 
