@@ -98,10 +98,42 @@ counts that flow.mk pins (tuba_gen 6, tuba_interp 7, route-11 at 4).
    tuba_interp  route-10  swaps        -22.2     +1.6       0         5
    ===========  ========  ===========  ========  =========  ========  ===========
 
-The whole sign-off run of tuba_gen on route-9 passes every check but the
-pending rows that had nothing left to fail and the record of its figures.
+The first whole sign-off run of tuba_gen on route-9 failed only on the
+pending rows for rtl, routing and slack, which had nothing left to fail, and
+on the record of its figures. With the rows removed, the run at commit
+32a7ef4 (with --record) gives SIGNOFF PASS, 28 checks passed. The whole run
+of tuba_interp on route-10 is OPEN: setup -14.1 ps at SS on 13 of 6,784
+endpoints, hold -3.2 ps at FF on 4 tile-data inputs, 13 pins over the slew
+limit at SS and one short to VDD over bank 2. Sign-off reads setup 8 ps
+better than the flow's own report of the same database.
 
-6 Not done
+6 The top's clock
+=================
+
+The top's trunk was a chain of buffers from west to east with pads set at
+SS, and its wire delay does not scale with the corner as the pads do, so at
+FF the taps arrived 381 to 540 ps from west to east (cts-8). The trunk is
+now a one-dimensional H-tree from the middle of the strip, fed from the west
+clock pin, in which every tap is reached through the same buffers over
+matched lengths. At the tree stage, on the placed top of route-8 with the
+partitions' views of that run, the means of the branches lie within the
+figures below (scripts/clock_arrivals.tcl, one corner a session).
+
+.. table:: Spread of the branch means at the tree stage
+
+   ==========  ============  ======
+   Corner      Buffer chain  H-tree
+   ==========  ============  ======
+   SS          137.5 ps      17.0 ps
+   TT          162.9 ps      12.6 ps
+   FF          184.8 ps      9.9 ps
+   ==========  ============  ======
+
+The H-tree was not taken through global or detailed routing, and the top
+was not built again on route-9 and route-10, so the top's figures in the
+README still come from route-8.
+
+7 Not done
 ==========
 
 tuba_interp's remaining setup misses are in the lane (digit_two_5 to
@@ -111,3 +143,16 @@ banks 2 and 8, over the macros' own M4 pins. The floorplan change that keeps
 each bank's address and enable logic above its own channel cut the
 global-route overflow of the old netlist from 549 to 9, but it was not run
 with the new read control and is not in this flow.
+
+On the old netlist the repair at global route stalled because every
+parasitic update with overflow left re-ran the router's overflow rounds,
+and because hold repair with scan_en freed checked the port against 925
+scan enables, a path that neither mode times. With the new read control,
+groute-11 (route-10's tree with the repair on) had no overflow and its
+repair ended in minutes at -1.0 ps, so the repair is on again. groute-11
+was stopped in detailed routing and is not among the results.
+
+A floorplan for the top with an M6 band over the interpolators, M7 straps
+over the generator and legal via stacks reached global route at
+-1,139.8 ps and a hold of -500.7 ps, worse than groute-8, and was not
+taken.

@@ -2,35 +2,59 @@ name,figure,value
 tuba_gen,bench_broadcast_latency_cycles,3
 tuba_gen,bench_broadcast_skew_cycles,0
 tuba_gen,bench_coefficient_idle_cycles,0
+tuba_gen,bench_drift_lane_latency_cycles,3
+tuba_gen,bench_drift_lane_latency_interp0_cycles,3
+tuba_gen,bench_drift_lane_latency_interp1_cycles,3
+tuba_gen,bench_drift_lane_latency_interp2_cycles,3
+tuba_gen,bench_drift_lane_latency_interp3_cycles,3
+tuba_gen,bench_drift_lane_skew_cycles,0
 tuba_gen,bench_segment_cycles,8192
-tuba_gen,cell_area_um2,7237.23
+tuba_gen,bench_tile_write_latency_cycles,3
+tuba_gen,bench_tile_write_latency_interp0_cycles,3
+tuba_gen,bench_tile_write_latency_interp1_cycles,3
+tuba_gen,bench_tile_write_latency_interp2_cycles,3
+tuba_gen,bench_tile_write_latency_interp3_cycles,3
+tuba_gen,bench_tile_write_skew_cycles,0
+tuba_gen,cell_area_um2,7382.22
 tuba_gen,core_area_um2,26331.5
 tuba_gen,die_area_um2,26460
 tuba_gen,excepted_endpoints,0
 tuba_gen,exceptions,2
-tuba_gen,hold_slack_ns,-0.008544
+tuba_gen,hold_slack_ns,0.003107
 tuba_gen,period_ns,0.889
-tuba_gen,power_mw,67.9349
-tuba_gen,setup_slack_ns,0.008904
-tuba_gen,synth_cells,44564
+tuba_gen,power_mw,68.6641
+tuba_gen,setup_slack_ns,0.00578
+tuba_gen,synth_cells,44349
 tuba_gen,timed_endpoints,30236
-tuba_gen,wire_length_um,200970
+tuba_gen,wire_length_um,215444
 tuba_interp,bench_broadcast_latency_cycles,3
 tuba_interp,bench_broadcast_skew_cycles,0
 tuba_interp,bench_coefficient_idle_cycles,0
+tuba_interp,bench_drift_lane_latency_cycles,3
+tuba_interp,bench_drift_lane_latency_interp0_cycles,3
+tuba_interp,bench_drift_lane_latency_interp1_cycles,3
+tuba_interp,bench_drift_lane_latency_interp2_cycles,3
+tuba_interp,bench_drift_lane_latency_interp3_cycles,3
+tuba_interp,bench_drift_lane_skew_cycles,0
 tuba_interp,bench_segment_cycles,8192
-tuba_interp,cell_area_um2,2900.95
+tuba_interp,bench_tile_write_latency_cycles,3
+tuba_interp,bench_tile_write_latency_interp0_cycles,3
+tuba_interp,bench_tile_write_latency_interp1_cycles,3
+tuba_interp,bench_tile_write_latency_interp2_cycles,3
+tuba_interp,bench_tile_write_latency_interp3_cycles,3
+tuba_interp,bench_tile_write_skew_cycles,0
+tuba_interp,cell_area_um2,3042.64
 tuba_interp,core_area_um2,36427.5
 tuba_interp,die_area_um2,36600
 tuba_interp,excepted_endpoints,0
 tuba_interp,exceptions,2
-tuba_interp,hold_slack_ns,0.000692
+tuba_interp,hold_slack_ns,-0.003215
 tuba_interp,period_ns,0.889
-tuba_interp,power_mw,87.4392
-tuba_interp,setup_slack_ns,-0.238856
-tuba_interp,synth_cells,16868
-tuba_interp,timed_endpoints,12938
-tuba_interp,wire_length_um,257469
+tuba_interp,power_mw,87.2971
+tuba_interp,setup_slack_ns,-0.014063
+tuba_interp,synth_cells,17251
+tuba_interp,timed_endpoints,13650
+tuba_interp,wire_length_um,238106
 tuba_sfg,bench_broadcast_latency_cycles,3
 tuba_sfg,bench_broadcast_skew_cycles,0
 tuba_sfg,bench_coefficient_idle_cycles,0
