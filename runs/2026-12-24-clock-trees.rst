@@ -156,8 +156,8 @@ The next form assigns top registers to taps by unit instead of position,
 keeping all of the top logic region on one tap, and balances the pads at
 both corners. Until then the top's hold is a listed miss.
 
-5 Results of this session
-=========================
+5 Results
+=========
 
 tuba_gen reached GDS. Its detailed route left 3 router markers after 64
 rounds, and its extracted timing at the final stage reads +6.7 ps setup at SS

@@ -39,7 +39,7 @@ router. The router took every net again, with 605,168 markers at 60% of its
 first pass, and the run was stopped. The repairs were moved to the
 global-route stage instead.
 
-The detailed router now stops at 16 passes. In the previous session
+The detailed router now stops at 16 passes. In an earlier run
 tuba_interp reached 38 markers by the sixteenth pass and wandered between 43
 and 58 for the next 23, an hour and a half at four threads.
 
@@ -54,7 +54,7 @@ and 58 for the next 23, an hour and a half at four threads.
    ===========  =========  ========  =========  ========  ===========  ========
 
 tuba_interp keeps no setup repair at global route, because it did not
-finish a pass in 20 minutes in the previous session. Its -238.9 ps path
+finish a pass in 20 minutes in an earlier run. Its -238.9 ps path
 runs from a read-select register of bank 9 through the fixed channel
 buffers to the read registers of bank 4, and ends on an OA21x2 that drives
 33 fF with 281 ps of slew. That repair is the next work for the partition.
