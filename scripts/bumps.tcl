@@ -12,28 +12,30 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # Bump plan
 # ------------------------------------------------------------------------------
-# Bumps stand in rows 40 um apart and land on the M9 straps. Along a row they
-# take the straps of alternate pairs, VDD and VSS in turn, and the next row is
-# shifted by one pair, so each rail has a bump about 51 um from the next. A
-# bump is a 16 um pad, and feeds its strap at four points under the pad.
+# Bumps stand in rows 40 um apart, 32 um apart along a row, VDD and VSS in
+# turn, and each row is shifted by one bump, so each rail has a bump about
+# 51 um from the next. A bump is a 16 um pad. It lands on every M9 strap of
+# its net under the pad and feeds each at four points.
 set row_pitch  40.0
+set bump_pitch 32.0
 set pad_size   16.0
 set die        [$block getDieArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-proc strap_centres {net_name} {
-    set centres {}
+proc straps {net_name} {
+    set found {}
     set net [[ord::get_db_block] findNet $net_name]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend found [list [$box xMin] [$box xMax]]
         }
     }
-    return [lsort -integer -unique $centres]
+    return [lsort -unique $found]
 }
 
-set straps [dict create VDD [strap_centres VDD] VSS [strap_centres VSS]]
+set straps [dict create VDD [straps VDD] VSS [straps VSS]]
 foreach net {VDD VSS} {
     if {[llength [dict get $straps $net]] < 4} {
         error "bumps: $net has [llength [dict get $straps $net]] M9 straps in $db_path"
@@ -43,20 +45,28 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------------------
 # Feed points
 # ------------------------------------------------------------------------------
-set rows [expr {int(floor($die_height / $row_pitch))}]
-set margin [expr {($die_height - ($rows - 1) * $row_pitch) / 2.0}]
+set rows    [expr {int(floor($die_height / $row_pitch))}]
+set margin  [expr {($die_height - ($rows - 1) * $row_pitch) / 2.0}]
+set columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
+set x_first [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set points [dict create VDD {} VSS {}]
 set bumps  [dict create VDD 0 VSS 0]
 for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$margin + $row * $row_pitch}]
-    set pair_count [llength [dict get $straps VDD]]
-    for {set pair 0} {$pair < $pair_count} {incr pair} {
-        set net [expr {($pair + $row) % 2 ? "VSS" : "VDD"}]
-        set centres [dict get $straps $net]
-        if {$pair >= [llength $centres]} continue
-        set x [expr {[lindex $centres $pair] / double($dbu)}]
-        foreach offset {-6.0 -2.0 2.0 6.0} {
-            dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    for {set column 0} {$column < $columns} {incr column} {
+        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$x_first + $column * $bump_pitch}]
+        set landed 0
+        foreach strap [dict get $straps $net] {
+            lassign $strap low high
+            if {$low < ($x - $pad_size / 2.0) * $dbu || $high > ($x + $pad_size / 2.0) * $dbu} continue
+            foreach offset {-6.0 -2.0 2.0 6.0} {
+                dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($low + $high) / 2.0 / $dbu}] [expr {$y + $offset}]]
+            }
+            incr landed
+        }
+        if {$landed == 0} {
+            error "bumps: the $net bump at ($x, $y) um lands on no strap"
         }
         dict incr bumps $net
     }

@@ -5,9 +5,14 @@ include  = ["signoff/tuba_sfg.limits.toml", "signoff/tuba_sfg.bumps.toml"]
 design   = "designs/tuba_sfg.json"
 patience = 4
 
+# A stage's database can stand in for the final one, for the layout checks
+# that run before routing: signoff run ... -D stage=2_floorplan
+[vars]
+stage = "final"
+
 [files]
 synth = "build/tuba_sfg/synth.v"
-odb   = "build/tuba_sfg/final.odb"
+odb   = "build/tuba_sfg/$stage.odb"
 gds   = "build/tuba_sfg/final.gds"
 
 [[macro]]

@@ -62,6 +62,42 @@ for {set index 0} {$index < 4} {incr index} {
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
+# The rows south and north of each interpolator are cut along its width,
+# and the sliver of rows west of the generator, which no strap reaches.
+proc cut_rows {x_min x_max y_min y_max} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y_max || [$box yMax] <= $y_min} continue
+        if {[$box xMin] >= $x_max || [$box xMax] <= $x_min} continue
+        set site   [$row getSite]
+        set pitch  [$row getSpacing]
+        set orient [$row getOrient]
+        set name   [$row getName]
+        lassign [$row getOrigin] x y
+        set count  [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west [expr {($x_min - $x) / $pitch}]
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL [expr {min($west, $count)}] $pitch
+        }
+        set east [expr {($x_max - $x + $pitch - 1) / $pitch}]
+        if {$east < $count} {
+            odb::dbRow_create $block ${name}_east $site [expr {$x + $east * $pitch}] $y $orient HORIZONTAL \
+                [expr {$count - $east}] $pitch
+        }
+    }
+}
+
+set box [[$block findInst u_gen] getBBox]
+set margin [expr {round(2.0 * $dbu)}]
+cut_rows 0 [$box xMin] [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]
+for {set index 0} {$index < 4} {incr index} {
+    set box [[$block findInst u_interp$index] getBBox]
+    cut_rows [$box xMin] [$box xMax] 0 [$box yMin]
+    cut_rows [$box xMin] [$box xMax] [$box yMax] [expr {round($core_height * $dbu)}]
+}
+
 lassign $macro_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
@@ -154,6 +190,8 @@ foreach inst [$block getInsts] {
 set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set repeaters {}
 set hops      {}
+set lanes     {}
+set lane_of   {}
 dict for {name net} $bus_nets {
     if {[llength [$net getBTerms]] > 0} continue
     set driver ""
@@ -166,6 +204,9 @@ dict for {name net} $bus_nets {
         }
     }
     if {$driver eq "" || [llength $sinks] == 0} continue
+    # A lane is named after the net, so the westbound status links of all
+    # stations share lanes bit by bit.
+    regsub {^g_lane\\?\[\d+\\?\]\.} $name {} lane
     set start     [channel_of [$driver getInst]]
     set positions [lmap sink $sinks {lindex $sink 0}]
     if {[tcl::mathfunc::max {*}$positions] > $start} {
@@ -193,6 +234,8 @@ dict for {name net} $bus_nets {
             $load connect $next
         }
         dict lappend repeaters $position $buffer
+        dict set lane_of [$next getName] $lane
+        dict set lanes $lane [expr {$step > 0 ? 0 : 1}]
         lappend hops $next
         set current $next
     }
@@ -205,49 +248,48 @@ foreach net $hops {
 }
 puts "floorplan: [dict size $bus_nets] station nets, repeaters by channel [dict map {key value} $repeaters {llength $value}]"
 
-# Stations fill the east of their channel row by row from the top of the
-# bank row, beside the interpolator's west pins. Repeaters are spread over the
-# channel's whole height in its west part, one row apart or more, because a
-# hop crosses the next interpolator on M6, the only level layer open over it,
-# at its repeater's height. Packed above the bank row with the stations, the
-# hops overflowed M6 there and the router took them round the interpolators
-# on M2 and M3, 460 um for a 254 um hop. The via stacks that join the M8
-# straps to the interpolators' M5 pins close M6 under each strap, so rows
-# under a strap stay empty. Every cell is fixed for the placer.
-set strap_offset  4.0
-set strap_pitch   16.0
-set strap_width   1.6
-set strap_spacing 1.6
-set station_share 0.7
 
-proc under_strap {y_min y_max} {
-    global strap_offset strap_pitch strap_width strap_spacing row_height
-    set margin 0.2
-    set first [expr {$row_height + $strap_offset - $strap_width / 2.0}]
-    set k [expr {floor(($y_min - $first) / $strap_pitch)}]
-    foreach index [list [expr {$k - 1}] $k [expr {$k + 1}]] {
-        set bottom [expr {$first + $index * $strap_pitch}]
-        foreach strap [list $bottom [expr {$bottom + $strap_width + $strap_spacing}]] {
-            if {$y_max > $strap - $margin && $y_min < $strap + $strap_width + $margin} {
-                return 1
-            }
-        }
+# ------------------------------------------------------------------------------
+# Bus band
+# ------------------------------------------------------------------------------
+# Over the interpolators the buses may use M6 only inside the band, which
+# holds no power strap on M6 and no via stack through it. The band spans
+# 184 rows (49.7 um) over the interpolators' west input pins. Global routing
+# offers 3 M6 tracks in each 0.57 um cell over an interpolator, so the 214
+# lanes and the clock trunk need about 45 um. The trunk takes the top rows.
+set band_bottom [expr {$row_height + 333 * $row_height}]
+set band_top    [expr {$band_bottom + 184 * $row_height}]
+set trunk_rows  4
+
+# Repeaters stand in columns in the west part of their channel, each in the
+# row of its lane, so that a hop runs straight along one M6 track from one
+# channel to the next. The stations fill the east part, each cell as near
+# the row of the hop that feeds it as there is room.
+proc band_rows {y_min y_max x_min x_max} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < round($y_min * $dbu) || [$box yMax] > round($y_max * $dbu)} continue
+        if {[$box xMax] <= round($x_min * $dbu) || [$box xMin] >= round($x_max * $dbu)} continue
+        lappend rows [list [$box yMin] $row]
     }
-    return 0
+    return [lsort -integer -decreasing -index 0 $rows]
 }
 
-# Places an instance at the first free site of a row, and returns 1 if it fits.
-proc place_in_row {inst entry left right taken_name cursor_name} {
-    upvar $taken_name taken $cursor_name cursor
-    set site [expr {round($::site_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    lassign $entry y row
+# Places an instance in a row at the first free site at or east of x and
+# short of limit, and returns 1 if it fits. Cells already placed in the
+# channel, such as taps, are kept clear of.
+proc place_free {inst row x limit} {
+    global taken
+    set block  [ord::get_db_block]
+    set site   [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
     set origin [[$row getBBox] xMin]
-    set limit  [expr {min($right, [[$row getBBox] xMax])}]
-    set x [expr {$origin + ((max($left, $origin) - $origin + $site - 1) / $site) * $site}]
-    if {[dict exists $cursor $y]} {
-        set x [dict get $cursor $y]
-    }
-    set width [[$inst getMaster] getWidth]
+    set y      [[$row getBBox] yMin]
+    set width  [[$inst getMaster] getWidth]
+    set limit  [expr {min($limit, [[$row getBBox] xMax])}]
+    set x [expr {$origin + ((max($x, $origin) - $origin + $site - 1) / $site) * $site}]
     while {$x + $width <= $limit} {
         set clash ""
         foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
@@ -259,7 +301,7 @@ proc place_in_row {inst entry left right taken_name cursor_name} {
             $inst setOrient [$row getOrient]
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
-            dict set cursor $y [expr {$x + $width}]
+            dict lappend taken $y [list $x [expr {$x + $width}]]
             return 1
         }
         set x [expr {$origin + (($clash - $origin + $site - 1) / $site) * $site}]
@@ -267,115 +309,266 @@ proc place_in_row {inst entry left right taken_name cursor_name} {
     return 0
 }
 
-# With spread set, the instances are dealt over the rows evenly; otherwise
-# each goes to the lowest row with room.
-proc fill_channel {insts x_min x_max y_min y_max spread} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set left  [expr {round($x_min * $dbu)}]
-    set right [expr {round($x_max * $dbu)}]
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] < $y_min * $dbu || [$box yMax] > $y_max * $dbu} continue
-        if {[$box xMax] <= $left || [$box xMin] >= $right} continue
-        if {[under_strap [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]} continue
-        lappend rows [list [$box yMin] $row]
-    }
-    set rows [lsort -integer -index 0 $rows]
-    set taken {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] <= $left || [$box xMin] >= $right} continue
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set cursor {}
-    set count [llength $insts]
-    set index 0
-    foreach inst $insts {
-        set first [expr {$spread ? int($index * [llength $rows] / double($count)) : 0}]
-        set placed 0
-        for {set row $first} {$row < [llength $rows] && !$placed} {incr row} {
-            set placed [place_in_row $inst [lindex $rows $row] $left $right taken cursor]
-        }
-        if {!$placed} {
-            error "floorplan: [expr {$count - $index}] cells do not fit the channel at $x_min um"
-        }
-        incr index
-    }
+proc row_distance {centre a b} {
+    return [expr {abs([lindex $a 0] - $centre) - abs([lindex $b 0] - $centre)}]
 }
 
-set band_bottom [expr {$interp_y + 86.0}]
-set band_top    [expr {$interp_y + 149.0}]
+set lane_order [lsort -dictionary [dict keys [dict filter $lanes value 0]]]
+lappend lane_order {*}[lsort -dictionary [dict keys [dict filter $lanes value 1]]]
+set lane_index {}
+foreach lane $lane_order {
+    dict set lane_index $lane [dict size $lane_index]
+}
+set lane_rows [expr {round(($band_top - $band_bottom) / $row_height) - $trunk_rows}]
+set columns   [expr {int(ceil([llength $lane_order] / double($lane_rows)))}]
+set column_pitch [expr {[$repeater getWidth] / double($dbu) + 2 * $site_width}]
+puts "floorplan: [llength $lane_order] lanes in $lane_rows band rows, $columns repeater columns"
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
 for {set index 0} {$index < 4} {incr index} {
+    lassign [lindex $channels $index] west east
+    set split [expr {$west + $columns * $column_pitch + $site_width}]
+    set band  [band_rows $band_bottom $band_top $west $east]
+    set all   [band_rows [expr {$interp_y + 1.0}] [expr {$interp_y + 149.0}] $west $east]
+
+    # Repeaters by lane
+    set count 0
+    if {[dict exists $repeaters $index]} {
+        foreach buffer [dict get $repeaters $index] {
+            set hop  [[[$buffer findITerm Y] getNet] getName]
+            set lane [dict get $lane_index [dict get $lane_of $hop]]
+            set row  [lindex $band [expr {$trunk_rows + $lane / $columns}] 1]
+            set x    [expr {round(($west + ($lane % $columns) * $column_pitch) * $dbu)}]
+            if {![place_free $buffer $row $x [expr {round($split * $dbu)}]]} {
+                error "floorplan: [$buffer getName] does not fit its row in channel $index"
+            }
+            incr count
+        }
+    }
+
+    # Station cells near the rows of their hops
     set stations {}
     foreach inst [$block getInsts] {
-        if {[station_of $inst] == $index} {
-            lappend stations [list [$inst getName] $inst]
+        if {[station_of $inst] != $index} continue
+        set target [expr {[llength $band] / 2}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $lane_of [$net getName]]} {
+                set lane [dict get $lane_index [dict get $lane_of [$net getName]]]
+                set target [expr {$trunk_rows + $lane / $columns}]
+                break
+            }
+        }
+        lappend stations [list $target [$inst getName] $inst]
+    }
+    set stations [lsort -integer -index 0 [lsort -index 1 $stations]]
+    foreach entry $stations {
+        lassign $entry target name inst
+        set target_y [lindex $band [expr {min($target, [llength $band] - 1)}] 0]
+        set placed 0
+        foreach candidate [lsort -command [list row_distance $target_y] $all] {
+            if {[place_free $inst [lindex $candidate 1] [expr {round($split * $dbu)}] [expr {round($east * $dbu)}]]} {
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "floorplan: station $index does not fit channel $index"
         }
     }
-    set stations [lmap member [lsort -index 0 $stations] {lindex $member 1}]
-    set buffers {}
-    if {[dict exists $repeaters $index]} {
-        set buffers [lsort -command {apply {{a b} {
-            expr {[scan [$a getName] bus_repeater_%d] - [scan [$b getName] bus_repeater_%d]}
-        }}} [dict get $repeaters $index]]
-    }
-    lassign [lindex $channels $index] west east
-    set split [expr {$east - ($east - $west) * $station_share}]
-    fill_channel $stations $split $east $band_bottom $band_top 0
-    fill_channel $buffers $west $split [expr {$interp_y + 1.0}] $band_top 1
-    puts "floorplan: channel $index holds [llength $stations] station cells and [llength $buffers] repeaters"
+    puts "floorplan: channel $index holds [llength $stations] station cells and $count repeaters"
 }
-
-# ------------------------------------------------------------------------------
-# Pins
-# ------------------------------------------------------------------------------
-# West pins sit beside the channel under the generator. Each coefficient
-# stream leaves the north edge above its interpolator.
-set sides [ports_by_side]
-set_io_pin_constraint -region "left:[expr {$row_height}]-[expr {$gen_y - 1.0}]" -pin_names [dict get $sides left]
-for {set index 0} {$index < 4} {incr index} {
-    set x [expr {$interp_x + $index * $interp_pitch}]
-    set names [lsearch -all -inline -glob [dict get $sides top] coef${index}_*]
-    set_io_pin_constraint -region "top:[expr {$x + 20}]-[expr {$x + 224}]" -pin_names $names
-}
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
-
-global_placement -skip_io -density $place_density
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
-# Top cells: rails on M1 and M2 and upright M5 straps. M8 and M9 straps run
-# over the whole strip and land on the interpolators' M5 pins and the
-# generator's M6 pins through via stacks.
+# Top cells have rails on M1 and M2 and upright M5 straps. Above them every
+# layer from M6 carries straps over the whole strip: M6 (level) lands on the
+# interpolators' M5 pins and the top's M5 straps, M7 (upright) on the M6
+# straps and the generator's M6 pins, and M8 and M9 form the mesh that the
+# bumps feed. M6 has no strap inside the bus band, so no via stack passes
+# through it there. M8 runs across the band, joined only to M7.
+#
+# The deck limits M6 to 640 nm across and M7 to 640 nm wide, and bars an
+# even multiple of 32 nm, so both take 0.544 um (17 x 32 nm). M8 and M9 may
+# be 2 um wide at most. The technology LEF gives V6 a cut spacing of 34 nm
+# where the deck wants 45 nm, so V6 arrays get a cut pitch of 78 nm. The
+# other cut layers' LEF spacings (V5 34, V7 46, V8 57 nm) meet the deck;
+# M8 to M9 keeps its pitch of 114 nm.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set strap_pitch 5.6
+set mesh_width  1.8
+set mesh_space  1.0
+set fine_width  0.544
+set fine_space  0.072
+
+# The supply analysis feeds a partition's current in at the middle of each
+# of its pin shapes: the interpolators' M5 pins at one height across their
+# width, the generator's M6 pins at one place along their length. An M5
+# pin is 0.12 um wide, so every micron between that point and a via adds
+# about 10 mV of drop. So a VSS and VDD pair of M6 straps lies tight against
+# the interpolators' pin middle, and a pair of M7 straps against the
+# generator's, and the other straps of those layers repeat from them.
+proc pin_middle {master_name axis} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach mpin [[$master findMTerm VSS] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {$axis eq "y" && [$box getDY] > [$box getDX]} {
+                return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+            if {$axis eq "x" && [$box getDX] > 100 * [$box getDY]} {
+                return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    error "floorplan: $master_name has no VSS pin along $axis"
+}
+set pin_row    [expr {$interp_y + [pin_middle tuba_interp y]}]
+set pin_column [expr {$gen_x + [pin_middle tuba_gen x]}]
+set m6_first   [expr {$pin_row - $fine_space / 2.0 - $fine_width / 2.0}]
+set m6_first   [expr {$m6_first - $strap_pitch * floor(($m6_first - $gen_y - 1.0) / $strap_pitch)}]
+set m7_first   [expr {$pin_column - $fine_space / 2.0 - $fine_width / 2.0}]
+set m7_first   [expr {$m7_first - 5.4 * floor(($m7_first - 2.0) / 5.4)}]
+
+# The top's M5 straps stand 1.35 um apart, because in the channels they
+# carry the repeaters' current along the band to the M6 straps beyond it.
+# M6 pairs below and above the band, and one pair at the top of the
+# generator's south channel, which leaves the west pins below it room on M6.
+set half_pair   [expr {$fine_space / 2.0 + $fine_width}]
+set below_band  [expr {int(floor(($band_bottom - 0.5 - $half_pair - $m6_first) / $strap_pitch)) + 1}]
+set above_first [expr {$m6_first + $strap_pitch * ceil(($band_top + 0.5 + $half_pair - $m6_first) / $strap_pitch)}]
+set channel_pair_offset [expr {$gen_y - 1.6 - $row_height}]
+
+# M8 pairs straddle the M6 pairs, with the M8 spacing of 1 um between them.
+set m8_first [expr {$m6_first + $fine_width / 2.0 + $fine_space / 2.0 - $mesh_space / 2.0 - $mesh_width / 2.0}]
+set m8_first [expr {$m8_first - $strap_pitch * floor(($m8_first - 2.0) / $strap_pitch)}]
+puts [format "floorplan: partition pins meet the grid at y %.3f um (M6) and x %.3f um (M7)" $pin_row $pin_column]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.0 -offset 8.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $fine_width -spacing 0.2 -pitch $strap_pitch \
+    -offset $channel_pair_offset -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width $fine_width -spacing $fine_space -pitch $strap_pitch \
+    -offset [expr {$m6_first - $row_height}] -starts_with GROUND -number_of_straps $below_band
+add_pdn_stripe -grid core -layer M6 -width $fine_width -spacing $fine_space -pitch $strap_pitch \
+    -offset [expr {$above_first - $row_height}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width $fine_width -spacing $fine_space -pitch 5.4 -offset $m7_first \
+    -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $strap_pitch \
+    -offset [expr {$m8_first - $row_height}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_space -pitch $strap_pitch -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name interpolators -voltage_domains CORE -macro -cells tuba_interp \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid interpolators -layers {M5 M8}
+add_pdn_connect -grid interpolators -layers {M5 M6}
 
+# The generator's halo reaches the west edge, so that no strap is left in the
+# sliver beside it, where no M7 strap can reach.
 define_pdn_grid -name generator -voltage_domains CORE -macro -cells tuba_gen \
-    -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid generator -layers {M6 M8}
+    -halo [list $gen_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid generator -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
+
+# ------------------------------------------------------------------------------
+# Routing keep-outs
+# ------------------------------------------------------------------------------
+# A hop may cross an interpolator only on M6 inside the band. Over each
+# interpolator M6 is closed outside the band, up to the die's edges, and
+# the rows beside it on the south and north close M2 to M5 and M2 to M4;
+# the north rows keep M5 for the coefficient pins. Those rows are cut away
+# before the taps go in, so that no cell needs a pin there.
+proc keep_out {layers x_min y_min x_max y_max} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach layer $layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+            [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+    }
+}
+
+set die_top $core_height
+for {set index 0} {$index < 4} {incr index} {
+    set box [[$block findInst u_interp$index] getBBox]
+    set x_min  [expr {[$box xMin] / double($dbu)}]
+    set x_max  [expr {[$box xMax] / double($dbu)}]
+    set y_min  [expr {[$box yMin] / double($dbu)}]
+    set y_max  [expr {[$box yMax] / double($dbu)}]
+    keep_out M6 $x_min 0.0 $x_max $band_bottom
+    keep_out M6 $x_min $band_top $x_max $die_top
+    keep_out {M2 M3 M4 M5} $x_min 0.0 $x_max $y_min
+    keep_out {M2 M3 M4} $x_min $y_max $x_max $die_top
+}
+puts [format "floorplan: bus band from %.2f to %.2f um, trunk tracks above %.2f um" $band_bottom $band_top \
+    [expr {$band_top - $trunk_rows * $row_height}]]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The west pins stand in the generator's south channel below its M6 pair.
+# They alternate between M4 and M6, each layer's pins two tracks apart, so
+# that every pin has a free track beside it on its own layer and no via of
+# one lands beside a via of the next. One track apart, the router could not
+# reach them without shorts.
+proc west_slots {layer low high} {
+    set grid   [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set slots  {}
+    foreach y [$grid getGridY] {
+        if {$y >= round($low * $dbu) && $y <= round($high * $dbu)} {
+            lappend slots [list $y $layer]
+        }
+    }
+    return [lmap {slot skip} $slots {set slot}]
+}
+
+set sides [ports_by_side]
+set west_pins [lsort -dictionary [dict get $sides left]]
+set pair_bottom [expr {$row_height + $channel_pair_offset - $fine_width / 2.0}]
+set slots [lsort -integer -index 0 [concat \
+    [west_slots M4 0.4 [expr {$gen_y - 0.3}]] \
+    [west_slots M6 0.4 [expr {$pair_bottom - 0.3}]]]]
+if {[llength $slots] < [llength $west_pins]} {
+    error "floorplan: [llength $west_pins] west pins for [llength $slots] slots"
+}
+# Spread the pins over the slots evenly, from the south.
+set step [expr {double([llength $slots]) / [llength $west_pins]}]
+set index 0
+foreach name $west_pins {
+    lassign [lindex $slots [expr {int($index * $step)}]] y layer
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    place_pin -pin_name $name -layer $layer -location [list 0.0 [expr {$y / double($dbu)}]] \
+        -pin_size [list 0.2 $width] -force_to_die_boundary
+    incr index
+}
+
+for {set index 0} {$index < 4} {incr index} {
+    set x [expr {$interp_x + $index * $interp_pitch}]
+    set names [lsearch -all -inline -glob [dict get $sides top] coef${index}_*]
+    set_io_pin_constraint -region "top:[expr {$x + 20}]-[expr {$x + 224}]" -pin_names $names
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+
+global_placement -skip_io -density $place_density
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_floorplan
