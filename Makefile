@@ -52,7 +52,7 @@ scan-shift:
 
 # These need the final databases, netlists and parasitics of every level. Each
 # log goes to build/scripts, and its verdict and table are printed.
-.PHONY: vt-share flat-timing bus-plan
+.PHONY: vt-share flat-timing bus-plan bus-plan-bad
 
 vt-share:
 	@mkdir -p build/scripts
@@ -74,6 +74,15 @@ bus-plan:
 	@mkdir -p build/scripts
 	@openroad -no_init -threads 2 -exit scripts/bus_plan.tcl > build/scripts/bus_plan.log 2>&1; \
 	    status=$$?; sed -n '/^bus_plan /,$$p' build/scripts/bus_plan.log; exit $$status
+
+# The check must fail on a placed top with a repeater and a station register
+# moved out of place.
+bus-plan-bad:
+	@mkdir -p build/scripts
+	@if openroad -no_init -threads 2 -exit tests/cases/bus_plan_moved_repeater.tcl \
+	        > build/scripts/bus_plan_bad.log 2>&1; then \
+	    echo "bus-plan-bad: the check passed a broken placement"; exit 1; fi
+	@sed -n '/^bus_plan /,/^    bus /p' build/scripts/bus_plan_bad.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

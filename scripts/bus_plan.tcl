@@ -5,8 +5,16 @@
 set database [expr {[info exists ::env(BUS_DB)] ? $::env(BUS_DB) : "build/tuba_sfg/final.odb"}]
 set problems {}
 
-# Bits and direction of each bus, from the specification's bus table
-set buses {tw {141 east} dr {33 east} icfg {36 east} ist {4 west}}
+# Bits and direction of each bus, from the specification's bus table. The
+# status bits pass west one station a cycle, so station k holds one status
+# register for itself and each station east of it.
+set buses {tw {141 east} dr {33 east} icfg {36 east} rst {1 east} ist {4 west}}
+
+# Bus band over the interpolators and the longest route of a hop against
+# the span of its pins
+set band        {90.18 139.86}
+set hop_detour  1.1
+set hop_slack   10.0
 
 proc fail {message} {
     puts "bus_plan FAIL: $message"
@@ -83,7 +91,10 @@ proc station_register {inst} {
     if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_station\.([a-z]+)} [$inst getName] -> k field]} {
         return ""
     }
-    set bus [expr {$field in {tw dr icfg} ? $field : ($field eq "underrun" ? "ist" : "other")}]
+    if {$field ni {tw dr icfg status inst}} {
+        return [list $k other]
+    }
+    set bus [dict get {tw tw dr dr icfg icfg status ist inst rst} $field]
     return [list $k $bus]
 }
 
@@ -182,9 +193,12 @@ foreach inst [$block getInsts] {
     set bus [repeater_bus $inst]
     set channel [channel_of $inst]
     dict incr repeaters "$bus $channel"
+    lassign [$inst getLocation] x y
     if {$channel < 0} {
-        lassign [$inst getLocation] x y
         lappend problems [format "%s (%s) is at x %.1f um, in no channel" [$inst getName] $bus [expr {$x * $scale}]]
+    }
+    if {$y * $scale < [lindex $band 0] || $y * $scale > [lindex $band 1]} {
+        lappend problems [format "%s (%s) is at y %.1f um, outside the band" [$inst getName] $bus [expr {$y * $scale}]]
     }
     foreach pin {A Y} {
         dict set bus_nets [[[$inst findITerm $pin] getNet] getName] $bus
@@ -224,70 +238,102 @@ foreach port [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Wire layers
+# Hops net by net
 # ------------------------------------------------------------------------------
-# The part of a segment over an interpolator counts there, the rest elsewhere.
+# Each hop is read from its wires, or from its global-route guides on a
+# database that is not routed yet. A hop may pass over an interpolator on
+# M6 inside the band or on M7, and may use M1 to M5 only in the channels and
+# the top logic region. Its route may be at most hop_detour times the span
+# of its pins, plus hop_slack.
 proc add_length {bus region layer length} {
     set key [list $bus $region $layer]
     dict set ::lengths {*}$key [expr {[dict exists $::lengths {*}$key] ? [dict get $::lengths {*}$key] + $length : $length}]
 }
 
-set lengths  {}
-set unrouted 0
-set paths    [odb::dbWirePathItr]
-set path     [odb::dbWirePath]
-set shape    [odb::dbWirePathShape]
-dict for {name bus} $bus_nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-        incr unrouted
-        continue
-    }
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $shape]} {
-            set segment [$shape cget -shape]
-            if {[$segment isVia]} continue
-            set layer [[$segment getTechLayer] getName]
-            set along [expr {[$segment getDX] >= [$segment getDY]}]
-            set rest  [expr {max([$segment getDX], [$segment getDY])}]
-            dict for {k outline} $interpolators {
-                lassign $outline x0 y0 x1 y1
-                set dx [expr {min($x1, [$segment xMax]) - max($x0, [$segment xMin])}]
-                set dy [expr {min($y1, [$segment yMax]) - max($y0, [$segment yMin])}]
-                if {$dx > 0 && $dy > 0} {
-                    set over [expr {$along ? $dx : $dy}]
-                    add_length $bus $k $layer [expr {$over * $scale}]
-                    set rest [expr {$rest - $over}]
-                }
+proc hop_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set segment [$shape cget -shape]
+                if {[$segment isVia]} continue
+                lappend shapes [list [[$segment getTechLayer] getName] [$segment xMin] [$segment yMin] [$segment xMax] [$segment yMax]]
             }
-            add_length $bus elsewhere $layer [expr {$rest * $scale}]
         }
+        return [list wire $shapes]
+    }
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend shapes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list [expr {[llength $shapes] ? "guide" : "none"}] $shapes]
+}
+
+set west_limit [lindex [lindex $channels 0] 0]
+set lengths  {}
+set sources  {}
+set worst    {0 ""}
+foreach name [lsort -dictionary [dict keys $bus_nets]] {
+    set bus [dict get $bus_nets $name]
+    set net [$block findNet $name]
+    lassign [hop_shapes $net] source shapes
+    dict incr sources $source
+    if {$source eq "none"} continue
+    set routed 0.0
+    set over_bad {}
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set along [expr {max($x1 - $x0, $y1 - $y0)}]
+        set routed [expr {$routed + $along * $scale}]
+        set rest $along
+        dict for {k outline} $interpolators {
+            lassign $outline ix0 iy0 ix1 iy1
+            set dx [expr {min($ix1, $x1) - max($ix0, $x0)}]
+            if {$dx * $scale <= 1.0} continue
+            set over_y [expr {min($iy1, $y1) - max($iy0, $y0)}]
+            set over [expr {$x1 - $x0 >= $y1 - $y0 ? $dx : max($over_y, 0)}]
+            if {$over_y > 0} {
+                add_length $bus $k $layer [expr {$over * $scale}]
+                set rest [expr {$rest - $over}]
+            }
+            set in_band [expr {$y0 * $scale >= [lindex $band 0] - 0.5 && $y1 * $scale <= [lindex $band 1] + 0.5}]
+            if {$layer in {M1 M2 M3 M4 M5} || ($layer eq "M6" && !$in_band)} {
+                dict set over_bad "$layer u_interp$k" 1
+            }
+        }
+        add_length $bus elsewhere $layer [expr {$rest * $scale}]
+    }
+    foreach item [dict keys $over_bad] {
+        lappend problems "$name ($bus) runs on $item outside the band"
+    }
+
+    # Span of the pins
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) * $scale}]
+    if {$routed > $hop_detour * $span + $hop_slack} {
+        lappend problems [format "%s (%s) runs %.0f um for a span of %.0f um" $name $bus $routed $span]
+    }
+    if {$routed - $span > [lindex $worst 0]} {
+        set worst [list [expr {$routed - $span}] [format "%s %.0f um for %.0f um" $name $routed $span]]
     }
 }
 
-# Layer rule over the interpolators, except on a stage before routing
-set routed_stage [expr {![regexp {^[234]_} [file tail $database]]}]
-if {$unrouted == [dict size $bus_nets]} {
-    set layer_note "not routed"
-    if {$routed_stage} {
-        lappend problems "no bus net of $database is routed"
-    }
-} else {
-    set layer_note "routed"
-    if {$unrouted > 0} {
-        lappend problems "$unrouted bus nets have no wire"
-    }
-    dict for {bus regions} $lengths {
-        dict for {region layers} $regions {
-            if {$region eq "elsewhere"} continue
-            dict for {layer length} $layers {
-                if {$layer ni {M6 M7}} {
-                    lappend problems [format "%s runs %.1f um on %s over u_interp%s" $bus $length $layer $region]
-                }
-            }
-        }
-    }
+# A placed database before global routing has neither wires nor guides.
+set layer_note [join [lmap {key value} $sources {format "%d by %s" $value $key}] ", "]
+set placed_stage [regexp {^[234]_} [file tail $database]]
+if {[dict exists $sources none] && !($placed_stage && [dict size $sources] == 1)} {
+    lappend problems "[dict get $sources none] bus nets have neither wires nor guides"
 }
 
 # Length by layer in one region, or in all of them
@@ -321,7 +367,7 @@ dict for {bus plan} $buses {
             set planned_registers $bits
             set planned_repeaters [expr {$k < $count - 1 ? $bits : 0}]
         } else {
-            set planned_registers 1
+            set planned_registers [expr {$count - $k}]
             set planned_repeaters [expr {$k > 0 ? $count - $k : 0}]
         }
         if {$registers != $planned_registers} {
@@ -344,8 +390,9 @@ dict for {key number} $repeaters {
 # Verdict and table
 set found_stations [llength [lsort -unique [lmap key [dict keys $stations] {lindex $key 1}]]]
 set result [expr {[llength $problems] ? "FAIL" : "PASS"}]
-puts [format "bus_plan %s: %d stations for %d interpolators, %d repeaters, %d feedthroughs, wire layers %s (%s)" $result $found_stations $count \
+puts [format "bus_plan %s: %d stations for %d interpolators, %d repeaters, %d feedthroughs, hops read %s (%s)" $result $found_stations $count \
     [tcl::mathop::+ {*}[dict values $repeaters]] $feedthroughs $layer_note $database]
+puts "    longest detour: [lindex $worst 1]"
 foreach problem [lrange $problems 0 19] {
     puts "    $problem"
 }
