@@ -316,8 +316,17 @@ above the south edge.
 The generator sits at the west end because it routes on M6, so no horizontal
 top route can cross it. The channel on its south edge carries the scenario
 and reply streams, clock, reset and scan from the west edge to the top logic
-region. Its horizontal layers M4 and M6 offer about 300 tracks for these 127
-signals.
+region. The 127 west pins stand in that channel between 0.4 and 8.3 um. They
+alternate between M4 and M6, and the pins of one layer are two tracks apart
+(0.096 um on M4, 0.128 um on M6), so every pin has a free track beside it. The
+M6 pins stay below the channel's own supply pair at 6.8 to 8.1 um. The
+coefficient pins are on M5 only, above their interpolator.
+
+The rows south and north of each interpolator are cut along its width, and
+so are the rows in the 1.7 um sliver west of the generator. No cell stands
+there, and the top's routing is closed there on M2 to M4 (and on M5 in the
+south), so that the bus hops cannot pass the interpolators outside the bus
+band (section 6).
 
 The outline of each level at RTL freeze is listed below. Each is derived
 from the cell and macro area measured on the synthesized netlist at the
@@ -369,21 +378,64 @@ The generator contains five fakeram_256x128 and one fakeram7_256x32
 (8.36 x 42.0 um), 7,374 um2 of macros in all. Its macros are placed by the
 generator's floorplan script.
 
-5.3 Layers
-----------
+5.3 Layers and power grid
+-------------------------
 
 Each level routes on the layers listed below. The partitions stop below the
 layers that the top uses over them.
 
 .. table:: Routing layers
 
-   ===========  ==============  ========================================
+   ===========  ==============  ==============================================
    Level        Signal layers   Notes
-   ===========  ==============  ========================================
-   tuba_interp  M1 to M5        M6 and M7 above it belong to the top
-   tuba_gen     M1 to M6        M7 above it belongs to the top
+   ===========  ==============  ==============================================
+   tuba_interp  M1 to M5        M6 over it carries the top's bus band only
+   tuba_gen     M1 to M6        M7 above it carries the top's supply straps
    tuba_sfg     M1 to M7        M8 and M9 carry power only
-   ===========  ==============  ========================================
+   ===========  ==============  ==============================================
+
+The top's grid is a mesh from M1 to M9 over the whole strip. Its straps are
+listed below. A pair is one VDD and one VSS strap.
+
+.. table:: Supply straps of the top
+
+   =====  ==========  ==========  ===========  ==============================================
+   Layer  Direction   Width (um)  Pair pitch   Lands on
+   =====  ==========  ==========  ===========  ==============================================
+   M1/M2  level       0.018       0.54         cell rails (every row)
+   M5     upright     0.12        1.35 um      rails, in the channels and the top logic region
+   M6     level       0.544       5.6 um       M5 straps and the interpolators' M5 pins
+   M7     upright     0.544       5.4 um       M6 straps and the generator's M6 pins
+   M8     level       1.8         5.6 um       M7 straps
+   M9     upright     1.8         5.6 um       M8 straps; the bumps
+   =====  ==========  ==========  ===========  ==============================================
+
+The straps keep to these rules:
+
+- M6 is never wider than 640 nm across its length and M7 never wider than
+  640 nm, and neither is an even multiple of 32 nm. Both are 0.544 um.
+  M8 and M9 are at most 2 um wide and 1 um apart.
+- V6 arrays have a cut pitch of 78 nm. The technology LEF allows V6 cuts
+  34 nm apart, and the kit's DRC deck wants 45 nm. V5 (34 nm), V7 (46 nm)
+  and V8 (57 nm, cut pitch 114 nm) keep the LEF's spacing, which the deck
+  accepts.
+- No M6 strap and no via from M5 to M7 lies inside the bus band. M8 crosses
+  the band and joins only the M7 straps there.
+- The interpolators' pins are joined at the crossings of their M5 pins with
+  the M6 straps, and the generator's at the crossings of its M6 pins with
+  the M7 straps. The static IR analysis feeds a partition's current in at the
+  middle of each pin shape, so one M6 pair lies tight against the
+  interpolators' pin middle (83.57 um) and one M7 pair against the
+  generator's (96.23 um), and the other straps repeat from them.
+- The generator's south channel has one M6 pair of its own at its top, and
+  the generator's halo reaches the west edge, so no strap is left in the
+  sliver beside it.
+
+The bumps stand in four rows 40 um apart, 32 um apart along a row, VDD and
+VSS in turn, with each row shifted by one bump. A bump is a 16 um pad that
+lands on every M9 strap of its net beneath it. The feed points are written
+into the sign-off configuration from the floorplan by the project's bump
+script.
 
 5.4 Clock and reset distribution
 --------------------------------
@@ -420,9 +472,9 @@ ungated registers and feed paths of several gates.
 6 Bus plan
 ==========
 
-Three buses run east from the broadcast register in the top logic region over
-the interpolators on M6, with vertical drops on M7 in the channels, and a
-status bus returns west beside them. The buses are listed below.
+Three buses and the station reset run east from the top logic region, and
+the status bits run west, over the interpolators on M6 inside the bus band.
+The buses are listed below.
 
 .. table:: Buses
 
@@ -432,31 +484,87 @@ status bus returns west beside them. The buses are listed below.
    tw (tile words)        141   east    3 cycles     valid, slot, bank, addr, data
    dr (drift and window)  33    east    3 cycles     valid, row, col, newest
    icfg (element table)   36    east    not bound    valid, inst, elem, row, col
+   rst (station reset)    1     east    1 cycle      middle reset
    ist (status)           4     west    1 per hop    underrun of each instance
    =====================  ====  ======  ===========  =============================
-
-Each bit runs as one repeated wire along the strip. Each instance has one
-station in the channel west of it, which registers the eastbound buses for the
-instance and the status bits that pass west. Repeaters sit in every channel
-that a bus passes, so they are 254 um apart, the interpolator pitch. The
-eastbound buses end at the station of u_interp3 and need none in its channel,
-and the status bits are registered in every station. The buses pass over
-the interpolators on M6 only, and no partition holds a feedthrough.
 
 The broadcast register is cycle 0. Each station is loaded from it at cycle 1,
 the interpolator's input register at cycle 2, and the SRAM write and the
 lane's drift register at cycle 3. Every instance has the same number of
 registers on the path, so the latency is equal in all four by construction,
-and 3 cycles remain under the specification's bound of 6. The longest hop runs
-from the broadcast register to the station of u_interp3 across three pitches,
-about 760 um (3 x 254 = 762 um). The nearest instance therefore waits as long
-as the farthest.
+and 3 cycles remain under the specification's bound of 6. No partition holds
+a feedthrough.
 
-Neither tracks nor channel area limit the buses. At a pitch of 64 nm, M6 offers about 2,340 tracks
-across the 150 um height of an interpolator for 214 bus bits. A channel of
-10 x 150 um holds a station of about 210 registers (about 62 um2 of
-DFFHQNx1) and up to 210 repeaters (about 55 um2 of BUFx12f), under a tenth of
-its area.
+The status bits pass west one station a cycle. Station k shifts its own
+underrun bit in below the bits from station k+1, so it holds 4 - k status
+registers, and the link from station k to station k-1 carries 4 - k bits.
+
+6.1 Bus band
+------------
+
+Over every interpolator the buses use M6 between 90.18 and 139.86 um from the
+south edge, a band of 184 rows (49.7 um, 776 M6 tracks) over the
+interpolators' west input pins (95.0 to 135.9 um). No supply strap or via
+stack lies in the band on M6. Outside it, M6 is closed to signals over the
+interpolators, and the rows beside them are closed on M2 to M5, so a hop can
+cross an interpolator only in the band. Each bit has one lane, a row of the
+band, and its repeaters in every channel stand in that row, so that a hop can
+run straight along one M6 track. The lanes are listed below.
+
+.. table:: Lanes in the band
+
+   ==========  =====  ===========================================
+   Bus         Lanes  Crossing
+   ==========  =====  ===========================================
+   tw          141    u_interp0 to u_interp2
+   dr          33     u_interp0 to u_interp2
+   icfg        36     u_interp0 to u_interp2
+   rst         1      u_interp0 to u_interp2
+   ist         3      u_interp0 to u_interp2, 3, 2 and 1 bits
+   clock trunk        top 4 rows (1.08 um) of the band, kept free
+   ==========  =====  ===========================================
+
+The 214 lanes are dealt evenly over the other 180 rows. Global routing
+offers 3 M6 tracks in each 0.57 um cell over an interpolator at the top's
+layer adjustment of 0.25, so the band was sized at 45 um or more, and M6 takes
+no adjustment at the top.
+
+6.2 Stations and repeaters
+--------------------------
+
+Each instance has one station in the channel west of it. The repeaters are
+BUFx12f in two columns in the channel's west 2.2 um, each in its lane's row,
+and the station's cells fill the east part, each as near the row of its hop as
+there is room. The channels hold the cells listed below.
+
+.. table:: Channel contents
+
+   =========  ============  =========  =================================
+   Channel    Station       Repeaters  Repeated bits
+              cells
+   =========  ============  =========  =================================
+   0          442           211        tw, dr, icfg, rst
+   1          435           214        tw, dr, icfg, rst, ist (3)
+   2          432           213        tw, dr, icfg, rst, ist (2)
+   3          429           1          ist (1)
+   =========  ============  =========  =================================
+
+6.3 Hops
+--------
+
+Every hop runs from one channel to the next, so its pins span one
+interpolator pitch (248 to 256 um). The longest broadcast path runs from the
+broadcast register to the station of u_interp3 through three hops, about
+760 um in one cycle. On M6 (11.9 ohm and 0.176 fF per um in the kit's
+estimate), a straight 254 um hop has 3.0 kohm and 45 fF, about 67 ps of wire
+delay, and is expected at about 115 ps at SS with its BUFx12f. The three hops,
+the register's clock-to-output and setup come to about 500 ps of the 889 ps
+period.
+
+These delays are estimates. In run groute-10 at global route, the band still
+overflowed, and hops were routed 304 to 579 um long for their 254 um spans,
+with input slews up to 753 ps at the repeaters. Section 7.1 carries the
+budget.
 
 7 Budgets
 =========

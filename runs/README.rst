@@ -47,10 +47,12 @@ estimates.
    groute-8            tuba_sfg     groute     -1,478.8   -136,277    -32.4     108       n/a  86.9%        first routed pass
    trial               tuba_sfg     groute     -655.2     -72,421     -398.9    4         n/a  86.9%        first routed pass (not taken)
    route-8             tuba_sfg     final      -1,054.6   -96,643     -157.3    108       67   86.9%        first routed pass
+   groute-9            tuba_sfg     groute     -1,139.8   -334,835    -500.7    132,612   n/a  86.9%        bus band (30 um band)
+   groute-10           tuba_sfg     groute     -420.6     -121,589    -224.1    27,174    n/a  86.9%        bus band (49.7 um band)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
 2026-12-23-synthesis.rst (first synthesis and ELEMENTS),
 2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
-runs, and 2026-12-24-first-routed-pass.rst.
+runs, 2026-12-24-first-routed-pass.rst and 2026-12-24-bus-band.rst.
