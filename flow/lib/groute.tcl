@@ -42,6 +42,11 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+if {[info exists layer_adjustments]} {
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 # A run that leaves overflow after 15 rounds stops there and says so, and the
 # detailed router is left to clear what remains.
 global_route -congestion_iterations 15 -allow_congestion -verbose \

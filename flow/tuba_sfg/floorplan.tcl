@@ -324,6 +324,13 @@ set columns   [expr {int(ceil([llength $lane_order] / double($lane_rows)))}]
 set column_pitch [expr {[$repeater getWidth] / double($dbu) + 2 * $site_width}]
 puts "floorplan: [llength $lane_order] lanes in $lane_rows band rows, $columns repeater columns"
 
+# Lanes are dealt evenly over the band's rows, so that the hops fill its
+# height, and neighbouring lanes alternate between the columns.
+proc lane_row {lane} {
+    global trunk_rows lane_rows lane_order
+    return [expr {$trunk_rows + int($lane * $lane_rows / double([llength $lane_order]))}]
+}
+
 set taken {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
@@ -343,7 +350,7 @@ for {set index 0} {$index < 4} {incr index} {
         foreach buffer [dict get $repeaters $index] {
             set hop  [[[$buffer findITerm Y] getNet] getName]
             set lane [dict get $lane_index [dict get $lane_of $hop]]
-            set row  [lindex $band [expr {$trunk_rows + $lane / $columns}] 1]
+            set row  [lindex $band [lane_row $lane] 1]
             set x    [expr {round(($west + ($lane % $columns) * $column_pitch) * $dbu)}]
             if {![place_free $buffer $row $x [expr {round($split * $dbu)}]]} {
                 error "floorplan: [$buffer getName] does not fit its row in channel $index"
@@ -361,7 +368,7 @@ for {set index 0} {$index < 4} {incr index} {
             set net [$iterm getNet]
             if {$net ne "NULL" && [dict exists $lane_of [$net getName]]} {
                 set lane [dict get $lane_index [dict get $lane_of [$net getName]]]
-                set target [expr {$trunk_rows + $lane / $columns}]
+                set target [lane_row $lane]
                 break
             }
         }

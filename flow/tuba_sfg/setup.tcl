@@ -55,4 +55,8 @@ set max_displacement {130 90}
 # Routing
 # ------------------------------------------------------------------------------
 set route_adjustment  0.25
+# Over the interpolators M6 carries only the bus band, whose tracks the
+# hops need in full: global routing gave 3 tracks in each 0.57 um cell there
+# at the common adjustment.
+set layer_adjustments {M6 0.0}
 set hold_margin       6
