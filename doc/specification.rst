@@ -513,16 +513,16 @@ run straight along one M6 track. The lanes are listed below.
 
 .. table:: Lanes in the band
 
-   ==========  =====  ===========================================
-   Bus         Lanes  Crossing
-   ==========  =====  ===========================================
-   tw          141    u_interp0 to u_interp2
-   dr          33     u_interp0 to u_interp2
-   icfg        36     u_interp0 to u_interp2
-   rst         1      u_interp0 to u_interp2
-   ist         3      u_interp0 to u_interp2, 3, 2 and 1 bits
-   clock trunk        top 4 rows (1.08 um) of the band, kept free
-   ==========  =====  ===========================================
+   ============  =====  ===========================================
+   Bus           Lanes  Crossing
+   ============  =====  ===========================================
+   tw            141    u_interp0 to u_interp2
+   dr            33     u_interp0 to u_interp2
+   icfg          36     u_interp0 to u_interp2
+   rst           1      u_interp0 to u_interp2
+   ist           3      u_interp0 to u_interp2, 3, 2 and 1 bits
+   clock trunk   none   top 4 rows (1.08 um) of the band, kept free
+   ============  =====  ===========================================
 
 The 214 lanes are dealt evenly over the other 180 rows. Global routing
 offers 3 M6 tracks in each 0.57 um cell over an interpolator at the top's
