@@ -561,10 +561,11 @@ delay, and is expected at about 115 ps at SS with its BUFx12f. The three hops,
 the register's clock-to-output and setup come to about 500 ps of the 889 ps
 period.
 
-These delays are estimates. In run groute-10 at global route, the band still
-overflowed, and hops were routed 304 to 579 um long for their 254 um spans,
-with input slews up to 753 ps at the repeaters. Section 7.1 carries the
-budget.
+These delays are estimates. In run groute-11 at global route, every bus wire
+over the interpolators was on M6 in the band, but 193 hops were routed
+more than 10% longer than their spans, up to 447 um for 255 um, in the
+channels, with input slews up to 615 ps at the repeaters. Section 7.1
+carries the budget.
 
 7 Budgets
 =========

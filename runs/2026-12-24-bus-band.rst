@@ -72,29 +72,46 @@ the buses:
 
 .. table:: Before and after, at global route (SS setup, FF hold)
 
-   =====================  ===========  ===========  ===========
-   Figure                 groute-8     groute-9     groute-10
-   =====================  ===========  ===========  ===========
-   Band height            none         30.2 um      49.7 um
-   WNS (ps)               -1,478.8     -1,139.8     -420.6
-   TNS (ps)               -136,277     -334,835     -121,589
-   Hold (ps)              -32.4        -500.7       -224.1
-   Overflow               108          132,612      27,174
-   tw on M2/M4 over       732 um       6,879 um     196 um
+   =====================  ===========  ===========  ===========  ===========
+   Figure                 groute-8     groute-9     groute-10    groute-11
+   =====================  ===========  ===========  ===========  ===========
+   Band height            none         30.2 um      49.7 um      49.7 um
+   WNS (ps)               -1,478.8     -1,139.8     -420.6       -864.5
+   TNS (ps)               -136,277     -334,835     -121,589     -260,616
+   Hold (ps)              -32.4        -500.7       -224.1       -456.2
+   Overflow               108          132,612      27,174       1,938
+   tw on M2/M4 over       732 um       6,879 um     196 um       0 um
    the interpolators      (route-8)
-   Longest hop route      771 um       559 um       579 um
-   Worst hop input slew   2.67 ns      n/a          753 ps
+   Longest hop route      771 um       559 um       579 um       447 um
+   Worst hop input slew   2.67 ns      n/a          753 ps       615 ps
                           (route-8)
-   =====================  ===========  ===========  ===========
+   =====================  ===========  ===========  ===========  ===========
 
 The worst path of groute-10 runs from u_ingress to u_reply in the west, with
 985 ps of slew on the west tap's leaf clock net at u_ingress. The clock
 trunk and its taps are being rebuilt separately, and the trunk's rows at
 the top of the band are kept free for it.
 
-A third run (groute-11) deals the lanes evenly over the band and gives M6
-no global-route adjustment at the top. Its results were not in when this
-record was written.
+groute-11 deals the lanes evenly over the band and gives M6 no global-route
+adjustment at the top. Overflow fell to 1,938 (M6 1,362), and every bus wire
+over the interpolators is on M6 in the band (tw 34,415 um over each of
+u_interp0 to u_interp2, against 141 x 244 = 34,404 um). 193 hops still run
+more than 1.1 times their span plus 10 um, up to 447 um for 255 um, in the
+channels, where the station cells of some lanes stand far from their rows.
+The worst input slew at a repeater fell to 615 ps. Setup read -864.5 ps and
+hold -456.2 ps, again on the west paths from u_ingress to u_reply, whose
+tree already read -162.1 ps at cts (-57.5 ps in groute-10). The west clock
+is the next work, with the trunk.
+
+::
+
+    groute     wns  -864.5 ps  tns -260616.4 ps  hold -456.2 ps  cells 27647
+    M6  1016060  359221  35.35%  2 / 0 / 1362
+    bus_plan FAIL ... longest detour: bus_hop_111 447 um for 255 um
+
+On this run's placed database, signoff's grid and macros checks pass
+(lock,grid,macros with -D stage=3_place): the generator's VDD reaches the
+grid and every supply pin is connected.
 
 3 West pins
 ===========
@@ -108,5 +125,4 @@ supply pair. Their routing was not checked: no detailed route was run.
 =========
 
 No detailed route, no whole sign-off run and no signoff ir run was made on
-the new floorplan. The grid and macros checks ran on the floorplan only,
-where unplaced cells fail the connection items.
+the new floorplan, so routing, drc, lvs and ir keep their route-8 rows.

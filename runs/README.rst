@@ -49,6 +49,7 @@ estimates.
    route-8             tuba_sfg     final      -1,054.6   -96,643     -157.3    108       67   86.9%        first routed pass
    groute-9            tuba_sfg     groute     -1,139.8   -334,835    -500.7    132,612   n/a  86.9%        bus band (30 um band)
    groute-10           tuba_sfg     groute     -420.6     -121,589    -224.1    27,174    n/a  86.9%        bus band (49.7 um band)
+   groute-11           tuba_sfg     groute     -864.5     -260,616    -456.2    1,938     n/a  86.9%        bus band (lanes spread)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
