@@ -54,10 +54,14 @@ estimates.
    route-10            tuba_interp  final      -46.1      -929        +1.3      0         5    53.8%        partition closure
    route-10            tuba_interp  swaps      -22.2      -266        +1.6      0         5    53.8%        partition closure
    groute-11           tuba_interp  groute     -1.0       -1.0        -0.2      0         n/a  53.8%        partition closure
+   groute-9            tuba_sfg     groute     -1,139.8   -334,835    -500.7    132,612   n/a  86.9%        bus band (30 um band)
+   groute-10           tuba_sfg     groute     -420.6     -121,589    -224.1    27,174    n/a  86.9%        bus band (49.7 um band)
+   groute-11           tuba_sfg     groute     -864.5     -260,616    -456.2    1,938     n/a  86.9%        bus band (lanes spread)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
 2026-12-23-synthesis.rst (first synthesis and ELEMENTS),
 2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
-runs, 2026-12-24-first-routed-pass.rst and 2026-12-24-partition-closure.rst.
+runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst
+and 2026-12-24-bus-band.rst.
