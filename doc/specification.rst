@@ -394,22 +394,134 @@ layers that the top uses over them.
 5.4 Clock and reset distribution
 --------------------------------
 
-core_clk and rst_n enter on the west edge and run in the generator's south
-channel to the top logic region. The clock runs as a trunk of BUFx12f
-buffers, one beside the clock pin, one at a tap in the top logic region and
-one at a tap in each channel, so the taps are one interpolator pitch apart.
-The region's tap drives the generator's clock pin, and each channel's tap
-drives its interpolator's clock pin. Each tap also drives a tree over the
-top registers around it through a chain of BUFx4 pads, which puts those
-registers at the partition pin's arrival plus the partition's own insertion
-delay, taken as the midpoint of the earliest and latest register arrival in
-its slow timing view. Where the top registers come later than that, the
-partition's pin is padded instead. Every partition port is registered on
-both sides of the boundary, so each partition is balanced against the top
-registers beside it. No register path joins two partitions, so the taps are
-not balanced among themselves. The paths that cross taps are the eastbound
-buses, which gain the trunk's delay, and the westbound status bits and scan
-links, which pass one station at a time.
+core_clk and rst_n enter on the west edge in the generator's south channel.
+rst_n is registered there and passed on as section 4.2 describes.
+
+The clock is distributed by a one-dimensional H-tree in the row band along
+the south edge of the strip, below the first pair of M8 straps. A run of
+five BUFx12f carries the clock from its pin east to the root of the tree in
+the middle of the strip. From the root the tree branches three times to
+eight leaf places, which are half an interpolator pitch (127.0 um) apart and
+lined up with the channels. Each leaf lies behind the same five BUFx12f and
+444.5 um of wire from the root, so the leaves arrive together at every
+corner, wherever they lie along the strip. The levels are listed below, with
+places measured from the west edge.
+
+.. table:: Tree levels
+
+   ============  =======  ==================================  ==============
+   Level         Buffers  Places (um)                         Wire out (um)
+   ============  =======  ==================================  ==============
+   Run           5        2.1 to 445.3, 110.8 apart           110.8
+   Root          1        556.2                               127.0 each way
+   Repeater      2        429.1, 683.2                        127.0
+   First level   2        302.1, 810.2                        127.0 each way
+   Second level  4        175.1, 429.1, 683.2, 937.2          63.5 each way
+   Leaf          7        111.6, 238.6 (3), 492.6, 746.7,     to its loads
+                          1,000.7
+   ============  =======  ==================================  ==============
+
+Five of the eight leaf places are used. The three over the middle of
+u_interp0 to u_interp2 hold no leaf, so three second-level nodes drive one
+leaf each, while the node at 175.1 um drives the west leaf and the three
+beside channel 0. Its heavier load brings those leaves up to 16.8 ps after
+the others at SS and 11.8 ps at FF (run cts-9), which the pads described
+below absorb. Each leaf drives one group of loads, as listed below.
+
+.. table:: Leaves
+
+   ===============  ==========  ====================================================
+   Leaf             Place (um)  Loads
+   ===============  ==========  ====================================================
+   clk_leaf_west    111.6       local tree of the ingress and reply registers in
+                                the south channel
+   clk_leaf_region  238.6       u_gen/core_clk and four local trees, each over a
+                                quarter of the top logic region's registers by
+                                height
+   clk_leaf_gates   238.6       the 19 clock gates of the top logic region
+   clk_leaf_0 to 3  238.6 to    u_interp<k>/core_clk, the local tree of station k
+                    1,000.7     and its clock gate, through a riser in channel k
+   ===============  ==========  ====================================================
+
+The run, tree and leaf nets carry the non-default rule clock_tree, with double
+width and spacing on M6 and M7. Their horizontal wires are meant for M6 at
+the buffers' height (1.35 um), below the first M8 strap at 3.47 um, where
+the power grid has no via stacks down to M5. The risers to the interpolator
+clock pins at 144.7 um are meant for M7 in the channels. The top's clock
+nets may use M4 to M7, and within that range the global router of run
+groute-9 put every horizontal segment on M4 and the risers on M5 and M7 in
+shares that differ from channel to channel. The horizontal segments
+therefore still match each other, but the risers do not, and M4 has 1.7
+times the resistance of M6.
+
+Each local tree hangs on its leaf behind a BUFx4 head and is built by the
+tree builder, with clusters of at most 20 sinks within 40 um. The clock gates
+hang on the leaves themselves, because behind a local tree their registers
+came 30 to 90 ps after the ungated ones. A partition's registers arrive at
+its clock pin's arrival plus its own insertion delay, which is taken at each
+corner as the midpoint of the earliest and latest register clock arrival in
+its view of that corner, as listed below.
+
+.. table:: Partition insertion delays (ps)
+
+   ===========  =====  =====  =====
+   Partition    SS     TT     FF
+   ===========  =====  =====  =====
+   tuba_gen     145.1  105.0  82.6
+   tuba_interp  136.1  98.0   76.8
+   ===========  =====  =====  =====
+
+Because every leaf arrives at the same time, the only differences left
+between branches are these insertion delays against those of the top's local
+trees and gated branches. Each branch (a partition, a local tree or a clock
+gate) is brought to the latest branch by BUFx4 pads in front of its clock
+pin, head or gate, and by one BUFx2 where a whole pad overshoots. A pad
+takes 25.6 ps at SS and 13.3 ps at FF. The number of pads is chosen to make
+the worse of the SS and FF misses smallest, so the same pads serve both
+corners. In run cts-9 the latest branch was the region's gated registers, and
+the pads came to those listed below.
+
+.. table:: Pads by branch (run cts-9)
+
+   ===================================  =============  ============
+   Branch                               BUFx4          BUFx2
+   ===================================  =============  ============
+   u_gen, u_interp0                     1 each         none
+   u_interp1, u_interp2                 1 each         1 each
+   u_interp3                            2              none
+   West port registers                  5              none
+   Region registers, four trees         1 each         none
+   Region clock gates                   1 or 2 each    1 on 16 of 19
+   Station 0                            3              1
+   Stations 1 to 3                      4 each         none
+   Station clock gates 0 to 3           1, 3, 3, 3     none
+   ===================================  =============  ============
+
+The mean clock arrival of each branch is listed below for run cts-9, after
+the tree stage's repair, with placement parasitics and one corner loaded in
+each session. A partition's figure is its pin's arrival plus its insertion
+delay. Every port register must lie within 44.45 ps (5% of the period) of
+the mean arrival.
+
+.. table:: Branch arrivals, run cts-9 (ps)
+
+   ========================  ==============  ==============  ==============
+   Branch                    SS              TT              FF
+   ========================  ==============  ==============  ==============
+   West port registers       769.9           611.4           520.1
+   Top logic region          769.6           617.1           528.8
+   Stations 0 to 3           770.3 to 777.2  612.1 to 616.6  520.2 to 523.2
+   u_gen                     776.3           615.8           523.4
+   u_interp0 to u_interp3    775.9 to 786.4  617.3 to 623.9  525.8 to 530.0
+   Spread of branch means    16.8            12.6            9.9
+   Leaf skew                 16.8            13.3            11.8
+   ========================  ==============  ==============  ==============
+
+On the buffer chain that the tree replaces (run cts-8) the same branches
+spread by 137.5 ps at SS, 162.9 ps at TT and 184.8 ps at FF, because the
+chain's wire delay does not scale with the corner as the pads do. With the
+tree, hold at global route (run groute-9) is met by 3.2 ps, against -32.4 ps
+on the chain (groute-8) and -157.3 ps once the chain was routed (route-8).
 
 Inside a partition the tree is built on M5 wire estimates from a root buffer
 of BUFx12f, with leaf clusters of at most 20 sinks within 40 um. The SRAM

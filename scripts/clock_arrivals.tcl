@@ -94,12 +94,13 @@ puts [format "taps      %7.1f to %7.1f ps, skew %5.1f ps" [tcl::mathfunc::min {*
 # Branches
 # ------------------------------------------------------------------------------
 # Top registers by unit: the west port registers (ingress and reply), each
-# lane's station, and the rest of the top logic region.
+# lane's station, and the rest of the top logic region. A partition's view
+# counts among the registers and is left out here.
 set groups [dict create]
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name [$pin instance]]
     set cell [get_property [$pin instance] ref_name]
-    if {[string match ICG* $cell]} continue
+    if {[string match ICG* $cell] || $cell in {tuba_gen tuba_interp}} continue
     if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} {
         set group station_$lane
     } elseif {[regexp {^u_(ingress|reply)\.} $name]} {

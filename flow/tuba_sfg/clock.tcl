@@ -254,13 +254,13 @@ proc build_clock_trunk {} {
         -sink_clustering_max_diameter $cluster_diameter -clk_nets [join $local_nets]
     set_propagated_clock [all_clocks]
 
-    # Tree wire rule
+    # Tree wire rule, on the nets that the run, tree and leaf buffers drive.
+    # The tree builder's own leaf nets are named clknet_leaf_* as well and
+    # keep the default rule.
     create_ndr -name clock_tree -width [list [join $tree_rule_layers :] *2] \
         -spacing [list [join $tree_rule_layers :] *2]
-    foreach net [$block getNets] {
-        if {[regexp {^clknet_(run|tree|leaf)_} [$net getName]]} {
-            assign_ndr -ndr clock_tree -net [$net getName]
-        }
+    foreach inst $tree_insts {
+        assign_ndr -ndr clock_tree -net [[[$inst findITerm Y] getNet] getName]
     }
 
     balance_clock_tree $flops $gates
