@@ -225,7 +225,142 @@ design, which was fixed. They are listed below.
        bus of u_interp3 made every run fail, with latency 4 and skew 1.
      - every run (broadcast_latency_cycles and broadcast_skew_cycles)
 
-4 Checked and found sound
+4 Review of the floorplan, clock and bus plan
+=============================================
+
+The floorplan, layer and grid, clock distribution and bus plan sections of
+the specification were rewritten for the bus band, the mesh to M9 and the
+H-tree. They were then reviewed in the same way as the plan, from the
+requirements and those sections alone, by a reviewer who had no part in
+them and who worked through concrete cases at each corner and in both modes.
+The cases that showed a fault or an unproven claim are listed below, with
+what the design now does and the run or check that covers each.
+
+.. list-table:: Review of the floorplan, clock and bus plan
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R18
+     - The west pins are said to alternate between M4 and M6, two tracks
+       apart on each layer, below the channel's supply pair. Taken strictly,
+       63 M6 pins need 7.94 um where 6.4 um is free.
+     - minor
+     - The text was wrong, not the floorplan. The pins take every second
+       track of both layers in order of height (M6 only below the pair),
+       and the floorplan stops with an error when the slots run short.
+     - floorplan stage of every top run; routing markers among the west
+       pins in signoff's routing item on the routed top
+   * - R19
+     - The tree strip under the interpolators is open on every layer, so a
+       hop could cross an interpolator there and not in the band. The
+       floorplan and bus plan sections disagreed on the closed layers.
+     - moderate
+     - Both sections now give the same keep-outs. A hop through the tree
+       strip is about 180 um longer than its span, which the bus plan
+       check fails (hop detour limit of 1.1 times the span plus 10 um).
+     - bus plan check on the routed top
+   * - R20
+     - The router put the tree's horizontal wires on M4 and the risers on
+       M5 or M7 by channel. M4 at default width has about 3.4 times the
+       resistance of M6 at double width, and risers on different layers
+       arrive apart. Station 0 could then be clocked late enough to miss
+       hold from the broadcast register at FF.
+     - serious
+     - No change yet: the risers are matched only in length. The pads are
+       chosen on the routed tree's estimates, not its extraction.
+     - signoff slack (hold at FF) and clocks (port registers within 44.45
+       ps) on the routed top, and flat timing's branch means; open until
+       the routed top passes them
+   * - R21
+     - Leaf skew, pad delay and partition insertion scale differently from
+       SS to FF (1.42, 1.92 and 1.77), so pads chosen for SS and FF together
+       leave a remainder at each corner. The gated branches carry pads
+       while serving as the reference.
+     - moderate
+     - The pads minimize the worse of the SS and FF misses and are checked
+       at TT too. The gated branches are the latest only after their own
+       padding, which the text now reads as a result, not a reference.
+     - signoff clocks at SS, TT and FF on the routed top, and flat timing's
+       branch means at SS and FF
+   * - R22
+     - A partition's insertion delay is taken as the midpoint of its
+       earliest and latest register, while its gated registers are clocked
+       about 150 ps early. Port registers could sit 75 ps from the midpoint.
+     - moderate
+     - Already held: each partition's port registers must lie within
+       44.45 ps of its own mean arrival at every corner.
+     - signoff clocks on tuba_gen (route-9) and tuba_interp (route-11),
+       which pass at every corner
+   * - R23
+     - The strip's clock insertion is about 850 ps at SS. The port delays
+       are set against the mean register arrival, so the insertion cancels,
+       but on-chip variation over it takes about 85 ps of the 417 ps inside
+       the strip on the west edge.
+     - serious
+     - This showed at global route as setup -104.6 ps from rpl_ready to the
+       reply queue (groute-14), whose wire from the west pins to the top
+       logic region took 134 ps. A fence that put the reply queue's
+       registers into the generator's south channel beside the pins
+       (groute-15) crowded the channel, and global routing had not ended
+       after 20 minutes. It was stopped and the fence taken out. Open.
+     - signoff slack on the routed top; listed in signoff/pending
+   * - R24
+     - 214 lanes share 180 rows of the band, and two BUFx12f repeaters per
+       row were taken to need 2.6 um of a 2.2 um column pair.
+     - minor
+     - Sound: a BUFx12f is 0.972 um wide in the kit, so two columns take
+       1.944 um, and 34 rows carry two lanes with their repeaters side by
+       side.
+     - bus plan check (repeater rows) on the placed and routed top
+   * - R25
+     - A 760 um broadcast path in one cycle holds with straight hops (about
+       593 ps) but fails with two hops detoured as in groute-11 (447 um for
+       255 um each).
+     - serious
+     - The coefficient pins were moved above their partition pins, which
+       took the north overflow out (groute-13), and global routing with
+       repair then left no hop on a failing path (groute-14).
+     - bus plan check (hop detour) and signoff slack and electrical on the
+       routed top
+   * - R26
+     - In shift, a stitch from a gated register to an ungated one has no
+       logic and an early clock. The scan links from the west edge to
+       u_interp1 to u_interp3 are about 1 mm long.
+     - moderate
+     - Hold repair at every level runs with scan_en free, so the shift
+       paths are repaired with the functional ones. The scan links are
+       buffered by the electrical repair.
+     - signoff slack (hold/shift) and electrical on every level, and the
+       scan shift run on the final netlists
+   * - R27
+     - The tree strip's buffers under the interpolators are fed only by the
+       M1 and M2 rails, up to 58 um from the nearest M5 strap in a channel,
+       an estimated 50 to 100 mV of drop.
+     - serious
+     - No change yet.
+     - signoff ir on the routed top; open until it is read
+   * - R28
+     - Under the bus band an interpolator's cells are fed along its own M5
+       pins from the top's M6 crossings outside the band, and neither the
+       partition's analysis (ideal supplies at its pins) nor the top's
+       counts the drop along those pins.
+     - moderate
+     - No change. The item is listed as an open weakness.
+     - not covered by any run
+   * - R29
+     - The strap pairs are repeated from a pair at the interpolators' pin
+       middle, so a partner strap could land in the tree strip or the band.
+     - minor
+     - pdngen leaves no M6 strap in the band, which the floorplan closes to
+       it, and the grid check reads the placed top.
+     - signoff grid and drc on the routed top
+
+5 Checked and found sound
 =========================
 
 The reviewers also recomputed the following and found them sound:

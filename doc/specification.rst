@@ -325,17 +325,21 @@ above the south edge.
 The generator sits at the west end because it routes on M6, so no horizontal
 top route can cross it. The channel on its south edge carries the scenario
 and reply streams, clock, reset and scan from the west edge to the top logic
-region. The 127 west pins stand in that channel between 0.4 and 8.3 um. They
-alternate between M4 and M6, and the pins of one layer are two tracks apart
-(0.096 um on M4, 0.128 um on M6), so every pin has a free track beside it. The
-M6 pins stay below the channel's own supply pair at 6.8 to 8.1 um. The
+region. The 127 west pins stand in that channel between 0.4 and 8.3 um, on
+every second M4 track (0.096 um apart) and on every second M6 track (0.128
+um apart) below the channel's own supply pair at 6.8 to 8.1 um, so every pin
+has a free track beside it. The slots of both layers are taken in order of
+height and spread evenly over the pins. The
 coefficient pins are on M5 only, above their interpolator.
 
 The rows south and north of each interpolator are cut along its width, and
 so are the rows in the 1.7 um sliver west of the generator. No cell stands
-there, and the top's routing is closed there on M2 to M4 (and on M5 in the
-south), so that the bus hops cannot pass the interpolators outside the bus
-band (section 6).
+there, and the top's routing is closed there on M2 to M4 (and on M5 and M6
+in the south), so that the bus hops cannot pass the interpolators outside
+the bus band (section 6). The first eight rows along the south edge (0.27
+to 2.43 um) are the tree strip. They are kept along the whole strip and
+left open on every layer, because the clock tree stands in them (section
+5.4).
 
 The outline of each level at RTL freeze is listed below. Each is derived
 from the cell and macro area measured on the synthesized netlist at the
@@ -452,8 +456,8 @@ script.
 core_clk and rst_n enter on the west edge in the generator's south channel.
 rst_n is registered there and passed on as section 4.2 describes.
 
-The clock is distributed by a one-dimensional H-tree in the row band along
-the south edge of the strip, below the first pair of M8 straps. A run of
+The clock is distributed by a one-dimensional H-tree in the tree strip
+along the south edge of the strip, below the first pair of M8 straps. A run of
 five BUFx12f carries the clock from its pin east to the root of the tree in
 the middle of the strip. From the root the tree branches three times to
 eight leaf places, which are half an interpolator pitch (127.0 um) apart and
@@ -627,10 +631,13 @@ Over every interpolator the buses use M6 between 90.18 and 139.86 um from the
 south edge, a band of 184 rows (49.7 um, 776 M6 tracks) over the
 interpolators' west input pins (95.0 to 135.9 um). No supply strap or via
 stack lies in the band on M6. Outside it, M6 is closed to signals over the
-interpolators, and the rows beside them are closed on M2 to M5, so a hop can
-cross an interpolator only in the band. Each bit has one lane, a row of the
-band, and its repeaters in every channel stand in that row, so that a hop can
-run straight along one M6 track. The lanes are listed below.
+interpolators above the tree strip. The rows south of them are closed on M2 to
+M5 above the tree strip, and the rows north of them on M2 to M4, so a hop can
+cross an interpolator only in the band or, 90 um out of its way, in the tree
+strip. Such a hop would be some 180 um longer than its span, which the bus
+plan check fails. Each bit has one lane, a row of the band, and its repeaters
+in every channel stand in that row, so that a hop can run straight along one
+M6 track. The lanes are listed below.
 
 .. table:: Lanes in the band
 

@@ -15,9 +15,10 @@ set sram_clock_lead   30
 # Legalizing the hold buffers along the channel under the generator
 set repair_displacement {130 90}
 
-# The electrical repair on global-route parasitics had not ended its first
-# pass after 18 minutes, so the repair made before global routing stands.
-set groute_repair 0
+# Placement estimates every wire on M6 and M7, where the hops run, but the
+# west streams route on M2 to M5 in the channel under the generator and need
+# the repair on global-route parasitics.
+set groute_repair 1
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -36,6 +37,9 @@ set pad_buffer  BUFx4_ASAP7_75t_L
 set fine_pad    BUFx2_ASAP7_75t_L
 set pad_count   0
 set tree_row_y  1.35
+if {$tree_row_y + $row_height > $tree_strip_top} {
+    error "clock: the tree row at $tree_row_y um leaves the tree strip (below $tree_strip_top um)"
+}
 set leaf_places  {0 west 1 {0 region gates} 3 1 5 2 7 3}
 set region_bands 4
 

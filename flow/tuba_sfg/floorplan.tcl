@@ -94,7 +94,7 @@ set margin [expr {round(2.0 * $dbu)}]
 cut_rows 0 [$box xMin] [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]
 for {set index 0} {$index < 4} {incr index} {
     set box [[$block findInst u_interp$index] getBBox]
-    cut_rows [$box xMin] [$box xMax] 0 [$box yMin]
+    cut_rows [$box xMin] [$box xMax] [expr {round($tree_strip_top * $dbu)}] [$box yMin]
     cut_rows [$box xMin] [$box xMax] [$box yMax] [expr {round($core_height * $dbu)}]
 }
 
@@ -502,7 +502,9 @@ pdngen
 # interpolator M6 is closed outside the band, up to the die's edges, and
 # the rows beside it on the south and north close M2 to M5 and M2 to M4;
 # the north rows keep M5 for the coefficient pins. Those rows are cut away
-# before the taps go in, so that no cell needs a pin there.
+# before the taps go in, so that no cell needs a pin there. The tree strip
+# along the south edge stays open, because the clock tree's buffers and
+# wires stand there; a hop would leave its band by some 90 um to reach it.
 proc keep_out {layers x_min y_min x_max y_max} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -520,9 +522,9 @@ for {set index 0} {$index < 4} {incr index} {
     set x_max  [expr {[$box xMax] / double($dbu)}]
     set y_min  [expr {[$box yMin] / double($dbu)}]
     set y_max  [expr {[$box yMax] / double($dbu)}]
-    keep_out M6 $x_min 0.0 $x_max $band_bottom
+    keep_out M6 $x_min $tree_strip_top $x_max $band_bottom
     keep_out M6 $x_min $band_top $x_max $die_top
-    keep_out {M2 M3 M4 M5} $x_min 0.0 $x_max $y_min
+    keep_out {M2 M3 M4 M5} $x_min $tree_strip_top $x_max $y_min
     keep_out {M2 M3 M4} $x_min $y_max $x_max $die_top
 }
 puts [format "floorplan: bus band from %.2f to %.2f um, trunk tracks above %.2f um" $band_bottom $band_top \
@@ -568,10 +570,22 @@ foreach name $west_pins {
     incr index
 }
 
+# Coefficient pins
+# Each stands straight above its interpolator's M5 pin and is joined to it
+# by a short M5 stub. The rows north of the interpolators are cut and closed
+# on M2 to M4, and M6 there belongs to no signal, so a port buffer or a pin
+# off the partition pin's track had no way across.
 for {set index 0} {$index < 4} {incr index} {
-    set x [expr {$interp_x + $index * $interp_pitch}]
-    set names [lsearch -all -inline -glob [dict get $sides top] coef${index}_*]
-    set_io_pin_constraint -region "top:[expr {$x + 20}]-[expr {$x + 224}]" -pin_names $names
+    foreach name [lsearch -all -inline -glob [dict get $sides top] coef${index}_*] {
+        set net [$block findNet $name]
+        set iterm [lindex [$net getITerms] 0]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+        place_pin -pin_name $name -layer M5 -location [list $x $core_height] \
+            -pin_size [list $width 0.2] -force_to_die_boundary
+        $net setDoNotTouch 1
+    }
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 

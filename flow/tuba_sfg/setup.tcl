@@ -25,6 +25,9 @@ set top_supply_layer  M9
 set macro_halo        {1.0 1.0}
 set pin_channel       6.0
 set pin_sides         {coef* top * left}
+# The clock tree stands in the strip's first eight rows (0.27 to 2.43 um),
+# which stay open under the interpolators on every layer.
+set tree_strip_top    2.43
 
 set extra_lefs {}
 set extra_libs {slow {} fast {}}
