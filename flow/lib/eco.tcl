@@ -1,42 +1,12 @@
 # ==============================================================================
-# eco.tcl : threshold swaps on the routed database
+# eco.tcl : threshold swaps and repair on the routed database
 # ==============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/lib/clock_sinks.tcl
+source $flow_dir/lib/fill.tcl
 source $flow_dir/$level/clock.tcl
 
 open_stage 5_route
-
-# ------------------------------------------------------------------------------
-# Applying the swaps
-# ------------------------------------------------------------------------------
-# Extraction drops the router's patches from the database, so the swaps are
-# chosen in one session and applied to the routed database in a second.
-set swaps $build_dir/5_eco.swaps
-if {$::env(ECO_STEP) eq "apply"} {
-    set block [ord::get_db_block]
-    set handle [open $swaps]
-    foreach line [split [string trim [read $handle]] \n] {
-        if {$line eq ""} continue
-        lassign $line name master
-        set instance [$block findInst $name]
-        if {$instance eq "NULL"} {
-            error "eco: no instance $name in the routed database"
-        }
-        $instance swapMaster [[ord::get_db] findMaster $master]
-    }
-    close $handle
-    save_stage 5_eco
-    exit
-}
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_before.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_before.spef
-}
-report_stage 5_route
 
 # ------------------------------------------------------------------------------
 # Threshold swaps
@@ -61,41 +31,77 @@ proc faster_cell {master} {
 
 # The swaps aim 5 ps past zero, because sign-off's extraction reads a few
 # picoseconds off the flow's.
-set setup_margin 5.0
-set swapped 0
-set chosen {}
-set hold_floor [expr {min(0.0, [worst_slack -min])}]
-for {set round 0} {$round < 12} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin -sort_by_slack]
-    if {[llength $ends] == 0} break
-    set instances {}
-    foreach end $ends {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output"} continue
-            set instance [get_cells -quiet -of_objects $pin]
-            if {[llength $instance] == 0} continue
-            dict set instances [get_full_name $instance] 1
+proc swap_for_setup {chosen} {
+    set setup_margin 5.0
+    set swapped 0
+    set hold_floor [expr {min(0.0, [worst_slack -min])}]
+    for {set round 0} {$round < 12} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin -sort_by_slack]
+        if {[llength $ends] == 0} break
+        set instances {}
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin direction] ne "output"} continue
+                set instance [get_cells -quiet -of_objects $pin]
+                if {[llength $instance] == 0} continue
+                dict set instances [get_full_name $instance] 1
+            }
         }
-    }
-    set changes 0
-    foreach name [dict keys $instances] {
-        set instance [get_cells $name]
-        set master [get_property $instance ref_name]
-        set faster [faster_cell $master]
-        if {$faster eq ""} continue
-        replace_cell $instance [lindex [get_lib_cells */$faster] 0]
-        if {[worst_slack -min] < $hold_floor} {
-            replace_cell $instance [lindex [get_lib_cells */$master] 0]
-            continue
+        set changes 0
+        foreach name [dict keys $instances] {
+            set instance [get_cells $name]
+            set master [get_property $instance ref_name]
+            set faster [faster_cell $master]
+            if {$faster eq ""} continue
+            replace_cell $instance [lindex [get_lib_cells */$faster] 0]
+            if {[worst_slack -min] < $hold_floor} {
+                replace_cell $instance [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            dict set chosen $name $faster
+            incr changes
         }
-        dict set chosen $name $faster
-        incr changes
+        if {$changes == 0} break
+        incr swapped $changes
+        puts [format "eco: round %d swapped %d cells, wns %.1f ps" $round $changes [worst_slack -max]]
     }
-    if {$changes == 0} break
-    incr swapped $changes
-    puts [format "eco: round %d swapped %d cells, wns %.1f ps" $round $changes [worst_slack -max]]
+    puts "eco: $swapped threshold swaps"
+    return $chosen
 }
-puts "eco: $swapped threshold swaps"
+
+# ------------------------------------------------------------------------------
+# Applying the swaps
+# ------------------------------------------------------------------------------
+# Extraction drops the router's patches from the database, so the swaps are
+# chosen in one session and applied to the routed database in a second.
+set swaps $build_dir/5_eco.swaps
+if {$::env(ECO_STEP) eq "apply"} {
+    set block [ord::get_db_block]
+    set handle [open $swaps]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {$line eq ""} continue
+        lassign $line name master
+        set instance [$block findInst $name]
+        if {$instance eq "NULL"} {
+            error "eco: no instance $name in the routed database"
+        }
+        $instance swapMaster [[ord::get_db] findMaster $master]
+    }
+    close $handle
+    source $flow_dir/lib/eco_repair.tcl
+    save_stage 5_eco
+    exit
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_eco_before.spef
+}
+report_stage 5_route
+
+set chosen [swap_for_setup {}]
 report_stage 5_eco
 report_vt_mix
 
