@@ -649,7 +649,7 @@ M6 track. The lanes are listed below.
    icfg          36     u_interp0 to u_interp2
    rst           1      u_interp0 to u_interp2
    ist           3      u_interp0 to u_interp2, 3, 2 and 1 bits
-   clock trunk   none   top 4 rows (1.08 um) of the band, kept free
+   spare         none   top 4 rows (1.08 um) of the band, kept free
    ============  =====  ===========================================
 
 The 214 lanes are dealt evenly over the other 180 rows. Global routing
@@ -694,6 +694,22 @@ over the interpolators was on M6 in the band, but 193 hops were routed
 more than 10% longer than their spans, up to 447 um for 255 um, in the
 channels, with input slews up to 615 ps at the repeaters. Section 7.1
 carries the budget.
+
+6.4 Clock trunk and scan
+------------------------
+
+The clock does not use the band. Its run and H-tree stand in the tree strip
+along the south edge (section 5.4), and one riser in each channel carries a
+leaf to the interpolator's clock pin, so no partition holds a clock
+feedthrough. The four rows at the top of the band, first kept for a trunk,
+are left free.
+
+Scan has no lane and no station. scan_en and the partitions' scan inputs
+and outputs run as plain nets between the west pins and the partitions' own
+west pins, buffered by the flow's electrical repair. Over an interpolator
+they are held to the band like every other top net. The link to u_interp3
+spans about 1,000 um. The scan inputs are held low in the functional mode,
+and the links are timed in the shift mode at 10 ns.
 
 7 Budgets
 =========

@@ -57,11 +57,20 @@ estimates.
    groute-9            tuba_sfg     groute     -1,139.8   -334,835    -500.7    132,612   n/a  86.9%        bus band (30 um band)
    groute-10           tuba_sfg     groute     -420.6     -121,589    -224.1    27,174    n/a  86.9%        bus band (49.7 um band)
    groute-11           tuba_sfg     groute     -864.5     -260,616    -456.2    1,938     n/a  86.9%        bus band (lanes spread)
+   route-11            tuba_interp  swaps      +9.4       0           +0.9      0         2    53.8%        repair ECO
+   route-11 eco-1      tuba_interp  final      -9.7       -41.1       +2.7      0         2    53.8%        repair ECO
+   route-11 eco-3      tuba_interp  final      +8.4       0           +11.6     0         0    53.8%        repair ECO
+   route-9 eco-3       tuba_gen     final      +5.8       0           +8.7      0         0    53.2%        repair ECO
+   groute-12           tuba_sfg     groute     -143.8     -13,013     -1.5      840       n/a  86.8%        repair ECO (tree strip)
+   groute-13           tuba_sfg     groute     -145.5     -12,844     -3.5      0         n/a  86.8%        repair ECO (coefficient pins)
+   groute-14           tuba_sfg     groute     -104.6     -2,670      +6.3      0         n/a  86.8%        repair ECO (repair on)
+   groute-15           tuba_sfg     groute     stopped    stopped     stopped   stopped   n/a  86.8%        repair ECO (reply fence)
+   groute-16           tuba_sfg     groute     -104.6     -2,670      +6.3      0         n/a  86.8%        repair ECO (route-11 views)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
 2026-12-23-synthesis.rst (first synthesis and ELEMENTS),
 2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
-runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst
-and 2026-12-24-bus-band.rst.
+runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
+2026-12-24-bus-band.rst and 2026-12-24-repair-eco-and-tree-strip.rst.
