@@ -15,18 +15,18 @@ tuba_gen,bench_tile_write_latency_interp1_cycles,3
 tuba_gen,bench_tile_write_latency_interp2_cycles,3
 tuba_gen,bench_tile_write_latency_interp3_cycles,3
 tuba_gen,bench_tile_write_skew_cycles,0
-tuba_gen,cell_area_um2,7382.22
+tuba_gen,cell_area_um2,7384.77
 tuba_gen,core_area_um2,26331.5
 tuba_gen,die_area_um2,26460
 tuba_gen,excepted_endpoints,0
 tuba_gen,exceptions,2
-tuba_gen,hold_slack_ns,0.003107
+tuba_gen,hold_slack_ns,0.009352
 tuba_gen,period_ns,0.889
-tuba_gen,power_mw,68.6641
-tuba_gen,setup_slack_ns,0.00578
+tuba_gen,power_mw,68.6669
+tuba_gen,setup_slack_ns,0.005793
 tuba_gen,synth_cells,44349
 tuba_gen,timed_endpoints,30236
-tuba_gen,wire_length_um,215444
+tuba_gen,wire_length_um,215500
 tuba_interp,bench_broadcast_latency_cycles,3
 tuba_interp,bench_broadcast_skew_cycles,0
 tuba_interp,bench_coefficient_idle_cycles,0
