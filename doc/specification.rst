@@ -519,15 +519,16 @@ hang on the leaves themselves, because behind a local tree their registers
 came 30 to 90 ps after the ungated ones. A partition's registers arrive at
 its clock pin's arrival plus its own insertion delay, which is taken at each
 corner as the midpoint of the earliest and latest register clock arrival in
-its view of that corner, as listed below.
+its view of that corner, as listed below for the views of route-9 eco-3
+(tuba_gen) and route-11 eco-3 (tuba_interp).
 
 .. table:: Partition insertion delays (ps)
 
    ===========  =====  =====  =====
    Partition    SS     TT     FF
    ===========  =====  =====  =====
-   tuba_gen     145.1  105.0  82.6
-   tuba_interp  136.1  98.0   76.8
+   tuba_gen     114.9  83.9   66.9
+   tuba_interp  139.7  103.0  81.1
    ===========  =====  =====  =====
 
 Because every leaf arrives at the same time, the only differences left
