@@ -21,6 +21,7 @@ module tuba_sfg_tb;
     localparam longint      X_SPAN         = 64'd1 << 30;
     localparam longint      ROW_UNIT       = 64'd1 << 24;
     localparam int          ROW_OFFSET_MAX = 11520;
+    localparam int          ELEMENTS_MIN   = 12;
     localparam logic [31:0] ID_VALUE       = 32'h7553_0001;
     localparam longint      NEVER          = 64'h3fff_ffff_ffff_ffff;
 
@@ -65,6 +66,7 @@ module tuba_sfg_tb;
     localparam int BROADCAST_BOUND   = 6;   // broadcast register to SRAM write or lane, at most
     localparam int RESET_MIN         = 16;
     localparam int PARTITION_RESET   = 3;
+    localparam int ELEMENT_PHASE     = PARTITION_RESET + LANE_DEPTH - 1;   // release to element 0 of the first turn
 
     // cycle counts of the top logic and interpolator chapters
     localparam int READY_AFTER_RESET = 3;   // first edge sampling rst_n high to scn_ready high
@@ -85,7 +87,6 @@ module tuba_sfg_tb;
 
     // Depths that the specification leaves open. Each one is a bound that the
     // design must meet, and the bench accepts any cycle within it.
-    localparam int ELEMENT_SETTLE    = 32;          // release to first checked element index
     localparam int SEGMENT_MIN       = 8192 - 64;   // grant or previous commit to commit
     localparam int GRANT_TO_COMMIT   = 8192 + 512;  // grant or previous commit to commit
     localparam int REPLY_QUEUE_MAX   = 64;          // packets taken while replies are held
@@ -2083,7 +2084,8 @@ module tuba_sfg_tb;
 
     // values after edge t, and the reset rules
     task automatic monitor_outputs(longint t);
-        bit quiet;
+        bit     quiet;
+        longint turn_count;
         if (!reset_seen)
             return;
 
@@ -2121,21 +2123,19 @@ module tuba_sfg_tb;
         if (reply_waiting && rst_n && (rpl_valid !== 1'b1 || rpl_data !== reply_waiting_data))
             fail("reply word withdrawn or changed while rpl_ready was low");
 
-        // element order
-        if (rst_n && elements_known && t >= reset_high_edge + ELEMENT_SETTLE) begin
-            if (!elem_locked) begin
-                elem_locked   = 1;
-                elem_expected = int'(coef_elem[0]);
-                if (elem_expected >= elements) begin
-                    fail($sformatf("element index %0d not below ELEMENTS", elem_expected));
-                    elem_expected = 0;
-                end
-            end
-            else
-                elem_expected = (elem_expected + 1) % elements;
-            for (int lane = 0; lane < INSTANCES; lane++)
-                if (int'(coef_elem[lane]) != elem_expected)
-                    fail($sformatf("coef%0d_elem %0d, expected %0d", lane, coef_elem[lane], elem_expected));
+        // Element order in every cycle from the release h. The partitions leave
+        // reset at edge h + 3, where the turn steps from 0 to 1, and an element
+        // leaves LANE_DEPTH edges after its turn. Up to edge h + 10 the outputs
+        // carry turns cleared by the reset, and edge h + 10 + n carries element
+        // n mod ELEMENTS, whose wrap is known once ELEMENTS has been read.
+        if (rst_n && reset_seen && t >= reset_high_edge) begin
+            turn_count    = t - reset_high_edge - ELEMENT_PHASE;
+            elem_locked   = elements_known || turn_count < ELEMENTS_MIN;
+            elem_expected = turn_count <= 0 ? 0 : int'(turn_count % elements);
+            if (elem_locked)
+                for (int lane = 0; lane < INSTANCES; lane++)
+                    if (int'(coef_elem[lane]) != elem_expected)
+                        fail($sformatf("coef%0d_elem %0d, expected %0d", lane, coef_elem[lane], elem_expected));
         end
 
         // coefficients
