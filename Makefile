@@ -16,6 +16,7 @@ all: vectors handoff
 # ----------------------------------------------------------------------------
 vectors:
 	$(PYTHON) model/vectors.py
+	$(PYTHON) model/vectors.py --table saturating --seed 0x5A7E000A --output tests/cases/saturation
 
 # ----------------------------------------------------------------------------
 # Function

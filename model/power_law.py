@@ -62,3 +62,26 @@ def default_table():
         logamp = PHASE_SCALE * LOGAMP_PER_PHASE * amplitude * np.sin(fresnel)
         words.append(_pack(round(phase), round(logamp)))
     return words
+
+
+# -----------------------------------------------------------------------------
+# Saturating table
+# -----------------------------------------------------------------------------
+# A flat disc of phase weight, far louder than the scaling rule of the
+# generator chapter allows. The row pass then spreads its outputs over the
+# whole store range, so some store points saturate and some land just inside
+# the negative limit, and the field saturation shows in the same tiles.
+SATURATING_WEIGHT = 32000
+SATURATING_SQUARE = 450.0
+
+
+def saturating_table():
+    """256 words: phase weight SATURATING_WEIGHT up to q2 = SATURATING_SQUARE, else 0."""
+    words = []
+    for index in range(256):
+        square = index_square(index)
+        if square == 0.0 or square > SATURATING_SQUARE:
+            words.append(0)
+        else:
+            words.append(_pack(SATURATING_WEIGHT, 0))
+    return words

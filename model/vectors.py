@@ -4,6 +4,7 @@
 """Writes tests/cases/power_law_table.hex, seed.hex and segments.hex.
 
     python3 model/vectors.py [--segments 6] [--seed 0x13579BDF] [--output tests/cases]
+                             [--table default|saturating]
 
 The files hold plain $readmemh data with no comment line.  power_law_table.hex
 has the TABLE_WRITE weights by address, seed.hex the SEED_WRITE value, and
@@ -18,8 +19,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
 from model import gather, generator  # noqa: E402
+from model.power_law import saturating_table  # noqa: E402
 
 DEFAULT_SEED = 0x13579BDF
+TABLES = {"default": generator.default_table, "saturating": saturating_table}
 
 
 def table_words(table):
@@ -45,12 +48,13 @@ def main():
     parser.add_argument("--segments", type=int, default=6)
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=DEFAULT_SEED)
     parser.add_argument("--output", default=str(pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"))
+    parser.add_argument("--table", choices=sorted(TABLES), default="default")
     options = parser.parse_args()
 
     output = pathlib.Path(options.output)
     output.mkdir(parents=True, exist_ok=True)
 
-    table = generator.default_table()
+    table = TABLES[options.table]()
     words = table_words(table)
     if len(words) != 256:
         raise SystemExit(f"power-law table has {len(words)} words, 256 expected")
