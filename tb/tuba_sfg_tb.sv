@@ -1379,6 +1379,7 @@ module tuba_sfg_tb;
     longint             tile_words;
     longint             pattern_words_timed;
     longint             generator_words_seen;
+    longint             generator_words_modelled;
     longint             generator_words_timed;
     longint             generator_words_untimed;
     int                 tile_latency_worst;
@@ -1647,6 +1648,7 @@ module tuba_sfg_tb;
             fail($sformatf("slot %0d bank %0d address %0d written at edge %0d, expected generator word %0d of segment %0d (slot %0d bank %0d address %0d)",
                            word.slot, word.bank, word.address, first, run.word, run.segment, slot, bank, address));
         else if (run.model_data && run.segment < MODEL_SEGMENTS) begin
+            generator_words_modelled++;
             expected = generator_word_data(run.segment, column, group, parity);
             if (word.data !== expected)
                 fail($sformatf("generator word %0d of segment %0d written at edge %0d as %h, model %h", run.word,
@@ -3557,6 +3559,32 @@ module tuba_sfg_tb;
     endtask
 
     // ========================================================================
+    // Run: a table that drives the transpose store to its limits
+    // ========================================================================
+    task automatic run_saturation();
+        cases_path = {cases_path, "/saturation"};
+        load_model();
+        if (!model_loaded)
+            finish_run();
+        minimum_checks = 8000;
+        start_run(20);
+        load_table(0);
+        place_elements(0, ROW_OFFSET_MAX, 2203);
+        send_drift_velocity(0, 30000);
+        send_run(1);
+        wait_idle();
+
+        // two committed segments make the window readable
+        wait_valid(30000);
+        wait_cycles(2500);
+        read_all_registers();
+        wait_idle();
+        $display("generator words compared with the model: %0d", generator_words_modelled);
+        require(generator_words_modelled >= 2 * SEGMENT_WORDS, "fewer than two generator segments compared with the model");
+        finish_run();
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     string   test_name;
@@ -3632,6 +3660,7 @@ module tuba_sfg_tb;
         tile_words                = 0;
         pattern_words_timed       = 0;
         generator_words_seen      = 0;
+        generator_words_modelled  = 0;
         generator_words_timed     = 0;
         generator_words_untimed   = 0;
         tile_latency_worst        = -1;
@@ -3666,6 +3695,7 @@ module tuba_sfg_tb;
             "restart":       run_restart();
             "stop":          run_stop();
             "grants":        run_grants();
+            "saturation":    run_saturation();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();
