@@ -32,6 +32,7 @@ function:
 
 unit:
 	$(PYTHON) tests/unit/gen/run.py
+	sh tests/unit/gen/run_port.sh
 	sh tests/unit/interp/run.sh
 	sh tests/unit/top/run_gain.sh
 	sh tests/unit/top/run_top.sh

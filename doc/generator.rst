@@ -488,3 +488,13 @@ gsmp_last, with the model. The stimulus and the results are listed below.
 
 With --icarus the same harness runs in Icarus in four-state mode, where
 gsmp_valid, gsmp_last and scan_out must also be low in reset.
+
+A second bench (tests/unit/gen/gen_port_tb.sv, run by run_port.sh and by
+signoff as an extra bench of tuba_gen) checks the grant and stop timing of
+section 2.5 at the ports, where the strip cannot see it because the top
+drops points once its own run flag falls. It checks the first point of a
+run write with a grant, exactly one segment for one grant and none without,
+a grant while idle frames run, no point sampled later than two edges after
+a stop write, grants ignored while stopped, and credits cleared by a start.
+The row, column and gsmp_last of every point are checked, and the point
+data is not.

@@ -57,6 +57,14 @@ sdc  = ["constraints/tuba_gen.func.sdc"]
 name = "shift"
 sdc  = ["constraints/tuba_gen.shift.sdc"]
 
+# The strip bench cannot see the partition's own stop timing, because the
+# top drops generator points once its run flag falls.
+[[extra_bench]]
+top       = "gen_port_tb"
+files     = ["tests/unit/gen/gen_port_tb.sv"]
+plusargs  = ["+test=stop"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
