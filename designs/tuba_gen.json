@@ -34,7 +34,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_gen",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=grants",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,7 +34,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_interp0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_traffic +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
