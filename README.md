@@ -40,7 +40,7 @@ that made it. Open items are listed in signoff/pending.
 | DRC, LVS | clean | tuba_gen clean; tuba_interp DRC clean, 5 router markers and one short to VDD over bank 2; tuba_sfg 59,577 V6 spacing and 1,029 M6 width markers in the via stacks to the M8 straps and 36 among the west pins (429 of 2,142 windows), LVS 8 shorts and the generator's VDD open | signoff on route-9, route-10, route-8 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,845 | signoff on route-10, route-9; cts-5 |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-8 |
-| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 27 of 30 and 16 of 20, tuba_interp 27 of 30 and 17 of 20 (survivors listed in signoff/pending) | signoff on route-9, route-10 |
+| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on the RTL of route-9, route-11 |
 | Coverage | 90% of lines and branches | 96.9%, 95.5% | signoff on route-9 |
 | Scan chains | every chain shifts | final netlists: 2 chains in each partition, 12 at the strip with 20,441 flops, all shift | scan_shift.sh |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
