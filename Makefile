@@ -16,6 +16,7 @@ all: vectors handoff
 # ----------------------------------------------------------------------------
 vectors:
 	$(PYTHON) model/vectors.py
+	$(PYTHON) model/vectors.py --table saturating --seed 0x5A7E000A --output tests/cases/saturation
 
 # ----------------------------------------------------------------------------
 # Function
@@ -31,6 +32,7 @@ function:
 
 unit:
 	$(PYTHON) tests/unit/gen/run.py
+	sh tests/unit/gen/run_port.sh
 	sh tests/unit/interp/run.sh
 	sh tests/unit/top/run_gain.sh
 	sh tests/unit/top/run_top.sh
