@@ -715,8 +715,8 @@ and the links are timed in the shift mode at 10 ns.
 7 Budgets
 =========
 
-All figures in this section are planned or derived by hand. None has been
-measured.
+The figures in sections 7.1 to 7.3 are planned or derived by hand. Section
+7.4 sets them against the runs.
 
 7.1 Timing
 ----------
@@ -778,6 +778,42 @@ fakeram7_256x32, which gives the macro power below.
 -------------------------
 
 SLVT cells are at most 25% of the cells at each level.
+
+7.4 Budgets against the runs
+----------------------------
+
+The budgets are set against the latest runs below. The partitions' figures
+come from signoff on their final databases (route-9 eco-3 and route-11
+eco-3). The top is not yet detail-routed on the band floorplan, so its
+figures are from global route (groute-16), with estimated parasitics, or
+are not measured.
+
+.. table:: Budgets and measured figures
+
+   ===============================  =====================  ===================================  =====================
+   Budget                           Specification          Measured                             Run
+   ===============================  =====================  ===================================  =====================
+   Partition port, partition part   35% (311 ps)           met: each partition signs off with   signoff on route-9
+                                                           578 ps outside every registered      eco-3 and route-11
+                                                           port (setup +5.8 ps, +8.4 ps)        eco-3
+   Partition port, top part         65% (578 ps)           not measured                         flat timing needs a
+                                                                                                routed top
+   Strip west ports                 445 ps outside         -104.6 ps inside on rpl_ready        groute-16
+   Strip north ports                355 ps outside         met (no coefficient output among     groute-16
+                                                           the 48 failing endpoints)
+   IR drop, partition               1% per rail            tuba_gen 0.62% VDD, 0.53% VSS;       signoff on route-9
+                                                           tuba_interp 0.49% VDD, 0.50% VSS     eco-3 and route-11
+                                                           (estimates: macro power of 7.2)      eco-3
+   IR drop, top                     2% per rail            not measured                         needs a routed top
+   SLVT share                       at most 25%            tuba_gen 16.0%, tuba_interp 2.6%,    final reports;
+                                                           top 8.4%                             groute-16
+   Clock insertion at partition     as in the views        tuba_gen 114.9, 83.9 and 66.9 ps;    views of the final
+   pins (SS, TT, FF)                                       tuba_interp 139.7, 103.0 and 81.1    databases
+                                                           ps
+   Skew at partition ports          within 44.45 ps of     met inside each partition (clocks    signoff on route-9
+                                    the mean               check at every corner); top not      eco-3 and route-11
+                                                           measured                             eco-3
+   ===============================  =====================  ===================================  =====================
 
 8 Segment window
 ================

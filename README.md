@@ -11,42 +11,65 @@ SRAMs and about 128,000 cells after synthesis.
 ![Placed strip](doc/layout.png)
 
 The picture (scripts/strip_picture.py) shows every level from its final
-database: the top routed (route-8), the generator (route-5) and the
-interpolator (route-6), all from the flow at commit e185715. The partitions'
-figures below come from route-9 (tuba_gen) and route-10 (tuba_interp), made
-from the flow at commit 07c90e2 and signed off at commit 32a7ef4; the top's
-come from route-8. From west to east: the generator, the top logic
-region and its stations (orange), and four interpolators, each with its
-twelve banks along the south edge, its read registers and channel buffers
-above the bank row, and its station in the channel to its west.
+database at commit e185715: the top routed (route-8, on the previous
+floorplan with the buffer-chain clock), the generator (route-5) and the
+interpolator (route-6). It has not been made again, because the top on the
+band floorplan has not been detail-routed. From west to east: the generator,
+the top logic region and its stations (orange), and four interpolators,
+each with its twelve banks along the south edge, its read registers and
+channel buffers above the bank row, and its station in the channel to its
+west.
 
 ## Targets and results
 
-The generator partition tuba_gen is signed off (SIGNOFF PASS on route-9).
-The interpolator and the strip are **not signed off**. The table gives the specification's
-targets against the latest measured figures, and each figure names the run
-that made it. Open items are listed in signoff/pending.
+Both partitions are signed off: tuba_gen with SIGNOFF PASS on route-9 eco-3
+and tuba_interp with SIGNOFF PASS on route-11 eco-3, each through the flow's
+ECO stage. The strip (tuba_sfg) is **not signed off**. Its band floorplan,
+H-tree clock and bus plan have been taken to global route (groute-16), where
+the one failing group is the west-edge rpl_ready paths, and its detailed
+route had not finished when this was written. The last whole sign-off run of
+the top (route-8) is on the previous floorplan. The table gives the
+specification's targets against the latest measured figures, and each figure
+names the run that made it. Every open item is listed in signoff/pending
+with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp -14.1 ps on 13 endpoints; tuba_sfg -1,054.6 ps on the broadcast hops (all extracted; estimates: typical-only SRAM views) | signoff on route-9, route-10, route-8 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +3.1 ps; tuba_interp -3.2 ps on 4 tile-data inputs; tuba_sfg -157.3 ps (lane 3 against the broadcast register) | signoff on route-9, route-10; route-8 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -104.6 ps on 39 endpoints from rpl_ready at global route | signoff on route-9 eco-3 and route-11 eco-3; groute-16 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg +6.3 ps at global route | signoff on route-9 eco-3 and route-11 eco-3; groute-16 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
-| Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-10, route-9 |
-| SLVT share | at most 25% of cells | 2.5% interpolator and 16.0% generator (final reports), 6.4% top | route-10, route-9, route-8 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen and tuba_interp pass over their own supply pins (estimates: SRAM power as stated); tuba_sfg VSS 5.89% against 2%, with VDD not judged because the generator's VDD is open at the top | signoff on route-9, route-10, route-8 |
-| DRC, LVS | clean | tuba_gen clean; tuba_interp DRC clean, 5 router markers and one short to VDD over bank 2; tuba_sfg 59,577 V6 spacing and 1,029 M6 width markers in the via stacks to the M8 straps and 36 among the west pins (429 of 2,142 windows), LVS 8 shorts and the generator's VDD open | signoff on route-9, route-10, route-8 |
-| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,845 | signoff on route-10, route-9; cts-5 |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-8 |
-| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on the RTL of route-9, route-11 |
-| Coverage | 90% of lines and branches | 96.9%, 95.5% | signoff on route-9 |
-| Scan chains | every chain shifts | final netlists: 2 chains in each partition, 12 at the strip with 20,441 flops, all shift | scan_shift.sh |
+| Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
+| SLVT share | at most 25% of cells | 2.6% interpolator and 16.0% generator (final reports), 8.4% top at global route | route-11 eco-3, route-9 eco-3, groute-16 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS (estimates: SRAM power as stated); top not read on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top not run on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; 51 nets over the detour limit (bus_hop_607 321 um for 256 um, 50 short nets to station 0) | bus_plan on groute-16 |
+| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 17,263 | signoff on route-11, route-9; groute-16 |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | groute-16 |
+| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-9 eco-3, route-11 eco-3 |
+| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-9 eco-3, route-11 eco-3 |
+| Scan chains | every chain shifts | 2 chains in each partition (final netlists), 12 at the strip with 21,153 flops, all shift | scan_shift.sh on the final partition netlists and the top at global route (groute-16) |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**; tuba_interp OPEN, 24 checks pass (routing, lvs, slack, electrical open); tuba_sfg FAIL, 9 pass and 12 open, not run again on the new partitions; figures in runs/signoff.csv | signoff on route-9, route-10, route-8 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks; tuba_sfg not run on the band floorplan (route-8 on the previous one: FAIL); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 |
 
 Run names refer to runs/README.rst.
+
+## Open items
+
+Each item of signoff/pending is listed below with its figure.
+
+| Item | Figure |
+|---|---|
+| tuba_sfg:routing, drc, lvs, ir, electrical, clocks | not run on the band floorplan: the top's detailed route (route-16) had not finished; route-8 on the previous floorplan had 63 markers and 8 shorts, 59,577 V6 markers, VSS drop 5.89% and port skew 58.3 ps |
+| tuba_sfg:slack, tuba_sfg_setup | setup -104.6 ps on 39 endpoints from rpl_ready to the reply queue at global route (groute-16), where on-chip variation over about 850 ps of clock insertion takes some 85 ps of the west edge's 417 ps |
+| tuba_sfg_hold | not read on a routed top with the H-tree; +6.3 ps at global route (groute-16) |
+| tuba_sfg:levels | the top is not rebuilt and signed off on the two signed-off partitions |
+| bus_plan | 51 nets over the detour limit at global route (bus_hop_607 321 um for 256 um); every bus wire over the interpolators on M6 in the band (groute-16) |
+| flat_timing | not run on a routed top on the band floorplan |
+| tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
+| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
+| gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
 ## RTL freeze
 
@@ -68,7 +91,7 @@ given below and in the specification's floorplan section.
 | `make ci` | the test command that CI runs: unit tests, signoff's lock, design, bench, mutant and coverage checks, the interpolator through global placement with its floorplan, scan and constraint checks, and signoff's early run at every level |
 | `make unit` | the unit tests of each partition and of the top logic against the bit-accurate models |
 | `make vectors` | rewrites the bench's vectors in tests/cases from the models |
-| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `final-`, `gds-LEVEL` | one level through that stage of the flow |
+| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches |
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
 | `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
