@@ -132,24 +132,29 @@ reference pins of the port delays resolved, so they need none of the
 project's Tcl. The kit's extraction rules have one corner, so the three SPEF
 views of a level hold the same extraction.
 
-The views rest on the runs and inputs below. The final databases come from
-the flow at commit e185715, and the views were built by the view scripts at
-commit 09fcf60.
+The views rest on the runs and inputs below. The hand-off folder was last
+built whole from the final databases of the flow at commit e185715, with the
+view scripts at commit 09fcf60. Since then the partitions' final databases
+and views (LEF, Liberty and SPEF per corner, SDC per mode) were built again
+by the flow's abstract stage from route-9 eco-3 and route-11 eco-3, which
+sign off, and the top has not been routed again, so `make handoff` was not
+run on them.
 
 .. table:: Sources of the hand-off views
 
    ===========  ==============  ===============================================================
    Level        Final run       Views rest on
    ===========  ==============  ===============================================================
-   tuba_gen     route-5         typical-only SRAM models with a 10% derate (estimates)
-   tuba_interp  route-6         typical-only SRAM models with a 10% derate (estimates)
-   tuba_sfg     route-8         the partitions' models above (estimates), and the top's
-                                functional constraints as changed after route-8
+   tuba_gen     route-9 eco-3   typical-only SRAM models with a 10% derate (estimates)
+   tuba_interp  route-11 eco-3  typical-only SRAM models with a 10% derate (estimates)
+   tuba_sfg     route-8         the partitions' models of route-5 and route-6 (estimates), and
+                                the top's functional constraints as changed after route-8
    ===========  ==============  ===============================================================
 
 Every timing figure taken from a Liberty view at any corner is an estimate,
 because every level contains the kit's SRAMs, whose only model is typical.
 The kit's SRAMs have no layout, so their cells are empty in every GDS. No
 view carries power. The IR drop figures rest on the specification's macro
-power (3 mW per 256x128 and 1 mW per 256x32) and are estimates. None of the
-levels is signed off. The open items stand in signoff/pending.
+power (3 mW per 256x128 and 1 mW per 256x32) and are estimates. tuba_gen
+and tuba_interp are signed off, and the strip is not. The open items stand
+in signoff/pending.
