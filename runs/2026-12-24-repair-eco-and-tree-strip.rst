@@ -134,9 +134,35 @@ repair added 35 buffers, 70 nets were laid again, and the router left no
 marker before or after. The flow read setup +5.8 ps and hold +8.7 ps,
 against +5.8 ps and +3.1 ps from the swaps alone.
 
-5 Open
+5 First detailed route on the band floorplan
+=============================================
+
+groute-16 was detail-routed as route-16 on 8 threads in about 100 minutes,
+beside other runs. The markers fell from 8,804 after the first pass to 69
+after the last. The ECO stage's extraction of the routed database read:
+
+::
+
+    5_route    wns   -38.2 ps  tns    -155.8 ps  hold  -22.3 ps
+    rpl_ready    to u_reply.count[3]          -38.2 ps  setup, SS
+    scn_data[25] to u_ingress.beat_data[25]   -31.1 ps  setup, SS
+    u_gain.u_rotator.stage_angle[4][4] to g_lane[0].u_station.tw_slot[0]   -14.6 ps  hold, FF
+
+Setup at the west edge came out 66 ps better than at global route, and the
+hops meet it. Hold misses are at station 0, next to the broadcast register.
+Of the 69 markers (22 shorts, 25 end-of-line keep-outs, 14 spacing), most
+lie in channel 0 around station 0 (x 200 to 240 um, y 100 to 120 um, M2 to
+M5), and 8 at the west pins, where M4 pins meet the VSS rail at the die's
+edge. The bus plan check on the routed wires fails on one net only,
+bus_hop_607, at 309 um for a span of 256 um. Every bus wire over the
+interpolators is on M6 in the band.
+
+The ECO stage (threshold swaps, hold and slew repair, incremental route),
+final stage and sign-off of route-16 had not run when this was written.
+
+6 Open
 ======
 
-- The top's rpl_ready paths (-104.6 ps at groute-16) are open. The top was
-  detail-routed from groute-16 as route-16 to read its routing, grid, IR,
-  clocks and bus plan, with that miss known.
+- tuba_sfg: setup -38.2 ps on the west-edge input paths and hold -22.3 ps
+  at station 0 (route-16, flow extraction before the ECO stage), 69 router
+  markers, and the sign-off run on the band floorplan.

@@ -66,6 +66,7 @@ estimates.
    groute-14           tuba_sfg     groute     -104.6     -2,670      +6.3      0         n/a  86.8%        repair ECO (repair on)
    groute-15           tuba_sfg     groute     stopped    stopped     stopped   stopped   n/a  86.8%        repair ECO (reply fence)
    groute-16           tuba_sfg     groute     -104.6     -2,670      +6.3      0         n/a  86.8%        repair ECO (route-11 views)
+   route-16            tuba_sfg     route      -38.2      -155.8      -22.3     0         69   86.8%        repair ECO (flow extraction)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are

@@ -25,9 +25,10 @@ west.
 Both partitions are signed off: tuba_gen with SIGNOFF PASS on route-9 eco-3
 and tuba_interp with SIGNOFF PASS on route-11 eco-3, each through the flow's
 ECO stage. The strip (tuba_sfg) is **not signed off**. Its band floorplan,
-H-tree clock and bus plan have been taken to global route (groute-16), where
-the one failing group is the west-edge rpl_ready paths, and its detailed
-route had not finished when this was written. The last whole sign-off run of
+H-tree clock and bus plan have been detail-routed once (route-16, 69 router
+markers), and the flow's extraction of it reads setup -38.2 ps on the
+west-edge inputs and hold -22.3 ps at station 0, before its ECO stage and
+sign-off, which were not run. The last whole sign-off run of
 the top (route-8) is on the previous floorplan. The table gives the
 specification's targets against the latest measured figures, and each figure
 names the run that made it. Every open item is listed in signoff/pending
@@ -35,16 +36,16 @@ with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -104.6 ps on 39 endpoints from rpl_ready at global route | signoff on route-9 eco-3 and route-11 eco-3; groute-16 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg +6.3 ps at global route | signoff on route-9 eco-3 and route-11 eco-3; groute-16 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -38.2 ps on the west-edge inputs (rpl_ready first), flow extraction before the ECO stage | signoff on route-9 eco-3 and route-11 eco-3; route-16 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -22.3 ps at station 0, flow extraction before the ECO stage's hold repair | signoff on route-9 eco-3 and route-11 eco-3; route-16 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
 | SLVT share | at most 25% of cells | 2.6% interpolator and 16.0% generator (final reports), 8.4% top at global route | route-11 eco-3, route-9 eco-3, groute-16 |
 | Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS (estimates: SRAM power as stated); top not read on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top not run on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
-| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; 51 nets over the detour limit (bus_hop_607 321 um for 256 um, 50 short nets to station 0) | bus_plan on groute-16 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top 69 router markers (route-16), DRC and LVS not run on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; one hop over the detour limit (bus_hop_607, 309 um for 256 um) | bus_plan on route-16 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 17,263 | signoff on route-11, route-9; groute-16 |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | groute-16 |
 | Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-9 eco-3, route-11 eco-3 |
@@ -61,11 +62,12 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:routing, drc, lvs, ir, electrical, clocks | not run on the band floorplan: the top's detailed route (route-16) had not finished; route-8 on the previous floorplan had 63 markers and 8 shorts, 59,577 V6 markers, VSS drop 5.89% and port skew 58.3 ps |
-| tuba_sfg:slack, tuba_sfg_setup | setup -104.6 ps on 39 endpoints from rpl_ready to the reply queue at global route (groute-16), where on-chip variation over about 850 ps of clock insertion takes some 85 ps of the west edge's 417 ps |
-| tuba_sfg_hold | not read on a routed top with the H-tree; +6.3 ps at global route (groute-16) |
+| tuba_sfg:routing | 69 router markers on route-16, most around station 0 in channel 0 and 8 at the west pins |
+| tuba_sfg:drc, lvs, ir, electrical, clocks | not run on the band floorplan; route-8 on the previous floorplan had 59,577 V6 markers, 8 shorts, VSS drop 5.89% and port skew 58.3 ps |
+| tuba_sfg:slack, tuba_sfg_setup | setup -38.2 ps on the west-edge inputs (route-16, flow extraction; -104.6 ps at groute-16), where on-chip variation over about 850 ps of clock insertion takes some 85 ps of the west edge's 417 ps |
+| tuba_sfg_hold | -22.3 ps at station 0 on route-16 (flow extraction, before the ECO stage's hold repair) |
 | tuba_sfg:levels | the top is not rebuilt and signed off on the two signed-off partitions |
-| bus_plan | 51 nets over the detour limit at global route (bus_hop_607 321 um for 256 um); every bus wire over the interpolators on M6 in the band (groute-16) |
+| bus_plan | one hop over the detour limit on route-16 (bus_hop_607, 309 um for 256 um) |
 | flat_timing | not run on a routed top on the band floorplan |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
