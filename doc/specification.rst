@@ -784,9 +784,9 @@ SLVT cells are at most 25% of the cells at each level.
 
 The budgets are set against the latest runs below. The partitions' figures
 come from signoff on their final databases (route-9 eco-3 and route-11
-eco-3). The top is not yet detail-routed on the band floorplan, so its
-figures are from global route (groute-16), with estimated parasitics, or
-are not measured.
+eco-3). The top on the band floorplan has been detail-routed once
+(route-16) but not signed off, so its figures are from the flow's own
+extraction or from global route (groute-16), or are not measured.
 
 .. table:: Budgets and measured figures
 
@@ -798,7 +798,8 @@ are not measured.
                                                            port (setup +5.8 ps, +8.4 ps)        eco-3
    Partition port, top part         65% (578 ps)           not measured                         flat timing needs a
                                                                                                 routed top
-   Strip west ports                 445 ps outside         -104.6 ps inside on rpl_ready        groute-16
+   Strip west ports                 445 ps outside         -38.2 ps inside on rpl_ready (flow   route-16
+                                                           extraction; -104.6 ps at groute-16)
    Strip north ports                355 ps outside         met (no coefficient output among     groute-16
                                                            the 48 failing endpoints)
    IR drop, partition               1% per rail            tuba_gen 0.62% VDD, 0.53% VSS;       signoff on route-9
