@@ -495,6 +495,23 @@ define_pdn_grid -name generator -voltage_domains CORE -macro -cells tuba_gen \
 add_pdn_connect -grid generator -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
+# The first VSS strap on M5 stands 0.04 um east of the west pins' ends, and
+# its via stack lands an M4 pad on every VSS rail. A pin on the track next to
+# a rail had no room to turn before the pad (route-16: 8 shorts and spacing
+# markers, all against that strap). Below the generator the strap and its
+# stacks are taken out; those rails are fed by the next VSS strap, 1.35 um
+# east, and by every one after it.
+set removed 0
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox xMax] <= round(0.4 * $dbu) && [$sbox yMax] <= round($gen_y * $dbu)} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+        }
+    }
+}
+puts "floorplan: $removed shapes of the west VSS strap taken out below the generator"
+
 # ------------------------------------------------------------------------------
 # Routing keep-outs
 # ------------------------------------------------------------------------------

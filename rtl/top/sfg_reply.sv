@@ -24,7 +24,6 @@ module sfg_reply (
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
-    logic        pop;
 
     // ------------------------------------------------------------------------
     // Space for the beats in flight
@@ -36,17 +35,25 @@ module sfg_reply (
     // ------------------------------------------------------------------------
     // Queue
     // ------------------------------------------------------------------------
-    assign pop = (count != 4'd0) & (~rpl_valid | rpl_ready);
+    // rpl_ready comes from the west pins, across the generator, late in the
+    // cycle. Every register that it reaches takes its next value from two
+    // that are ready beforehand, one for each level of the pin, and the pin
+    // only selects between them at the register (sfg_late_select). Laid out
+    // as one enable, its path to the count took 315 ps of the 417 ps that the
+    // west budget leaves inside the strip (route-16).
+    logic       pop_ready;
+    logic       pop_idle;
+    logic [3:0] count_pushed;
+
+    assign pop_ready    = (count != 4'd0);
+    assign pop_idle     = (count != 4'd0) & ~rpl_valid;
+    assign count_pushed = count + 4'(push_count);
 
     always_ff @(posedge clk) begin
         if (!top_rst_n) begin
             write_pointer <= '0;
-            read_pointer  <= '0;
-            count         <= '0;
         end else begin
             write_pointer <= write_pointer + 3'(push_count);
-            read_pointer  <= read_pointer + 3'(pop);
-            count         <= count + 4'(push_count) - 4'(pop);
         end
     end
 
@@ -79,23 +86,42 @@ module sfg_reply (
     end
 
     // ------------------------------------------------------------------------
-    // Stream register
+    // Stream register and late select
     // ------------------------------------------------------------------------
-    // rpl_valid falls at the first edge that samples the pin low.
-    always_ff @(posedge clk) begin
-        if (!rst_n || !top_rst_n) begin
-            rpl_valid <= 1'b0;
-        end else if (pop) begin
-            rpl_valid <= 1'b1;
-        end else if (rpl_ready) begin
-            rpl_valid <= 1'b0;
-        end
-    end
+    // rpl_valid falls at the first edge that samples the pin low. The resets
+    // are folded into both candidates, so that the select is the last gate
+    // before each register.
+    logic        running;
+    logic [39:0] next_ready;
+    logic [39:0] next_idle;
+    logic [39:0] next_state;
+
+    assign running = rst_n & top_rst_n;
+
+    assign next_ready = {
+        top_rst_n ? count_pushed - 4'(pop_ready)        : 4'd0,
+        top_rst_n ? read_pointer + 3'(pop_ready)        : 3'd0,
+        running & pop_ready,
+        pop_ready ? entry[read_pointer] : rpl_data
+    };
+    assign next_idle = {
+        top_rst_n ? count_pushed - 4'(pop_idle)         : 4'd0,
+        top_rst_n ? read_pointer + 3'(pop_idle)         : 3'd0,
+        running & (pop_idle | rpl_valid),
+        pop_idle ? entry[read_pointer] : rpl_data
+    };
+
+    sfg_late_select #(
+        .WIDTH (40)
+    ) u_late (
+        .select    (rpl_ready),
+        .when_high (next_ready),
+        .when_low  (next_idle),
+        .result    (next_state)
+    );
 
     always_ff @(posedge clk) begin
-        if (pop) begin
-            rpl_data <= entry[read_pointer];
-        end
+        {count, read_pointer, rpl_valid, rpl_data} <= next_state;
     end
 
 endmodule
