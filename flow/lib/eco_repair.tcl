@@ -46,12 +46,22 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # of the pin where setup can spare it.
 set mended 0
 for {set round 0} {$round < 4} {incr round} {
-    set count 0
+    # The endpoints are named before any buffer goes in, because a path
+    # found before an insertion points into the old timing graph (route-16:
+    # an assertion in the timer on the second endpoint of a round).
+    set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
         set pin [get_property $path endpoint]
         if {[string first / [get_full_name $pin]] < 0} continue
+        # Both modes hold scan_en by case analysis, so a scan enable pin is
+        # timed only here, where scan_en is freed for repair.
+        if {[get_property $pin lib_pin_name] eq "SE"} continue
         if {[get_property $pin slack_max] < 40.0} continue
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        lappend pins [get_full_name $pin]
+    }
+    set count 0
+    foreach name [lsort -unique $pins] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
             -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
         incr mended
         incr count
