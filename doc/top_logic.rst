@@ -25,6 +25,7 @@ in rtl/top.
    Ingress                 sfg_ingress      scenario register and scn_ready
    Parser                  sfg_parser       packet decode, checks, run flag, reply words
    Reply queue             sfg_reply        eight-word queue and reply register
+   Late select             sfg_late_select  kept select of the reply queue's next state
    Configuration           sfg_config       gcfg register, icfg writes, underrun clears
    Window                  sfg_window       slots, commits, grants on gen_go, point admission
    Drift                   sfg_drift        velocities and positions
@@ -101,6 +102,14 @@ queue passes that level, each pushing at most two words, so the queue never
 overflows. With rpl_ready held high the queue holds at most one word, and one
 beat is accepted every cycle. A burst of READ packets fills the queue by one
 word per packet, and scn_ready then falls until the reply stream catches up.
+
+rpl_ready arrives from the west pins late in the cycle, after its wire across
+the generator. The queue's count, read pointer, rpl_valid and rpl_data each
+have two next values, one for each level of rpl_ready, formed from registers
+alone; rpl_ready only selects between them in a kept select module
+(sfg_late_select) at the registers. Written as one pop enable, the pin went
+through eight gates to the count and missed setup at SS by 31.8 ps after the
+threshold swaps of route-16.
 
 3 Segment window and grants
 ===========================
