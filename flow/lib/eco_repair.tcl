@@ -174,6 +174,77 @@ detailed_route \
     -droute_end_iter 16 \
     -output_drc $build_dir/eco_drc.rpt -verbose 1
 count_markers $build_dir/eco_drc.rpt "eco after"
+
+# Nets of a marker and of every cell within half a micron of it. The bus
+# hops, which are marked, and clock nets keep their routes.
+proc marker_neighbourhood {report} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    set boxes {}
+    foreach entry [lrange [split $text \n] 0 end] {
+        foreach name [regexp -all -inline {net:\S+} $entry] {
+            dict set names [string map {\\ {}} [string range $name 4 end]] 1
+        }
+        if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
+                $entry -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list [expr {$x0 - 0.5}] [expr {$y0 - 0.5}] [expr {$x1 + 0.5}] [expr {$y1 + 0.5}]] \
+                {expr {round($value * $dbu)}}]
+        }
+    }
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] isBlock]} continue
+        set box [$instance getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$instance getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]
+                        && [$net getSigType] ne "CLOCK"} {
+                    dict set names [$net getName] 1
+                }
+            }
+            break
+        }
+    }
+    set nets {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Markers that the router leaves get two more passes. Each lays again the
+# marked nets and every net of the cells within half a micron of a marker,
+# so that the router can move the neighbours too; each net keeps its guide
+# (route-16: 69 markers to 4 in the first pass, all M3 spacing to the
+# supply via pads at station 0).
+for {set pass 2} {$pass <= 3} {incr pass} {
+    set handle [open $build_dir/eco_drc.rpt]
+    set left [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    if {$left == 0} break
+    file copy -force $build_dir/eco_drc.rpt $build_dir/eco_drc_pass[expr {$pass - 1}].rpt
+    set nets [marker_neighbourhood $build_dir/eco_drc.rpt]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: pass $pass lays again [llength $nets] nets around $left markers"
+    detailed_route \
+        -droute_end_iter 16 \
+        -output_drc $build_dir/eco_drc.rpt -verbose 1
+    count_markers $build_dir/eco_drc.rpt "eco after pass $pass"
+}
 foreach cover $pin_covers {
     odb::dbObstruction_destroy $cover
 }
