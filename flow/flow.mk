@@ -65,7 +65,7 @@ $(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/groute.tcl flo
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl flow/lib/fill.tcl $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/fill.tcl \
-                            flow/lib/clock_sinks.tcl flow/%/clock.tcl \
+                            flow/lib/clock_sinks.tcl flow/%/clock.tcl $$(wildcard flow/$$*/eco_settings.tcl) \
                             $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_eco.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \

@@ -32,12 +32,73 @@ foreach instance [$block getInsts] {
 # taking 220 ps at SS for 80 ps at FF).
 set eco_hold_margin [expr {$hold_margin - 3.0}]
 set eco_slew_margin 10
+
+# A level's eco_settings.tcl may ask that buffers, inverters and ties that
+# drive nothing go before repair (eco_sweep_dangling), and name inputs that
+# its functional constraints hold constant but that switch in another mode,
+# so that repair sees their slew and hold (eco_free_inputs). Their setup is
+# left to that mode's constraints.
+if {[file exists $flow_dir/$level/eco_settings.tcl]} {
+    source $flow_dir/$level/eco_settings.tcl
+}
+proc sweep_dangling {} {
+    set block [ord::get_db_block]
+    set removed {}
+    while 1 {
+        set found {}
+        foreach instance [$block getInsts] {
+            if {![regexp {^(BUF|INV|TIE)} [[$instance getMaster] getName]]} continue
+            set used 0
+            foreach iterm [$instance getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                lappend found $instance
+            }
+        }
+        if {[llength $found] == 0} break
+        foreach instance $found {
+            set nets {}
+            foreach iterm [$instance getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            }
+            lappend removed [$instance getName]
+            odb::dbInst_destroy $instance
+            foreach net $nets {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+    }
+    return $removed
+}
+if {[info exists eco_sweep_dangling] && $eco_sweep_dangling} {
+    puts "eco: cells without a load taken out: [sweep_dangling]"
+}
+
 remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
 set scan_ports [get_ports -quiet scan_en]
 if {[llength $scan_ports] > 0} {
     unset_case_analysis $scan_ports
+}
+set free_inputs {}
+if {[info exists eco_free_inputs]} {
+    set free_inputs [get_ports -quiet $eco_free_inputs]
+}
+if {[llength $free_inputs] > 0} {
+    unset_case_analysis $free_inputs
+    set_false_path -setup -from $free_inputs
 }
 repair_design -slew_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -71,6 +132,9 @@ for {set round 0} {$round < 4} {incr round} {
 puts [format "eco: %d hold buffers in front of endpoints, hold %.1f ps" $mended [worst_slack -min]]
 if {[llength $scan_ports] > 0} {
     set_case_analysis 0 $scan_ports
+}
+if {[llength $free_inputs] > 0} {
+    set_case_analysis 0 $free_inputs
 }
 
 # The new buffers slow some setup paths, which take swaps of their own.

@@ -1,0 +1,15 @@
+# ==============================================================================
+# eco_settings.tcl : strip top level settings of the ECO stage
+# ==============================================================================
+
+# Scan stitching joins each tied scan_out port to its chain and takes out the
+# tie net, but the two output buffers that synthesis put between the tie and
+# scan_out[11:10] stay, driving nothing. Here their tie net runs far and broke
+# the slew limit at every corner (route-16: 3.56 ns at SS on their inputs), so
+# they are taken out.
+set eco_sweep_dangling 1
+
+# The functional constraints hold scan_in low, so the west scan inputs were
+# never repaired: route-16 read 154 fF on scan_in[8] and hold -140.3 ps at SS
+# in shift mode from scan_in[10] to the first flop of chain 10.
+set eco_free_inputs {scan_in*}
