@@ -85,6 +85,69 @@ if {[info exists eco_sweep_dangling] && $eco_sweep_dangling} {
     puts "eco: cells without a load taken out: [sweep_dangling]"
 }
 
+# A port that meets anything but a buffer or delay cell gets a buffer of its
+# own beside the pin (eco_port_buffers): an input in front of all its loads, an output
+# behind a standard cell that drives it. A port driven by a partition's pin
+# is left alone.
+proc buffer_bare_ports {master} {
+    set block [ord::get_db_block]
+    set buffered {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set direction [$bterm getIoType]
+        set inputs {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend inputs $iterm
+            }
+        }
+        set bare 0
+        if {$direction eq "INPUT"} {
+            foreach iterm $inputs {
+                if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    set bare 1
+                }
+            }
+        } elseif {$direction eq "OUTPUT" && $driver ne ""} {
+            set master_of [[$driver getInst] getMaster]
+            if {![$master_of isBlock] && ![regexp {^(BUF|HB)} [$master_of getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        set name [$bterm getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_port_[llength $buffered]]
+        set link [odb::dbNet_create $block eco_port_net_[llength $buffered]]
+        if {$direction eq "INPUT"} {
+            foreach iterm $inputs {
+                $iterm disconnect
+                $iterm connect $link
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $link
+        } else {
+            $bterm disconnect
+            $bterm connect $link
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $link
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        lappend buffered $name
+    }
+    return $buffered
+}
+if {[info exists eco_port_buffers] && $eco_port_buffers} {
+    set buffered [buffer_bare_ports BUFx4_ASAP7_75t_L]
+    puts "eco: [llength $buffered] ports given a buffer: $buffered"
+}
+
 remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
@@ -107,10 +170,12 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # of the pin where setup can spare it.
 set mended 0
 for {set round 0} {$round < 4} {incr round} {
-    # The endpoints are named before any buffer goes in, because a path
+    # The endpoints are gathered before any buffer goes in, because a path
     # found before an insertion points into the old timing graph (route-16:
-    # an assertion in the timer on the second endpoint of a round).
-    set pins {}
+    # an assertion in the timer on the second endpoint of a round). Pins are
+    # kept as objects: a register's name has brackets, which get_pins reads
+    # as a pattern.
+    set pins [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
         set pin [get_property $path endpoint]
         if {[string first / [get_full_name $pin]] < 0} continue
@@ -118,11 +183,11 @@ for {set round 0} {$round < 4} {incr round} {
         # timed only here, where scan_en is freed for repair.
         if {[get_property $pin lib_pin_name] eq "SE"} continue
         if {[get_property $pin slack_max] < 40.0} continue
-        lappend pins [get_full_name $pin]
+        dict set pins [get_full_name $pin] $pin
     }
     set count 0
-    foreach name [lsort -unique $pins] {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+    foreach pin [dict values $pins] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
             -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
         incr mended
         incr count

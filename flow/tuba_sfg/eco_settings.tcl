@@ -13,3 +13,8 @@ set eco_sweep_dangling 1
 # never repaired: route-16 read 154 fF on scan_in[8] and hold -140.3 ps at SS
 # in shift mode from scan_in[10] to the first flop of chain 10.
 set eco_free_inputs {scan_in*}
+
+# scan_in[9:0] run straight to the partitions' scan inputs, and scan_in[11:10]
+# to the first flop of their chain, so those ports met logic with no buffer
+# between (route-16, sign-off).
+set eco_port_buffers 1
