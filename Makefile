@@ -115,6 +115,16 @@ handoff: views
 	done
 	$(MAKE) check-handoff
 
+# Sign-off's port_buffers item cannot see the buffer inside a partition, so
+# this check stands in for it at the top's ports that a partition drives.
+.PHONY: partition-ports partition-ports-bad
+partition-ports:
+	$(PYTHON) scripts/partition_port_buffers.py build/tuba_sfg/final.v \
+	    tuba_interp=build/tuba_interp/final.v tuba_gen=build/tuba_gen/final.v
+
+partition-ports-bad:
+	bash tests/cases/partition_ports_bad.sh
+
 .PHONY: check-handoff
 # The check is also run on a copy with planted faults, which it must find.
 check-handoff:
@@ -142,6 +152,7 @@ signoff: handoff
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) bus-plan || status=1; \
+	$(MAKE) partition-ports || status=1; \
 	exit $$status
 
 # The bump feed points are generated from the top's floorplan and committed.
@@ -159,7 +170,7 @@ early: flow-ci synth-tuba_gen synth-tuba_sfg
 	$(SIGNOFF) run signoff/tuba_sfg.toml --early $(FLOW_BUILD)/tuba_sfg/synth.v \
 	    --out build/signoff/early_tuba_sfg
 
-ci: unit four-state function early
+ci: unit four-state function early partition-ports-bad
 
 clean:
 	rm -rf build/*

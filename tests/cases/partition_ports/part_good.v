@@ -1,0 +1,13 @@
+// Written for partition_port_buffers.py: every output behind a buffer.
+module part (clk, q, bus);
+  input clk;
+  output q;
+  output [1:0] bus;
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(clk), .D(d0), .QN(n0));
+  BUFx2_ASAP7_75t_R out0 (.A(n0),
+    .Y(q));
+  BUFx2_ASAP7_75t_L out1 (.A(n0),
+    .Y(bus[0]));
+  BUFx4_ASAP7_75t_SL out2 (.A(n0),
+    .Y(bus[1]));
+endmodule
