@@ -125,6 +125,11 @@ partition-ports:
 partition-ports-bad:
 	bash tests/cases/partition_ports_bad.sh
 
+# The ECO stage's check for nets that the router left open, on a planted case
+.PHONY: spef-opens-bad
+spef-opens-bad:
+	bash tests/cases/spef_opens_bad.sh
+
 .PHONY: check-handoff
 # The check is also run on a copy with planted faults, which it must find.
 check-handoff:
@@ -170,7 +175,7 @@ early: flow-ci synth-tuba_gen synth-tuba_sfg
 	$(SIGNOFF) run signoff/tuba_sfg.toml --early $(FLOW_BUILD)/tuba_sfg/synth.v \
 	    --out build/signoff/early_tuba_sfg
 
-ci: unit four-state function early partition-ports-bad
+ci: unit four-state function early partition-ports-bad spef-opens-bad
 
 clean:
 	rm -rf build/*

@@ -696,6 +696,17 @@ more than 10% longer than their spans, up to 447 um for 255 um, in the
 channels, with input slews up to 615 ps at the repeaters. Section 7.1
 carries the budget.
 
+Routed, the hops stay in the band, but their far ends miss the kit's slew
+limit of 320 ps at SS: sign-off of route-16 after its ECO stage read up to
+0.50 ns at the repeaters' and stations' inputs, on 271 pins at SS, 191 at TT
+and 148 at FF, all of them within 0.18 ns of the limit except the scan and
+tie nets that the ECO stage now repairs. A BUFx12f drives each hop already.
+A wider wire does not fit: M6 takes only the widths 32, 160, 288, 416 and
+544 nm, and at 160 nm the 215 hops of one crossing would take the band's
+whole height. The remedy left is a repeater halfway, as an unregistered
+feedthrough that every copy of tuba_interp would hold, which keeps the
+latency; none is built, and the electrical item stays open.
+
 6.4 Clock trunk and scan
 ------------------------
 

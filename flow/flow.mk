@@ -65,6 +65,7 @@ $(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/groute.tcl flo
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl flow/lib/fill.tcl $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/fill.tcl \
+                            flow/lib/spef_opens.py \
                             flow/lib/clock_sinks.tcl flow/%/clock.tcl $$(wildcard flow/$$*/eco_settings.tcl) \
                             $(FLOW_BASE) FORCE
 	$(stamp)
@@ -121,7 +122,9 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs
 $(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
 	$(flow_env) ECO_STEP=plan $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco.log)
 	$(flow_env) ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_apply.log)
-	@grep -hE "^(eco|5_eco)" $(@D)/eco.log $(@D)/eco_apply.log
+	$(flow_env) ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_opens.log)
+	$(flow_env) ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_reopen.log)
+	@grep -hE "^(eco|5_eco)" $(@D)/eco.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
 	$(flow_env) $(openroad) flow/lib/final.tcl $(call run_log,$(@D)/final.log)

@@ -67,6 +67,11 @@ estimates.
    groute-15           tuba_sfg     groute     stopped    stopped     stopped   stopped   n/a  86.8%        repair ECO (reply fence)
    groute-16           tuba_sfg     groute     -104.6     -2,670      +6.3      0         n/a  86.8%        repair ECO (route-11 views)
    route-16            tuba_sfg     route      -38.2      -155.8      -22.3     0         69   86.8%        repair ECO (flow extraction)
+   route-16 eco-1      tuba_sfg     final      -51.4      n/a         -140.3    0         4    86.8%        top ECO (sign-off, shift hold)
+   groute-17           tuba_sfg     groute     -67.0      -2,135      -7.7      0         n/a  86.9%        top ECO (late select)
+   route-17            tuba_sfg     route      -33.9      -612.2      -19.2     0         3    86.9%        top ECO (flow extraction)
+   route-17 eco-1      tuba_sfg     final      -13.9      -35.0       -29.2     0         0    86.9%        top ECO (flow extraction)
+   groute-18           tuba_sfg     groute     -31.4      -360.2      -15.8     0         n/a  86.9%        top ECO (reply fence, 6 threads)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -74,4 +79,5 @@ Hold at placement is reported before any hold repair. The records are
 2026-12-23-generator-placement.rst, 2026-12-23-top-placement.rst and
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
-2026-12-24-bus-band.rst and 2026-12-24-repair-eco-and-tree-strip.rst.
+2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
+2026-12-25-top-eco-and-sign-off.rst (top ECO).

@@ -6,6 +6,57 @@ source $flow_dir/lib/clock_sinks.tcl
 source $flow_dir/lib/fill.tcl
 source $flow_dir/$level/clock.tcl
 
+# ------------------------------------------------------------------------------
+# Opens left by the router
+# ------------------------------------------------------------------------------
+# The router repairs its markers by laying again any wire in a marked tile,
+# and it does not report an open. On route-17 its ECO pass left the input of
+# clk_pad_108 off clknet_leaf_gates, which fed two gated clocks of the word
+# gather and gave 61 false hold misses at FF. So the stage's result is
+# extracted in a session of its own (extraction drops the router's patches),
+# each net whose resistor network leaves a pin unjoined is listed, and a
+# last session lays those nets again along their guides.
+set opens_list $build_dir/eco_opens.txt
+if {$::env(ECO_STEP) eq "opens"} {
+    read_db $build_dir/5_eco.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/5_eco_check.spef
+    set names [exec python3 $flow_dir/lib/spef_opens.py $build_dir/5_eco_check.spef]
+    set handle [open $opens_list w]
+    puts -nonewline $handle $names
+    close $handle
+    puts "eco opens: [llength [split [string trim $names] \n]] nets: [string map {\n { }} $names]"
+    exit
+}
+if {$::env(ECO_STEP) eq "reopen"} {
+    set handle [open $opens_list]
+    set names [lsearch -all -inline -not [split [read $handle] \n] {}]
+    close $handle
+    if {[llength $names] == 0} {
+        puts "eco reopen: no open net"
+        exit
+    }
+    open_stage 5_eco
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            error "eco reopen: no net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route \
+        -droute_end_iter 16 \
+        -output_drc $build_dir/eco_reopen_drc.rpt -verbose 1
+    count_markers $build_dir/eco_reopen_drc.rpt "eco reopen: [llength $names] nets laid again,"
+    save_stage 5_eco
+    exit
+}
+
 open_stage 5_route
 
 # ------------------------------------------------------------------------------

@@ -97,7 +97,7 @@ given below and in the specification's floorplan section.
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
 | `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
-| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, and the bus plan against the routed top |
+| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, the bus plan against the routed top, and a buffer behind each top port that a partition drives |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
 
 The build folder is build/. A stage is rebuilt when the checksums of its
@@ -110,6 +110,16 @@ The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and
 Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 $FLOW_HOME. .ci/run installs what a package manager can provide.
+
+Where the command cannot serve the design, its item stays open in
+signoff/pending with a reason that starts with 'tool:', and a small check of
+the project's own stands in. One item is open so: sign-off's port_buffers
+item reads each partition as a Liberty cell, so it counts the 152
+coefficient ports, which tuba_interp drives through a BUFx2 at each of its
+own ports, as meeting logic. `make partition-ports`
+(scripts/partition_port_buffers.py) checks instead that each such top port's
+net holds only the partition's pin and that a buffer alone drives that pin
+inside the partition.
 
 ## Documents
 
