@@ -181,3 +181,54 @@ from -33.9 ps to above -6.1 ps in route-17. groute-18 was not routed in
 this session: its detailed route, ECO stage and sign-off take about three
 hours.
 
+6 Sign-off of route-17 after the ECO stage
+==========================================
+
+The whole sign-off run on route-17 eco-1 (8 cores, 58 minutes, most of it
+in drc) passed 20 checks: lock, placement, size, structure, design, equiv,
+grid, crossings, corners, exceptions, constrained, bench, sdc, macros,
+power, coverage, gatesim, rtl, mutants and goals. ir and clocks failed only
+because their pending rows had nothing left under them. The rest:
+
+.. table:: route-17 eco-1, sign-off
+
+   ================  ============================================================
+   Check             Figure
+   ================  ============================================================
+   parasitics        clknet_leaf_gates partly unannotated: the input of
+                     clk_pad_108 lies off the net's wiring
+   lvs, routing      the same net open (clk_pad_108/A on M1 at 212.47, 100.37
+                     um does not reach clk_pad_121/A), and 2 M6 minimum-area
+                     markers on it
+   slack             setup -1.1 ps at SS, scn_data[36] to
+                     u_ingress.beat_data[36], 1 endpoint; hold -29.2 ps at FF
+                     and -16.2 ps at TT from the word gather's g_buffer[2]
+                     registers, which clk_pad_108 clocks, to the broadcast
+                     register, 61 endpoints at FF
+   electrical        slew over 320 ps on 290 pins at SS, 203 at TT, 167 at FF,
+                     up to 0.58 ns at the hops' far ends (bus_repeater_485/A)
+                     and 0.62 ns on one of repair's wire buffers (wire4267/A);
+                     212.4 fF on eco_port_8 (scan_in[8]) in shift mode;
+                     port_buffers: the 152 coefficient ports
+   drc               30 markers of M6.W.3 and 2 of M7.W.3 (a wire across its
+                     layer's direction twice the minimum width) at x 210.3 to
+                     211.4 um, on 429 of the die's 2,142 windows; the two on M7
+                     lie on clknet_leaf_gates, whose tree rule doubles the
+                     width on M6 and M7
+   levels            the partitions' own runs predate rtl/top/sfg_reply.sv,
+                     which their design lists hold
+   ================  ============================================================
+
+The 61 hold misses start at the registers that clk_pad_108 clocks through
+the word gather's two gates of buffer 2: with the pad's input off the wire,
+their clock is read 125 ps early at FF. The ECO stage's router had laid that
+clock net again while it cleared its markers, and it reports no open. The
+stage now extracts its own result in a session of its own, lists the nets
+whose resistors leave a pin unjoined (flow/lib/spef_opens.py, seen to list
+the planted open of tests/cases/spef_opens) and lays them again. On route-17
+it lists clknet_leaf_gates alone, and on the partitions' final ECO results
+none. Laying the net again with the router's repair passes did not converge
+(77 and then 75 markers elsewhere, in a fresh session, where the apply
+session's router had left none; stopped after 20 minutes), so the open nets
+get its initial pass and one repair pass only.
+

@@ -52,8 +52,8 @@ if {$::env(ECO_STEP) eq "reopen"} {
     # In a session of its own the router's repair passes chased 75 to 77
     # markers on the rest of route-17's ECO result, which the router had
     # left clean in the apply session, and did not converge in two passes
-    # (20 minutes), so the open nets get the first pass only. Sign-off's
-    # routing check judges the result.
+    # (20 minutes), so the open nets get the initial pass and one repair
+    # pass only. Sign-off's routing check judges the result.
     detailed_route \
         -droute_end_iter 1 \
         -output_drc $build_dir/eco_reopen_drc.rpt -verbose 1
