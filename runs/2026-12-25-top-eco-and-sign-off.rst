@@ -188,7 +188,9 @@ The whole sign-off run on route-17 eco-1 (8 cores, 58 minutes, most of it
 in drc) passed 20 checks: lock, placement, size, structure, design, equiv,
 grid, crossings, corners, exceptions, constrained, bench, sdc, macros,
 power, coverage, gatesim, rtl, mutants and goals. ir and clocks failed only
-because their pending rows had nothing left under them. The rest:
+because their pending rows had nothing left under them: IR drop 1.97% (13.8
+mV) against 2%, port skew 28.9 ps against 44.45 ps, clock latency 671 ps and
+skew 118 ps. The rest:
 
 .. table:: route-17 eco-1, sign-off
 

@@ -11,48 +11,48 @@ SRAMs and about 128,000 cells after synthesis.
 ![Placed strip](doc/layout.png)
 
 The picture (scripts/strip_picture.py) shows every level from its final
-database at commit e185715: the top routed (route-8, on the previous
-floorplan with the buffer-chain clock), the generator (route-5) and the
-interpolator (route-6). It has not been made again, because the top on the
-band floorplan has not been detail-routed. From west to east: the generator,
-the top logic region and its stations (orange), and four interpolators,
-each with its twelve banks along the south edge, its read registers and
-channel buffers above the bank row, and its station in the channel to its
-west.
+database: the top routed (route-17 eco-1), the generator (route-9 eco-3) and
+the interpolator (route-11 eco-3). From west to east: the generator, the top
+logic region and its stations (orange), and four interpolators, each with
+its twelve banks along the south edge, its read registers and channel
+buffers above the bank row, and its station in the channel to its west.
 
 ## Targets and results
 
 Both partitions are signed off: tuba_gen with SIGNOFF PASS on route-9 eco-3
 and tuba_interp with SIGNOFF PASS on route-11 eco-3, each through the flow's
-ECO stage. The strip (tuba_sfg) is **not signed off**. Its band floorplan,
-H-tree clock and bus plan have been detail-routed once (route-16, 69 router
-markers), and the flow's extraction of it reads setup -38.2 ps on the
-west-edge inputs and hold -22.3 ps at station 0, before its ECO stage and
-sign-off, which were not run. The last whole sign-off run of
-the top (route-8) is on the previous floorplan. The table gives the
-specification's targets against the latest measured figures, and each figure
-names the run that made it. Every open item is listed in signoff/pending
-with its figure, as below.
+ECO stage. The strip (tuba_sfg) is **not signed off**. Its whole sign-off run
+on route-17 eco-1 (the band floorplan, the H-tree, the reply queue's late
+select, and the ECO stage) passed 20 checks, among them bench, equiv,
+gatesim, mutants, coverage, grid, macros and power, and read IR drop and
+clock skew within their limits. It failed on one clock net that the ECO
+stage's router left open, with the 61 hold misses that follow from it, on
+setup by 1.1 ps at one west input, on slew at the far ends of the bus hops,
+on 32 wide-wire markers of the clock tree's wire rule, and on the partitions'
+own runs predating the top's RTL change. The table gives the specification's
+targets against the latest measured figures, and each figure names the run
+that made it. Every open item is listed in signoff/pending with its figure,
+as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -38.2 ps on the west-edge inputs (rpl_ready first), flow extraction before the ECO stage | signoff on route-9 eco-3 and route-11 eco-3; route-16 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -22.3 ps at station 0, flow extraction before the ECO stage's hold repair | signoff on route-9 eco-3 and route-11 eco-3; route-16 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -1.1 ps at one west input (scn_data[36]) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -29.2 ps at FF on 61 endpoints behind one open clock net (clknet_leaf_gates) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
-| SLVT share | at most 25% of cells | 2.6% interpolator and 16.0% generator (final reports), 8.4% top at global route | route-11 eco-3, route-9 eco-3, groute-16 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS (estimates: SRAM power as stated); top not read on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top 69 router markers (route-16), DRC and LVS not run on the band floorplan | signoff on route-9 eco-3 and route-11 eco-3 |
-| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; one hop over the detour limit (bus_hop_607, 309 um for 256 um) | bus_plan on route-16 |
-| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 17,263 | signoff on route-11, route-9; groute-16 |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | groute-16 |
+| SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 9.0% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-17 eco-1 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS; top 1.97% (13.8 mV) on route-17 eco-1, 1.74% on route-16 eco-1 (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3, route-17 eco-1 and route-16 eco-1 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: no router marker, one clock net open (clknet_leaf_gates), 32 wide-wire markers (M6.W.3, M7.W.3) on the clock tree's wire rule in 429 of 2,142 windows | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; two hops over the detour limit (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) | bus_plan on route-17 eco-1 |
+| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-17 eco-1 |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-17 eco-1 |
 | Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-9 eco-3, route-11 eco-3 |
 | Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-9 eco-3, route-11 eco-3 |
-| Scan chains | every chain shifts | 2 chains in each partition (final netlists), 12 at the strip with 21,153 flops, all shift | scan_shift.sh on the final partition netlists and the top at global route (groute-16) |
+| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks; tuba_sfg not run on the band floorplan (route-8 on the previous one: FAIL); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks; tuba_sfg FAIL (20 checks pass; failed: parasitics, and ir, clocks and record on their rows; open: routing, drc, lvs, slack, electrical, levels); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
 
 Run names refer to runs/README.rst.
 
@@ -62,13 +62,13 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:routing | 69 router markers on route-16, most around station 0 in channel 0 and 8 at the west pins |
-| tuba_sfg:drc, lvs, ir, electrical, clocks | not run on the band floorplan; route-8 on the previous floorplan had 59,577 V6 markers, 8 shorts, VSS drop 5.89% and port skew 58.3 ps |
-| tuba_sfg:slack, tuba_sfg_setup | setup -38.2 ps on the west-edge inputs (route-16, flow extraction; -104.6 ps at groute-16), where on-chip variation over about 850 ps of clock insertion takes some 85 ps of the west edge's 417 ps |
-| tuba_sfg_hold | -22.3 ps at station 0 on route-16 (flow extraction, before the ECO stage's hold repair) |
-| tuba_sfg:levels | the top is not rebuilt and signed off on the two signed-off partitions |
-| bus_plan | one hop over the detour limit on route-16 (bus_hop_607, 309 um for 256 um) |
-| flat_timing | not run on a routed top on the band floorplan |
+| tuba_sfg:drc | 30 M6.W.3 and 2 M7.W.3 markers on route-17 eco-1, wires across their layer at twice the minimum width, where the clock tree's wire rule doubles the width on M6 and M7 |
+| tuba_sfg:slack, tuba_sfg_setup | setup -1.1 ps at SS from scn_data[36] on route-17 eco-1 (the flow reads -6.1 ps from rpl_ready); hold -29.2 ps at FF behind the open clock net |
+| tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8] |
+| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
+| tuba_sfg:levels | the partitions' own sign-off runs predate the top's RTL change (rtl/top/sfg_reply.sv) |
+| bus_plan | two hops over the detour limit on route-17 eco-1 |
+| flat_timing | route-17 eco-1 fails: setup -36.7 ps at SS, hold -29.2 ps at FF, port registers up to 112.2 ps from the mean, gsmp_valid top part 608.0 ps over 577.9 ps |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
