@@ -795,8 +795,8 @@ SLVT cells are at most 25% of the cells at each level.
 
 The budgets are set against the latest runs below. The partitions' figures
 come from signoff on their final databases (route-9 eco-3 and route-11
-eco-3), the top's from signoff and the project's scripts on route-17 eco-1,
-which is not signed off (one clock net open; see the README's open items).
+eco-3), the top's from signoff and the project's scripts on route-17 eco-2
+and eco-1, which are not signed off (see the README's open items).
 
 .. table:: Budgets and measured figures
 
@@ -809,15 +809,15 @@ which is not signed off (one clock net open; see the README's open items).
    Partition port, top part         65% (578 ps)           met on every group but tuba_gen's    flat_timing.tcl on
                                                            gsmp_valid, 608.0 ps (flat timing    route-17 eco-1
                                                            with the open clock net)
-   Strip west ports                 445 ps outside         -1.1 ps inside on scn_data[36]       signoff on route-17
-                                                           (one endpoint)                       eco-1
+   Strip west ports                 445 ps outside         -6.6 ps inside on scn_data[36]       signoff on route-17
+                                                           (one endpoint)                       eco-2
    Strip north ports                355 ps outside         met (no coefficient output among     signoff on route-17
-                                                           the failing endpoints)               eco-1
+                                                           the failing endpoints)               eco-2
    IR drop, partition               1% per rail            tuba_gen 0.62% VDD, 0.53% VSS;       signoff on route-9
                                                            tuba_interp 0.49% VDD, 0.50% VSS     eco-3 and route-11
                                                            (estimates: macro power of 7.2)      eco-3
-   IR drop, top                     2% per rail            1.97% (estimate: macro power of      signoff on route-17
-                                                           7.2)                                 eco-1
+   IR drop, top                     2% per rail            1.84% (estimate: macro power of      signoff on route-17
+                                                           7.2)                                 eco-2
    SLVT share                       at most 25%            tuba_gen 16.0%, tuba_interp 2.6%,    vt_share.tcl on the
                                                            top 9.0%                             final databases
    Clock insertion at partition     as in the views        tuba_gen 114.9, 83.9 and 66.9 ps;    views of the final
@@ -825,7 +825,7 @@ which is not signed off (one clock net open; see the README's open items).
                                                            ps
    Skew at partition ports          within 44.45 ps of     met inside each partition (clocks    signoff on route-9
                                     the mean               check at every corner); top port     eco-3, route-11 eco-3
-                                                           skew 28.9 ps                         and route-17 eco-1
+                                                           skew 30.3 ps                         and route-17 eco-2
    ===============================  =====================  ===================================  =====================
 
 8 Segment window

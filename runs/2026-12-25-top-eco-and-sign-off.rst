@@ -234,3 +234,55 @@ none. Laying the net again with the router's repair passes did not converge
 session's router had left none; stopped after 20 minutes), so the open nets
 get its initial pass and one repair pass only.
 
+7 route-17 eco-2: the open net laid again
+=========================================
+
+The stage's new steps were run on route-17 eco-1's result with the stage's
+own commands (ECO_STEP=opens, then reopen; the plan and apply sessions were
+not run again, and the stage's stamp was rewritten for them). The router
+laid clknet_leaf_gates again in about 35 minutes on 8 threads and reported
+75 markers on the die, 17 of them on that net. The final stage's extraction
+then read setup -19.0 ps and hold +2.9 ps.
+
+Sign-off without drc and the function checks (signoff --only, 6 cores, 16
+minutes) passed placement, size, structure, crossings, grid, parasitics,
+corners, clocks, exceptions, constrained, sdc, macros, power, rtl and ir:
+
+.. table:: route-17 eco-2, sign-off
+
+   ================  ============================================================
+   Check             Figure
+   ================  ============================================================
+   ir                1.84% (12.9 mV), against 2%
+   clocks            port skew 30.3 ps against 44.45 ps, latency 673 ps, skew
+                     78 ps
+   slack             setup -6.6 ps at SS (scn_data[36], 1 endpoint); hold -0.8
+                     ps at FF (scn_data[12]) and -1.3 ps in shift mode
+                     (scan_in[10] to u_ingress.beat_data[50]); the 61 hold
+                     misses of eco-1 are gone
+   routing, lvs      16 markers on clknet_leaf_gates near (210, 53) and (210,
+                     100) um, among them one short to clknet_pad_100 on M4
+   electrical        as in eco-1
+   ================  ============================================================
+
+So the last pass gave the clock net its connection back and broke its
+spacing: the reopen step needs the router's repair passes, which in a
+fresh session also chase markers that the apply session's router had left
+clean. The next attempt is to run the open check between the apply
+session's router passes, or to lay the net again in the apply session
+itself before its router ends.
+
+The partitions were signed off again at this commit, since their design
+lists hold the top's RTL: tuba_interp and tuba_gen **SIGNOFF PASS**, 29
+checks each, on the same layouts. levels was not run on the top after
+those runs.
+
+8 Open
+======
+
+- tuba_sfg: the clock net clknet_leaf_gates (short and 15 markers on
+  eco-2), setup -6.6 ps and hold -1.3 ps at the west inputs, slew at the
+  hops' far ends (the plan has no repeater halfway over an interpolator),
+  32 wide-wire markers of the clock tree's rule, the bus plan's two long
+  hops, flat timing, and the record of the top's figures.
+- groute-18 (reply registers beside the west pins) is to be routed.

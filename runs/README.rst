@@ -71,6 +71,8 @@ estimates.
    groute-17           tuba_sfg     groute     -67.0      -2,135      -7.7      0         n/a  86.9%        top ECO (late select)
    route-17            tuba_sfg     route      -33.9      -612.2      -19.2     0         3    86.9%        top ECO (flow extraction)
    route-17 eco-1      tuba_sfg     final      -13.9      -35.0       -29.2     0         0    86.9%        top ECO (flow extraction)
+   route-17 eco-1      tuba_sfg     final      -1.1       n/a         -29.2     0         0    86.9%        top ECO (sign-off, one clock net open)
+   route-17 eco-2      tuba_sfg     final      -6.6       n/a         -1.3      0         17   86.9%        top ECO (sign-off, the net laid again)
    groute-18           tuba_sfg     groute     -31.4      -360.2      -15.8     0         n/a  86.9%        top ECO (reply fence, 6 threads)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
