@@ -72,7 +72,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8] |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
 | bus_plan | two hops over the detour limit on route-17 eco-1 |
-| flat_timing | route-17 eco-1 fails: setup -36.7 ps at SS, hold -29.2 ps at FF, port registers up to 112.2 ps from the mean, gsmp_valid top part 608.0 ps over 577.9 ps |
+| flat_timing | route-17 eco-2 fails at SS: setup -36.7 ps, port registers up to 112.4 ps from the mean, gsmp_valid top part 604.4 ps over 577.9 ps (fast corner read on eco-1 only) |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
