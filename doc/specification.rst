@@ -807,8 +807,7 @@ and eco-1, which are not signed off (see the README's open items).
                                                            578 ps outside every registered      eco-3 and route-11
                                                            port (setup +5.8 ps, +8.4 ps)        eco-3
    Partition port, top part         65% (578 ps)           met on every group but tuba_gen's    flat_timing.tcl on
-                                                           gsmp_valid, 608.0 ps (flat timing    route-17 eco-1
-                                                           with the open clock net)
+                                                           gsmp_valid, 604.4 ps                 route-17 eco-2
    Strip west ports                 445 ps outside         -6.6 ps inside on scn_data[36]       signoff on route-17
                                                            (one endpoint)                       eco-2
    Strip north ports                355 ps outside         met (no coefficient output among     signoff on route-17

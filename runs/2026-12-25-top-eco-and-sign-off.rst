@@ -272,13 +272,13 @@ clean. The next attempt is to run the open check between the apply
 session's router passes, or to lay the net again in the apply session
 itself before its router ends.
 
-flat_timing.tcl at SS on eco-2 read setup -36.7 ps, port registers up to
-112.4 ps from the mean arrival against 44.5 ps, and tuba_gen's gsmp_valid
-top part at 604.4 ps against 577.9 ps, as on eco-1; its fast corner and the
-bus plan check were still running on eco-2 when this was written (eco-1:
-hold -29.2 ps at FF behind the open net; two hops over the detour limit).
-vt_share, scan_shift, four_state and partition_port_buffers passed on
-eco-1, and the hand-off views of all three levels were built from eco-2's
+flat_timing.tcl on eco-2 read setup -36.7 ps at SS and hold -16.5 ps at FF
+(by the views -6.6 ps and -1.3 ps), port registers up to 112.4 ps from the
+mean arrival at SS and 70.2 ps at FF against 44.5 ps, and tuba_gen's
+gsmp_valid top part at 604.4 ps against 577.9 ps. The bus plan check on eco-2
+fails on the same two hops as on eco-1 (bus_hop_555, 311 um, and
+bus_hop_484, 291 um, for spans of 255 um). vt_share, scan_shift, four_state
+and partition_port_buffers passed on eco-1, and the hand-off views of all three levels were built from eco-2's
 final databases and read back (check_handoff: PASS, 11 views a level).
 
 The partitions were signed off again at this commit, since their design

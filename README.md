@@ -48,7 +48,7 @@ as below.
 | SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 9.0% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-17 eco-1 |
 | Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS; top 1.84% (12.9 mV) on route-17 eco-2, 1.97% on eco-1 (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-2 and eco-1 |
 | DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: 16 markers and one short on clknet_leaf_gates, laid again after the ECO's router left it open (eco-2); 32 wide-wire markers (M6.W.3, M7.W.3) on the clock tree's wire rule in 429 of 2,142 windows (drc on eco-1) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-2 and eco-1 |
-| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; two hops over the detour limit (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) | bus_plan on route-17 eco-1 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; two hops over the detour limit (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) | bus_plan on route-17 eco-2 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-17 eco-1 |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-17 eco-1 |
 | Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-9 eco-3, route-11 eco-3 |
@@ -71,8 +71,8 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:slack, tuba_sfg_setup | setup -6.6 ps at SS from scn_data[36] and hold -1.3 ps at the west inputs on route-17 eco-2; three attempts at the west edge in runs/ (groute-14, route-17, groute-18) |
 | tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8] |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
-| bus_plan | two hops over the detour limit on route-17 eco-1 |
-| flat_timing | route-17 eco-2 fails at SS: setup -36.7 ps, port registers up to 112.4 ps from the mean, gsmp_valid top part 604.4 ps over 577.9 ps (fast corner read on eco-1 only) |
+| bus_plan | two hops over the detour limit on route-17 eco-2 (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) |
+| flat_timing | route-17 eco-2 fails: setup -36.7 ps at SS, hold -16.5 ps at FF, port registers up to 112.4 ps from the mean, gsmp_valid top part 604.4 ps over 577.9 ps |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
