@@ -74,6 +74,10 @@ estimates.
    route-17 eco-1      tuba_sfg     final      -1.1       n/a         -29.2     0         0    86.9%        top ECO (sign-off, one clock net open)
    route-17 eco-2      tuba_sfg     final      -6.6       n/a         -1.3      0         17   86.9%        top ECO (sign-off, the net laid again)
    groute-18           tuba_sfg     groute     -31.4      -360.2      -15.8     0         n/a  86.9%        top ECO (reply fence, 6 threads)
+   groute-19           tuba_sfg     groute     stopped    stopped     stopped   stopped   n/a  86.9%        route-20 (all crossings spaced)
+   groute-20           tuba_sfg     groute     -31.4      -360.2      -15.8     0         n/a  86.9%        route-20
+   route-20            tuba_sfg     route      -21.7      -21.7       -19.2     0         2    86.9%        route-20 (ECO stopped)
+   groute-21           tuba_sfg     groute     -37.4      -360.5      -16.5     0         n/a  86.9%        route-20 (paired spacing, 6 threads)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -82,4 +86,5 @@ Hold at placement is reported before any hold repair. The records are
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
-2026-12-25-top-eco-and-sign-off.rst (top ECO).
+2026-12-25-top-eco-and-sign-off.rst (top ECO) and 2026-12-25-route-20.rst
+(route-20).
