@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Top: reply registers at the west pins, tree wire rule, spaced crossings
-=====================================================================
+=======================================================================
 
 These runs are on branch route-20 (and route-21 for section 5), which is not
 merged: the ECO stage stops on route-20 (section 4). Every top run here uses
@@ -59,17 +59,15 @@ settings, which only global routing reads; their stamps were rewritten.
 
 .. table:: route-20 by stage
 
-   ============  =========  ==========  ========  ========  =======
-   Stage         Setup      TNS (ps)    Hold      Overflow  Markers
-   ============  =========  ==========  ========  ========  =======
-   3_place       +1.2       0           0.0       n/a       n/a
-   4_cts         -4.8       -7.5        -12.5     n/a       n/a
-   5_groute      -31.4      -360.2      -15.8     0         n/a
-   5_route (ECO  -21.7      -21.7       -19.2     n/a       2
-   extraction)
-   after the     -5.9       -8.4        -19.0     n/a       n/a
-   34 swaps
-   ============  =========  ==========  ========  ========  =======
+   ==========================  =========  ==========  ========  ========  =======
+   Stage                       Setup      TNS (ps)    Hold      Overflow  Markers
+   ==========================  =========  ==========  ========  ========  =======
+   3_place                     +1.2       0           0.0       n/a       n/a
+   4_cts                       -4.8       -7.5        -12.5     n/a       n/a
+   5_groute                    -31.4      -360.2      -15.8     0         n/a
+   5_route, ECO's extraction   -21.7      -21.7       -19.2     n/a       2
+   after the ECO's 34 swaps    -5.9       -8.4        -19.0     n/a       n/a
+   ==========================  =========  ==========  ========  ========  =======
 
 groute-20 matches groute-18 in every figure: the tree's rule changed only
 its width, which the global router does not count on M6 and M7 here.
@@ -93,10 +91,11 @@ resistances as sign-off does):
    ==========  ============================  ===================  ==========
    route-17    302                           276                  571.7 ps
    route-20    309                           272                  532.8 ps
+   route-21    193                           144                  593.8 ps
    ==========  ============================  ===================  ==========
 
 For route-17 the script agrees with sign-off's eco-1 run (290 pins at SS,
-worst hop far end 0.58 ns).
+worst hop far end 0.58 ns). route-21 is section 5.
 
 4 The ECO stage on route-20 stops
 =================================
@@ -116,3 +115,32 @@ that stops there) shows the register's SI on net5844, which the stage's
 hold buffer hold5846 (HB4xp67) drives from the row above, 1.1 um east; both
 pins hold one access point in the database. The cause in the router was not
 found in this session.
+
+5 groute-21 and route-21: one hop of each shared row spaced
+===========================================================
+
+route-21 (branch route-21, 6 threads beside route-20, from route-20's tree)
+gives the crossing rule only to the hops whose repeater shares its band row
+and channel with another lane's, all but the westmost of each such row: 102
+nets, so that no two hops of one row lie on adjacent tracks.
+
+groute-21 converged with no overflow and gave up the rule on no net: setup
+-37.4 ps, TNS -360.5 ps and hold -16.5 ps after repair at global route,
+against groute-20's -31.4, -360.2 and -15.8 ps at 8 threads. Detailed
+routing took 179 minutes on 6 threads (route-20: 78 on 8) and left 3 markers,
+M3 against the VSS via pads at x 239.29 um. By scripts/hop_slew.tcl the hop
+far ends over 320 ps fell from 272 to 144, and the pins over the limit from
+309 to 193, but the worst hop far end rose from 532.8 ps to 593.8 ps: the
+spaced rows hold, but the hops of other rows still lie on adjacent tracks.
+route-21 was not taken through the ECO stage, which stops on route-20.
+
+6 Open
+======
+
+- The ECO stage's stop on route-20 (section 4), without which neither the
+  tree rule's effect on drc nor the reply registers' effect on sign-off's
+  slack is measured.
+- Hop slew: spacing every hop does not fit the band's rows, and spacing one
+  hop of each shared row halves the misses but leaves 144 far ends over the
+  limit. A repeater halfway, as a feedthrough inside tuba_interp, stays the
+  remedy that the plan lacks.

@@ -70,7 +70,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg_eco_stop | route-20 (reply registers at the west pins, the tree rule at the default width, BUFx12f port buffers; branch route-20) routes with 2 markers, but its ECO stage stops in the router (DRT-1231 on one register's scan input), so it has no final database |
 | tuba_sfg:record | the strip's figures of route-17 are not yet recorded in runs/signoff.csv |
 | tuba_sfg:slack, tuba_sfg_setup | setup -6.6 ps at SS from scn_data[36] and hold -1.3 ps at the west inputs on route-17 eco-2; three attempts at the west edge in runs/ (groute-14, route-17, groute-18) |
-| tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8]; double spacing on the hops' M6 wires was tried twice (groute-19, route-21) |
+| tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8]; double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage) |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
 | bus_plan | two hops over the detour limit on route-17 eco-2 (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) |
 | flat_timing | route-17 eco-2 fails: setup -36.7 ps at SS, hold -16.5 ps at FF, port registers up to 112.4 ps from the mean, gsmp_valid top part 604.4 ps over 577.9 ps |
