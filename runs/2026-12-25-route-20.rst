@@ -106,9 +106,10 @@ extraction, and laid 292 nets again. Its router then went from 2,119
 markers after the first pass to 254 after the second, and stopped in the
 third (DRT-1231: u_gain.u_exponential.rotation_tag[2][17]/SI has no access
 point). A second attempt with the router's pin access run for every cell
-first stopped at the same pin in the same pass. route-17's ECO router had
-reached 0 markers in its first pass. So route-20 has no final database and
-no sign-off run, and the branch is not merged.
+first stopped at the same pin in the same pass, and so did a third with
+the router's end iteration set to 2 (a copy of the stage, not committed).
+route-17's ECO router had reached 0 markers in its first pass. So route-20
+has no final database and no sign-off run, and the branch is not merged.
 
 The stage's database just before its router (written by a copy of the stage
 that stops there) shows the register's SI on net5844, which the stage's
