@@ -40,6 +40,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
+space_crossings
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 if {[info exists layer_adjustments]} {
@@ -65,6 +66,7 @@ if {![info exists groute_repair] || $groute_repair} {
     repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap
     detailed_placement -max_displacement $repair_displacement
     check_placement -verbose
+    space_crossings
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
     estimate_parasitics -global_routing
 }

@@ -113,3 +113,64 @@ proc mend_hold {margin} {
     }
     puts "groute: $mended delay cells in front of hold endpoints"
 }
+
+# ------------------------------------------------------------------------------
+# Spaced crossings
+# ------------------------------------------------------------------------------
+# A net that crosses a macro from one side to the other has no place for a
+# repeater on the way, so its far-end slew follows the wire's resistance
+# times its capacitance, and most of that capacitance is coupling to the
+# wires beside it. The level names the macro's master, the layers and the
+# spacing (crossing_rule); each signal net whose pins lie west and east of
+# such a macro gets a wire rule with that spacing at the layers' own width.
+# Clock nets keep their own rules. Returns the number of nets given the rule.
+proc space_crossings {} {
+    global crossing_rule
+    if {![info exists crossing_rule]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule crossing] eq "NULL"} {
+        set pairs {}
+        foreach layer [dict get $crossing_rule layers] {
+            lappend pairs $layer [dict get $crossing_rule spacing]
+        }
+        create_ndr -name crossing -spacing $pairs
+    }
+    set rule [$block findNonDefaultRule crossing]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne [dict get $crossing_rule master]} continue
+        set box [$inst getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    if {[llength $spans] == 0} {
+        error "space_crossings: no instance of [dict get $crossing_rule master]"
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+        set xs {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isPlaced] || [[$iterm getInst] isFixed]} {
+                lappend xs [lindex [[$iterm getInst] getLocation] 0]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set pin_box [$bterm getBBox]
+            lappend xs [$pin_box xMin]
+        }
+        if {[llength $xs] < 2} continue
+        set west [tcl::mathfunc::min {*}$xs]
+        set east [tcl::mathfunc::max {*}$xs]
+        foreach span $spans {
+            if {$west < [lindex $span 0] && $east > [lindex $span 1]} {
+                $net setNonDefaultRule $rule
+                incr count
+                break
+            }
+        }
+    }
+    puts "space_crossings: $count nets across [llength $spans] [dict get $crossing_rule master] instances get rule crossing"
+    return $count
+}

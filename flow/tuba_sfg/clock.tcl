@@ -43,7 +43,9 @@ if {$tree_row_y + $row_height > $tree_strip_top} {
 set leaf_places  {0 west 1 {0 region gates} 3 1 5 2 7 3}
 set region_bands 4
 
-# Horizontal tree wires get double width and spacing on M6 and M7.
+# Tree wires get double spacing on M6 and M7, at the layers' own width: the
+# kit's width table allows no M6 or M7 width between 32 and 160 nm, and the
+# deck marks a doubled width (M6.W.3 and M7.W.3, route-17 eco-1).
 set tree_rule_layers {M6 M7}
 
 # Midpoint of the view's earliest and latest register clock arrival
@@ -261,8 +263,7 @@ proc build_clock_trunk {} {
     # Tree wire rule, on the nets that the run, tree and leaf buffers drive.
     # The tree builder's own leaf nets are named clknet_leaf_* as well and
     # keep the default rule.
-    create_ndr -name clock_tree -width [list [join $tree_rule_layers :] *2] \
-        -spacing [list [join $tree_rule_layers :] *2]
+    create_ndr -name clock_tree -spacing [list [join $tree_rule_layers :] *2]
     foreach inst $tree_insts {
         assign_ndr -ndr clock_tree -net [[[$inst findITerm Y] getNet] getName]
     }

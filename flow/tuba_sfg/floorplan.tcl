@@ -548,6 +548,47 @@ puts [format "floorplan: bus band from %.2f to %.2f um, trunk tracks above %.2f 
     [expr {$band_top - $trunk_rows * $row_height}]]
 
 # ------------------------------------------------------------------------------
+# Reply registers beside the west pins
+# ------------------------------------------------------------------------------
+# rpl_ready and rpl_data cross the generator between the west pins and the
+# top logic region, and the on-chip variation over the clock's insertion
+# leaves them about 350 ps inside the strip. The reply registers that
+# rpl_ready selects into and that drive rpl_data, with the two gates of the
+# select in front of each, are kept in the generator's south channel beside
+# the pins, so that both wires across the generator run between registers.
+set reply_region [odb::dbRegion_create $block reply_west]
+$reply_region setRegionType EXCLUSIVE
+odb::dbBox_create $reply_region [expr {round(($gen_x + 0.5) * $dbu)}] [expr {round(($tree_strip_top + 0.27) * $dbu)}] \
+    [expr {round(($gen_x + 24.0) * $dbu)}] [expr {round(($gen_y - 0.54) * $dbu)}]
+set reply_group [odb::dbGroup_create $reply_region reply_west]
+set reply_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_reply\.(count|read_pointer|rpl_valid|rpl_data)} [$inst getName]]} continue
+    dict set reply_cells [$inst getName] $inst
+    # the select's gates: the driver of D and the drivers of its inputs
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+    foreach driver [[$d getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gate [$driver getInst]
+        dict set reply_cells [$gate getName] $gate
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach source [[$input getNet] getITerms] {
+                if {![$source isOutputSignal]} continue
+                set cell [$source getInst]
+                if {[[$cell getMaster] isBlock] || [string match *_DFF_* [$cell getName]]} continue
+                dict set reply_cells [$cell getName] $cell
+            }
+        }
+    }
+}
+dict for {name inst} $reply_cells {
+    $reply_group addInst $inst
+}
+puts "floorplan: [dict size $reply_cells] reply cells kept beside the west pins"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 # The west pins stand in the generator's south channel below its M6 pair.
