@@ -86,9 +86,11 @@ if {[info exists eco_sweep_dangling] && $eco_sweep_dangling} {
 }
 
 # A port that meets anything but a buffer or delay cell gets a buffer of its
-# own beside the pin (eco_port_buffers): an input in front of all its loads, an output
-# behind a standard cell that drives it. A port driven by a partition's pin
-# is left alone.
+# own beside the pin (eco_port_buffers): an input in front of all its loads,
+# an output behind a standard cell that drives it. A port driven by a
+# partition's pin is left alone. The cell is BUFx4 unless the level names
+# another (eco_port_buffer_cell): the net that the buffer drives is new, so
+# the repair that follows reads it with no parasitics and sizes nothing.
 proc buffer_bare_ports {master} {
     set block [ord::get_db_block]
     set buffered {}
@@ -144,7 +146,8 @@ proc buffer_bare_ports {master} {
     return $buffered
 }
 if {[info exists eco_port_buffers] && $eco_port_buffers} {
-    set buffered [buffer_bare_ports BUFx4_ASAP7_75t_L]
+    set port_cell [expr {[info exists eco_port_buffer_cell] ? $eco_port_buffer_cell : "BUFx4_ASAP7_75t_L"}]
+    set buffered [buffer_bare_ports $port_cell]
     puts "eco: [llength $buffered] ports given a buffer: $buffered"
 }
 

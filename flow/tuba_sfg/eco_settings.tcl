@@ -18,3 +18,9 @@ set eco_free_inputs {scan_in*}
 # to the first flop of their chain, so those ports met logic with no buffer
 # between (route-16, sign-off).
 set eco_port_buffers 1
+
+# scan_in[9:0] run from the west pins to the partitions' scan inputs, up to
+# 1,050 um away. On route-17 eco-1 the BUFx4 at scan_in[8] drove 212.4 fF
+# against its 184.3 fF limit in shift mode at FF, which repair did not see
+# on the new net, so the port buffers are BUFx12f.
+set eco_port_buffer_cell BUFx12f_ASAP7_75t_L
