@@ -62,11 +62,4 @@ set route_adjustment  0.25
 # hops need in full: global routing gave 3 tracks in each 0.57 um cell there
 # at the common adjustment.
 set layer_adjustments {M6 0.0}
-# A net across an interpolator runs some 254 um on M6 with no repeater on
-# the way. On route-17 eco-2 the far ends of 154 of the 639 hops missed the
-# 320 ps slew limit at SS: those hops carried 48 fF against 28 fF on the
-# others for the same resistance, the difference being coupling to hops on
-# the next track. Double spacing on M6 takes two of the band's 776 tracks
-# for each of the 214 lanes.
-set crossing_rule     {master tuba_interp layers {M6} spacing *2}
 set hold_margin       6
