@@ -120,7 +120,8 @@ signoff/pending with a reason that starts with 'tool:', and a small check of
 the project's own stands in. One item is open so: sign-off's port_buffers
 item reads each partition as a Liberty cell, so it counts the 152
 coefficient ports, which tuba_interp drives through a BUFx2 at each of its
-own ports, as meeting logic. `make partition-ports`
+own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2,
+gives the same 152 ports. `make partition-ports`
 (scripts/partition_port_buffers.py) checks instead that each such top port's
 net holds only the partition's pin and that a buffer alone drives that pin
 inside the partition.
