@@ -299,13 +299,36 @@ puts "eco: $added cells added, $changed resized or moved, [dict size $touched] n
 # ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
+# The router runs its sixteen passes at once, unless the level asks for
+# rounds of its first two passes (eco_route_rounds in eco_settings.tcl):
+# then it runs them until no marker is left or a round removes none, at
+# most six rounds.
+proc eco_detailed_route {report label} {
+    if {!([info exists ::eco_route_rounds] && $::eco_route_rounds)} {
+        detailed_route \
+            -droute_end_iter 16 \
+            -output_drc $report -verbose 1
+        count_markers $report $label
+        return
+    }
+    set last -1
+    for {set round 1} {$round <= 6} {incr round} {
+        detailed_route \
+            -droute_end_iter 1 \
+            -output_drc $report -verbose 1
+        count_markers $report "$label, round $round,"
+        set handle [open $report]
+        set left [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+        if {$left == 0 || ($last >= 0 && $left >= $last)} break
+        set last $left
+    }
+}
+
 place_fill
 global_route -end_incremental
 count_markers $build_dir/route_drc.rpt "eco before"
-detailed_route \
-    -droute_end_iter 16 \
-    -output_drc $build_dir/eco_drc.rpt -verbose 1
-count_markers $build_dir/eco_drc.rpt "eco after"
+eco_detailed_route $build_dir/eco_drc.rpt "eco after"
 
 # Nets of a marker and of every cell within half a micron of it. The bus
 # hops, which are marked, and clock nets keep their routes.
@@ -372,10 +395,7 @@ for {set pass 2} {$pass <= 3} {incr pass} {
         }
     }
     puts "eco: pass $pass lays again [llength $nets] nets around $left markers"
-    detailed_route \
-        -droute_end_iter 16 \
-        -output_drc $build_dir/eco_drc.rpt -verbose 1
-    count_markers $build_dir/eco_drc.rpt "eco after pass $pass"
+    eco_detailed_route $build_dir/eco_drc.rpt "eco after pass $pass"
 }
 foreach cover $pin_covers {
     odb::dbObstruction_destroy $cover

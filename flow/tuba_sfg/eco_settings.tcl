@@ -24,3 +24,13 @@ set eco_port_buffers 1
 # against its 184.3 fF limit in shift mode at FF, which repair did not see
 # on the new net, so the port buffers are BUFx12f.
 set eco_port_buffer_cell BUFx12f_ASAP7_75t_L
+
+# The router's passes shift their work windows by 0, -2 and -5 global-route
+# cells in turn, and a window takes in every pin that it overlaps. On
+# route-20 the west edge of a third-pass window (x 196.650 um, global-route
+# cell 345) cut the M2 part of u_gain.u_exponential.rotation_tag[2][17]/SI
+# east of the pin's only access point (x 196.569 um), and in three attempts
+# the router stopped there (DRT-1231) once markers nearby made it lay that
+# window again. So the strip's ECO stage runs the router's first two passes
+# only, in rounds.
+set eco_route_rounds 1
