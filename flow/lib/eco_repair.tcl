@@ -166,7 +166,60 @@ if {[llength $free_inputs] > 0} {
     unset_case_analysis $free_inputs
     set_false_path -setup -from $free_inputs
 }
+
+# A net whose pins lie west and east of a macro that the level names
+# (eco_keep_across) has no site for a buffer on the way. Repair split such
+# nets with a BUFx2 in the channel beside the driver or the load (route-20:
+# 10 of its 32 buffers, one of them driving 247 um of M6 across an
+# interpolator, and 59 of the router's 254 markers after its second pass on
+# that one net), so these nets keep their routes and their drivers through
+# slew repair.
+proc nets_across {master} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set box [$inst getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    if {[llength $spans] == 0} {
+        error "nets_across: no instance of $master"
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend xs [lindex [[$iterm getInst] getLocation] 0]
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set west [tcl::mathfunc::min {*}$xs]
+        set east [tcl::mathfunc::max {*}$xs]
+        foreach span $spans {
+            if {$west < [lindex $span 0] && $east > [lindex $span 1]} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+set kept {}
+if {[info exists eco_keep_across]} {
+    foreach net [nets_across $eco_keep_across] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    puts "eco: [llength $kept] nets across $eco_keep_across kept from slew repair"
+}
 repair_design -slew_margin $eco_slew_margin
+foreach net $kept {
+    $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Endpoints that hold repair leaves under the margin get a buffer in front
@@ -316,7 +369,7 @@ proc eco_detailed_route {report label} {
         detailed_route \
             -droute_end_iter 1 \
             -output_drc $report -verbose 1
-        count_markers $report "$label, round $round,"
+        count_markers $report "$label (round $round)"
         set handle [open $report]
         set left [regexp -all -line {^violation type} [read $handle]]
         close $handle

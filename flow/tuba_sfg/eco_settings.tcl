@@ -34,3 +34,7 @@ set eco_port_buffer_cell BUFx12f_ASAP7_75t_L
 # window again. So the strip's ECO stage runs the router's first two passes
 # only, in rounds.
 set eco_route_rounds 1
+
+# Nets across the interpolators keep their routes and drivers through the
+# stage's slew repair, which could only put a buffer beside one end.
+set eco_keep_across tuba_interp
