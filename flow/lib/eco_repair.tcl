@@ -352,20 +352,28 @@ puts "eco: $added cells added, $changed resized or moved, [dict size $touched] n
 # ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
-# The router runs its sixteen passes at once, unless the level asks for
-# rounds of its first two passes (eco_route_rounds in eco_settings.tcl):
-# then it runs them until no marker is left or a round removes none, at
-# most six rounds.
+# The router runs its sixteen passes at once. A level may ask
+# (eco_route_rounds in eco_settings.tcl) that a router stop (a Tcl error)
+# be caught: the router's results are lost with it, so its first two
+# passes then run again in rounds, until no marker is left or a round
+# removes none, at most two rounds, since each takes about half an hour on
+# the strip.
 proc eco_detailed_route {report label} {
-    if {!([info exists ::eco_route_rounds] && $::eco_route_rounds)} {
+    set rounds [expr {[info exists ::eco_route_rounds] && $::eco_route_rounds}]
+    if {!$rounds} {
         detailed_route \
             -droute_end_iter 16 \
             -output_drc $report -verbose 1
         count_markers $report $label
         return
     }
+    if {![catch {detailed_route -droute_end_iter 16 -output_drc $report -verbose 1} message]} {
+        count_markers $report $label
+        return
+    }
+    puts "eco: the router stopped ($message); its first two passes run in rounds"
     set last -1
-    for {set round 1} {$round <= 6} {incr round} {
+    for {set round 1} {$round <= 2} {incr round} {
         detailed_route \
             -droute_end_iter 1 \
             -output_drc $report -verbose 1
