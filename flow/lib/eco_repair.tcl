@@ -318,6 +318,72 @@ if {[file exists $build_dir/route_drc.rpt]} {
     }
     close $handle
 }
+
+# The detailed router works in windows of 7 global-route cells, shifted by
+# 0, -2 and -5 cells in turn, and it splits a route where a window edge
+# crosses it. A route that it left ending on a window edge inside a pin
+# stopped the router of a later session when it laid that window again
+# (route-20: DRT-1231 at u_gain.u_exponential.rotation_tag[2][17]/SI in
+# four attempts, whose net, net5844, ended at x 196.650 um on the pin's M2
+# part, 81 nm east of its access point; within the session that laid it,
+# the route stage's own passes ran past it). A level may ask
+# (eco_edge_routes) that such nets be laid again.
+proc edge_routes {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set edges {}
+    foreach axis {x y} values [list [$grid getGridX] [$grid getGridY]] {
+        set index 0
+        foreach value $values {
+            foreach shift {0 2 5} {
+                if {($index + $shift) % 7 == 0} {
+                    dict set edges $axis $value 1
+                }
+            }
+            incr index
+        }
+    }
+    set names {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend boxes [$iterm getBBox]
+            }
+        }
+        $decoder begin $wire
+        set found 0
+        while {!$found} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            if {![dict exists $edges x $x] && ![dict exists $edges y $y]} continue
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+if {[info exists eco_edge_routes] && $eco_edge_routes} {
+    set names [edge_routes]
+    foreach name $names {
+        dict set touched $name 1
+    }
+    puts "eco: [llength $names] nets end on a router window edge inside a pin and are laid again"
+}
+
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -352,44 +418,13 @@ puts "eco: $added cells added, $changed resized or moved, [dict size $touched] n
 # ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
-# The router runs its sixteen passes at once. A level may ask
-# (eco_route_rounds in eco_settings.tcl) that a router stop (a Tcl error)
-# be caught: the router's results are lost with it, so its first two
-# passes then run again in rounds, until no marker is left or a round
-# removes none, at most two rounds, since each takes about half an hour on
-# the strip.
-proc eco_detailed_route {report label} {
-    set rounds [expr {[info exists ::eco_route_rounds] && $::eco_route_rounds}]
-    if {!$rounds} {
-        detailed_route \
-            -droute_end_iter 16 \
-            -output_drc $report -verbose 1
-        count_markers $report $label
-        return
-    }
-    if {![catch {detailed_route -droute_end_iter 16 -output_drc $report -verbose 1} message]} {
-        count_markers $report $label
-        return
-    }
-    puts "eco: the router stopped ($message); its first two passes run in rounds"
-    set last -1
-    for {set round 1} {$round <= 2} {incr round} {
-        detailed_route \
-            -droute_end_iter 1 \
-            -output_drc $report -verbose 1
-        count_markers $report "$label (round $round)"
-        set handle [open $report]
-        set left [regexp -all -line {^violation type} [read $handle]]
-        close $handle
-        if {$left == 0 || ($last >= 0 && $left >= $last)} break
-        set last $left
-    }
-}
-
 place_fill
 global_route -end_incremental
 count_markers $build_dir/route_drc.rpt "eco before"
-eco_detailed_route $build_dir/eco_drc.rpt "eco after"
+detailed_route \
+    -droute_end_iter 16 \
+    -output_drc $build_dir/eco_drc.rpt -verbose 1
+count_markers $build_dir/eco_drc.rpt "eco after"
 
 # Nets of a marker and of every cell within half a micron of it. The bus
 # hops, which are marked, and clock nets keep their routes.
@@ -456,7 +491,10 @@ for {set pass 2} {$pass <= 3} {incr pass} {
         }
     }
     puts "eco: pass $pass lays again [llength $nets] nets around $left markers"
-    eco_detailed_route $build_dir/eco_drc.rpt "eco after pass $pass"
+    detailed_route \
+        -droute_end_iter 16 \
+        -output_drc $build_dir/eco_drc.rpt -verbose 1
+    count_markers $build_dir/eco_drc.rpt "eco after pass $pass"
 }
 foreach cover $pin_covers {
     odb::dbObstruction_destroy $cover

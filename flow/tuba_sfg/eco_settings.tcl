@@ -25,16 +25,10 @@ set eco_port_buffers 1
 # on the new net, so the port buffers are BUFx12f.
 set eco_port_buffer_cell BUFx12f_ASAP7_75t_L
 
-# The router's passes shift their work windows by 0, -2 and -5 global-route
-# cells in turn. On route-20, in three attempts, the router stopped in its
-# third pass (DRT-1231, u_gain.u_exponential.rotation_tag[2][17]/SI has no
-# access point), where the west edge of a window (x 196.650 um) cuts the
-# M2 part of that pin 81 nm east of its one access point in the database.
-# Some 5,000 pins are cut so by third-pass edges, and the route stage ran
-# its third pass past them, so the cut alone is not the cause, which was not
-# found. So the stage catches a router stop and runs the router's first
-# two passes in rounds.
-set eco_route_rounds 1
+# The strip's ECO router stopped four times on a route that ended on one of
+# its window edges inside a pin (eco_repair.tcl), so such nets are laid
+# again.
+set eco_edge_routes 1
 
 # Nets across the interpolators keep their routes and drivers through the
 # stage's slew repair, which could only put a buffer beside one end.
