@@ -86,9 +86,11 @@ if {[info exists eco_sweep_dangling] && $eco_sweep_dangling} {
 }
 
 # A port that meets anything but a buffer or delay cell gets a buffer of its
-# own beside the pin (eco_port_buffers): an input in front of all its loads, an output
-# behind a standard cell that drives it. A port driven by a partition's pin
-# is left alone.
+# own beside the pin (eco_port_buffers): an input in front of all its loads,
+# an output behind a standard cell that drives it. A port driven by a
+# partition's pin is left alone. The cell is BUFx4 unless the level names
+# another (eco_port_buffer_cell): the net that the buffer drives is new, so
+# the repair that follows reads it with no parasitics and sizes nothing.
 proc buffer_bare_ports {master} {
     set block [ord::get_db_block]
     set buffered {}
@@ -144,7 +146,8 @@ proc buffer_bare_ports {master} {
     return $buffered
 }
 if {[info exists eco_port_buffers] && $eco_port_buffers} {
-    set buffered [buffer_bare_ports BUFx4_ASAP7_75t_L]
+    set port_cell [expr {[info exists eco_port_buffer_cell] ? $eco_port_buffer_cell : "BUFx4_ASAP7_75t_L"}]
+    set buffered [buffer_bare_ports $port_cell]
     puts "eco: [llength $buffered] ports given a buffer: $buffered"
 }
 
@@ -163,7 +166,60 @@ if {[llength $free_inputs] > 0} {
     unset_case_analysis $free_inputs
     set_false_path -setup -from $free_inputs
 }
+
+# A net whose pins lie west and east of a macro that the level names
+# (eco_keep_across) has no site for a buffer on the way. Repair split such
+# nets with a BUFx2 in the channel beside the driver or the load (route-20:
+# 10 of its 32 buffers, one of them driving 247 um of M6 across an
+# interpolator, and 59 of the router's 254 markers after its second pass on
+# that one net), so these nets keep their routes and their drivers through
+# slew repair.
+proc nets_across {master} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set box [$inst getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    if {[llength $spans] == 0} {
+        error "nets_across: no instance of $master"
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend xs [lindex [[$iterm getInst] getLocation] 0]
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set west [tcl::mathfunc::min {*}$xs]
+        set east [tcl::mathfunc::max {*}$xs]
+        foreach span $spans {
+            if {$west < [lindex $span 0] && $east > [lindex $span 1]} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+set kept {}
+if {[info exists eco_keep_across]} {
+    foreach net [nets_across $eco_keep_across] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    puts "eco: [llength $kept] nets across $eco_keep_across kept from slew repair"
+}
 repair_design -slew_margin $eco_slew_margin
+foreach net $kept {
+    $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Endpoints that hold repair leaves under the margin get a buffer in front
@@ -262,6 +318,72 @@ if {[file exists $build_dir/route_drc.rpt]} {
     }
     close $handle
 }
+
+# The detailed router works in windows of 7 global-route cells, shifted by
+# 0, -2 and -5 cells in turn, and it splits a route where a window edge
+# crosses it. A route that it left ending on a window edge inside a pin
+# stopped the router of a later session when it laid that window again
+# (route-20: DRT-1231 at u_gain.u_exponential.rotation_tag[2][17]/SI in
+# four attempts, whose net, net5844, ended at x 196.650 um on the pin's M2
+# part, 81 nm east of its access point; within the session that laid it,
+# the route stage's own passes ran past it). A level may ask
+# (eco_edge_routes) that such nets be laid again.
+proc edge_routes {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set edges {}
+    foreach axis {x y} values [list [$grid getGridX] [$grid getGridY]] {
+        set index 0
+        foreach value $values {
+            foreach shift {0 2 5} {
+                if {($index + $shift) % 7 == 0} {
+                    dict set edges $axis $value 1
+                }
+            }
+            incr index
+        }
+    }
+    set names {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend boxes [$iterm getBBox]
+            }
+        }
+        $decoder begin $wire
+        set found 0
+        while {!$found} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            if {![dict exists $edges x $x] && ![dict exists $edges y $y]} continue
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+if {[info exists eco_edge_routes] && $eco_edge_routes} {
+    set names [edge_routes]
+    foreach name $names {
+        dict set touched $name 1
+    }
+    puts "eco: [llength $names] nets end on a router window edge inside a pin and are laid again"
+}
+
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {

@@ -18,3 +18,18 @@ set eco_free_inputs {scan_in*}
 # to the first flop of their chain, so those ports met logic with no buffer
 # between (route-16, sign-off).
 set eco_port_buffers 1
+
+# scan_in[9:0] run from the west pins to the partitions' scan inputs, up to
+# 1,050 um away. On route-17 eco-1 the BUFx4 at scan_in[8] drove 212.4 fF
+# against its 184.3 fF limit in shift mode at FF, which repair did not see
+# on the new net, so the port buffers are BUFx12f.
+set eco_port_buffer_cell BUFx12f_ASAP7_75t_L
+
+# The strip's ECO router stopped four times on a route that ended on one of
+# its window edges inside a pin (eco_repair.tcl), so such nets are laid
+# again.
+set eco_edge_routes 1
+
+# Nets across the interpolators keep their routes and drivers through the
+# stage's slew repair, which could only put a buffer beside one end.
+set eco_keep_across tuba_interp
