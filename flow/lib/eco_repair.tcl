@@ -476,8 +476,10 @@ proc marker_neighbourhood {report} {
 # marked nets and every net of the cells within half a micron of a marker,
 # so that the router can move the neighbours too; each net keeps its guide
 # (route-16: 69 markers to 4 in the first pass, all M3 spacing to the
-# supply via pads at station 0).
-for {set pass 2} {$pass <= 3} {incr pass} {
+# supply via pads at station 0). A level may ask for fewer
+# (eco_marker_passes).
+set marker_passes [expr {[info exists eco_marker_passes] ? $eco_marker_passes : 2}]
+for {set pass 2} {$pass <= 1 + $marker_passes} {incr pass} {
     set handle [open $build_dir/eco_drc.rpt]
     set left [regexp -all -line {^violation type} [read $handle]]
     close $handle

@@ -33,3 +33,10 @@ set eco_edge_routes 1
 # Nets across the interpolators keep their routes and drivers through the
 # stage's slew repair, which could only put a buffer beside one end.
 set eco_keep_across tuba_interp
+
+# On route-20 the router's sixteen passes left one marker, the route stage's
+# own (M3 spacing from _13162_ to a VDD via pad), and a further pass that laid
+# again the 50 nets around it ended its fourth pass with 115 markers, as a
+# new router call finds markers on routes that the previous call left clean.
+# So the strip's ECO stage leaves the router's markers to the routing check.
+set eco_marker_passes 0
