@@ -2,10 +2,11 @@
 Top: reply registers at the west pins, tree wire rule, spaced crossings
 =======================================================================
 
-These runs are on branch route-20 (and route-21 for section 5), which is not
-merged: the ECO stage stops on route-20 (section 4). Every top run here uses
-the final partition views of tuba_gen route-9 eco-3 and tuba_interp route-11
-eco-3, and 8 threads unless a run says otherwise.
+These runs are on branch route-20 (and route-21 for section 5); route-20
+is merged, and the flow builds it, since its ECO stage now runs through
+(section 4). Every top run here uses the final partition views of tuba_gen
+route-9 eco-3 and tuba_interp route-11 eco-3, and 8 threads unless a run
+says otherwise.
 
 1 Changes
 =========
@@ -97,25 +98,98 @@ resistances as sign-off does):
 For route-17 the script agrees with sign-off's eco-1 run (290 pins at SS,
 worst hop far end 0.58 ns). route-21 is section 5.
 
-4 The ECO stage on route-20 stops
-=================================
+4 The ECO stage on route-20
+===========================
 
-The ECO stage's apply session added 153 cells (the 12 port buffers, slew
-and hold buffers), took hold at FF from -19.0 ps to +3.1 ps by the flow's
-extraction, and laid 292 nets again. Its router then went from 2,119
-markers after the first pass to 254 after the second, and stopped in the
-third (DRT-1231: u_gain.u_exponential.rotation_tag[2][17]/SI has no access
-point). A second attempt with the router's pin access run for every cell
-first stopped at the same pin in the same pass, and so did a third with
-the router's end iteration set to 2 (a copy of the stage, not committed).
-route-17's ECO router had reached 0 markers in its first pass. So route-20
-has no final database and no sign-off run, and the branch is not merged.
+First attempts
+--------------
 
-The stage's database just before its router (written by a copy of the stage
-that stops there) shows the register's SI on net5844, which the stage's
-hold buffer hold5846 (HB4xp67) drives from the row above, 1.1 um east; both
-pins hold one access point in the database. The cause in the router was not
-found in this session.
+The ECO stage's apply session added 153 cells (the 12 port buffers, 32 slew
+buffers and 109 hold buffers), took hold at FF from -19.0 ps to +3.1 ps by
+the flow's extraction, and laid 292 nets again. Its router went from 2,119
+markers after its first pass to 254 after its second, and stopped in its
+third with DRT-1231: u_gain.u_exponential.rotation_tag[2][17]/SI has no
+access point. Running the router's pin access for every cell first, and
+setting the router's end iteration to 2, each stopped at the same pin in
+the same pass (copies of the stage, not committed).
+
+Cause
+-----
+
+The register and its net (net5844, driven by hold5846, a hold buffer of the
+global-route repair three rows above) are the same in the route stage's
+database; within 2 um of the pin the ECO stage adds one cell, hold7410, a
+BUFx2 1.5 um east in the row above, and places the fillers again. The
+router works in windows of 7 global-route cells, which its passes shift by
+0, -2 and -5 cells in turn. The pin's M2 part spans x 196.535 to 196.664
+um, and its one access point in the database is at x 196.569 um. The route
+stage's router had left net5844 ending on that M2 part in two pieces, split
+at x 196.650 um, the west edge of a third-pass window (global-route cell
+345). In the ECO session the third pass, laying that window again, met a
+route on the pin inside the window with no access point inside it, and
+stopped. Within the route stage's own session the same split had not
+stopped the router. Some 5,000 pins are cut by third-pass window edges, so
+the cut alone is not the cause. Laying again the nets whose route has a
+point on a window edge inside a pin let the router run past it (below);
+the router's source was not read.
+
+Two further attempts (scripts in the ECO stage, run here and then
+replaced): the router's first two passes in rounds, which never shift the
+windows by 5 cells, left 254 markers after one round, and the next round's
+first pass raised them to 508 (stopped; about 15 minutes a pass over the
+whole strip); and a sixteen-pass route that falls back to rounds if it
+stops, which stopped at the same pin a fourth time.
+
+What the stage does now
+-----------------------
+
+- Nets whose route has a point on any of the router's window edges inside
+  one of the net's pins are laid again (eco_edge_routes, 22 nets on
+  route-20, net5844 among them and one bus hop).
+- The nets across the interpolators keep their routes and drivers through
+  the stage's slew repair (eco_keep_across). Repair had put a BUFx2 beside
+  one end of 10 such nets, since no site lies on the way, one of them
+  driving 247 um of M6 across an interpolator, with 59 of the 254 markers
+  on that one net. With them kept, 17 nets, repair adds 20 buffers, not 32,
+  and the legalizer's largest move falls from 121.9 um to 25.6 um.
+- The strip's stage no longer runs the passes that lay again the nets
+  around the router's markers (eco_marker_passes). With the two changes
+  above, the router's sixteen passes ran past the pin: 1,522 markers after
+  the first, 201 after the second, 182 after the third, 2 after the fourth
+  and 1 at the end, the route stage's own (M3 spacing from _13162_ to a VDD
+  via pad at (239.38, 115.54) um). The pass that then laid again the 50
+  nets around that marker found 302 markers after its first pass and
+  stalled at 115 from its fourth; a new router call finds markers on
+  routes that the previous call left clean (as the reopen step did on
+  route-17). That run was stopped and the stage run again without it, at
+  the same 8 threads; its router gave the same marker counts pass by pass.
+
+Result (route-20 eco-1)
+-----------------------
+
+The stage took 56 minutes (apply session; the opens step found no open
+net) and the final stage reads, by the flow's extraction at SS and FF:
+
+.. table:: route-20 eco-1 by the flow
+
+   =======================  ==========  ==========  =========  =======
+   Stage                    Setup (ps)  TNS (ps)    Hold (ps)  Markers
+   =======================  ==========  ==========  =========  =======
+   ECO plan, after swaps    -5.9        -8.4        -19.0      2
+   final                    -38.8       -51.4       +1.2       1
+   =======================  ==========  ==========  =========  =======
+
+The worst path at final runs from scn_data[19] through hold6019, a hold
+buffer of the global-route repair, to input5318, a BUFx2 that drives 41.2
+fF at 276.7 ps of slew into u_ingress.beat_data[19] (84.8 ps from its
+output to the register's pin, and 59.8 ps of setup time); the next are scn_data[55] at -7.4 ps, scn_data[58]
+at -4.2 ps and scn_data[26] at -0.9 ps. The stage's threshold swaps read
+the route stage's parasitics, and the swaps after its hold repair found
+none to make, so a path that its new routes and buffers slowed is not
+repaired. On route-17 sign-off read its eco-2 setup 12.4 ps better than
+the flow's final stage (-6.6 against -19.0 ps). Sign-off, the project's
+own scripts and the hand-off views were not run on route-20 in this
+session.
 
 5 groute-21 and route-21: one hop of each shared row spaced
 ===========================================================
@@ -133,14 +207,17 @@ M3 against the VSS via pads at x 239.29 um. By scripts/hop_slew.tcl the hop
 far ends over 320 ps fell from 272 to 144, and the pins over the limit from
 309 to 193, but the worst hop far end rose from 532.8 ps to 593.8 ps: the
 spaced rows hold, but the hops of other rows still lie on adjacent tracks.
-route-21 was not taken through the ECO stage, which stops on route-20.
+route-21's ECO stage was started at 7 threads and stopped after its plan:
+its swaps left setup at -24.7 ps against route-20's -5.9 ps.
 
 6 Open
 ======
 
-- The ECO stage's stop on route-20 (section 4), without which neither the
-  tree rule's effect on drc nor the reply registers' effect on sign-off's
-  slack is measured.
+- Sign-off on route-20 eco-1: drc (the tree rule at its width), lvs,
+  routing, slack, electrical and record.
+- Setup at the west inputs after the ECO stage (-38.8 ps by the flow): the
+  stage's setup swaps do not read the parasitics of its own routes; input
+  buffers that drive the long nets to the ingress registers are BUFx2.
 - Hop slew: spacing every hop does not fit the band's rows, and spacing one
   hop of each shared row halves the misses but leaves 144 far ends over the
   limit. A repeater halfway, as a feedthrough inside tuba_interp, stays the

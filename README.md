@@ -32,7 +32,16 @@ without drc and the function checks then passes parasitics, clocks and ir,
 and leaves 16 markers and a short on the same net, setup -6.6 ps and hold
 -1.3 ps at the west inputs, and slew over the limit at the far ends of the
 bus hops. drc on eco-1 found 32 wide-wire markers on the clock tree's wire
-rule. The table gives the specification's
+rule.
+
+The flow at this commit builds route-20: the reply registers fenced beside
+the west pins, the clock tree's wire rule at the default width with double
+spacing, BUFx12f port buffers, and an ECO stage that now runs through on
+the strip (it had stopped in its router four times; runs/, route-20
+record). Its ECO stage leaves 1 router marker, the route stage's own, and
+the flow's extraction at the final stage reads setup -38.8 ps (scn_data[19] to u_ingress.beat_data[19]) and hold +1.2 ps. Sign-off has not
+been run on route-20, so the strip's sign-off figures below are route-17's,
+from the flow before route-20 was merged. The table gives the specification's
 targets against the latest measured figures, and each figure names the run
 that made it. Every open item is listed in signoff/pending with its figure,
 as below.
@@ -65,9 +74,9 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:drc | 30 M6.W.3 and 2 M7.W.3 markers on route-17 eco-1, wires across their layer at twice the minimum width, where the clock tree's wire rule doubles the width on M6 and M7; route-20 keeps the width and doubles only the spacing, and has no final database yet |
+| tuba_sfg:drc | 30 M6.W.3 and 2 M7.W.3 markers on route-17 eco-1, wires across their layer at twice the minimum width, where the clock tree's wire rule doubles the width on M6 and M7; route-20 keeps the width and doubles only the spacing; drc has not been run on it |
 | tuba_sfg:routing, lvs | 16 markers and a short to clknet_pad_100 on clknet_leaf_gates (route-17 eco-2), which the ECO's router had left open in eco-1 |
-| tuba_sfg_eco_stop | route-20 (reply registers at the west pins, the tree rule at the default width, BUFx12f port buffers; branch route-20) routes with 2 markers, but its ECO stage stops in the router (DRT-1231 on one register's scan input), so it has no final database |
+| tuba_sfg_route20_signoff | route-20, which the flow at this commit builds, reaches its final database with 1 router marker and setup -38.8 ps (scn_data[19] to u_ingress.beat_data[19]) and hold +1.2 ps by the flow's extraction; sign-off has not been run on it |
 | tuba_sfg:record | the strip's figures of route-17 are not yet recorded in runs/signoff.csv |
 | tuba_sfg:slack, tuba_sfg_setup | setup -6.6 ps at SS from scn_data[36] and hold -1.3 ps at the west inputs on route-17 eco-2; three attempts at the west edge in runs/ (groute-14, route-17, groute-18) |
 | tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8]; double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage) |
