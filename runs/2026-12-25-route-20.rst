@@ -187,9 +187,31 @@ at -4.2 ps and scn_data[26] at -0.9 ps. The stage's threshold swaps read
 the route stage's parasitics, and the swaps after its hold repair found
 none to make, so a path that its new routes and buffers slowed is not
 repaired. On route-17 sign-off read its eco-2 setup 12.4 ps better than
-the flow's final stage (-6.6 against -19.0 ps). Sign-off, the project's
-own scripts and the hand-off views were not run on route-20 in this
-session.
+the flow's final stage (-6.6 against -19.0 ps).
+
+The flat-timing script (make flat-timing) on route-20 eco-1 fails wider
+than on route-17 eco-2: setup -118.2 ps at SS against -38.8 ps by the
+views (route-17: -36.7 against -6.6 ps), hold -42.1 ps at FF against +1.2
+ps (route-17: -16.5 ps), port registers up to 101.9 ps from the mean at SS
+and 72.5 ps at FF (route-17: 112.4 and 70.2 ps), and tuba_gen's gsmp_valid
+top part 613.2 ps and rst_n 206.8 ps against 577.9 and 200.0 ps. The
+flat paths behind the wider setup and hold misses were not read.
+
+Sign-off on route-20 eco-1 without drc, the function checks, rtl and record
+(signoff run --only, 8 cores, 18 minutes): 14 checks pass, among them
+parasitics, clocks, ir (1.81% VDD, 1.79% VSS, at most 2%), grid, macros
+and power. lvs passes (route-17 eco-2 had a short) and nothing fails under
+the capacitance row (the BUFx12f port buffers). routing has 1 marker, the
+route stage's own M3 spacing from _13162_ to VDD at (239.389, 115.560) um.
+slack: setup -13.1 ps at SS from scn_data[19], 1 endpoint, and hold -6.7
+ps at FF in both modes from scn_data[63], 11 endpoints (route-17 eco-2:
+-6.6 and -1.3 ps). Slew: 286 pins over at SS, 214 at TT and 168 at FF,
+worst 0.533 ns at bus_repeater_448/A. bus-plan: every hop within its limit
+(bus_hop_447, 288 um for 256 um, is the longest detour), and two station
+nets over theirs, g_lane[0].u_station.tw_in_data[73] (34 um for 20 um)
+and tw_in_data[89] (43 um for 29 um). vt-share: SLVT 6.7% of the top's
+cells. drc, the function checks, the scan-shift and four-state scripts and
+the hand-off views were not run on route-20.
 
 5 groute-21 and route-21: one hop of each shared row spaced
 ===========================================================
@@ -213,8 +235,9 @@ its swaps left setup at -24.7 ps against route-20's -5.9 ps.
 6 Open
 ======
 
-- Sign-off on route-20 eco-1: drc (the tree rule at its width), lvs,
-  routing, slack, electrical and record.
+- Sign-off on route-20 eco-1: drc (the tree rule at its width), the
+  function checks and record; setup -13.1 ps and hold -6.7 ps at the west
+  inputs.
 - Setup at the west inputs after the ECO stage (-38.8 ps by the flow): the
   stage's setup swaps do not read the parasitics of its own routes; input
   buffers that drive the long nets to the ingress registers are BUFx2.

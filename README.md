@@ -38,10 +38,13 @@ The flow at this commit builds route-20: the reply registers fenced beside
 the west pins, the clock tree's wire rule at the default width with double
 spacing, BUFx12f port buffers, and an ECO stage that now runs through on
 the strip (it had stopped in its router four times; runs/, route-20
-record). Its ECO stage leaves 1 router marker, the route stage's own, and
-the flow's extraction at the final stage reads setup -38.8 ps (scn_data[19] to u_ingress.beat_data[19]) and hold +1.2 ps. Sign-off has not
-been run on route-20, so the strip's sign-off figures below are route-17's,
-from the flow before route-20 was merged. The table gives the specification's
+record). Sign-off without drc, the function checks, rtl and record on
+route-20 eco-1 passes 14 checks, lvs among them (no short), and leaves 1
+router marker (the route stage's own), setup -13.1 ps and hold -6.7 ps at
+the west inputs, and the hops' slew; drc and the function checks were not
+run on it, so the table below still gives route-17's sign-off figures for the
+strip, and route-20's stand in the open items and in runs/.
+The table gives the specification's
 targets against the latest measured figures, and each figure names the run
 that made it. Every open item is listed in signoff/pending with its figure,
 as below.
@@ -75,14 +78,14 @@ Each item of signoff/pending is listed below with its figure.
 | Item | Figure |
 |---|---|
 | tuba_sfg:drc | 30 M6.W.3 and 2 M7.W.3 markers on route-17 eco-1, wires across their layer at twice the minimum width, where the clock tree's wire rule doubles the width on M6 and M7; route-20 keeps the width and doubles only the spacing; drc has not been run on it |
-| tuba_sfg:routing, lvs | 16 markers and a short to clknet_pad_100 on clknet_leaf_gates (route-17 eco-2), which the ECO's router had left open in eco-1 |
-| tuba_sfg_route20_signoff | route-20, which the flow at this commit builds, reaches its final database with 1 router marker and setup -38.8 ps (scn_data[19] to u_ingress.beat_data[19]) and hold +1.2 ps by the flow's extraction; sign-off has not been run on it |
+| tuba_sfg:routing | 1 marker on route-20 eco-1, M3 spacing from _13162_ to VDD, left by the route stage; lvs passes on route-20 eco-1 (route-17 eco-2 had a short) |
+| tuba_sfg_route20_signoff | route-20 eco-1 was signed off without drc, the function checks, rtl and record: 14 checks pass; the rest, the scan-shift and four-state scripts and the hand-off views were not run on it |
 | tuba_sfg:record | the strip's figures of route-17 are not yet recorded in runs/signoff.csv |
-| tuba_sfg:slack, tuba_sfg_setup | setup -6.6 ps at SS from scn_data[36] and hold -1.3 ps at the west inputs on route-17 eco-2; three attempts at the west edge in runs/ (groute-14, route-17, groute-18) |
-| tuba_sfg:electrical:slew/*, capacitance/* | up to 0.58 ns at the far ends of the bus hops, 290 pins at SS; 212.4 fF on the ECO's buffer at scan_in[8]; double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage) |
+| tuba_sfg:slack, tuba_sfg_setup | setup -13.1 ps at SS from scn_data[19] and hold -6.7 ps at FF on route-20 eco-1 (route-17 eco-2: -6.6 and -1.3 ps); three attempts at the west edge in runs/ (groute-14, route-17, groute-18) and route-20 |
+| tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 286 pins at SS (route-20 eco-1; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
-| bus_plan | two hops over the detour limit on route-17 eco-2 (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) |
-| flat_timing | route-17 eco-2 fails: setup -36.7 ps at SS, hold -16.5 ps at FF, port registers up to 112.4 ps from the mean, gsmp_valid top part 604.4 ps over 577.9 ps |
+| bus_plan | route-20 eco-1: every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um); route-17 eco-2: two hops over (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) |
+| flat_timing | route-17 eco-2 fails: setup -36.7 ps at SS, hold -16.5 ps at FF, port registers up to 112.4 ps from the mean, gsmp_valid top part 604.4 ps over 577.9 ps; route-20 eco-1 fails wider: setup -118.2 ps at SS, hold -42.1 ps at FF, port registers up to 101.9 ps from the mean |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
