@@ -210,8 +210,19 @@ worst 0.533 ns at bus_repeater_448/A. bus-plan: every hop within its limit
 (bus_hop_447, 288 um for 256 um, is the longest detour), and two station
 nets over theirs, g_lane[0].u_station.tw_in_data[73] (34 um for 20 um)
 and tw_in_data[89] (43 um for 29 um). vt-share: SLVT 6.7% of the top's
-cells. drc, the function checks, the scan-shift and four-state scripts and
-the hand-off views were not run on route-20.
+cells.
+
+The whole sign-off run on route-20 eco-1 followed (signoff run --record,
+8 cores, 67 minutes, of which drc took 67 minutes from the start of the run
+and ended last): 25 checks pass, among them drc on the 429 of the 2,142
+windows that the command draws (the 32 wide-wire markers of route-17 eco-1
+are gone with the tree rule at the layers' own width), lvs, rtl, equiv,
+gatesim (24 items), bench, mutants and coverage. Three stay open, with the
+figures of the run above: routing (1 marker), slack (setup -13.1 ps, hold
+-6.7 ps) and electrical (the hops' slew, and port_buffers, which the
+command reads as in route-17). Its figures are in runs/signoff.csv. The
+scan-shift and four-state scripts and the hand-off views were not run on
+route-20.
 
 5 groute-21 and route-21: one hop of each shared row spaced
 ===========================================================
@@ -235,9 +246,8 @@ its swaps left setup at -24.7 ps against route-20's -5.9 ps.
 6 Open
 ======
 
-- Sign-off on route-20 eco-1: drc (the tree rule at its width), the
-  function checks and record; setup -13.1 ps and hold -6.7 ps at the west
-  inputs.
+- Sign-off on route-20 eco-1: setup -13.1 ps and hold -6.7 ps at the west
+  inputs, 1 router marker and the hops' slew.
 - Setup at the west inputs after the ECO stage (-38.8 ps by the flow): the
   stage's setup swaps do not read the parasitics of its own routes; input
   buffers that drive the long nets to the ingress registers are BUFx2.

@@ -79,6 +79,7 @@ estimates.
    route-20            tuba_sfg     route      -21.7      -21.7       -19.2     0         2    86.9%        route-20
    route-20 eco-1      tuba_sfg     final      -38.8      -51.4       +1.2      0         1    86.9%        route-20 (flow extraction)
    route-20 eco-1      tuba_sfg     final      -13.1      n/a         -6.7      0         1    86.9%        route-20 (sign-off, no drc)
+   route-20 eco-1      tuba_sfg     final      -13.1      n/a         -6.7      0         1    86.9%        route-20 (whole sign-off run)
    groute-21           tuba_sfg     groute     -37.4      -360.5      -16.5     0         n/a  86.9%        route-20 (paired spacing, 6 threads)
    route-21            tuba_sfg     route      n/a        n/a         n/a       0         3    86.9%        route-20 (paired spacing, 6 threads)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================

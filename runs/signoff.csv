@@ -58,16 +58,28 @@ tuba_interp,wire_length_um,237711
 tuba_sfg,bench_broadcast_latency_cycles,3
 tuba_sfg,bench_broadcast_skew_cycles,0
 tuba_sfg,bench_coefficient_idle_cycles,0
+tuba_sfg,bench_drift_lane_latency_cycles,3
+tuba_sfg,bench_drift_lane_latency_interp0_cycles,3
+tuba_sfg,bench_drift_lane_latency_interp1_cycles,3
+tuba_sfg,bench_drift_lane_latency_interp2_cycles,3
+tuba_sfg,bench_drift_lane_latency_interp3_cycles,3
+tuba_sfg,bench_drift_lane_skew_cycles,0
 tuba_sfg,bench_segment_cycles,8192
-tuba_sfg,cell_area_um2,3212.35
+tuba_sfg,bench_tile_write_latency_cycles,3
+tuba_sfg,bench_tile_write_latency_interp0_cycles,3
+tuba_sfg,bench_tile_write_latency_interp1_cycles,3
+tuba_sfg,bench_tile_write_latency_interp2_cycles,3
+tuba_sfg,bench_tile_write_latency_interp3_cycles,3
+tuba_sfg,bench_tile_write_skew_cycles,0
+tuba_sfg,cell_area_um2,3454.88
 tuba_sfg,core_area_um2,202303
 tuba_sfg,die_area_um2,202986
-tuba_sfg,excepted_endpoints,24
+tuba_sfg,excepted_endpoints,12
 tuba_sfg,exceptions,4
-tuba_sfg,hold_slack_ns,-0.15732
+tuba_sfg,hold_slack_ns,-0.006678
 tuba_sfg,period_ns,0.889
-tuba_sfg,power_mw,434.904
-tuba_sfg,setup_slack_ns,-1.05461
-tuba_sfg,synth_cells,16840
+tuba_sfg,power_mw,434.155
+tuba_sfg,setup_slack_ns,-0.013135
+tuba_sfg,synth_cells,16890
 tuba_sfg,timed_endpoints,17278
-tuba_sfg,wire_length_um,412789
+tuba_sfg,wire_length_um,322120

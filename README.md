@@ -21,45 +21,34 @@ buffers above the bank row, and its station in the channel to its west.
 
 Both partitions are signed off: tuba_gen with SIGNOFF PASS on route-9 eco-3
 and tuba_interp with SIGNOFF PASS on route-11 eco-3, each through the flow's
-ECO stage, and both were signed off again at the commit of the strip's
-latest runs. The strip (tuba_sfg) is **not signed off**. Its whole sign-off
-run on route-17 eco-1 (the band floorplan, the H-tree, the reply queue's late
-select, and the ECO stage) passed 20 checks, among them bench, equiv,
-gatesim, mutants, coverage, grid, macros and power, and read IR drop and
-port skew within their limits, but the ECO stage's router had left one clock
-net open (clknet_leaf_gates). route-17 eco-2 lays that net again: sign-off
-without drc and the function checks then passes parasitics, clocks and ir,
-and leaves 16 markers and a short on the same net, setup -6.6 ps and hold
--1.3 ps at the west inputs, and slew over the limit at the far ends of the
-bus hops. drc on eco-1 found 32 wide-wire markers on the clock tree's wire
-rule.
+ECO stage, and both were signed off again at the commit that recorded
+route-17 eco-2 (f90171b). The strip (tuba_sfg) is **not signed off**.
 
 The flow at this commit builds route-20: the reply registers fenced beside
 the west pins, the clock tree's wire rule at the default width with double
 spacing, BUFx12f port buffers, and an ECO stage that now runs through on
 the strip (it had stopped in its router four times; runs/, route-20
-record). Sign-off without drc, the function checks, rtl and record on
-route-20 eco-1 passes 14 checks, lvs among them (no short), and leaves 1
-router marker (the route stage's own), setup -13.1 ps and hold -6.7 ps at
-the west inputs, and the hops' slew; drc and the function checks were not
-run on it, so the table below still gives route-17's sign-off figures for the
-strip, and route-20's stand in the open items and in runs/.
-The table gives the specification's
-targets against the latest measured figures, and each figure names the run
-that made it. Every open item is listed in signoff/pending with its figure,
-as below.
+record). The whole sign-off run on route-20 eco-1 (recorded in
+runs/signoff.csv) passes 25 checks, drc (on the 429 of 2,142 windows that
+the command draws), lvs, rtl, equiv, gatesim, bench, mutants and coverage
+among them, and leaves three open: routing (1 marker, the route stage's
+own), slack (setup -13.1 ps and hold -6.7 ps at the west inputs) and
+electrical (the hops' slew, and the port_buffers item that the command
+cannot judge). The table gives the specification's targets against the
+latest measured figures, and each figure names the run that made it.
+Every open item is listed in signoff/pending with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -1.1 ps at one west input (scn_data[36]) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -1.3 ps in shift mode and -0.8 ps in the functional mode at the west inputs, at FF (eco-1: -29.2 ps behind the open clock net) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-2 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -13.1 ps at one west input (scn_data[19]) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-1 |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -6.7 ps at FF in both modes at the west inputs (scn_data[63], 11 endpoints) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-1 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
 | SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 9.0% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-17 eco-1 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS; top 1.84% (12.9 mV) on route-17 eco-2, 1.97% on eco-1 (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-2 and eco-1 |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: 16 markers and one short on clknet_leaf_gates, laid again after the ECO's router left it open (eco-2); 32 wide-wire markers (M6.W.3, M7.W.3) on the clock tree's wire rule in 429 of 2,142 windows (drc on eco-1) | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-2 and eco-1 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS; top 1.81% VDD, 1.79% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-1 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, and 1 router marker (M3 spacing from _13162_ to VDD, the route stage's own) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-1 |
 | Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band; two hops over the detour limit (bus_hop_555, 311 um, and bus_hop_484, 291 um, for 255 um) | bus_plan on route-17 eco-2 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-17 eco-1 |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-17 eco-1 |
@@ -67,7 +56,7 @@ as below.
 | Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-9 eco-3, route-11 eco-3 |
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 29 checks; tuba_interp **SIGNOFF PASS**, 29 checks; tuba_sfg FAIL on eco-1 (20 checks pass; failed: parasitics, and ir, clocks and record on their rows; open: routing, drc, lvs, slack, electrical, levels); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-17 eco-1 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 29 checks; tuba_interp **SIGNOFF PASS**, 29 checks; tuba_sfg not signed off (25 checks pass; open: routing, slack, electrical); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-1 |
 
 Run names refer to runs/README.rst.
 
@@ -77,10 +66,8 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:drc | 30 M6.W.3 and 2 M7.W.3 markers on route-17 eco-1, wires across their layer at twice the minimum width, where the clock tree's wire rule doubles the width on M6 and M7; route-20 keeps the width and doubles only the spacing; drc has not been run on it |
-| tuba_sfg:routing | 1 marker on route-20 eco-1, M3 spacing from _13162_ to VDD, left by the route stage; lvs passes on route-20 eco-1 (route-17 eco-2 had a short) |
-| tuba_sfg_route20_signoff | route-20 eco-1 was signed off without drc, the function checks, rtl and record: 14 checks pass; the rest, the scan-shift and four-state scripts and the hand-off views were not run on it |
-| tuba_sfg:record | the strip's figures of route-17 are not yet recorded in runs/signoff.csv |
+| tuba_sfg:routing | 1 marker on route-20 eco-1, M3 spacing from _13162_ to VDD, left by the route stage |
+| tuba_sfg_route20_signoff | the whole sign-off run on route-20 eco-1 passes 25 checks; the scan-shift and four-state scripts and the hand-off views were not run on it |
 | tuba_sfg:slack, tuba_sfg_setup | setup -13.1 ps at SS from scn_data[19] and hold -6.7 ps at FF on route-20 eco-1 (route-17 eco-2: -6.6 and -1.3 ps); three attempts at the west edge in runs/ (groute-14, route-17, groute-18) and route-20 |
 | tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 286 pins at SS (route-20 eco-1; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
@@ -133,8 +120,8 @@ signoff/pending with a reason that starts with 'tool:', and a small check of
 the project's own stands in. One item is open so: sign-off's port_buffers
 item reads each partition as a Liberty cell, so it counts the 152
 coefficient ports, which tuba_interp drives through a BUFx2 at each of its
-own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2,
-gives the same 152 ports. `make partition-ports`
+own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2 and
+in the whole run on route-20 eco-1, gives the same 152 ports. `make partition-ports`
 (scripts/partition_port_buffers.py) checks instead that each such top port's
 net holds only the partition's pin and that a buffer alone drives that pin
 inside the partition.
