@@ -21,6 +21,9 @@ RTL_tuba_sfg    := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/interp/*.sv rtl/gen
 # top stage never starts a partition's flow. The views target builds them.
 VIEWS_tuba_sfg  := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
 GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
+# The strip's ECO stage reads the partitions' routed netlists and parasitics
+# for their clock insertion.
+ECO_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
 
 FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl
 flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$*)) TMPDIR=/tmp
@@ -65,10 +68,10 @@ $(FLOW_BUILD)/%/groute.inputs: $(FLOW_BUILD)/%/4_cts.odb flow/lib/groute.tcl flo
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/5_groute.odb flow/lib/detail.tcl flow/lib/fill.tcl $(FLOW_BASE) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/5_route.odb flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/fill.tcl \
-                            flow/lib/spef_opens.py \
+                            flow/lib/spef_opens.py flow/lib/eco_balance.tcl flow/lib/insertion.tcl \
                             flow/lib/clock_sinks.tcl flow/%/clock.tcl $$(wildcard flow/$$*/eco_settings.tcl) \
                             $(FLOW_BASE) FORCE
-	$(stamp)
+	$(call stamp,$(ECO_$*))
 $(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/5_eco.odb flow/lib/final.tcl flow/lib/clock_sinks.tcl flow/%/clock.tcl \
                               $(FLOW_BASE) FORCE
 	$(stamp)
@@ -120,11 +123,17 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs
 	@grep -E "^route" $(@D)/route.log
 
 $(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
+	$(flow_env) ECO_STEP=insertion $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_insertion.log)
 	$(flow_env) ECO_STEP=plan $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco.log)
 	$(flow_env) ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_apply.log)
 	$(flow_env) ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_opens.log)
 	$(flow_env) ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_reopen.log)
-	@grep -hE "^(eco|5_eco)" $(@D)/eco.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log
+	$(flow_env) ECO_ROUND=2 ECO_STEP=plan $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2.log)
+	$(flow_env) ECO_ROUND=2 ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_apply.log)
+	$(flow_env) ECO_ROUND=2 ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_opens.log)
+	$(flow_env) ECO_ROUND=2 ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_reopen.log)
+	@grep -hE "^(eco|5_eco)" $(@D)/eco_insertion.log $(@D)/eco.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log \
+	    $(@D)/eco2.log $(@D)/eco2_apply.log $(@D)/eco2_opens.log $(@D)/eco2_reopen.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
 	$(flow_env) $(openroad) flow/lib/final.tcl $(call run_log,$(@D)/final.log)

@@ -6,6 +6,80 @@ source $flow_dir/lib/clock_sinks.tcl
 source $flow_dir/lib/fill.tcl
 source $flow_dir/$level/clock.tcl
 
+# A level's settings for the stage (eco_settings.tcl), read by every step
+if {[file exists $flow_dir/$level/eco_settings.tcl]} {
+    source $flow_dir/$level/eco_settings.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+# A level may ask for a second round (eco_rounds 2), which runs every step
+# again on the first round's result: its swaps and repair then read the
+# extraction of the stage's own routes and buffers, where the first round's
+# read the route stage's. On route-20 eco-2 the first round's slew repair
+# had seen 41.2 fF on the net from input5318 to u_ingress.beat_data[19], and
+# its own routes gave that net 53.1 fF, 355.8 ps of slew and setup -76.0 ps
+# at final. Round 2 starts from a copy of round 1's database and takes its
+# router markers from the last report of round 1's apply step (the reopen
+# step's markers, on nets that the opens step found, are not among them).
+set eco_round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+if {$eco_round > $eco_rounds} {
+    puts "eco round $eco_round: the level asks for $eco_rounds"
+    exit
+}
+if {$eco_round == 1} {
+    set eco_source  5_route
+    set eco_markers $build_dir/route_drc.rpt
+    set eco_tag     ""
+} else {
+    set eco_source  5_eco_round[expr {$eco_round - 1}]
+    set eco_markers $build_dir/eco_round[expr {$eco_round - 1}]_drc.rpt
+    set eco_tag     _round$eco_round
+    if {$::env(ECO_STEP) eq "plan"} {
+        file copy -force $build_dir/5_eco.odb $build_dir/$eco_source.odb
+        file copy -force $build_dir/eco_drc.rpt $eco_markers
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Partition insertion
+# ------------------------------------------------------------------------------
+# A level that balances its clock again here (eco_balance, eco_balance.tcl)
+# needs the mean clock insertion of each partition that it holds, which its
+# views do not give. It is read from each partition's routed netlist and
+# parasitics by sta, one corner a session (insertion.tcl).
+set insertion_file $build_dir/eco_insertion.txt
+if {$::env(ECO_STEP) eq "insertion"} {
+    file delete -force $insertion_file
+    if {![info exists eco_balance] || !$eco_balance} {
+        puts "eco insertion: the level does not balance its clock here"
+        exit
+    }
+    set lines {}
+    foreach partition $eco_balance_partitions {
+        set figures {}
+        foreach corner {slow fast} {
+            set ::env(PARTITION) $partition
+            set ::env(PARTITION_BUILD) [file dirname $build_dir]/$partition
+            set ::env(CORNER) $corner
+            set output [exec sta -no_init -exit $flow_dir/lib/insertion.tcl 2>@1]
+            if {![regexp -line "^insertion $partition $corner (\\S+) (\\d+)\$" $output -> mean count]} {
+                error "eco insertion: no figure for $partition at $corner:\n$output"
+            }
+            lappend figures $mean
+        }
+        lappend lines "$partition [join $figures]"
+        puts [format "eco insertion: %s %.1f ps late SS, %.1f ps early FF over %d registers" \
+            $partition {*}$figures $count]
+    }
+    set handle [open $insertion_file w]
+    puts $handle [join $lines \n]
+    close $handle
+    exit
+}
+
 # ------------------------------------------------------------------------------
 # Opens left by the router
 # ------------------------------------------------------------------------------
@@ -62,7 +136,7 @@ if {$::env(ECO_STEP) eq "reopen"} {
     exit
 }
 
-open_stage 5_route
+open_stage $eco_source
 
 # ------------------------------------------------------------------------------
 # Threshold swaps
@@ -96,7 +170,23 @@ proc swap_for_setup {chosen} {
         if {[llength $ends] == 0} break
         set instances {}
         foreach end $ends {
-            foreach pin [[$end path] pins] {
+            set pins [[$end path] pins]
+            # A level may keep the clock network out of the swaps
+            # (eco_swap_clock 0): a faster buffer on a launch clock path
+            # moves every register behind it, and on route-20 eco-1 18 of
+            # the strip's 34 swaps were clock buffers, among them the west
+            # half of its H-tree, which the tree stage had balanced.
+            # The path's pins run from its endpoint back to the clock source,
+            # so the data part ends at the startpoint.
+            if {[info exists ::eco_swap_clock] && !$::eco_swap_clock} {
+                set start [get_full_name [get_property $end startpoint]]
+                set index [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start]
+                if {$index < 0} {
+                    error "eco: no startpoint $start on its own path"
+                }
+                set pins [lrange $pins 0 $index]
+            }
+            foreach pin $pins {
                 if {[get_property $pin direction] ne "output"} continue
                 set instance [get_cells -quiet -of_objects $pin]
                 if {[llength $instance] == 0} continue
@@ -130,7 +220,7 @@ proc swap_for_setup {chosen} {
 # ------------------------------------------------------------------------------
 # Extraction drops the router's patches from the database, so the swaps are
 # chosen in one session and applied to the routed database in a second.
-set swaps $build_dir/5_eco.swaps
+set swaps $build_dir/5_eco$eco_tag.swaps
 if {$::env(ECO_STEP) eq "apply"} {
     set block [ord::get_db_block]
     set handle [open $swaps]
@@ -151,14 +241,14 @@ if {$::env(ECO_STEP) eq "apply"} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_before.spef
+write_spef $build_dir/5_eco${eco_tag}_before.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_before.spef
+    read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
 }
-report_stage 5_route
+report_stage $eco_source
 
 set chosen [swap_for_setup {}]
-report_stage 5_eco
+report_stage 5_eco$eco_tag
 report_vt_mix
 
 set handle [open $swaps w]

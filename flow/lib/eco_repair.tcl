@@ -7,7 +7,7 @@
 # lays those again around every untouched route.
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_before.spef
+    read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
 }
 
 # A threshold swap keeps the layout, so it does not count as a change here.
@@ -33,13 +33,18 @@ foreach instance [$block getInsts] {
 set eco_hold_margin [expr {$hold_margin - 3.0}]
 set eco_slew_margin 10
 
-# A level's eco_settings.tcl may ask that buffers, inverters and ties that
-# drive nothing go before repair (eco_sweep_dangling), and name inputs that
-# its functional constraints hold constant but that switch in another mode,
-# so that repair sees their slew and hold (eco_free_inputs). Their setup is
-# left to that mode's constraints.
-if {[file exists $flow_dir/$level/eco_settings.tcl]} {
-    source $flow_dir/$level/eco_settings.tcl
+# A level's eco_settings.tcl, read by eco.tcl, may ask that buffers,
+# inverters and ties that drive nothing go before repair (eco_sweep_dangling),
+# and name inputs that its functional constraints hold constant but that
+# switch in another mode, so that repair sees their slew and hold
+# (eco_free_inputs). Their setup is left to that mode's constraints.
+
+# The clock balance on the routed parasitics (eco_balance.tcl) comes before
+# any repair, so that hold repair sees the tree as it will be.
+set balance_nets {}
+if {[info exists eco_balance] && $eco_balance && $eco_round == 1} {
+    source $flow_dir/lib/eco_balance.tcl
+    set balance_nets [eco_balance_clock [read_insertions $insertion_file]]
 }
 proc sweep_dangling {} {
     set block [ord::get_db_block]
@@ -301,10 +306,13 @@ foreach instance [$block getInsts] {
         }
     }
 }
+foreach name $balance_nets {
+    dict set touched $name 1
+}
 set marked 0
 set marked_nets {}
-if {[file exists $build_dir/route_drc.rpt]} {
-    set handle [open $build_dir/route_drc.rpt]
+if {[file exists $eco_markers]} {
+    set handle [open $eco_markers]
     foreach name [regexp -all -inline {net:\S+} [read $handle]] {
         set name [string map {\\ {}} [string range $name 4 end]]
         set net [$block findNet $name]
@@ -420,7 +428,7 @@ puts "eco: $added cells added, $changed resized or moved, [dict size $touched] n
 # ------------------------------------------------------------------------------
 place_fill
 global_route -end_incremental
-count_markers $build_dir/route_drc.rpt "eco before"
+count_markers $eco_markers "eco before"
 detailed_route \
     -droute_end_iter 16 \
     -output_drc $build_dir/eco_drc.rpt -verbose 1

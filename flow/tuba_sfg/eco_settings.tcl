@@ -40,3 +40,20 @@ set eco_keep_across tuba_interp
 # new router call finds markers on routes that the previous call left clean.
 # So the strip's ECO stage leaves the router's markers to the routing check.
 set eco_marker_passes 0
+
+# The threshold swaps leave the clock network alone: on route-20 eco-1, 18 of
+# the 34 swaps were clock buffers, the west half of the H-tree among them.
+set eco_swap_clock 0
+
+# The tree is balanced again on the route stage's extraction, with the
+# partitions' insertion read from their routed netlists (eco_balance.tcl):
+# on route-20 eco-1 flat timing had the partitions' registers 85 to 110 ps
+# after the top's at SS, and the strip's inputs 118.2 ps short of setup
+# against the mean arrival of all registers.
+set eco_balance 1
+set eco_balance_partitions {tuba_gen tuba_interp}
+
+# A second round reads the first round's own routes (eco.tcl): on route-20
+# eco-2 the first round left the net from input5318 to u_ingress.beat_data[19]
+# at 53.1 fF and 355.8 ps of slew, which its repair had read as 41.2 fF.
+set eco_rounds 2
