@@ -133,12 +133,10 @@ project's Tcl. The kit's extraction rules have one corner, so the three SPEF
 views of a level hold the same extraction.
 
 The views rest on the runs and inputs below. The hand-off folder was last
-built whole from the final databases of the flow at commit e185715, with the
-view scripts at commit 09fcf60. Since then the partitions' final databases
-and views (LEF, Liberty and SPEF per corner, SDC per mode) were built again
-by the flow's abstract stage from route-9 eco-3 and route-11 eco-3, which
-sign off, and the top has not been routed again, so `make handoff` was not
-run on them.
+built whole by `make handoff` from the final databases of route-9 eco-3,
+route-11 eco-3 and route-20 eco-3, with the flow at the commit that records
+route-20 eco-3; the project's read-back check passed on it and failed on
+each planted fault.
 
 .. table:: Sources of the hand-off views
 
@@ -147,12 +145,18 @@ run on them.
    ===========  ==============  ===============================================================
    tuba_gen     route-9 eco-3   typical-only SRAM models with a 10% derate (estimates)
    tuba_interp  route-11 eco-3  typical-only SRAM models with a 10% derate (estimates)
-   tuba_sfg     route-8         the partitions' models of route-5 and route-6 (estimates), and
-                                the top's functional constraints as changed after route-8
+   tuba_sfg     route-20 eco-3  the partitions' models of route-9 eco-3 and route-11 eco-3
+                                (estimates)
    ===========  ==============  ===============================================================
 
 Every timing figure taken from a Liberty view at any corner is an estimate,
 because every level contains the kit's SRAMs, whose only model is typical.
+The partitions' views also read hold short at some inputs: tuba_gen's fast
+view gives gcfg_data[20] a hold constraint of 24.7 ps, where its own routed
+netlist and parasitics give 113.8 ps, and flat timing of route-20 eco-3
+reads hold -20.9 ps at FF on that path while the views read it met. The
+cause was not found. Hold at the partitions' inputs should be timed flat,
+as the project's flat-timing script does.
 The kit's SRAMs have no layout, so their cells are empty in every GDS. No
 view carries power. The IR drop figures rest on the specification's macro
 power (3 mW per 256x128 and 1 mW per 256x32) and are estimates. tuba_gen

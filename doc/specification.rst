@@ -583,6 +583,21 @@ chain's wire delay does not scale with the corner as the pads do. With the
 tree, hold at global route (run groute-9) is met by 3.2 ps, against -32.4 ps
 on the chain (groute-8) and -157.3 ps once the chain was routed (route-8).
 
+The midpoint of a view's earliest and latest arrival falls short of the
+mean arrival of a partition's registers, because the earliest is the
+SRAMs' clock buffer, which the partition aims ahead of its registers. By
+each partition's routed netlist and parasitics, its registers' mean
+arrival lies 208.9 ps from the clock pin at SS (late) and 117.6 ps at FF
+(early) in tuba_interp (route-11 eco-3), and 215.4 and 129.5 ps in tuba_gen
+(route-9 eco-3). The views give no such mean, and the tree stage's
+estimates differ from the routed wires, so after routing the strip's ECO
+stage balances the tree again on the route stage's extraction: it reads
+each partition's mean insertion from its netlist and parasitics, and takes
+pads out of or adds them to each branch, to bring the worse of its SS and
+FF misses nearest the mean arrival of the top's registers. The ECO stage's
+threshold swaps leave the clock network alone. The runs are recorded in
+runs/ (route-20 eco-2 and eco-3).
+
 Inside a partition the tree is built on M5 wire estimates from a root buffer
 of BUFx12f, with leaf clusters of at most 20 sinks within 40 um. The SRAM
 clock pins are taken off before the tree is built, because the tree builder

@@ -82,6 +82,9 @@ estimates.
    route-20 eco-1      tuba_sfg     final      -13.1      n/a         -6.7      0         1    86.9%        route-20 (whole sign-off run)
    groute-21           tuba_sfg     groute     -37.4      -360.5      -16.5     0         n/a  86.9%        route-20 (paired spacing, 6 threads)
    route-21            tuba_sfg     route      n/a        n/a         n/a       0         3    86.9%        route-20 (paired spacing, 6 threads)
+   route-20 eco-2      tuba_sfg     final      -76.0      -117.6      -13.2     0         0    86.9%        clock balance ECO (flow extraction)
+   route-20 eco-3      tuba_sfg     final      -10.2      -10.2       -0.6      0         0    86.9%        clock balance ECO (flow extraction)
+   route-20 eco-3      tuba_sfg     final      +3.0       n/a         +1.9      0         0    86.9%        clock balance ECO (whole sign-off run)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -90,5 +93,5 @@ Hold at placement is reported before any hold repair. The records are
 2026-12-24-clock-trees.rst, which covers the tree, routing and track-grid
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
-2026-12-25-top-eco-and-sign-off.rst (top ECO) and 2026-12-25-route-20.rst
-(route-20).
+2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
+(route-20) and 2026-12-25-clock-balance-eco.rst (clock balance ECO).
