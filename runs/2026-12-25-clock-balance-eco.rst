@@ -177,8 +177,16 @@ that path is met by 2.3 ps, with its capture clock 158.8 ps after the pin
 at FF and 51.1 ps of data delay inside, which give a hold constraint of
 113.8 ps at the pin; tuba_gen's fast view (route-9 eco-3) gives that pin a
 hold constraint of 24.7 ps. So the views hide that miss from the top's
-repair and from sign-off. Why the view's constraint is short was not found
-in this run.
+repair and from sign-off. Why the view's constraint is short was not found:
+written again at FF from tuba_gen's routed database, in a session of its
+own, the view gives the same 24.7 ps with the constraints' port delays
+taken out as with them in.
+
+The partitions were signed off again with the flow of commit c3b55cb,
+whose ECO stage changes nothing for them by default: tuba_gen (19 minutes)
+and tuba_interp (16 minutes), at 6 cores each, give SIGNOFF PASS with 28
+checks each, and the figures that they wrote to runs/signoff.csv are the
+ones already there.
 
 Excerpts of eco-3's reports (the worst setup and hold paths of the sign-off
 run, flat timing's summaries, the bus plan's, and the global router's

@@ -21,8 +21,9 @@ buffers above the bank row, and its station in the channel to its west.
 
 Both partitions are signed off: tuba_gen with SIGNOFF PASS on route-9 eco-3
 and tuba_interp with SIGNOFF PASS on route-11 eco-3, each through the flow's
-ECO stage, and both were signed off again at the commit that recorded
-route-17 eco-2 (f90171b). The strip (tuba_sfg) is **not signed off**.
+ECO stage, and both were signed off again (28 checks pass in each) with the
+flow of commit c3b55cb, which records route-20 eco-3. The strip (tuba_sfg)
+is **not signed off**.
 
 The flow at this commit builds route-20 eco-3: the reply registers fenced
 beside the west pins, the clock tree's wire rule at the default width with
@@ -59,7 +60,7 @@ item is listed in signoff/pending with its figure, as below.
 | Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-9 eco-3, route-11 eco-3 |
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 29 checks; tuba_interp **SIGNOFF PASS**, 29 checks; tuba_sfg SIGNOFF OPEN, not signed off (28 checks pass; electrical stays open); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks (both run again with the flow of c3b55cb); tuba_sfg SIGNOFF OPEN, not signed off (28 checks pass; electrical stays open); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 
 Run names refer to runs/README.rst.
 
