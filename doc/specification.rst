@@ -50,7 +50,7 @@ The units of each level are listed below in the order of the data flow.
    Generator partition     noise source, power-law table, spectrum shaper, IFFT,
                            transpose store, crossfade
    Interpolator partition  input registers, bank write, element table, address, read
-                           select, bilinear lane, output registers
+                           select, bilinear lane, output registers, feedthrough
    ======================  =============================================================
 
 The sizing parameter is ELEMENTS, the number of array elements served by one
@@ -241,9 +241,11 @@ are listed below.
    =====  ========  ========  ===========  ==============
 
 The design has full scan in twelve chains, two in each placed partition and
-two in the top logic. The pin assignment of the chains is given in the
-interface specification. Clock gates are instantiated through a wrapper on the
-kit's integrated clock gate, whose test enable is driven by scan_en.
+two in the top logic. The chains of u_interp1 to u_interp3 begin with the
+flops of the station west of each (section 6.4). The pin assignment of the
+chains is given in the interface specification. Clock gates are instantiated
+through a wrapper on the kit's integrated clock gate, whose test enable is
+driven by scan_en.
 
 4.2 Reset
 ---------
@@ -387,6 +389,32 @@ fan-out. The lane, the element table, the drift registers and the output
 registers sit in the north band of 66 um, under the coefficient pins. The
 broadcast input pins are on the west edge.
 
+Every interpolator also holds a feedthrough for the lanes of the bus band
+(section 6.3). Its pins are on M5 in a narrow strip near the middle of the
+width, clear of the banks' pin channels, under the bus band. In the
+partition's coordinates the band spans 81.54 to 131.22 um, because the top's
+band lies at 90.18 to 139.86 um and the partitions stand at 8.64 um. Each
+lane has an input pin in the strip's west column and an output pin in its
+east column a few um further east, both at the height of the lane's M6 track
+(64 nm pitch), so the top reaches each pin from M6 with one V5. The lane's
+buffer stands between its two pins. The top four rows of the band (130.14 to
+131.22 um) hold no pin.
+
+The strip lies between two neighbouring pairs of the partition's M5 supply
+straps, which repeat every 5.4 um and leave about 5.1 um free between pairs,
+so no strap is cut. The partition's own M5 wiring is kept out of the strip by
+a routing blockage over the band's height. The partition's abstract covers
+each layer that it uses with one obstruction, M5 included, so its M5
+obstruction is cut around the strip, and the top's router can reach the pins.
+Two lanes that share a band row stand at least two M6 tracks (128 nm) apart,
+or their pins are put in different M5 columns. One M5 track cannot hold both
+pins, and two V5 cuts on adjacent M6 tracks would stand 32 nm apart, where the
+kit requires 34 nm.
+
+The band's lowest 4.7 um (81.54 to about 86.3 um) lie over the bank row and
+its halo, where no cell can stand. The buffers of those lanes are placed just
+above the halo, and their pins stay under their tracks.
+
 The generator contains five fakeram_256x128 and one fakeram7_256x32
 (8.36 x 42.0 um), 7,374 um2 of macros in all. Its macros are placed by the
 generator's floorplan script.
@@ -402,7 +430,8 @@ layers that the top uses over them.
    ===========  ==============  ==============================================
    Level        Signal layers   Notes
    ===========  ==============  ==============================================
-   tuba_interp  M1 to M5        M6 over it carries the top's bus band only
+   tuba_interp  M1 to M5        M6 over it carries the top's bus band only,
+                                which drops to the feedthrough pins with V5
    tuba_gen     M1 to M6        M7 above it carries the top's supply straps
    tuba_sfg     M1 to M7        M8 and M9 carry power only
    ===========  ==============  ==============================================
@@ -432,8 +461,9 @@ The straps keep to these rules:
   34 nm apart, and the kit's DRC deck wants 45 nm. V5 (34 nm), V7 (46 nm)
   and V8 (57 nm, cut pitch 114 nm) keep the LEF's spacing, which the deck
   accepts.
-- No M6 strap and no via from M5 to M7 lies inside the bus band. M8 crosses
-  the band and joins only the M7 straps there.
+- No M6 strap and no supply via from M5 to M7 lies inside the bus band. The
+  only V5 cuts there are the lanes' drops to the interpolators' feedthrough
+  pins (section 5.2). M8 crosses the band and joins only the M7 straps there.
 - The interpolators' pins are joined at the crossings of their M5 pins with
   the M6 straps, and the generator's at the crossings of its M6 pins with
   the M7 straps. The static IR analysis feeds a partition's current in at the
@@ -613,9 +643,9 @@ ungated registers and feed paths of several gates.
 6 Bus plan
 ==========
 
-Three buses and the station reset run east from the top logic region, and
-the status bits run west, over the interpolators on M6 inside the bus band.
-The buses are listed below.
+Three buses, the station reset and the scan lanes run east from the top
+logic region, and the status bits and scan outputs run west, over the
+interpolators on M6 inside the bus band. The buses are listed below.
 
 .. table:: Buses
 
@@ -626,15 +656,20 @@ The buses are listed below.
    dr (drift and window)  33    east    3 cycles     valid, row, col, newest
    icfg (element table)   36    east    not bound    valid, inst, elem, row, col
    rst (station reset)    1     east    1 cycle      middle reset
+   scan_en                1     east    shift only   scan enable
+   scan_in                6     east    shift only   inputs of chains 4 to 9
    ist (status)           4     west    1 per hop    underrun of each instance
+   scan_out               6     west    shift only   outputs of chains 4 to 9
    =====================  ====  ======  ===========  =============================
 
 The broadcast register is cycle 0. Each station is loaded from it at cycle 1,
 the interpolator's input register at cycle 2, and the SRAM write and the
 lane's drift register at cycle 3. Every instance has the same number of
 registers on the path, so the latency is equal in all four by construction,
-and 3 cycles remain under the specification's bound of 6. No partition holds
-a feedthrough.
+and 3 cycles remain under the specification's bound of 6. Every copy of
+tuba_interp holds a feedthrough that repeats each lane crossing it halfway
+along the hop (section 6.3). The feedthrough holds no register, so a lane
+crosses a copy within the cycle and the latencies above do not change.
 
 The status bits pass west one station a cycle. Station k shifts its own
 underrun bit in below the bits from station k+1, so it holds 4 - k status
@@ -643,7 +678,7 @@ registers, and the link from station k to station k-1 carries 4 - k bits.
 6.1 Bus band
 ------------
 
-Over every interpolator the buses use M6 between 90.18 and 139.86 um from the
+Over every interpolator the lanes use M6 between 90.18 and 139.86 um from the
 south edge, a band of 184 rows (49.7 um, 776 M6 tracks) over the
 interpolators' west input pins (95.0 to 135.9 um). No supply strap or via
 stack lies in the band on M6. Outside it, M6 is closed to signals over the
@@ -652,26 +687,37 @@ M5 above the tree strip, and the rows north of them on M2 to M4, so a hop can
 cross an interpolator only in the band or, 90 um out of its way, in the tree
 strip. Such a hop would be some 180 um longer than its span, which the bus
 plan check fails. Each bit has one lane, a row of the band, and its repeaters
-in every channel stand in that row, so that a hop can run straight along one
-M6 track. The lanes are listed below.
+in every channel and its feedthrough pins in every copy stand in that row, so
+that each half hop can run straight along one M6 track.
+
+The lanes are listed below with their index in the feedthrough, whose bit
+order the interface specification gives (section 7). A lane keeps its row and
+its index over every copy. The widest crossing, over u_interp0, holds 227
+lanes, 218 eastbound and 9 westbound. The crossing over u_interp1 uses 222 of
+them and the crossing over u_interp2 uses 217. No lane crosses u_interp3.
 
 .. table:: Lanes in the band
 
-   ============  =====  ===========================================
-   Bus           Lanes  Crossing
-   ============  =====  ===========================================
-   tw            141    u_interp0 to u_interp2
-   dr            33     u_interp0 to u_interp2
-   icfg          36     u_interp0 to u_interp2
-   rst           1      u_interp0 to u_interp2
-   ist           3      u_interp0 to u_interp2, 3, 2 and 1 bits
-   spare         none   top 4 rows (1.08 um) of the band, kept free
-   ============  =====  ===========================================
+   ============  =====  ======  =======  ===========================================
+   Bus           Lanes  Way     Index    Crossing
+   ============  =====  ======  =======  ===========================================
+   tw            141    east    0-140    u_interp0 to u_interp2
+   dr            33     east    141-173  u_interp0 to u_interp2
+   icfg          36     east    174-209  u_interp0 to u_interp2
+   rst           1      east    210      u_interp0 to u_interp2
+   scan_en       1      east    211      u_interp0 to u_interp2
+   scan_in       6      east    212-217  u_interp0 to u_interp2, 6, 4 and 2 bits
+   ist           3      west    0-2      u_interp0 to u_interp2, 3, 2 and 1 bits
+   scan_out      6      west    3-8      u_interp0 to u_interp2, 6, 4 and 2 bits
+   spare         none                    top 4 rows (1.08 um) of the band, kept free
+   ============  =====  ======  =======  ===========================================
 
-The 214 lanes are dealt evenly over the other 180 rows. Global routing
-offers 3 M6 tracks in each 0.57 um cell over an interpolator at the top's
-layer adjustment of 0.25, so the band was sized at 45 um or more, and M6 takes
-no adjustment at the top.
+The 227 lanes are dealt evenly over the other 180 rows, so 47 rows hold two
+lanes and 133 rows one. Two lanes of one row stand at least two M6 tracks
+(128 nm) apart, or their feedthrough pins stand in different M5 columns
+(section 5.2). Global routing offers 3 M6 tracks in each 0.57 um cell over an
+interpolator at the top's layer adjustment of 0.25, so the band was sized at
+45 um or more, and M6 takes no adjustment at the top.
 
 6.2 Stations and repeaters
 --------------------------
@@ -679,48 +725,82 @@ no adjustment at the top.
 Each instance has one station in the channel west of it. The repeaters are
 BUFx12f in two columns in the channel's west 2.2 um, each in its lane's row,
 and the station's cells fill the east part, each as near the row of its hop as
-there is room. The channels hold the cells listed below.
+there is room.
+
+An eastbound lane enters channel k from the feedthrough of u_interp k-1, or
+from the top logic region in channel 0. The channel's repeater drives station
+k's loads and the half hop on to the feedthrough of u_interp k. In channel 3
+the lanes end at station 3, which the last half hop drives without a
+repeater. A westbound lane gets a repeater in the channel where it starts (at
+station k's status registers or at u_interp k's scan outputs) and in every
+channel that it passes. The status bits end at station k-1, and the scan
+outputs go on from channel 0 to the west pins. The scan lanes are repeated in
+these channels by BUFx12f like the bus lanes, because a half hop is too long
+for the small buffers of the flow's electrical repair.
+
+The channels hold the cells listed below. The repeater counts are planned.
 
 .. table:: Channel contents
 
-   =========  ============  =========  =================================
-   Channel    Station       Repeaters  Repeated bits
+   =========  ============  =========  ===================================================
+   Channel    Station       Repeaters  Repeated lanes
               cells
-   =========  ============  =========  =================================
-   0          442           211        tw, dr, icfg, rst
-   1          435           214        tw, dr, icfg, rst, ist (3)
-   2          432           213        tw, dr, icfg, rst, ist (2)
-   3          429           1          ist (1)
-   =========  ============  =========  =================================
+   =========  ============  =========  ===================================================
+   0          442           224        east tw, dr, icfg, rst, scan_en, scan_in (6),
+                                       west scan_out (6)
+   1          435           225        east tw, dr, icfg, rst, scan_en, scan_in (4),
+                                       west ist (3), scan_out (6)
+   2          432           220        east tw, dr, icfg, rst, scan_en, scan_in (2),
+                                       west ist (2), scan_out (4)
+   3          429           3          west ist (1), scan_out (2)
+   =========  ============  =========  ===================================================
 
-6.3 Hops
---------
+6.3 Half hops
+-------------
 
-Every hop runs from one channel to the next, so its pins span one
-interpolator pitch (248 to 256 um). The longest broadcast path runs from the
-broadcast register to the station of u_interp3 through three hops, about
-760 um in one cycle. On M6 (11.9 ohm and 0.176 fF per um in the kit's
-estimate), a straight 254 um hop has 3.0 kohm and 45 fF, about 67 ps of wire
-delay, and is expected at about 115 ps at SS with its BUFx12f. The three hops,
-the register's clock-to-output and setup come to about 500 ps of the 889 ps
-period.
+Each hop is cut in two by the feedthrough of the copy that it crosses. A half
+hop runs from a channel to the pin columns in the middle of the next copy, or
+from there to the next channel, so its pins span about half an interpolator
+pitch (127 um). In the copy the lane enters on its pin of ft_east_in or
+ft_west_in, passes one buffer and leaves on the matching pin of ft_east_out
+or ft_west_out a few um away. This through path holds no register. The
+longest broadcast path runs from the broadcast register to station 3 through
+six half hops, the repeaters of channels 0 to 2 and three through paths,
+about 760 um in one cycle.
+
+On M6 (11.9 ohm and 0.176 fF per um in the kit's estimate), a straight 254 um
+hop has 3.0 kohm and 45 fF, about 67 ps of wire delay, and was expected at
+about 115 ps at SS with its BUFx12f. Three such hops, the register's
+clock-to-output and setup came to about 500 ps of the 889 ps period. A half
+hop of 127 um has 1.5 kohm and 22 fF, so its wire delay is a quarter of the
+whole hop's, about 17 ps. With the pins at its far end it loads its driver
+with about 25 fF. Section 7.1 carries the budget of the whole path.
 
 These delays are estimates. In run groute-11 at global route, every bus wire
 over the interpolators was on M6 in the band, but 193 hops were routed
 more than 10% longer than their spans, up to 447 um for 255 um, in the
-channels, with input slews up to 615 ps at the repeaters. Section 7.1
-carries the budget.
+channels, with input slews up to 615 ps at the repeaters.
 
-Routed, the hops stay in the band, but their far ends miss the kit's slew
-limit of 320 ps at SS: sign-off of route-16 after its ECO stage read up to
-0.50 ns at the repeaters' and stations' inputs, on 271 pins at SS, 191 at TT
-and 148 at FF, all of them within 0.18 ns of the limit except the scan and
-tie nets that the ECO stage now repairs. A BUFx12f drives each hop already.
-A wider wire does not fit: M6 takes only the widths 32, 160, 288, 416 and
-544 nm, and at 160 nm the 215 hops of one crossing would take the band's
-whole height. The remedy left is a repeater halfway, as an unregistered
-feedthrough that every copy of tuba_interp would hold, which keeps the
-latency; none is built, and the electrical item stays open.
+The whole hops, each driven by a BUFx12f, stayed in the band when routed, but
+their far ends missed the kit's slew limit of 320 ps. The whole sign-off run
+on route-20 eco-3 read, in its electrical check, up to 0.533 ns at the far
+ends of the hops over the interpolators, on 283 pins at SS, 214 at TT and 168
+at FF. A wider wire does not fit. M6 takes only the widths 32, 160, 288, 416
+and 544 nm, and a 160 nm wire with its 72 nm wide-metal spacing takes four
+tracks, 908 for the 227 lanes against the band's 776. Double spacing on the
+hops' wires kept the global router from converging when given to every hop
+(groute-19). Given to one hop of each shared row, it left 144 far ends over
+the limit before the ECO stage, against 272 on route-20 (route-21). A repeater
+halfway along every hop is therefore placed inside the copies, as an
+unregistered feedthrough, which keeps the latency. The feedthrough is planned
+and not yet built, so no run has measured the half hops.
+
+Every copy holds the same feedthrough, sized by the widest crossing, 218
+eastbound and 9 westbound lanes. Each feedthrough input that the top does not
+drive is tied low at the top: every input of u_interp3, and the lanes that
+the narrower crossings over u_interp1 and u_interp2 leave unused (5 and 10
+inputs). The interface specification lists them (section 7). Unused outputs
+are left open.
 
 6.4 Clock trunk and scan
 ------------------------
@@ -731,12 +811,26 @@ leaf to the interpolator's clock pin, so no partition holds a clock
 feedthrough. The four rows at the top of the band, first kept for a trunk,
 are left free.
 
-Scan has no lane and no station. scan_en and the partitions' scan inputs
-and outputs run as plain nets between the west pins and the partitions' own
-west pins, buffered by the flow's electrical repair. Over an interpolator
-they are held to the band like every other top net. The link to u_interp3
-spans about 1,000 um. The scan inputs are held low in the functional mode,
-and the links are timed in the shift mode at 10 ns.
+Scan crosses the interpolators on lanes of its own. scan_en and the inputs and
+outputs of chains 4 to 9 pass the copies west of their partition through the
+feedthrough, repeated by a BUFx12f in the channels of section 6.2. They have
+no register and no station. Chains 0 to 3 (u_gen and u_interp0) and 10 and 11
+cross no interpolator. Their nets run between the west pins and their
+partitions or region, buffered by the flow's electrical repair, and u_interp0
+and station 0 take scan_en from the strip's pin in the same way.
+
+Station k (k = 1 to 3) stands in channel k, beyond u_interp k-1, so its flops
+are stitched at the top, by location, at the head of u_interp k's two chains
+rather than into the top's. scan_in[2k+2] and scan_in[2k+3] arrive in channel
+k on their lanes, pass station k's flops and enter u_interp k's scan inputs.
+scan_out[2k+2] and scan_out[2k+3] leave u_interp k's west pins and return west
+on their lanes. Chains 10 and 11 hold only the top logic region and station 0,
+so no chain of the top crosses an interpolator. In channel k the lane's
+scan_en drives the scan enable of station k's flops and clock gate and
+u_interp k's scan_en.
+
+The scan inputs are held low in the functional mode, where scan_en is 0 by
+case analysis, and the scan lanes are timed in the shift mode at 10 ns.
 
 7 Budgets
 =========
@@ -752,15 +846,16 @@ typical-only macro models and are estimates.
 
 .. table:: Timing budgets
 
-   ==============================  ====================================  ===========================
+   ==============================  ====================================  ============================
    Item                            Budget                                Derived
-   ==============================  ====================================  ===========================
+   ==============================  ====================================  ============================
    SRAM read to read register      under 500 ps                          240 ps at the macro
-   Partition ports                 35% inside, 65% to the top            311 ps and 578 ps
+   Registered partition ports      35% inside, 65% to the top            311 ps and 578 ps
+   Through path in a copy          10% of the period                     89 ps, 386 ps in, 387 ps out
    Strip west ports                445 ps outside                        417 ps inside
    Strip north ports               355 ps outside                        507 ps inside
-   Longest broadcast hop           one period                            about 470 ps
-   ==============================  ====================================  ===========================
+   Broadcast path to station 3     one period                            about 73 ps per half hop
+   ==============================  ====================================  ============================
 
 The SRAM read path is the clock-to-output of 218 ps given by the typical model,
 with a 10% derate (240 ps), followed by the point select and the read
@@ -769,17 +864,56 @@ budget of 500 ps, and the rest of the period covers the error of the
 typical-only model. This path and the SRAM-to-lane paths must close at 889 ps
 under the SLVT cap.
 
-At a partition port, 35% of the period (311 ps) is given to the partition and
-65% (578 ps) to the top. Each partition registers its ports next to the pins,
-so the partition's share is mostly slack, and the top's share carries the
-wires to the stations and the top logic region.
+At a registered partition port, 35% of the period (311 ps) is given to the
+partition and 65% (578 ps) to the top. Each partition registers these ports
+next to the pins, so the partition's share is mostly slack, and the top's
+share carries the wires to the stations and the top logic region. The through
+ports of tuba_interp are not registered and are budgeted with the broadcast
+path below.
 
 The strip ports leave 889 - 445 - 27 = 417 ps inside on the west edge and
 889 - 355 - 27 = 507 ps on the north edge.
 
-A 254 um hop on M6 with BUFx12f repeaters is estimated at about 110 ps at SS.
-The longest hop of about 760 um is estimated at about 470 ps with the register
-overhead, well within the period.
+A broadcast lane runs from the broadcast register to station 3 in one cycle
+and crosses three copies on the way (section 6.3). No partition sees more
+than its own through path, so the budget is set for the whole path. The
+register overhead follows from the estimate of section 6.3, where three whole
+hops of about 115 ps each with their BUFx12f, the register's clock-to-output
+and setup came to about 500 ps, which leaves 500 - 3 x 115 = 155 ps for the
+clock-to-output and setup. Each through path, from a copy's input pin to its
+output pin with its wire and the buffer driving the outside load, gets 10% of
+the period, 89 ps. The path then divides as listed below.
+
+.. table:: Broadcast path to station 3 at SS
+
+   ===============================  =====  =========  ==========
+   Item                             Count  Each (ps)  Total (ps)
+   ===============================  =====  =========  ==========
+   Clock uncertainty                1      27         27
+   Register overhead                1      155        155
+   Through path                     3      89         267
+   Half hop with its driver         6      73         440
+   Period                                             889
+   ===============================  =====  =========  ==========
+
+The six half hops share 889 - 27 - 155 - 3 x 89 = 440 ps, about 73 ps each at
+SS. Three of them are driven by the repeaters of channels 0 to 2, whose delay
+lies in that share. The other three are driven by the copies' buffers, whose
+delay into the half hop is part of the through path. A half hop's wire delay
+is about 17 ps, a quarter of a whole hop's 67 ps, and a BUFx12f took about
+115 - 67 = 48 ps on a whole hop's larger load, so a half hop with its repeater
+is expected at about 65 ps or less.
+
+Inside the partition the through ports get the rest of the period around the
+89 ps, split in two: an input delay of 0.386 ns and an output delay of
+0.387 ns, whose sum is 0.889 - 0.027 - 0.089 = 0.773 ns. Their outputs are
+loaded with 25 fF, a 127 um M6 half hop (22 fF) with the pins at its end, and
+their inputs are driven by a BUFx12f, the channel repeater's cell. The
+partition cannot tell where along the path its copy stands, so the whole path
+is held to the table above by flat timing on the strip.
+
+The through budgets are derived by hand. No run has built the feedthrough yet,
+so section 7.4 has no measured figure for them.
 
 7.2 Power and IR drop
 ---------------------
