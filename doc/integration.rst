@@ -73,10 +73,12 @@ and scan_out on the west edge, and shift at up to 100 MHz. Their lengths will
 be known after scan insertion.
 
 In functional mode the chip must hold every scan_in low, and must not sample
-scan_out. Ten of the chains start at the partitions, and their scan inputs
-run from the west edge as plain wires up to about 1,000 um long, which are
-timed in shift mode only. The functional constraints hold scan_in at 0 and
-time no setup to scan_out.
+scan_out. Ten of the chains run through the partitions, and those of the
+three eastern interpolators also hold the flops of their stations. Their scan
+inputs and outputs run up to about 1,000 um from the west edge, through the
+feedthroughs of the interpolators west of them, with a repeater in every
+channel, and are timed in shift mode only. The functional constraints hold
+scan_in at 0 and time no setup to scan_out.
 
 4 Power
 =======

@@ -44,7 +44,9 @@ The strip ports are listed below.
 
 The scan chains are assigned as follows: bits 1:0 to u_gen, bits 3:2 to
 u_interp0, 5:4 to u_interp1, 7:6 to u_interp2, 9:8 to u_interp3 and 11:10 to
-the top logic. scan_en is 0 in functional mode.
+the top logic. The chains of u_interp1 to u_interp3 begin with the flops of
+the station west of each, and chains 11:10 hold the top logic region and
+station 0 (the specification, section 6.4). scan_en is 0 in functional mode.
 
 3 Reset
 =======
@@ -355,8 +357,8 @@ accepted, so the order between two packets is always the stream's order.
 7 Partition ports
 =================
 
-Every partition port except clock, reset and scan is registered inside the
-partition next to its pin.
+Every partition port except clock, reset, scan and the through ports of
+tuba_interp (prefix ft\_) is registered inside the partition next to its pin.
 
 .. table:: tuba_gen ports
 
@@ -410,6 +412,10 @@ partition next to its pin.
    coef_elem       out    5      element index
    coef_valid      out    1      coefficient valid
    ist_underrun    out    1      sticky underrun bit
+   ft_east_in      in     218    eastbound lanes from the west half hop
+   ft_east_out     out    218    ft_east_in repeated to the east half hop
+   ft_west_in      in     9      westbound lanes from the east half hop
+   ft_west_out     out    9      ft_west_in repeated to the west half hop
    ==============  =====  =====  ================================================
 
 A point is 32 bits, with I in bits 31:16 and Q in bits 15:0, each two's
@@ -419,3 +425,70 @@ holds row 8 x (row / 8) + 2p + (row mod 2).
 An icfg write whose icfg_inst differs from inst_id is ignored by that
 instance. A write with icfg_elem = 31 clears the underrun bit, and other
 elements of ELEMENTS or more are ignored.
+
+The through ports carry the strip's lanes across the copy (the
+specification, section 6). ft_east_out[i] equals ft_east_in[i] and
+ft_west_out[i] equals ft_west_in[i], through one buffer and no register, in
+every cycle and in both modes, whatever core_clk, rst_n and scan_en do. A
+value on an input therefore leaves the copy in the same cycle. The widths are
+set by the widest crossing, over u_interp0, and are the same in every copy.
+
+A lane has the same index and carries the same signal in every copy and
+every channel. Fields are in LSB-first order, so lane 5 carries tw_addr[0]
+and lane 13 carries tw_data[0]. The eastbound lanes carry the broadcast
+register's fields, the middle stage of the reset pipeline and the scan
+inputs, as listed below.
+
+.. table:: Eastbound lanes
+
+   =======  ===============  ======================  ======================
+   Lane     Signal           Used in                 Tied low in
+   =======  ===============  ======================  ======================
+   0        tw_valid         u_interp0 to u_interp2  u_interp3
+   1-2      tw_slot[1:0]     u_interp0 to u_interp2  u_interp3
+   3-4      tw_bank[1:0]     u_interp0 to u_interp2  u_interp3
+   5-12     tw_addr[7:0]     u_interp0 to u_interp2  u_interp3
+   13-140   tw_data[127:0]   u_interp0 to u_interp2  u_interp3
+   141      dr_valid         u_interp0 to u_interp2  u_interp3
+   142-157  dr_row[15:0]     u_interp0 to u_interp2  u_interp3
+   158-171  dr_col[13:0]     u_interp0 to u_interp2  u_interp3
+   172-173  dr_newest[1:0]   u_interp0 to u_interp2  u_interp3
+   174      icfg_valid       u_interp0 to u_interp2  u_interp3
+   175-176  icfg_inst[1:0]   u_interp0 to u_interp2  u_interp3
+   177-181  icfg_elem[4:0]   u_interp0 to u_interp2  u_interp3
+   182-195  icfg_row[13:0]   u_interp0 to u_interp2  u_interp3
+   196-209  icfg_col[13:0]   u_interp0 to u_interp2  u_interp3
+   210      station reset    u_interp0 to u_interp2  u_interp3
+   211      scan_en          u_interp0 to u_interp2  u_interp3
+   212-213  scan_in[5:4]     u_interp0               u_interp1 to u_interp3
+   214-215  scan_in[7:6]     u_interp0, u_interp1    u_interp2, u_interp3
+   216-217  scan_in[9:8]     u_interp0 to u_interp2  u_interp3
+   =======  ===============  ======================  ======================
+
+The station reset lane carries the middle stage of the reset pipeline into
+the reset stage of each station. scan_en comes from the strip's pin, and
+stations 1 to 3 and u_interp1 to u_interp3 take it from this lane. Lane
+212 + j carries scan_in[4 + j].
+
+The westbound lanes carry the status bits and the scan outputs, as listed
+below. Over u_interp k, lane j of the status bits carries status[j] of station
+k+1 into status_in[j] of station k, which is the underrun bit of instance
+k + 1 + j. Lane 3 + j carries scan_out[4 + j].
+
+.. table:: Westbound lanes
+
+   =======  =========================  ======================  ======================
+   Lane     Signal over u_interp k     Used in                 Tied low in
+   =======  =========================  ======================  ======================
+   0        underrun of instance k+1   u_interp0 to u_interp2  u_interp3
+   1        underrun of instance k+2   u_interp0, u_interp1    u_interp2, u_interp3
+   2        underrun of instance k+3   u_interp0               u_interp1 to u_interp3
+   3-4      scan_out[5:4]              u_interp0               u_interp1 to u_interp3
+   5-6      scan_out[7:6]              u_interp0, u_interp1    u_interp2, u_interp3
+   7-8      scan_out[9:8]              u_interp0 to u_interp2  u_interp3
+   =======  =========================  ======================  ======================
+
+Every input of a lane that a copy does not use is tied low at the top: 5 in
+u_interp1, 10 in u_interp2 and all 227 in u_interp3. The outputs of such
+lanes are left open. A tied status lane reads 0 at the station west of the
+copy, the value that the link carries on that bit in any case.

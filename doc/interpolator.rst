@@ -33,9 +33,11 @@ and are not repeated here.
    bilinear lane           interp_lane                weights, slot merge, carry-save products
    carry-save reduction    interp_carry_save          3:2 compressor levels
    output registers        interp_output              coefficient ports, underrun bit
+   feedthrough             interp_feedthrough         one repeater per lane from a through input to its output
    ======================  =========================  ==============================================================
 
-Every port except core_clk, rst_n and the scan ports is registered next to
+Every port except core_clk, rst_n, the scan ports and the through ports
+(ft_east_in, ft_east_out, ft_west_in and ft_west_out) is registered next to
 its pin. scan_out is tied low in RTL because the chains are stitched after
 placement. rst_n is synchronous and active low.
 
@@ -243,7 +245,58 @@ freed slot for three cycles. The first tile word for the new write slot must
 reach the broadcast register at least three cycles after the new dr_newest
 does, so that no macro is read and written in one cycle.
 
-8 Floorplan intent
+8 Feedthrough
+=============
+
+8.1 Unit
+--------
+
+The feedthrough repeats the strip's lanes halfway along their hops over the
+copy (the specification, section 6.3). It holds one buffer per lane, 218
+eastbound and 9 westbound, and each buffer is one kit cell behind the
+repeater wrapper, so that synthesis keeps it. ft_east_out[i] is
+ft_east_in[i] and ft_west_out[i] is ft_west_in[i], with no register, no
+reset and no clock. A lane therefore crosses the copy within the cycle, and
+the broadcast latency stays 3 cycles in every instance (section 4.2). The
+station reset lane passes a copy that is itself in reset, which is why
+nothing in the unit depends on rst_n.
+
+The unit is the same in every copy. The top ties low every input of
+u_interp3 and the unused inputs of u_interp1 and u_interp2, as the lane map
+of the interface specification (section 7) lists, so no buffer input floats.
+
+Each buffer is placed between its two pins, in its lane's row of the band,
+or just above the bank row's halo for the lowest lanes (section 9).
+
+8.2 Constraints
+---------------
+
+The partition's constraints and its sign-off configuration give the through
+ports an entry of their own, with the values listed below. The configuration
+binds the first entry that matches a port, so this entry stands ahead of the
+registered ports' entry. The registered ports' 578 ps on both sides would
+leave a through path 889 - 27 - 2 x 578 = -294 ps.
+
+.. table:: Through port constraints, functional mode
+
+   ==========================================  ===================================
+   Item                                        Value
+   ==========================================  ===================================
+   Input delay, ft_east_in and ft_west_in      0.386 ns
+   Output delay, ft_east_out and ft_west_out   0.387 ns
+   Through path left inside                    0.889 - 0.027 - 0.773 = 0.089 ns
+   Output load                                 25 fF, a 127 um M6 half hop
+   Input driver                                BUFx12f, the channel repeater
+   ==========================================  ===================================
+
+The through path runs from the input pin over its wire and the buffer, which
+drives the outside load, to the output pin. The partition's delays are its
+share only. The whole path across three copies is held to the
+specification's budget (section 7.1) by flat timing on the strip. In the
+shift mode the through ports keep the 3.0 ns of every port, which leaves
+them 10.0 - 0.027 - 6.0 = 3.97 ns.
+
+9 Floorplan intent
 ==================
 
 The core is about 244 x 150 um and routes on M1 to M5. The twelve banks form
@@ -263,8 +316,16 @@ and output registers sit in the north band under the coefficient pins. The
 broadcast inputs (tw, dr, icfg, inst_id) and ist_underrun are on the west
 edge, and the coefficient outputs on the north edge.
 
-9 Size and verification
-=======================
+The through ports are on M5 in a strip near the middle of the width, under
+the top's bus band, with the input pins in a west column, the output pins in
+an east column and the buffers between them. The strip's place, the M5
+keep-out and the cut in the abstract are given in the specification, section
+5.2.
+
+10 Size and verification
+========================
+
+The figures in this section were taken before the feedthrough was added.
 
 A quick synthesis with Yosys to the ASAP7 RVT cells at SS (before buffering)
 gives 16,448 cells and 12 macros, of which 2,140 are flip-flops and 16 are
