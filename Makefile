@@ -146,6 +146,7 @@ check-handoff:
 # Every level from the checkout to GDS, then the command on each level,
 # partitions first, and the project's own scripts. It takes hours.
 BUMPS := signoff/tuba_sfg.bumps.toml
+FEEDS := signoff/tuba_interp.feeds.toml
 
 signoff: handoff
 	status=0; \
@@ -163,6 +164,10 @@ signoff: handoff
 # The bump feed points are generated from the top's floorplan and committed.
 bumps: floorplan-tuba_sfg
 	BUMP_DB=build/tuba_sfg/2_floorplan.odb BUMP_OUT=$(BUMPS) openroad -no_init -exit scripts/bumps.tcl
+
+# So are the interpolator's, at the top's M6 straps over its M5 supply pins.
+feeds: floorplan-tuba_sfg
+	FEED_DB=build/tuba_sfg/2_floorplan.odb FEED_OUT=$(FEEDS) openroad -no_init -exit scripts/interp_feeds.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,7 +1,7 @@
 # ============================================================================
 # tuba_interp.toml : sign-off configuration of the partition
 # ============================================================================
-include = "signoff/tuba_interp.limits.toml"
+include = ["signoff/tuba_interp.limits.toml", "signoff/tuba_interp.feeds.toml"]
 design  = "designs/tuba_interp.json"
 
 [files]
