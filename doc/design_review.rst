@@ -350,8 +350,12 @@ what the design now does and the run or check that covers each.
        partition's analysis (ideal supplies at its pins) nor the top's
        counts the drop along those pins.
      - moderate
-     - No change. The item is listed as an open weakness.
-     - not covered by any run
+     - No change yet. The partition's analysis now feeds its pins only at
+       the top's crossings, which a script derives from the top's floorplan.
+     - signoff ir on tuba_interp (route-11 eco-3) fed at the crossings
+       reads 3.10% on VDD and on VSS against its share of 1%, in the band
+       at (128.6, 109.6) um in the partition. Fed along the whole of each
+       pin it read 0.49%. Open, listed in signoff/pending
    * - R29
      - The strap pairs are repeated from a pair at the interpolators' pin
        middle, so a partner strap could land in the tree strip or the band.

@@ -94,4 +94,6 @@ Hold at placement is reported before any hold repair. The records are
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
 2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
-(route-20) and 2026-12-25-clock-balance-eco.rst (clock balance ECO).
+(route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO) and
+2026-12-25-interpolator-band-ir.rst, on the interpolator's supply drop
+under the bus band.
