@@ -109,12 +109,13 @@ cycle. The findings are listed below.
      - minor
      - Spacing stated as the channel pitch. The 254 um hop is estimated at
        about 110 ps at SS and the 760 um hop at about 470 ps.
-     - timing of the placed top on the longest broadcast hop (place-2,
-       +343 ps). Judged on the routed top (route-8), the finding stands:
-       the broadcast hops take 740 to 752 ps each, and setup misses by
-       1,054.6 ps at SS, because global routing takes hops round the
-       interpolators on M2 to M4 instead of over them on M6, up to 771 um
-       for a 254 um hop. Still open (runs record on the first routed pass)
+     - signoff slack and the bus plan check on the routed top. On route-20
+       eco-3 the longest broadcast path, from the broadcast register to
+       station 3 over three hops, meets setup by 20.8 ps at SS, and every
+       hop runs on M6 in the band within its limit (longest 288 um for a
+       span of 256 um). Closed for timing. The hops' far ends still miss
+       the slew limit (0.533 ns against 0.32 ns at SS), which is listed in
+       signoff/pending
    * - R11
      - Port-register spread at FF, with far north-edge registers matched to
        west-edge ones by buffers, estimated at about 51 ps against the
@@ -122,14 +123,14 @@ cycle. The findings are listed below.
      - minor
      - None, because no failure was shown. The flow places port registers at
        their pins.
-     - the project's skew script and the sign-off clock checks at every
-       corner. Judged on the routed top (route-8): the port registers have
-       a tap of their own at the clock port; at FF the taps' registers
-       arrive 381 to 540 ps from west to east after the tree, and lane 3's
-       registers 453 ps after the broadcast register once routed (hold
-       -157.3 ps). Sign-off reads port skew of 58.3 ps at FF against
-       44.45 ps on the ingress port registers, and flat timing puts port
-       registers up to 277.1 ps from the mean arrival. Still open
+     - the project's flat timing and the sign-off clock checks at every
+       corner. Sign-off puts the port registers within 12.2 ps of their
+       mean at FF on route-20 eco-3 (limit 44.45 ps), within 8.3 ps on
+       tuba_gen (route-9 eco-3) and within 25.6 ps on tuba_interp
+       (route-11 eco-3). Flat timing across both levels on route-20 eco-3
+       puts port registers up to 68.0 ps from the mean of all registers at
+       FF (67.2 ps at SS), because the partitions' registers arrive 25 to
+       60 ps after the top's. Open, listed in signoff/pending
 
 2 Findings after the review
 ===========================
@@ -271,11 +272,17 @@ what the design now does and the run or check that covers each.
        arrive apart. Station 0 could then be clocked late enough to miss
        hold from the broadcast register at FF.
      - serious
-     - No change yet: the risers are matched only in length. The pads are
-       chosen on the routed tree's estimates, not its extraction.
+     - The risers are still matched only in length. On route-20 eco-3 the
+       tree's horizontal wires lie on M4 and the risers on M5, with 0 to
+       12 um of M7. The ECO stage balances the tree again on the route
+       stage's extraction, with each partition's insertion read from its
+       routed netlist.
      - signoff slack (hold at FF) and clocks (port registers within 44.45
-       ps) on the routed top, and flat timing's branch means; open until
-       the routed top passes them
+       ps) on the routed top, and flat timing's branch means. Sign-off on
+       route-20 eco-3 passes both: hold at FF by 1.9 ps (3.8 ps from the
+       broadcast register to station 0), port registers within 12.2 ps.
+       Flat timing's level means at the port registers still spread 64.9
+       ps at SS and 55.5 ps at FF. Open in flat timing
    * - R21
      - Leaf skew, pad delay and partition insertion scale differently from
        SS to FF (1.42, 1.92 and 1.77), so pads chosen for SS and FF together
@@ -303,12 +310,15 @@ what the design now does and the run or check that covers each.
        the strip on the west edge.
      - serious
      - This showed at global route as setup -104.6 ps from rpl_ready to the
-       reply queue (groute-14), whose wire from the west pins to the top
-       logic region took 134 ps. A fence that put the reply queue's
-       registers into the generator's south channel beside the pins
-       (groute-15) crowded the channel, and global routing had not ended
-       after 20 minutes. It was stopped and the fence taken out. Open.
-     - signoff slack on the routed top; listed in signoff/pending
+       reply queue (groute-14). rpl_ready now only selects between two next
+       values formed from registers, and the 40 reply registers, with the
+       select's gates and the cells that feed them (164 cells), are kept in
+       the generator's south channel beside the west pins.
+     - signoff slack on the routed top. On route-20 eco-3 setup at SS is
+       met by 3.0 ps on the west inputs (scn_data[19]) and by 60.7 ps from
+       rpl_ready. Flat timing, whose mean arrival takes in the partitions'
+       later registers, reads -46.4 ps on the same inputs. Open in flat
+       timing, listed in signoff/pending
    * - R24
      - 214 lanes share 180 rows of the band, and two BUFx12f repeaters per
        row were taken to need 2.6 um of a 2.2 um column pair.
@@ -342,8 +352,13 @@ what the design now does and the run or check that covers each.
        M1 and M2 rails, up to 58 um from the nearest M5 strap in a channel,
        an estimated 50 to 100 mV of drop.
      - serious
-     - No change yet.
-     - signoff ir on the routed top; open until it is read
+     - None needed. The top's M5 straps, 1.35 um apart, run through the
+       tree strip under the interpolators up to the M6 pair at 6.8 to
+       8.1 um, which spans the strip.
+     - signoff ir on the routed top. On route-20 eco-3 the worst tree strip
+       cell under an interpolator (clk_tree_1_0) drops 1.1 mV on VDD and
+       0.9 mV on VSS, and the strip's worst drop is 1.80% against 2%.
+       Closed
    * - R28
      - Under the bus band an interpolator's cells are fed along its own M5
        pins from the top's M6 crossings outside the band, and neither the
