@@ -19,11 +19,14 @@ buffers above the bank row, and its station in the channel to its west.
 
 ## Targets and results
 
-Both partitions are signed off: tuba_gen with SIGNOFF PASS on route-9 eco-3
-and tuba_interp with SIGNOFF PASS on route-11 eco-3, each through the flow's
-ECO stage, and both were signed off again (28 checks pass in each) with the
-flow of commit c3b55cb, which records route-20 eco-3. The strip (tuba_sfg)
-is **not signed off**.
+tuba_gen is signed off with SIGNOFF PASS on route-9 eco-3, through the
+flow's ECO stage, and was signed off again (28 checks pass) with the flow of
+commit c3b55cb, which records route-20 eco-3. tuba_interp gave SIGNOFF PASS
+on route-11 eco-3 in the same way, with its supplies held along the whole of
+each M5 pin. Its supply analysis is now fed only where the top's M6 straps
+cross those pins, and there its ir check fails (3.10% against 1%, listed
+below), so tuba_interp is **not signed off**. Neither is the strip
+(tuba_sfg).
 
 The flow at this commit builds route-20 eco-3: the reply registers fenced
 beside the west pins, the clock tree's wire rule at the default width with
@@ -51,7 +54,7 @@ item is listed in signoff/pending with its figure, as below.
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
 | SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 6.5% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-20 eco-3 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.49% VDD, 0.50% VSS; top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 3.10% VDD, 3.10% VSS fed at the top's M6 crossings (0.49%, 0.50% with its pins held whole); top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 (ir alone for the crossings) and route-20 eco-3 |
 | DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 | Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band and every hop within its limit; two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) | bus_plan on route-20 eco-3 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-20 eco-3 |
@@ -60,7 +63,7 @@ item is listed in signoff/pending with its figure, as below.
 | Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-9 eco-3, route-11 eco-3 |
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks (both run again with the flow of c3b55cb); tuba_sfg SIGNOFF OPEN, not signed off (28 checks pass; electrical stays open); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks (both run again with the flow of c3b55cb), before its ir check was fed at the top's crossings, where it fails; tuba_sfg SIGNOFF OPEN, not signed off (28 checks pass; electrical stays open); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 
 Run names refer to runs/README.rst.
 
@@ -75,7 +78,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
 | flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's fast view gives a hold constraint of 24.7 ps against 113.8 ps by its netlist), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
-| tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
+| tuba_interp:ir:drop/* | fed at the top's M6 crossings, which the band leaves 56 um apart, route-11 eco-3 drops 3.10% on VDD and VSS against 1% (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
@@ -105,6 +108,7 @@ given below and in the specification's floorplan section.
 | `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
 | `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, the bus plan against the routed top, and a buffer behind each top port that a partition drives |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
+| `make feeds` | rewrites the interpolator's supply feed points for static IR drop, at the top's M6 crossings, from the top's floorplan |
 
 The build folder is build/. A stage is rebuilt when the checksums of its
 inputs change. The flow is a small Tcl library in flow/lib, with setup,
