@@ -73,13 +73,12 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg_route20_signoff | the whole sign-off run on route-20 eco-3 passes every check but electrical; slack and routing have nothing left to fail (setup +3.0 ps, hold +1.9 ps, no marker) |
 | tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 283 pins at SS (route-20 eco-3; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
-| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
+| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-20 eco-3 |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
 | flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's fast view gives a hold constraint of 24.7 ps against 113.8 ps by its netlist), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
 | tuba_interp:ir:drop/* | fed at the top's M6 crossings, which the band leaves 56 um apart, route-11 eco-3 drops 3.10% on VDD and VSS against 1% (review finding R28) |
-| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
+| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
 ## RTL freeze
