@@ -67,10 +67,19 @@ It must be held low for at least 16 cycles. The strip has no other reset and
 no reset of one partition alone. The sequencer should be reset with the strip,
 because a packet that was partly sent when the reset came is lost.
 
+Inside the strip rst_n passes a west stage and a middle stage. The third
+stage is a register of its own for the top logic, one for u_gen, and one in
+each station for its interpolator and itself. A station takes the middle
+stage on the station reset lane, through the feedthroughs of the copies west
+of it, within one cycle. Every level therefore enters and leaves reset three
+edges after the pin.
+
 scan_en selects shift mode and must be 0 in functional mode. It also drives
-the test enable of every clock gate. The twelve chains run between scan_in
-and scan_out on the west edge, and shift at up to 100 MHz. Their lengths will
-be known after scan insertion.
+the test enable of every clock gate. It reaches u_interp1 to u_interp3 and
+their stations on a lane of the bus band, through the feedthroughs of the
+copies west of them and one buffer tree in each of their channels. The twelve
+chains run between scan_in and scan_out on the west edge, and shift at up to
+100 MHz. Their lengths will be known after scan insertion.
 
 In functional mode the chip must hold every scan_in low, and must not sample
 scan_out. Ten of the chains run through the partitions, and those of the

@@ -428,10 +428,11 @@ elements of ELEMENTS or more are ignored.
 
 The through ports carry the strip's lanes across the copy (the
 specification, section 6). ft_east_out[i] equals ft_east_in[i] and
-ft_west_out[i] equals ft_west_in[i], through one buffer and no register, in
-every cycle and in both modes, whatever core_clk, rst_n and scan_en do. A
-value on an input therefore leaves the copy in the same cycle. The widths are
-set by the widest crossing, over u_interp0, and are the same in every copy.
+ft_west_out[i] equals ft_west_in[i], through one buffer (BUFx12f_ASAP7_75t_L)
+and no register, in every cycle and in both modes, whatever core_clk, rst_n
+and scan_en do. A value on an input therefore leaves the copy in the same
+cycle. The widths are set by the widest crossing, over u_interp0, and are the
+same in every copy.
 
 A lane has the same index and carries the same signal in every copy and
 every channel. Fields are in LSB-first order, so lane 5 carries tw_addr[0]
@@ -490,5 +491,4 @@ k + 1 + j. Lane 3 + j carries scan_out[4 + j].
 
 Every input of a lane that a copy does not use is tied low at the top: 5 in
 u_interp1, 10 in u_interp2 and all 227 in u_interp3. The outputs of such
-lanes are left open. A tied status lane reads 0 at the station west of the
-copy, the value that the link carries on that bit in any case.
+lanes are left open.

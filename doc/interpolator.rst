@@ -253,8 +253,8 @@ does, so that no macro is read and written in one cycle.
 
 The feedthrough repeats the strip's lanes halfway along their hops over the
 copy (the specification, section 6.3). It holds one buffer per lane, 218
-eastbound and 9 westbound, and each buffer is one kit cell behind the
-repeater wrapper, so that synthesis keeps it. ft_east_out[i] is
+eastbound and 9 westbound, and each buffer is a BUFx12f_ASAP7_75t_L behind
+the repeater wrapper, so that synthesis keeps it. ft_east_out[i] is
 ft_east_in[i] and ft_west_out[i] is ft_west_in[i], with no register, no
 reset and no clock. A lane therefore crosses the copy within the cycle, and
 the broadcast latency stays 3 cycles in every instance (section 4.2). The
@@ -265,8 +265,8 @@ The unit is the same in every copy. The top ties low every input of
 u_interp3 and the unused inputs of u_interp1 and u_interp2, as the lane map
 of the interface specification (section 7) lists, so no buffer input floats.
 
-Each buffer is placed between its two pins, in its lane's row of the band,
-or just above the bank row's halo for the lowest lanes (section 9).
+Each buffer is placed in its lane's row of the band, between its two pins
+(section 9), and is kept from repair, as are the nets to its pins.
 
 8.2 Constraints
 ---------------
@@ -277,7 +277,7 @@ binds the first entry that matches a port, so this entry stands ahead of the
 registered ports' entry. The registered ports' 578 ps on both sides would
 leave a through path 889 - 27 - 2 x 578 = -294 ps.
 
-.. table:: Through port constraints, functional mode
+.. table:: Through port constraints
 
    ==========================================  ===================================
    Item                                        Value
@@ -285,16 +285,21 @@ leave a through path 889 - 27 - 2 x 578 = -294 ps.
    Input delay, ft_east_in and ft_west_in      0.386 ns
    Output delay, ft_east_out and ft_west_out   0.387 ns
    Through path left inside                    0.889 - 0.027 - 0.773 = 0.089 ns
-   Output load                                 25 fF, a 127 um M6 half hop
-   Input driver                                BUFx12f, the channel repeater
+   Output load                                 38 fF, a half hop with the pin
+                                               and the tap at its far end
+   Input transition, SS, TT and FF             0.16, 0.15 and 0.145 ns, the half
+                                               hop's far-end slew
    ==========================================  ===================================
 
 The through path runs from the input pin over its wire and the buffer, which
-drives the outside load, to the output pin. The partition's delays are its
-share only. The whole path across three copies is held to the
-specification's budget (section 7.1) by flat timing on the strip. In the
-shift mode the through ports keep the 3.0 ns of every port, which leaves
-them 10.0 - 0.027 - 6.0 = 3.97 ns.
+drives the outside load, to the output pin. The inputs get the half hop's
+far-end slew and no driving cell, because a BUFx12f as driver would give
+them about 12 ps of slew and hide 18 to 28 ps of the buffer's delay. With
+these values the through path is expected at about 63 ps at SS. The
+partition's delays are its share only. The whole path across three copies is
+held to the specification's budget (section 7.1) by flat timing on the strip.
+The shift mode keeps the same entry, which the 10 ns period meets with
+more than 9 ns to spare.
 
 9 Floorplan intent
 ==================
@@ -317,10 +322,18 @@ broadcast inputs (tw, dr, icfg, inst_id) and ist_underrun are on the west
 edge, and the coefficient outputs on the north edge.
 
 The through ports are on M5 in a strip near the middle of the width, under
-the top's bus band, with the input pins in a west column, the output pins in
-an east column and the buffers between them. The strip's place, the M5
-keep-out and the cut in the abstract are given in the specification, section
-5.2.
+the top's bus band, between the two pairs of M5 supply straps nearest the
+middle. Each lane has its input and output pin on its M6 track in the band
+and its buffer in its row between them. The lanes start in the first row
+above the bank row's halo (86.40 um) and skip the rows of the top's two
+supply pairs in the band, so no pin stands over a macro or under a supply
+strap. The pins stand in two columns. Eastbound lanes enter at the west
+column and leave at the east one, and westbound lanes enter at the east
+column and leave at the west one. Each column is two M5 tracks, even lanes
+on the outer and odd lanes on the inner, so that pins on one M5 track stand
+at least four M6 tracks apart. The rows, tracks and pin rule, the M5
+keep-out and the cut in the abstract are given in the specification,
+section 5.2.
 
 10 Size and verification
 ========================

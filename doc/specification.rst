@@ -29,14 +29,20 @@ each level is the specification's, twice the planned count before synthesis.
 
 .. table:: Levels
 
-   ======================  ===========  ======================  =======  ======  =====
-   Level                   Module       Instances               Cells    Limit   SRAMs
-   ======================  ===========  ======================  =======  ======  =====
-   Top logic               tuba_sfg     1                       16,845   20,000  0
-   Generator partition     tuba_gen     u_gen                   44,570   50,000  6
-   Interpolator partition  tuba_interp  u_interp0 to u_interp3  16,868   36,000  12
-   Strip as placed                                              128,887          54
-   ======================  ===========  ======================  =======  ======  =====
+   ======================  ===========  ======================  =======  ========  ======  =====
+   Level                   Module       Instances               Cells    Planned   Limit   SRAMs
+   ======================  ===========  ======================  =======  ========  ======  =====
+   Top logic               tuba_sfg     1                       16,845   17,087    20,000  0
+   Generator partition     tuba_gen     u_gen                   44,570   44,570    50,000  6
+   Interpolator partition  tuba_interp  u_interp0 to u_interp3  16,868   17,095    36,000  12
+   Strip as placed                                              128,887  130,037           54
+   ======================  ===========  ======================  =======  ========  ======  =====
+
+The Cells column is the synthesized count at RTL freeze. The Planned column
+adds the feedthrough (section 6.3), which has not been synthesized yet: 227
+buffers in each copy of tuba_interp, and at most 242 tie cells in the top for
+the feedthrough inputs that no lane drives. Every planned count lies within
+its limit.
 
 The units of each level are listed below in the order of the data flow.
 
@@ -393,27 +399,43 @@ Every interpolator also holds a feedthrough for the lanes of the bus band
 (section 6.3). Its pins are on M5 in a narrow strip near the middle of the
 width, clear of the banks' pin channels, under the bus band. In the
 partition's coordinates the band spans 81.54 to 131.22 um, because the top's
-band lies at 90.18 to 139.86 um and the partitions stand at 8.64 um. Each
-lane has an input pin in the strip's west column and an output pin in its
-east column a few um further east, both at the height of the lane's M6 track
-(64 nm pitch), so the top reaches each pin from M6 with one V5. The lane's
-buffer stands between its two pins. The top four rows of the band (130.14 to
-131.22 um) hold no pin.
+band lies at 90.18 to 139.86 um and the partitions stand at 8.64 um.
+
+The bank row and its halo reach 86.29 um, so the band's lowest 18 rows
+(81.54 to 86.40 um) lie over the macros. There the macros' obstruction
+covers M1 to M4, and M5 inside the pin strip is closed to the partition's
+own wiring, so a pin in those rows could not be joined to a buffer. No lane
+uses them. The lanes start in the first row above the halo (86.40 um) and
+run up to the band's top edge, except in the rows of the two supply pairs
+that the top adds inside the band (section 5.3), which cover 101.9 to
+103.9 um and 118.7 to 120.7 um.
+
+Each lane has an input and an output pin at the height of its M6 track
+(64 nm pitch), so the top reaches each pin from M6 with one V5, and its
+buffer stands in its row between the two. The pins stand in two columns a
+few um apart. An eastbound lane enters at the west column and leaves at the
+east one, and a westbound lane enters at the east column and leaves at the
+west one, so that no lane's two half hops meet on its own track between the
+columns. Each column is two M5 tracks 96 nm apart, the outer one for the even
+lanes and the inner one for the odd lanes, in the order of section 6.1.
+
+The kit wants 40 nm between line ends on M5 and 34 nm between V5 cuts. Two
+pins on one M5 track two M6 tracks (128 nm) apart may therefore be at most
+88 nm long, and two pins on adjacent M6 tracks can never share an M5 track,
+because their V5 cuts would stand 32 nm apart. The rule holds for each M5
+track and not for each row, because the M6 tracks run evenly across the row
+boundaries. Lanes stand at least two M6 tracks apart and alternate between a
+column's two M5 tracks, so pins on one M5 track stand at least four M6
+tracks (256 nm) apart. They are 144 nm long, which leaves 112 nm between
+their ends.
 
 The strip lies between two neighbouring pairs of the partition's M5 supply
 straps, which repeat every 5.4 um and leave about 5.1 um free between pairs,
 so no strap is cut. The partition's own M5 wiring is kept out of the strip by
-a routing blockage over the band's height. The partition's abstract covers
-each layer that it uses with one obstruction, M5 included, so its M5
-obstruction is cut around the strip, and the top's router can reach the pins.
-Two lanes that share a band row stand at least two M6 tracks (128 nm) apart,
-or their pins are put in different M5 columns. One M5 track cannot hold both
-pins, and two V5 cuts on adjacent M6 tracks would stand 32 nm apart, where the
-kit requires 34 nm.
-
-The band's lowest 4.7 um (81.54 to about 86.3 um) lie over the bank row and
-its halo, where no cell can stand. The buffers of those lanes are placed just
-above the halo, and their pins stay under their tracks.
+a routing blockage over the band's height, open only around each pin. The
+partition's abstract covers each layer that it uses with one obstruction, M5
+included, so its M5 obstruction is cut around the strip, and the top's router
+can reach the pins.
 
 The generator contains five fakeram_256x128 and one fakeram7_256x32
 (8.36 x 42.0 um), 7,374 um2 of macros in all. Its macros are placed by the
@@ -461,9 +483,11 @@ The straps keep to these rules:
   34 nm apart, and the kit's DRC deck wants 45 nm. V5 (34 nm), V7 (46 nm)
   and V8 (57 nm, cut pitch 114 nm) keep the LEF's spacing, which the deck
   accepts.
-- No M6 strap and no supply via from M5 to M7 lies inside the bus band. The
-  only V5 cuts there are the lanes' drops to the interpolators' feedthrough
-  pins (section 5.2). M8 crosses the band and joins only the M7 straps there.
+- Inside the bus band M6 carries the lanes and, over each interpolator, the
+  two supply pairs described below. No other M6 strap and no other supply
+  via from M5 to M7 lies in the band, and its only other V5 cuts are the
+  lanes' drops to the interpolators' feedthrough pins (section 5.2). M8
+  crosses the band and joins only the M7 straps there.
 - The interpolators' pins are joined at the crossings of their M5 pins with
   the M6 straps, and the generator's at the crossings of its M6 pins with
   the M7 straps. The static IR analysis feeds a partition's current in at the
@@ -473,6 +497,24 @@ The straps keep to these rules:
 - The generator's south channel has one M6 pair of its own at its top, and
   the generator's halo reaches the west edge, so no strap is left in the
   sliver beside it.
+
+An interpolator's cells under the band are fed along the partition's own
+0.12 um M5 supply pins. Fed only where the top's M6 straps cross those pins
+outside the band, sign-off's IR check on tuba_interp route-11 eco-3 read
+3.10% on VDD and on VSS against the partition's 1% share, because 55.4 um of
+M5 lies between the last strap pair below the band (partition y 80.2 and
+80.8 um, strap centres) and the first above it (136.2 and 136.8 um). The run
+is recorded as "Interpolator: supply drop under the bus band". The top
+therefore adds two M6 VSS/VDD pairs inside the band over each interpolator,
+on its 5.6 um lattice, at top y 111.24/111.84 um and 128.04/128.64 um
+(partition y 102.60/103.20 and 119.40/120.00 um). They join the
+interpolator's M5 pins with V5 and the M7 straps with V6. The longest unfed
+span falls to about 22 um, and the drop, which goes with the square of the
+span, is expected near 0.5%, an estimate that no run has checked yet. No
+lane and no feedthrough pin uses the band rows from partition y 101.9 to
+103.9 um and from 118.7 to 120.7 um (top y 110.54 to 112.54 and 127.34 to
+129.34 um), and the top's strap script stops if a pin lies under one of
+these straps.
 
 The bumps stand in four rows 40 um apart, 32 um apart along a row, VDD and
 VSS in turn, with each row shifted by one bump. A bump is a 16 um pad that
@@ -680,21 +722,49 @@ registers, and the link from station k to station k-1 carries 4 - k bits.
 
 Over every interpolator the lanes use M6 between 90.18 and 139.86 um from the
 south edge, a band of 184 rows (49.7 um, 776 M6 tracks) over the
-interpolators' west input pins (95.0 to 135.9 um). No supply strap or via
-stack lies in the band on M6. Outside it, M6 is closed to signals over the
-interpolators above the tree strip. The rows south of them are closed on M2 to
-M5 above the tree strip, and the rows north of them on M2 to M4, so a hop can
-cross an interpolator only in the band or, 90 um out of its way, in the tree
-strip. Such a hop would be some 180 um longer than its span, which the bus
-plan check fails. Each bit has one lane, a row of the band, and its repeaters
-in every channel and its feedthrough pins in every copy stand in that row, so
-that each half hop can run straight along one M6 track.
+interpolators' west input pins (95.0 to 135.9 um). In the band M6 holds no
+supply strap but the two pairs over each interpolator (section 5.3). Outside
+it, M6 is closed to signals over the interpolators above the tree strip. The
+rows south of them are closed on M2 to M5 above the tree strip, and the rows
+north of them on M2 to M4, so a hop can cross an interpolator only in the
+band or, 90 um out of its way, in the tree strip. Such a hop would be some
+180 um longer than its span, which the bus plan check fails. A global
+routing cell of 0.57 um spans 8.9 M6 tracks, 6.7 at the top's common layer
+adjustment of 0.25. M6 takes no adjustment at the top, so global routing
+sees every track of the band.
+
+Each bit has one lane, an M6 track in one row of the band. Its repeaters in
+every channel and its feedthrough pins in every copy stand in that row and
+on that track, so that each half hop runs straight along the track through
+the channels and the copies. A detour adds its length to the half hop, and
+the bus plan check fails a hop longer than 1.1 times its span plus 10 um.
+
+The band's rows are used as listed below, in the top's coordinates.
+
+.. table:: Band rows
+
+   ==========================  =====  ============================  ==============================
+   Rows                        Count  Top y (um)                    Use
+   ==========================  =====  ============================  ==============================
+   Over the bank row and halo  18     90.18 to 95.04                none (section 5.2)
+   At the in-band straps       17     110.43 to 112.59,             none (section 5.3)
+                                      127.17 to 129.60
+   Lanes                       149    the rest, up to 139.86        227 lanes, 78 rows with two
+   ==========================  =====  ============================  ==============================
+
+The 149 lane rows hold 630 M6 tracks. Any two lanes stand at least two M6
+tracks (128 nm) apart, and at most two lanes share a row, because a channel
+has two repeater columns. Lanes are spread evenly, three tracks apart where
+the tracks allow and two tracks apart in 45 places, never in two successive
+gaps, so that no row holds three lanes. The pins of the lanes keep the rule
+of section 5.2.
 
 The lanes are listed below with their index in the feedthrough, whose bit
-order the interface specification gives (section 7). A lane keeps its row and
-its index over every copy. The widest crossing, over u_interp0, holds 227
-lanes, 218 eastbound and 9 westbound. The crossing over u_interp1 uses 222 of
-them and the crossing over u_interp2 uses 217. No lane crosses u_interp3.
+order the interface specification gives (section 7). A lane keeps its row,
+its track and its index over every copy. The widest crossing, over
+u_interp0, holds 227 lanes, 218 eastbound and 9 westbound. The crossing over
+u_interp1 uses 222 of them and the crossing over u_interp2 uses 217. No lane
+crosses u_interp3.
 
 .. table:: Lanes in the band
 
@@ -709,15 +779,7 @@ them and the crossing over u_interp2 uses 217. No lane crosses u_interp3.
    scan_in       6      east    212-217  u_interp0 to u_interp2, 6, 4 and 2 bits
    ist           3      west    0-2      u_interp0 to u_interp2, 3, 2 and 1 bits
    scan_out      6      west    3-8      u_interp0 to u_interp2, 6, 4 and 2 bits
-   spare         none                    top 4 rows (1.08 um) of the band, kept free
    ============  =====  ======  =======  ===========================================
-
-The 227 lanes are dealt evenly over the other 180 rows, so 47 rows hold two
-lanes and 133 rows one. Two lanes of one row stand at least two M6 tracks
-(128 nm) apart, or their feedthrough pins stand in different M5 columns
-(section 5.2). Global routing offers 3 M6 tracks in each 0.57 um cell over an
-interpolator at the top's layer adjustment of 0.25, so the band was sized at
-45 um or more, and M6 takes no adjustment at the top.
 
 6.2 Stations and repeaters
 --------------------------
@@ -738,7 +800,18 @@ outputs go on from channel 0 to the west pins. The scan lanes are repeated in
 these channels by BUFx12f like the bus lanes, because a half hop is too long
 for the small buffers of the flow's electrical repair.
 
-The channels hold the cells listed below. The repeater counts are planned.
+The scan_en lane is the exception. In channel k (k = 1 to 3) it reaches about
+215 loads, the SE pins of station k's flops (1.02 fF each), its clock gate
+and u_interp k's scan_en, about 275 fF in all, which would slow a repeater's
+edge to 350 to 380 ps at SS. Its repeater in channels 1 and 2 therefore
+drives only the half hop and one more BUFx12f, which feeds a small tree for
+those loads. In channel 3 the half hop from u_interp2's ft_east_out[211]
+drives that BUFx12f directly. In channel 0, station 0 and u_interp0 take
+scan_en from the strip's pin (section 6.4), so the lane's repeater there
+drives the half hop alone.
+
+The channels hold the cells listed below. The repeater counts are planned and
+include the scan_en tree's first buffer in channels 1 to 3.
 
 .. table:: Channel contents
 
@@ -748,11 +821,11 @@ The channels hold the cells listed below. The repeater counts are planned.
    =========  ============  =========  ===================================================
    0          442           224        east tw, dr, icfg, rst, scan_en, scan_in (6),
                                        west scan_out (6)
-   1          435           225        east tw, dr, icfg, rst, scan_en, scan_in (4),
-                                       west ist (3), scan_out (6)
-   2          432           220        east tw, dr, icfg, rst, scan_en, scan_in (2),
-                                       west ist (2), scan_out (4)
-   3          429           3          west ist (1), scan_out (2)
+   1          435           226        east tw, dr, icfg, rst, scan_en, scan_in (4),
+                                       west ist (3), scan_out (6), scan_en tree
+   2          432           221        east tw, dr, icfg, rst, scan_en, scan_in (2),
+                                       west ist (2), scan_out (4), scan_en tree
+   3          429           4          west ist (1), scan_out (2), scan_en tree
    =========  ============  =========  ===================================================
 
 6.3 Half hops
@@ -762,38 +835,63 @@ Each hop is cut in two by the feedthrough of the copy that it crosses. A half
 hop runs from a channel to the pin columns in the middle of the next copy, or
 from there to the next channel, so its pins span about half an interpolator
 pitch (127 um). In the copy the lane enters on its pin of ft_east_in or
-ft_west_in, passes one buffer and leaves on the matching pin of ft_east_out
-or ft_west_out a few um away. This through path holds no register. The
-longest broadcast path runs from the broadcast register to station 3 through
-six half hops, the repeaters of channels 0 to 2 and three through paths,
-about 760 um in one cycle.
+ft_west_in, passes one BUFx12f_ASAP7_75t_L and leaves on the matching pin of
+ft_east_out or ft_west_out a few um away. This through path holds no
+register. The longest broadcast path runs from the broadcast register to
+station 3 through six half hops, the repeaters of channels 0 to 2 and three
+through paths, about 760 um in one cycle.
 
-On M6 (11.9 ohm and 0.176 fF per um in the kit's estimate), a straight 254 um
-hop has 3.0 kohm and 45 fF, about 67 ps of wire delay, and was expected at
-about 115 ps at SS with its BUFx12f. Three such hops, the register's
-clock-to-output and setup came to about 500 ps of the 889 ps period. A half
-hop of 127 um has 1.5 kohm and 22 fF, so its wire delay is a quarter of the
-whole hop's, about 17 ps. With the pins at its far end it loads its driver
-with about 25 fF. Section 7.1 carries the budget of the whole path.
-
-These delays are estimates. In run groute-11 at global route, every bus wire
-over the interpolators was on M6 in the band, but 193 hops were routed
-more than 10% longer than their spans, up to 447 um for 255 um, in the
-channels, with input slews up to 615 ps at the repeaters.
-
-The whole hops, each driven by a BUFx12f, stayed in the band when routed, but
+Before the feedthrough each hop ran the whole 254 um from one channel's
+BUFx12f to the next channel. The hops stayed in the band when routed, but
 their far ends missed the kit's slew limit of 320 ps. The whole sign-off run
 on route-20 eco-3 read, in its electrical check, up to 0.533 ns at the far
 ends of the hops over the interpolators, on 283 pins at SS, 214 at TT and 168
-at FF. A wider wire does not fit. M6 takes only the widths 32, 160, 288, 416
-and 544 nm, and a 160 nm wire with its 72 nm wide-metal spacing takes four
+at FF. The kit's estimate for M6 (11.9 ohm and 0.176 fF per um) gives a
+straight 254 um hop only about 190 ps. Sign-off's parasitics of the same run
+show the cause. They are listed below for the worst hop and one other, with
+the far-end slews of sign-off's timing at SS.
+
+.. table:: Routed hops on route-20 eco-3
+
+   ===========  =========  =======  ======  ========  ============
+   Hop          Span (um)  R (ohm)  C (fF)  Coupling  Far-end slew
+                                            (fF)      at SS (ps)
+   ===========  =========  =======  ======  ========  ============
+   bus_hop_447  256        3,826    70.6    58.8      533
+   bus_hop_300  255        3,215    50.2    40.4      361
+   ===========  =========  =======  ======  ========  ============
+
+Coupling to the neighbouring lanes is most of a hop's capacitance. bus_hop_447
+was routed 288 um long, the longest detour, and carries 0.245 fF and
+13.3 ohm per um of route. The
+extraction also puts the coupling of each wire segment on one of the
+segment's two end nodes, the far one on these hops, so sign-off sees a long
+M6 segment's whole coupling behind its whole resistance. That is why it reads
+533 ps where a distributed wire of the same R and C would give about 355 ps.
+The half hops will be judged by the same extraction, and they are estimated
+in the same way.
+
+A half hop at bus_hop_447's figures per um has 1.9 kohm and 35 fF, 29 fF of
+it coupling, and with the pin and the station's tap at its ends it loads its
+driver with about 38 fF. Driven by a BUFx12f, with its coupling at the far
+end, it reaches about 156 ps at its far end at SS, 147 ps at TT and 144 ps at
+FF, against the limit of 320 ps. At SS a channel repeater with its half hop
+takes about 91 ps, and a copy's buffer takes about 45 ps with about 45 ps of
+wire beyond it. These figures come from a chain of six such half hops timed
+on the kit's tables, in which the same model of bus_hop_447 reads 540 ps at
+its far end and 169 ps of wire delay, against sign-off's 533 ps and 167 ps.
+They are estimates, and no run has measured a half hop. Section 7.1 carries
+the budget of the whole path.
+
+A wider wire does not fit. M6 takes only the widths 32, 160, 288, 416 and
+544 nm, and a 160 nm wire with its 72 nm wide-metal spacing takes four
 tracks, 908 for the 227 lanes against the band's 776. Double spacing on the
 hops' wires kept the global router from converging when given to every hop
 (groute-19). Given to one hop of each shared row, it left 144 far ends over
-the limit before the ECO stage, against 272 on route-20 (route-21). A repeater
-halfway along every hop is therefore placed inside the copies, as an
+the limit before the ECO stage, against 272 on route-20 (route-21). A
+repeater halfway along every hop is therefore placed inside the copies, as an
 unregistered feedthrough, which keeps the latency. The feedthrough is planned
-and not yet built, so no run has measured the half hops.
+and not yet built.
 
 Every copy holds the same feedthrough, sized by the widest crossing, 218
 eastbound and 9 westbound lanes. Each feedthrough input that the top does not
@@ -802,6 +900,12 @@ the narrower crossings over u_interp1 and u_interp2 leave unused (5 and 10
 inputs). The interface specification lists them (section 7). Unused outputs
 are left open.
 
+The plan's fallback, should flat timing of the broadcast paths on the routed
+strip miss at SS with the feedthrough, is a registered station in every copy
+of tuba_interp. It adds one register to every lane's path to every instance,
+so the broadcast latency becomes 4 cycles, equal in all four instances and
+within the specification's bound of 6.
+
 6.4 Clock trunk and scan
 ------------------------
 
@@ -809,7 +913,7 @@ The clock does not use the band. Its run and H-tree stand in the tree strip
 along the south edge (section 5.4), and one riser in each channel carries a
 leaf to the interpolator's clock pin, so no partition holds a clock
 feedthrough. The four rows at the top of the band, first kept for a trunk,
-are left free.
+now carry lanes (section 6.1).
 
 Scan crosses the interpolators on lanes of its own. scan_en and the inputs and
 outputs of chains 4 to 9 pass the copies west of their partition through the
@@ -826,8 +930,9 @@ k on their lanes, pass station k's flops and enter u_interp k's scan inputs.
 scan_out[2k+2] and scan_out[2k+3] leave u_interp k's west pins and return west
 on their lanes. Chains 10 and 11 hold only the top logic region and station 0,
 so no chain of the top crosses an interpolator. In channel k the lane's
-scan_en drives the scan enable of station k's flops and clock gate and
-u_interp k's scan_en.
+scan_en reaches the scan enable of station k's flops and clock gate and
+u_interp k's scan_en through one BUFx12f and a small tree of its own
+(section 6.2).
 
 The scan inputs are held low in the functional mode, where scan_en is 0 by
 case analysis, and the scan lanes are timed in the shift mode at 10 ns.
@@ -835,8 +940,8 @@ case analysis, and the scan lanes are timed in the shift mode at 10 ns.
 7 Budgets
 =========
 
-The figures in sections 7.1 to 7.3 are planned or derived by hand. Section
-7.4 sets them against the runs.
+The figures in sections 7.1 to 7.3 are planned, derived by hand or
+estimated. Section 7.4 sets them against the runs.
 
 7.1 Timing
 ----------
@@ -854,7 +959,7 @@ typical-only macro models and are estimates.
    Through path in a copy          10% of the period                     89 ps, 386 ps in, 387 ps out
    Strip west ports                445 ps outside                        417 ps inside
    Strip north ports               355 ps outside                        507 ps inside
-   Broadcast path to station 3     one period                            about 73 ps per half hop
+   Broadcast path to station 3     one period                            94 ps per half hop, 24 ps left
    ==============================  ====================================  ============================
 
 The SRAM read path is the clock-to-output of 218 ps given by the typical model,
@@ -876,44 +981,58 @@ The strip ports leave 889 - 445 - 27 = 417 ps inside on the west edge and
 
 A broadcast lane runs from the broadcast register to station 3 in one cycle
 and crosses three copies on the way (section 6.3). No partition sees more
-than its own through path, so the budget is set for the whole path. The
-register overhead follows from the estimate of section 6.3, where three whole
-hops of about 115 ps each with their BUFx12f, the register's clock-to-output
-and setup came to about 500 ps, which leaves 500 - 3 x 115 = 155 ps for the
-clock-to-output and setup. Each through path, from a copy's input pin to its
-output pin with its wire and the buffer driving the outside load, gets 10% of
-the period, 89 ps. The path then divides as listed below.
+than its own through path, so the budget is set for the whole path and held
+by flat timing on the strip. Its items are listed below at SS, each once.
+The clock and register items are read from the worst path to station 3 on
+route-20 eco-3 (u_broadcast.tw_data[19], met by 20.8 ps with whole hops, in
+sign-off's database and SS parasitics). The bus items are the half-hop
+estimates of section 6.3, taken at the worst routed hop's figures for every
+half hop. Only the two variation lines carry the 5% on-chip variation.
 
 .. table:: Broadcast path to station 3 at SS
 
-   ===============================  =====  =========  ==========
-   Item                             Count  Each (ps)  Total (ps)
-   ===============================  =====  =========  ==========
-   Clock uncertainty                1      27         27
-   Register overhead                1      155        155
-   Through path                     3      89         267
-   Half hop with its driver         6      73         440
-   Period                                             889
-   ===============================  =====  =========  ==========
+   ===============================================  =====  =========  ==========
+   Item                                             Count  Each (ps)  Total (ps)
+   ===============================================  =====  =========  ==========
+   Clock uncertainty                                1      27         27
+   Clock skew, station 3 clocked early              1      35         35
+   Clock variation, 5% of the unshared clock paths  1      40         40
+   Register, its inverter, wire to channel 0        1      150        150
+   Channel repeater with its half hop               3      91         273
+   Through path in a copy                           3      45         135
+   Wire of a half hop that a copy drives            3      45         135
+   Setup of station 3's register                    1      35         35
+   Data variation, 5% of the data path              1      35         35
+   Total                                                              865
+   Left of the period                                                 24
+   ===============================================  =====  =========  ==========
 
-The six half hops share 889 - 27 - 155 - 3 x 89 = 440 ps, about 73 ps each at
-SS. Three of them are driven by the repeaters of channels 0 to 2, whose delay
-lies in that share. The other three are driven by the copies' buffers, whose
-delay into the half hop is part of the through path. A half hop's wire delay
-is about 17 ps, a quarter of a whole hop's 67 ps, and a BUFx12f took about
-115 - 67 = 48 ps on a whole hop's larger load, so a half hop with its repeater
-is expected at about 65 ps or less.
+The register line covers 134 to 147 ps read on the tw paths to station 3 on
+route-20 eco-3. One register with more load, u_broadcast.dr_col[1], took
+220 ps there, and its lane relies on hops faster than the worst. Taking every
+half hop at the worst hop's figures is pessimistic, because on the same path
+the three whole hops took 555 ps where those figures give about 700 ps. With
+the other items fixed, a half hop with its driver may take
+(889 - 27 - 35 - 40 - 1.05 x 150 - 35) / 1.05 / 6 = 94 ps at SS, against the
+estimate of 90 to 91 ps. Flat timing on the routed strip decides, and if it
+misses, the fallback of section 6.3 applies.
 
-Inside the partition the through ports get the rest of the period around the
-89 ps, split in two: an input delay of 0.386 ns and an output delay of
+Inside the partition the through ports get the rest of the period around
+89 ps (10%), split in two: an input delay of 0.386 ns and an output delay of
 0.387 ns, whose sum is 0.889 - 0.027 - 0.089 = 0.773 ns. Their outputs are
-loaded with 25 fF, a 127 um M6 half hop (22 fF) with the pins at its end, and
-their inputs are driven by a BUFx12f, the channel repeater's cell. The
-partition cannot tell where along the path its copy stands, so the whole path
-is held to the table above by flat timing on the strip.
+loaded with 38 fF, a half hop with the pin and the tap at its far end. Their
+inputs get no driving cell but an input transition equal to the half hop's
+far-end slew, 0.16 ns at SS, 0.15 ns at TT and 0.145 ns at FF, because a
+BUFx12f as driver would give them about 12 ps and hide 18 to 28 ps of the
+buffer's delay. The partition's own check, with the half hop lumped at the
+output pin, is then expected to read about 63 ps at SS. Flat timing counts
+the same buffer at about 45 ps and the wire beyond it separately, as in the
+table above. The partition cannot tell where along the path its copy stands,
+so its 89 ps is a bound of its own, and the whole path is held to the table
+above by flat timing on the strip.
 
-The through budgets are derived by hand. No run has built the feedthrough yet,
-so section 7.4 has no measured figure for them.
+The through and half-hop figures are estimates. No run has built the
+feedthrough yet, so section 7.4 has no measured figure for them.
 
 7.2 Power and IR drop
 ---------------------
