@@ -365,12 +365,16 @@ what the design now does and the run or check that covers each.
        partition's analysis (ideal supplies at its pins) nor the top's
        counts the drop along those pins.
      - moderate
-     - No change yet. The partition's analysis now feeds its pins only at
-       the top's crossings, which a script derives from the top's floorplan.
+     - The partition's analysis now feeds its pins only at the top's
+       crossings, which a script derives from the top's floorplan. The top
+       adds two M6 VSS/VDD pairs inside the band over each interpolator,
+       whose rows no lane uses, which cuts the longest unfed span from
+       55.4 um to about 22 um (specification, section 5.3).
      - signoff ir on tuba_interp (route-11 eco-3) fed at the crossings
        reads 3.10% on VDD and on VSS against its share of 1%, in the band
        at (128.6, 109.6) um in the partition. Fed along the whole of each
-       pin it read 0.49%. Open, listed in signoff/pending
+       pin it read 0.49%. Not yet run with the straps in the band. Open,
+       listed in signoff/pending
    * - R29
      - The strap pairs are repeated from a pair at the interpolators' pin
        middle, so a partner strap could land in the tree strip or the band.
@@ -379,7 +383,254 @@ what the design now does and the run or check that covers each.
        it, and the grid check reads the placed top.
      - signoff grid and drc on the routed top
 
-5 Checked and found sound
+5 Review of the feedthrough repeaters
+=====================================
+
+The strip's whole sign-off run on route-20 eco-3 found the far ends of the
+bus hops over the interpolators beyond the kit's slew limit, and the plan was
+changed to put an unregistered repeater halfway along every hop, inside every
+copy of tuba_interp. The change was reviewed twice in the same way as the
+plan. A reviewer who had no part in the change first worked from the
+requirements, the amended plan and the floorplan and bus plan sections as
+built, and the plan was fixed (D1 to D6). The sections that describe the
+change were then written, and a reviewer who had no part in them worked from
+the requirements and those sections alone: the floorplan, bus plan and
+timing sections of the specification, the partition ports of the interface
+specification and the feedthrough and floorplan sections of the interpolator
+chapter. The sections were fixed in turn (F1 to F10).
+
+No build with the feedthrough has been timed or signed off yet. Each row
+names the check or run that will cover it, and none of them has been run
+with the feedthrough. The findings on the amended plan are listed below.
+
+.. list-table:: Review of the amended plan
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - D1
+     - The partition's abstract covers each layer that it uses with one
+       obstruction, M5 included. The top could reach an M5 feedthrough pin
+       inside the outline only by a V5 that lands in that obstruction, so
+       its router would find no access point.
+     - serious
+     - The abstract's M5 obstruction is cut around the pin strip, and the
+       partition's own M5 is kept out of the strip by a routing blockage,
+       open only around each pin.
+     - signoff routing on the strip (no open on a feedthrough pin) and a
+       top detailed route with no marker on those pins. Not yet run with
+       the feedthrough
+   * - D2
+     - The scan links are plain nets that the electrical repair buffers, and
+       the ECO stage keeps the drivers of the nets across the
+       interpolators. The 13 scan lanes would still run from one copy's
+       middle to the next on small repair buffers, where route-16 read up
+       to 0.99 ns of slew on the scan inputs.
+     - serious
+     - Every scan lane gets a BUFx12f in every channel that it passes, like
+       the bus lanes.
+     - signoff electrical on the strip at SS, TT and FF. Not yet run with
+       the feedthrough
+   * - D3
+     - The partition's sign-off configuration gives every port 578 ps
+       outside. A through port would then either fail the sdc check or
+       leave the through path 889 - 27 - 2 x 578 = -294 ps.
+     - serious
+     - The through ports have an entry of their own, ahead of the
+       registered ports' entry, with 0.386 ns in and 0.387 ns out, which
+       leaves 89 ps inside.
+     - signoff sdc and slack on tuba_interp. Not yet run with the
+       feedthrough
+   * - D4
+     - A broadcast lane crosses three copies in one cycle, so giving each
+       half hop the rest of the period after one through path overstated
+       its share (about 390 ps where about 73 ps was left), and the
+       partition loaded its through outputs with 3 fF where a half hop
+       holds about 25 fF.
+     - moderate
+     - The budget is set for the whole path (register stage, six half
+       hops, the channel repeaters and three through paths) and held by
+       flat timing, and the through outputs carry a half hop's load. F2 and
+       F5 later corrected the figures.
+     - flat timing on the routed strip at SS and signoff slack on the
+       strip. Not yet run with the feedthrough
+   * - D5
+     - The port counts come from the widest crossing, so u_interp1 and
+       u_interp2 have unused status and scan inputs besides all of
+       u_interp3's, and these would float.
+     - moderate
+     - Every feedthrough input that the top does not drive is tied low at
+       the top, 5 in u_interp1, 10 in u_interp2 and 227 in u_interp3.
+     - signoff structure and lvs on the strip, and the four-state run. Not
+       yet run with the feedthrough
+   * - D6
+     - Two lanes that share a band row on adjacent M6 tracks, 64 nm apart,
+       would have their pins on one M5 track, and their V5 cuts would
+       stand 32 nm apart against the kit's 34 nm.
+     - moderate
+     - The two lanes of a row stand at least 128 nm apart, or their pins
+       stand in different M5 columns. F7 later made the rule hold for
+       every M5 track.
+     - signoff drc and routing on tuba_interp and on the strip. Not yet
+       run with the feedthrough
+
+The findings on the sections are listed below.
+
+.. list-table:: Review of the feedthrough sections
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - F1
+     - The band's lowest rows, 81.54 to 86.40 um in the partition, lie over
+       the bank row and its halo. A lane there has its pins over a macro,
+       whose obstruction covers M1 to M4, while the pin strip's M5 is
+       closed to the partition, so its pins cannot reach a buffer above the
+       halo. About 11 lanes a copy were planned there.
+     - serious
+     - No lane uses the 18 rows over the bank row and its halo. The lanes
+       start in the first row above the halo and also take the band's four
+       top rows and rows that hold two lanes (specification, sections 5.2
+       and 6.1).
+     - the floorplan check on tuba_interp (feedthrough pins on M5, in
+       their columns, on their tracks) and signoff routing on the strip.
+       Not yet run with these rows
+   * - F2
+     - With the documents' M6 figures (11.86 ohm and 0.176 fF per um), a
+       straight 254 um hop driven by a BUFx12f reaches about 190 ps at SS,
+       not the 533 ps that sign-off read on route-20 eco-3. The routed
+       hops had detours or 2.3 to 3.4 times the RC per um, so the half-hop
+       budget rested on the wrong figure.
+     - serious
+     - The half hops are estimated from route-20 eco-3's parasitics.
+       bus_hop_447 carries 3,826 ohm and 70.6 fF over 288 um, 58.8 fF of
+       it coupling, which the extraction puts at the segment's far node. A
+       half hop at those figures (1.9 kohm, 35 fF) reaches about 156 ps at
+       SS and takes about 91 ps with its repeater, against a budget of
+       94 ps. Lanes run straight along one track through the channels. The
+       plan's fallback is a registered station in every copy, with a
+       latency of 4 cycles within the bound of 6 (specification, sections
+       6.3 and 7.1).
+     - signoff electrical (slew at SS, TT and FF) and flat timing on the
+       routed strip, and the bus plan check (hop detour). Not yet run with
+       the feedthrough
+   * - F3
+     - With every input pin in the west column and every output pin in the
+       east one, a westbound lane that arrives from the east passes its own
+       output pin to reach its input, and leaves westward over its input
+       pin. Its two half hops overlap on its own track between the columns,
+       which is a short.
+     - moderate
+     - Westbound lanes enter at the east column and leave at the west one.
+     - the floorplan check on tuba_interp (pin column by direction) and
+       signoff lvs and routing on the strip. Not yet run with the
+       feedthrough
+   * - F4
+     - The scan_en lane in channel k (k = 1 to 3) drives about 215 loads,
+       the SE pins of station k's flops (1.02 fF each), its clock gate and
+       u_interp k's scan_en. That is about 275 fF on the channel repeater
+       and 350 to 380 ps of slew at SS. In channel 3 the buffer of
+       u_interp2 drives them with no repeater.
+     - moderate
+     - The lane's repeater drives only the half hop and one BUFx12f, which
+       feeds a small tree for those loads. In channel 3 that BUFx12f
+       follows ft_east_out[211] of u_interp2. Channels 1 to 3 hold 226, 221
+       and 4 repeaters (specification, section 6.2).
+     - signoff electrical on the strip in the shift mode at SS, TT and FF,
+       and the scan shift run through every chain. Not yet run with the
+       feedthrough
+   * - F5
+     - The whole-path table left out the 5% variation (about 30 ps on the
+       data) and the wire from the broadcast register to channel 0's
+       repeater, counted the register's clock-to-output and setup at 155 ps
+       where they come to 161 ps, and gave the three half hops that the
+       copies drive 73 ps each where they hold about 19 ps of wire, which
+       hid about 160 ps.
+     - minor
+     - The table has one line per item, with the clock skew and the 5%
+       variation on the clock and the data, the register stage read from
+       route-20 eco-3 and the half hops at F2's figures. It comes to
+       865 ps, 24 ps within the period (specification, section 7.1).
+     - flat timing on the routed strip at SS (paths to station 3). Not yet
+       run with the feedthrough
+   * - F6
+     - The partition's through-port check drove the inputs from a BUFx12f,
+       about 12 ps of slew (36 ps into 25 fF), where a half hop gives
+       about 79 ps. The check missed 18 to 28 ps of the 89 ps, and the
+       buffer cell was not named.
+     - minor
+     - The buffer is BUFx12f_ASAP7_75t_L. The through inputs get the half
+       hop's far-end slew as input transition (0.16, 0.15 and 0.145 ns at
+       SS, TT and FF) and the outputs a half hop's 38 fF (interpolator
+       chapter, section 8.2).
+     - signoff sdc and slack on tuba_interp. Not yet run with these values
+   * - F7
+     - The pin rule was set per row, but the M6 tracks run evenly across
+       the rows, so the last lane of one row and the first of the next can
+       stand on adjacent tracks. Their pins on one M5 track would have V5
+       cuts 32 nm apart against 34 nm and break the M5 end spacing.
+     - minor
+     - The rule holds for each M5 track. Two pins on one M5 track stand at
+       least two M6 tracks apart and are at most 88 nm long, or stand on
+       different M5 tracks. Lanes stand at least two tracks apart and
+       alternate between a column's two M5 tracks, so pins on one M5 track
+       stand at least 256 nm apart.
+     - the floorplan check on tuba_interp and signoff drc on tuba_interp
+       and on the strip. Not yet run with the feedthrough
+   * - F8
+     - The interface specification said that a tied status lane reads 0 at
+       the station west of the copy, and also that the outputs of such
+       lanes are left open. No station reads a tied lane.
+     - minor
+     - The sentence is deleted.
+     - the interface specification, section 7
+   * - F9
+     - The band section said that global routing offers 3 M6 tracks in
+       each 0.57 um cell at the top's adjustment of 0.25, which cannot be
+       reproduced (0.57 / 0.064 = 8.9 tracks, 6.7 after the adjustment),
+       and in the same sentence that M6 takes no adjustment.
+     - minor
+     - The figure is 8.9 tracks a cell, 6.7 at the common adjustment, and
+       M6 takes none, so global routing sees every track of the band.
+     - the specification, section 6.1. Global routing's resource report
+       for route-20 gives M6 no reduction
+   * - F10
+     - The cell-count table predates the feedthrough. 227 buffers a copy
+       give about 17,095 cells a copy and about 129,795 for the strip, plus
+       242 tied inputs.
+     - minor
+     - The table carries planned counts with the feedthrough, 17,095 a copy
+       and up to 242 tie cells in the top, 130,037 for the strip, each
+       within its limit (specification, section 1).
+     - signoff size at the next synthesis of each level. Not yet run with
+       the feedthrough
+
+The reviewers also recomputed the following and found them sound:
+
+- the latency of 3 cycles, equal in all four instances, and the station
+  reset lane's one cycle
+- hold at FF through a feedthrough, about 150 ps of data path against
+  8 ps of uncertainty and 3.4 ps of hold
+- the shift timing through a feedthrough, about 1 ns against 6.9 ns
+- the crossing widths of 227, 222 and 217 lanes, the ties of 0, 5, 10 and
+  227 inputs, and the lane map's widths and indices
+- the band of 184 rows and 776 tracks at an offset of 8.64 um, the channels
+  of 10 um, and the pin strip of about 5.1 um (106 M5 tracks) between the
+  partition's straps
+- the tie nets, about 130 um each on free tracks
+
+The sections did not say which reset stage resets the top logic and u_gen.
+The integration notes now give the stages (section 3).
+
+6 Checked and found sound
 =========================
 
 The reviewers also recomputed the following and found them sound:
