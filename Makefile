@@ -95,14 +95,15 @@ bus-plan-bad:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The partitions are built first, because the top is placed on their views
-# and streamed with their layouts. Every view is copied from the level's
-# final database and its views folder, and then read back.
+# and streamed with their layouts. The top's synthesis needs neither, so it
+# runs beside them. Every view is copied from the level's final database and
+# its views folder, and then read back.
 HANDOFF := build/handoff
 CORNERS := slow typical fast
 
 views: abstract-tuba_interp abstract-tuba_gen gds-tuba_interp gds-tuba_gen
 
-handoff: views
+handoff: views synth-tuba_sfg
 	$(MAKE) gds-tuba_sfg abstract-tuba_sfg
 	@for level in $(LEVELS); do \
 	    mkdir -p $(HANDOFF)/$$level; \
