@@ -144,22 +144,49 @@ check-handoff:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from the checkout to GDS, then the command on each level,
-# partitions first, and the project's own scripts. It takes hours.
+# Every level from the checkout to GDS, then the command on each level and
+# the project's own scripts. It takes hours, so it runs as parallel jobs: the
+# partitions are built side by side, their sign-off runs one at a time beside
+# the strip's flow, and the scripts beside the strip's sign-off. With the
+# flow's thread counts and the cores below, no more than 15 cores are busy.
 BUMPS := signoff/tuba_sfg.bumps.toml
 
-signoff: handoff
-	status=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) vt-share || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	$(MAKE) bus-plan || status=1; \
-	$(MAKE) partition-ports || status=1; \
-	exit $$status
+SIGNOFF_JOBS              ?= 4
+SIGNOFF_CORES_tuba_interp ?= 6
+SIGNOFF_CORES_tuba_gen    ?= 6
+SIGNOFF_CORES_tuba_sfg    ?= 8
+SIGNOFF_RUNS              := $(addprefix signoff-,$(LEVELS))
+SIGNOFF_FAILED            := build/signoff_failed
+
+.PHONY: signoff-all signoff-scripts $(SIGNOFF_RUNS)
+
+signoff:
+	rm -rf $(SIGNOFF_FAILED)
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-all
+
+# A job that fails leaves a mark and stops no other job.
+$(SIGNOFF_RUNS): signoff-%:
+	@mkdir -p $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES_$*) --out build/signoff/$* || touch $(SIGNOFF_FAILED)/$@
+
+# The strip's levels check reads the partitions' runs.
+signoff-tuba_interp: gds-tuba_interp abstract-tuba_interp
+signoff-tuba_gen: gds-tuba_gen abstract-tuba_gen | signoff-tuba_interp
+signoff-tuba_sfg: signoff-tuba_interp signoff-tuba_gen handoff
+
+signoff-scripts: handoff
+	@mkdir -p $(SIGNOFF_FAILED)
+	$(MAKE) four-state || touch $(SIGNOFF_FAILED)/four-state
+	$(MAKE) scan-shift || touch $(SIGNOFF_FAILED)/scan-shift
+	$(MAKE) vt-share || touch $(SIGNOFF_FAILED)/vt-share
+	$(MAKE) flat-timing || touch $(SIGNOFF_FAILED)/flat-timing
+	$(MAKE) bus-plan || touch $(SIGNOFF_FAILED)/bus-plan
+	$(MAKE) partition-ports || touch $(SIGNOFF_FAILED)/partition-ports
+
+signoff-all: signoff-tuba_sfg signoff-scripts
+	@test -d $(SIGNOFF_FAILED) || { echo "signoff: $(SIGNOFF_FAILED) is missing"; exit 1; }
+	@failed="$$(ls $(SIGNOFF_FAILED))"; \
+	    if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi
 
 # The bump feed points are generated from the top's floorplan and committed.
 bumps: floorplan-tuba_sfg
