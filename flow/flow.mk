@@ -29,7 +29,9 @@ FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$
 flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$*)) TMPDIR=/tmp
 view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$(1))) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 openroad  := openroad -no_init -exit
-run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+# Each session's log ends with its wall time, which bash counts from the start
+# of the recipe line; a loop sets it back to 0 for each session.
+run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; echo "session wall time $$SECONDS s" >> $(1)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -162,11 +164,11 @@ $(FLOW_BUILD)/$(1)/views.inputs: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.inputs
 	@mkdir -p $$(@D)
 	for corner in $(VIEW_CORNERS); do \
-	    $(call view_env,$(1)) VIEW_CORNER=$$$$corner $(openroad) flow/lib/abstract.tcl \
+	    SECONDS=0; $(call view_env,$(1)) VIEW_CORNER=$$$$corner $(openroad) flow/lib/abstract.tcl \
 	        $$(call run_log,$$(@D)/$$$$corner.log); \
 	done
 	for mode in $(VIEW_MODES); do \
-	    $(call view_env,$(1)) VIEW_MODE=$$$$mode $(openroad) flow/lib/abstract.tcl \
+	    SECONDS=0; $(call view_env,$(1)) VIEW_MODE=$$$$mode $(openroad) flow/lib/abstract.tcl \
 	        $$(call run_log,$$(@D)/$$$$mode.log); \
 	done
 	$(call view_env,$(1)) $(openroad) flow/lib/abstract.tcl $$(call run_log,$$(@D)/lef.log)
@@ -181,7 +183,7 @@ check-%: $(FLOW_BUILD)/%/3_global.odb
 	    $(call run_log,$(FLOW_BUILD)/$*/utilization.log)
 	@grep -E "^utilization" $(FLOW_BUILD)/$*/utilization.log
 	for mode in func shift; do \
-	    $(flow_env) MODE=$$mode $(openroad) flow/lib/check.tcl $(call run_log,$(FLOW_BUILD)/$*/check_$$mode.log); \
+	    SECONDS=0; $(flow_env) MODE=$$mode $(openroad) flow/lib/check.tcl $(call run_log,$(FLOW_BUILD)/$*/check_$$mode.log); \
 	    grep -E "^check" $(FLOW_BUILD)/$*/check_$$mode.log; \
 	done
 	$(flow_env) CHECK_DB=$(FLOW_BUILD)/$*/3_global.odb $(openroad) scripts/check_floorplan.tcl \
