@@ -102,7 +102,7 @@ given below and in the specification's floorplan section.
 | `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches; on the strip it first balances the clock tree again on the routed parasitics, and runs twice, the second time on its own routes |
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
-| `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
+| `make signoff` | every level to GDS and the `signoff` command on each, then the project's own scripts, as parallel jobs on at most 15 cores: the partitions side by side, their sign-off beside the strip's flow, the scripts beside the strip's sign-off; an estimated 5.6 hours (run record "Flow time") |
 | `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, the bus plan against the routed top, and a buffer behind each top port that a partition drives |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
 
