@@ -22,6 +22,7 @@
   "bench": {
     "top": "tuba_sfg_tb",
     "files": [
+      "rtl/common/repeater.sv",
       "rtl/interp/*.sv",
       "rtl/top/*.sv",
       "tb/tuba_sfg_tb.sv"

@@ -26,7 +26,11 @@ module tuba_interp (
     output logic [15:0]  coef_q,
     output logic [4:0]   coef_elem,
     output logic         coef_valid,
-    output logic         ist_underrun
+    output logic         ist_underrun,
+    input  logic [217:0] ft_east_in,
+    output logic [217:0] ft_east_out,
+    input  logic [8:0]   ft_west_in,
+    output logic [8:0]   ft_west_out
 );
 
     // chains are stitched after placement
@@ -263,5 +267,25 @@ module tuba_interp (
         .coef_valid     (coef_valid),
         .ist_underrun   (ist_underrun)
     );
+
+    // ------------------------------------------------------------------------
+    // Feedthroughs
+    // ------------------------------------------------------------------------
+    // The top's buses, status and scan links cross the partition here, each
+    // lane through one buffer halfway along its hop. No lane is registered,
+    // so the broadcast latency does not change.
+    for (genvar lane = 0; lane < 218; lane++) begin : east_lane
+        repeater u_feedthrough (
+            .in  (ft_east_in[lane]),
+            .out (ft_east_out[lane])
+        );
+    end
+
+    for (genvar lane = 0; lane < 9; lane++) begin : west_lane
+        repeater u_feedthrough (
+            .in  (ft_west_in[lane]),
+            .out (ft_west_out[lane])
+        );
+    end
 
 endmodule

@@ -28,6 +28,8 @@ module interp_tb;
     logic         coef_valid;
     logic         ist_underrun;
     logic [1:0]   scan_out;
+    logic [217:0] ft_east_out;
+    logic [8:0]   ft_west_out;
 
     tuba_interp dut (
         .core_clk     (core_clk),
@@ -54,7 +56,11 @@ module interp_tb;
         .coef_q       (coef_q),
         .coef_elem    (coef_elem),
         .coef_valid   (coef_valid),
-        .ist_underrun (ist_underrun)
+        .ist_underrun (ist_underrun),
+        .ft_east_in   ('0),
+        .ft_east_out  (ft_east_out),
+        .ft_west_in   ('0),
+        .ft_west_out  (ft_west_out)
     );
 
     always #0.4445 core_clk = ~core_clk;

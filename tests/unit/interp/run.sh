@@ -13,7 +13,15 @@ cd "$ROOT"
 mkdir -p "$BUILD"
 python3 tests/unit/interp/make_cases.py --name "$CASE"
 
+# A behavioural buffer stands in for the kit's cell.
+cat > "$BUILD/repeater_cell.sv" <<'CELL'
+module BUFx12f_ASAP7_75t_L (output logic Y, input logic A);
+    assign Y = A;
+endmodule
+CELL
+
 SOURCES="rtl/common/tuba_pkg.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv
+    rtl/common/repeater.sv $BUILD/repeater_cell.sv
     tb/models/fakeram_256x128.v
     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
     $(ls rtl/interp/*.sv) tests/unit/interp/interp_tb.sv"
