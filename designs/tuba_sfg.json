@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/tuba_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/repeater.sv",
     "rtl/common/sram_*.sv",
     "rtl/gen/*.sv",
     "rtl/interp/*.sv",

@@ -370,16 +370,67 @@ module tuba_sfg (
     );
 
     // ------------------------------------------------------------------------
-    // Stations and interpolators
+    // Feedthrough lanes
     // ------------------------------------------------------------------------
-    logic [3:0] underrun;
-    logic [3:0] ist_underrun;
-    logic [3:0] lane_status [5];
+    // east_lane[k] and west_lane[k] are the lanes in the channel west of
+    // u_interp k, indexed as the partition's ft_ ports. Channel 0 is the top
+    // logic region, and every later channel takes its lanes from the
+    // feedthrough outputs of the copy west of it.
+    logic [3:0]   underrun;
+    logic [3:0]   ist_underrun;
+    logic [3:0]   lane_status [5];
+    logic [1:0]   interp_scan_out [1:3];
+    logic [217:0] east_lane [4];
+    logic [8:0]   west_lane [3];
+    logic [217:0] east_crossing [4];
+    logic [8:0]   west_crossing [4];
 
     assign lane_status[4] = 4'd0;
     assign underrun       = lane_status[0];
 
+    assign east_lane[0] = {scan_in[9:4], scan_en, middle_rst_n,
+                           icfg_col, icfg_row, icfg_elem, icfg_inst, icfg_valid,
+                           dr_newest, dr_col, dr_row, dr_valid,
+                           tw_data, tw_addr, tw_bank, tw_slot, tw_valid};
+
+    // Every feedthrough input that its crossing does not use is tied low: the
+    // scan links that end further west, the status bits that are constant
+    // (bit 2 of station 2, bits 2 and 1 of station 3), and all of u_interp3's.
+    assign east_crossing[0] = east_lane[0];
+    assign east_crossing[1] = {east_lane[1][217:214], 2'b00, east_lane[1][211:0]};
+    assign east_crossing[2] = {east_lane[2][217:216], 4'b0000, east_lane[2][211:0]};
+    assign east_crossing[3] = '0;
+
+    assign west_crossing[0] = {west_lane[1][8:5], interp_scan_out[1], lane_status[1][2:0]};
+    assign west_crossing[1] = {west_lane[2][8:7], interp_scan_out[2], 3'b000, lane_status[2][1:0]};
+    assign west_crossing[2] = {interp_scan_out[3], 6'b000000, lane_status[3][0]};
+    assign west_crossing[3] = '0;
+
+    // scan outputs of u_interp1 to u_interp3
+    assign scan_out[9:4] = west_lane[0][8:3];
+
+    // ------------------------------------------------------------------------
+    // Stations and interpolators
+    // ------------------------------------------------------------------------
     for (genvar k = 0; k < 4; k++) begin : g_lane
+        logic [5:0]   channel_scan_in;
+        logic         channel_scan_en;
+        logic         channel_rst_n;
+        logic         channel_tw_valid;
+        logic [1:0]   channel_tw_slot;
+        logic [1:0]   channel_tw_bank;
+        logic [7:0]   channel_tw_addr;
+        logic [127:0] channel_tw_data;
+        logic         channel_dr_valid;
+        logic [15:0]  channel_dr_row;
+        logic [13:0]  channel_dr_col;
+        logic [1:0]   channel_dr_newest;
+        logic         channel_icfg_valid;
+        logic [1:0]   channel_icfg_inst;
+        logic [4:0]   channel_icfg_elem;
+        logic [13:0]  channel_icfg_row;
+        logic [13:0]  channel_icfg_col;
+        logic [3:0]   status_in;
         logic         inst_rst_n;
         logic         station_tw_valid;
         logic [1:0]   station_tw_slot;
@@ -396,26 +447,38 @@ module tuba_sfg (
         logic [13:0]  station_icfg_row;
         logic [13:0]  station_icfg_col;
 
+        assign {channel_scan_in, channel_scan_en, channel_rst_n,
+                channel_icfg_col, channel_icfg_row, channel_icfg_elem, channel_icfg_inst, channel_icfg_valid,
+                channel_dr_newest, channel_dr_col, channel_dr_row, channel_dr_valid,
+                channel_tw_data, channel_tw_addr, channel_tw_bank, channel_tw_slot, channel_tw_valid} = east_lane[k];
+
+        // station 3 has no link from the east
+        if (k < 3) begin : status_link
+            assign status_in = {lane_status[k + 1][3], west_lane[k][2:0]};
+        end else begin : status_end
+            assign status_in = lane_status[k + 1];
+        end
+
         sfg_station u_station (
             .clk             (core_clk),
-            .middle_rst_n    (middle_rst_n),
-            .scan_en         (scan_en),
-            .tw_in_valid     (tw_valid),
-            .tw_in_slot      (tw_slot),
-            .tw_in_bank      (tw_bank),
-            .tw_in_addr      (tw_addr),
-            .tw_in_data      (tw_data),
-            .dr_in_valid     (dr_valid),
-            .dr_in_row       (dr_row),
-            .dr_in_col       (dr_col),
-            .dr_in_newest    (dr_newest),
-            .icfg_in_valid   (icfg_valid),
-            .icfg_in_inst    (icfg_inst),
-            .icfg_in_elem    (icfg_elem),
-            .icfg_in_row     (icfg_row),
-            .icfg_in_col     (icfg_col),
+            .middle_rst_n    (channel_rst_n),
+            .scan_en         (channel_scan_en),
+            .tw_in_valid     (channel_tw_valid),
+            .tw_in_slot      (channel_tw_slot),
+            .tw_in_bank      (channel_tw_bank),
+            .tw_in_addr      (channel_tw_addr),
+            .tw_in_data      (channel_tw_data),
+            .dr_in_valid     (channel_dr_valid),
+            .dr_in_row       (channel_dr_row),
+            .dr_in_col       (channel_dr_col),
+            .dr_in_newest    (channel_dr_newest),
+            .icfg_in_valid   (channel_icfg_valid),
+            .icfg_in_inst    (channel_icfg_inst),
+            .icfg_in_elem    (channel_icfg_elem),
+            .icfg_in_row     (channel_icfg_row),
+            .icfg_in_col     (channel_icfg_col),
             .ist_in_underrun (ist_underrun[k]),
-            .status_in       (lane_status[k + 1]),
+            .status_in       (status_in),
             .inst_rst_n      (inst_rst_n),
             .tw_valid        (station_tw_valid),
             .tw_slot         (station_tw_slot),
@@ -460,15 +523,19 @@ module tuba_sfg (
         .coef_q       (coef0_q),
         .coef_elem    (coef0_elem),
         .coef_valid   (coef0_valid),
-        .ist_underrun (ist_underrun[0])
+        .ist_underrun (ist_underrun[0]),
+        .ft_east_in   (east_crossing[0]),
+        .ft_east_out  (east_lane[1]),
+        .ft_west_in   (west_crossing[0]),
+        .ft_west_out  (west_lane[0])
     );
 
     tuba_interp u_interp1 (
         .core_clk     (core_clk),
         .rst_n        (g_lane[1].inst_rst_n),
-        .scan_en      (scan_en),
-        .scan_in      (scan_in[5:4]),
-        .scan_out     (scan_out[5:4]),
+        .scan_en      (g_lane[1].channel_scan_en),
+        .scan_in      (g_lane[1].channel_scan_in[1:0]),
+        .scan_out     (interp_scan_out[1]),
         .inst_id      (2'd1),
         .tw_valid     (g_lane[1].station_tw_valid),
         .tw_slot      (g_lane[1].station_tw_slot),
@@ -488,15 +555,19 @@ module tuba_sfg (
         .coef_q       (coef1_q),
         .coef_elem    (coef1_elem),
         .coef_valid   (coef1_valid),
-        .ist_underrun (ist_underrun[1])
+        .ist_underrun (ist_underrun[1]),
+        .ft_east_in   (east_crossing[1]),
+        .ft_east_out  (east_lane[2]),
+        .ft_west_in   (west_crossing[1]),
+        .ft_west_out  (west_lane[1])
     );
 
     tuba_interp u_interp2 (
         .core_clk     (core_clk),
         .rst_n        (g_lane[2].inst_rst_n),
-        .scan_en      (scan_en),
-        .scan_in      (scan_in[7:6]),
-        .scan_out     (scan_out[7:6]),
+        .scan_en      (g_lane[2].channel_scan_en),
+        .scan_in      (g_lane[2].channel_scan_in[3:2]),
+        .scan_out     (interp_scan_out[2]),
         .inst_id      (2'd2),
         .tw_valid     (g_lane[2].station_tw_valid),
         .tw_slot      (g_lane[2].station_tw_slot),
@@ -516,15 +587,19 @@ module tuba_sfg (
         .coef_q       (coef2_q),
         .coef_elem    (coef2_elem),
         .coef_valid   (coef2_valid),
-        .ist_underrun (ist_underrun[2])
+        .ist_underrun (ist_underrun[2]),
+        .ft_east_in   (east_crossing[2]),
+        .ft_east_out  (east_lane[3]),
+        .ft_west_in   (west_crossing[2]),
+        .ft_west_out  (west_lane[2])
     );
 
     tuba_interp u_interp3 (
         .core_clk     (core_clk),
         .rst_n        (g_lane[3].inst_rst_n),
-        .scan_en      (scan_en),
-        .scan_in      (scan_in[9:8]),
-        .scan_out     (scan_out[9:8]),
+        .scan_en      (g_lane[3].channel_scan_en),
+        .scan_in      (g_lane[3].channel_scan_in[5:4]),
+        .scan_out     (interp_scan_out[3]),
         .inst_id      (2'd3),
         .tw_valid     (g_lane[3].station_tw_valid),
         .tw_slot      (g_lane[3].station_tw_slot),
@@ -544,7 +619,11 @@ module tuba_sfg (
         .coef_q       (coef3_q),
         .coef_elem    (coef3_elem),
         .coef_valid   (coef3_valid),
-        .ist_underrun (ist_underrun[3])
+        .ist_underrun (ist_underrun[3]),
+        .ft_east_in   (east_crossing[3]),
+        .ft_east_out  (),
+        .ft_west_in   (west_crossing[3]),
+        .ft_west_out  ()
     );
 
     // ------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 // ============================================================================
 // interpolator_double.sv : port-level interpolator for top logic tests
 // ============================================================================
-// Only the underrun bit behaves. It is set on each rise of dr_valid and
-// cleared by element 31.
+// Only the underrun bit and the feedthroughs behave. The bit is set on each
+// rise of dr_valid and cleared by element 31.
 module tuba_interp (
     input  logic         core_clk,
     input  logic         rst_n,
@@ -28,7 +28,11 @@ module tuba_interp (
     output logic [15:0]  coef_q,
     output logic [4:0]   coef_elem,
     output logic         coef_valid,
-    output logic         ist_underrun
+    output logic         ist_underrun,
+    input  logic [217:0] ft_east_in,
+    output logic [217:0] ft_east_out,
+    input  logic [8:0]   ft_west_in,
+    output logic [8:0]   ft_west_out
 );
 
     logic readable_before;
@@ -38,6 +42,9 @@ module tuba_interp (
     assign coef_q     = '0;
     assign coef_elem  = '0;
     assign coef_valid = 1'b0;
+
+    assign ft_east_out = ft_east_in;
+    assign ft_west_out = ft_west_in;
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
