@@ -373,8 +373,9 @@ module tuba_sfg (
     // Feedthrough lanes
     // ------------------------------------------------------------------------
     // east_lane[k] and west_lane[k] are the lanes in the channel west of
-    // u_interp k, indexed as the partition's ft_ ports. Channel 0 is the top
-    // logic region, and every later channel takes its lanes from the
+    // u_interp k, indexed as the partition's ft_ ports, and east_crossing[k]
+    // and west_crossing[k] are the lanes that enter u_interp k. Channel 0 is
+    // the top logic region, and each later channel takes its lanes from the
     // feedthrough outputs of the copy west of it.
     logic [3:0]   underrun;
     logic [3:0]   ist_underrun;
