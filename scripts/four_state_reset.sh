@@ -24,6 +24,7 @@ cell_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_2
 
 sources=()
 for file in "$root"/rtl/common/tuba_pkg.sv "$root"/rtl/common/clock_gate.sv \
+            "$root"/rtl/common/repeater.sv \
             "$root"/rtl/common/sram_*.sv "$root"/rtl/gen/*.sv "$root"/rtl/interp/*.sv \
             "$root"/rtl/top/*.sv; do
     for replacement in "$@"; do
@@ -35,7 +36,7 @@ for file in "$root"/rtl/common/tuba_pkg.sv "$root"/rtl/common/clock_gate.sv \
     sources+=("$file")
 done
 sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram7_256x32.v" \
-          "$cell_models" "$root/tests/sim/four_state_reset_tb.sv")
+          "$cell_models" "$root/tests/sim/buffer_cell.sv" "$root/tests/sim/four_state_reset_tb.sv")
 for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
