@@ -53,7 +53,9 @@ if {[info exists ::env(VIEW_MODE)]} {
 # ------------------------------------------------------------------------------
 # The SDC leaves out its drivers here, because write_timing_model would add
 # the clock driver's delay to every arc. The kit's extraction rules have one
-# corner, so the three SPEF views hold the same extraction.
+# corner, so the three SPEF views hold the same extraction. extract_parasitics
+# leaves the timer without parasitics, so the written SPEF is read back after
+# the SDC, and the model is timed on exactly the view beside it.
 set ::timing_model 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
@@ -62,7 +64,66 @@ if {$source eq "final"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $views/${design}_$corner.spef
+    read_spef $views/${design}_$corner.spef
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set model $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# ------------------------------------------------------------------------------
+# Derated check arcs
+# ------------------------------------------------------------------------------
+# write_timing_model drops the SDC's derates. A top derates the model's delay
+# arcs as it does its own cells, but none of its check arcs, so every setup
+# and hold constraint is written again as the derated timer reads it: the
+# data delay from the pin to the register less the capture clock latency,
+# plus the setup time, or the reverse plus the hold time.
+proc derated_check {port rise_fall side} {
+    set worst ""
+    set paths [find_timing_paths -${rise_fall}_from $port -path_delay $side -sort_by_slack \
+                   -group_path_count 20 -endpoint_path_count 1]
+    foreach path $paths {
+        if {[string first / [get_full_name [get_property $path endpoint]]] < 0} continue
+        set points [get_property $path points]
+        set data   [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set clock  [sta::time_sta_ui [$path target_clk_delay]]
+        set margin [sta::time_sta_ui [$path margin]]
+        set value  [expr {$side eq "max" ? $data - $clock + $margin : $clock - $data + $margin}]
+        if {$worst eq "" || $value > $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+set handle [open $model]
+set lines [split [read $handle] \n]
+close $handle
+set written {}
+set check   ""
+set table   ""
+foreach line $lines {
+    if {[regexp {^\s*(pin|timing)\(} $line]} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        set check ""
+    } elseif {[regexp {timing_type : (setup|hold)_(\w+);} $line -> check edge] && $edge ne "rising"} {
+        error "$model: $pin has a $check check on a $edge clock edge"
+    } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> table template]} {
+        if {$template ne "scalar"} {
+            error "$model: $pin has a $check table, where a scalar was expected"
+        }
+    } elseif {$table ne "" && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
+        set value [derated_check [get_ports $pin] $table [dict get {setup max hold min} $check]]
+        if {$value eq ""} {
+            error "$model: no timed $check path from $pin"
+        }
+        set line  [format {%svalues("%.5f");} $indent $value]
+        set table ""
+    }
+    lappend written $line
+}
+set handle [open $model w]
+puts -nonewline $handle [join $written \n]
+close $handle
