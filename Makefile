@@ -114,6 +114,7 @@ handoff: views
 	    done; \
 	done
 	$(MAKE) check-handoff
+	$(MAKE) check-views check-views-bad
 
 # Sign-off's port_buffers item cannot see the buffer inside a partition, so
 # this check stands in for it at the top's ports that a partition drives.
@@ -139,6 +140,18 @@ check-handoff:
 	    PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/bad_handoff.sh > build/scripts/bad_handoff.log 2>&1 || status=1; \
 	    tail -1 build/scripts/bad_handoff.log; \
 	    exit $$status
+
+# The partitions' Liberty views are held to their own netlists and SPEF, at
+# every corner, and the check must fail on a view with one arc planted short.
+.PHONY: check-views check-views-bad
+check-views:
+	@mkdir -p build/scripts
+	@HANDOFF=$(HANDOFF) $(PYTHON) scripts/check_views.py > build/scripts/check_views.log 2>&1; \
+	    status=$$?; cat build/scripts/check_views.log; exit $$status
+
+check-views-bad:
+	@mkdir -p build/scripts
+	@PYTHON_EXE=$(PYTHON) bash tests/cases/bad_view.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off
