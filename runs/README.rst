@@ -85,6 +85,8 @@ estimates.
    route-20 eco-2      tuba_sfg     final      -76.0      -117.6      -13.2     0         0    86.9%        clock balance ECO (flow extraction)
    route-20 eco-3      tuba_sfg     final      -10.2      -10.2       -0.6      0         0    86.9%        clock balance ECO (flow extraction)
    route-20 eco-3      tuba_sfg     final      +3.0       n/a         +1.9      0         0    86.9%        clock balance ECO (whole sign-off run)
+   route-20 eco-3      tuba_sfg     flat       -46.4      -813.4      -20.9     0         0    86.9%        hand-off view timing (flat timing)
+   route-20 eco-3      tuba_sfg     final      -11.3      n/a         -19.0     0         0    86.9%        hand-off view timing (sign-off timing on rebuilt views)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -94,4 +96,7 @@ Hold at placement is reported before any hold repair. The records are
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
 2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
-(route-20) and 2026-12-25-clock-balance-eco.rst (clock balance ECO).
+(route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO) and
+2026-12-25-view-timing.rst (hand-off view timing). The flat row is
+scripts/flat_timing.tcl on the netlists of every level. Every earlier
+tuba_sfg row rests on partition views that were timed without parasitics.
