@@ -38,14 +38,17 @@ command draws, lvs, rtl, equiv, gatesim, bench, mutants, coverage, ir and
 levels. electrical stays open on the slew at the far ends of the bus hops
 over the interpolators and on the port_buffers item, which the command
 cannot judge. Of the project's own checks, flat timing and the bus plan
-fail on it. The table gives the specification's targets against the latest
+fail on it. That run read partition views that had been timed without
+parasitics. On the views rebuilt with them, sign-off's timing of the strip
+misses setup by 11.3 ps at SS and hold by 19.0 ps at FF (runs/, hand-off
+view timing record). The table gives the specification's targets against the latest
 measured figures, and each figure names the run that made it. Every open
 item is listed in signoff/pending with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg +3.0 ps (flat timing of route-20 eco-3: -46.4 ps at the west inputs) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg +1.9 ps at FF (flat timing of route-20 eco-3: -20.9 ps into tuba_gen) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -11.3 ps on the rebuilt partition views, +3.0 ps on the old ones (flat timing of route-20 eco-3: -46.4 ps at the west inputs) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3; signoff --only timing on the rebuilt views |
+| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -19.0 ps at FF on the rebuilt partition views, +1.9 ps on the old ones (flat timing of route-20 eco-3: -20.9 ps into tuba_gen) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3; signoff --only timing on the rebuilt views |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
@@ -70,11 +73,12 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg_route20_signoff | the whole sign-off run on route-20 eco-3 passes every check but electrical; slack and routing have nothing left to fail (setup +3.0 ps, hold +1.9 ps, no marker) |
+| tuba_sfg_route20_signoff | the whole sign-off run on route-20 eco-3 passes every check but electrical; routing has nothing left to fail (no marker); its slack (setup +3.0 ps, hold +1.9 ps) rested on partition views timed without parasitics |
+| tuba_sfg:slack:setup/func/SS, tuba_sfg:slack:hold/*/FF | on the rebuilt partition views: setup -11.3 ps at SS (u_reset to u_gen/rst_n), hold -19.0 ps at FF on 76 endpoints (u_config to u_gen/gcfg_data[20]) |
 | tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 283 pins at SS (route-20 eco-3; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
-| flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's fast view gives a hold constraint of 24.7 ps against 113.8 ps by its netlist), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
+| flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's rebuilt fast view now gives its netlist's hold constraint of 113.7 ps, against 24.7 ps before), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
@@ -101,7 +105,7 @@ given below and in the specification's floorplan section.
 | `make vectors` | rewrites the bench's vectors in tests/cases from the models |
 | `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches; on the strip it first balances the clock tree again on the routed parasitics, and runs twice, the second time on its own routes |
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
-| `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
+| `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, read back, with the partitions' Liberty views held to their netlists and SPEF (`make check-views`, and `make check-views-bad` on a planted view) |
 | `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
 | `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, the bus plan against the routed top, and a buffer behind each top port that a partition drives |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
