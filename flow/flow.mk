@@ -22,7 +22,7 @@ RTL_tuba_sfg    := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/interp/*.sv rtl/gen
 VIEWS_tuba_sfg  := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
 GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
 # The strip's ECO stage reads the partitions' routed netlists and parasitics
-# for their clock insertion.
+# for their clock insertion, in flat timing with its own.
 ECO_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
 
 FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl
@@ -123,8 +123,8 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs
 	@grep -E "^route" $(@D)/route.log
 
 $(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
-	$(flow_env) ECO_STEP=insertion $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_insertion.log)
 	$(flow_env) ECO_STEP=plan $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco.log)
+	$(flow_env) ECO_STEP=insertion $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_insertion.log)
 	$(flow_env) ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_apply.log)
 	$(flow_env) ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_opens.log)
 	$(flow_env) ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_reopen.log)
@@ -132,7 +132,7 @@ $(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
 	$(flow_env) ECO_ROUND=2 ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_apply.log)
 	$(flow_env) ECO_ROUND=2 ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_opens.log)
 	$(flow_env) ECO_ROUND=2 ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_reopen.log)
-	@grep -hE "^(eco|5_eco)" $(@D)/eco_insertion.log $(@D)/eco.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log \
+	@grep -hE "^(eco|5_eco)" $(@D)/eco.log $(@D)/eco_insertion.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log \
 	    $(@D)/eco2.log $(@D)/eco2_apply.log $(@D)/eco2_opens.log $(@D)/eco2_reopen.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs

@@ -47,32 +47,47 @@ if {$eco_round == 1} {
 # Partition insertion
 # ------------------------------------------------------------------------------
 # A level that balances its clock again here (eco_balance, eco_balance.tcl)
-# needs the mean clock insertion of each partition that it holds, which its
-# views do not give. It is read from each partition's routed netlist and
-# parasitics by sta, one corner a session (insertion.tcl).
+# needs each partition's clock insertion behind its pin pad, which its views
+# do not give. It is read by sta from flat timing of the plan step's netlist
+# and extraction with each partition's routed netlist and parasitics, one
+# corner a session (insertion.tcl), so this step follows the plan.
 set insertion_file $build_dir/eco_insertion.txt
 if {$::env(ECO_STEP) eq "insertion"} {
     file delete -force $insertion_file
-    if {![info exists eco_balance] || !$eco_balance} {
-        puts "eco insertion: the level does not balance its clock here"
+    if {![info exists eco_balance] || !$eco_balance || $eco_round > 1} {
+        puts "eco insertion: the level does not balance its clock in this round"
         exit
     }
-    set lines {}
-    foreach partition $eco_balance_partitions {
-        set figures {}
-        foreach corner {slow fast} {
-            set ::env(PARTITION) $partition
-            set ::env(PARTITION_BUILD) [file dirname $build_dir]/$partition
-            set ::env(CORNER) $corner
-            set output [exec sta -no_init -exit $flow_dir/lib/insertion.tcl 2>@1]
-            if {![regexp -line "^insertion $partition $corner (\\S+) (\\d+)\$" $output -> mean count]} {
-                error "eco insertion: no figure for $partition at $corner:\n$output"
-            }
-            lappend figures $mean
+    read_db $build_dir/$eco_source.odb
+    set partitions {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $eco_balance_partitions} {
+            lappend partitions [$inst getName] [[$inst getMaster] getName]
         }
-        lappend lines "$partition [join $figures]"
-        puts [format "eco insertion: %s %.1f ps late SS, %.1f ps early FF over %d registers" \
-            $partition {*}$figures $count]
+    }
+    set ::env(PARTITIONS) $partitions
+    set ::env(PARTITION_ROOT) [file dirname $build_dir]
+    set ::env(TOP_NETLIST) $build_dir/5_eco_before.v
+    set ::env(TOP_SPEF) $build_dir/5_eco_before.spef
+    set ::env(PIN_PAD) $eco_pin_pad
+    set figures [dict create]
+    foreach corner {slow fast} {
+        set ::env(CORNER) $corner
+        set output [exec sta -no_init -threads $::env(THREADS) -exit $flow_dir/lib/insertion.tcl 2>@1]
+        foreach {inst level} $partitions {
+            if {![regexp -line "^insertion $inst $corner (\\S+) (\\S+) (\\S+) (\\d+)\$" \
+                    $output -> pad chained wire count]} {
+                error "eco insertion: no figure for $inst at $corner:\n$output"
+            }
+            dict lappend figures $inst $pad $count $chained $wire
+        }
+    }
+    set lines {}
+    dict for {inst values} $figures {
+        lassign $values pad count late_chained late_wire - - early_chained early_wire
+        lappend lines [list $inst $pad $count $late_chained $late_wire $early_chained $early_wire]
+        puts [format "eco insertion: %-9s behind %s %.1f ps late SS, %.1f ps early FF (%.1f and %.1f on the leaf wire) over %d registers" \
+            $inst $pad $late_chained $early_chained $late_wire $early_wire $count]
     }
     set handle [open $insertion_file w]
     puts $handle [join $lines \n]
@@ -242,6 +257,7 @@ if {$::env(ECO_STEP) eq "apply"} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_eco${eco_tag}_before.spef
+write_verilog $build_dir/5_eco${eco_tag}_before.v
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
 }

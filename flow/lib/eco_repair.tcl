@@ -44,7 +44,7 @@ set eco_slew_margin 10
 set balance_nets {}
 if {[info exists eco_balance] && $eco_balance && $eco_round == 1} {
     source $flow_dir/lib/eco_balance.tcl
-    set balance_nets [eco_balance_clock [read_insertions $insertion_file]]
+    set balance_nets [eco_balance_clock [read_insertions $insertion_file] $build_dir/5_eco${eco_tag}_before.spef]
 }
 proc sweep_dangling {} {
     set block [ord::get_db_block]

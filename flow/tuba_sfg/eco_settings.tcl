@@ -46,14 +46,19 @@ set eco_marker_passes 0
 set eco_swap_clock 0
 
 # The tree is balanced again on the route stage's extraction, with the
-# partitions' insertion read from their routed netlists (eco_balance.tcl):
-# on route-20 eco-1 flat timing had the partitions' registers 85 to 110 ps
-# after the top's at SS, and the strip's inputs 118.2 ps short of setup
-# against the mean arrival of all registers.
+# partitions' insertion read by flat timing behind their pin pads
+# (eco_balance.tcl): on route-20 eco-1 flat timing had the partitions'
+# registers 85 to 110 ps after the top's at SS, and the strip's inputs
+# 118.2 ps short of setup against the mean arrival of all registers.
 set eco_balance 1
 set eco_balance_partitions {tuba_gen tuba_interp}
 
-# A second round reads the first round's own routes (eco.tcl): on route-20
-# eco-2 the first round left the net from input5318 to u_ingress.beat_data[19]
-# at 53.1 fF and 355.8 ps of slew, which its repair had read as 41.2 fF.
-set eco_rounds 2
+# A BUFx4 pad took 57.8 ps at SS to drive tuba_interp's clock input net
+# (11.3 fF on about 2.5 kohm) in flat timing on route-20 eco-3, where the
+# same pad took 41.1 ps into another pad. The pad at each partition's clock
+# pin is the tree's own buffer, which on route-20 brings the partitions'
+# registers 22 to 26 ps earlier at SS.
+set eco_pin_pad BUFx12f_ASAP7_75t_L
+
+# One round: the balance no longer needs the second round's extraction.
+set eco_rounds 1
