@@ -589,6 +589,60 @@ dict for {name inst} $reply_cells {
 puts "floorplan: [dict size $reply_cells] reply cells kept beside the west pins"
 
 # ------------------------------------------------------------------------------
+# Generator reset register beside its pin
+# ------------------------------------------------------------------------------
+# The RTL's top_rst_n and gen_rst_n hold the same value, and synthesis keeps
+# one register for both. On route-20 eco-3 it stood 73 um from u_gen's rst_n
+# pin, its QN drove nine loads, and a BUFx2 drove the pin's wire: 281 ps from
+# its clock to the pin at SS, where tuba_gen's constraints leave the top
+# 200 ps. The register is split again as gen_rst_n, which drives the pin
+# alone from the row beside it.
+set gen_reset_pin [[$block findInst u_gen] findITerm rst_n]
+set iterm $gen_reset_pin
+set inverter ""
+while 1 {
+    set driver [lindex [lmap other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} continue
+        $other getInst
+    }] 0]
+    if {[[$driver getMaster] isSequential]} break
+    if {[string match INV* [[$driver getMaster] getName]]} {
+        set inverter [expr {$inverter eq "" ? [$driver getMaster] : ""}]
+    }
+    set iterm [$driver findITerm A]
+}
+set gen_reset [odb::dbInst_create $block [$driver getMaster] {u_reset.gen_rst_n$_DFF_P_}]
+foreach pin {CLK D SE SI} {
+    [$gen_reset findITerm $pin] connect [[$driver findITerm $pin] getNet]
+}
+$gen_reset_pin disconnect
+set gen_reset_cells [list $gen_reset]
+if {$inverter eq ""} {
+    [$gen_reset findITerm QN] connect [odb::dbNet_create $block gen_rst_n_pin]
+} else {
+    lappend gen_reset_cells [odb::dbInst_create $block $inverter gen_rst_n_inverter]
+    [$gen_reset findITerm QN] connect [odb::dbNet_create $block gen_rst_n_bar]
+    [[lindex $gen_reset_cells 1] findITerm A] connect [$block findNet gen_rst_n_bar]
+    [[lindex $gen_reset_cells 1] findITerm Y] connect [odb::dbNet_create $block gen_rst_n_pin]
+}
+$gen_reset_pin connect [$block findNet gen_rst_n_pin]
+set pin_box [$gen_reset_pin getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMin] > [$pin_box xMin]
+            && [$box xMin] < [$pin_box xMax] + 2 * $dbu} {
+        set reset_row $row
+    }
+}
+foreach inst $gen_reset_cells {
+    if {![place_free $inst $reset_row [$pin_box xMax] [expr {[$pin_box xMax] + 20 * $dbu}]]} {
+        error "floorplan: no room for [$inst getName] beside u_gen/rst_n"
+    }
+}
+puts "floorplan: [$driver getName] split for u_gen/rst_n as [join [lmap inst $gen_reset_cells {$inst getName}] { and }]"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 # The west pins stand in the generator's south channel below its M6 pair.
