@@ -60,5 +60,10 @@ set eco_balance_partitions {tuba_gen tuba_interp}
 # registers 22 to 26 ps earlier at SS.
 set eco_pin_pad BUFx12f_ASAP7_75t_L
 
-# One round: the balance no longer needs the second round's extraction.
+# One round. The second round read the first round's own routes, where the
+# balance had misjudged the partitions, and the net from input5318 to
+# u_ingress.beat_data[19] (route-20 eco-2: 53.1 fF, which repair had read as
+# 41.2 fF). With the balance timing its own changes, route-20 eco-4 ends at
+# -11.1 ps of setup by the flow's extraction in one round, against -10.2 ps
+# after two for eco-3, and that net is off the failing paths.
 set eco_rounds 1
