@@ -592,11 +592,11 @@ puts "floorplan: [dict size $reply_cells] reply cells kept beside the west pins"
 # Generator reset register beside its pin
 # ------------------------------------------------------------------------------
 # The RTL's top_rst_n and gen_rst_n hold the same value, and synthesis keeps
-# one register for both. On route-20 eco-3 it stood 73 um from u_gen's rst_n
-# pin, its QN drove nine loads, and a BUFx2 drove the pin's wire: 281 ps from
-# its clock to the pin at SS, where tuba_gen's constraints leave the top
-# 200 ps. The register is split again as gen_rst_n, which drives the pin
-# alone from the row beside it.
+# one register for both. On route-20 eco-3 it stood 36 um east and 73 um
+# south of u_gen's rst_n pin, its QN drove nine loads, and a BUFx2 drove the
+# pin's wire: 281 ps from its clock to the pin at SS, where tuba_gen's
+# constraints leave the top 200 ps. The register is split again as
+# gen_rst_n, which drives the pin alone from the row beside it.
 set gen_reset_pin [[$block findInst u_gen] findITerm rst_n]
 set iterm $gen_reset_pin
 set inverter ""
