@@ -585,18 +585,24 @@ on the chain (groute-8) and -157.3 ps once the chain was routed (route-8).
 
 The midpoint of a view's earliest and latest arrival falls short of the
 mean arrival of a partition's registers, because the earliest is the
-SRAMs' clock buffer, which the partition aims ahead of its registers. By
-each partition's routed netlist and parasitics, its registers' mean
-arrival lies 208.9 ps from the clock pin at SS (late) and 117.6 ps at FF
-(early) in tuba_interp (route-11 eco-3), and 215.4 and 129.5 ps in tuba_gen
-(route-9 eco-3). The views give no such mean, and the tree stage's
-estimates differ from the routed wires, so after routing the strip's ECO
-stage balances the tree again on the route stage's extraction: it reads
-each partition's mean insertion from its netlist and parasitics, and takes
-pads out of or adds them to each branch, to bring the worse of its SS and
-FF misses nearest the mean arrival of the top's registers. The ECO stage's
-threshold swaps leave the clock network alone. The runs are recorded in
-runs/ (route-20 eco-2 and eco-3).
+SRAMs' clock buffer, which the partition aims ahead of its registers. The
+views also give the partition's clock pin 4.5 fF, where the net behind it
+holds 11.3 fF on about 2.5 kohm in tuba_interp, so the pad that drives the
+pin is slower than the top's timing shows. After routing, the strip's ECO
+stage therefore balances the tree again on the route stage's extraction,
+with each partition's insertion taken from flat timing of the strip's
+netlist and both partitions' own: the delay from the input of the pad at
+the partition's clock pin to the mean arrival of its registers. That pad is
+a BUFx12f, and its delay to the registers is 235.2 ps at SS (late) and
+130.4 ps at FF (early) in tuba_interp and 240.6 and 142.4 ps in tuba_gen
+(route-20 with route-11 eco-3 and route-9 eco-3). Every branch keeps at
+least one pad, and each takes pads out or in to meet the latest arrival
+that every branch can reach, at the worse of its SS and FF misses. Every
+pad stands at the input that it feeds, so the wire to a branch stays as
+routed, and the stage reads its extraction again with the new pins in
+place of the old, times the branches and corrects them before any repair.
+The ECO stage's threshold swaps leave the clock network alone. The runs
+are recorded in runs/ (route-20 eco-2 to eco-4).
 
 Inside a partition the tree is built on M5 wire estimates from a root buffer
 of BUFx12f, with leaf clusters of at most 20 sinks within 40 um. The SRAM

@@ -85,6 +85,8 @@ estimates.
    route-20 eco-2      tuba_sfg     final      -76.0      -117.6      -13.2     0         0    86.9%        clock balance ECO (flow extraction)
    route-20 eco-3      tuba_sfg     final      -10.2      -10.2       -0.6      0         0    86.9%        clock balance ECO (flow extraction)
    route-20 eco-3      tuba_sfg     final      +3.0       n/a         +1.9      0         0    86.9%        clock balance ECO (whole sign-off run)
+   route-20 eco-4      tuba_sfg     final      -11.1      -19.1       -7.6      0         0    86.9%        one round balance (flow extraction)
+   place-22            tuba_sfg     placement  +0.6       0           +0.3      n/a       n/a  86.9%        one round balance (reset split)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -94,4 +96,6 @@ Hold at placement is reported before any hold repair. The records are
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
 2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
-(route-20) and 2026-12-25-clock-balance-eco.rst (clock balance ECO).
+(route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO) and
+2026-12-26-one-round-balance.rst (one round balance, with the trial
+placement of the generator's reset split as place-22).

@@ -25,12 +25,18 @@ ECO stage, and both were signed off again (28 checks pass in each) with the
 flow of commit c3b55cb, which records route-20 eco-3. The strip (tuba_sfg)
 is **not signed off**.
 
-The flow at this commit builds route-20 eco-3: the reply registers fenced
-beside the west pins, the clock tree's wire rule at the default width with
-double spacing, BUFx12f port buffers, and an ECO stage that balances the
-clock tree again on the routed parasitics, leaves the clock out of its
-threshold swaps, and runs twice on the strip, the second time on its own
-routes (runs/, route-20 and clock balance ECO records). The whole sign-off
+The latest database with a whole sign-off run is route-20 eco-3: the reply
+registers fenced beside the west pins, the clock tree's wire rule at the
+default width with double spacing, BUFx12f port buffers, and an ECO stage
+that balances the clock tree again on the routed parasitics, leaves the
+clock out of its threshold swaps, and runs twice on the strip, the second
+time on its own routes (runs/, route-20 and clock balance ECO records). The
+flow at this commit differs in two ways. Its ECO stage balances the clock
+in one round on flat-timed partition insertion behind a BUFx12f pin pad,
+which on route-20's routed database gives route-20 eco-4, with no whole
+sign-off run yet. Its floorplan splits the generator's reset register from
+the top's and places it beside u_gen's rst_n pin, which has been run
+through placement only (one round balance record). The whole sign-off
 run on route-20 eco-3 (recorded in runs/signoff.csv) ends SIGNOFF OPEN and
 passes every check but electrical: setup +3.0 ps at SS and hold +1.9 ps at FF on the partitions'
 views, no router marker, drc clean on the 429 of 2,142 windows that the
@@ -74,7 +80,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 283 pins at SS (route-20 eco-3; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port; `make partition-ports` stands in and passes |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
-| flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's fast view gives a hold constraint of 24.7 ps against 113.8 ps by its netlist), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
+| flat_timing | route-20 eco-4 fails: setup -31.8 ps at SS on the reset path into tuba_gen, whose top part is 296.9 ps over 200.0 ps (the split at the floorplan is run through placement only), hold -16.6 ps at SS and -4.9 ps at TT at the west inputs, 12 drivers unannotated; port registers within 39.1, 35.2 and 32.5 ps of the mean at SS, TT and FF, and hold at FF +1.3 ps, both met; route-20 eco-3 failed wider (setup -46.4 ps, hold -20.9 ps at FF, port registers up to 67.2 ps from the mean) |
 | tuba_sfg_band_ir | the drop along an interpolator's M5 pins under the bus band is counted at neither level (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n and meets timing only after placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
@@ -99,7 +105,7 @@ given below and in the specification's floorplan section.
 | `make ci` | the test command that CI runs: unit tests, signoff's lock, design, bench, mutant and coverage checks, the interpolator through global placement with its floorplan, scan and constraint checks, and signoff's early run at every level |
 | `make unit` | the unit tests of each partition and of the top logic against the bit-accurate models |
 | `make vectors` | rewrites the bench's vectors in tests/cases from the models |
-| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches; on the strip it first balances the clock tree again on the routed parasitics, and runs twice, the second time on its own routes |
+| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches; on the strip it first balances the clock tree again on the routed parasitics, with each partition's insertion from flat timing |
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
 | `make signoff` | the hand-off, then the `signoff` command on every level, partitions first, and the project's own scripts; it takes hours |
