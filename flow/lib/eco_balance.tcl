@@ -16,8 +16,9 @@
 # pad, so its input stays behind a pad. On route-20 eco-2 the balance took
 # out every pad at four partition pins, and the leaf then drove the wire
 # across and the partition's own clock input net (11.3 fF in tuba_interp)
-# itself: the slew at the partition's first buffers rose to 190 to 226 ps at
-# SS, and its registers came 42 to 46 ps after the balance's figure.
+# itself: the slew at the partitions' first buffers rose to 177 to 227 ps at
+# SS, and the registers of u_interp0 to u_interp2 came 42 to 46 ps after
+# their pin's arrival plus the insertion that the balance counted.
 #
 # A partition's pad at the pin is the level's pin pad cell (eco_pin_pad), and
 # its delay to the partition's registers is read from the file that the
@@ -77,7 +78,6 @@ proc median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
-
 
 proc driver_inst {iterm} {
     foreach other [[$iterm getNet] getITerms] {

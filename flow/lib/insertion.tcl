@@ -17,8 +17,8 @@
 # The timing is flat, because neither the partition's view nor the partition
 # alone sees its clock input net from the top. On route-20 eco-3 the view gave
 # tuba_interp's clock pin 4.5 fF, where the net behind it holds 11.3 fF, and
-# flat timing put the interpolators' registers 42 to 46 ps after the ECO
-# stage's figure at SS.
+# flat timing put the registers of u_interp0 to u_interp2 42 to 46 ps after
+# the ECO stage's figure at SS.
 source flow/lib/platform.tcl
 set corner     $::env(CORNER)
 set partitions $::env(PARTITIONS)

@@ -57,7 +57,7 @@ set eco_balance_partitions {tuba_gen tuba_interp}
 # (11.3 fF on about 2.5 kohm) in flat timing on route-20 eco-3, where the
 # same pad took 41.1 ps into another pad. The pad at each partition's clock
 # pin is the tree's own buffer, which on route-20 brings the partitions'
-# registers 22 to 26 ps earlier at SS.
+# registers 21 to 29 ps earlier at SS.
 set eco_pin_pad BUFx12f_ASAP7_75t_L
 
 # One round. The second round read the first round's own routes, where the
