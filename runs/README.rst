@@ -88,6 +88,8 @@ estimates.
    groute-11 timed     tuba_interp  groute     -1.0       -1.0        -0.2      0         n/a  53.8%        flow time (1 thread, 109 s)
    route-20 eco-3      tuba_sfg     flat       -46.4      -813.4      -20.9     0         0    86.9%        hand-off view timing (flat timing)
    route-20 eco-3      tuba_sfg     final      -11.3      n/a         -19.0     0         0    86.9%        hand-off view timing (sign-off timing on rebuilt views)
+   route-20 eco-4      tuba_sfg     final      -11.1      -19.1       -7.6      0         0    86.9%        one round balance (flow extraction)
+   place-22            tuba_sfg     placement  +0.6       0           +0.3      n/a       n/a  86.9%        one round balance (reset split)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -99,8 +101,10 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
 (route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO),
 2026-12-25-interpolator-band-ir.rst (the interpolator's supply drop under
-the bus band), 2026-12-25-view-timing.rst (hand-off view timing) and
+the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
-the schedule of make signoff). The flat row is scripts/flat_timing.tcl on
-the netlists of every level. Every earlier tuba_sfg row rests on partition
+the schedule of make signoff) and 2026-12-26-one-round-balance.rst (one
+round balance, with the trial placement of the generator's reset split as
+place-22). The flat row is scripts/flat_timing.tcl on the netlists of every
+level. Every tuba_sfg row before hand-off view timing rests on partition
 views that were timed without parasitics.

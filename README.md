@@ -28,12 +28,18 @@ cross those pins, and there its ir check fails (3.10% against 1%, listed
 below), so tuba_interp is **not signed off**. Neither is the strip
 (tuba_sfg).
 
-The flow at this commit builds route-20 eco-3: the reply registers fenced
-beside the west pins, the clock tree's wire rule at the default width with
-double spacing, BUFx12f port buffers, and an ECO stage that balances the
-clock tree again on the routed parasitics, leaves the clock out of its
-threshold swaps, and runs twice on the strip, the second time on its own
-routes (runs/, route-20 and clock balance ECO records). The whole sign-off
+The latest database with a whole sign-off run is route-20 eco-3: the reply
+registers fenced beside the west pins, the clock tree's wire rule at the
+default width with double spacing, BUFx12f port buffers, and an ECO stage
+that balances the clock tree again on the routed parasitics, leaves the
+clock out of its threshold swaps, and runs twice on the strip, the second
+time on its own routes (runs/, route-20 and clock balance ECO records). The
+flow at this commit differs in two ways. Its ECO stage balances the clock
+in one round on flat-timed partition insertion behind a BUFx12f pin pad,
+which on route-20's routed database gives route-20 eco-4, with no whole
+sign-off run yet. Its floorplan splits the generator's reset register from
+the top's and places it beside u_gen's rst_n pin, which has been run
+through placement only (one round balance record). The whole sign-off
 run on route-20 eco-3 (recorded in runs/signoff.csv) ends SIGNOFF OPEN and
 passes every check but electrical: setup +3.0 ps at SS and hold +1.9 ps at FF on the partitions'
 views, no router marker, drc clean on the 429 of 2,142 windows that the
@@ -80,7 +86,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 283 pins at SS (route-20 eco-3; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-20 eco-3 |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
-| flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's rebuilt fast view now gives its netlist's hold constraint of 113.7 ps, against 24.7 ps before), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
+| flat_timing | route-20 eco-4 fails: setup -31.8 ps at SS on the reset path into tuba_gen, whose top part is 296.9 ps over 200.0 ps (the split at the floorplan is run through placement only), hold -16.6 ps at SS and -4.9 ps at TT at the west inputs, 12 drivers unannotated; port registers within 39.1, 35.2 and 32.5 ps of the mean at SS, TT and FF, and hold at FF +1.3 ps, both met; route-20 eco-3 failed wider (setup -46.4 ps, hold -20.9 ps at FF, port registers up to 67.2 ps from the mean) |
 | tuba_interp:ir:drop/* | fed at the top's M6 crossings, which the band leaves 56 um apart, route-11 eco-3 drops 3.10% on VDD and VSS against 1% (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
@@ -105,7 +111,7 @@ given below and in the specification's floorplan section.
 | `make ci` | the test command that CI runs: unit tests, signoff's lock, design, bench, mutant and coverage checks, the interpolator through global placement with its floorplan, scan and constraint checks, and signoff's early run at every level |
 | `make unit` | the unit tests of each partition and of the top logic against the bit-accurate models |
 | `make vectors` | rewrites the bench's vectors in tests/cases from the models |
-| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches; on the strip it first balances the clock tree again on the routed parasitics, and runs twice, the second time on its own routes |
+| `make place-LEVEL`, `cts-`, `groute-`, `route-`, `eco-`, `final-`, `gds-LEVEL` | one level through that stage of the flow; the eco stage swaps thresholds and repairs slew and hold on the routed database, laying again only the nets that it touches; on the strip it first balances the clock tree again on the routed parasitics, with each partition's insertion from flat timing |
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, read back, with the partitions' Liberty views held to their netlists and SPEF (`make check-views`, and `make check-views-bad` on a planted view) |
 | `make signoff` | every level to GDS and the `signoff` command on each, then the project's own scripts, as parallel jobs on at most 15 cores: the partitions side by side, their sign-off beside the strip's flow, the scripts beside the strip's sign-off; an estimated 5.6 hours (run record "Flow time") |
