@@ -105,6 +105,7 @@ the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
 the schedule of make signoff) and 2026-12-26-one-round-balance.rst (one
 round balance, with the trial placement of the generator's reset split as
-place-22). The flat row is scripts/flat_timing.tcl on the netlists of every
-level. Every tuba_sfg row before hand-off view timing rests on partition
-views that were timed without parasitics.
+place-22). A flat row is scripts/flat_timing.tcl on the netlists of every level. The
+flow's figures of every tuba_sfg run above, route-20 eco-4 included, rest
+on partition views that were timed without parasitics (hand-off view
+timing); the flat rows and the sign-off row on rebuilt views do not.
