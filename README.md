@@ -98,6 +98,16 @@ a cycle). From there an RTL change needs a reason from a report, a review or
 a failing test, and CI runs coverage. The outline of each level at freeze is
 given below and in the specification's floorplan section.
 
+The RTL has changed once since freeze, for a report. The whole sign-off run
+on route-20 eco-3 read up to 0.533 ns of slew at the far ends of the bus
+hops over the interpolators, on 283 pins at SS against the kit's 320 ps,
+with a BUFx12f already driving each 254 um hop. So every copy of
+tuba_interp now holds an unregistered feedthrough repeater for each lane
+that crosses it (ports ft_east_in, ft_east_out, ft_west_in and ft_west_out),
+and the strip passes its buses, station reset, status and scan links through
+them (specification, sections 6.1 to 6.4). The broadcast latency stays
+3 cycles in every instance. The outline does not change.
+
 | Level | Die | Area |
 |---|---|---|
 | tuba_interp | 244 x 150 um | 36,600 um2 |
