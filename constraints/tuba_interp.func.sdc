@@ -27,32 +27,55 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ------------------------------------------------------------------------------
 # Port environment
 # ------------------------------------------------------------------------------
-set reset   [get_ports rst_n]
+set reset         [get_ports rst_n]
+set feed_inputs   [get_ports {ft_east_in[*] ft_west_in[*]}]
+set feed_outputs  [get_ports {ft_east_out[*] ft_west_out[*]}]
 set inputs  {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "rst_n"} {
+    if {[get_full_name $port] ne "rst_n" && ![string match ft_* [get_full_name $port]]} {
         lappend inputs $port
     }
 }
-set outputs [all_outputs]
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match ft_* [get_full_name $port]]} {
+        lappend outputs $port
+    }
+}
 
 # The timing model is written without drivers, because write_timing_model adds
 # the clock driver's delay to every arc. The clock pin is driven by a leaf of
-# the top's clock trunk.
+# the top's clock trunk, and each feedthrough input by a channel repeater.
 if {![info exists ::timing_model] || !$::timing_model} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset
+    set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y $feed_inputs
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 3 $outputs
+# A feedthrough output drives a half hop of 127 um on M6.
+set_load 25 $feed_outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# ------------------------------------------------------------------------------
+# Feedthroughs
+# ------------------------------------------------------------------------------
+# A broadcast lane crosses three copies of the partition in one cycle, from
+# the broadcast register to station 3, so each through path gets 89 ps (10% of
+# the period). The half hops, channel repeaters and register overhead outside
+# take the rest: 386 ps before the input and 387 ps after the output.
+set_input_delay  {*}$outside -max 386 $feed_inputs
+set_input_delay  {*}$outside -min   0 $feed_inputs
+set_output_delay {*}$outside -max 387 $feed_outputs
+set_output_delay {*}$outside -min   0 $feed_outputs
 
 # ------------------------------------------------------------------------------
 # Broadcast, configuration and coefficient ports
 # ------------------------------------------------------------------------------
 # Every port is registered next to its pin. The top owns 65% of the period
 # (578 ps) from its station register and to the convolver output register.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
-
 set_input_delay  {*}$outside -max 578 $inputs
 set_input_delay  {*}$outside -min   0 $inputs
 set_output_delay {*}$outside -max 578 $outputs

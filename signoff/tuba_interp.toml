@@ -34,6 +34,14 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3
 
 [[timing.port]]
+name      = "ft_*"                       # unregistered feedthrough: 89 ps inside, the half hops outside
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.386]
+output_ns = [0.0, 0.387]
+driver    = "BUFx12f_ASAP7_75t_L"
+load_ff   = 25
+
+[[timing.port]]
 name      = "*"                          # registered boundary: 65% of the period to the top
 modes     = ["func"]
 input_ns  = [0.0, 0.578]
