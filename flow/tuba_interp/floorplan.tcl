@@ -103,6 +103,215 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Rails on M1 and M2, straps on M5 over the whole core, banks joined from their
+# M4 pins. M5 straps are the pins that the top's grid lands on. The grid is
+# built ahead of the pins, because the feedthrough strip lies between straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid banks -layers {M4 M5}
+pdngen
+
+# ------------------------------------------------------------------------------
+# Feedthroughs
+# ------------------------------------------------------------------------------
+# Each lane crosses the partition under one M6 track of the top's bus band,
+# with an M5 pin at each end on which the top lands with one V5, and its
+# repeater in the row between the two. Eastbound lanes enter at the west
+# column and westbound lanes at the east one, so that no lane's two hops
+# share a track. The bank row and its halo reach into the band's lower part,
+# so lanes start in the first row above them, and the band's top rows stay
+# free for the top's clock trunk. Lanes take every stride-th track in lane
+# order (ft_east 0 to 217, then ft_west 0 to 8). Even and odd lanes use
+# different M5 tracks of each column and different sites of their row,
+# because two neighbouring lanes can share a row.
+
+# Lanes and their repeaters
+set tech [ord::get_db_tech]
+set pin_layer [$tech findLayer $top_routing_layer]
+set lanes {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(east|west)_lane\\?\[(\d+)\\?\]\.u_feedthrough\.u_repeater$} [$inst getName] -> direction index]} continue
+    if {[[$inst getMaster] getName] ne $feed_repeater} {
+        error "floorplan: [$inst getName] is a [[$inst getMaster] getName], not $feed_repeater"
+    }
+    set input  [$block findBTerm "ft_${direction}_in\[$index\]"]
+    set output [$block findBTerm "ft_${direction}_out\[$index\]"]
+    if {$input eq "NULL" || $output eq "NULL" ||
+        [$input getNet] ne [[$inst findITerm A] getNet] || [$output getNet] ne [[$inst findITerm Y] getNet]} {
+        error "floorplan: [$inst getName] does not join ft_${direction}_in and ft_${direction}_out\[$index\]"
+    }
+    lappend lanes [list [expr {$direction eq "west"}] $index $direction $inst $input $output]
+}
+set lanes [lsort -integer -index 0 [lsort -integer -index 1 $lanes]]
+set feed_ports [llength [lsearch -all [lmap port [$block getBTerms] {$port getName}] ft_*]]
+if {[llength $lanes] == 0 || 2 * [llength $lanes] != $feed_ports} {
+    error "floorplan: [llength $lanes] feedthrough repeaters for $feed_ports ft_ ports"
+}
+
+# Strip between the strap pairs nearest the middle
+lassign [lmap value $bus_band {expr {round($value * $dbu)}}] band_bottom band_top
+set lane_top  [expr {$band_top - round($bus_band_free * $row_height * $dbu)}]
+set clearance [expr {round($feed_clearance * $dbu)}]
+set repeater_width [[[ord::get_db] findMaster $feed_repeater] getWidth]
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $pin_layer} continue
+            if {[$box yMax] < $band_bottom || [$box yMin] > $band_top} continue
+            lappend straps [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set straps [lsort -integer -index 0 $straps]
+set middle [expr {round($core_width / 2 * $dbu)}]
+set gap {}
+foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
+    set low  [lindex $west 1]
+    set high [lindex $east 0]
+    if {$high - $low < 2 * $clearance + 4 * $repeater_width} continue
+    if {$gap eq "" || abs($low + $high - 2 * $middle) < abs([lindex $gap 0] + [lindex $gap 1] - 2 * $middle)} {
+        set gap [list $low $high]
+    }
+}
+if {$gap eq ""} {
+    error "floorplan: no gap between the $top_routing_layer straps holds the feedthrough strip"
+}
+lassign $gap strip_west strip_east
+
+# Column tracks: outer for even lanes, inner for odd ones
+set width  [$pin_layer getWidth]
+set inside {}
+foreach x [[$block findTrackGrid $pin_layer] getGridX] {
+    if {$x - $width / 2 >= $strip_west + $clearance && $x + $width / 2 <= $strip_east - $clearance} {
+        lappend inside $x
+    }
+}
+set west_column [list [lindex $inside 0] [lindex $inside 2]]
+set east_column [list [lindex $inside end] [lindex $inside end-2]]
+
+# Lane tracks from the first row above the bank row
+set bank_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set bank_top [expr {max($bank_top, [[$inst getBBox] yMax] + round($halo_y * $dbu))}]
+    }
+}
+set lane_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < max($bank_top, $band_bottom) || [$box yMax] > $lane_top} continue
+    if {[$box xMin] > $strip_west || [$box xMax] < $strip_east} continue
+    lappend lane_rows [list [$box yMin] $row]
+}
+set lane_rows [lsort -integer -index 0 $lane_rows]
+set first_row [lindex $lane_rows 0 0]
+set tracks {}
+foreach y [[$block findTrackGrid [$tech findLayer M6]] getGridY] {
+    if {$y >= $first_row && $y < $lane_top} {
+        lappend tracks $y
+    }
+}
+set stride [expr {[llength $tracks] / [llength $lanes]}]
+if {$stride < 2} {
+    error "floorplan: [llength $tracks] band tracks above the bank row for [llength $lanes] lanes"
+}
+set first_track [expr {([llength $tracks] - $stride * ([llength $lanes] - 1) - 1) / 2}]
+
+# Pins, repeaters and their nets, which repair must keep
+set site   [expr {round($site_width * $dbu)}]
+set centre [expr {([lindex $west_column 1] + [lindex $east_column 1]) / 2}]
+set slots  [list [expr {$centre - $repeater_width - $site}] [expr {$centre + $site}]]
+set pin_size [list [expr {$width / double($dbu)}] $feed_pin_length]
+set lane 0
+foreach entry $lanes {
+    lassign $entry westbound index direction inst input output
+    set y [lindex $tracks [expr {$first_track + $lane * $stride}]]
+    set parity [expr {$lane % 2}]
+    set in_x   [lindex [expr {$westbound ? $east_column : $west_column}] $parity]
+    set out_x  [lindex [expr {$westbound ? $west_column : $east_column}] $parity]
+    place_pin -pin_name [$input getName] -layer $top_routing_layer -pin_size $pin_size \
+        -location [list [expr {$in_x / double($dbu)}] [expr {$y / double($dbu)}]]
+    place_pin -pin_name [$output getName] -layer $top_routing_layer -pin_size $pin_size \
+        -location [list [expr {$out_x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach {port x} [list $input $in_x $output $out_x] {
+        set box [$port getBBox]
+        if {[$box xMin] + [$box xMax] != 2 * $x || [$box yMin] + [$box yMax] != 2 * $y} {
+            error "floorplan: [$port getName] is not centred on its tracks"
+        }
+    }
+
+    set row {}
+    foreach candidate $lane_rows {
+        if {[lindex $candidate 0] <= $y} {
+            set row [lindex $candidate 1]
+        }
+    }
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + (([lindex $slots $parity] - $origin) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    [$input getNet] setDoNotTouch 1
+    [$output getNet] setDoNotTouch 1
+    incr lane
+}
+puts [format "floorplan: %d lanes every %d tracks from %.3f to %.3f um, columns at %s and %s um" \
+    $lane $stride [expr {[lindex $tracks $first_track] / double($dbu)}] \
+    [expr {[lindex $tracks [expr {$first_track + ($lane - 1) * $stride}]] / double($dbu)}] \
+    [join [lmap x $west_column {format %.3f [expr {$x / double($dbu)}]}] /] \
+    [join [lmap x $east_column {format %.3f [expr {$x / double($dbu)}]}] /]]
+
+# The partition's own M5 is kept out of the strip but for a window around each
+# pin, because the abstract leaves the strip open for the top's router.
+set spacing [$pin_layer getSpacing]
+set end_gap [expr {2 * $spacing}]
+set reach   [expr {$width / 2 + $spacing}]
+set pins    {}
+foreach entry $lanes {
+    foreach port [lrange $entry 4 5] {
+        set box [$port getBBox]
+        dict lappend pins [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
+    }
+}
+set strip_bottom [expr {[tcl::mathfunc::min {*}[lmap entry $lanes {[[lindex $entry 4] getBBox] yMin}]] - round($row_height * $dbu)}]
+set strip_top    [expr {[tcl::mathfunc::max {*}[lmap entry $lanes {[[lindex $entry 4] getBBox] yMax}]] + round($row_height * $dbu)}]
+set blockages 0
+set x $strip_west
+foreach column [lsort -integer [dict keys $pins]] {
+    odb::dbObstruction_create $block $pin_layer $x $strip_bottom [expr {$column - $reach}] $strip_top
+    set y $strip_bottom
+    foreach span [lsort -integer -index 0 [dict get $pins $column]] {
+        odb::dbObstruction_create $block $pin_layer [expr {$column - $reach}] $y \
+            [expr {$column + $reach}] [expr {[lindex $span 0] - $end_gap}]
+        set y [expr {[lindex $span 1] + $end_gap}]
+        incr blockages
+    }
+    odb::dbObstruction_create $block $pin_layer [expr {$column - $reach}] $y [expr {$column + $reach}] $strip_top
+    set x [expr {$column + $reach}]
+    incr blockages 2
+}
+odb::dbObstruction_create $block $pin_layer $x $strip_bottom $strip_east $strip_top
+puts [format "floorplan: %s blocked from %.3f to %.3f um by %d blockages" $top_routing_layer \
+    [expr {$strip_west / double($dbu)}] [expr {$strip_east / double($dbu)}] [incr blockages]]
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 # Broadcast, configuration, clock, reset and scan enter on the west edge above
@@ -193,27 +402,5 @@ dict for {index buffers} $fanout {
 }
 puts "floorplan: $split_nets nets split by channel with $fanout_count buffers"
 
-
-# ------------------------------------------------------------------------------
-# Power grid
-# ------------------------------------------------------------------------------
-# Rails on M1 and M2, straps on M5 over the whole core, banks joined from their
-# M4 pins. M5 straps are the pins that the top's grid lands on.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins M5
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
-    -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid banks -layers {M4 M5}
-pdngen
 
 save_stage 2_floorplan

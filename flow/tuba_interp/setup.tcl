@@ -21,7 +21,17 @@ set top_routing_layer M5
 set top_supply_layer  M5
 set macro_halo        {1.0 2.0}
 set pin_channel       6.0
-set pin_sides         {coef_* top * left}
+set pin_sides         {coef_* top ft_* inside * left}
+
+# Feedthroughs
+# The top's bus band in the partition's coordinates, with the rows at its top
+# that the top's clock trunk takes, and the space kept between a pin column
+# and the M5 straps beside it.
+set bus_band          {81.54 131.22}
+set bus_band_free     4
+set feed_repeater     BUFx12f_ASAP7_75t_L
+set feed_clearance    0.144
+set feed_pin_length   0.144
 
 # ------------------------------------------------------------------------------
 # Placement
