@@ -16,6 +16,81 @@ file mkdir $views
 # ------------------------------------------------------------------------------
 if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+    # The level's own wires are kept out of its feedthrough strip by routing
+    # blockages on its top layer. The obstruction of that layer is cut around
+    # them, or the top's router finds no access to the pins inside.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne $top_routing_layer} continue
+        lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+        lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    }
+    if {[llength $xs] > 0} {
+        set hole [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                       [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+        lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+        set handle [open $views/$design.lef]
+        set lines [split [read $handle] \n]
+        close $handle
+        set text    {}
+        set section ""
+        set layer   ""
+        set pins    {}
+        set covers  {}
+        foreach line $lines {
+            if {[regexp {^\s*(OBS|PIN \S+)\s*$} $line -> section]} {
+            } elseif {[regexp {^\s*(END\M|USE (POWER|GROUND))} $line]} {
+                set section ""
+            } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+            } elseif {$layer eq $top_routing_layer && $section ne "" &&
+                      [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+                if {$section ne "OBS"} {
+                    lappend pins [list [lindex $section 1] $x0 $y0 $x1 $y1]
+                } else {
+                    set pieces [list [list $x0 $y0 $x1 $y1]]
+                    if {$x0 < $hole_x1 && $x1 > $hole_x0 && $y0 < $hole_y1 && $y1 > $hole_y0} {
+                        set pieces [list [list $x0 $y0 $hole_x0 $y1] [list $hole_x1 $y0 $x1 $y1] \
+                            [list $hole_x0 $y0 $hole_x1 $hole_y0] [list $hole_x0 $hole_y1 $hole_x1 $y1]]
+                    }
+                    foreach piece $pieces {
+                        lassign $piece a b c d
+                        if {$c > $a && $d > $b} {
+                            lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+                            lappend covers $piece
+                        }
+                    }
+                    continue
+                }
+            }
+            lappend text $line
+        }
+
+        # Signal pins off the die's edges must be clear of the obstruction.
+        set die [$block getDieArea]
+        set inner 0
+        foreach pin $pins {
+            lassign $pin name x0 y0 x1 y1
+            if {$x0 * $dbu <= [$die xMin] || $y0 * $dbu <= [$die yMin] ||
+                $x1 * $dbu >= [$die xMax] || $y1 * $dbu >= [$die yMax]} continue
+            foreach cover $covers {
+                lassign $cover a b c d
+                if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
+                    error "abstract: the $top_routing_layer obstruction covers pin $name"
+                }
+            }
+            incr inner
+        }
+        set handle [open $views/$design.lef w]
+        puts -nonewline $handle [join $text \n]
+        close $handle
+        puts [format "abstract: %s obstruction cut from %.3f %.3f to %.3f %.3f um around %d pins" \
+            $top_routing_layer {*}$hole $inner]
+    }
     exit
 }
 
