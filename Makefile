@@ -125,6 +125,16 @@ partition-ports:
 partition-ports-bad:
 	bash tests/cases/partition_ports_bad.sh
 
+# The floorplan check must fail on a placed interpolator with one feedthrough
+# pin on another layer and one outside its column.
+.PHONY: floorplan-bad
+floorplan-bad: $(FLOW_BUILD)/tuba_interp/3_global.odb
+	@mkdir -p build/scripts
+	@if LEVEL=tuba_interp CHECK_DB=$< openroad -no_init -threads 2 -exit tests/cases/floorplan_moved_pin.tcl \
+	        > build/scripts/floorplan_bad.log 2>&1; then \
+	    echo "floorplan-bad: the check passed a broken floorplan"; exit 1; fi
+	@grep -E "^floorplan (ports|feedthroughs)|^    ft_" build/scripts/floorplan_bad.log
+
 # The ECO stage's check for nets that the router left open, on a planted case
 .PHONY: spef-opens-bad
 spef-opens-bad:
@@ -175,7 +185,7 @@ early: flow-ci synth-tuba_gen synth-tuba_sfg
 	$(SIGNOFF) run signoff/tuba_sfg.toml --early $(FLOW_BUILD)/tuba_sfg/synth.v \
 	    --out build/signoff/early_tuba_sfg
 
-ci: unit four-state function early partition-ports-bad spef-opens-bad
+ci: unit four-state function early floorplan-bad partition-ports-bad spef-opens-bad
 
 clean:
 	rm -rf build/*

@@ -37,16 +37,20 @@ if {[info exists ::env(CHECK_DB)]} {
         }
     }
 }
-if {$database eq "" || ![file readable $database]} {
-    stop "no database for $level"
-}
 set limits signoff/$level.limits.toml
 if {![file readable $limits]} {
     stop "no limits file $limits"
 }
 source flow/$level/setup.tcl
 source flow/lib/platform.tcl
-read_db $database
+
+# A session that has a design loaded already checks that design.
+if {[ord::get_db_block] eq "NULL"} {
+    if {$database eq "" || ![file readable $database]} {
+        stop "no database for $level"
+    }
+    read_db $database
+}
 set block [ord::get_db_block]
 
 # Global placement is not legal yet. Keep-outs are judged on a legalized copy,
@@ -200,6 +204,7 @@ if {$top_supply ne $top_supply_layer} {
 }
 set highest [lsearch $layer_order $top_layer]
 set highest_supply [lsearch $layer_order $top_supply]
+set inside {}
 
 foreach port [$block getBTerms] {
     set name [$port getName]
@@ -219,7 +224,13 @@ foreach port [$block getBTerms] {
             foreach {pattern side} $pin_sides {
                 if {[string match $pattern $name]} break
             }
-            if {$side ni $edges} {
+            if {$side eq "inside"} {
+                if {[llength $edges] || $layer ne $top_routing_layer} {
+                    lappend problems "$name is on $layer at [expr {[llength $edges] ? $edges : {no edge}}], planned inside on $top_routing_layer"
+                }
+                dict set inside $name [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}] $layer]
+            } elseif {$side ni $edges} {
                 lappend problems "$name is on [expr {[llength $edges] ? $edges : {no edge}}], planned $side"
             }
         }
@@ -240,6 +251,165 @@ foreach net [$block getNets] {
     }
 }
 verdict "ports and layers" $problems "(signals to $top_layer, supplies to $top_supply)"
+
+# ------------------------------------------------------------------------------
+# Feedthroughs
+# ------------------------------------------------------------------------------
+# Every lane has its two pins under one M6 track of the bus band, above the
+# bank row, in lane order. Eastbound lanes enter at the west column and
+# westbound lanes at the east one. A column is the M5 tracks that its pins
+# share, and a pin alone on its track is outside its column. Lanes closer
+# than two M6 tracks must use different M5 tracks. Each repeater stands
+# between the columns in its lane's row, fixed, and repair may not touch it
+# or its nets.
+if {[dict size $inside] > 0} {
+    set problems {}
+    set pin_layer [[ord::get_db_tech] findLayer $top_routing_layer]
+    set lanes {}
+    set columns {west {} east {}}
+    dict for {name pin} $inside {
+        if {![regexp {^ft_(east|west)_(in|out)\[(\d+)\]$} $name -> direction end index]} {
+            lappend problems "$name is inside the outline but is no feedthrough"
+            continue
+        }
+        set lane [expr {($direction eq "west") * 1000 + $index}]
+        dict set lanes $lane $end $name
+        set column [expr {($direction eq "east") == ($end eq "in") ? "west" : "east"}]
+        dict set lanes $lane column_$end $column
+        dict lappend columns $column [lindex $pin 0]
+    }
+
+    # Column tracks
+    set tracks {}
+    foreach column {west east} {
+        set counts {}
+        foreach x [dict get $columns $column] {
+            dict incr counts $x
+        }
+        set shared [lsort -integer [dict keys [dict filter $counts script {x count} {expr {$count > 1}}]]]
+        if {[llength $shared] == 0} {
+            lappend problems "the $column column has no track that two pins share"
+            set shared {0}
+        }
+        dict set tracks $column $shared
+        if {[lindex $shared end] - [lindex $shared 0] > 3 * [$pin_layer getPitch]} {
+            lappend problems [format "the %s column is %.3f um wide" $column [um [expr {[lindex $shared end] - [lindex $shared 0]}]]]
+        }
+    }
+    set west_edge [lindex [dict get $tracks west] end]
+    set east_edge [lindex [dict get $tracks east] 0]
+    if {$west_edge >= $east_edge} {
+        lappend problems "the west column is not west of the east column"
+    }
+    set centre [expr {([lindex [dict get $tracks west] 0] + [lindex [dict get $tracks east] end]) / 2.0}]
+    if {abs([um $centre] - $core_width / 2) > 0.1 * $core_width} {
+        lappend problems [format "the pin strip is centred at %.3f um, not near the middle" [um $centre]]
+    }
+
+    # Straps
+    set strip_west [expr {[lindex [dict get $tracks west] 0] - round($feed_clearance / $scale)}]
+    set strip_east [expr {[lindex [dict get $tracks east] end] + round($feed_clearance / $scale)}]
+    set ys [lmap pin [dict values $inside] {lindex $pin 1}]
+    set strip_bottom [tcl::mathfunc::min {*}$ys]
+    set strip_top    [tcl::mathfunc::max {*}$ys]
+    foreach net [$block getNets] {
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $pin_layer} continue
+                if {[$box xMax] > $strip_west && [$box xMin] < $strip_east &&
+                    [$box yMax] > $strip_bottom && [$box yMin] < $strip_top} {
+                    lappend problems [format "a %s strap of %s at %.3f um crosses the pin strip" \
+                        $top_routing_layer [$net getName] [um [$box xMin]]]
+                }
+            }
+        }
+    }
+
+    # Routing blockage over the strip
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $pin_layer} continue
+        if {[$box xMax] <= $west_edge || [$box xMin] >= $east_edge} continue
+        lappend blocked [list [$box yMin] [$box yMax]]
+    }
+    if {[llength $blocked] == 0 || [tcl::mathfunc::min {*}[lmap span $blocked {lindex $span 0}]] > $strip_bottom ||
+        [tcl::mathfunc::max {*}[lmap span $blocked {lindex $span 1}]] < $strip_top} {
+        lappend problems "no $top_routing_layer routing blockage spans the pin strip"
+    }
+
+    # Lanes
+    lassign [lmap value $bus_band {expr {round($value / $scale)}}] band_bottom band_top
+    set lane_top [expr {$band_top - round($bus_band_free * $row_height / $scale)}]
+    set bank_top 0
+    foreach macro $macros {
+        set bank_top [expr {max($bank_top, [[$macro getBBox] yMax] + round($halo_y / $scale))}]
+    }
+    set m6 [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+    set m6_origin [lindex [$m6 getGridPatternY 0] 0]
+    set m6_pitch  [lindex [$m6 getGridPatternY 0] 2]
+    set previous {}
+    foreach lane [lsort -integer [dict keys $lanes]] {
+        set entry [dict get $lanes $lane]
+        if {![dict exists $entry in] || ![dict exists $entry out]} {
+            lappend problems "lane $lane has only one pin inside the outline"
+            continue
+        }
+        set input  [dict get $entry in]
+        set output [dict get $entry out]
+        foreach end {in out} {
+            set name [dict get $entry $end]
+            set x [lindex [dict get $inside $name] 0]
+            if {$x ni [dict get $tracks [dict get $entry column_$end]]} {
+                lappend problems [format "%s at x %.3f um is outside the %s column" $name [um $x] [dict get $entry column_$end]]
+            }
+        }
+        set y [lindex [dict get $inside $input] 1]
+        if {$y != [lindex [dict get $inside $output] 1]} {
+            lappend problems "$input and $output are not on one track"
+        }
+        if {($y - $m6_origin) % $m6_pitch} {
+            lappend problems [format "%s at y %.3f um is off the M6 tracks" $input [um $y]]
+        }
+        if {$y < max($bank_top, $band_bottom) || $y > $lane_top} {
+            lappend problems [format "%s at y %.3f um is outside the band above the bank row" $input [um $y]]
+        }
+        if {$previous ne ""} {
+            lassign $previous previous_y previous_x previous_name
+            if {$y <= $previous_y} {
+                lappend problems "$input is not above $previous_name"
+            } elseif {$y - $previous_y < 2 * $m6_pitch && [lindex [dict get $inside $input] 0] == $previous_x} {
+                lappend problems "$input and $previous_name share an M5 track less than two M6 tracks apart"
+            }
+        }
+        set previous [list $y [lindex [dict get $inside $input] 0] $input]
+
+        # Repeater
+        set port  [$block findBTerm $input]
+        set loads [[$port getNet] getITerms]
+        if {[llength $loads] != 1} {
+            lappend problems "$input has [llength $loads] loads, not one repeater"
+            continue
+        }
+        set repeater [[lindex $loads 0] getInst]
+        set box [$repeater getBBox]
+        if {[$box xMin] < $west_edge || [$box xMax] > $east_edge || $y < [$box yMin] || $y >= [$box yMax]} {
+            lappend problems "[$repeater getName] is not between the pins of $input"
+        }
+        if {[$repeater getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend problems "[$repeater getName] is [$repeater getPlacementStatus], not fixed"
+        }
+        set output_net [[$block findBTerm $output] getNet]
+        if {![$repeater isDoNotTouch] || ![[$port getNet] isDoNotTouch] || ![$output_net isDoNotTouch]} {
+            lappend problems "[$repeater getName] or its nets may be touched by repair"
+        }
+        if {[[$repeater findITerm Y] getNet] ne $output_net} {
+            lappend problems "[$repeater getName] does not drive $output"
+        }
+    }
+    verdict feedthroughs $problems [format "(%d lanes, columns at %.3f and %.3f um)" [dict size $lanes] \
+        [um $west_edge] [um $east_edge]]
+}
 
 # ------------------------------------------------------------------------------
 # Scan
