@@ -96,6 +96,16 @@ abc {*}$liberty_args {*}$dont_use -constr $constraints -D [expr {$clock_period -
 setattr -mod -unset keep_hierarchy *
 flatten
 splitnets
+
+# A wrapper's output wire that drives one bit of a bus port keeps the net's
+# name, because a cell drives it directly, and insbuf would then put a buffer
+# in front of the port. Wires that the level names in hidden_wires lose their
+# names, so that the port names the net.
+if {[info exists hidden_wires]} {
+    foreach pattern $hidden_wires {
+        yosys rename -hide w:$pattern
+    }
+}
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $buffer_cell A Y

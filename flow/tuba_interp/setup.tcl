@@ -10,6 +10,8 @@ set rtl_files    [lsort [glob rtl/common/*.sv rtl/interp/*.sv]]
 set blackboxes   {}
 set keep_modules {}
 set clock_period 889
+# The feedthrough repeaters drive the ft_*_out ports without a buffer between.
+set hidden_wires {*.u_feedthrough.out}
 
 # ------------------------------------------------------------------------------
 # Floorplan
