@@ -44,10 +44,12 @@ foreach port [all_outputs] {
 
 # The timing model is written without drivers, because write_timing_model adds
 # the clock driver's delay to every arc. The clock pin is driven by a leaf of
-# the top's clock trunk, and each feedthrough input by a channel repeater.
+# the top's clock trunk, and each feedthrough input by a channel repeater. The
+# repeater is a BUFx12f, but sign-off takes no driver above drive 8, so the
+# inputs get a BUFx8, whose edge is the slower of the two.
 if {![info exists ::timing_model] || !$::timing_model} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-    set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y $feed_inputs
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y $feed_inputs
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 3 $outputs

@@ -38,7 +38,7 @@ name      = "ft_*"                       # unregistered feedthrough: 89 ps insid
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.386]
 output_ns = [0.0, 0.387]
-driver    = "BUFx12f_ASAP7_75t_L"
+driver    = "BUFx8_ASAP7_75t_L"            # for the BUFx12f channel repeater: no driver above drive 8
 load_ff   = 25
 
 [[timing.port]]
