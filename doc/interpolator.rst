@@ -263,6 +263,51 @@ and output registers sit in the north band under the coefficient pins. The
 broadcast inputs (tw, dr, icfg, inst_id) and ist_underrun are on the west
 edge, and the coefficient outputs on the north edge.
 
+8.1 Feedthrough strip
+---------------------
+
+Every lane of the top's buses, status bits and scan links that crosses the
+partition enters at an M5 pin inside the outline, passes one BUFx12f
+repeater and leaves at a second M5 pin on the same M6 track of the top's bus
+band, so that the top drops onto each pin with one V5. The pins and
+repeaters stand in a strip between the two M5 strap pairs nearest the middle
+of the width, clear of the banks' pin channels. The partition's own M5 is
+blocked in the strip except around each pin, and the abstract's M5
+obstruction is cut around the strip. The repeaters are fixed and kept from
+repair, so the through path holds no other cell.
+
+The floorplan places the pins by the rule below, in partition coordinates
+(the strip adds 8.64 um in y), and scripts/check_floorplan.tcl holds the
+placed design to it. The bank row and its halo reach 86.29 um, inside the
+band's lower part, so the lanes start in the first row above them, and the
+band's top four rows are left to the top's clock trunk.
+
+.. table:: Feedthrough pin rule
+
+   ==============  ============================================================
+   Item            Rule
+   ==============  ============================================================
+   Lane order      n = 0 to 217 for ft_east bit n, n = 218 to 226 for ft_west
+                   bit n - 218
+   Track           every third M6 track from 86.416 um, centred in the 683
+                   tracks up to 130.14 um: y(n) = 86.544 + 0.192 n um
+   West column     M5 at x = 119.532 um (even n) and 119.628 um (odd n):
+                   ft_east inputs and ft_west outputs
+   East column     M5 at x = 124.284 um (even n) and 124.188 um (odd n):
+                   ft_east outputs and ft_west inputs
+   Pin             24 x 144 nm on M5, centred on (column, y(n))
+   Repeater        in the row that holds y(n), at x = 120.852 um (even n) or
+                   121.932 um (odd n)
+   M5 blockage     x = 119.352 to 124.440 um (strap edge to strap edge), one
+                   row beyond the first and last pin, open 36 nm beside and
+                   48 nm beyond each pin
+   ==============  ============================================================
+
+A row of 0.27 um holds one or two lanes. Two lanes that share a row are
+neighbours in lane order, so they are 192 nm apart and use different M5
+tracks and repeater sites. Westbound lanes enter at the east column, so that
+no lane's incoming and outgoing hops share a track.
+
 9 Size and verification
 =======================
 
