@@ -228,6 +228,12 @@ if {$::env(ECO_STEP) eq "apply"} {
         if {$line eq ""} continue
         lassign $line name master
         set instance [$block findInst $name]
+        # The database keeps a netlist name's bus brackets escaped, and the
+        # timer's names drop the escapes (a tree buffer named after
+        # u_element_table.entry[16].entry_clk).
+        if {$instance eq "NULL"} {
+            set instance [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
         if {$instance eq "NULL"} {
             error "eco: no instance $name in the routed database"
         }
