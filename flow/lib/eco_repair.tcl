@@ -309,14 +309,27 @@ foreach instance [$block getInsts] {
 foreach name $balance_nets {
     dict set touched $name 1
 }
+# The router's report writes a net's name as the database keeps it, with the
+# bus brackets of a netlist name escaped (bank_macro\[10\].u_sram.address\[1\])
+# and without escapes elsewhere, so both forms are looked up.
+proc marked_net {written} {
+    set block [ord::get_db_block]
+    set net [$block findNet $written]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $written]]
+    }
+    return $net
+}
+
 set marked 0
 set marked_nets {}
 if {[file exists $eco_markers]} {
     set handle [open $eco_markers]
     foreach name [regexp -all -inline {net:\S+} [read $handle]] {
-        set name [string map {\\ {}} [string range $name 4 end]]
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked_nets} {
+        set net [marked_net [string range $name 4 end]]
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![$net isSpecial] && $name ni $marked_nets} {
             lappend marked_nets $name
             if {![dict exists $touched $name]} {
                 dict set touched $name 1
@@ -446,7 +459,10 @@ proc marker_neighbourhood {report} {
     set boxes {}
     foreach entry [lrange [split $text \n] 0 end] {
         foreach name [regexp -all -inline {net:\S+} $entry] {
-            dict set names [string map {\\ {}} [string range $name 4 end]] 1
+            set net [marked_net [string range $name 4 end]]
+            if {$net ne "NULL"} {
+                dict set names [$net getName] 1
+            }
         }
         if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
                 $entry -> x0 y0 x1 y1]} {
