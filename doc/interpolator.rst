@@ -336,10 +336,7 @@ keep-out and the cut in the abstract are given in the specification,
 section 5.2.
 
 10 Size and verification
-========================
-
-The figures in this section were taken before the feedthrough was added.
-
+=================
 A quick synthesis with Yosys to the ASAP7 RVT cells at SS (before buffering)
 gives 16,448 cells and 12 macros, of which 2,140 are flip-flops and 16 are
 clock gates. The plan's figure is 18,000.
