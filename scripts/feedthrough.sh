@@ -1,0 +1,153 @@
+#!/usr/bin/env bash
+# ============================================================================
+# feedthrough.sh : strip bench with the feedthrough monitors
+# ============================================================================
+# Usage: scripts/feedthrough.sh [FILE.sv...] [LEVEL=NETLIST...]
+# A FILE stands in for the RTL file of the same name, and a LEVEL=NETLIST
+# pair for the RTL of that level. FEEDTHROUGH_RUNS lists the runs to make by
+# number (1 to 12, as designs/tuba_sfg.json orders them), FEEDTHROUGH_WORK
+# names the work folder, and FEEDTHROUGH_MODELS the kit cell models.
+set -uo pipefail
+root="$(cd "$(dirname "$0")/.." && pwd)"
+work="${FEEDTHROUGH_WORK:-$root/build/sim/feedthrough}"
+mkdir -p "$work"
+work="$(cd "$work" && pwd)"
+
+fail() {
+    echo "FEEDTHROUGH FAIL: $*"
+    exit 1
+}
+
+for tool in verilator make python3 timeout; do
+    command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+declare -A netlist
+netlists=0
+replacements=()
+for argument in "$@"; do
+    case "$argument" in
+        *=*)
+            level="${argument%%=*}"
+            file="${argument#*=}"
+            case "$level" in
+                tuba_interp|tuba_gen|tuba_sfg) ;;
+                *) fail "unknown level $level" ;;
+            esac
+            [ -f "$file" ] || fail "missing $file"
+            netlist[$level]="$(cd "$(dirname "$file")" && pwd)/$(basename "$file")"
+            netlists=$((netlists + 1))
+            echo "feedthrough: $level taken from $file"
+            ;;
+        *)
+            [ -f "$argument" ] || fail "missing $argument"
+            replacements+=("$(cd "$(dirname "$argument")" && pwd)/$(basename "$argument")")
+            ;;
+    esac
+done
+
+declare -A level_dir=([tuba_interp]=interp [tuba_gen]=gen [tuba_sfg]=top)
+rtl_files=("$root"/rtl/common/tuba_pkg.sv "$root"/rtl/common/clock_gate.sv "$root"/rtl/common/sram_*.sv)
+for level in tuba_gen tuba_interp tuba_sfg; do
+    if [ -n "${netlist[$level]:-}" ]; then
+        rtl_files+=("${netlist[$level]}")
+    else
+        rtl_files+=("$root"/rtl/"${level_dir[$level]}"/*.sv)
+    fi
+done
+
+sources=()
+for file in "${rtl_files[@]}"; do
+    for replacement in "${replacements[@]}"; do
+        if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
+            echo "feedthrough: $(basename "$file") taken from $replacement"
+            file="$replacement"
+        fi
+    done
+    sources+=("$file")
+done
+
+# A netlist needs every cell function, RTL only the flops and clock gates.
+# FEEDTHROUGH_BUFFER_DELAY_PS gives every buffer cell that delay, to show
+# that the monitors judge a through lane correctly with cell delays.
+buffer_models="$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+if [ -n "${FEEDTHROUGH_BUFFER_DELAY_PS:-}" ]; then
+    delay_ns="$(awk -v ps="$FEEDTHROUGH_BUFFER_DELAY_PS" 'BEGIN { printf "%.3f", ps / 1000 }')"
+    sed "s/^\([[:space:]]*\)buf (/\1buf #($delay_ns) (/" "$buffer_models" > "$work/invbuf_delayed.v" \
+        || fail "buffer models not written"
+    grep -q "buf #($delay_ns)" "$work/invbuf_delayed.v" || fail "no buffer delay written"
+    buffer_models="$work/invbuf_delayed.v"
+    echo "feedthrough: buffer cells delayed by $delay_ns ns"
+fi
+if [ $netlists -gt 0 ]; then
+    read -r -a cell_models <<< "${FEEDTHROUGH_MODELS:-$(echo "$cell_dir"/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_TT_201020.v \
+        "$buffer_models" "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_220101.v)}"
+else
+    cell_models=("$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+fi
+sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram7_256x32.v" "${cell_models[@]}"
+          "$root/tb/tuba_sfg_tb.sv" "$root/tests/sim/feedthrough_monitor.sv" "$root/tests/sim/feedthrough_tb.sv")
+for file in "${sources[@]}"; do
+    [ -f "$file" ] || fail "missing $file"
+done
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+# The bench's main process is one coroutine of about 45 MB of C++, which GCC
+# did not finish optimising in 40 minutes, so the bench is compiled at -O0.
+rm -rf "$work/obj"
+timeout 1200 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module feedthrough_tb --prefix Vfeedthrough -o feedthrough --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
+    -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
+    || { grep -E "%Error" "$work/build.log" | head -20; fail "verilator did not build the bench, see $work/build.log"; }
+timeout 1800 make -s -C "$work/obj" -f Vfeedthrough.mk -j 2 OPT_FAST=-O0 OPT_GLOBAL=-O1 >> "$work/build.log" 2>&1 \
+    || { tail -20 "$work/build.log"; fail "the bench did not compile, see $work/build.log"; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+mapfile -t runs < <(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+print(design["clocks"][0]["period_ns"])
+for plusargs in design["bench"]["plusargs"]:
+    print(plusargs)
+' "$root/designs/tuba_sfg.json") || fail "designs/tuba_sfg.json not read"
+period="${runs[0]}"
+runs=("${runs[@]:1}")
+[ ${#runs[@]} -gt 0 ] || fail "no runs in designs/tuba_sfg.json"
+selected="${FEEDTHROUGH_RUNS:-$(seq -s ' ' 1 ${#runs[@]})}"
+
+cd "$root"
+failed=0
+made=0
+for number in $selected; do
+    plusargs="${runs[$((number - 1))]:-}"
+    [ -n "$plusargs" ] || fail "no run $number"
+    name="$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/ /,/g')"
+    log="$work/run_$number.log"
+    # shellcheck disable=SC2086
+    timeout 600 "$work/obj/feedthrough" +verilator+seed+1 $plusargs "+period_ns=$period" > "$log" 2>&1
+    status=$?
+    summary="$(grep "^feedthrough: cycles judged" "$log" | tail -1)"
+    verdict="$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)"
+    grep "^ERROR edge .*feedthrough:" "$log" | head -8
+    made=$((made + 1))
+    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$summary" ] || ! [[ "$summary" == *"faulty samples 0" ]]; then
+        echo "feedthrough: $name FAIL (${verdict:-no verdict}, status $status), see $log"
+        failed=$((failed + 1))
+    else
+        echo "feedthrough: $name PASS"
+    fi
+    [ -n "$summary" ] && echo "    ${summary#feedthrough: }"
+    grep -E "^FIGURE broadcast_(latency|skew)_cycles" "$log" | sed 's/^/    /'
+done
+
+[ $failed -eq 0 ] || fail "$failed of $made runs"
+echo "FEEDTHROUGH PASS: $made runs"
