@@ -53,6 +53,15 @@ four-state:
 scan-shift:
 	bash scripts/scan_shift.sh
 
+# The strip bench's runs with a monitor on every copy's feedthrough ports,
+# and on a copy with two lanes swapped and one tied, which must fail.
+.PHONY: feedthrough feedthrough-bad
+feedthrough:
+	bash scripts/feedthrough.sh
+
+feedthrough-bad:
+	bash tests/cases/feedthrough_bad.sh
+
 # These need the final databases, netlists and parasitics of every level. Each
 # log goes to build/scripts, and its verdict and table are printed.
 .PHONY: vt-share flat-timing bus-plan bus-plan-bad
@@ -154,6 +163,7 @@ signoff: handoff
 	done; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) feedthrough || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) bus-plan || status=1; \
