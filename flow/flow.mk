@@ -22,14 +22,16 @@ RTL_tuba_sfg    := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/interp/*.sv rtl/gen
 VIEWS_tuba_sfg  := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
 GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
 # The strip's ECO stage reads the partitions' routed netlists and parasitics
-# for their clock insertion.
+# for their clock insertion, in flat timing with its own.
 ECO_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
 
 FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl
 flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$*)) TMPDIR=/tmp
 view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$(1))) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 openroad  := openroad -no_init -exit
-run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+# Each session's log ends with its wall time, which bash counts from the start
+# of the recipe line; a loop sets it back to 0 for each session.
+run_log    = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; echo "session wall time $$SECONDS s" >> $(1)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -123,8 +125,8 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/route.inputs
 	@grep -E "^route" $(@D)/route.log
 
 $(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
-	$(flow_env) ECO_STEP=insertion $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_insertion.log)
 	$(flow_env) ECO_STEP=plan $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco.log)
+	$(flow_env) ECO_STEP=insertion $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_insertion.log)
 	$(flow_env) ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_apply.log)
 	$(flow_env) ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_opens.log)
 	$(flow_env) ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco_reopen.log)
@@ -132,7 +134,7 @@ $(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/eco.inputs
 	$(flow_env) ECO_ROUND=2 ECO_STEP=apply $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_apply.log)
 	$(flow_env) ECO_ROUND=2 ECO_STEP=opens $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_opens.log)
 	$(flow_env) ECO_ROUND=2 ECO_STEP=reopen $(openroad) flow/lib/eco.tcl $(call run_log,$(@D)/eco2_reopen.log)
-	@grep -hE "^(eco|5_eco)" $(@D)/eco_insertion.log $(@D)/eco.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log \
+	@grep -hE "^(eco|5_eco)" $(@D)/eco.log $(@D)/eco_insertion.log $(@D)/eco_apply.log $(@D)/eco_opens.log $(@D)/eco_reopen.log \
 	    $(@D)/eco2.log $(@D)/eco2_apply.log $(@D)/eco2_opens.log $(@D)/eco2_reopen.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
@@ -162,11 +164,11 @@ $(FLOW_BUILD)/$(1)/views.inputs: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.inputs
 	@mkdir -p $$(@D)
 	for corner in $(VIEW_CORNERS); do \
-	    $(call view_env,$(1)) VIEW_CORNER=$$$$corner $(openroad) flow/lib/abstract.tcl \
+	    SECONDS=0; $(call view_env,$(1)) VIEW_CORNER=$$$$corner $(openroad) flow/lib/abstract.tcl \
 	        $$(call run_log,$$(@D)/$$$$corner.log); \
 	done
 	for mode in $(VIEW_MODES); do \
-	    $(call view_env,$(1)) VIEW_MODE=$$$$mode $(openroad) flow/lib/abstract.tcl \
+	    SECONDS=0; $(call view_env,$(1)) VIEW_MODE=$$$$mode $(openroad) flow/lib/abstract.tcl \
 	        $$(call run_log,$$(@D)/$$$$mode.log); \
 	done
 	$(call view_env,$(1)) $(openroad) flow/lib/abstract.tcl $$(call run_log,$$(@D)/lef.log)
@@ -181,7 +183,7 @@ check-%: $(FLOW_BUILD)/%/3_global.odb
 	    $(call run_log,$(FLOW_BUILD)/$*/utilization.log)
 	@grep -E "^utilization" $(FLOW_BUILD)/$*/utilization.log
 	for mode in func shift; do \
-	    $(flow_env) MODE=$$mode $(openroad) flow/lib/check.tcl $(call run_log,$(FLOW_BUILD)/$*/check_$$mode.log); \
+	    SECONDS=0; $(flow_env) MODE=$$mode $(openroad) flow/lib/check.tcl $(call run_log,$(FLOW_BUILD)/$*/check_$$mode.log); \
 	    grep -E "^check" $(FLOW_BUILD)/$*/check_$$mode.log; \
 	done
 	$(flow_env) CHECK_DB=$(FLOW_BUILD)/$*/3_global.odb $(openroad) scripts/check_floorplan.tcl \
