@@ -6,7 +6,7 @@
 # A FILE stands in for the RTL file of the same name, and a LEVEL=NETLIST
 # pair for the RTL of that level. FEEDTHROUGH_RUNS lists the runs to make by
 # number (1 to 12, as designs/tuba_sfg.json orders them), FEEDTHROUGH_WORK
-# names the work folder, and FEEDTHROUGH_MODELS the kit cell models.
+# names the work folder.
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="${FEEDTHROUGH_WORK:-$root/build/sim/feedthrough}"
@@ -28,7 +28,6 @@ cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 # Sources
 # ----------------------------------------------------------------------------
 declare -A netlist
-netlists=0
 replacements=()
 for argument in "$@"; do
     case "$argument" in
@@ -41,7 +40,6 @@ for argument in "$@"; do
             esac
             [ -f "$file" ] || fail "missing $file"
             netlist[$level]="$(cd "$(dirname "$file")" && pwd)/$(basename "$file")"
-            netlists=$((netlists + 1))
             echo "feedthrough: $level taken from $file"
             ;;
         *)
@@ -52,7 +50,8 @@ for argument in "$@"; do
 done
 
 declare -A level_dir=([tuba_interp]=interp [tuba_gen]=gen [tuba_sfg]=top)
-rtl_files=("$root"/rtl/common/tuba_pkg.sv "$root"/rtl/common/clock_gate.sv "$root"/rtl/common/sram_*.sv)
+rtl_files=("$root"/rtl/common/tuba_pkg.sv "$root"/rtl/common/clock_gate.sv "$root"/rtl/common/repeater.sv
+           "$root"/rtl/common/sram_*.sv)
 for level in tuba_gen tuba_interp tuba_sfg; do
     if [ -n "${netlist[$level]:-}" ]; then
         rtl_files+=("${netlist[$level]}")
@@ -72,24 +71,33 @@ for file in "${rtl_files[@]}"; do
     sources+=("$file")
 done
 
-# A netlist needs every cell function, RTL only the flops and clock gates.
-# FEEDTHROUGH_BUFFER_DELAY_PS gives every buffer cell that delay, to show
-# that the monitors judge a through lane correctly with cell delays.
-buffer_models="$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit ships Verilog for its RVT cells only, so the LVT and SLVT models are
+# renamed copies. FEEDTHROUGH_BUFFER_DELAY_PS gives every buffer cell that
+# delay, to show that the monitors judge a through lane correctly with cell
+# delays.
+delay=""
 if [ -n "${FEEDTHROUGH_BUFFER_DELAY_PS:-}" ]; then
-    delay_ns="$(awk -v ps="$FEEDTHROUGH_BUFFER_DELAY_PS" 'BEGIN { printf "%.3f", ps / 1000 }')"
-    sed "s/^\([[:space:]]*\)buf (/\1buf #($delay_ns) (/" "$buffer_models" > "$work/invbuf_delayed.v" \
-        || fail "buffer models not written"
-    grep -q "buf #($delay_ns)" "$work/invbuf_delayed.v" || fail "no buffer delay written"
-    buffer_models="$work/invbuf_delayed.v"
-    echo "feedthrough: buffer cells delayed by $delay_ns ns"
+    delay="#($(awk -v ps="$FEEDTHROUGH_BUFFER_DELAY_PS" 'BEGIN { printf "%.3f", ps / 1000 }')) "
+    echo "feedthrough: buffer cells delayed by ${delay% }"
 fi
-if [ $netlists -gt 0 ]; then
-    read -r -a cell_models <<< "${FEEDTHROUGH_MODELS:-$(echo "$cell_dir"/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_TT_201020.v \
-        "$buffer_models" "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_220101.v)}"
-else
-    cell_models=("$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+cell_models=()
+for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
+    kit_file="$cell_dir/asap7sc7p5t_$group.v"
+    [ -f "$kit_file" ] || fail "missing $kit_file"
+    for flavour in R L SL; do
+        model="$work/cells_${group}_$flavour.v"
+        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e "s/^\([[:space:]]*\)buf (/\1buf $delay(/" \
+            "$kit_file" > "$model" || fail "cell models not written"
+        cell_models+=("$model")
+    done
+done
+if [ -n "$delay" ]; then
+    grep -q "buf $delay(" "$work"/cells_INVBUF_*_L.v || fail "no buffer delay written"
 fi
+
 sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram7_256x32.v" "${cell_models[@]}"
           "$root/tb/tuba_sfg_tb.sv" "$root/tests/sim/feedthrough_monitor.sv" "$root/tests/sim/feedthrough_tb.sv")
 for file in "${sources[@]}"; do
