@@ -67,7 +67,7 @@ module feedthrough_monitor #(
         if (edges - judged > 2 && !late_reported) begin
             late_reported = 1;
             feedthrough_tb.bench.fail($sformatf("feedthrough: u_interp%0d lanes did not hold still for %0.1f ns in a cycle",
-                                                COPY, SETTLE_NS));
+                                                COPY, SETTLE_NS), 1);
         end
     end
 
@@ -75,7 +75,9 @@ module feedthrough_monitor #(
     // Judgement
     // ------------------------------------------------------------------------
     // Each lane is reported once, at the first cycle that shows its fault,
-    // and every later faulty sample is counted.
+    // and every later faulty sample is counted. The reports are printed past
+    // the bench's error limit, because a faulty bus lane also fails many of
+    // the bench's own checks.
     function automatic void judge();
         logic [EAST_LANES-1:0] east_bad;
         logic [WEST_LANES-1:0] west_bad;
@@ -108,24 +110,24 @@ module feedthrough_monitor #(
             if (east_bad[lane] && !east_failed[lane]) begin
                 east_failed[lane] = 1;
                 feedthrough_tb.bench.fail($sformatf("feedthrough: u_interp%0d ft_east_out[%0d] is %b, ft_east_in[%0d] is %b",
-                                                    COPY, lane, east_out[lane], lane, east_in[lane]));
+                                                    COPY, lane, east_out[lane], lane, east_in[lane]), 1);
             end
             if (east_tie_bad[lane] && !east_tie_failed[lane]) begin
                 east_tie_failed[lane] = 1;
                 feedthrough_tb.bench.fail($sformatf("feedthrough: u_interp%0d tied ft_east_in[%0d] is %b",
-                                                    COPY, lane, east_in[lane]));
+                                                    COPY, lane, east_in[lane]), 1);
             end
         end
         for (int lane = 0; lane < WEST_LANES; lane++) begin
             if (west_bad[lane] && !west_failed[lane]) begin
                 west_failed[lane] = 1;
                 feedthrough_tb.bench.fail($sformatf("feedthrough: u_interp%0d ft_west_out[%0d] is %b, ft_west_in[%0d] is %b",
-                                                    COPY, lane, west_out[lane], lane, west_in[lane]));
+                                                    COPY, lane, west_out[lane], lane, west_in[lane]), 1);
             end
             if (west_tie_bad[lane] && !west_tie_failed[lane]) begin
                 west_tie_failed[lane] = 1;
                 feedthrough_tb.bench.fail($sformatf("feedthrough: u_interp%0d tied ft_west_in[%0d] is %b",
-                                                    COPY, lane, west_in[lane]));
+                                                    COPY, lane, west_in[lane]), 1);
             end
         end
     endfunction
