@@ -53,6 +53,15 @@ four-state:
 scan-shift:
 	bash scripts/scan_shift.sh
 
+# The strip bench's runs with a monitor on every copy's feedthrough ports,
+# and on a copy with two lanes swapped and one tied, which must fail.
+.PHONY: feedthrough feedthrough-bad
+feedthrough:
+	bash scripts/feedthrough.sh
+
+feedthrough-bad:
+	bash tests/cases/feedthrough_bad.sh
+
 # These need the final databases, netlists and parasitics of every level. Each
 # log goes to build/scripts, and its verdict and table are printed.
 .PHONY: vt-share flat-timing bus-plan bus-plan-bad
@@ -202,6 +211,7 @@ signoff-scripts: handoff
 	@mkdir -p $(SIGNOFF_FAILED)
 	$(MAKE) four-state || touch $(SIGNOFF_FAILED)/four-state
 	$(MAKE) scan-shift || touch $(SIGNOFF_FAILED)/scan-shift
+	$(MAKE) feedthrough || touch $(SIGNOFF_FAILED)/feedthrough
 	$(MAKE) vt-share || touch $(SIGNOFF_FAILED)/vt-share
 	$(MAKE) flat-timing || touch $(SIGNOFF_FAILED)/flat-timing
 	$(MAKE) bus-plan || touch $(SIGNOFF_FAILED)/bus-plan
