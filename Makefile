@@ -69,7 +69,7 @@ vt-share:
 # which they must catch.
 flat-timing:
 	@mkdir -p build/scripts
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typical fast; do \
 	    CORNER=$$corner sta -no_init -threads 2 -exit scripts/flat_timing.tcl \
 	        > build/scripts/flat_timing_$$corner.log 2>&1 || status=1; \
 	    sed -n '/^flat_timing /,$$p' build/scripts/flat_timing_$$corner.log; \

@@ -20,14 +20,14 @@ proc need {file} {
     return $file
 }
 
-if {$corner ni {slow fast}} {
-    fail "CORNER must be slow or fast"
+if {$corner ni {slow typical fast}} {
+    fail "CORNER must be slow, typical or fast"
 }
 source flow/lib/platform.tcl
 
 # Kit libraries, one corner
 proc read_kit {} {
-    foreach lib [corner_libs [dict get {slow SS fast FF} $::corner]] {
+    foreach lib [corner_libs [dict get {slow SS typical TT fast FF} $::corner]] {
         read_liberty $lib
     }
     foreach lib $::macro_libs {
