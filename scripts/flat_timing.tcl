@@ -193,10 +193,23 @@ foreach {inst level} $partitions {
     dict set pin_latency $inst [tcl::mathfunc::max {*}$loads]
 }
 
+# Pins of a partition but its clock and its feedthroughs, which hold no
+# register in the partition and are judged as lanes below
+proc port_pins {inst} {
+    set pins {}
+    foreach pin [get_pins $inst/*] {
+        set port [string range [get_full_name $pin] [string length $inst/] end]
+        if {$port ne "core_clk" && ![string match ft_* $port]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Registers on partition pin paths
 set port_registers {}
 foreach {inst level} $partitions {
-    set boundary [lsearch -all -inline -not -exact [get_pins $inst/*] [get_pins $inst/core_clk]]
+    set boundary [port_pins $inst]
     foreach pin [concat [get_fanin -to $boundary -startpoints_only -flat] [get_fanout -from $boundary -endpoints_only -flat]] {
         set name [get_full_name [$pin instance]]
         if {[dict exists $arrivals $name]} {
@@ -277,9 +290,8 @@ set untimed     {}
 foreach {inst level} $partitions {
     set mean_inside [lindex [dict get $levels $inst] 2]
     set groups {}
-    foreach pin [get_pins $inst/*] {
+    foreach pin [port_pins $inst] {
         set port [string range [get_full_name $pin] [string length $inst/] end]
-        if {$port eq "core_clk"} continue
         set group [regsub {\[\d+\]$} $port ""]
         set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1] 0]
         if {$path eq "" || [$path is_unconstrained]} {
@@ -338,6 +350,207 @@ foreach {inst level} $partitions {
 }
 
 # ------------------------------------------------------------------------------
+# Feedthroughs
+# ------------------------------------------------------------------------------
+# A lane enters a copy of tuba_interp on ft_east_in or ft_west_in, passes one
+# buffer and leaves on the same index of ft_east_out or ft_west_out. The lanes
+# hold no register in the copy, so they are held to the broadcast path's
+# budgets and not to the split above. The timer gives a hierarchical pin no
+# arrival, so a through path is taken from the buffer's input to its output,
+# and the few um of wire between each pin and the buffer fall in the half
+# hops. Delays are the library's, late and without derates, as the budgets
+# are, so a lane held constant in this mode (scan_en, scan_in) is measured
+# too.
+set through_budget  89.0
+set half_hop_budget 94.0
+
+# Lanes that cross each copy, by the lane map
+set crossing_lanes {u_interp0 227 u_interp1 222 u_interp2 217 u_interp3 0}
+
+proc worst_delay {edges} {
+    set worst ""
+    foreach edge $edges {
+        foreach property {delay_max_rise delay_max_fall} {
+            set value [get_property $edge $property]
+            if {[string is double -strict $value] && ($worst eq "" || $value > $worst)} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+# Leaf pins on the net outside a partition pin
+proc outside_pins {pin direction} {
+    set found {}
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {![get_property $other is_hierarchical] && [get_property $other direction] eq $direction} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+
+# Each lane's driver outside, buffer inside and loads beyond
+set feed_rows   {}
+set feed_over   {}
+set hop_inputs  {}
+foreach {inst level} $partitions {
+    if {$level ne "tuba_interp"} continue
+    lassign {0 0 0 0} used tied through_over hop_over
+    lassign {{0.0 -} {0.0 -}} worst_through worst_hop
+    foreach input [get_pins -quiet $inst/ft_*] {
+        if {![regexp {ft_(east|west)_in\[(\d+)\]$} [get_full_name $input] -> way index]} continue
+        set lane "$way $index"
+        set drivers [outside_pins $input output]
+        if {[llength $drivers] != 1} {
+            lappend problems "$inst $lane: [llength $drivers] drivers at the top"
+            continue
+        }
+        set driver [lindex $drivers 0]
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            incr tied
+            continue
+        }
+        incr used
+
+        set buffer_in {}
+        foreach edge [get_timing_edges -from $driver] {
+            set load [get_property $edge to_pin]
+            if {[string match $inst/* [get_full_name $load]]} {
+                lappend buffer_in $load
+            }
+        }
+        if {[llength $buffer_in] != 1} {
+            lappend problems "$inst $lane: [llength $buffer_in] cell inputs inside the copy on the lane"
+            continue
+        }
+        set buffer_out [lsort -unique [lmap edge [get_timing_edges -from $buffer_in] {get_property $edge to_pin}]]
+        if {[llength $buffer_out] != 1} {
+            lappend problems "$inst $lane: [llength $buffer_out] outputs behind the lane's cell in the copy"
+            continue
+        }
+
+        # The buffer must drive the leaf pins outside the output of the same
+        # index, and nothing else.
+        set loads {}
+        foreach edge [get_timing_edges -from $buffer_out] {
+            lappend loads [get_full_name [get_property $edge to_pin]]
+        }
+        set output [get_pins -quiet "$inst/ft_${way}_out\[$index\]"]
+        set beyond [lsort [lmap pin [outside_pins $output input] {get_full_name $pin}]]
+        if {[llength $beyond] == 0 || [lsort $loads] ne $beyond} {
+            lappend problems "$inst $lane: the buffer drives [llength $loads] pins, the output [llength $beyond] beyond the copy"
+            continue
+        }
+
+        set delays [list [worst_delay [get_timing_edges -from $buffer_in -to $buffer_out]] \
+            [worst_delay [get_timing_edges -to $driver]] [worst_delay [get_timing_edges -from $driver -to $buffer_in]] \
+            [worst_delay [get_timing_edges -from $buffer_out]]]
+        if {"" in $delays} {
+            lappend problems "$inst $lane: a cell or wire on the lane has no delay"
+            continue
+        }
+        lassign $delays through driver_delay wire_in wire_out
+        set hop_in  [expr {$driver_delay + $wire_in}]
+        set hop_out [expr {$through + $wire_out}]
+        foreach pin [concat [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] $buffer_in] {
+            dict set hop_inputs [get_full_name $pin] 1
+        }
+
+        if {$through > [lindex $worst_through 0]} {
+            set worst_through [list $through $lane]
+        }
+        foreach {delay side} [list $hop_in in $hop_out out] {
+            if {$delay > [lindex $worst_hop 0]} {
+                set worst_hop [list $delay "$lane $side"]
+            }
+        }
+        set over [expr {$through > $through_budget}]
+        incr through_over $over
+        foreach delay [list $hop_in $hop_out] {
+            if {$delay > $half_hop_budget} {
+                incr hop_over
+                set over 1
+            }
+        }
+        if {$over} {
+            lappend feed_over [list [expr {max($through - $through_budget, $hop_in - $half_hop_budget, $hop_out - $half_hop_budget)}] \
+                $inst $lane $through $hop_in $hop_out]
+        }
+    }
+
+    set expected [dict get $crossing_lanes $inst]
+    if {$used != $expected} {
+        lappend problems "$inst: $used lanes driven at the top, the lane map has $expected"
+    }
+    if {$through_over > 0} {
+        lappend problems [format "%s: %d through paths over %.1f ps, worst %.1f ps on %s" $inst $through_over \
+            $through_budget {*}$worst_through]
+    }
+    if {$hop_over > 0} {
+        lappend problems [format "%s: %d half hops over %.1f ps with their drivers, worst %.1f ps on %s" $inst $hop_over \
+            $half_hop_budget {*}$worst_hop]
+    }
+    lappend feed_rows [list $inst $used $tied {*}$worst_through $through_over {*}$worst_hop $hop_over]
+}
+
+# Broadcast register to station 3, through every eastbound lane of the first
+# three copies
+set broadcast_through {}
+foreach inst {u_interp0 u_interp1 u_interp2} {
+    set outputs [get_pins -quiet $inst/ft_east_out*]
+    if {[llength $outputs] > 0} {
+        lappend broadcast_through -through $outputs
+    }
+}
+set broadcast {}
+if {[llength $broadcast_through] == 6} {
+    set broadcast [find_timing_paths {*}$broadcast_through -path_delay max -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1]
+}
+if {[llength $broadcast] == 0} {
+    lappend problems "no path from the broadcast register through u_interp0 to u_interp2"
+} else {
+    set broadcast_path [lindex $broadcast 0]
+    set broadcast_slack [get_property $broadcast_path slack]
+    if {$broadcast_slack < 0} {
+        lappend problems [format "broadcast to station 3: slack %.1f ps" $broadcast_slack]
+    }
+
+    # Its parts: the launch clock, the register to the channel 0 repeater, the
+    # half hops with their drivers (with derates), and the capture clock. The
+    # path is read whole first, because a later query of an arrival can free
+    # it.
+    set start_pin       [get_property $broadcast_path startpoint]
+    set broadcast_start [get_full_name $start_pin]
+    set broadcast_end   [get_full_name [get_property $broadcast_path endpoint]]
+    set capture [sta::time_sta_ui [$broadcast_path target_clk_delay]]
+    set marks {}
+    foreach point [get_property $broadcast_path points] {
+        if {[dict exists $hop_inputs [get_full_name [get_property $point pin]]]} {
+            lappend marks [get_property $point arrival]
+        }
+    }
+    lappend marks [get_property [lindex [get_property $broadcast_path points] end] arrival]
+    set hops {}
+    for {set i 1} {$i < [llength $marks]} {incr i} {
+        lappend hops [format %.1f [expr {[lindex $marks $i] - [lindex $marks $i-1]}]]
+    }
+    if {[llength $hops] != 6} {
+        lappend problems "the worst broadcast path has [llength $hops] half hops, not 6"
+    }
+
+    set launch ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start_pin]] {
+        if {[get_property $pin is_register_clock]} {
+            set launch [get_property $pin arrival_max_rise]
+        }
+    }
+    set register [expr {[string is double -strict $launch] ? [lindex $marks 0] - $launch : ""}]
+}
+
+# ------------------------------------------------------------------------------
 # Comparison with the views
 # ------------------------------------------------------------------------------
 set ::env(FLAT_VIEWS) 1
@@ -382,6 +595,33 @@ foreach row $budget_rows {
 }
 dict for {inst groups} $untimed {
     puts "    $inst has no timed setup path through [join [lsort -unique $groups] {, }]"
+}
+
+# Feedthrough lanes by copy, and the lanes over their budgets, worst first
+puts [format "    %-9s %5s %5s %8s %-8s %5s %8s %-12s %5s" copy lanes tied through lane over "half hop" lane over]
+foreach row $feed_rows {
+    puts [format "    %-9s %5d %5d %8.1f %-8s %5d %8.1f %-12s %5d" {*}$row]
+}
+puts [format "    budgets: through path %.1f ps, half hop with its driver %.1f ps (library delays, no derate)" \
+    $through_budget $half_hop_budget]
+set listed {}
+foreach lane [lsort -real -decreasing -index 0 $feed_over] {
+    lassign $lane - inst name through hop_in hop_out
+    dict incr listed $inst
+    if {[dict get $listed $inst] <= 20} {
+        puts [format "    %s %s: through %.1f ps, half hop in %.1f ps, out %.1f ps" $inst $name $through $hop_in $hop_out]
+    }
+}
+dict for {inst count} $listed {
+    if {$count > 20} {
+        puts "    $inst: [expr {$count - 20}] more lanes over their budgets"
+    }
+}
+if {[llength $broadcast] > 0} {
+    puts [format "    broadcast to station 3: %d endpoints, worst slack %.1f ps, %s -> %s" [llength $broadcast] \
+        $broadcast_slack $broadcast_start $broadcast_end]
+    puts [format "        clock %s ps at launch, %.1f ps at capture; register to channel 0 %s ps; half hops %s ps (with derates)" \
+        [number $launch] $capture [number $register] [join $hops ", "]]
 }
 
 # Clock arrival by level
