@@ -55,7 +55,7 @@ scan-shift:
 
 # These need the final databases, netlists and parasitics of every level. Each
 # log goes to build/scripts, and its verdict and table are printed.
-.PHONY: vt-share flat-timing bus-plan bus-plan-bad
+.PHONY: vt-share flat-timing flat-timing-bad bus-plan bus-plan-bad
 
 vt-share:
 	@mkdir -p build/scripts
@@ -66,7 +66,7 @@ vt-share:
 	done; exit $$status
 
 # The port budgets are also checked on parasitics with a planted slow net,
-# which they must catch.
+# and the feedthrough lanes with a planted slow buffer, which they must catch.
 flat-timing:
 	@mkdir -p build/scripts
 	@status=0; for corner in slow typical fast; do \
@@ -75,7 +75,13 @@ flat-timing:
 	    sed -n '/^flat_timing /,$$p' build/scripts/flat_timing_$$corner.log; \
 	done; \
 	bash tests/cases/bad_budget.sh > build/scripts/bad_budget.out 2>&1 || status=1; \
-	tail -1 build/scripts/bad_budget.out; exit $$status
+	tail -1 build/scripts/bad_budget.out; \
+	bash tests/cases/bad_feedthrough.sh > build/scripts/bad_feedthrough.out 2>&1 || status=1; \
+	tail -1 build/scripts/bad_feedthrough.out; exit $$status
+
+# Passes only when flat timing fails on a slow feedthrough buffer in u_interp1.
+flat-timing-bad:
+	@bash tests/cases/bad_feedthrough.sh
 
 bus-plan:
 	@mkdir -p build/scripts

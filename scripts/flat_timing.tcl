@@ -133,6 +133,11 @@ if {$unannotated + $partial > 0} {
     lappend problems "$unannotated drivers unannotated, $partial partially"
 }
 
+# A planted fault, for the script's own test
+if {[info exists ::env(FLAT_FAULT)]} {
+    source [need $::env(FLAT_FAULT)]
+}
+
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
