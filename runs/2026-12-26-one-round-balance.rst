@@ -6,8 +6,9 @@ route-20 eco-4 is the strip's ECO stage of this record's flow, run once on
 route-20's routed database (make eco-tuba_sfg, 6 threads), with the final
 partition views and netlists of tuba_gen route-9 eco-3 and tuba_interp
 route-11 eco-3. Flat timing is make flat-timing on its final database. The
-typical corner, which the script does not take, was run by hand with a copy
-of the script whose corner list adds it.
+typical corner was first run by hand with a copy of the script whose corner
+list adds it. make flat-timing now takes it, and its run is given at the end
+of section 3.
 
 1 Cause
 =======
@@ -172,6 +173,33 @@ from to the capturing one, with 5% derate on each. The flow's hold at FF,
 -7.6 ps, is on the coefficient outputs against tuba_interp's fast view,
 whose clock-to-output is 113.8 ps from the clock pin. In flat timing the
 worst hold through each interpolator's pins at FF is +27.6 ps or more.
+
+make flat-timing now times TT in a session of its own, between SS and FF.
+Its run on eco-4 (the same netlists and SPEF, 6.6 minutes, 2.5 GB) prints
+exactly the lines of the run by hand:
+
+.. code-block:: text
+
+   flat_timing FAIL typical: setup 112.9 ps (tns 0.0), hold -4.9 ps (tns -7.1), port registers within 35.2 ps of the mean, bar 44.5
+       12 drivers unannotated, 0 partially
+       u_gen rst_n: top part 206.4 ps over 200.0 at rst_n
+       mean arrival 625.4 ps over 21153 registers; at port registers the level means spread 18.3 ps, all span 55.5 ps
+
+The level means at TT, from the mean over all registers, are -3.3 ps for
+the top, -3.7 ps for u_gen and -1.5, +9.4, +6.0 and +1.0 ps for u_interp0 to
+u_interp3. The port registers stand within the bar at TT as at SS and FF.
+The run still fails on the hold at the west inputs (-4.9 ps), on
+tuba_gen's rst_n and on the unannotated drivers, as at SS.
+
+The script then gained the feedthrough checks, and make flat-timing was run
+again on eco-4 with them (27.5 minutes for the three corners and the two
+planted cases). It reads the same figures at SS, TT and FF. Every corner
+fails in addition on the feedthrough, because eco-4's interpolators have
+none: no lane is driven in u_interp0 to u_interp2 against the lane map's
+227, 222 and 217, and no broadcast path crosses the copies. The slow lane
+of the planted case cannot be planted, so that case fails as well
+(bad_feedthrough: nothing was planted). The planted port net still fails in
+every instance.
 
 4 tuba_gen's reset
 ==================

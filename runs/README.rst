@@ -89,6 +89,7 @@ estimates.
    route-20 eco-3      tuba_sfg     flat       -46.4      -813.4      -20.9     0         0    86.9%        hand-off view timing (flat timing)
    route-20 eco-3      tuba_sfg     final      -11.3      n/a         -19.0     0         0    86.9%        hand-off view timing (sign-off timing on rebuilt views)
    route-20 eco-4      tuba_sfg     final      -11.1      -19.1       -7.6      0         0    86.9%        one round balance (flow extraction)
+   route-20 eco-4      tuba_sfg     flat TT    +112.9     0           -4.9      0         0    86.9%        one round balance (flat timing at TT)
    place-22            tuba_sfg     placement  +0.6       0           +0.3      n/a       n/a  86.9%        one round balance (reset split)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
@@ -105,7 +106,8 @@ the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
 the schedule of make signoff) and 2026-12-26-one-round-balance.rst (one
 round balance, with the trial placement of the generator's reset split as
-place-22). A flat row is scripts/flat_timing.tcl on the netlists of every level. The
-flow's figures of every tuba_sfg run above, route-20 eco-4 included, rest
-on partition views that were timed without parasitics (hand-off view
-timing); the flat rows and the sign-off row on rebuilt views do not.
+place-22). A flat row is scripts/flat_timing.tcl on the netlists of every
+level, and a flat TT row gives its setup and hold at TT. The flow's figures
+of every tuba_sfg run above, route-20 eco-4 included, rest on partition
+views that were timed without parasitics (hand-off view timing); the flat
+rows and the sign-off row on rebuilt views do not.
