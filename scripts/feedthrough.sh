@@ -75,27 +75,39 @@ done
 # Cell models
 # ----------------------------------------------------------------------------
 # The kit ships Verilog for its RVT cells only, so the LVT and SLVT models are
-# renamed copies. FEEDTHROUGH_BUFFER_DELAY_PS gives every buffer cell that
-# delay, to show that the monitors judge a through lane correctly with cell
-# delays.
+# renamed copies. Its flop models are UDP tables, which Verilator does not
+# run as edge-triggered flops (a gate run made drift registers a cycle late),
+# so ORFS's plain flop models stand in for the flops that they cover.
+# FEEDTHROUGH_BUFFER_DELAY_PS gives the BUFx12f cells that delay, to show
+# that the monitors judge a through lane correctly with cell delays. A delay
+# on every buffer made the runs too slow to finish in 10 minutes.
 delay=""
 if [ -n "${FEEDTHROUGH_BUFFER_DELAY_PS:-}" ]; then
     delay="#($(awk -v ps="$FEEDTHROUGH_BUFFER_DELAY_PS" 'BEGIN { printf "%.3f", ps / 1000 }')) "
-    echo "feedthrough: buffer cells delayed by ${delay% }"
+    echo "feedthrough: BUFx12f cells delayed by ${delay% }"
 fi
+flop_file="$cell_dir/dff.v"
+[ -f "$flop_file" ] || fail "missing $flop_file"
+flops="$(awk '/^module/ { print $2 }' "$flop_file" | tr '\n' ' ')"
+[ -n "$flops" ] || fail "no flop in $flop_file"
 cell_models=()
-for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
+for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101 flops; do
     kit_file="$cell_dir/asap7sc7p5t_$group.v"
+    [ "$group" = flops ] && kit_file="$flop_file"
     [ -f "$kit_file" ] || fail "missing $kit_file"
     for flavour in R L SL; do
         model="$work/cells_${group}_$flavour.v"
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e "s/^\([[:space:]]*\)buf (/\1buf $delay(/" \
-            "$kit_file" > "$model" || fail "cell models not written"
+        awk -v skip=" $flops" -v own="$([ "$group" = flops ] && echo 1)" -v delay="$delay" '
+            /^module/ { dropped = !own && index(skip, " " $2 " ") > 0; repeater = $2 ~ /^BUFx12f_/ }
+            repeater && delay != "" { sub(/^[[:space:]]*buf \(/, "\tbuf " delay "(") }
+            !dropped { print }
+            /^endmodule/ { dropped = 0; repeater = 0 }
+        ' "$kit_file" | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" > "$model" || fail "cell models not written"
         cell_models+=("$model")
     done
 done
 if [ -n "$delay" ]; then
-    grep -q "buf $delay(" "$work"/cells_INVBUF_*_L.v || fail "no buffer delay written"
+    grep -q "buf $delay(" "$work"/cells_INVBUF_*_L.v || fail "no BUFx12f delay written"
 fi
 
 sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram7_256x32.v" "${cell_models[@]}"
