@@ -103,25 +103,86 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+# Every bus, status and scan lane crosses the interpolators on one M6 track of
+# the bus band, at the height of its feedthrough pins. The partition places
+# those pins, so each lane's track is read from them, and the four copies must
+# agree. The band spans 184 rows (49.7 um) over the interpolators' west input
+# pins, and its top four rows hold no lane.
+set band_bottom [expr {$row_height + 333 * $row_height}]
+set band_top    [expr {$band_bottom + 184 * $row_height}]
+set free_rows   4
+
+set m6_tracks {}
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
+    dict set m6_tracks $y 1
+}
+set lane_y  {}
+set ft_pins {}
+for {set index 0} {$index < 4} {incr index} {
+    foreach iterm [[$block findInst u_interp$index] getITerms] {
+        if {![regexp {^ft_(east|west)_(in|out)\[(\d+)\]$} [[$iterm getMTerm] getName] -> way end lane]} continue
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[dict exists $lane_y "$way $lane"] && [dict get $lane_y "$way $lane"] != $y} {
+            error "floorplan: u_interp$index [[$iterm getMTerm] getName] is off the track of lane $way $lane"
+        }
+        dict set lane_y "$way $lane" $y
+        lappend ft_pins [list "u_interp$index [[$iterm getMTerm] getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[dict size $lane_y] == 0} {
+    error "floorplan: tuba_interp has no feedthrough pins"
+}
+set lane_top [expr {round(($band_top - $free_rows * $row_height) * $dbu)}]
+dict for {lane y} $lane_y {
+    if {![dict exists $m6_tracks $y]} {
+        error [format "floorplan: lane %s at %.3f um is off the top's M6 tracks" $lane [expr {$y / double($dbu)}]]
+    }
+    if {$y < round($band_bottom * $dbu) || $y > $lane_top} {
+        error [format "floorplan: lane %s at %.3f um is outside the band's lane rows" $lane [expr {$y / double($dbu)}]]
+    }
+}
+puts [format "floorplan: %d lanes on the tracks of the feedthrough pins, from %.3f to %.3f um" [dict size $lane_y] \
+    [expr {[tcl::mathfunc::min {*}[dict values $lane_y]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $lane_y]] / double($dbu)}]]
+
+# ------------------------------------------------------------------------------
 # Bus stations and repeaters
 # ------------------------------------------------------------------------------
-# Channel k lies west of u_interp<k>. The top logic region abuts channel 0 and
-# counts as part of it.
+# Channel k lies west of u_interp<k>. The top logic region abuts channel 0,
+# and the strip's east margin lies beyond u_interp3.
 set channels {}
 for {set index 0} {$index < 4} {incr index} {
     set east [expr {[[[$block findInst u_interp$index] getBBox] xMin] / double($dbu)}]
     lappend channels [list [expr {$east - $channel + $halo_x}] [expr {$east - $halo_x}]]
 }
+lappend channels [list [expr {[[[$block findInst u_interp3] getBBox] xMax] / double($dbu) + $halo_x}] $core_width]
 
 # Inverters and reset gates at a station's pins came out of mapping at the
 # top level. A cell that feeds only one station, or whose every input comes
-# from one station, its glue or its interpolator, belongs to that station.
+# from one station, its glue or the partition pins in its channel, belongs to
+# that station.
+proc pin_channel {iterm} {
+    if {![regexp {^u_interp(\d+)$} [[$iterm getInst] getName] -> index]} {
+        return -1
+    }
+    if {[string match ft_east_out* [[$iterm getMTerm] getName]]} {
+        return [expr {$index + 1}]
+    }
+    return $index
+}
+
 proc station_of {inst {depth 0}} {
     set pattern {^g_lane\\?\[(\d+)\\?\]\.u_station\.}
     if {[regexp $pattern [$inst getName] -> index]} {
         return $index
     }
-    if {$depth == 0 && ![[$inst getMaster] isBlock] && ![string match bus_repeater_* [$inst getName]]} {
+    if {[[$inst getMaster] isBlock]} {
+        return -1
+    }
+    if {$depth == 0} {
         set loads {}
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -139,10 +200,7 @@ proc station_of {inst {depth 0}} {
             return [lindex $loads 0]
         }
     }
-    if {[regexp {^u_interp(\d+)$} [$inst getName] -> index]} {
-        return [expr {$depth > 0 ? $index : -1}]
-    }
-    if {$depth > 2 || [[$inst getMaster] isBlock] || [string match bus_repeater_* [$inst getName]]} {
+    if {$depth > 2} {
         return -1
     }
     set found -1
@@ -154,7 +212,10 @@ proc station_of {inst {depth 0}} {
         }
         set source -1
         foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
+            if {![$other isOutputSignal]} continue
+            if {[[[$other getInst] getMaster] isBlock]} {
+                set source [expr {$depth > 0 ? [pin_channel $other] : -1}]
+            } else {
                 set source [station_of [$other getInst] [expr {$depth + 1}]]
             }
         }
@@ -166,106 +227,185 @@ proc station_of {inst {depth 0}} {
     return $found
 }
 
-proc channel_of {inst} {
-    if {[regexp {^u_interp(\d+)$} [$inst getName] -> index]} {
-        return $index
-    }
-    return [expr {max(0, [station_of $inst])}]
-}
-
-# Every net between the top logic and a station, or between stations, gets a
-# repeater in each channel that it passes, so no wire spans more than one
-# interpolator pitch. Nets from ports (clock, scan enable) are left to repair.
-set bus_nets {}
+set station_cells {}
 foreach inst [$block getInsts] {
-    if {[station_of $inst] < 0} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set bus_nets [$net getName] $net
-        }
+    set index [station_of $inst]
+    if {$index >= 0} {
+        dict set station_cells [$inst getName] $index
     }
 }
 
-set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set repeaters {}
-set hops      {}
-set lanes     {}
-set lane_of   {}
-dict for {name net} $bus_nets {
-    if {[llength [$net getBTerms]] > 0} continue
-    set driver ""
-    set sinks  {}
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] ni {CLK SE}} {
-            lappend sinks [list [channel_of [$iterm getInst]] $iterm]
+            return $iterm
         }
     }
-    if {$driver eq "" || [llength $sinks] == 0} continue
-    # A lane is named after the net, so the westbound status links of all
-    # stations share lanes bit by bit.
-    regsub {^g_lane\\?\[\d+\\?\]\.} $name {} lane
-    set start     [channel_of [$driver getInst]]
-    set positions [lmap sink $sinks {lindex $sink 0}]
-    if {[tcl::mathfunc::max {*}$positions] > $start} {
-        set step 1
-    } elseif {[tcl::mathfunc::min {*}$positions] < $start} {
-        set step -1
-    } else {
-        continue
+    return ""
+}
+
+# Each lane gets a BUFx12f in every channel that it leaves, which drives the
+# half hop to the next copy's feedthrough pin or the run to the west pins,
+# and for an eastbound lane also the loads of that channel's station and
+# interpolator. A lane that ends in a channel, at its station or at its
+# interpolator's scan input, has no repeater there, and the other loads of
+# a port's net are left to repair.
+set repeater  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set lane_cells {}
+set lane_nets  {}
+proc add_repeater {channel lane net loads} {
+    global repeater lane_cells lane_nets
+    set block  [ord::get_db_block]
+    set name   ${channel}_[join $lane _]
+    set buffer [odb::dbInst_create $block $repeater bus_repeater_$name]
+    set hop    [odb::dbNet_create $block bus_hop_$name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hop
+    foreach load $loads {
+        $load disconnect
+        $load connect $hop
     }
-    set current $net
-    for {set position $start} {1} {incr position $step} {
-        set loads {}
-        foreach sink $sinks {
-            if {$step * ([lindex $sink 0] - $position) > 0} {
-                lappend loads [lindex $sink 1]
+    dict lappend lane_cells $channel [list $buffer $lane]
+    dict set lane_nets [$net getName] $lane
+    dict set lane_nets [$hop getName] $lane
+    # Repair may size the repeater but leaves the half hop as planned. The
+    # repeater itself is not marked, because the timing-driven placer's repair
+    # stops on a net that has a marked load (RSZ-3006). The run to the west
+    # pins is repaired like the other nets there.
+    if {[llength [$hop getBTerms]] == 0} {
+        $hop setDoNotTouch 1
+    }
+}
+
+set tied {}
+for {set index 0} {$index < 4} {incr index} {
+    set interp [$block findInst u_interp$index]
+    foreach iterm [$interp getITerms] {
+        if {![regexp {^ft_(east|west)_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> way lane]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "floorplan: u_interp$index [[$iterm getMTerm] getName] is not connected"
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" && [llength [$net getBTerms]] == 0} {
+            error "floorplan: u_interp$index [[$iterm getMTerm] getName] is not driven"
+        }
+        if {$driver ne "" && [[[$driver getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+            lappend tied $iterm
+            continue
+        }
+        set channel [expr {$way eq "east" ? $index : $index + 1}]
+        set loads [list $iterm]
+        if {$way eq "east" && [llength [$net getBTerms]] == 0} {
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || [$load isOutputSignal]} continue
+                set inst [$load getInst]
+                if {[$inst getName] eq "u_interp$index" ||
+                    ([dict exists $station_cells [$inst getName]] && [dict get $station_cells [$inst getName]] == $channel)} {
+                    lappend loads $load
+                }
             }
         }
-        if {[llength $loads] == 0} break
-        set buffer [odb::dbInst_create $block $repeater bus_repeater_[llength $hops]]
-        set next   [odb::dbNet_create $block bus_hop_[llength $hops]]
-        [$buffer findITerm A] connect $current
-        [$buffer findITerm Y] connect $next
-        foreach load $loads {
-            $load disconnect
-            $load connect $next
-        }
-        dict lappend repeaters $position $buffer
-        dict set lane_of [$next getName] $lane
-        dict set lanes $lane [expr {$step > 0 ? 0 : 1}]
-        lappend hops $next
-        set current $next
+        add_repeater $channel [list $way $lane] $net $loads
     }
 }
-# Repair may size the repeaters but leaves the hops as planned. A repeater
-# itself is not marked, because the timing-driven placer's repair stops on a
-# net that has a marked load (RSZ-3006).
-foreach net $hops {
-    $net setDoNotTouch 1
-}
-puts "floorplan: [dict size $bus_nets] station nets, repeaters by channel [dict map {key value} $repeaters {llength $value}]"
 
+# The scan outputs go on from channel 0 to the west pins.
+foreach iterm [[$block findInst u_interp0] getITerms] {
+    if {![regexp {^ft_west_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> lane]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        add_repeater 0 [list west $lane] $net [$net getBTerms]
+    }
+}
+
+puts "floorplan: [dict size $station_cells] station cells, repeaters by channel\
+    [dict map {key value} $lane_cells {llength $value}]"
+
+# ------------------------------------------------------------------------------
+# Ties
+# ------------------------------------------------------------------------------
+# Synthesis gives the strip one tie cell of each kind. Each tied feedthrough
+# input gets a tie of its own in its lane's row, in the channel that the lane
+# would come from, so that its net is one straight half hop. The other tied
+# pins of a copy share a tie in the channel beside them, and the top logic's
+# own tied loads keep the original.
+proc add_tie {master name iterms} {
+    set block [ord::get_db_block]
+    set tie   [odb::dbInst_create $block $master $name]
+    set net   [odb::dbNet_create $block $name]
+    foreach output [$tie getITerms] {
+        if {[$output isOutputSignal]} {
+            $output connect $net
+        }
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    return $tie
+}
+
+set pin_ties {}
+foreach iterm $tied {
+    set master [[[net_driver [$iterm getNet]] getInst] getMaster]
+    regexp {^u_interp(\d+)$} [[$iterm getInst] getName] -> index
+    regexp {^ft_(east|west)_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> way lane
+    set channel [expr {$way eq "east" ? $index : $index + 1}]
+    set tie [add_tie $master bus_tie_${index}_${way}_$lane [list $iterm]]
+    dict lappend lane_cells $channel [list $tie [list $way $lane]]
+}
+set originals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW} && ![string match bus_tie_* [$inst getName]]} {
+        lappend originals $inst
+    }
+}
+foreach original $originals {
+    set output [lindex [lmap iterm [$original getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net    [$output getNet]
+    set shared {}
+    foreach iterm [$net getITerms] {
+        if {[regexp {^u_interp(\d+)$} [[$iterm getInst] getName] -> index]} {
+            dict lappend shared $index $iterm
+        }
+    }
+    dict for {index iterms} $shared {
+        set box [[lindex $iterms 0] getBBox]
+        set kind [expr {[[$original getMaster] getType] eq "CORE_TIELOW" ? "low" : "high"}]
+        set tie  [add_tie [$original getMaster] tie_u_interp${index}_$kind $iterms]
+        lappend pin_ties [list $index $tie [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $original
+        odb::dbNet_destroy $net
+    }
+}
+puts "floorplan: [llength $tied] tied feedthrough inputs and [llength $pin_ties] partition pin groups with ties of their own"
+
+# Every net on a feedthrough pin is a half hop and is kept as planned, and
+# lanes that end in a channel keep their rows there.
+for {set index 0} {$index < 4} {incr index} {
+    foreach iterm [[$block findInst u_interp$index] getITerms] {
+        if {![regexp {^ft_(east|west)_(in|out)\[(\d+)\]$} [[$iterm getMTerm] getName] -> way end lane]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        $net setDoNotTouch 1
+        if {![dict exists $lane_nets [$net getName]]} {
+            dict set lane_nets [$net getName] [list $way $lane]
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Bus band
 # ------------------------------------------------------------------------------
-# Over the interpolators the buses may use M6 only inside the band, which
-# holds no power strap on M6 and no via stack through it. The band spans
-# 184 rows (49.7 um) over the interpolators' west input pins. Global routing
-# offers 3 M6 tracks in each 0.57 um cell over an interpolator, so the 214
-# lanes and the clock trunk need about 45 um. The trunk takes the top rows.
-set band_bottom [expr {$row_height + 333 * $row_height}]
-set band_top    [expr {$band_bottom + 184 * $row_height}]
-set trunk_rows  4
-
-# Repeaters stand in columns in the west part of their channel, each in the
-# row of its lane, so that a hop runs straight along one M6 track from one
-# channel to the next. The stations fill the east part, each cell as near
-# the row of the hop that feeds it as there is room.
-proc band_rows {y_min y_max x_min x_max} {
+# Repeaters and lane ties stand in columns in the west part of their channel,
+# each in the row of its lane's track, so that each half hop runs straight
+# along that track. The station cells fill the east part, each as near the
+# row of the lane that feeds it as there is room.
+proc channel_rows {y_min y_max x_min x_max} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set rows {}
@@ -275,7 +415,17 @@ proc band_rows {y_min y_max x_min x_max} {
         if {[$box xMax] <= round($x_min * $dbu) || [$box xMin] >= round($x_max * $dbu)} continue
         lappend rows [list [$box yMin] $row]
     }
-    return [lsort -integer -decreasing -index 0 $rows]
+    return [lsort -integer -index 0 $rows]
+}
+
+proc row_at {rows y} {
+    foreach entry $rows {
+        set box [[lindex $entry 1] getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            return [lindex $entry 1]
+        }
+    }
+    return ""
 }
 
 # Places an instance in a row at the first free site at or east of x and
@@ -313,24 +463,6 @@ proc row_distance {centre a b} {
     return [expr {abs([lindex $a 0] - $centre) - abs([lindex $b 0] - $centre)}]
 }
 
-set lane_order [lsort -dictionary [dict keys [dict filter $lanes value 0]]]
-lappend lane_order {*}[lsort -dictionary [dict keys [dict filter $lanes value 1]]]
-set lane_index {}
-foreach lane $lane_order {
-    dict set lane_index $lane [dict size $lane_index]
-}
-set lane_rows [expr {round(($band_top - $band_bottom) / $row_height) - $trunk_rows}]
-set columns   [expr {int(ceil([llength $lane_order] / double($lane_rows)))}]
-set column_pitch [expr {[$repeater getWidth] / double($dbu) + 2 * $site_width}]
-puts "floorplan: [llength $lane_order] lanes in $lane_rows band rows, $columns repeater columns"
-
-# Lanes are dealt evenly over the band's rows, so that the hops fill its
-# height, and neighbouring lanes alternate between the columns.
-proc lane_row {lane} {
-    global trunk_rows lane_rows lane_order
-    return [expr {$trunk_rows + int($lane * $lane_rows / double([llength $lane_order]))}]
-}
-
 set taken {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
@@ -338,48 +470,101 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-for {set index 0} {$index < 4} {incr index} {
+set column_pitch [expr {([$repeater getWidth] + 2 * round($site_width * $dbu)) / double($dbu)}]
+set band_middle  [expr {round(($band_bottom + $band_top) / 2.0 * $dbu)}]
+for {set index 0} {$index < 5} {incr index} {
     lassign [lindex $channels $index] west east
-    set split [expr {$west + $columns * $column_pitch + $site_width}]
-    set band  [band_rows $band_bottom $band_top $west $east]
-    set all   [band_rows [expr {$interp_y + 1.0}] [expr {$interp_y + 149.0}] $west $east]
+    set rows [channel_rows [expr {$interp_y + 1.0}] [expr {$interp_y + 149.0}] $west $east]
 
-    # Repeaters by lane
-    set count 0
-    if {[dict exists $repeaters $index]} {
-        foreach buffer [dict get $repeaters $index] {
-            set hop  [[[$buffer findITerm Y] getNet] getName]
-            set lane [dict get $lane_index [dict get $lane_of $hop]]
-            set row  [lindex $band [lane_row $lane] 1]
-            set x    [expr {round(($west + ($lane % $columns) * $column_pitch) * $dbu)}]
-            if {![place_free $buffer $row $x [expr {round($split * $dbu)}]]} {
-                error "floorplan: [$buffer getName] does not fit its row in channel $index"
+    # Lane cells by row, in columns
+    set by_row {}
+    foreach entry [expr {[dict exists $lane_cells $index] ? [dict get $lane_cells $index] : {}}] {
+        lassign $entry inst lane
+        set y   [dict get $lane_y $lane]
+        set row [row_at $rows $y]
+        if {$row eq ""} {
+            error "floorplan: channel $index has no row at lane $lane"
+        }
+        dict lappend by_row [[$row getBBox] yMin] [list $y $inst $row]
+    }
+    set columns [tcl::mathfunc::max 1 {*}[lmap {key value} $by_row {llength $value}]]
+    set split   [expr {$west + $columns * $column_pitch + $site_width}]
+    dict for {row_y entries} $by_row {
+        set column 0
+        foreach entry [lsort -integer -index 0 $entries] {
+            lassign $entry y inst row
+            set x [expr {round(($west + $column * $column_pitch) * $dbu)}]
+            if {![place_free $inst $row $x [expr {round($split * $dbu)}]]} {
+                error "floorplan: [$inst getName] does not fit its row in channel $index"
             }
-            incr count
+            incr column
         }
     }
+    if {$index == 4} {
+        puts "floorplan: east margin holds [dict size $by_row] rows of lane ties"
+        continue
+    }
 
-    # Station cells near the rows of their hops
-    set stations {}
-    foreach inst [$block getInsts] {
-        if {[station_of $inst] != $index} continue
-        set target [expr {[llength $band] / 2}]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [dict exists $lane_of [$net getName]]} {
-                set lane [dict get $lane_index [dict get $lane_of [$net getName]]]
-                set target [lane_row $lane]
+    # Ties of the partition's other tied pins, beside them
+    foreach entry $pin_ties {
+        lassign $entry interp tie y
+        if {$interp != $index} continue
+        set placed 0
+        foreach candidate [lsort -command [list row_distance $y] $rows] {
+            if {[place_free $tie [lindex $candidate 1] [expr {round($split * $dbu)}] [expr {round($east * $dbu)}]]} {
+                set placed 1
                 break
             }
         }
-        lappend stations [list $target [$inst getName] $inst]
+        if {!$placed} {
+            error "floorplan: [$tie getName] does not fit channel $index"
+        }
+    }
+
+    # Station cells near the rows of their lanes: a cell on a lane takes the
+    # lane's row, and a cell beside such a cell takes its row. The scan and
+    # clock pins do not count, since every flop has them.
+    set targets {}
+    set others  {}
+    dict for {name station} $station_cells {
+        if {$station != $index} continue
+        set inst [$block findInst $name]
+        set nets [lmap iterm [$inst getITerms] {
+            expr {[[$iterm getMTerm] getName] ni {SE SI CLK} && [$iterm getNet] ne "NULL" &&
+                  [[$iterm getNet] getSigType] eq "SIGNAL" ? [$iterm getNet] : [continue]}}]
+        foreach net $nets {
+            if {[dict exists $lane_nets [$net getName]]} {
+                dict set targets $name [dict get $lane_y [dict get $lane_nets [$net getName]]]
+                break
+            }
+        }
+        if {![dict exists $targets $name]} {
+            lappend others [list $name $nets]
+        }
+    }
+    foreach entry $others {
+        lassign $entry name nets
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set neighbour [[$iterm getInst] getName]
+                if {[dict exists $targets $neighbour] && ![dict exists $targets $name]} {
+                    dict set targets $name [dict get $targets $neighbour]
+                }
+            }
+        }
+    }
+    set stations {}
+    dict for {name station} $station_cells {
+        if {$station != $index} continue
+        set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : $band_middle}]
+        lappend stations [list $target $name [$block findInst $name]]
     }
     set stations [lsort -integer -index 0 [lsort -index 1 $stations]]
+    set in_rows 0
     foreach entry $stations {
         lassign $entry target name inst
-        set target_y [lindex $band [expr {min($target, [llength $band] - 1)}] 0]
         set placed 0
-        foreach candidate [lsort -command [list row_distance $target_y] $all] {
+        foreach candidate [lsort -command [list row_distance $target] $rows] {
             if {[place_free $inst [lindex $candidate 1] [expr {round($split * $dbu)}] [expr {round($east * $dbu)}]]} {
                 set placed 1
                 break
@@ -388,8 +573,13 @@ for {set index 0} {$index < 4} {incr index} {
         if {!$placed} {
             error "floorplan: station $index does not fit channel $index"
         }
+        set box [$inst getBBox]
+        if {$target >= [$box yMin] && $target < [$box yMax]} {
+            incr in_rows
+        }
     }
-    puts "floorplan: channel $index holds [llength $stations] station cells and $count repeaters"
+    puts "floorplan: channel $index holds [llength $stations] station cells ($in_rows in their lane's row) and\
+        [dict size $by_row] rows of lane cells in $columns columns"
 }
 
 # ------------------------------------------------------------------------------
@@ -399,8 +589,8 @@ for {set index 0} {$index < 4} {incr index} {
 # layer from M6 carries straps over the whole strip: M6 (level) lands on the
 # interpolators' M5 pins and the top's M5 straps, M7 (upright) on the M6
 # straps and the generator's M6 pins, and M8 and M9 form the mesh that the
-# bumps feed. M6 has no strap inside the bus band, so no via stack passes
-# through it there. M8 runs across the band, joined only to M7.
+# bumps feed. Inside the bus band M6 carries only the lanes and two pairs on
+# rows that the lanes keep free. M8 runs across the band, joined only to M7.
 #
 # The deck limits M6 to 640 nm across and M7 to 640 nm wide, and bars an
 # even multiple of 32 nm, so both take 0.544 um (17 x 32 nm). M8 and M9 may
@@ -457,6 +647,28 @@ set below_band  [expr {int(floor(($band_bottom - 0.5 - $half_pair - $m6_first) /
 set above_first [expr {$m6_first + $strap_pitch * ceil(($band_top + 0.5 + $half_pair - $m6_first) / $strap_pitch)}]
 set channel_pair_offset [expr {$gen_y - 1.6 - $row_height}]
 
+# Without straps in the band, the interpolators' M5 pins carry the cells
+# under it over 56 um. Two pairs on the same lattice inside the band cut
+# that to about 16 to 22 um. A pair is broken where it would cross a
+# feedthrough pin or its V5, and no lane's track may run under it.
+set m6_layer     [[ord::get_db_tech] findLayer M6]
+set lane_space   [expr {round($fine_space * $dbu) + [$m6_layer getWidth] / 2}]
+set first_middle [expr {$m6_first + $fine_width / 2.0 + $fine_space / 2.0}]
+set band_pairs   {}
+set breaks       {}
+foreach middle $band_supply_pairs {
+    set ground [expr {$m6_first + $strap_pitch * round(($interp_y + $middle - $first_middle) / $strap_pitch)}]
+    lappend band_pairs $ground
+    set low  [expr {round(($ground - $fine_width / 2.0) * $dbu)}]
+    set high [expr {round(($ground + 1.5 * $fine_width + $fine_space) * $dbu)}]
+    foreach pin $ft_pins {
+        lassign $pin name x0 y0 x1 y1
+        if {$y1 + $lane_space <= $low || $y0 - $lane_space >= $high} continue
+        lappend breaks [odb::dbObstruction_create $block $m6_layer [expr {$x0 - $lane_space}] $low \
+            [expr {$x1 + $lane_space}] $high]
+    }
+}
+
 # M8 pairs straddle the M6 pairs, with the M8 spacing of 1 um between them.
 set m8_first [expr {$m6_first + $fine_width / 2.0 + $fine_space / 2.0 - $mesh_space / 2.0 - $mesh_width / 2.0}]
 set m8_first [expr {$m8_first - $strap_pitch * floor(($m8_first - 2.0) / $strap_pitch)}]
@@ -472,6 +684,10 @@ add_pdn_stripe -grid core -layer M6 -width $fine_width -spacing $fine_space -pit
     -offset [expr {$m6_first - $row_height}] -starts_with GROUND -number_of_straps $below_band
 add_pdn_stripe -grid core -layer M6 -width $fine_width -spacing $fine_space -pitch $strap_pitch \
     -offset [expr {$above_first - $row_height}] -starts_with GROUND
+foreach ground $band_pairs {
+    add_pdn_stripe -grid core -layer M6 -width $fine_width -spacing $fine_space -pitch $strap_pitch \
+        -offset [expr {$ground - $row_height}] -starts_with GROUND -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M7 -width $fine_width -spacing $fine_space -pitch 5.4 -offset $m7_first \
     -starts_with GROUND
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $strap_pitch \
@@ -494,6 +710,36 @@ define_pdn_grid -name generator -voltage_domains CORE -macro -cells tuba_gen \
     -halo [list $gen_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid generator -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
+foreach obstruction $breaks {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# Lanes under the band's straps
+set clashes {}
+foreach net {VSS VDD} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m6_layer} continue
+            if {[$sbox yMax] <= round($band_bottom * $dbu) || [$sbox yMin] >= round($band_top * $dbu)} continue
+            dict for {lane y} $lane_y {
+                if {$y + $lane_space > [$sbox yMin] && $y - $lane_space < [$sbox yMax]} {
+                    dict set clashes $lane [format "%s at %.3f um under the %s strap from %.3f to %.3f um" \
+                        $lane [expr {$y / double($dbu)}] $net [expr {[$sbox yMin] / double($dbu)}] \
+                        [expr {[$sbox yMax] / double($dbu)}]]
+                }
+            }
+        }
+    }
+}
+puts [format "floorplan: band pairs at %s um, broken at %d pins, %d lanes under them" \
+    [join [lmap ground $band_pairs {format %.3f/%.3f $ground [expr {$ground + $fine_width + $fine_space}]}] ", "] \
+    [llength $breaks] [dict size $clashes]]
+if {[dict size $clashes] > 0} {
+    foreach clash [lrange [lsort -dictionary [dict values $clashes]] 0 9] {
+        puts "    lane $clash"
+    }
+    error "floorplan: [dict size $clashes] lanes run under the band's supply straps"
+}
 
 # The first VSS strap on M5 stands 0.04 um east of the west pins' ends, and
 # its via stack lands an M4 pad on every VSS rail. A pin on the track next to
@@ -544,8 +790,8 @@ for {set index 0} {$index < 4} {incr index} {
     keep_out {M2 M3 M4 M5} $x_min $tree_strip_top $x_max $y_min
     keep_out {M2 M3 M4} $x_min $y_max $x_max $die_top
 }
-puts [format "floorplan: bus band from %.2f to %.2f um, trunk tracks above %.2f um" $band_bottom $band_top \
-    [expr {$band_top - $trunk_rows * $row_height}]]
+puts [format "floorplan: bus band from %.2f to %.2f um, free rows above %.2f um" $band_bottom $band_top \
+    [expr {$band_top - $free_rows * $row_height}]]
 
 # ------------------------------------------------------------------------------
 # Reply registers beside the west pins

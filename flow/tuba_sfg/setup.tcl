@@ -28,6 +28,9 @@ set pin_sides         {coef* top * left}
 # The clock tree stands in the strip's first eight rows (0.27 to 2.43 um),
 # which stay open under the interpolators on every layer.
 set tree_strip_top    2.43
+# Middles of the two supply pairs inside the bus band, in the interpolator's
+# coordinates. The partition keeps its feedthrough pins 1 um clear of each.
+set band_supply_pairs {102.9 119.7}
 
 set extra_lefs {}
 set extra_libs {slow {} fast {}}
@@ -46,6 +49,15 @@ set signal_layers    {M6 M7}
 set place_density    0.60
 set scan_chains      {10 11}
 set scan_interleave  1
+# Stations 1 to 3 stand beyond u_interp0, so each heads the chains of the
+# interpolator east of it rather than joining the top's, and takes scan_en
+# from the lane in its channel, the net on its clock gate.
+set scan_heads {
+    {^g_lane\\?\[1\\?\]\.u_station\.} u_interp1
+    {^g_lane\\?\[2\\?\]\.u_station\.} u_interp2
+    {^g_lane\\?\[3\\?\]\.u_station\.} u_interp3
+}
+set scan_local_enables {{^g_lane\\?\[[123]\\?\]\.u_station\.}}
 # The ingress registers run along the channel under the generator, and the
 # timing-driven placer leaves some of them up to 55 um inside the generator's
 # outline. Repair buffers on long wires can land over the middle of an
