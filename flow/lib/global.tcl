@@ -17,7 +17,11 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
-stitch_scan_chains $scan_chains
+set headed {}
+if {[info exists scan_heads]} {
+    set headed [stitch_scan_heads $scan_heads]
+}
+stitch_scan_chains $scan_chains $headed
 estimate_parasitics -placement
 report_stage global
 

@@ -7,16 +7,43 @@
 # ------------------------------------------------------------------------------
 # DFFHQN and SDFH share CLK, D and QN, so each flop is rebuilt as a scan flop
 # on the same nets, with its scan enable on the port and its scan input tied
-# to the enable until the chains are stitched.
+# to the enable until the chains are stitched. A group of flops named by one
+# of the level's scan_local_enables patterns takes instead the scan enable of
+# the clock gate in its own group, the one net of the lane that feeds it.
 proc swap_scan_flops {} {
     global plain_flop scan_flop
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $scan_flop]
     set enable [[$block findBTerm scan_en] getNet]
+    set patterns [expr {[info exists ::scan_local_enables] ? $::scan_local_enables : {}}]
+    set local  {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        foreach pattern $patterns {
+            if {[regexp $pattern [$inst getName] group]} {
+                set net [[$inst findITerm SE] getNet]
+                if {[dict exists $local $group] && [dict get $local $group] ne $net} {
+                    error "scan: the clock gates of $group have different scan enables"
+                }
+                dict set local $group $net
+            }
+        }
+    }
     set count  0
+    set locals 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $plain_flop} continue
         set name [$inst getName]
+        set flop_enable $enable
+        foreach pattern $patterns {
+            if {[regexp $pattern $name group]} {
+                if {![dict exists $local $group]} {
+                    error "scan: no clock gate gives $name its scan enable"
+                }
+                set flop_enable [dict get $local $group]
+                incr locals
+            }
+        }
         set nets {}
         foreach pin {CLK D QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -26,11 +53,11 @@ proc swap_scan_flops {} {
         dict for {pin net} $nets {
             [$flop findITerm $pin] connect $net
         }
-        [$flop findITerm SE] connect $enable
-        [$flop findITerm SI] connect $enable
+        [$flop findITerm SE] connect $flop_enable
+        [$flop findITerm SI] connect $flop_enable
         incr count
     }
-    puts "scan: $count flops swapped to $scan_flop"
+    puts "scan: $count flops swapped to $scan_flop, $locals of them on the scan enables of [dict size $local] groups"
 }
 
 # ------------------------------------------------------------------------------
@@ -58,7 +85,7 @@ proc serpentine {flops band_width direction} {
     return [lsort -integer -index 0 $ordered]
 }
 
-proc stitch_scan_chains {chains} {
+proc stitch_scan_chains {chains {skip {}}} {
     set count [llength $chains]
     set block [ord::get_db_block]
     set band_width [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -77,7 +104,7 @@ proc stitch_scan_chains {chains} {
 
     set flops {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::scan_flop} continue
+        if {[[$inst getMaster] getName] ne $::scan_flop || [dict exists $skip [$inst getName]]} continue
         lassign [$inst getLocation] x y
         if {!$wide} {
             lassign [list $y $x] x y
@@ -116,9 +143,7 @@ proc stitch_scan_chains {chains} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach member $members {
             set flop [lindex $member 2]
-            set si   [$flop findITerm SI]
-            $si disconnect
-            $si connect $net
+            reconnect [$flop findITerm SI] $net
             set output [$flop findITerm QN]
             set net [$output getNet]
             if {$net eq "NULL"} {
@@ -132,6 +157,105 @@ proc stitch_scan_chains {chains} {
         $port connect $net
         remove_dangling $tie
         puts "scan: chain $chain has [llength $members] flops"
+    }
+}
+
+# A group of flops that stands beside a partition (the level's scan_heads,
+# pairs of a name pattern and an instance) heads that partition's chains: the
+# group's flops are dealt over the instance's scan inputs by height, and
+# each share is put between the net that reached the input and the input.
+# Each runs out from the height where that net arrives and back. Returns the
+# names of the flops taken.
+proc stitch_scan_heads {heads} {
+    set block [ord::get_db_block]
+    set band_width [expr {5 * [$block getDbUnitsPerMicron]}]
+    set taken {}
+    foreach {pattern partition} $heads {
+        set inst [$block findInst $partition]
+        if {$inst eq "NULL"} {
+            error "scan: no instance $partition"
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+                lappend inputs [list $index $iterm]
+            }
+        }
+        set inputs [lmap entry [lsort -integer -index 0 $inputs] {lindex $entry 1}]
+        set flops {}
+        foreach flop [$block getInsts] {
+            if {[[$flop getMaster] getName] eq $::scan_flop && [regexp $pattern [$flop getName]]} {
+                lassign [$flop getLocation] x y
+                lappend flops [list $y $x $flop]
+            }
+        }
+        if {[llength $inputs] == 0 || [llength $flops] == 0} {
+            error "scan: $partition has [llength $inputs] scan inputs for [llength $flops] flops of $pattern"
+        }
+        set flops [lsort -integer -index 0 $flops]
+        foreach input $inputs {
+            set position [lsearch $inputs $input]
+            set share {}
+            foreach flop $flops {
+                if {[lsearch $flops $flop] % [llength $inputs] == $position} {
+                    lappend share $flop
+                }
+            }
+            set net    [$input getNet]
+            set source ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set source [lindex [$iterm getAvgXY] 2]
+                }
+            }
+            if {$source eq ""} {
+                error "scan: [$net getName] into $partition [[$input getMTerm] getName] has no driver"
+            }
+            set outward {}
+            set inward  {}
+            foreach flop [lsort -integer -index 2 [lmap flop $share {
+                    list [lindex $flop 1] [lindex $flop 2] [expr {abs([lindex $flop 0] - $source)}]}]] {
+                set member [list [lindex $flop 2] [lindex $flop 0] [lindex $flop 1]]
+                if {[llength $outward] <= [llength $inward]} {
+                    lappend outward $member
+                } else {
+                    lappend inward $member
+                }
+            }
+            set members [concat [serpentine $outward $band_width 1] [serpentine $inward $band_width -1]]
+            foreach member $members {
+                set flop [lindex $member 2]
+                reconnect [$flop findITerm SI] $net
+                set output [$flop findITerm QN]
+                set net [$output getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block "[$flop getName]_scan"]
+                    $output connect $net
+                }
+                dict set taken [$flop getName] 1
+            }
+            reconnect $input $net
+            puts "scan: $partition [[$input getMTerm] getName] is headed by [llength $members] flops"
+        }
+    }
+    return $taken
+}
+
+# Nets that the floorplan keeps as planned, such as the lanes that feed a
+# group's scan enable and first scan input, are opened for the move only.
+proc reconnect {iterm net} {
+    set nets [list $net]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+    }
+    set held [lmap each $nets {expr {[$each isDoNotTouch] ? $each : [continue]}}]
+    foreach each $held {
+        $each setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    foreach each $held {
+        $each setDoNotTouch 1
     }
 }
 
