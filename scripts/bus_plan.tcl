@@ -5,13 +5,24 @@
 set database [expr {[info exists ::env(BUS_DB)] ? $::env(BUS_DB) : "build/tuba_sfg/final.odb"}]
 set problems {}
 
-# Bits and direction of each bus, from the specification's bus table. The
-# status bits pass west one station a cycle, so station k holds one status
-# register for itself and each station east of it.
-set buses {tw {141 east} dr {33 east} icfg {36 east} rst {1 east} ist {4 west}}
+# Lanes of each bus in the feedthrough, with the station registers that each
+# station holds and the repeaters that each channel holds, from the
+# specification's lane and channel tables. A dash marks a bus without station
+# registers. The status bits pass west one station a cycle, so station k
+# holds one status register for itself and each station east of it.
+set buses {
+    tw       {east 0   140 {141 141 141 141} {141 141 141 0}}
+    dr       {east 141 173 {33 33 33 33}     {33 33 33 0}}
+    icfg     {east 174 209 {36 36 36 36}     {36 36 36 0}}
+    rst      {east 210 210 {1 1 1 1}         {1 1 1 0}}
+    scan_en  {east 211 211 {- - - -}         {1 1 1 0}}
+    scan_in  {east 212 217 {- - - -}         {6 4 2 0}}
+    ist      {west 0   2   {4 3 2 1}         {0 3 2 1}}
+    scan_out {west 3   8   {- - - -}         {6 6 4 2}}
+}
 
-# Bus band over the interpolators and the longest route of a hop against
-# the span of its pins
+# Bus band over the interpolators and the longest route of a half hop
+# against the span of its pins
 set band        {90.18 139.86}
 set hop_detour  1.1
 set hop_slack   10.0
@@ -34,6 +45,16 @@ if {$block eq "NULL"} {
 }
 set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
+proc lane_bus {way lane} {
+    dict for {bus plan} $::buses {
+        lassign $plan bus_way first last
+        if {$bus_way eq $way && $lane >= $first && $lane <= $last} {
+            return $bus
+        }
+    }
+    return other
+}
+
 # ------------------------------------------------------------------------------
 # Partitions and channels
 # ------------------------------------------------------------------------------
@@ -48,7 +69,7 @@ foreach inst [$block getInsts] {
     }
 }
 set count [dict size $interpolators]
-if {$count < 2} {
+if {$count != 4} {
     fail "$database has $count interpolators"
 }
 
@@ -80,6 +101,37 @@ proc inside {box outline} {
     return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+# Feedthrough pins: each lane's track is the height of its pins, the same in
+# every copy.
+proc feedthrough {iterm} {
+    if {![regexp {^u_interp(\d+)$} [[$iterm getInst] getName] -> k]} {
+        return ""
+    }
+    if {![regexp {^ft_(east|west)_(in|out)\[(\d+)\]$} [[$iterm getMTerm] getName] -> way end lane]} {
+        return ""
+    }
+    return [list $k $way $end $lane]
+}
+
+set tracks {}
+foreach k [dict keys $interpolators] {
+    foreach iterm [[$block findInst u_interp$k] getITerms] {
+        set pin [feedthrough $iterm]
+        if {$pin eq ""} continue
+        lassign $pin k way end lane
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[dict exists $tracks "$way $lane"] && [dict get $tracks "$way $lane"] != $y} {
+            lappend problems [format "u_interp%d ft_%s_%s\[%d\] is off its lane's track at %.3f um" \
+                $k $way $end $lane [expr {$y * $scale}]]
+        }
+        dict set tracks "$way $lane" $y
+    }
+}
+if {[dict size $tracks] == 0} {
+    fail "the interpolators of $database have no feedthrough pins"
+}
+
 # ------------------------------------------------------------------------------
 # Station registers
 # ------------------------------------------------------------------------------
@@ -98,7 +150,6 @@ proc station_register {inst} {
     return [list $k $bus]
 }
 
-# Station register counts and places
 set stations {}
 foreach inst [$block getInsts] {
     set found [station_register $inst]
@@ -115,122 +166,121 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Repeaters
 # ------------------------------------------------------------------------------
-# A repeater takes the bus of the station register down its chain, or up it
-# for the westbound status. Valid bits reach their register through a reset
-# gate, so one cell is looked through.
-proc net_bus {net {depth 0}} {
+# A repeater's lane is that of the pin that it drives: the feedthrough input
+# of the copy east of its channel for an eastbound lane, of the copy west of
+# it for a westbound one. The runs from channel 0 to the west pins are fed
+# by u_interp0's westbound outputs. It must stand in that channel and in its lane's row, and the
+# net that feeds it must come from the same lane of the copy before.
+proc driven_lane {buffer} {
+    set net [[$buffer findITerm Y] getNet]
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ni {D Q QN}} continue
-        set found [station_register [$iterm getInst]]
-        if {$found ne ""} {
-            return [lindex $found 1]
+        set pin [feedthrough $iterm]
+        if {$pin ne "" && [lindex $pin 2] eq "in"} {
+            lassign $pin k way end lane
+            return [list [expr {$way eq "east" ? $k : $k + 1}] $way $lane]
         }
     }
-    if {$depth > 0} {
-        return ""
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [string match bus_repeater_* [$inst getName]]} continue
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set bus [net_bus [$output getNet] 1]
-                if {$bus ne ""} {
-                    return $bus
-                }
-            }
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        set pin [feedthrough $iterm]
+        if {$pin ne "" && [lindex $pin 2] eq "out" && [lindex $pin 0] == 0 && [lindex $pin 1] eq "west"} {
+            return [list 0 west [lindex $pin 3]]
         }
     }
     return ""
 }
 
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-# Bus of each repeater
-proc repeater_bus {repeater} {
-    set inst $repeater
-    for {set step 0} {$step < 16 && $inst ne ""} {incr step} {
-        set net [[$inst findITerm Y] getNet]
-        set bus [net_bus $net]
-        if {$bus ne ""} {
-            return $bus
-        }
-        set inst ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match bus_repeater_* [[$iterm getInst] getName]]} {
-                set inst [$iterm getInst]
-            }
-        }
-    }
-    set net [[$repeater findITerm A] getNet]
-    for {set step 0} {$step < 16} {incr step} {
-        set bus [net_bus $net]
-        if {$bus ne ""} {
-            return $bus
-        }
-        set source [driver $net]
-        if {$source eq "NULL"} break
-        set inputs [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
-        if {[llength $inputs] != 1} break
-        set net [lindex $inputs 0]
-    }
-    return other
-}
-
-# Repeater counts and bus nets
 set repeaters {}
-set bus_nets  {}
+set hop_nets  {}
 foreach inst [$block getInsts] {
     if {![string match bus_repeater_* [$inst getName]]} continue
-    set bus [repeater_bus $inst]
-    set channel [channel_of $inst]
-    dict incr repeaters "$bus $channel"
     lassign [$inst getLocation] x y
-    if {$channel < 0} {
-        lappend problems [format "%s (%s) is at x %.1f um, in no channel" [$inst getName] $bus [expr {$x * $scale}]]
+    set lane [driven_lane $inst]
+    if {$lane eq ""} {
+        dict incr repeaters "other [channel_of $inst]"
+        lappend problems "[$inst getName] drives no feedthrough input and no scan output"
+        continue
     }
-    if {$y * $scale < [lindex $band 0] || $y * $scale > [lindex $band 1]} {
-        lappend problems [format "%s (%s) is at y %.1f um, outside the band" [$inst getName] $bus [expr {$y * $scale}]]
+    lassign $lane channel way index
+    set bus [lane_bus $way $index]
+    dict incr repeaters "$bus $channel"
+    if {[channel_of $inst] != $channel} {
+        lappend problems [format "%s (%s lane %d) is at x %.1f um, outside channel %d" \
+            [$inst getName] $way $index [expr {$x * $scale}] $channel]
     }
+    set box [$inst getBBox]
+    set track [dict get $tracks "$way $index"]
+    if {$track < [$box yMin] || $track >= [$box yMax]} {
+        lappend problems [format "%s (%s lane %d) is at y %.2f um, off the row of its track at %.3f um" \
+            [$inst getName] $way $index [expr {$y * $scale}] [expr {$track * $scale}]]
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        set pin [feedthrough $iterm]
+        if {$pin ne "" && ([lindex $pin 1] ne $way || [lindex $pin 3] != $index)} {
+            lappend problems "[$inst getName] ($way lane $index) is fed from u_interp[lindex $pin 0]\
+                ft_[lindex $pin 1]_[lindex $pin 2]\[[lindex $pin 3]\]"
+        }
+    }
+    # The nets of the west pins run under the generator and are left to repair.
     foreach pin {A Y} {
-        dict set bus_nets [[[$inst findITerm $pin] getNet] getName] $bus
+        set net [[$inst findITerm $pin] getNet]
+        if {[llength [$net getBTerms]] == 0} {
+            dict set hop_nets [$net getName] $bus
+        }
     }
 }
 if {[dict size $repeaters] == 0} {
     fail "$database has no bus repeaters"
 }
 
+# Every net on a feedthrough pin is a half hop, or a tie of an unused input.
+set copies     {}
+set net_copies {}
+foreach k [dict keys $interpolators] {
+    foreach iterm [[$block findInst u_interp$k] getITerms] {
+        set pin [feedthrough $iterm]
+        if {$pin eq "" || [$iterm getNet] eq "NULL"} continue
+        lassign $pin k way end lane
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            dict incr copies "$k tied"
+            dict set hop_nets [$net getName] tie
+        } else {
+            dict incr copies "$k $end"
+            dict set hop_nets [$net getName] [lane_bus $way $lane]
+        }
+        dict lappend net_copies [$net getName] $k
+    }
+}
+
 # ------------------------------------------------------------------------------
-# Feedthroughs
+# Feedthroughs of the top
 # ------------------------------------------------------------------------------
-# Cells inside partitions
-set feedthroughs 0
+# No cell and no port of the top may lie inside a partition.
+set inside_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
     set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} ? [$iterm getNet] : [continue]}}]
     if {[llength $nets] == 0} continue
     dict for {name outline} $outlines {
         if {[inside [$inst getBBox] $outline]} {
-            incr feedthroughs
+            incr inside_count
             lappend problems "[$inst getName] lies inside $name, on [llength $nets] signal nets"
         }
     }
 }
-# Ports inside partitions
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
     foreach pin [$port getBPins] {
         dict for {name outline} $outlines {
             if {[inside [$pin getBBox] $outline]} {
-                incr feedthroughs
+                incr inside_count
                 lappend problems "port [$port getName] lies inside $name"
             }
         }
@@ -238,13 +288,13 @@ foreach port [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Hops net by net
+# Half hops net by net
 # ------------------------------------------------------------------------------
-# Each hop is read from its wires, or from its global-route guides on a
-# database that is not routed yet. A hop may pass over an interpolator on
-# M6 inside the band or on M7, and may use M1 to M5 only in the channels and
-# the top logic region. Its route may be at most hop_detour times the span
-# of its pins, plus hop_slack.
+# Each half hop is read from its wires, or from its global-route guides on a
+# database that is not routed yet. Over an interpolator it may use M6 inside
+# the band, straight along its lane's track, or M7, and M1 to M5 only in the
+# channels and the top logic region. Its route may be at most hop_detour
+# times the span of its pins, plus hop_slack.
 proc add_length {bus region layer length} {
     set key [list $bus $region $layer]
     dict set ::lengths {*}$key [expr {[dict exists $::lengths {*}$key] ? [dict get $::lengths {*}$key] + $length : $length}]
@@ -274,18 +324,32 @@ proc hop_shapes {net} {
     return [list [expr {[llength $shapes] ? "guide" : "none"}] $shapes]
 }
 
-set west_limit [lindex [lindex $channels 0] 0]
+# The lane whose track a net must keep over an interpolator
+proc net_track {net} {
+    foreach iterm [$net getITerms] {
+        set pin [feedthrough $iterm]
+        if {$pin ne ""} {
+            return [dict get $::tracks "[lindex $pin 1] [lindex $pin 3]"]
+        }
+    }
+    return ""
+}
+
 set lengths  {}
 set sources  {}
 set worst    {0 ""}
-foreach name [lsort -dictionary [dict keys $bus_nets]] {
-    set bus [dict get $bus_nets $name]
+set bent     0
+set detours  {}
+foreach name [lsort -dictionary [dict keys $hop_nets]] {
+    set bus [dict get $hop_nets $name]
     set net [$block findNet $name]
+    set track [net_track $net]
     lassign [hop_shapes $net] source shapes
     dict incr sources $source
     if {$source eq "none"} continue
     set routed 0.0
     set over_bad {}
+    set off_track {}
     foreach shape $shapes {
         lassign $shape layer x0 y0 x1 y1
         set along [expr {max($x1 - $x0, $y1 - $y0)}]
@@ -305,11 +369,22 @@ foreach name [lsort -dictionary [dict keys $bus_nets]] {
             if {$layer in {M1 M2 M3 M4 M5} || ($layer eq "M6" && !$in_band)} {
                 dict set over_bad "$layer u_interp$k" 1
             }
+            # A guide holds its track if the track lies in it, a wire if it
+            # lies on the track.
+            if {$layer eq "M6" && $track ne "" && $x1 - $x0 > $y1 - $y0 &&
+                ($source eq "guide" ? $track < $y0 || $track > $y1 : abs(($y0 + $y1) / 2 - $track) > 1)} {
+                dict set off_track "u_interp$k" 1
+            }
         }
         add_length $bus elsewhere $layer [expr {$rest * $scale}]
     }
     foreach item [dict keys $over_bad] {
         lappend problems "$name ($bus) runs on $item outside the band"
+    }
+    if {[dict size $off_track] > 0} {
+        incr bent
+        lappend problems [format "%s (%s) leaves its track at %.3f um over %s" $name $bus [expr {$track * $scale}] \
+            [join [dict keys $off_track] ", "]]
     }
 
     # Span of the pins
@@ -320,9 +395,23 @@ foreach name [lsort -dictionary [dict keys $bus_nets]] {
         lappend xs $x
         lappend ys $y
     }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            set box [$pin getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) * $scale}]
     if {$routed > $hop_detour * $span + $hop_slack} {
         lappend problems [format "%s (%s) runs %.0f um for a span of %.0f um" $name $bus $routed $span]
+    }
+    if {[dict exists $net_copies $name]} {
+        foreach k [lsort -unique [dict get $net_copies $name]] {
+            if {![dict exists $detours $k] || $routed - $span > [lindex [dict get $detours $k] 0]} {
+                dict set detours $k [list [expr {$routed - $span}] [format "%s %.0f um for %.0f um" $name $routed $span]]
+            }
+        }
     }
     if {$routed - $span > [lindex $worst 0]} {
         set worst [list [expr {$routed - $span}] [format "%s %.0f um for %.0f um" $name $routed $span]]
@@ -333,7 +422,7 @@ foreach name [lsort -dictionary [dict keys $bus_nets]] {
 set layer_note [join [lmap {key value} $sources {format "%d by %s" $value $key}] ", "]
 set placed_stage [regexp {^[234]_} [file tail $database]]
 if {[dict exists $sources none] && !($placed_stage && [dict size $sources] == 1)} {
-    lappend problems "[dict get $sources none] bus nets have neither wires nor guides"
+    lappend problems "[dict get $sources none] half hops have neither wires nor guides"
 }
 
 # Length by layer in one region, or in all of them
@@ -359,39 +448,35 @@ proc layers {bus region} {
 # Counts against the plan
 set rows {}
 dict for {bus plan} $buses {
-    lassign $plan bits way
+    lassign $plan way first last planned_registers planned_repeaters
     for {set k 0} {$k < $count} {incr k} {
         set registers [expr {[dict exists $stations "$bus $k"] ? [dict get $stations "$bus $k"] : 0}]
         set found     [expr {[dict exists $repeaters "$bus $k"] ? [dict get $repeaters "$bus $k"] : 0}]
-        if {$way eq "east"} {
-            set planned_registers $bits
-            set planned_repeaters [expr {$k < $count - 1 ? $bits : 0}]
-        } else {
-            set planned_registers [expr {$count - $k}]
-            set planned_repeaters [expr {$k > 0 ? $count - $k : 0}]
+        set planned   [lindex $planned_registers $k]
+        if {$planned ne "-" && $registers != $planned} {
+            lappend problems "station $k has $registers $bus registers, planned $planned"
         }
-        if {$registers != $planned_registers} {
-            lappend problems "station $k has $registers $bus registers, planned $planned_registers"
+        if {$found != [lindex $planned_repeaters $k]} {
+            lappend problems "channel $k has $found $bus repeaters, planned [lindex $planned_repeaters $k]"
         }
-        if {$found != $planned_repeaters} {
-            lappend problems "channel $k has $found $bus repeaters, planned $planned_repeaters"
-        }
-        lappend rows [format "    %-5s %-4s %7d %4d %9d %4d   %s" $bus $way $k $registers $found $planned_repeaters [layers $bus $k]]
+        lappend rows [format "    %-8s %-4s %7d %4s %9d %4d   %s" $bus $way $k \
+            [expr {$planned eq "-" ? "-" : $registers}] $found [lindex $planned_repeaters $k] [layers $bus $k]]
     }
-    lappend rows [format "    %-5s %-4s %7s %4s %9s %4s   %s" $bus $way all - - - "[layers $bus all] (whole bus)"]
+    lappend rows [format "    %-8s %-4s %7s %4s %9s %4s   %s" $bus $way all - - - "[layers $bus all] (whole bus)"]
 }
-# Repeaters of no planned bus
+lappend rows [format "    %-8s %-4s %7s %4s %9s %4s   %s" tie - all - - - "[layers tie all] (tied inputs)"]
 dict for {key number} $repeaters {
     if {[lindex $key 0] eq "other"} {
-        lappend rows [format "    %-5s %-4s %7s %4s %9d %4s   %s" other - [lindex $key 1] - $number - "[layers other [lindex $key 1]] (not in the bus table)"]
+        lappend rows [format "    %-8s %-4s %7s %4s %9d %4s   %s" other - [lindex $key 1] - $number - "not in the lane map"]
     }
 }
 
 # Verdict and table
 set found_stations [llength [lsort -unique [lmap key [dict keys $stations] {lindex $key 1}]]]
 set result [expr {[llength $problems] ? "FAIL" : "PASS"}]
-puts [format "bus_plan %s: %d stations for %d interpolators, %d repeaters, %d feedthroughs, hops read %s (%s)" $result $found_stations $count \
-    [tcl::mathop::+ {*}[dict values $repeaters]] $feedthroughs $layer_note $database]
+puts [format "bus_plan %s: %d stations for %d interpolators, %d repeaters, %d half hops and ties (%d off their track),\
+    %d top cells or ports inside a partition, read %s (%s)" $result $found_stations $count \
+    [tcl::mathop::+ {*}[dict values $repeaters]] [dict size $hop_nets] $bent $inside_count $layer_note $database]
 puts "    longest detour: [lindex $worst 1]"
 foreach problem [lrange $problems 0 19] {
     puts "    $problem"
@@ -399,15 +484,18 @@ foreach problem [lrange $problems 0 19] {
 if {[llength $problems] > 20} {
     puts "    and [expr {[llength $problems] - 20}] more"
 }
-puts [format "    %-5s %-4s %7s %4s %9s %4s   %s" bus way channel regs repeaters plan "wire over the interpolator (um)"]
+puts [format "    %-8s %-4s %7s %4s %9s %4s   %s" bus way channel regs repeaters plan "wire over the interpolator (um)"]
 foreach row $rows {
     puts $row
 }
 
-# Channel bounds
+# Copies and channels
 foreach k [lsort -integer [dict keys $interpolators]] {
     lassign [lindex $channels $k] west east
-    puts [format "    channel %d: x %.1f to %.1f um, west of u_interp%d" $k [expr {$west * $scale}] [expr {$east * $scale}] $k]
+    set counts [lmap end {in out tied} {expr {[dict exists $copies "$k $end"] ? [dict get $copies "$k $end"] : 0}}]
+    puts [format "    u_interp%d: %d half hops in, %d out, %d inputs tied; longest detour %s; channel %d from x %.1f to %.1f um" \
+        $k {*}$counts [expr {[dict exists $detours $k] ? [lindex [dict get $detours $k] 1] : "-"}] $k \
+        [expr {$west * $scale}] [expr {$east * $scale}]]
 }
 if {$result eq "FAIL"} {
     exit 1

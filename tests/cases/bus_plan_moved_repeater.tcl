@@ -7,7 +7,7 @@ read_db [expr {[info exists ::env(BUS_DB)] ? $::env(BUS_DB) : "build/tuba_sfg/3_
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set repeater [$block findInst bus_repeater_100]
+set repeater [$block findInst bus_repeater_1_east_100]
 lassign [$repeater getLocation] x y
 $repeater setPlacementStatus PLACED
 $repeater setLocation $x [expr {round(40.0 * $dbu)}]
@@ -19,5 +19,5 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set ::env(BUS_DB) "3_place.odb with bus_repeater_100 at y 40 um and a status register of station 2 at x 800 um, not saved"
+set ::env(BUS_DB) "3_place.odb with bus_repeater_1_east_100 at y 40 um and a status register of station 2 at x 800 um, not saved"
 source scripts/bus_plan.tcl
