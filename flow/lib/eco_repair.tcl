@@ -173,14 +173,16 @@ if {[llength $free_inputs] > 0} {
 }
 
 # A net whose pins lie west and east of a macro that the level names
-# (eco_keep_across) has no site for a buffer on the way. Repair split such
-# nets with a BUFx2 in the channel beside the driver or the load (route-20:
-# 10 of its 32 buffers, one of them driving 247 um of M6 across an
-# interpolator, and 59 of the router's 254 markers after its second pass on
-# that one net), so these nets keep their routes and their drivers through
-# slew repair.
+# (eco_keep_across), or that ends on a pin of it away from its edges, such
+# as a half hop to an interpolator's feedthrough pin, has no site for a
+# buffer on the way. Repair split such nets with a BUFx2 in the channel
+# beside the driver or the load (route-20: 10 of its 32 buffers, one of them
+# driving 247 um of M6 across an interpolator, and 59 of the router's 254
+# markers after its second pass on that one net), so these nets keep their
+# routes and their drivers through slew repair.
 proc nets_across {master} {
     set block [ord::get_db_block]
+    set edge  [expr {2 * [$block getDbUnitsPerMicron]}]
     set spans {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -194,10 +196,24 @@ proc nets_across {master} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
         set xs {}
+        set inner 0
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                lappend xs [lindex [[$iterm getInst] getLocation] 0]
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} {
+                lappend xs [lindex [$inst getLocation] 0]
+                continue
             }
+            if {[[$inst getMaster] getName] ne $master} continue
+            set box [$inst getBBox]
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - [$box xMin] > $edge && [$box xMax] - [$pin xMax] > $edge &&
+                [$pin yMin] - [$box yMin] > $edge && [$box yMax] - [$pin yMax] > $edge} {
+                set inner 1
+            }
+        }
+        if {$inner} {
+            lappend nets $net
+            continue
         }
         if {[llength $xs] < 2} continue
         set west [tcl::mathfunc::min {*}$xs]

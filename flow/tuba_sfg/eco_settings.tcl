@@ -30,8 +30,9 @@ set eco_port_buffer_cell BUFx12f_ASAP7_75t_L
 # again.
 set eco_edge_routes 1
 
-# Nets across the interpolators keep their routes and drivers through the
-# stage's slew repair, which could only put a buffer beside one end.
+# Nets across the interpolators, and the half hops that end on their
+# feedthrough pins, keep their routes and drivers through the stage's slew
+# repair, which could only put a buffer beside one end.
 set eco_keep_across tuba_interp
 
 # On route-20 the router's sixteen passes left one marker, the route stage's
