@@ -333,7 +333,7 @@ puts "floorplan: [dict size $station_cells] station cells, repeaters by channel\
 proc add_tie {master name iterms} {
     set block [ord::get_db_block]
     set tie   [odb::dbInst_create $block $master $name]
-    set net   [odb::dbNet_create $block $name]
+    set net   [odb::dbNet_create $block ${name}_out]
     foreach output [$tie getITerms] {
         if {[$output isOutputSignal]} {
             $output connect $net
