@@ -13,7 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Crossings
 # ------------------------------------------------------------------------------
 # The top joins an interpolator's M5 supply pins only through the M5 to M6
-# vias where its M6 straps cross them, and M6 has no strap in the bus band.
+# vias where its M6 straps cross them, two pairs of them inside the bus band.
 # Each via is a feed point, given on M5 in the partition's own coordinates.
 proc crossings {inst net_name} {
     set box    [$inst getBBox]
