@@ -109,10 +109,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # the bus band, at the height of its feedthrough pins. The partition places
 # those pins, so each lane's track is read from them, and the four copies must
 # agree. The band spans 184 rows (49.7 um) over the interpolators' west input
-# pins, and its top four rows hold no lane.
+# pins.
 set band_bottom [expr {$row_height + 333 * $row_height}]
 set band_top    [expr {$band_bottom + 184 * $row_height}]
-set free_rows   4
 
 set m6_tracks {}
 foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
@@ -135,13 +134,13 @@ for {set index 0} {$index < 4} {incr index} {
 if {[dict size $lane_y] == 0} {
     error "floorplan: tuba_interp has no feedthrough pins"
 }
-set lane_top [expr {round(($band_top - $free_rows * $row_height) * $dbu)}]
+set lane_top [expr {round($band_top * $dbu)}]
 dict for {lane y} $lane_y {
     if {![dict exists $m6_tracks $y]} {
         error [format "floorplan: lane %s at %.3f um is off the top's M6 tracks" $lane [expr {$y / double($dbu)}]]
     }
     if {$y < round($band_bottom * $dbu) || $y > $lane_top} {
-        error [format "floorplan: lane %s at %.3f um is outside the band's lane rows" $lane [expr {$y / double($dbu)}]]
+        error [format "floorplan: lane %s at %.3f um is outside the band" $lane [expr {$y / double($dbu)}]]
     }
 }
 puts [format "floorplan: %d lanes on the tracks of the feedthrough pins, from %.3f to %.3f um" [dict size $lane_y] \
@@ -235,6 +234,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc feedthrough_pin {iterm} {
+    if {![[[$iterm getInst] getMaster] isBlock] || ![string match ft_* [[$iterm getMTerm] getName]]} {
+        return ""
+    }
+    return [[$iterm getMTerm] getName]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -296,7 +302,7 @@ for {set index 0} {$index < 4} {incr index} {
         }
         set channel [expr {$way eq "east" ? $index : $index + 1}]
         set loads [list $iterm]
-        if {$way eq "east" && [llength [$net getBTerms]] == 0} {
+        if {$way eq "east" && [llength [$net getBTerms]] == 0 && !($lane == 211 && $channel > 0)} {
             foreach load [$net getITerms] {
                 if {$load eq $iterm || [$load isOutputSignal]} continue
                 set inst [$load getInst]
@@ -308,6 +314,36 @@ for {set index 0} {$index < 4} {incr index} {
         }
         add_repeater $channel [list $way $lane] $net $loads
     }
+}
+
+# In channels 1 to 3 the scan_en lane reaches the scan enables of the
+# station's flops and clock gate and of the interpolator, about 275 fF, which
+# would slow a repeater's edge past the slew limit. Its repeater drives only
+# the half hop and one more BUFx12f, which repair makes into a small tree for
+# those loads. In channel 3 the half hop from u_interp2 drives it directly.
+set scan_trees {}
+for {set index 1} {$index < 4} {incr index} {
+    set interp [$block findInst u_interp$index]
+    set net    [[$interp findITerm scan_en] getNet]
+    set source [[$interp findITerm {ft_east_in[211]}] getNet]
+    if {![string match bus_hop_* [$source getName]]} {
+        set source $net
+    }
+    set loads  [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [feedthrough_pin $iterm] eq "" &&
+              ![string match bus_repeater_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+    set buffer [odb::dbInst_create $block $repeater bus_repeater_${index}_scan_en_tree]
+    set tree   [odb::dbNet_create $block bus_scan_en_tree_$index]
+    set held   [$source isDoNotTouch]
+    $source setDoNotTouch 0
+    [$buffer findITerm A] connect $source
+    $source setDoNotTouch $held
+    [$buffer findITerm Y] connect $tree
+    foreach load $loads {
+        $load disconnect
+        $load connect $tree
+    }
+    dict set scan_trees $index $buffer
 }
 
 # The scan outputs go on from channel 0 to the west pins.
@@ -401,10 +437,11 @@ for {set index 0} {$index < 4} {incr index} {
 # ------------------------------------------------------------------------------
 # Bus band
 # ------------------------------------------------------------------------------
-# Repeaters and lane ties stand in columns in the west part of their channel,
-# each in the row of its lane's track, so that each half hop runs straight
-# along that track. The station cells fill the east part, each as near the
-# row of the lane that feeds it as there is room.
+# Repeaters and lane ties stand in two columns in the west part of their
+# channel, each in the row of its lane's track, so that each half hop runs
+# straight along that track. A row holds two lanes at most. The station cells
+# fill the east part, each as near the row of the lane that feeds it as there
+# is room, after the scan_en tree's buffer.
 proc channel_rows {y_min y_max x_min x_max} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -470,6 +507,7 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
+set columns      2
 set column_pitch [expr {([$repeater getWidth] + 2 * round($site_width * $dbu)) / double($dbu)}]
 set band_middle  [expr {round(($band_bottom + $band_top) / 2.0 * $dbu)}]
 for {set index 0} {$index < 5} {incr index} {
@@ -487,9 +525,12 @@ for {set index 0} {$index < 5} {incr index} {
         }
         dict lappend by_row [[$row getBBox] yMin] [list $y $inst $row]
     }
-    set columns [tcl::mathfunc::max 1 {*}[lmap {key value} $by_row {llength $value}]]
-    set split   [expr {$west + $columns * $column_pitch + $site_width}]
+    set split [expr {$west + $columns * $column_pitch + $site_width}]
     dict for {row_y entries} $by_row {
+        if {[llength $entries] > $columns} {
+            error [format "floorplan: the row at %.3f um in channel %d holds %d lanes, for %d repeater columns" \
+                [expr {$row_y / double($dbu)}] $index [llength $entries] $columns]
+        }
         set column 0
         foreach entry [lsort -integer -index 0 $entries] {
             lassign $entry y inst row
@@ -503,6 +544,22 @@ for {set index 0} {$index < 5} {incr index} {
     if {$index == 4} {
         puts "floorplan: east margin holds [dict size $by_row] rows of lane ties"
         continue
+    }
+
+    # The scan_en tree's buffer in the row of its lane
+    if {[dict exists $scan_trees $index]} {
+        set buffer [dict get $scan_trees $index]
+        set y [dict get $lane_y {east 211}]
+        set placed 0
+        foreach candidate [lsort -command [list row_distance $y] $rows] {
+            if {[place_free $buffer [lindex $candidate 1] [expr {round($split * $dbu)}] [expr {round($east * $dbu)}]]} {
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "floorplan: [$buffer getName] does not fit channel $index"
+        }
     }
 
     # Ties of the partition's other tied pins, beside them
@@ -648,14 +705,18 @@ set above_first [expr {$m6_first + $strap_pitch * ceil(($band_top + 0.5 + $half_
 set channel_pair_offset [expr {$gen_y - 1.6 - $row_height}]
 
 # Without straps in the band, the interpolators' M5 pins carry the cells
-# under it over 56 um. Two pairs on the same lattice inside the band cut
-# that to about 16 to 22 um. A pair is broken where it would cross a
-# feedthrough pin or its V5, and no lane's track may run under it.
+# under it over 56 um. Two pairs on the same lattice inside the band over
+# each interpolator cut that to about 16 to 22 um. The pairs are kept off
+# the channels and the top logic region by blockages that pdngen steers
+# around, and broken the same way where they would cross a feedthrough pin
+# or its V5. No lane's track may run under them.
 set m6_layer     [[ord::get_db_tech] findLayer M6]
 set lane_space   [expr {round($fine_space * $dbu) + [$m6_layer getWidth] / 2}]
 set first_middle [expr {$m6_first + $fine_width / 2.0 + $fine_space / 2.0}]
 set band_pairs   {}
 set breaks       {}
+set outside      {}
+set die_box      [$block getDieArea]
 foreach middle $band_supply_pairs {
     set ground [expr {$m6_first + $strap_pitch * round(($interp_y + $middle - $first_middle) / $strap_pitch)}]
     lappend band_pairs $ground
@@ -667,6 +728,13 @@ foreach middle $band_supply_pairs {
         lappend breaks [odb::dbObstruction_create $block $m6_layer [expr {$x0 - $lane_space}] $low \
             [expr {$x1 + $lane_space}] $high]
     }
+    set x 0
+    for {set index 0} {$index < 4} {incr index} {
+        set box [[$block findInst u_interp$index] getBBox]
+        lappend outside [odb::dbObstruction_create $block $m6_layer $x $low [$box xMin] $high]
+        set x [$box xMax]
+    }
+    lappend outside [odb::dbObstruction_create $block $m6_layer $x $low [$die_box xMax] $high]
 }
 
 # M8 pairs straddle the M6 pairs, with the M8 spacing of 1 um between them.
@@ -710,7 +778,7 @@ define_pdn_grid -name generator -voltage_domains CORE -macro -cells tuba_gen \
     -halo [list $gen_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid generator -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
-foreach obstruction $breaks {
+foreach obstruction [concat $breaks $outside] {
     odb::dbObstruction_destroy $obstruction
 }
 
@@ -790,8 +858,7 @@ for {set index 0} {$index < 4} {incr index} {
     keep_out {M2 M3 M4 M5} $x_min $tree_strip_top $x_max $y_min
     keep_out {M2 M3 M4} $x_min $y_max $x_max $die_top
 }
-puts [format "floorplan: bus band from %.2f to %.2f um, free rows above %.2f um" $band_bottom $band_top \
-    [expr {$band_top - $free_rows * $row_height}]]
+puts [format "floorplan: bus band from %.2f to %.2f um" $band_bottom $band_top]
 
 # ------------------------------------------------------------------------------
 # Reply registers beside the west pins
