@@ -9,13 +9,14 @@ set problems {}
 # station holds and the repeaters that each channel holds, from the
 # specification's lane and channel tables. A dash marks a bus without station
 # registers. The status bits pass west one station a cycle, so station k
-# holds one status register for itself and each station east of it.
+# holds one status register for itself and each station east of it. The
+# scan_en lane has one more BUFx12f in channels 1 to 3, for its tree.
 set buses {
     tw       {east 0   140 {141 141 141 141} {141 141 141 0}}
     dr       {east 141 173 {33 33 33 33}     {33 33 33 0}}
     icfg     {east 174 209 {36 36 36 36}     {36 36 36 0}}
     rst      {east 210 210 {1 1 1 1}         {1 1 1 0}}
-    scan_en  {east 211 211 {- - - -}         {1 1 1 0}}
+    scan_en  {east 211 211 {- - - -}         {1 2 2 1}}
     scan_in  {east 212 217 {- - - -}         {6 4 2 0}}
     ist      {west 0   2   {4 3 2 1}         {0 3 2 1}}
     scan_out {west 3   8   {- - - -}         {6 6 4 2}}
@@ -168,8 +169,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # A repeater's lane is that of the pin that it drives: the feedthrough input
 # of the copy east of its channel for an eastbound lane, of the copy west of
-# it for a westbound one. The runs from channel 0 to the west pins are fed
-# by u_interp0's westbound outputs. It must stand in that channel and in its lane's row, and the
+# it for a westbound one. A repeater that drives none (the runs from channel
+# 0 to the west pins, and the scan_en trees) takes the lane of the net that
+# feeds it. It must stand in that channel and in its lane's row, and the
 # net that feeds it must come from the same lane of the copy before.
 proc driven_lane {buffer} {
     set net [[$buffer findITerm Y] getNet]
@@ -182,9 +184,13 @@ proc driven_lane {buffer} {
     }
     foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
         set pin [feedthrough $iterm]
-        if {$pin ne "" && [lindex $pin 2] eq "out" && [lindex $pin 0] == 0 && [lindex $pin 1] eq "west"} {
-            return [list 0 west [lindex $pin 3]]
+        if {$pin eq ""} continue
+        lassign $pin k way end lane
+        set east [expr {$way eq "east"}]
+        if {$end eq "in"} {
+            return [list [expr {$east ? $k : $k + 1}] $way $lane]
         }
+        return [list [expr {$east ? $k + 1 : $k}] $way $lane]
     }
     return ""
 }

@@ -3,15 +3,15 @@
 # ==============================================================================
 # Reports, at SS in the functional mode, every pin over its slew limit and how
 # many of them are the far ends of the half hops (the loads of every net on a
-# feedthrough pin of an interpolator), and the delays that the specification
-# budgets for the broadcast path (section 7.1): each through path, from a
-# copy's feedthrough input to its output with the load it drives, and each
-# half hop with its driver, counted from the repeater's input for a repeater
-# and from the copy's output pin for a feedthrough. A routed stage is
-# extracted, with the kit's cut resistances of setRC.tcl in ohms as sign-off's
-# extraction sets them; an earlier stage is estimated from placement. It
-# reports figures and judges nothing; sign-off's electrical check is the
-# judge.
+# feedthrough pin of an interpolator), and the delays of the broadcast path's
+# items: each through path, from a copy's feedthrough input to its output
+# with the load it drives, against the partition's 89 ps, and each half hop
+# with its driver against the 94 ps that the specification's budget leaves
+# it, counted from the repeater's input or from the copy's input pin. A
+# routed stage is extracted, with the kit's cut resistances of setRC.tcl in
+# ohms as sign-off's extraction sets them; an earlier stage is estimated from
+# placement. It reports figures and judges nothing; sign-off's electrical
+# check and flat timing are the judges.
 #
 # Slew and delay figures are in ps, the unit of the kit's Liberty.
 #
@@ -88,14 +88,14 @@ dict for {name driver} $half_hops {
     if {[[$inst getMaster] isBlock]} {
         set kind   feedthrough
         set output [get_pins [$inst getName]/$mterm]
-        set start  [arrival $output]
         regexp {^ft_(east|west)_out\[(\d+)\]$} $mterm -> way lane
         set input [arrival [get_pins "[$inst getName]/ft_${way}_in\[$lane\]"]]
-        if {$start eq "" || $input eq ""} {
+        if {[arrival $output] eq "" || $input eq ""} {
             incr untimed
             continue
         }
-        set delay [expr {$start - $input}]
+        set start $input
+        set delay [expr {[arrival $output] - $input}]
         incr through_count
         if {$delay > 89.0} {
             incr through_over
@@ -118,7 +118,7 @@ dict for {name driver} $half_hops {
         dict set far_ends [get_full_name $pin] 1
         if {[arrival $pin] eq ""} continue
         set delay [expr {[arrival $pin] - $start}]
-        if {$delay > 73.0} {
+        if {$delay > 94.0} {
             dict incr over $kind
         }
         if {$delay > [lindex [dict get $worst $kind] 0]} {
@@ -152,6 +152,6 @@ puts [format "hop_slew %s: %d pins over the slew limit at SS, %d of them half ho
 puts [format "    through paths: %d, worst %.1f ps (%s), %d over 89 ps; %d half hops untimed in the functional mode" \
     $through_count {*}$through $through_over $untimed]
 foreach kind {repeater feedthrough} {
-    puts [format "    half hops driven by a %s: worst %.1f ps (%s), %d far ends over 73 ps" $kind \
+    puts [format "    half hops driven by a %s, with it: worst %.1f ps (%s), %d far ends over 94 ps" $kind \
         {*}[dict get $worst $kind] [dict get $over $kind]]
 }
