@@ -373,14 +373,18 @@ what the design now does and the run or check that covers each.
      - signoff ir on tuba_interp (route-11 eco-3) fed at the crossings
        reads 3.10% on VDD and on VSS against its share of 1%, in the band
        at (128.6, 109.6) um in the partition. Fed along the whole of each
-       pin it read 0.49%. Not yet run with the straps in the band. Open,
-       listed in signoff/pending
+       pin it read 0.49%. With the two pairs in the band (feed points from
+       the strip's floorplan of groute-23) the same database reads 0.77% on
+       VDD and 0.83% on VSS, worst at the bank row's top edge. Closed for
+       route-11 eco-3; not yet run on a partition with its feedthrough
    * - R29
      - The strap pairs are repeated from a pair at the interpolators' pin
        middle, so a partner strap could land in the tree strip or the band.
      - minor
-     - pdngen leaves no M6 strap in the band, which the floorplan closes to
-       it, and the grid check reads the placed top.
+     - pdngen leaves no M6 strap in the band but the two pairs over each
+       interpolator, which the floorplan puts on the lattice, keeps off the
+       channels and stops on when a lane's track lies under one, and the
+       grid check reads the placed top.
      - signoff grid and drc on the routed top
 
 5 Review of the feedthrough repeaters

@@ -24,9 +24,10 @@ flow's ECO stage, and was signed off again (28 checks pass) with the flow of
 commit c3b55cb, which records route-20 eco-3. tuba_interp gave SIGNOFF PASS
 on route-11 eco-3 in the same way, with its supplies held along the whole of
 each M5 pin. Its supply analysis is now fed only where the top's M6 straps
-cross those pins, and there its ir check fails (3.10% against 1%, listed
-below), so tuba_interp is **not signed off**. Neither is the strip
-(tuba_sfg).
+cross those pins. With two strap pairs inside the bus band its ir check
+reads 0.77% and 0.83% against 1% (3.10% without them), but the partition
+now holds the feedthrough and has not been signed off with it, so
+tuba_interp is **not signed off**. Neither is the strip (tuba_sfg).
 
 The flow at this commit builds route-20 eco-3: the reply registers fenced
 beside the west pins, the clock tree's wire rule at the default width with
@@ -54,7 +55,7 @@ item is listed in signoff/pending with its figure, as below.
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
 | SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 6.5% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-20 eco-3 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 3.10% VDD, 3.10% VSS fed at the top's M6 crossings (0.49%, 0.50% with its pins held whole); top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 (ir alone for the crossings) and route-20 eco-3 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.77% VDD, 0.83% VSS fed at the top's M6 crossings with two pairs in the band (3.10% without them, 0.49% and 0.50% with its pins held whole); top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 (ir alone for the crossings) and route-20 eco-3 |
 | DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 | Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band and every hop within its limit; two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) | bus_plan on route-20 eco-3 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-20 eco-3 |
@@ -77,7 +78,6 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-20 eco-3 |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
 | flat_timing | route-20 eco-3 fails: setup -46.4 ps at SS, hold -20.9 ps at FF (u_config to u_gen, where tuba_gen's fast view gives a hold constraint of 24.7 ps against 113.8 ps by its netlist), port registers up to 67.2 ps from the mean, tuba_gen's rst_n top part 291.0 ps over 200.0 ps; route-20 eco-1 failed wider (setup -118.2 ps, hold -42.1 ps, 101.9 ps) |
-| tuba_interp:ir:drop/* | fed at the top's M6 crossings, which the band leaves 56 um apart, route-11 eco-3 drops 3.10% on VDD and VSS against 1% (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
