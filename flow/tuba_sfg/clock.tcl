@@ -139,8 +139,13 @@ proc build_clock_trunk {} {
             $iterm disconnect
             continue
         }
+        # Only registers in the channel under the generator are west ones. A
+        # register north of it joins the region, or the west tree's head,
+        # at its sinks' centre, lands north of the generator too (groute-23:
+        # 60 such registers, the head at y 150 um and hold -592 ps at FF).
         set group region
-        if {[lindex [$inst getLocation] 0] / double($dbu) < $west_limit} {
+        lassign [$inst getLocation] inst_x inst_y
+        if {$inst_x / double($dbu) < $west_limit && $inst_y < [$gen_box yMin]} {
             set group west
         }
         regexp {^g_lane\\\[(\d+)\\\]\.} [$inst getName] -> group
