@@ -195,6 +195,17 @@ proc driven_lane {buffer} {
     return ""
 }
 
+# The lane whose track a net must keep over an interpolator
+proc net_track {net} {
+    foreach iterm [$net getITerms] {
+        set pin [feedthrough $iterm]
+        if {$pin ne ""} {
+            return [dict get $::tracks "[lindex $pin 1] [lindex $pin 3]"]
+        }
+    }
+    return ""
+}
+
 set repeaters {}
 set hop_nets  {}
 foreach inst [$block getInsts] {
@@ -226,19 +237,15 @@ foreach inst [$block getInsts] {
                 ft_[lindex $pin 1]_[lindex $pin 2]\[[lindex $pin 3]\]"
         }
     }
-    # The nets of the west pins run under the generator and are left to repair.
-    foreach pin {A Y} {
-        set net [[$inst findITerm $pin] getNet]
-        if {[llength [$net getBTerms]] == 0} {
-            dict set hop_nets [$net getName] $bus
-        }
-    }
 }
 if {[dict size $repeaters] == 0} {
     fail "$database has no bus repeaters"
 }
 
 # Every net on a feedthrough pin is a half hop, or a tie of an unused input.
+# The other nets of the repeaters (from the top logic to channel 0, to the
+# west pins and the scan_en trees) run in the channels and are left to
+# repair.
 set copies     {}
 set net_copies {}
 foreach k [dict keys $interpolators] {
@@ -330,16 +337,6 @@ proc hop_shapes {net} {
     return [list [expr {[llength $shapes] ? "guide" : "none"}] $shapes]
 }
 
-# The lane whose track a net must keep over an interpolator
-proc net_track {net} {
-    foreach iterm [$net getITerms] {
-        set pin [feedthrough $iterm]
-        if {$pin ne ""} {
-            return [dict get $::tracks "[lindex $pin 1] [lindex $pin 3]"]
-        }
-    }
-    return ""
-}
 
 set lengths  {}
 set sources  {}

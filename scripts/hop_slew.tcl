@@ -9,7 +9,8 @@
 # with its driver against the 94 ps that the specification's budget leaves
 # it, counted from the repeater's input or from the copy's input pin. A
 # routed stage is extracted, with the kit's cut resistances of setRC.tcl in
-# ohms as sign-off's extraction sets them; an earlier stage is estimated from
+# ohms as sign-off's extraction sets them, the global-route stage is routed
+# again with the flow's settings, and an earlier stage is estimated from
 # placement. It reports figures and judges nothing; sign-off's electrical
 # check and flat timing are the judges.
 #
@@ -32,6 +33,17 @@ if {$stage in {5_route 5_eco final}} {
         read_spef -corner $corner $spef
     }
     set parasitics extracted
+} elseif {$stage eq "5_groute"} {
+    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+    set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+    if {[info exists layer_adjustments]} {
+        dict for {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+    global_route -congestion_iterations 15 -allow_congestion
+    estimate_parasitics -global_routing
+    set parasitics "from a fresh global route with the flow's settings"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
