@@ -88,6 +88,11 @@ estimates.
    groute-11 timed     tuba_interp  groute     -1.0       -1.0        -0.2      0         n/a  53.8%        flow time (1 thread, 109 s)
    route-20 eco-3      tuba_sfg     flat       -46.4      -813.4      -20.9     0         0    86.9%        hand-off view timing (flat timing)
    route-20 eco-3      tuba_sfg     final      -11.3      n/a         -19.0     0         0    86.9%        hand-off view timing (sign-off timing on rebuilt views)
+   groute-22           tuba_sfg     groute     -692.7     -199,009    -463.7    2,297     n/a  86.9%        strip feedthrough (first route, stopped)
+   place-23            tuba_sfg     placement  +0.3       0           +0.3      n/a       n/a  86.9%        strip feedthrough
+   groute-23           tuba_sfg     groute     -747.6     -210,014    -534.4    2,926     n/a  86.9%        strip feedthrough (first route, stopped)
+   groute-24           tuba_sfg     groute     -785.2     -225,775    -592.4    0         n/a  86.9%        strip feedthrough (first route, stopped)
+   groute-25           tuba_sfg     groute     -29.6      -379.8      -13.7     0         n/a  86.9%        strip feedthrough (M5 obstruction as blockages)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -101,6 +106,7 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-25-interpolator-band-ir.rst (the interpolator's supply drop under
 the bus band), 2026-12-25-view-timing.rst (hand-off view timing) and
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
-the schedule of make signoff). The flat row is scripts/flat_timing.tcl on
+the schedule of make signoff) and 2026-12-26-strip-feedthrough.rst (the
+strip on an interpolator with feedthrough lanes, on early views). The flat row is scripts/flat_timing.tcl on
 the netlists of every level. Every earlier tuba_sfg row rests on partition
 views that were timed without parasitics.
