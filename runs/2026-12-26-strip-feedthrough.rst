@@ -138,7 +138,13 @@ their M6 guide over a copy in a cell row other than their track's: 74 in the
 next row, 41 within 2 um and 71 further, down to the free rows over the bank
 row. The guides drop to the pin from M7 in the pin strip's cell, so the
 router appears to avoid M6 in the cells that hold the partition's pins. On
-the placed database the check passes.
+the placed database the check passes. The nets from the broadcast register
+to channel 0's repeaters, among them the two station nets that failed on
+route-20 (tw_in_data[73] and [89]), now run to a repeater in their lane's
+row, and at groute-25 all are within their limit by the check's previous
+version, which still judged them. The check now leaves them to repair, with
+the scan_en trees, whose nets its previous version failed (bus_scan_en_tree_1,
+60 um for 13 um).
 
 scripts/scan_shift.sh on the placed strip of trial A traced and flushed all
 12 chains (chains 4 to 9 of 1,383 or 1,384 flops, the station's 106 or 107
