@@ -17,6 +17,18 @@ set_case_analysis 0 [get_ports scan_en]
 # west edge to the partitions are long plain wires, timed in shift mode.
 set_case_analysis 0 [get_ports scan_in*]
 
+# scan_en and the scan inputs of chains 4 to 9 reach stations 1 to 3 and
+# u_interp1 to u_interp3 on lanes through the interpolators' feedthroughs,
+# whose arcs carry no case value, so the values are set again where the
+# lanes leave each copy.
+set scan_lanes {}
+foreach copy {0 1 2} {
+    foreach lane {211 212 213 214 215 216 217} {
+        lappend scan_lanes u_interp$copy/ft_east_out\[$lane\]
+    }
+}
+set_case_analysis 0 [get_pins $scan_lanes]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

@@ -12,6 +12,11 @@ set_clock_uncertainty -hold   8 [get_clocks core_clk]
 # Every scan flop takes its scan input in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
+# scan_en reaches stations 1 to 3 and u_interp1 to u_interp3 on a lane
+# through the interpolators' feedthroughs, whose arcs carry no case value,
+# so it is set again where the lane leaves each copy.
+set_case_analysis 1 [get_pins {u_interp0/ft_east_out[211] u_interp1/ft_east_out[211] u_interp2/ft_east_out[211]}]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

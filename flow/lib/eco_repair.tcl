@@ -160,6 +160,9 @@ remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
 set scan_ports [get_ports -quiet scan_en]
+if {[info exists scan_enable_pins]} {
+    lappend scan_ports {*}[get_pins $scan_enable_pins]
+}
 if {[llength $scan_ports] > 0} {
     unset_case_analysis $scan_ports
 }

@@ -17,6 +17,9 @@ clear_pins_of_straps
 # well, because the tree built on global-route parasitics took over 15
 # minutes without ending.
 set scan_ports [get_ports -quiet scan_en]
+if {[info exists scan_enable_pins]} {
+    lappend scan_ports {*}[get_pins $scan_enable_pins]
+}
 proc repair_with_scan_free {} {
     global scan_ports hold_margin
     if {[llength $scan_ports] > 0} {

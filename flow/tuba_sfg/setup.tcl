@@ -58,6 +58,9 @@ set scan_heads {
     {^g_lane\\?\[3\\?\]\.u_station\.} u_interp3
 }
 set scan_local_enables {{^g_lane\\?\[[123]\\?\]\.u_station\.}}
+# The constraints hold scan_en again where its lane leaves each copy, and
+# repair frees those pins with the port.
+set scan_enable_pins {u_interp0/ft_east_out[211] u_interp1/ft_east_out[211] u_interp2/ft_east_out[211]}
 # The ingress registers run along the channel under the generator, and the
 # timing-driven placer leaves some of them up to 55 um inside the generator's
 # outline. Repair buffers on long wires can land over the middle of an
