@@ -177,6 +177,13 @@ with its repair 730 s, of which the first global route took 40 s.
 7 Not done
 ==========
 
+The strip's early sign-off on its synthesized netlist then found the clock
+gates of stations 1 to 3 unconstrained in both modes, because the
+interpolators' through arcs carry no case value. The constraints now set
+scan_en, and in the functional mode the scan inputs of chains 4 to 9, again
+at each copy's ft_east_out[211] to [217], and the early run passes. The runs
+above were made before that change.
+
 No run used the partition's own feedthrough pins, because they clash with
 the band's pairs. The overflow fix, the M5 obstruction as top blockages, was
 made in a copy of the floorplan and is not in the flow. No run went past
