@@ -91,6 +91,11 @@ estimates.
    route-20 eco-4      tuba_sfg     final      -11.1      -19.1       -7.6      0         0    86.9%        one round balance (flow extraction)
    route-20 eco-4      tuba_sfg     flat TT    +112.9     0           -4.9      0         0    86.9%        one round balance (flat timing at TT)
    place-22            tuba_sfg     placement  +0.6       0           +0.3      n/a       n/a  86.9%        one round balance (reset split)
+   groute-22           tuba_sfg     groute     -692.7     -199,009    -463.7    2,297     n/a  86.9%        strip feedthrough (first route, stopped)
+   place-23            tuba_sfg     placement  +0.3       0           +0.3      n/a       n/a  86.9%        strip feedthrough
+   groute-23           tuba_sfg     groute     -747.6     -210,014    -534.4    2,926     n/a  86.9%        strip feedthrough (first route, stopped)
+   groute-24           tuba_sfg     groute     -785.2     -225,775    -592.4    0         n/a  86.9%        strip feedthrough (first route, stopped)
+   groute-25           tuba_sfg     groute     -29.6      -379.8      -13.7     0         n/a  86.9%        strip feedthrough (M5 obstruction as blockages)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -104,10 +109,12 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-25-interpolator-band-ir.rst (the interpolator's supply drop under
 the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
-the schedule of make signoff) and 2026-12-26-one-round-balance.rst (one
-round balance, with the trial placement of the generator's reset split as
-place-22). A flat row is scripts/flat_timing.tcl on the netlists of every
-level, and a flat TT row gives its setup and hold at TT. The flow's figures
-of every tuba_sfg run above, route-20 eco-4 included, rest on partition
-views that were timed without parasitics (hand-off view timing); the flat
-rows and the sign-off row on rebuilt views do not.
+the schedule of make signoff), 2026-12-26-one-round-balance.rst (one round
+balance, with the trial placement of the generator's reset split as
+place-22) and 2026-12-26-strip-feedthrough.rst (the strip on an
+interpolator with feedthrough lanes, on early views; its runs are numbered
+from groute-22, apart from place-22). A flat row is scripts/flat_timing.tcl
+on the netlists of every level, and a flat TT row gives its setup and hold
+at TT. The flow's figures of every tuba_sfg run above up to route-20 eco-4
+rest on partition views that were timed without parasitics (hand-off view
+timing); the flat rows and the sign-off row on rebuilt views do not.
