@@ -33,9 +33,11 @@ and are not repeated here.
    bilinear lane           interp_lane                weights, slot merge, carry-save products
    carry-save reduction    interp_carry_save          3:2 compressor levels
    output registers        interp_output              coefficient ports, underrun bit
+   feedthrough             interp_feedthrough         one repeater per lane from a through input to its output
    ======================  =========================  ==============================================================
 
-Every port except core_clk, rst_n and the scan ports is registered next to
+Every port except core_clk, rst_n, the scan ports and the through ports
+(ft_east_in, ft_east_out, ft_west_in and ft_west_out) is registered next to
 its pin. scan_out is tied low in RTL because the chains are stitched after
 placement. rst_n is synchronous and active low.
 
@@ -243,7 +245,63 @@ freed slot for three cycles. The first tile word for the new write slot must
 reach the broadcast register at least three cycles after the new dr_newest
 does, so that no macro is read and written in one cycle.
 
-8 Floorplan intent
+8 Feedthrough
+=============
+
+8.1 Unit
+--------
+
+The feedthrough repeats the strip's lanes halfway along their hops over the
+copy (the specification, section 6.3). It holds one buffer per lane, 218
+eastbound and 9 westbound, and each buffer is a BUFx12f_ASAP7_75t_L behind
+the repeater wrapper, so that synthesis keeps it. ft_east_out[i] is
+ft_east_in[i] and ft_west_out[i] is ft_west_in[i], with no register, no
+reset and no clock. A lane therefore crosses the copy within the cycle, and
+the broadcast latency stays 3 cycles in every instance (section 4.2). The
+station reset lane passes a copy that is itself in reset, which is why
+nothing in the unit depends on rst_n.
+
+The unit is the same in every copy. The top ties low every input of
+u_interp3 and the unused inputs of u_interp1 and u_interp2, as the lane map
+of the interface specification (section 7) lists, so no buffer input floats.
+
+Each buffer is placed in its lane's row of the band, between its two pins
+(section 9), and is kept from repair, as are the nets to its pins.
+
+8.2 Constraints
+---------------
+
+The partition's constraints and its sign-off configuration give the through
+ports an entry of their own, with the values listed below. The configuration
+binds the first entry that matches a port, so this entry stands ahead of the
+registered ports' entry. The registered ports' 578 ps on both sides would
+leave a through path 889 - 27 - 2 x 578 = -294 ps.
+
+.. table:: Through port constraints
+
+   ==========================================  ===================================
+   Item                                        Value
+   ==========================================  ===================================
+   Input delay, ft_east_in and ft_west_in      0.386 ns
+   Output delay, ft_east_out and ft_west_out   0.387 ns
+   Through path left inside                    0.889 - 0.027 - 0.773 = 0.089 ns
+   Output load                                 38 fF, a half hop with the pin
+                                               and the tap at its far end
+   Input transition, SS, TT and FF             0.16, 0.15 and 0.145 ns, the half
+                                               hop's far-end slew
+   ==========================================  ===================================
+
+The through path runs from the input pin over its wire and the buffer, which
+drives the outside load, to the output pin. The inputs get the half hop's
+far-end slew and no driving cell, because a BUFx12f as driver would give
+them about 12 ps of slew and hide 18 to 28 ps of the buffer's delay. With
+these values the through path is expected at about 63 ps at SS. The
+partition's delays are its share only. The whole path across three copies is
+held to the specification's budget (section 7.1) by flat timing on the strip.
+The shift mode keeps the same entry, which the 10 ns period meets with
+more than 9 ns to spare.
+
+9 Floorplan intent
 ==================
 
 The core is about 244 x 150 um and routes on M1 to M5. The twelve banks form
@@ -263,53 +321,24 @@ and output registers sit in the north band under the coefficient pins. The
 broadcast inputs (tw, dr, icfg, inst_id) and ist_underrun are on the west
 edge, and the coefficient outputs on the north edge.
 
-8.1 Feedthrough strip
----------------------
+The through ports are on M5 in a strip near the middle of the width, under
+the top's bus band, between the two pairs of M5 supply straps nearest the
+middle. Each lane has its input and output pin on its M6 track in the band
+and its buffer in its row between them. The lanes start in the first row
+above the bank row's halo (86.40 um) and skip the rows of the top's two
+supply pairs in the band, so no pin stands over a macro or under a supply
+strap. The pins stand in two columns. Eastbound lanes enter at the west
+column and leave at the east one, and westbound lanes enter at the east
+column and leave at the west one. Each column is two M5 tracks, even lanes
+on the outer and odd lanes on the inner, so that pins on one M5 track stand
+at least four M6 tracks apart. The rows, tracks and pin rule, the M5
+keep-out and the cut in the abstract are given in the specification,
+section 5.2.
 
-Every lane of the top's buses, status bits and scan links that crosses the
-partition enters at an M5 pin inside the outline, passes one BUFx12f
-repeater and leaves at a second M5 pin on the same M6 track of the top's bus
-band, so that the top drops onto each pin with one V5. The pins and
-repeaters stand in a strip between the two M5 strap pairs nearest the middle
-of the width, clear of the banks' pin channels. The partition's own M5 is
-blocked in the strip except around each pin, and the abstract's M5
-obstruction is cut around the strip. The repeaters are fixed and kept from
-repair, so the through path holds no other cell.
+10 Size and verification
+========================
 
-The floorplan places the pins by the rule below, in partition coordinates
-(the strip adds 8.64 um in y), and scripts/check_floorplan.tcl holds the
-placed design to it. The bank row and its halo reach 86.29 um, inside the
-band's lower part, so the lanes start in the first row above them, and the
-band's top four rows are left to the top's clock trunk.
-
-.. table:: Feedthrough pin rule
-
-   ==============  ============================================================
-   Item            Rule
-   ==============  ============================================================
-   Lane order      n = 0 to 217 for ft_east bit n, n = 218 to 226 for ft_west
-                   bit n - 218
-   Track           every third M6 track from 86.416 um, centred in the 683
-                   tracks up to 130.14 um: y(n) = 86.544 + 0.192 n um
-   West column     M5 at x = 119.532 um (even n) and 119.628 um (odd n):
-                   ft_east inputs and ft_west outputs
-   East column     M5 at x = 124.284 um (even n) and 124.188 um (odd n):
-                   ft_east outputs and ft_west inputs
-   Pin             24 x 144 nm on M5, centred on (column, y(n))
-   Repeater        in the row that holds y(n), at x = 120.852 um (even n) or
-                   121.932 um (odd n)
-   M5 blockage     x = 119.352 to 124.440 um (strap edge to strap edge), one
-                   row beyond the first and last pin, open 36 nm beside and
-                   48 nm beyond each pin
-   ==============  ============================================================
-
-A row of 0.27 um holds one or two lanes. Two lanes that share a row are
-neighbours in lane order, so they are 192 nm apart and use different M5
-tracks and repeater sites. Westbound lanes enter at the east column, so that
-no lane's incoming and outgoing hops share a track.
-
-9 Size and verification
-=======================
+The figures in this section were taken before the feedthrough was added.
 
 A quick synthesis with Yosys to the ASAP7 RVT cells at SS (before buffering)
 gives 16,448 cells and 12 macros, of which 2,140 are flip-flops and 16 are
