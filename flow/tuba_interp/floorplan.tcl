@@ -133,11 +133,11 @@ pdngen
 # repeater in the row between the two. Eastbound lanes enter at the west
 # column and westbound lanes at the east one, so that no lane's two hops
 # share a track. The bank row and its halo reach into the band's lower part,
-# so lanes start in the first row above them, and the band's top rows stay
-# free for the top's clock trunk. Lanes take every stride-th track in lane
-# order (ft_east 0 to 217, then ft_west 0 to 8). Even and odd lanes use
-# different M5 tracks of each column and different sites of their row,
-# because two neighbouring lanes can share a row.
+# so lanes start in the first row above them and run up to the band's top
+# edge, but skip the rows under the top's two supply pairs in the band. Lanes
+# take the tracks in lane order (ft_east 0 to 217, then ft_west 0 to 8). Even
+# and odd lanes use different M5 tracks of each column and different sites of
+# their row, because two neighbouring lanes can share a row.
 
 # Lanes and their repeaters
 set tech [ord::get_db_tech]
@@ -164,7 +164,6 @@ if {[llength $lanes] == 0 || 2 * [llength $lanes] != $feed_ports} {
 
 # Strip between the strap pairs nearest the middle
 lassign [lmap value $bus_band {expr {round($value * $dbu)}}] band_bottom band_top
-set lane_top  [expr {$band_top - round($bus_band_free * $row_height * $dbu)}]
 set clearance [expr {round($feed_clearance * $dbu)}]
 set repeater_width [[[ord::get_db] findMaster $feed_repeater] getWidth]
 set straps {}
@@ -205,43 +204,94 @@ foreach x [[$block findTrackGrid $pin_layer] getGridX] {
 set west_column [list [lindex $inside 0] [lindex $inside 2]]
 set east_column [list [lindex $inside end] [lindex $inside end-2]]
 
-# Lane tracks from the first row above the bank row
+# Lane rows: above the bank row and its halo, clear of the band's straps
 set bank_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set bank_top [expr {max($bank_top, [[$inst getBBox] yMax] + round($halo_y * $dbu))}]
     }
 }
+set strap_rows [lmap value $band_strap_rows {expr {round($value * $dbu)}}]
 set lane_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < max($bank_top, $band_bottom) || [$box yMax] > $lane_top} continue
+    if {[$box yMin] < max($bank_top, $band_bottom) || [$box yMax] > $band_top} continue
     if {[$box xMin] > $strip_west || [$box xMax] < $strip_east} continue
-    lappend lane_rows [list [$box yMin] $row]
-}
-set lane_rows [lsort -integer -index 0 $lane_rows]
-set first_row [lindex $lane_rows 0 0]
-set tracks {}
-foreach y [[$block findTrackGrid [$tech findLayer M6]] getGridY] {
-    if {$y >= $first_row && $y < $lane_top} {
-        lappend tracks $y
+    set clear 1
+    foreach {low high} $strap_rows {
+        if {[$box yMax] > $low && [$box yMin] < $high} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend lane_rows [list [$box yMin] $row]
     }
 }
-set stride [expr {[llength $tracks] / [llength $lanes]}]
-if {$stride < 2} {
-    error "floorplan: [llength $tracks] band tracks above the bank row for [llength $lanes] lanes"
+set lane_rows [lsort -integer -index 0 $lane_rows]
+
+# Runs of adjoining lane rows and their M6 tracks
+set m6_grid  [$block findTrackGrid [$tech findLayer M6]]
+set m6_pitch [lindex [$m6_grid getGridPatternY 0] 2]
+set runs     {}
+set tracks   {}
+set previous {}
+foreach entry $lane_rows {
+    set box [[lindex $entry 1] getBBox]
+    if {$previous ne "" && [$box yMin] != $previous} {
+        lappend runs $tracks
+        set tracks {}
+    }
+    foreach y [$m6_grid getGridY] {
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            lappend tracks $y
+        }
+    }
+    set previous [$box yMax]
 }
-set first_track [expr {([llength $tracks] - $stride * ([llength $lanes] - 1) - 1) / 2}]
+lappend runs $tracks
+
+# Lanes per run in proportion to its tracks, largest remainders first
+set sizes      [lmap run $runs {llength $run}]
+set total      [tcl::mathop::+ {*}$sizes]
+set counts     [lmap size $sizes {expr {[llength $lanes] * $size / $total}}]
+set remainders [lmap size $sizes {expr {[llength $lanes] * $size % $total}}]
+set spare      [expr {[llength $lanes] - [tcl::mathop::+ {*}$counts]}]
+foreach index [lrange [lsort -integer -decreasing -indices $remainders] 0 [expr {$spare - 1}]] {
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+}
+
+# Three tracks apart where a run has room, two and three elsewhere, spread
+# evenly. A mean gap under 2.5 tracks would put two gaps of two in succession
+# and three lanes in one row, which has two repeater sites.
+set lane_y {}
+set short_gaps 0
+foreach run $runs count $counts {
+    if {$count == 0} continue
+    set last [expr {[llength $run] - 1}]
+    set step [expr {$count > 1 ? min(3.0, double($last) / ($count - 1)) : 0.0}]
+    if {$count > 1 && $step < 2.5} {
+        error "floorplan: $count lanes on [llength $run] band tracks"
+    }
+    set offset [expr {($last - round($step * ($count - 1))) / 2}]
+    for {set k 0} {$k < $count} {incr k} {
+        set y [lindex $run [expr {$offset + round($k * $step)}]]
+        if {$k > 0 && $y - [lindex $lane_y end] == 2 * $m6_pitch} {
+            incr short_gaps
+        }
+        lappend lane_y $y
+    }
+}
 
 # Pins, repeaters and their nets, which repair must keep
 set site   [expr {round($site_width * $dbu)}]
 set centre [expr {([lindex $west_column 1] + [lindex $east_column 1]) / 2}]
 set slots  [list [expr {$centre - $repeater_width - $site}] [expr {$centre + $site}]]
 set pin_size [list [expr {$width / double($dbu)}] $feed_pin_length]
+set row_lanes {}
 set lane 0
 foreach entry $lanes {
     lassign $entry westbound index direction inst input output
-    set y [lindex $tracks [expr {$first_track + $lane * $stride}]]
+    set y [lindex $lane_y $lane]
     set parity [expr {$lane % 2}]
     set in_x   [lindex [expr {$westbound ? $east_column : $west_column}] $parity]
     set out_x  [lindex [expr {$westbound ? $west_column : $east_column}] $parity]
@@ -262,6 +312,11 @@ foreach entry $lanes {
             set row [lindex $candidate 1]
         }
     }
+    dict incr row_lanes [[$row getBBox] yMin]
+    if {[dict get $row_lanes [[$row getBBox] yMin]] > 2} {
+        error [format "floorplan: lane %d puts a third repeater in the row at %.3f um" $lane \
+            [expr {[[$row getBBox] yMin] / double($dbu)}]]
+    }
     set origin [[$row getBBox] xMin]
     set x [expr {$origin + (([lindex $slots $parity] - $origin) / $site) * $site}]
     $inst setOrient [$row getOrient]
@@ -272,9 +327,9 @@ foreach entry $lanes {
     [$output getNet] setDoNotTouch 1
     incr lane
 }
-puts [format "floorplan: %d lanes every %d tracks from %.3f to %.3f um, columns at %s and %s um" \
-    $lane $stride [expr {[lindex $tracks $first_track] / double($dbu)}] \
-    [expr {[lindex $tracks [expr {$first_track + ($lane - 1) * $stride}]] / double($dbu)}] \
+puts [format "floorplan: %d lanes (%s) on %s band tracks, %d gaps of two tracks, from %.3f to %.3f um, columns at %s and %s um" \
+    $lane [join $counts /] [join $sizes /] $short_gaps \
+    [expr {[lindex $lane_y 0] / double($dbu)}] [expr {[lindex $lane_y end] / double($dbu)}] \
     [join [lmap x $west_column {format %.3f [expr {$x / double($dbu)}]}] /] \
     [join [lmap x $east_column {format %.3f [expr {$x / double($dbu)}]}] /]]
 

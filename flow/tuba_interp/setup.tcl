@@ -26,12 +26,14 @@ set pin_channel       6.0
 set pin_sides         {coef_* top ft_* inside * left}
 
 # Feedthroughs
-# The top's bus band in the partition's coordinates, with the rows at its top
-# that the top's clock trunk takes, and the space kept between a pin column
-# and the M5 straps beside it.
+# The top's bus band in the partition's coordinates, and the rows in it under
+# the two M6 supply pairs that the top's 5.6 um strap lattice puts over each
+# interpolator (bottom and top of each run of rows). The top's strap script
+# stops if a pin lies under one of its straps.
 set bus_band          {81.54 131.22}
-set bus_band_free     4
+set band_strap_rows   {101.79 103.95 118.53 120.96}
 set feed_repeater     BUFx12f_ASAP7_75t_L
+# Space kept between a pin column and the M5 straps beside it
 set feed_clearance    0.144
 set feed_pin_length   0.144
 
