@@ -333,11 +333,17 @@ puts [format "floorplan: %d lanes (%s) on %s band tracks, %d gaps of two tracks,
     [join [lmap x $west_column {format %.3f [expr {$x / double($dbu)}]}] /] \
     [join [lmap x $east_column {format %.3f [expr {$x / double($dbu)}]}] /]]
 
-# The partition's own M5 is kept out of the strip but for a window around each
-# pin, because the abstract leaves the strip open for the top's router.
-set spacing [$pin_layer getSpacing]
-set end_gap [expr {2 * $spacing}]
-set reach   [expr {$width / 2 + $spacing}]
+# The partition's own M5 is kept out of the strip, because the abstract leaves
+# the strip open for the top's router. Each M5 track gets a blockage of its
+# own, one wire wide, because the router keeps 72 nm, the spacing of wide M5,
+# from a blockage 25 nm or wider: a blockage over the whole strip with a
+# 24 nm window beside each pin left every pin in a spacing marker. A track
+# is open near the pins on it and on the tracks beside it, because a V4
+# landing may hang up to its length (46 nm) off a pin's end, and the
+# end-of-line rules reach 48 nm beyond it and 24.25 nm to the side.
+set grid    [$block findTrackGrid $pin_layer]
+set pitch   [lindex [$grid getGridPatternX 0] 2]
+set end_gap [expr {2 * $pitch}]
 set pins    {}
 foreach entry $lanes {
     foreach port [lrange $entry 4 5] {
@@ -348,23 +354,28 @@ foreach entry $lanes {
 set strip_bottom [expr {[tcl::mathfunc::min {*}[lmap entry $lanes {[[lindex $entry 4] getBBox] yMin}]] - round($row_height * $dbu)}]
 set strip_top    [expr {[tcl::mathfunc::max {*}[lmap entry $lanes {[[lindex $entry 4] getBBox] yMax}]] + round($row_height * $dbu)}]
 set blockages 0
-set x $strip_west
-foreach column [lsort -integer [dict keys $pins]] {
-    odb::dbObstruction_create $block $pin_layer $x $strip_bottom [expr {$column - $reach}] $strip_top
-    set y $strip_bottom
-    foreach span [lsort -integer -index 0 [dict get $pins $column]] {
-        odb::dbObstruction_create $block $pin_layer [expr {$column - $reach}] $y \
-            [expr {$column + $reach}] [expr {[lindex $span 0] - $end_gap}]
-        set y [expr {[lindex $span 1] + $end_gap}]
-        incr blockages
+foreach x [$grid getGridX] {
+    if {$x - $width / 2 < $strip_west || $x + $width / 2 > $strip_east} continue
+    set openings {}
+    foreach track [list [expr {$x - $pitch}] $x [expr {$x + $pitch}]] {
+        if {[dict exists $pins $track]} {
+            lappend openings {*}[dict get $pins $track]
+        }
     }
-    odb::dbObstruction_create $block $pin_layer [expr {$column - $reach}] $y [expr {$column + $reach}] $strip_top
-    set x [expr {$column + $reach}]
-    incr blockages 2
+    set y $strip_bottom
+    foreach span [lsort -integer -index 0 $openings] {
+        set low [expr {[lindex $span 0] - $end_gap}]
+        if {$low > $y} {
+            odb::dbObstruction_create $block $pin_layer [expr {$x - $width / 2}] $y [expr {$x + $width / 2}] $low
+            incr blockages
+        }
+        set y [expr {max($y, [lindex $span 1] + $end_gap)}]
+    }
+    odb::dbObstruction_create $block $pin_layer [expr {$x - $width / 2}] $y [expr {$x + $width / 2}] $strip_top
+    incr blockages
 }
-odb::dbObstruction_create $block $pin_layer $x $strip_bottom $strip_east $strip_top
 puts [format "floorplan: %s blocked from %.3f to %.3f um by %d blockages" $top_routing_layer \
-    [expr {$strip_west / double($dbu)}] [expr {$strip_east / double($dbu)}] [incr blockages]]
+    [expr {$strip_west / double($dbu)}] [expr {$strip_east / double($dbu)}] $blockages]
 
 # ------------------------------------------------------------------------------
 # Pins
