@@ -128,7 +128,7 @@ partition-ports-bad:
 	bash tests/cases/partition_ports_bad.sh
 
 # The floorplan check must fail on a placed interpolator with one feedthrough
-# pin on another layer and one outside its column.
+# pin on another layer, one outside its column and one lane in a strap's rows.
 .PHONY: floorplan-bad
 floorplan-bad: $(FLOW_BUILD)/tuba_interp/3_global.odb
 	@mkdir -p build/scripts

@@ -256,12 +256,13 @@ verdict "ports and layers" $problems "(signals to $top_layer, supplies to $top_s
 # Feedthroughs
 # ------------------------------------------------------------------------------
 # Every lane has its two pins under one M6 track of the bus band, above the
-# bank row, in lane order. Eastbound lanes enter at the west column and
-# westbound lanes at the east one. A column is the M5 tracks that its pins
-# share, and a pin alone on its track is outside its column. Lanes closer
-# than two M6 tracks must use different M5 tracks. Each repeater stands
-# between the columns in its lane's row, fixed, and repair may not touch it
-# or its nets.
+# bank row and clear of the rows of the band's straps, in lane order and
+# spread evenly with gaps of two or three tracks. Eastbound lanes enter at
+# the west column and westbound lanes at the east one. A column is the M5
+# tracks that its pins share, and a pin alone on its track is outside its
+# column. Lanes closer than two M6 tracks must use different M5 tracks. Each
+# repeater stands between the columns in its lane's row, fixed, and repair
+# may not touch it or its nets.
 if {[dict size $inside] > 0} {
     set problems {}
     set pin_layer [[ord::get_db_tech] findLayer $top_routing_layer]
@@ -338,16 +339,44 @@ if {[dict size $inside] > 0} {
         lappend problems "no $top_routing_layer routing blockage spans the pin strip"
     }
 
-    # Lanes
+    # Lane rows: above the bank row and its halo, in the band, clear of the
+    # rows of the band's straps. A run is a stretch of adjoining lane rows.
     lassign [lmap value $bus_band {expr {round($value / $scale)}}] band_bottom band_top
-    set lane_top [expr {$band_top - round($bus_band_free * $row_height / $scale)}]
+    set strap_rows [lmap value $band_strap_rows {expr {round($value / $scale)}}]
+    set row_pitch  [expr {round($row_height / $scale)}]
     set bank_top 0
     foreach macro $macros {
         set bank_top [expr {max($bank_top, [[$macro getBBox] yMax] + round($halo_y / $scale))}]
     }
+    proc lane_run {y} {
+        global core row_pitch bank_top band_bottom band_top strap_rows
+        set bottom [expr {[$core yMin] + ($y - [$core yMin]) / $row_pitch * $row_pitch}]
+        set top    [expr {$bottom + $row_pitch}]
+        if {$bottom < max($bank_top, $band_bottom) || $top > $band_top} {
+            return outside
+        }
+        set run 0
+        foreach {low high} $strap_rows {
+            if {$top > $low && $bottom < $high} {
+                return strap
+            }
+            if {$bottom >= $high} {
+                incr run
+            }
+        }
+        return $run
+    }
     set m6 [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
     set m6_origin [lindex [$m6 getGridPatternY 0] 0]
     set m6_pitch  [lindex [$m6 getGridPatternY 0] 2]
+    set run_tracks {}
+    foreach y [$m6 getGridY] {
+        set run [lane_run $y]
+        if {[string is integer $run]} {
+            dict incr run_tracks $run
+        }
+    }
+    set placed {}
     set previous {}
     foreach lane [lsort -integer [dict keys $lanes]] {
         set entry [dict get $lanes $lane]
@@ -371,8 +400,13 @@ if {[dict size $inside] > 0} {
         if {($y - $m6_origin) % $m6_pitch} {
             lappend problems [format "%s at y %.3f um is off the M6 tracks" $input [um $y]]
         }
-        if {$y < max($bank_top, $band_bottom) || $y > $lane_top} {
+        set run [lane_run $y]
+        if {$run eq "strap"} {
+            lappend problems [format "%s at y %.3f um is in the rows of a band strap" $input [um $y]]
+        } elseif {$run eq "outside"} {
             lappend problems [format "%s at y %.3f um is outside the band above the bank row" $input [um $y]]
+        } else {
+            lappend placed [list $y $run $input]
         }
         if {$previous ne ""} {
             lassign $previous previous_y previous_x previous_name
@@ -407,8 +441,62 @@ if {[dict size $inside] > 0} {
             lappend problems "[$repeater getName] does not drive $output"
         }
     }
-    verdict feedthroughs $problems [format "(%d lanes, columns at %.3f and %.3f um)" [dict size $lanes] \
-        [um $west_edge] [um $east_edge]]
+
+    # Gaps of two or three tracks within a run, never two of two in
+    # succession, and two lanes at most in one row
+    set short_gaps 0
+    set last_gap   0
+    set row_lanes  {}
+    set run_lanes  {}
+    set previous   {}
+    foreach current $placed {
+        lassign $current y run name
+        dict incr run_lanes $run
+        set row [expr {($y - [$core yMin]) / $row_pitch}]
+        dict incr row_lanes $row
+        if {[dict get $row_lanes $row] == 3} {
+            lappend problems [format "%s is the third lane in the row at %.3f um" $name \
+                [um [expr {[$core yMin] + $row * $row_pitch}]]]
+        }
+        if {$previous ne "" && [lindex $previous 1] == $run} {
+            set gap [expr {($y - [lindex $previous 0]) / $m6_pitch}]
+            if {$gap != 2 && $gap != 3} {
+                lappend problems "$name is $gap M6 tracks above [lindex $previous 2]"
+            }
+            if {$gap == 2} {
+                incr short_gaps
+                if {$last_gap == 2} {
+                    lappend problems "$name follows two gaps of two M6 tracks in succession"
+                }
+            }
+            set last_gap $gap
+        } else {
+            set last_gap 0
+        }
+        set previous $current
+    }
+
+    # Lanes in each run in proportion to its tracks, three tracks apart
+    # wherever the band has room
+    set lane_count [llength $placed]
+    set all_tracks [tcl::mathop::+ {*}[dict values $run_tracks]]
+    set needed [expr {max(0, 3 * $lane_count - 2 * [dict size $run_tracks] - $all_tracks)}]
+    if {$short_gaps > $needed} {
+        lappend problems "$short_gaps gaps of two M6 tracks where the band's $all_tracks tracks need $needed"
+    }
+    dict for {run tracks} $run_tracks {
+        set share [expr {double($lane_count) * $tracks / $all_tracks}]
+        set count [expr {[dict exists $run_lanes $run] ? [dict get $run_lanes $run] : 0}]
+        if {abs($count - $share) >= 1.0} {
+            lappend problems [format "lane run %d holds %d lanes on %d tracks, for an even share of %.1f" \
+                $run $count $tracks $share]
+        }
+    }
+    verdict feedthroughs $problems [format "(%d lanes, %s on %s tracks, %d gaps of two, columns at %.3f and %.3f um)" \
+        [dict size $lanes] [join [lmap run [lsort -integer [dict keys $run_tracks]] {
+            expr {[dict exists $run_lanes $run] ? [dict get $run_lanes $run] : 0}}] /] \
+        [join [lmap run [lsort -integer [dict keys $run_tracks]] {dict get $run_tracks $run}] /] \
+        $short_gaps [um $west_edge] [um $east_edge]]
 }
 
 # ------------------------------------------------------------------------------
