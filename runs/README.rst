@@ -85,6 +85,8 @@ estimates.
    route-20 eco-2      tuba_sfg     final      -76.0      -117.6      -13.2     0         0    86.9%        clock balance ECO (flow extraction)
    route-20 eco-3      tuba_sfg     final      -10.2      -10.2       -0.6      0         0    86.9%        clock balance ECO (flow extraction)
    route-20 eco-3      tuba_sfg     final      +3.0       n/a         +1.9      0         0    86.9%        clock balance ECO (whole sign-off run)
+   groute-12           tuba_interp  groute     -0.7       -0.7        -5.9      0         n/a  54.0%        interpolator feedthrough
+   route-12 eco-1      tuba_interp  final      +5.6       0           +9.0      0         3    54.0%        interpolator feedthrough
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -94,4 +96,5 @@ Hold at placement is reported before any hold repair. The records are
 runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-24-bus-band.rst, 2026-12-24-repair-eco-and-tree-strip.rst and
 2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
-(route-20) and 2026-12-25-clock-balance-eco.rst (clock balance ECO).
+(route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO) and
+2026-12-26-interp-feedthrough.rst (interpolator feedthrough).
