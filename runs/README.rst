@@ -96,6 +96,9 @@ estimates.
    groute-23           tuba_sfg     groute     -747.6     -210,014    -534.4    2,926     n/a  86.9%        strip feedthrough (first route, stopped)
    groute-24           tuba_sfg     groute     -785.2     -225,775    -592.4    0         n/a  86.9%        strip feedthrough (first route, stopped)
    groute-25           tuba_sfg     groute     -29.6      -379.8      -13.7     0         n/a  86.9%        strip feedthrough (M5 obstruction as blockages)
+   groute-12           tuba_interp  groute     -0.7       -0.7        -5.9      0         n/a  54.0%        interpolator feedthrough
+   route-12 eco-1      tuba_interp  final      +5.6       0           +9.0      0         3    54.0%        interpolator feedthrough
+   groute-13           tuba_interp  groute     -0.7       -0.7        +9.4      0         n/a  54.0%        interpolator feedthrough (lanes clear of the band's strap rows)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -111,7 +114,9 @@ the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
 the schedule of make signoff), 2026-12-26-one-round-balance.rst (one round
 balance, with the trial placement of the generator's reset split as
-place-22) and 2026-12-26-strip-feedthrough.rst (the strip on an
+place-22), 2026-12-26-interp-feedthrough.rst (interpolator
+feedthrough, with groute-13 for the lanes moved clear of the band's
+strap rows) and 2026-12-26-strip-feedthrough.rst (the strip on an
 interpolator with feedthrough lanes, on early views; its runs are numbered
 from groute-22, apart from place-22). A flat row is scripts/flat_timing.tcl
 on the netlists of every level, and a flat TT row gives its setup and hold
