@@ -160,3 +160,19 @@ through arcs.
 - Timing through the banks rests on their typical-only views and is an
   estimate. Sign-off was not run on these databases, and the top was not
   rebuilt on the new views.
+
+Lanes clear of the band's strap rows (groute-13)
+------------------------------------------------
+
+The top's two supply pairs inside the band (specification, section 5.3)
+run where route-12 had lanes, and the strip's floorplan stops on such a
+clash. The floorplan at this commit leaves out the rows over the bank row
+and those of the two pairs, and deals the 227 lanes over the three runs of
+rows that remain (87, 82 and 58 lanes on 241, 228 and 161 tracks), three
+tracks apart and two apart in 45 places, never twice in succession. The
+strip's M5 blockage is now laid track by track around the pins, because the
+router kept the wide-metal spacing from the strip-wide blockage and left a
+spacing marker at every pin in a trial route. groute-13 reads setup -0.7 ps
+and hold +9.4 ps with no overflow. Its early views (written from the global
+route database) were read by the strip's floorplan, which placed the band's
+pairs with no lane under them. groute-13 has not been detail-routed here.
