@@ -51,7 +51,18 @@ cannot judge. Of the project's own checks, flat timing and the bus plan
 fail on it. That run read partition views that had been timed without
 parasitics. On the views rebuilt with them, sign-off's timing of the strip
 misses setup by 11.3 ps at SS and hold by 19.0 ps at FF (runs/, hand-off
-view timing record). The table gives the specification's targets against the latest
+view timing record). The feedthrough has been through the flow to global route at both levels.
+tuba_interp with the lanes clear of the band's strap rows reads setup
+-0.7 ps and hold +9.4 ps at global route (groute-13), and with the earlier
+lane rule it was routed and through its ECO stage with 3 router markers
+left (route-12 eco-1). The strip on early views of that partition reached
+global route with no overflow, setup -29.6 ps and hold -13.7 ps (groute-25,
+strip feedthrough record), and its floorplan at this commit places the
+band's supply pairs with no lane under them on groute-13's pins. No level
+with the feedthrough has had a sign-off run, so the figures below come from
+the databases before it unless a row says otherwise.
+
+The table gives the specification's targets against the latest
 measured figures, and each figure names the run that made it. Every open
 item is listed in signoff/pending with its figure, as below.
 
@@ -89,6 +100,9 @@ Each item of signoff/pending is listed below with its figure.
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
 | flat_timing | route-20 eco-4 fails: setup -31.8 ps at SS on the reset path into tuba_gen, whose top part is 296.9 ps over 200.0 ps (the split at the floorplan is run through placement only), hold -16.6 ps at SS and -4.9 ps at TT at the west inputs, 12 drivers unannotated; port registers within 39.1, 35.2 and 32.5 ps of the mean at SS, TT and FF, and hold at FF +1.3 ps, both met; route-20 eco-3 failed wider (setup -46.4 ps, hold -20.9 ps at FF, port registers up to 67.2 ps from the mean) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
+| feedthrough_routing | tuba_interp route-12 eco-1 (earlier lane rule): 3 M4 markers at bank 10, setup +5.6 ps, hold +9.0 ps; groute-13 (lanes clear of the strap rows): setup -0.7 ps, hold +9.4 ps, not routed; strip groute-25 on early views: setup -29.6 ps, hold -13.7 ps, no overflow; no sign-off run on any |
+| strip_scan_lanes | groute-25's netlist joins u_interp0's ft_west_out[8:3] straight to scan_out[9:4] (unescaped net names); channel 0's scan_en repeater on the unbuffered port net, 2.4 ns input slew; scan_in half hops about 104 ps against 94 ps |
+| flow_stamps | stages after the floorplan do not count the SDC among their inputs |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
 ## RTL freeze
