@@ -102,6 +102,7 @@ Each item of signoff/pending is listed below with its figure.
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
 | feedthrough_routing | tuba_interp route-12 eco-1 (earlier lane rule): 3 M4 markers at bank 10, setup +5.6 ps, hold +9.0 ps; groute-13 (lanes clear of the strap rows): setup -0.7 ps, hold +9.4 ps, not routed; strip groute-25 on early views: setup -29.6 ps, hold -13.7 ps, no overflow; no sign-off run on any |
 | strip_scan_lanes | groute-25's netlist joins u_interp0's ft_west_out[8:3] straight to scan_out[9:4] (unescaped net names); channel 0's scan_en repeater on the unbuffered port net, 2.4 ns input slew; scan_in half hops about 104 ps against 94 ps |
+| band_global_route | the global router sees about 4 of 9 M6 tracks a cell over an interpolator with the partition's M5 obstruction; groute-25 had no overflow only with a scratch LEF without it, not in the flow; 186 of 1,574 half hops off their track, bus plan fails |
 | flow_stamps | stages after the floorplan do not count the SDC among their inputs |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
