@@ -231,7 +231,7 @@ early: flow-ci synth-tuba_gen synth-tuba_sfg
 	$(SIGNOFF) run signoff/tuba_sfg.toml --early $(FLOW_BUILD)/tuba_sfg/synth.v \
 	    --out build/signoff/early_tuba_sfg
 
-ci: unit four-state function early partition-ports-bad spef-opens-bad
+ci: unit four-state feedthrough function early partition-ports-bad spef-opens-bad
 
 clean:
 	rm -rf build/*
