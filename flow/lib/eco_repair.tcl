@@ -160,6 +160,9 @@ remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
 set scan_ports [get_ports -quiet scan_en]
+if {[info exists scan_enable_pins]} {
+    lappend scan_ports {*}[get_pins $scan_enable_pins]
+}
 if {[llength $scan_ports] > 0} {
     unset_case_analysis $scan_ports
 }
@@ -173,14 +176,16 @@ if {[llength $free_inputs] > 0} {
 }
 
 # A net whose pins lie west and east of a macro that the level names
-# (eco_keep_across) has no site for a buffer on the way. Repair split such
-# nets with a BUFx2 in the channel beside the driver or the load (route-20:
-# 10 of its 32 buffers, one of them driving 247 um of M6 across an
-# interpolator, and 59 of the router's 254 markers after its second pass on
-# that one net), so these nets keep their routes and their drivers through
-# slew repair.
+# (eco_keep_across), or that ends on a pin of it away from its edges, such
+# as a half hop to an interpolator's feedthrough pin, has no site for a
+# buffer on the way. Repair split such nets with a BUFx2 in the channel
+# beside the driver or the load (route-20: 10 of its 32 buffers, one of them
+# driving 247 um of M6 across an interpolator, and 59 of the router's 254
+# markers after its second pass on that one net), so these nets keep their
+# routes and their drivers through slew repair.
 proc nets_across {master} {
     set block [ord::get_db_block]
+    set edge  [expr {2 * [$block getDbUnitsPerMicron]}]
     set spans {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -194,10 +199,24 @@ proc nets_across {master} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
         set xs {}
+        set inner 0
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                lappend xs [lindex [[$iterm getInst] getLocation] 0]
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} {
+                lappend xs [lindex [$inst getLocation] 0]
+                continue
             }
+            if {[[$inst getMaster] getName] ne $master} continue
+            set box [$inst getBBox]
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - [$box xMin] > $edge && [$box xMax] - [$pin xMax] > $edge &&
+                [$pin yMin] - [$box yMin] > $edge && [$box yMax] - [$pin yMax] > $edge} {
+                set inner 1
+            }
+        }
+        if {$inner} {
+            lappend nets $net
+            continue
         }
         if {[llength $xs] < 2} continue
         set west [tcl::mathfunc::min {*}$xs]
@@ -309,14 +328,27 @@ foreach instance [$block getInsts] {
 foreach name $balance_nets {
     dict set touched $name 1
 }
+# The router's report writes a net's name as the database keeps it, with the
+# bus brackets of a netlist name escaped (bank_macro\[10\].u_sram.address\[1\])
+# and without escapes elsewhere, so both forms are looked up.
+proc marked_net {written} {
+    set block [ord::get_db_block]
+    set net [$block findNet $written]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $written]]
+    }
+    return $net
+}
+
 set marked 0
 set marked_nets {}
 if {[file exists $eco_markers]} {
     set handle [open $eco_markers]
     foreach name [regexp -all -inline {net:\S+} [read $handle]] {
-        set name [string map {\\ {}} [string range $name 4 end]]
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked_nets} {
+        set net [marked_net [string range $name 4 end]]
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![$net isSpecial] && $name ni $marked_nets} {
             lappend marked_nets $name
             if {![dict exists $touched $name]} {
                 dict set touched $name 1
@@ -446,7 +478,10 @@ proc marker_neighbourhood {report} {
     set boxes {}
     foreach entry [lrange [split $text \n] 0 end] {
         foreach name [regexp -all -inline {net:\S+} $entry] {
-            dict set names [string map {\\ {}} [string range $name 4 end]] 1
+            set net [marked_net [string range $name 4 end]]
+            if {$net ne "NULL"} {
+                dict set names [$net getName] 1
+            }
         }
         if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
                 $entry -> x0 y0 x1 y1]} {

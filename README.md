@@ -24,9 +24,10 @@ flow's ECO stage, and was signed off again (28 checks pass) with the flow of
 commit c3b55cb, which records route-20 eco-3. tuba_interp gave SIGNOFF PASS
 on route-11 eco-3 in the same way, with its supplies held along the whole of
 each M5 pin. Its supply analysis is now fed only where the top's M6 straps
-cross those pins, and there its ir check fails (3.10% against 1%, listed
-below), so tuba_interp is **not signed off**. Neither is the strip
-(tuba_sfg).
+cross those pins. With two strap pairs inside the bus band its ir check
+reads 0.77% and 0.83% against 1% (3.10% without them), but the partition
+now holds the feedthrough and has not been signed off with it, so
+tuba_interp is **not signed off**. Neither is the strip (tuba_sfg).
 
 The latest database with a whole sign-off run is route-20 eco-3: the reply
 registers fenced beside the west pins, the clock tree's wire rule at the
@@ -50,7 +51,18 @@ cannot judge. Of the project's own checks, flat timing and the bus plan
 fail on it. That run read partition views that had been timed without
 parasitics. On the views rebuilt with them, sign-off's timing of the strip
 misses setup by 11.3 ps at SS and hold by 19.0 ps at FF (runs/, hand-off
-view timing record). The table gives the specification's targets against the latest
+view timing record). The feedthrough has been through the flow to global route at both levels.
+tuba_interp with the lanes clear of the band's strap rows reads setup
+-0.7 ps and hold +9.4 ps at global route (groute-13), and with the earlier
+lane rule it was routed and through its ECO stage with 3 router markers
+left (route-12 eco-1). The strip on early views of that partition reached
+global route with no overflow, setup -29.6 ps and hold -13.7 ps (groute-25,
+strip feedthrough record), and its floorplan at this commit places the
+band's supply pairs with no lane under them on groute-13's pins. No level
+with the feedthrough has had a sign-off run, so the figures below come from
+the databases before it unless a row says otherwise.
+
+The table gives the specification's targets against the latest
 measured figures, and each figure names the run that made it. Every open
 item is listed in signoff/pending with its figure, as below.
 
@@ -63,7 +75,7 @@ item is listed in signoff/pending with its figure, as below.
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
 | Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
 | SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 6.5% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-20 eco-3 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 3.10% VDD, 3.10% VSS fed at the top's M6 crossings (0.49%, 0.50% with its pins held whole); top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 (ir alone for the crossings) and route-20 eco-3 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.77% VDD, 0.83% VSS fed at the top's M6 crossings with two pairs in the band (3.10% without them, 0.49% and 0.50% with its pins held whole); top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 (ir alone for the crossings) and route-20 eco-3 |
 | DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
 | Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band and every hop within its limit; two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) | bus_plan on route-20 eco-3 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-20 eco-3 |
@@ -87,8 +99,10 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-20 eco-3 |
 | bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
 | flat_timing | route-20 eco-4 fails: setup -31.8 ps at SS on the reset path into tuba_gen, whose top part is 296.9 ps over 200.0 ps (the split at the floorplan is run through placement only), hold -16.6 ps at SS and -4.9 ps at TT at the west inputs, 12 drivers unannotated; port registers within 39.1, 35.2 and 32.5 ps of the mean at SS, TT and FF, and hold at FF +1.3 ps, both met; route-20 eco-3 failed wider (setup -46.4 ps, hold -20.9 ps at FF, port registers up to 67.2 ps from the mean) |
-| tuba_interp:ir:drop/* | fed at the top's M6 crossings, which the band leaves 56 um apart, route-11 eco-3 drops 3.10% on VDD and VSS against 1% (review finding R28) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
+| feedthrough_routing | tuba_interp route-12 eco-1 (earlier lane rule): 3 M4 markers at bank 10, setup +5.6 ps, hold +9.0 ps; groute-13 (lanes clear of the strap rows): setup -0.7 ps, hold +9.4 ps, not routed; strip groute-25 on early views: setup -29.6 ps, hold -13.7 ps, no overflow; no sign-off run on any |
+| strip_scan_lanes | groute-25's netlist joins u_interp0's ft_west_out[8:3] straight to scan_out[9:4] (unescaped net names); channel 0's scan_en repeater on the unbuffered port net, 2.4 ns input slew; scan_in half hops about 104 ps against 94 ps |
+| flow_stamps | stages after the floorplan do not count the SDC among their inputs |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
 ## RTL freeze
@@ -125,7 +139,7 @@ them (specification, sections 6.1 to 6.4). The broadcast latency stays
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, read back, with the partitions' Liberty views held to their netlists and SPEF (`make check-views`, and `make check-views-bad` on a planted view) |
 | `make signoff` | every level to GDS and the `signoff` command on each, then the project's own scripts, as parallel jobs on at most 15 cores: the partitions side by side, their sign-off beside the strip's flow, the scripts beside the strip's sign-off; an estimated 5.6 hours (run record "Flow time") |
-| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels, the bus plan against the routed top, and a buffer behind each top port that a partition drives |
+| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels at SS, TT and FF with the feedthrough lanes and the broadcast path (and `make flat-timing-bad`, on a planted slow lane), the bus plan against the routed top, and a buffer behind each top port that a partition drives |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
 | `make feeds` | rewrites the interpolator's supply feed points for static IR drop, at the top's M6 crossings, from the top's floorplan |
 
