@@ -88,6 +88,7 @@ estimates.
    groute-11 timed     tuba_interp  groute     -1.0       -1.0        -0.2      0         n/a  53.8%        flow time (1 thread, 109 s)
    route-20 eco-3      tuba_sfg     flat       -46.4      -813.4      -20.9     0         0    86.9%        hand-off view timing (flat timing)
    route-20 eco-3      tuba_sfg     final      -11.3      n/a         -19.0     0         0    86.9%        hand-off view timing (sign-off timing on rebuilt views)
+   groute-13           tuba_interp  groute     -0.7       -0.7        +9.4      0         n/a  54.0%        feedthrough pins (repair kept from removing buffers)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -99,8 +100,9 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-25-top-eco-and-sign-off.rst (top ECO), 2026-12-25-route-20.rst
 (route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO),
 2026-12-25-interpolator-band-ir.rst (the interpolator's supply drop under
-the bus band), 2026-12-25-view-timing.rst (hand-off view timing) and
+the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
-the schedule of make signoff). The flat row is scripts/flat_timing.tcl on
-the netlists of every level. Every earlier tuba_sfg row rests on partition
+the schedule of make signoff) and 2026-12-26-feedthrough-pins.rst (the
+interpolator's feedthrough pins moved out of the band's strap rows). The
+flat row is scripts/flat_timing.tcl on the netlists of every level. Every earlier tuba_sfg row rests on partition
 views that were timed without parasitics.
