@@ -53,7 +53,8 @@ parasitics. On the views rebuilt with them, sign-off's timing of the strip
 misses setup by 11.3 ps at SS and hold by 19.0 ps at FF (runs/, hand-off
 view timing record). The feedthrough has been through the flow to global route at both levels.
 tuba_interp with the lanes clear of the band's strap rows reads setup
--0.7 ps and hold +9.4 ps at global route (groute-13), and with the earlier
+-0.7 ps and hold +9.4 ps at global route (groute-13, made with a repair
+option that the flow does not hold yet), and with the earlier
 lane rule it was routed and through its ECO stage with 3 router markers
 left (route-12 eco-1). The strip on early views of that partition reached
 global route with no overflow, setup -29.6 ps and hold -13.7 ps (groute-25,
@@ -103,6 +104,7 @@ Each item of signoff/pending is listed below with its figure.
 | feedthrough_routing | tuba_interp route-12 eco-1 (earlier lane rule): 3 M4 markers at bank 10, setup +5.6 ps, hold +9.0 ps; groute-13 (lanes clear of the strap rows): setup -0.7 ps, hold +9.4 ps, not routed; strip groute-25 on early views: setup -29.6 ps, hold -13.7 ps, no overflow; no sign-off run on any |
 | strip_scan_lanes | groute-25's netlist joins u_interp0's ft_west_out[8:3] straight to scan_out[9:4] (unescaped net names); channel 0's scan_en repeater on the unbuffered port net, 2.4 ns input slew; scan_in half hops about 104 ps against 94 ps |
 | band_global_route | the global router sees about 4 of 9 M6 tracks a cell over an interpolator with the partition's M5 obstruction; groute-25 had no overflow only with a scratch LEF without it, not in the flow; 186 of 1,574 half hops off their track, bus plan fails |
+| interp_groute_buffer_removal | tuba_interp's global route with the new lane rule stops on GRT-0229 after repair removes buffers; groute-13 came from the script with -skip_buffer_removal, not in the flow, so make stops there |
 | flow_stamps | stages after the floorplan do not count the SDC among their inputs |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
