@@ -93,7 +93,49 @@ against its 89 ps.
    LVT / SLVT share                      28.7% / 2.5%     28.1% / 2.7%
    ====================================  ===============  ===============
 
-4 Global route stopped
+4 Route and final
+=================
+
+groute-13 was routed, repaired and finished with the flow's own stages
+(route, eco, final, gds and views, at 5 threads). Its M5 markers fell to
+10 after the first pass and to none from the third, where groute-12 had 74
+and 84 after its first two. The router's passes are listed below.
+
+.. table:: Router markers by pass
+
+   ==========  ====  ===  ===  ==  ==  ==  ==  ====
+   Build       0     1    2    3   4   5   6   last
+   ==========  ====  ===  ===  ==  ==  ==  ==  ====
+   route-12    6380  961  669  66  34  34  4   2
+   route-13    6287  924  594  43  18  9   9   1
+   ==========  ====  ===  ===  ==  ==  ==  ==  ====
+
+The marker left is a short on M4 between bank_macro[2] and its address[2]
+pin net, of the same kind as route-12's two at bank_macro[10]. The ECO's
+passes cannot lay it again and report it once more after each pass (3 at
+the end, as in route-12). No net but the feedthrough nets has M5 in the
+strip (read from the routed DEF). The final figures are listed below, with
+the through paths on the final extraction.
+
+.. table:: route-12 and route-13 after the final stage
+
+   ====================================  ===============  ===============
+   Figure                                route-12         route-13
+   ====================================  ===============  ===============
+   Final WNS / TNS (ps)                  +5.6 / 0         +6.2 / 0
+   Final hold (ps)                       +9.0             +9.0
+   Router markers (route, after ECO)     2, 3             1, 3
+   Cells                                 95,522           95,369
+   Through path (ps)                     34.0 to 35.4     34.1 to 35.6
+   Through path slack, worst (ps)        +53.6            +53.4
+   LVT / SLVT share                      28.8% / 2.6%     28.2% / 2.8%
+   ====================================  ===============  ===============
+
+The abstract written from groute-13's global-route database and the one
+from its final database are the same file, so the strip can take its lane
+tracks from either.
+
+5 Global route stopped
 ======================
 
 The flow's global-route stage stopped groute-13 in its second global
@@ -111,3 +153,11 @@ underflows when a removed buffer's nets are routed again. groute-13's
 database was made by the stage's script with that one option added, from a
 copy. The stage script was not changed, so ``make groute-tuba_interp``
 still stops on this netlist.
+
+6 Not checked
+=============
+
+Sign-off was not run on route-13, and the strip's floorplan was not run on
+its views, so the top's check of pins under the band's straps has not seen
+these pins. The drop under the band with the new pins was not analysed
+again.

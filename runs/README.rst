@@ -89,6 +89,7 @@ estimates.
    route-20 eco-3      tuba_sfg     flat       -46.4      -813.4      -20.9     0         0    86.9%        hand-off view timing (flat timing)
    route-20 eco-3      tuba_sfg     final      -11.3      n/a         -19.0     0         0    86.9%        hand-off view timing (sign-off timing on rebuilt views)
    groute-13           tuba_interp  groute     -0.7       -0.7        +9.4      0         n/a  54.0%        feedthrough pins (repair kept from removing buffers)
+   route-13            tuba_interp  final      +6.2       0           +9.0      0         3    54.0%        feedthrough pins
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
