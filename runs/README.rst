@@ -99,6 +99,7 @@ estimates.
    groute-12           tuba_interp  groute     -0.7       -0.7        -5.9      0         n/a  54.0%        interpolator feedthrough
    route-12 eco-1      tuba_interp  final      +5.6       0           +9.0      0         3    54.0%        interpolator feedthrough
    groute-13           tuba_interp  groute     -0.7       -0.7        +9.4      0         n/a  54.0%        feedthrough pins (repair kept from removing buffers)
+   route-13            tuba_interp  final      +6.2       0           +9.0      0         3    54.0%        feedthrough pins
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
