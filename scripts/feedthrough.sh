@@ -77,27 +77,33 @@ done
 # The kit ships Verilog for its RVT cells only, so the LVT and SLVT models are
 # renamed copies. Its flop models are UDP tables, which Verilator does not
 # run as edge-triggered flops (a gate run made drift registers a cycle late),
-# so ORFS's plain flop models stand in for the flops that they cover.
+# so ORFS's plain flop models and tests/sim's scan flops stand in for them.
 # FEEDTHROUGH_BUFFER_DELAY_PS gives the BUFx12f cells that delay, to show
-# that the monitors judge a through lane correctly with cell delays. A delay
-# on every buffer made the runs too slow to finish in 10 minutes.
+# that the monitors judge a through lane correctly with cell delays. It is
+# meant for a synthesized netlist, where the repeaters are the only BUFx12f.
+# A delay on every buffer made the runs too slow to finish in 10 minutes.
 delay=""
 if [ -n "${FEEDTHROUGH_BUFFER_DELAY_PS:-}" ]; then
     delay="#($(awk -v ps="$FEEDTHROUGH_BUFFER_DELAY_PS" 'BEGIN { printf "%.3f", ps / 1000 }')) "
     echo "feedthrough: BUFx12f cells delayed by ${delay% }"
 fi
-flop_file="$cell_dir/dff.v"
-[ -f "$flop_file" ] || fail "missing $flop_file"
-flops="$(awk '/^module/ { print $2 }' "$flop_file" | tr '\n' ' ')"
-[ -n "$flops" ] || fail "no flop in $flop_file"
+flop_files=("$cell_dir/dff.v" "$root/tests/sim/flop_cells.sv")
+flops=""
+for file in "${flop_files[@]}"; do
+    [ -f "$file" ] || fail "missing $file"
+    flops+=" $(awk '/^module/ { print $2 }' "$file" | tr '\n' ' ')"
+done
 cell_models=()
-for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101 flops; do
-    kit_file="$cell_dir/asap7sc7p5t_$group.v"
-    [ "$group" = flops ] && kit_file="$flop_file"
+for kit_file in "$cell_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                "${flop_files[@]}"; do
     [ -f "$kit_file" ] || fail "missing $kit_file"
+    own=""
+    for file in "${flop_files[@]}"; do
+        [ "$file" = "$kit_file" ] && own=1
+    done
     for flavour in R L SL; do
-        model="$work/cells_${group}_$flavour.v"
-        awk -v skip=" $flops" -v own="$([ "$group" = flops ] && echo 1)" -v delay="$delay" '
+        model="$work/cells_$(basename "${kit_file%.*}")_$flavour.v"
+        awk -v skip="$flops " -v own="$own" -v delay="$delay" '
             /^module/ { dropped = !own && index(skip, " " $2 " ") > 0; repeater = $2 ~ /^BUFx12f_/ }
             repeater && delay != "" { sub(/^[[:space:]]*buf \(/, "\tbuf " delay "(") }
             !dropped { print }
@@ -107,7 +113,7 @@ for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_T
     done
 done
 if [ -n "$delay" ]; then
-    grep -q "buf $delay(" "$work"/cells_INVBUF_*_L.v || fail "no BUFx12f delay written"
+    grep -q "buf $delay(" "$work"/cells_*INVBUF*_L.v || fail "no BUFx12f delay written"
 fi
 
 sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram7_256x32.v" "${cell_models[@]}"
