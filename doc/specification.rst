@@ -432,10 +432,16 @@ their ends.
 The strip lies between two neighbouring pairs of the partition's M5 supply
 straps, which repeat every 5.4 um and leave about 5.1 um free between pairs,
 so no strap is cut. The partition's own M5 wiring is kept out of the strip by
-a routing blockage over the band's height, open only around each pin. The
-partition's abstract covers each layer that it uses with one obstruction, M5
-included, so its M5 obstruction is cut around the strip, and the top's router
-can reach the pins.
+a routing blockage over the band's height, open only around each pin, and
+out of the lanes' rows (86.07 to 131.56 um) over the whole width by wide
+blockages between the straps. The partition's abstract covers each layer
+that it uses with one obstruction, M5 included, so its M5 obstruction is cut
+over those rows, and the top's router can reach the pins. The cut spans the
+whole width because the global router takes a block's obstruction on one
+layer off the capacity of the layer above: with M5 obstructed under the
+band, it offered the top about 4 of the 9 M6 tracks in each cell over an
+interpolator (a case of 150 nets across one copy, recorded in the runs). The
+partition's vertical wiring crosses those rows on M3.
 
 The generator contains five fakeram_256x128 and one fakeram7_256x32
 (8.36 x 42.0 um), 7,374 um2 of macros in all. Its macros are placed by the

@@ -54,8 +54,12 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
                 } else {
                     set pieces [list [list $x0 $y0 $x1 $y1]]
                     if {$x0 < $hole_x1 && $x1 > $hole_x0 && $y0 < $hole_y1 && $y1 > $hole_y0} {
+                        # The hole is clipped to the rectangle, which may end
+                        # short of the blockages at the die's edge.
+                        set cut_x0 [expr {max($x0, $hole_x0)}]
+                        set cut_x1 [expr {min($x1, $hole_x1)}]
                         set pieces [list [list $x0 $y0 $hole_x0 $y1] [list $hole_x1 $y0 $x1 $y1] \
-                            [list $hole_x0 $y0 $hole_x1 $hole_y0] [list $hole_x0 $hole_y1 $hole_x1 $y1]]
+                            [list $cut_x0 $y0 $cut_x1 $hole_y0] [list $cut_x0 $hole_y1 $cut_x1 $y1]]
                     }
                     foreach piece $pieces {
                         lassign $piece a b c d

@@ -15,6 +15,19 @@ open_stage 5_eco
 write_db $build_dir/final.odb
 save_picture final
 write_def $build_dir/final.def
+# The netlist writer prints a net named like a port bit without escaping it,
+# so such a net that is not the port's would join the port in the netlist.
+set block [ord::get_db_block]
+set clashes {}
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        lappend clashes [$net getName]
+    }
+}
+if {[llength $clashes] > 0} {
+    error "final: [llength $clashes] nets are named like ports that they do not join: [lrange $clashes 0 9]"
+}
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
 write_sdc $build_dir/final.sdc
 

@@ -66,7 +66,14 @@ report_stage groute
 if {![info exists groute_repair] || $groute_repair} {
     global_route -start_incremental
     repair_with_scan_free
-    repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap
+    # A level may keep the repair from removing buffers here: on tuba_interp
+    # with its feedthrough lanes, the incremental global route stopped on
+    # GRT-0229 (an edge usage of 65,535) after the repair had removed some.
+    set removal {}
+    if {[info exists groute_skip_buffer_removal] && $groute_skip_buffer_removal} {
+        set removal -skip_buffer_removal
+    }
+    repair_timing -setup -repair_tns 100 -max_passes 4 -skip_pin_swap {*}$removal
     detailed_placement -max_displacement $repair_displacement
     check_placement -verbose
     space_crossings

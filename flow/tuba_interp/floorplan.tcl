@@ -377,6 +377,30 @@ foreach x [$grid getGridX] {
 puts [format "floorplan: %s blocked from %.3f to %.3f um by %d blockages" $top_routing_layer \
     [expr {$strip_west / double($dbu)}] [expr {$strip_east / double($dbu)}] $blockages]
 
+# The partition's own M5 is kept out of the lanes' rows over the whole width
+# too, so that the abstract leaves those rows open. The global router takes
+# a block's obstruction on one layer off the capacity of the layer above it:
+# with the M5 obstruction over the band, it offered the top about 4 of the 9
+# M6 tracks of each cell. Away from the pins a blockage may be wide, and one
+# fills each gap between two M5 straps, from the strip's bottom to its top.
+set wide 0
+set die   [$block getDieArea]
+set edges [list [list [$die xMin] [$die xMin]]]
+foreach strap $straps {
+    lappend edges $strap
+}
+lappend edges [list [$die xMax] [$die xMax]]
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    set low  [lindex $west 1]
+    set high [lindex $east 0]
+    if {$low >= $strip_west && $high <= $strip_east} continue
+    if {$high <= $low} continue
+    odb::dbObstruction_create $block $pin_layer $low $strip_bottom $high $strip_top
+    incr wide
+}
+puts [format "floorplan: %s blocked over the whole width from %.3f to %.3f um by %d more blockages" \
+    $top_routing_layer [expr {$strip_bottom / double($dbu)}] [expr {$strip_top / double($dbu)}] $wide]
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

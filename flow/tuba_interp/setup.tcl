@@ -48,6 +48,8 @@ set max_displacement {27 27}
 # Routing
 # ------------------------------------------------------------------------------
 set route_adjustment  0.25
+# The setup repair after global routing removes no buffers (see groute.tcl).
+set groute_skip_buffer_removal 1
 # Extracted hold at FF read up to 15 ps under the global-route estimate on
 # port and scan-input paths, and flat timing reads a block 4 to 6 ps worse.
 set hold_margin       15

@@ -271,6 +271,12 @@ proc add_repeater {channel lane net loads} {
         $load disconnect
         $load connect $hop
     }
+    # A net that a port leaves for the half hop must not keep the port's
+    # name: the netlist writer prints a net named like a port bit without
+    # escaping it, which joins the net to the port in the written netlist.
+    if {[llength [$net getBTerms]] == 0 && [$block findBTerm [$net getName]] ne "NULL"} {
+        $net rename bus_feed_$name
+    }
     dict lappend lane_cells $channel [list $buffer $lane]
     dict set lane_nets [$net getName] $lane
     dict set lane_nets [$hop getName] $lane
