@@ -143,7 +143,8 @@ partition-ports-bad:
 	bash tests/cases/partition_ports_bad.sh
 
 # The floorplan check must fail on a placed interpolator with one feedthrough
-# pin on another layer, one outside its column and one lane in a strap's rows.
+# pin on another layer, one outside its column, one lane in a strap's rows and
+# one M5 blockage over the lanes' rows removed.
 .PHONY: floorplan-bad
 floorplan-bad: $(FLOW_BUILD)/tuba_interp/3_global.odb
 	@mkdir -p build/scripts

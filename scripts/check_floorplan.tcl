@@ -339,6 +339,45 @@ if {[dict size $inside] > 0} {
         lappend problems "no $top_routing_layer routing blockage spans the pin strip"
     }
 
+    # Over the lanes' rows the partition's own M5 is blocked over the whole
+    # width, so that the abstract can leave those rows open: every M5 track
+    # outside the strip lies under a blockage or a supply strap that spans
+    # them.
+    set covers {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $pin_layer} continue
+        if {[$box yMin] > $strip_bottom || [$box yMax] < $strip_top} continue
+        lappend covers [list [$box xMin] [$box xMax]]
+    }
+    foreach net [$block getNets] {
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $pin_layer} continue
+                if {[$box yMin] > $strip_bottom || [$box yMax] < $strip_top} continue
+                lappend covers [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set open_tracks {}
+    foreach x [[$block findTrackGrid $pin_layer] getGridX] {
+        if {$x >= $strip_west && $x <= $strip_east} continue
+        set covered 0
+        foreach cover $covers {
+            if {$x >= [lindex $cover 0] && $x <= [lindex $cover 1]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend open_tracks [format %.3f [um $x]]
+        }
+    }
+    if {[llength $open_tracks] > 0} {
+        lappend problems [format "%d %s tracks outside the pin strip are open over the lanes' rows, first at %s um" \
+            [llength $open_tracks] $top_routing_layer [lindex $open_tracks 0]]
+    }
+
     # Lane rows: above the bank row and its halo, in the band, clear of the
     # rows of the band's straps. A run is a stretch of adjoining lane rows.
     lassign [lmap value $bus_band {expr {round($value / $scale)}}] band_bottom band_top

@@ -3,8 +3,8 @@
 # ==============================================================================
 # One feedthrough pin is put on M4, one moved 1 um east of its column, and the
 # lane just below the lower band strap moved four M6 tracks up into the
-# strap's rows, in memory only; scripts/check_floorplan.tcl must fail on all
-# three.
+# strap's rows, and one of the wide M5 blockages over the lanes' rows
+# removed, in memory only; scripts/check_floorplan.tcl must fail on all four.
 set ::env(LEVEL) tuba_interp
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/tuba_interp/3_global.odb"}]
 source flow/tuba_interp/setup.tcl
@@ -43,6 +43,20 @@ foreach end {in out} {
     move_pin "ft_${direction}_$end\[$index\]" M5 0 [expr {round(0.256 * $dbu)}]
 }
 
-set ::env(CHECK_DB) "3_global.odb with ft_east_in\[5\] on M4, ft_east_out\[100\] 1 um east and\
-    ft_${direction}_*\[$index\] in the strap rows, not saved"
+# One of the wide M5 blockages over the lanes' rows outside the strip
+set removed ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M5" && [$box getDX] > round(1.0 * $dbu)} {
+        set removed [format "%.3f to %.3f um" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        odb::dbObstruction_destroy $obstruction
+        break
+    }
+}
+if {$removed eq ""} {
+    error "floorplan_moved_pin: no wide M5 blockage to remove"
+}
+
+set ::env(CHECK_DB) "3_global.odb with ft_east_in\[5\] on M4, ft_east_out\[100\] 1 um east,\
+    ft_${direction}_*\[$index\] in the strap rows and the M5 blockage from $removed removed, not saved"
 source scripts/check_floorplan.tcl
