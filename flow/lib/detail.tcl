@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/lib/fill.tcl
 
 open_stage 5_groute
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# Clock nets start on M4 unless the level names a lower layer.
+set clock_bottom [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom-$top_routing_layer
 place_fill
 
 # ------------------------------------------------------------------------------

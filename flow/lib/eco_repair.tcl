@@ -157,7 +157,9 @@ if {[info exists eco_port_buffers] && $eco_port_buffers} {
 }
 
 remove_fillers
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# Clock nets start on M4 unless the level names a lower layer.
+set clock_bottom [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom-$top_routing_layer
 global_route -start_incremental
 set scan_ports [get_ports -quiet scan_en]
 if {[info exists scan_enable_pins]} {

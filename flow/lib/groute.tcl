@@ -44,7 +44,9 @@ check_placement -verbose
 # Global route
 # ------------------------------------------------------------------------------
 space_crossings
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# Clock nets start on M4 unless the level names a lower layer.
+set clock_bottom [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 if {[info exists layer_adjustments]} {
     dict for {layer adjustment} $layer_adjustments {

@@ -50,6 +50,9 @@ set max_displacement {27 27}
 set route_adjustment  0.25
 # The setup repair after global routing removes no buffers (see groute.tcl).
 set groute_skip_buffer_removal 1
+# The partition's M5 is blocked over the lanes' rows (floorplan), so a clock
+# net that crosses those 45 um of rows needs M3, the other vertical layer.
+set clock_bottom_layer M3
 # Extracted hold at FF read up to 15 ps under the global-route estimate on
 # port and scan-input paths, and flat timing reads a block 4 to 6 ps worse.
 set hold_margin       15
