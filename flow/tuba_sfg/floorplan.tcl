@@ -908,6 +908,24 @@ dict for {name inst} $reply_cells {
 puts "floorplan: [dict size $reply_cells] reply cells kept beside the west pins"
 
 # ------------------------------------------------------------------------------
+# No cells north of the generator's western part
+# ------------------------------------------------------------------------------
+# The top's global router sees no M7 over the generator, because it takes a
+# block's obstruction on one layer (M6 here) off the capacity of the layer
+# above it. A net between the row channel south of the generator and the one
+# north of it must then go round by the west edge or channel 0. Repair puts
+# buffers on the straight line across the generator, and the legalizer moved
+# them to the nearest rows, often the northern ones: in a trial at 2 threads
+# four such nets overflowed for the generator's whole height, and repair on
+# global-route parasitics then ran for over 30 minutes without ending. The
+# north channel holds top logic only over the generator's last 40 um
+# (route-20: none west of x 160 um), so the rest of it is closed to placement.
+set gen_box  [[$block findInst u_gen] getBBox]
+set north_x1 [expr {[$gen_box xMax] - round(40.0 * $dbu)}]
+odb::dbBlockage_create $block [[$block getDieArea] xMin] [$gen_box yMax] $north_x1 [[$block getDieArea] yMax]
+puts [format "floorplan: placement closed north of the generator from x 0 to %.3f um" [expr {$north_x1 / double($dbu)}]]
+
+# ------------------------------------------------------------------------------
 # Generator reset register beside its pin
 # ------------------------------------------------------------------------------
 # The RTL's top_rst_n and gen_rst_n hold the same value, and synthesis keeps
