@@ -98,6 +98,24 @@ for {set index 0} {$index < 4} {incr index} {
     cut_rows [$box xMin] [$box xMax] [$box yMax] [expr {round($core_height * $dbu)}]
 }
 
+# The rows north of the generator are cut too, but for its last 40 um. The
+# top's global router sees no M7 over the generator, because it takes a
+# block's obstruction on one layer (M6 here) off the capacity of the layer
+# above, so a net between the rows south of the generator and those north of
+# it must go round by the west edge or channel 0. Repair puts buffers on the
+# straight line across the generator and the legalizer moved them to the
+# nearest rows, often the northern ones: in a trial at 2 threads four such
+# nets overflowed for the generator's whole height, and repair on the
+# global-route parasitics then ran for over 30 minutes without ending. The
+# north rows held top logic only over the generator's last 40 um (route-20:
+# none west of x 160 um). A placement blockage would not serve: the global
+# placer counts it as a fixed cell inside the reply cells' region too, whose
+# placement then diverged (GPL-0305).
+set box [[$block findInst u_gen] getBBox]
+set north_x1 [expr {[$box xMax] - round(40.0 * $dbu)}]
+cut_rows 0 $north_x1 [$box yMax] [expr {round($core_height * $dbu)}]
+puts [format "floorplan: rows north of the generator cut from x 0 to %.3f um" [expr {$north_x1 / double($dbu)}]]
+
 lassign $macro_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
@@ -907,23 +925,6 @@ dict for {name inst} $reply_cells {
 }
 puts "floorplan: [dict size $reply_cells] reply cells kept beside the west pins"
 
-# ------------------------------------------------------------------------------
-# No cells north of the generator's western part
-# ------------------------------------------------------------------------------
-# The top's global router sees no M7 over the generator, because it takes a
-# block's obstruction on one layer (M6 here) off the capacity of the layer
-# above it. A net between the row channel south of the generator and the one
-# north of it must then go round by the west edge or channel 0. Repair puts
-# buffers on the straight line across the generator, and the legalizer moved
-# them to the nearest rows, often the northern ones: in a trial at 2 threads
-# four such nets overflowed for the generator's whole height, and repair on
-# global-route parasitics then ran for over 30 minutes without ending. The
-# north channel holds top logic only over the generator's last 40 um
-# (route-20: none west of x 160 um), so the rest of it is closed to placement.
-set gen_box  [[$block findInst u_gen] getBBox]
-set north_x1 [expr {[$gen_box xMax] - round(40.0 * $dbu)}]
-odb::dbBlockage_create $block [[$block getDieArea] xMin] [$gen_box yMax] $north_x1 [[$block getDieArea] yMax]
-puts [format "floorplan: placement closed north of the generator from x 0 to %.3f um" [expr {$north_x1 / double($dbu)}]]
 
 # ------------------------------------------------------------------------------
 # Generator reset register beside its pin
