@@ -77,3 +77,84 @@ non-default rule net by net and had not converged after ten rounds of 15
 iterations (17 minutes); the run was stopped. tuba_interp's clock nets may
 now use M3 to M5 (clock_bottom_layer in its settings). The other levels
 keep M4.
+
+3 The interpolator: groute-15 and route-15
+==========================================
+
+groute-14 is the stopped run above. groute-15 is the same netlist and
+floorplan with the clock on M3 to M5, built by ``make`` through views and
+GDS at 7 threads. Its global-route stage now holds the repair option of the
+feedthrough pins record (``-skip_buffer_removal``, groute_skip_buffer_removal
+in the partition's settings), and it ran through without GRT-0229. The
+floorplan log reads::
+
+   floorplan: M5 blocked from 119.352 to 124.440 um by 660 blockages
+   floorplan: M5 blocked over the whole width from 86.074 to 131.558 um by 92 more blockages
+
+.. table:: tuba_interp with the lanes' rows open (flow's own reports)
+
+   =====================================  ===============  ===============
+   Figure                                 route-13         route-15
+   =====================================  ===============  ===============
+   Global route resources M5 (derated)    490,148          215,431
+   Global route usage M3 / M5             22.1% / 10.1%    23.4% / 18.0%
+   Overflow                               0                0
+   Global route WNS / hold (ps)           -0.7 / +9.4      -1.5 / +0.3
+   Router markers after route             1                0
+   Router markers after ECO               3                0
+   Detailed route stage (s, 7 threads)    not recorded     2,680
+   Final WNS / TNS (ps)                   +6.2 / 0         +3.7 / 0
+   Final hold (ps)                        +9.0             +9.0
+   Cells                                  95,369           95,446
+   Through paths at SS (ps)               34.1 to 35.6     34.1 to 35.5
+   Worst through hold at FF (ps)          n/a              +9.0
+   =====================================  ===============  ===============
+
+route-13's figures are from the feedthrough pins record, made outside the
+flow; route-15's are from the flow's own logs and reports, and its through
+paths from a session of the flow's setup on the final database and SPEF
+(delay taken as 89 ps less each path's setup slack). The router's four
+markers after pass 3 took the stubborn-tile passes about 8 minutes more
+than route-11's 25.5-minute stage; none was left. The abstract written from
+the final database is the same file as the one from the tree database,
+with the M5 obstruction cut at 86.074 and 131.558 um over the whole width.
+
+4 The strip: groute-26 and groute-27
+====================================
+
+groute-26 is a trial of the strip at 2 threads on the abstract and views of
+the first tree database of this partition (groute-14's, the same LEF as
+route-15's), in a build of its own with tuba_gen's route-9 eco-3 views.
+With the cut abstract the global router offered M6 1,680,796 resources and
+left no M6 overflow (groute-25, on the scratch abstract: 1,755,136, none).
+It did leave 980 overflows on four nets from repair buffers, each for the
+whole height of the generator in one column of cells (x 58.7, 60.4, 130.5
+and 131.7 um), with a capacity of 0. Repair on the global-route parasitics
+then ran for over 30 minutes on one thread, inside the global router's
+search for congested nets (a stack sample read
+``FastRouteCore::findNetsNearPosition`` under ``RepairDesign``), and the run
+was stopped.
+
+The four nets join ingress registers in the row channel south of the
+generator to buffers that placement repair put at its north edge (x 98 to
+100 um, y 149.85 um), on the way to loads in channel 0. Repair places a
+buffer on the straight line across the generator, and the legalizer moved
+it to the nearest free row, the northern one. The global router sees no M7
+over the generator, for the cause of section 1 (its M6 obstruction), so
+such a net must go round by the west edge or channel 0. In groute-26's tree
+database 18 nets had pins both south and north of the generator within its
+width; route-20's had one (scan_en), none at global route.
+
+The strip's floorplan now cuts the rows north of the generator from x 0 to
+150.728 um, 40 um short of its east edge; route-20 had no cell there west of
+x 160 um. A placement blockage over the same area was tried first: the
+global placer counted it as a fixed cell of 1,995 um2 inside the reply
+cells' region as well and diverged in the floorplan's placement
+(GPL-0305), so the rows are cut instead, as they are north and south of
+each interpolator.
+
+groute-27 is the strip built by ``make`` at 8 threads on this commit's
+floorplan, with tuba_gen's views (the same LEF as route-10's, which was
+being built) and tuba_interp's early views up to the tree stage; its
+global route read the same early Liberty views, since route-15's were
+written a minute after it started.

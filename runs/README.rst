@@ -100,6 +100,15 @@ estimates.
    route-12 eco-1      tuba_interp  final      +5.6       0           +9.0      0         3    54.0%        interpolator feedthrough
    groute-13           tuba_interp  groute     -0.7       -0.7        +9.4      0         n/a  54.0%        feedthrough pins (repair kept from removing buffers)
    route-13            tuba_interp  final      +6.2       0           +9.0      0         3    54.0%        feedthrough pins
+   groute-14           tuba_interp  groute     stopped    stopped     stopped   stopped   n/a  54.0%        band capacity (clock on M4 and M5)
+   groute-15           tuba_interp  groute     -1.5       -1.5        +0.3      0         n/a  54.0%        band capacity
+   route-15            tuba_interp  final      +3.7       0           +9.0      0         0    54.0%        band capacity
+   route-15            tuba_interp  sign-off   +9.3       n/a         -5.6      0         0    54.0%        band capacity (whole run, FAIL)
+   groute-10           tuba_gen     groute     -18.2      -111.8      +6.0      0         n/a  53.2%        band capacity (flow of this record)
+   route-10            tuba_gen     final      +5.8       0           +8.7      0         0    53.2%        band capacity (flow of this record)
+   route-10            tuba_gen     sign-off   +5.8       n/a         +9.4      0         0    53.2%        band capacity (whole run, PASS)
+   groute-26           tuba_sfg     groute     -262.0     -24,662     -84.9     980       n/a  86.9%        band capacity (2 threads, stopped in repair)
+   groute-27           tuba_sfg     groute     -60.8      -1,315.8    -18.5     0         n/a  86.9%        band capacity
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -119,7 +128,9 @@ place-22), 2026-12-26-interp-feedthrough.rst (interpolator
 feedthrough), 2026-12-26-feedthrough-pins.rst (groute-13, the pins moved
 out of the band's strap rows) and 2026-12-26-strip-feedthrough.rst (the strip on an
 interpolator with feedthrough lanes, on early views; its runs are numbered
-from groute-22, apart from place-22). A flat row is scripts/flat_timing.tcl
+from groute-22, apart from place-22) and 2026-12-26-band-capacity.rst (the
+lanes' rows open at M5: the interpolator from groute-14, the generator's
+route-10 on the same flow, and the strip from groute-26). A flat row is scripts/flat_timing.tcl
 on the netlists of every level, and a flat TT row gives its setup and hold
 at TT. The flow's figures of every tuba_sfg run above up to route-20 eco-4
 rest on partition views that were timed without parasitics (hand-off view
