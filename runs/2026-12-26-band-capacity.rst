@@ -158,3 +158,43 @@ floorplan, with tuba_gen's views (the same LEF as route-10's, which was
 being built) and tuba_interp's early views up to the tree stage; its
 global route read the same early Liberty views, since route-15's were
 written a minute after it started.
+
+.. table:: The strip at global route
+
+   =========================  ============  ============  ============
+   Figure                     groute-25     groute-26     groute-27
+   =========================  ============  ============  ============
+   Abstract                   scratch, no   as written    as written
+                              M5 obstruc-
+                              tion
+   Threads                    8             2             8
+   M6 resources               1,755,136     1,680,796     1,680,796
+   Overflow, first route      0             980 (M3,      0
+                                            4 nets)
+   Placement WNS (ps)         +0.3          +0.7          -115.1
+   Tree WNS / hold (ps)       +0.1 / -15.1  -0.9 / -23.8  -60.8 / -19.4
+   Global route WNS / TNS     -29.6 /       stopped       -60.8 /
+   (ps)                       -379.8                      -1,315.8
+   Global route hold (ps)     -13.7         stopped       -18.5
+   Half hops and ties off     186 of 1,574  not run       69 of 1,574
+   their track (bus plan)
+   =========================  ============  ============  ============
+
+groute-27's two worst paths are new. One runs from u_ingress.beat_data[63]
+in the channel south of the generator through logic in channel 0 to
+u_reply.count[2] in the reply cells' region beside the west pins, about
+300 um of wire in one cycle (-60.8 ps). The other is the gain rotator's
+product (u_gain.u_rotator.radian_y[14] to product_y_high[16], -60.4 ps),
+24 cells deep inside 16 um of channel 0, which placement left at -115.1 ps
+where the 2-thread trial met it; its cells are SLVT already. Neither was
+diagnosed further before routing.
+
+scripts/hop_slew.tcl on groute-27, on a fresh global route with the flow's
+settings, reads no half-hop far end over the slew limit, through paths of at
+most 22.9 ps, half hops from a channel repeater of at most 65.3 ps
+(bus_hop_0_east_155) and from a feedthrough of at most 41.1 ps, against
+94 ps. The bus plan check counts every station, repeater and tie as
+planned, and fails on 69 half hops whose M6 guide leaves the lane's row over
+a copy (186 on groute-25). Of the 20 that it names, 8 are scan_out lanes
+on the band's two top tracks (139.664 and 139.856 um), one is the status
+lane ist and 11 are tw lanes; the other 49 are not named in its report.
