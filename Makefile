@@ -151,7 +151,7 @@ floorplan-bad: $(FLOW_BUILD)/tuba_interp/3_global.odb
 	@if LEVEL=tuba_interp CHECK_DB=$< openroad -no_init -threads 2 -exit tests/cases/floorplan_moved_pin.tcl \
 	        > build/scripts/floorplan_bad.log 2>&1; then \
 	    echo "floorplan-bad: the check passed a broken floorplan"; exit 1; fi
-	@grep -E "^floorplan (ports|feedthroughs)|^    ft_" build/scripts/floorplan_bad.log
+	@grep -E "^floorplan (ports|feedthroughs)|^    ft_|tracks outside the pin strip" build/scripts/floorplan_bad.log
 
 # The ECO stage's check for nets that the router left open, on a planted case
 .PHONY: spef-opens-bad
