@@ -198,3 +198,24 @@ planned, and fails on 69 half hops whose M6 guide leaves the lane's row over
 a copy (186 on groute-25). Of the 20 that it names, 8 are scan_out lanes
 on the band's two top tracks (139.664 and 139.856 um), one is the status
 lane ist and 11 are tw lanes; the other 49 are not named in its report.
+
+5 Net names like port bits
+==========================
+
+groute-25's written netlist joined u_interp0's ft_west_out[3] to [8]
+straight to the scan_out[4] to [9] ports (strip feedthrough record). The
+strip's floorplan puts a channel repeater between each of those feedthrough
+outputs and its port and moved the port to the repeater's new net, so the
+old net kept the port's name without the port. The netlist writer prints
+such a name unescaped, which in Verilog names the port bit itself::
+
+   BUFx12f_ASAP7_75t_L bus_repeater_0_west_3 (.A(scan_out[4]),
+   assign scan_out[4] = \scan_out[4]5334 ;
+
+The floorplan now renames a net that a port leaves (bus_feed_CHANNEL_LANE),
+and the final stage stops before writing its netlist if any net carries a
+port's name without joining that port. The same test, run alone on
+groute-25's global-route database, finds the six nets
+(``{scan_out[4]} ... {scan_out[9]}``), and on route-20 eco-4's final
+database none. On groute-27 the bus plan check reads them as
+bus_feed_0_west_3 to bus_feed_0_west_8.
