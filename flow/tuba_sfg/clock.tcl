@@ -287,7 +287,19 @@ proc build_clock_trunk {} {
 # clock pin. A pad is kept while it brings the worse of SS and FF nearer the
 # goal, so no corner is balanced at the other's cost.
 proc balance_clock_tree {flops gates} {
+    global pinned_pads
     set block [ord::get_db_block]
+
+    # Each partition's clock pin has a pad of its own, even where its branch
+    # is the latest: the ECO stage's balance times each partition behind that
+    # pad and makes it the pin pad cell (eco_balance.tcl). On groute-27 the
+    # interpolators' branches were the latest, got no pad, and the ECO stage
+    # stopped ("insertion: no pad drives u_interp0/core_clk").
+    set pinned_pads {}
+    foreach inst {u_gen u_interp0 u_interp1 u_interp2 u_interp3} {
+        add_pad [[$block findInst $inst] findITerm core_clk]
+        lappend pinned_pads $inst
+    }
     estimate_parasitics -placement
 
     # Branches: the instance and clock pin that pads go in front of, and the
@@ -446,6 +458,25 @@ proc add_pad {iterm {master ""}} {
     $pad setPlacementStatus PLACED
 }
 
+# Counts the pads in a row in front of a clock input.
+proc pads_in_front {iterm} {
+    set count 0
+    set pin $iterm
+    while 1 {
+        set driver ""
+        foreach other [[$pin getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clk_pad_* [$driver getName]]} {
+            return $count
+        }
+        incr count
+        set pin [$driver findITerm A]
+    }
+}
+
 # Takes out the pad in front of a clock input, if there is one.
 proc remove_pad {iterm} {
     set net [$iterm getNet]
@@ -469,6 +500,7 @@ proc remove_pad {iterm} {
 # brings the worse of its SS and FF misses nearer the goal, and returns the
 # change in pads.
 proc tune_branch {inst_name pin_name goal measure {master ""}} {
+    global pinned_pads
     set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
     set change 0
     estimate_parasitics -placement
@@ -478,6 +510,8 @@ proc tune_branch {inst_name pin_name goal measure {master ""}} {
         if {$late < 0 || $early < 0} {
             add_pad $iterm $master
             set step 1
+        } elseif {$inst_name in $pinned_pads && [pads_in_front $iterm] <= 1} {
+            break
         } elseif {[remove_pad $iterm]} {
             set step -1
         } else {
