@@ -219,3 +219,42 @@ groute-25's global-route database, finds the six nets
 (``{scan_out[4]} ... {scan_out[9]}``), and on route-20 eco-4's final
 database none. On groute-27 the bus plan check reads them as
 bus_feed_0_west_3 to bus_feed_0_west_8.
+
+6 The strip routed: route-27
+============================
+
+route-27 is groute-27 detail-routed by the flow at 8 threads: no router
+marker, in 2,785 s (route-20's route stage took 80 minutes). On its routed
+database, scripts/hop_slew.tcl with the extraction that sign-off uses reads::
+
+   hop_slew 5_route: 170 pins over the slew limit at SS, 0 of them half hop
+   far ends (worst 0.0 ps) of 1939; parasitics extracted
+       through paths: 651, worst 19.8 ps (u_interp1 west 8), 0 over 89 ps
+       half hops driven by a repeater, with it: worst 83.0 ps
+       (bus_hop_1_east_78 to u_interp1/ft_east_in[78]), 0 far ends over 94 ps
+       half hops driven by a feedthrough, with it: worst 57.1 ps, 0 far ends
+       over 94 ps
+
+route-20 had 272 half-hop far ends over the limit by the same script before
+its ECO stage, and route-21 144. The 170 pins are the scan inputs' runs from
+the west pins to channel 0 (up to 934 ps before the ECO stage) and top
+logic, which the ECO stage's slew repair takes next.
+
+The flow's ECO stage then stopped in its insertion step::
+
+   Error: insertion.tcl, 99 insertion: no pad drives u_interp0/core_clk
+
+The tree's balance had given every interpolator branch no pad, because with
+route-15's views the interpolators were the latest branches, and the ECO
+stage's balance times each partition behind the pad at its clock pin and
+makes that pad its pin pad cell. The strip's clock file now puts a pad in
+front of every partition's clock pin before the balance and keeps it there.
+route-28 is the strip built again from the tree stage with that fix; its
+tree and global route read -60.8/-23.4 ps and -61.8/-14.0 ps (WNS and hold),
+and it had not reached the ECO stage when these records were written.
+
+route-27 eco is route-27 through the ECO stage with the balance left out
+(eco_balance 0 in a copy of the strip's ECO settings, outside the flow), to
+read the routed strip at sign-off. It swapped 70 cells' thresholds, added
+67 cells, laid 126 nets again and left no router marker and no open net.
+The final stage reads setup -69.1 ps (TNS -641.0 ps) and hold -11.6 ps.
