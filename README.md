@@ -11,81 +11,62 @@ SRAMs and about 128,000 cells after synthesis.
 ![Placed strip](doc/layout.png)
 
 The picture (scripts/strip_picture.py) shows every level from its final
-database: the top routed (route-20 eco-3), the generator (route-9 eco-3) and
-the interpolator (route-11 eco-3). From west to east: the generator, the top
-logic region and its stations (orange), and four interpolators, each with
-its twelve banks along the south edge, its read registers and channel
-buffers above the bank row, and its station in the channel to its west.
+database: the top routed through its ECO stage (route-27 eco), the generator
+(route-10 eco) and the interpolator (route-15 eco). From west to east: the
+generator, the top logic region and its stations (orange), and four
+interpolators, each with its twelve banks along the south edge, its logic
+above the bank row and its feedthrough repeaters in a column near the middle.
 
 ## Targets and results
 
-tuba_gen is signed off with SIGNOFF PASS on route-9 eco-3, through the
-flow's ECO stage, and was signed off again (28 checks pass) with the flow of
-commit c3b55cb, which records route-20 eco-3. tuba_interp gave SIGNOFF PASS
-on route-11 eco-3 in the same way, with its supplies held along the whole of
-each M5 pin. Its supply analysis is now fed only where the top's M6 straps
-cross those pins. With two strap pairs inside the bus band its ir check
-reads 0.77% and 0.83% against 1% (3.10% without them), but the partition
-now holds the feedthrough and has not been signed off with it, so
-tuba_interp is **not signed off**. Neither is the strip (tuba_sfg).
+**Signed off:** tuba_gen, SIGNOFF PASS on route-10 eco, a whole run with
+this commit's flow, which rebuilt it from synthesis (runs/signoff.csv).
+**Not signed off:** tuba_interp and the strip (tuba_sfg).
 
-The latest database with a whole sign-off run is route-20 eco-3: the reply
-registers fenced beside the west pins, the clock tree's wire rule at the
-default width with double spacing, BUFx12f port buffers, and an ECO stage
-that balances the clock tree again on the routed parasitics, leaves the
-clock out of its threshold swaps, and runs twice on the strip, the second
-time on its own routes (runs/, route-20 and clock balance ECO records). The
-flow at this commit differs in two ways. Its ECO stage balances the clock
-in one round on flat-timed partition insertion behind a BUFx12f pin pad,
-which on route-20's routed database gives route-20 eco-4, with no whole
-sign-off run yet. Its floorplan splits the generator's reset register from
-the top's and places it beside u_gen's rst_n pin, which has been run
-through placement only (one round balance record). The whole sign-off
-run on route-20 eco-3 (recorded in runs/signoff.csv) ends SIGNOFF OPEN and
-passes every check but electrical: setup +3.0 ps at SS and hold +1.9 ps at FF on the partitions'
-views, no router marker, drc clean on the 429 of 2,142 windows that the
-command draws, lvs, rtl, equiv, gatesim, bench, mutants, coverage, ir and
-levels. electrical stays open on the slew at the far ends of the bus hops
-over the interpolators and on the port_buffers item, which the command
-cannot judge. Of the project's own checks, flat timing and the bus plan
-fail on it. That run read partition views that had been timed without
-parasitics. On the views rebuilt with them, sign-off's timing of the strip
-misses setup by 11.3 ps at SS and hold by 19.0 ps at FF (runs/, hand-off
-view timing record). The feedthrough has been through the flow to global route at both levels.
-tuba_interp with the lanes clear of the band's strap rows reads setup
--0.7 ps and hold +9.4 ps at global route (groute-13, made with a repair
-option that the flow does not hold yet), and with the earlier
-lane rule it was routed and through its ECO stage with 3 router markers
-left (route-12 eco-1). The strip on early views of that partition reached
-global route with no overflow, setup -29.6 ps and hold -13.7 ps (groute-25,
-strip feedthrough record), and its floorplan at this commit places the
-band's supply pairs with no lane under them on groute-13's pins. No level
-with the feedthrough has had a sign-off run, so the figures below come from
-the databases before it unless a row says otherwise.
+- **tuba_interp** holds a feedthrough repeater for every lane of the bus
+  band, and at this commit keeps its own M5 out of the lanes' rows, so that
+  its abstract leaves those rows open and the top's global router sees every
+  M6 track over it (runs/, band capacity record). Its whole run on route-15
+  eco ends SIGNOFF OPEN: 24 checks pass; hold at FF (-5.6 ps), the clock's
+  port skew at SS (46.6 ps of 44.45), one clock pin at TT (71.3 ps of 60) and
+  two pins' slew at SS (326.3 ps of 320) are listed. route-11 eco-3, before
+  the feedthrough, passed all four.
+- **The strip** on those views routed with no router marker and no half-hop
+  far end over the slew limit (route-27; route-20 had 272 by the same script,
+  the reason for the feedthrough). Its ECO stage stopped at the clock
+  balance, because the tree had left the interpolators' pins without a pad.
+  This commit's flow puts a pad there (route-28, run from the tree stage,
+  had not reached the ECO stage at this commit). The strip's figures below
+  come from route-27 eco, the ECO stage run outside the flow with the balance
+  left out: setup -69.1 ps at SS, hold -22.5 ps at FF, 59 slew pins at SS
+  (none a half-hop far end), and flat timing fails, mostly on the clock that
+  the balance would have set.
 
-The table gives the specification's targets against the latest
-measured figures, and each figure names the run that made it. Every open
-item is listed in signoff/pending with its figure, as below.
+The table gives the specification's targets against the latest measured
+figures, and each figure names the run that made it. Every open item is
+listed in signoff/pending with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +8.4 ps (extracted; estimates: typical-only SRAM views); tuba_sfg -11.3 ps on the rebuilt partition views, +3.0 ps on the old ones (flat timing of route-20 eco-3: -46.4 ps at the west inputs) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3; signoff --only timing on the rebuilt views |
-| Hold at SS and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +3.1 ps; tuba_sfg -19.0 ps at FF on the rebuilt partition views, +1.9 ps on the old ones (flat timing of route-20 eco-3: -20.9 ps into tuba_gen) | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3; signoff --only timing on the rebuilt views |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +9.3 ps (estimates: typical-only SRAM views); tuba_sfg -69.1 ps (u_gain.u_rotator, 8 endpoints) | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp -5.6 ps at FF (36 endpoints); tuba_sfg -19.5, -20.2 and -22.5 ps at SS, TT and FF (rpl_ready to u_reply), -24.3 ps in shift mode | signoff on route-10 eco, route-15 eco and route-27 eco |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
-| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload |
-| Utilization at floorplan | 52% interpolator, 54% generator | 53.8%, 53.2% | route-11, route-9 |
-| SLVT share | at most 25% of cells | 2.6% interpolator, 16.0% generator, 6.5% top | vt_share.tcl on route-11 eco-3, route-9 eco-3 and route-20 eco-3 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.77% VDD, 0.83% VSS fed at the top's M6 crossings with two pairs in the band (3.10% without them, 0.49% and 0.50% with its pins held whole); top 1.80% VDD, 1.78% VSS (estimates: SRAM power as stated) | signoff on route-9 eco-3, route-11 eco-3 (ir alone for the crossings) and route-20 eco-3 |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
-| Bus plan | every bus wire over an interpolator on M6 in the band, hops at most 1.1 times their span plus 10 um | every bus wire over the interpolators on M6 in the band and every hop within its limit; two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) | bus_plan on route-20 eco-3 |
-| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,251 / 44,349 / 16,890 | signoff on route-11, route-9 and route-20 eco-3 |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-20 eco-3 |
-| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-9 eco-3, route-11 eco-3 |
-| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-9 eco-3, route-11 eco-3 |
-| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
+| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the feedthrough simulation on the final netlists of route-15 eco and route-27 eco |
+| Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
+| SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 10.6% top | vt_share.tcl on route-15 eco, route-10 eco and route-27 eco |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top: see the strip's run (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-27 eco |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top {S_DRC} | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp two pins at 326.3 and 323.5 ps at SS; top 59 pins at SS, 54 at TT, 91 at FF, none a half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 130 um for 128 um); 768 of 1,574 half hops and ties change M6 track over a copy by a short M5 jog near its pins | bus_plan on route-27 eco |
+| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 17,565 | signoff on route-15 eco, route-10 eco; the strip's synthesis log |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-27 |
+| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-10 eco, route-15 eco |
+| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-10 eco, route-15 eco |
+| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-27 eco |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS**, 28 checks; tuba_interp **SIGNOFF PASS**, 28 checks (both run again with the flow of c3b55cb), before its ir check was fed at the top's crossings, where it fails; tuba_sfg SIGNOFF OPEN, not signed off (28 checks pass; electrical stays open); figures in runs/signoff.csv | signoff on route-9 eco-3, route-11 eco-3 and route-20 eco-3 |
+| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | fails: setup -69.1 ps and hold -45.9 ps at SS, hold -38.9 ps at TT, +0.1 ps at FF; port registers up to 101.5, 75.5 and 59.2 ps from the mean; broadcast to station 3 -59.2 ps at SS, its clock 120 ps early at station 3 | flat_timing.tcl on route-27 eco (no clock balance in its ECO stage) |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (27 checks); tuba_interp SIGNOFF OPEN (24 pass; slack, clocks, electrical open); tuba_sfg {S_VERDICT} | signoff on route-10 eco, route-15 eco and route-27 eco |
 
 Run names refer to runs/README.rst.
 
@@ -95,16 +76,20 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:slack:setup/func/SS, tuba_sfg:slack:hold/*/FF | on the rebuilt partition views: setup -11.3 ps at SS (u_reset to u_gen/rst_n), hold -19.0 ps at FF on 76 endpoints (u_config to u_gen/gcfg_data[20]) |
-| tuba_sfg:electrical:slew/* | up to 0.533 ns at the far ends of the bus hops, 283 pins at SS (route-20 eco-3; route-17: 0.58 ns, 290 pins); double spacing on the hops' M6 wires was tried twice: on every hop the global router did not converge (groute-19), and on one hop of each shared band row 144 far ends stayed over the limit, against 272 (route-21, scripts/hop_slew.tcl before the ECO stage); the capacitance miss at scan_in[8] is gone on route-20 eco-1 |
-| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-20 eco-3 |
-| bus_plan | route-20 eco-3 (as eco-1): every hop within its limit, two station nets over theirs (tw_in_data[73], 34 um for 20 um; tw_in_data[89], 43 um for 29 um) |
-| flat_timing | route-20 eco-4 fails: setup -31.8 ps at SS on the reset path into tuba_gen, whose top part is 296.9 ps over 200.0 ps (the split at the floorplan is run through placement only), hold -16.6 ps at SS and -4.9 ps at TT at the west inputs, 12 drivers unannotated; port registers within 39.1, 35.2 and 32.5 ps of the mean at SS, TT and FF, and hold at FF +1.3 ps, both met; route-20 eco-3 failed wider (setup -46.4 ps, hold -20.9 ps at FF, port registers up to 67.2 ps from the mean) |
+| tuba_sfg:slack:setup/func/SS | route-27 eco: -69.1 ps at SS on u_gain.u_rotator (24 cells in 16 um of channel 0, already SLVT; -115.1 ps at placement, met in a 2-thread trial) |
+| tuba_sfg:slack:hold/*/SS, TT, FF | route-27 eco: -19.5, -20.2 and -22.5 ps (rpl_ready to u_reply.rpl_data[16]), -24.3 ps in shift mode (scan_in[10]); its ECO stage added no hold buffer |
+| tuba_sfg:electrical:slew/* | route-27 eco: 59 pins at SS, 54 at TT, 91 at FF; none a half-hop far end (route-20 eco-3: 283, the far ends up to 533 ps); 51 are station scan enables at 320 to 332 ps, worst output4625/A at 514.2 ps |
+| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-27 eco |
+| strip_clock_balance | the flow's ECO stage stops on route-27 (no pad at the interpolators' clock pins); fixed in the clock file, route-28 not yet through its ECO stage |
+| flat_timing | route-27 eco (no clock balance): setup -69.1 ps, hold -45.9 ps at SS; port registers up to 101.5 ps from the mean; broadcast to station 3 -59.2 ps at SS with station 3 clocked 120 ps early |
+| bus_plan | route-27 eco: all wires over the interpolators on M6, hops within limits, but 768 of 1,574 half hops change M6 track over a copy by an M5 jog |
+| strip_scan_lanes | netlist joins fixed; station scan enables at up to 332 ps at SS; scan lanes' half hops not measured in shift mode |
+| feedthrough_routing | tuba_interp route-15 and the strip's route-27 route with no marker, but neither level with the feedthrough is signed off |
+| tuba_interp:slack:hold/*/FF | route-15 eco: -5.6 ps at FF, 36 endpoints (flow: +9.0 ps) |
+| tuba_interp:clocks:port_skew/func/SS/core_clk | route-15 eco: 46.6 ps of 44.45 at SS (route-11 eco-3: 26.0 ps), not diagnosed |
+| tuba_interp:clocks:slew/*/TT | route-15 eco: one clock pin at 71.3 ps of 60 at TT, on a leaf that joins a west-edge register 86 um from its buffer |
+| tuba_interp:electrical:slew/*/SS | route-15 eco: two pins at 326.3 and 323.5 ps at SS |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
-| feedthrough_routing | tuba_interp route-12 eco-1 (earlier lane rule): 3 M4 markers at bank 10, setup +5.6 ps, hold +9.0 ps; groute-13 (lanes clear of the strap rows): setup -0.7 ps, hold +9.4 ps, not routed; strip groute-25 on early views: setup -29.6 ps, hold -13.7 ps, no overflow; no sign-off run on any |
-| strip_scan_lanes | groute-25's netlist joins u_interp0's ft_west_out[8:3] straight to scan_out[9:4] (unescaped net names); channel 0's scan_en repeater on the unbuffered port net, 2.4 ns input slew; scan_in half hops about 104 ps against 94 ps |
-| band_global_route | the global router sees about 4 of 9 M6 tracks a cell over an interpolator with the partition's M5 obstruction; groute-25 had no overflow only with a scratch LEF without it, not in the flow; 186 of 1,574 half hops off their track, bus plan fails |
-| interp_groute_buffer_removal | tuba_interp's global route with the new lane rule stops on GRT-0229 after repair removes buffers; groute-13 came from the script with -skip_buffer_removal, not in the flow, so make stops there |
 | flow_stamps | stages after the floorplan do not count the SDC among their inputs |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
@@ -162,8 +147,9 @@ signoff/pending with a reason that starts with 'tool:', and a small check of
 the project's own stands in. One item is open so: sign-off's port_buffers
 item reads each partition as a Liberty cell, so it counts the 152
 coefficient ports, which tuba_interp drives through a BUFx2 at each of its
-own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2 and
-in the whole runs on route-20 eco-1 and eco-3, gives the same 152 ports. `make partition-ports`
+own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2, in
+the whole runs on route-20 eco-1 and eco-3 and in the whole run on route-27
+eco, gives the same 152 ports. `make partition-ports`
 (scripts/partition_port_buffers.py) checks instead that each such top port's
 net holds only the partition's pin and that a buffer alone drives that pin
 inside the partition.
