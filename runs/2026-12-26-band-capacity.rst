@@ -258,3 +258,58 @@ route-27 eco is route-27 through the ECO stage with the balance left out
 read the routed strip at sign-off. It swapped 70 cells' thresholds, added
 67 cells, laid 126 nets again and left no router marker and no open net.
 The final stage reads setup -69.1 ps (TNS -641.0 ps) and hold -11.6 ps.
+
+7 route-27 eco at sign-off
+==========================
+
+The figures below are from the whole sign-off run on route-27 eco (8 cores,
+with tuba_gen's and tuba_interp's runs above as its partitions' runs), the
+project's scripts on the same databases, and scripts/hop_slew.tcl.
+
+.. table:: route-27 eco against route-20 eco-3
+
+   ===============================  ===================  ===================
+   Figure                           route-20 eco-3       route-27 eco
+   ===============================  ===================  ===================
+   Setup at SS (ps)                 +3.0 (old views),    -69.1
+                                    -11.3 (rebuilt)
+   Hold at FF (ps)                  +1.9 (old views),    -22.5 (func),
+                                    -19.0 (rebuilt)      -24.3 (shift)
+   Hold at SS / TT (ps)             met (old views)      -19.5 / -20.2
+   Slew pins over 320 ps, SS        283                  59
+   of them half-hop far ends        272 (hop_slew,       0
+                                    before the ECO)
+   Worst slew at SS (ps)            533                  514 (output4625/A)
+   Router markers                   0                    0
+   Bus plan                         2 station nets       768 half hops off
+                                    over their limit     their track
+   Flat timing setup / hold, SS     -46.4 / -20.9 (FF)   -69.1 / -45.9
+   Port registers from the mean     67.2                 101.5 (SS), 75.5
+   (ps)                                                  (TT), 59.2 (FF)
+   SLVT share                       6.5%                 10.6%
+   ===============================  ===================  ===================
+
+Of the 59 slew pins at SS, 51 are the scan enables of the cells of stations
+1 (43) and 3 (8), at 320 to 332 ps behind their channel's scan_en tree
+buffer, and 8 are top logic. The scan shift simulation traced and flushed
+all 12 chains of the strip and both of each partition, the four-state
+reset check passed, the partition port check passed (152 ports), and the
+feedthrough simulation passed its 12 runs on the final netlists.
+
+Flat timing's broadcast check reads -59.2 ps at SS to station 3
+(u_broadcast.tw_data[58] to g_lane[3].u_station.tw_data[58]). The data
+take 812 ps from the launch register's clock pin through six half hops, two
+channel repeaters and three copies (each half hop with its channel repeater
+68 ps, each copy with the next half hop about 90 ps), which the budget of
+section 7.1 of the specification allows. The clock does not: the broadcast
+register is clocked at 866.6 ps and station 3's registers at 746.1 ps, 120
+ps early, in a tree balanced on the interpolators' early views and not
+balanced again, since this ECO stage left the balance out.
+
+The functional comparisons (equiv and rtl) failed on 639 station registers
+and 6 macro inputs: stations 1 to 3 take scan_en through lane 211 of the
+copy west of them, which the comparison reads as a free macro output, and
+each heads the scan chains of the copy east of it. The strip's sign-off
+configuration now holds those stations' scan enables and the spliced scan
+inputs at 0 under [[inserted]], with its reason; a hold on the lane's output
+pin itself was refused ("matches no input port, INSTANCE/PIN or CELL/PIN").

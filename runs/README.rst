@@ -109,6 +109,11 @@ estimates.
    route-10            tuba_gen     sign-off   +5.8       n/a         +9.4      0         0    53.2%        band capacity (whole run, PASS)
    groute-26           tuba_sfg     groute     -262.0     -24,662     -84.9     980       n/a  86.9%        band capacity (2 threads, stopped in repair)
    groute-27           tuba_sfg     groute     -60.8      -1,315.8    -18.5     0         n/a  86.9%        band capacity
+   route-27            tuba_sfg     route      n/a        n/a         n/a       0         0    86.9%        band capacity (hop far ends: 0 over the slew limit)
+   route-27 eco        tuba_sfg     final      -69.1      -641.0      -11.6     0         0    86.9%        band capacity (ECO stage without its clock balance, outside the flow)
+   route-27 eco        tuba_sfg     sign-off   -69.1      n/a         -22.5     0         0    86.9%        band capacity (whole run)
+   route-27 eco        tuba_sfg     flat       -69.1      -461.8      -45.9     n/a       n/a  86.9%        band capacity (hold at SS; port registers 101.5 ps from the mean)
+   groute-28           tuba_sfg     groute     -61.8      -499.8      -14.0     0         n/a  86.9%        band capacity (a pad at every partition pin)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are

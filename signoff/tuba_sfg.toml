@@ -49,12 +49,13 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains are stitched by location after placement"
 
 # Stations 1 to 3 take scan_en from lane 211 of the copy west of them, which
-# the comparison reads as a free macro output, and each heads the chains of
-# the copy east of it, so that copy's scan_in pins are a station flop at
-# layout and the scan_in lane at synthesis. In the functional mode the lane
-# carries scan_en, held at 0, and a copy's scan_in is not read.
+# the comparison reads as a free macro output (and a hold on an output pin is
+# refused), so their cells' scan enables are held; each station heads the
+# chains of the copy east of it, so that copy's scan_in pins are a station
+# flop at layout and the scan_in lane at synthesis. In the functional mode
+# the lane carries scan_en, held at 0, and a copy's scan_in is not read.
 [[inserted]]
-hold   = { "u_interp0/ft_east_out[211]" = 0, "u_interp1/ft_east_out[211]" = 0, "u_interp2/ft_east_out[211]" = 0, "u_interp1/scan_in[0]" = 0, "u_interp1/scan_in[1]" = 0, "u_interp2/scan_in[0]" = 0, "u_interp2/scan_in[1]" = 0, "u_interp3/scan_in[0]" = 0, "u_interp3/scan_in[1]" = 0 }
+hold   = { 'g_lane\[1\].u_station.*/SE' = 0, 'g_lane\[2\].u_station.*/SE' = 0, 'g_lane\[3\].u_station.*/SE' = 0, 'u_interp1/scan_in\[0\]' = 0, 'u_interp1/scan_in\[1\]' = 0, 'u_interp2/scan_in\[0\]' = 0, 'u_interp2/scan_in\[1\]' = 0, 'u_interp3/scan_in\[0\]' = 0, 'u_interp3/scan_in\[1\]' = 0 }
 ports  = []
 stage  = "layout"
 reason = "the stations' scan enable comes through the feedthrough's scan_en lane, and stations 1 to 3 head the chains of the copy east of them (specification, section 6.4)"
