@@ -250,8 +250,17 @@ stage's balance times each partition behind the pad at its clock pin and
 makes that pad its pin pad cell. The strip's clock file now puts a pad in
 front of every partition's clock pin before the balance and keeps it there.
 route-28 is the strip built again from the tree stage with that fix; its
-tree and global route read -60.8/-23.4 ps and -61.8/-14.0 ps (WNS and hold),
-and it had not reached the ECO stage when these records were written.
+tree and global route read -60.8/-23.4 ps and -61.8/-14.0 ps (WNS and hold).
+It routed with no router marker, and its ECO stage passed the insertion
+step, which timed every partition behind its own pad::
+
+   eco insertion: u_gen     behind clk_pad_1 240.7 ps late SS, 142.4 ps early FF (251.0 and 147.6 on the leaf wire) over 7171 registers
+   eco insertion: u_interp0 behind clk_pad_2 231.3 ps late SS, 132.8 ps early FF (245.2 and 139.8 on the leaf wire) over 2554 registers
+
+(u_interp1 to u_interp3 within 0.1 ps of u_interp0). Its threshold swaps
+left setup at -64.3 ps. The stage's balance, apply and final steps were
+still running when these records were written, so route-28 has no final
+figure here.
 
 route-27 eco is route-27 through the ECO stage with the balance left out
 (eco_balance 0 in a copy of the strip's ECO settings, outside the flow), to
