@@ -272,8 +272,20 @@ The final stage reads setup -69.1 ps (TNS -641.0 ps) and hold -11.6 ps.
 ==========================
 
 The figures below are from the whole sign-off run on route-27 eco (8 cores,
-with tuba_gen's and tuba_interp's runs above as its partitions' runs), the
-project's scripts on the same databases, and scripts/hop_slew.tcl.
+57 minutes, with tuba_gen's and tuba_interp's runs above as its partitions'
+runs), the project's scripts on the same databases, and
+scripts/hop_slew.tcl. The run ends::
+
+   SIGNOFF FAIL tuba_sfg (not signed off): 23 passed; failed: equiv, rtl,
+   slack, record; open: electrical, levels
+
+drc passed on the 429 of 2,142 windows that it draws, and lvs, ir (1.54%
+VDD, 1.50% VSS against 2%, estimates on the SRAMs' stated power), routing,
+gatesim, bench and mutants passed. slack failed on hold at SS and TT as well
+as at FF, which are listed now, record on the moved figures (listed, since
+the run is outside the flow and was not recorded), and levels is open on
+tuba_interp's OPEN run. Short excerpts of its worst paths, flat timing, bus
+plan, congestion and utilization are in runs/excerpts/route-27-eco.
 
 .. table:: route-27 eco against route-20 eco-3
 
@@ -322,3 +334,5 @@ each heads the scan chains of the copy east of it. The strip's sign-off
 configuration now holds those stations' scan enables and the spliced scan
 inputs at 0 under [[inserted]], with its reason; a hold on the lane's output
 pin itself was refused ("matches no input port, INSTANCE/PIN or CELL/PIN").
+A run of those two checks alone on route-27 eco with that configuration
+passes both (equiv 6 of 6 items, rtl 7 of 7).

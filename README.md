@@ -55,18 +55,18 @@ listed in signoff/pending with its figure, as below.
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the feedthrough simulation on the final netlists of route-15 eco and route-27 eco |
 | Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
 | SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 10.6% top | vt_share.tcl on route-15 eco, route-10 eco and route-27 eco |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top: see the strip's run (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-27 eco |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top {S_DRC} | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.54% VDD, 1.50% VSS (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-27 eco |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-10 eco, route-15 eco and route-27 eco |
 | Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp two pins at 326.3 and 323.5 ps at SS; top 59 pins at SS, 54 at TT, 91 at FF, none a half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-10 eco, route-15 eco and route-27 eco |
 | Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 130 um for 128 um); 768 of 1,574 half hops and ties change M6 track over a copy by a short M5 jog near its pins | bus_plan on route-27 eco |
-| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 17,565 | signoff on route-15 eco, route-10 eco; the strip's synthesis log |
+| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 16,890 | signoff on route-15 eco, route-10 eco and route-27 eco |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-27 |
 | Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-10 eco, route-15 eco |
 | Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-10 eco, route-15 eco |
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-27 eco |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
 | Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | fails: setup -69.1 ps and hold -45.9 ps at SS, hold -38.9 ps at TT, +0.1 ps at FF; port registers up to 101.5, 75.5 and 59.2 ps from the mean; broadcast to station 3 -59.2 ps at SS, its clock 120 ps early at station 3 | flat_timing.tcl on route-27 eco (no clock balance in its ECO stage) |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (27 checks); tuba_interp SIGNOFF OPEN (24 pass; slack, clocks, electrical open); tuba_sfg {S_VERDICT} | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (27 checks); tuba_interp SIGNOFF OPEN (24 pass; slack, clocks, electrical open); tuba_sfg SIGNOFF FAIL, 23 checks pass: slack and record fail, electrical and levels are open, and equiv and rtl failed on the stations' scan enables until the comparison held them, after which a run of those two checks alone passed | signoff on route-10 eco, route-15 eco and route-27 eco |
 
 Run names refer to runs/README.rst.
 
