@@ -160,12 +160,16 @@ open_stage $eco_source
 # swapping it on a setup path leaves every wire in place. Each round moves the
 # cells of the failing paths one step faster (R to L, L to SL), and a swap
 # that breaks hold is taken back.
+# The scan flops are barred from repair (SDF*), so a level swaps its
+# registers only if it asks (eco_swap_registers).
 proc faster_cell {master} {
     foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
         if {[string match *$from $master]} {
             set name [string range $master 0 end-[string length $from]]$to
+            set register [expr {[info exists ::eco_swap_registers] && $::eco_swap_registers
+                                && [string match SDFH* $name]}]
             foreach pattern $::dont_use_cells {
-                if {[string match $pattern $name]} { return "" }
+                if {!$register && [string match $pattern $name]} { return "" }
             }
             set cells [get_lib_cells -quiet */$name]
             if {[llength $cells] > 0} { return $name }

@@ -6,6 +6,14 @@
 # whose pins were added, resized or moved lose their wires, and the router
 # lays those again around every untouched route.
 set block [ord::get_db_block]
+
+# Without an estimate, the resizer times every net that it makes on pin loads
+# alone (EST-0027), so a new buffer may be left driving 200 um. A level may
+# have new nets estimated from their placement (eco_estimate_new_nets), while
+# the routed nets keep the extraction read after it.
+if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
+    estimate_parasitics -placement
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
 }
@@ -30,7 +38,9 @@ foreach instance [$block getInsts] {
 # kit's delay cells, because those are 2.7 times slower at SS than at FF and
 # left input paths short of setup (route-11: tw_data[105], two HB4xp67
 # taking 220 ps at SS for 80 ps at FF).
-set eco_hold_margin [expr {$hold_margin - 3.0}]
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin [expr {$hold_margin - 3.0}]
+}
 set eco_slew_margin 10
 
 # A level's eco_settings.tcl, read by eco.tcl, may ask that buffers,

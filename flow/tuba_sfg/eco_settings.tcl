@@ -68,3 +68,20 @@ set eco_pin_pad BUFx12f_ASAP7_75t_L
 # -11.1 ps of setup by the flow's extraction in one round, against -10.2 ps
 # after two for eco-3, and that net is off the failing paths.
 set eco_rounds 1
+
+# On route-28 the stage's slew repair put BUFx2 buffers at both ends of the
+# scan outputs' and the west streams' runs across the generator, up to 264 um
+# from their loads (output4620/A at 474.9 ps at SS), because it timed its new
+# nets without wires. With their placement estimated, the same repair on the
+# final database put BUFx16f buffers in the channel under the generator and
+# left no slew over the limit by that estimate.
+set eco_estimate_new_nets 1
+
+# route-28's hold repair ended at +3.0 ps by the stage's own timing, and the
+# routed result read -4.2 ps at FF (45 endpoints, u_gather to u_broadcast), so
+# the strip repairs hold in this stage with 10 ps of margin.
+set eco_hold_margin 10.0
+
+# The gain rotator's product path is 24 cells deep and already SLVT, and its
+# flops are LVT: the SLVT scan flop's clock to QN is about 18% shorter at SS.
+set eco_swap_registers 1

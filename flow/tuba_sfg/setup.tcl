@@ -68,6 +68,12 @@ set scan_enable_pins {u_interp0/ft_east_out[211] u_interp1/ft_east_out[211] u_in
 # from the nearest row. So the legalizer may move cells 130 um along the strip
 # and 90 um across it.
 set max_displacement {130 90}
+# The global placer's timing iterations keep about 3,200 buffers that were
+# sized for a placement still spreading. On route-28 placement left the gain
+# rotator at -115.1 ps with eight of them on its worst path; with them taken
+# out of that placed database, repair_design and the stage's setup repair
+# met setup (+0.3 ps) with 2,522 fewer cells.
+set place_drop_global_buffers 1
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -12,14 +12,25 @@ ln -s "$(realpath build/tuba_sfg)" "$bad/tuba_sfg"
 ln -s "$(realpath build/tuba_interp/final.v)" "$bad/tuba_interp/final.v"
 ln -s "$(realpath build/tuba_interp/views/tuba_interp_slow.lib)" "$bad/tuba_interp/views/tuba_interp_slow.lib"
 
-# Fault: the net behind tw_valid's pin buffer made 400 times as resistive,
-# as if the buffer sat far from its register
+# Fault: the net behind tw_valid's last pin buffer made 400 times as
+# resistive, as if that buffer sat far from its register. Hold cells and
+# buffers between the pin and its register are followed to the last one.
 awk '
     FNR == NR {
         if ($2 == "tw_valid" && port == "") port = $1
-        if ($1 == "*D_NET" && $2 == port) in_port = 1
-        if (in_port && $1 == "*I" && $3 == "I") { buffer = $2; sub(/:.*/, "", buffer); in_port = 0 }
+        if ($1 == "*D_NET") net = $2
+        if ($1 == "*I" && $3 == "O") { cell = $2; sub(/:.*/, "", cell); driven[cell] = net }
+        if ($1 == "*I" && $3 == "I") {
+            cell = $2; sub(/:.*/, "", cell)
+            loads[net]++
+            if ($5 ~ /^(BUF|HB)/) single[net] = cell
+        }
         next
+    }
+    FNR == 1 {
+        buffer = single[port]
+        while (buffer != "" && loads[driven[buffer]] == 1 && single[driven[buffer]] != "")
+            buffer = single[driven[buffer]]
     }
     $1 == "*D_NET" { scaled = 0 }
     $1 == "*CONN" { section = "conn"; print; next }
