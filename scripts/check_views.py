@@ -107,10 +107,11 @@ def view_arcs(path, level, loads):
                 if kind in CHECKS:
                     arcs[(CHECKS[kind], pin["args"], related, rise_fall)] = table_at(table, 0.0, where)
                 else:
+                    # A top reads the table at its own load plus the pin's capacitance.
                     if pin["args"] not in loads:
                         raise ValueError(f"{where}: the netlist session gave no load")
-                    arcs[(DELAYS[kind], pin["args"], related, rise_fall)] = \
-                        table_at(table, loads[pin["args"]], where)
+                    load = loads[pin["args"]] + float(pin["attrs"].get("capacitance", 0.0))
+                    arcs[(DELAYS[kind], pin["args"], related, rise_fall)] = table_at(table, load, where)
     return arcs
 
 
