@@ -203,6 +203,118 @@ foreach line $lines {
     }
     lappend written $line
 }
+
+# ------------------------------------------------------------------------------
+# Delay arcs with the output nets
+# ------------------------------------------------------------------------------
+# write_timing_model times a delay arc to the output of the pin's driver into
+# a lumped load, so the arc leaves out the partition's own net from the driver
+# to the pin. Every delay and transition table is timed again on the netlist,
+# nominal, with each port loaded by the table's load point less the pin's own
+# capacitance, because a top adds that capacitance to the load that it reads
+# the table at.
+set pins   {}
+set output 0
+foreach line $written {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group pin]} {
+        set output 0
+        if {$group eq "bus"} {
+            set pin ""
+        }
+    } elseif {$pin ne "" && [regexp {direction : output;} $line]} {
+        set output 1
+        dict set pins $pin capacitance 0.0
+        dict set pins $pin arcs {}
+    } elseif {$output && [regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> capacitance]} {
+        dict set pins $pin capacitance $capacitance
+    } elseif {$output && [regexp {related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {$output && [regexp {timing_type : (\w+);} $line -> kind]} {
+        if {$kind ni {rising_edge combinational}} {
+            error "$model: $pin has a $kind arc, whose delay is not timed again"
+        }
+        dict set pins $pin arcs $related $kind
+    } elseif {$output && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+        set loads [lmap value [split $index ,] {string trim $value}]
+        if {[dict exists $pins $pin loads] && [dict get $pins $pin loads] ne $loads} {
+            error "$model: the tables of $pin have different load points"
+        }
+        dict set pins $pin loads $loads
+    }
+}
+set pins [dict filter $pins script {pin data} {dict exists $data loads}]
+
+proc port_delay {port related kind rise_fall} {
+    if {$kind eq "combinational"} {
+        set path [lindex [find_timing_paths -from [get_ports $related] -${rise_fall}_to $port \
+                              -path_delay max] 0]
+        if {$path eq ""} {
+            return ""
+        }
+        set points [get_property $path points]
+        return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    }
+    foreach path [find_timing_paths -${rise_fall}_to $port -path_delay max -sort_by_slack \
+                      -group_path_count 20 -endpoint_path_count 20] {
+        if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+            return [get_property [lindex [get_property $path points] end] arrival]
+        }
+    }
+    return ""
+}
+
+# write_timing_model keeps an arc to an output that a false path ends at, so
+# the exceptions at the outputs are dropped before the arcs are timed. The
+# timer keeps a net's parasitics reduced for the load that it first timed the
+# net with, so the SPEF is read again after every change of the loads. A load
+# point under the pin's own capacitance is timed unloaded.
+unset_timing_derate
+unset_path_exceptions -setup -to [all_outputs]
+set points 0
+dict for {pin data} $pins {
+    set points [expr {max($points, [llength [dict get $data loads]])}]
+}
+set timed {}
+for {set point 0} {$point < $points} {incr point} {
+    dict for {pin data} $pins {
+        set load [lindex [dict get $data loads] $point]
+        if {$load ne ""} {
+            set_load [expr {max(0.0, $load - [dict get $data capacitance])}] [get_ports $pin]
+        }
+    }
+    read_spef $views/${design}_$corner.spef
+    dict for {pin data} $pins {
+        if {[lindex [dict get $data loads] $point] eq ""} continue
+        set port [get_ports $pin]
+        foreach rise_fall {rise fall} {
+            dict for {related kind} [dict get $data arcs] {
+                set delay [port_delay $port $related $kind $rise_fall]
+                if {$delay eq ""} {
+                    error "$model: no timed path from $related to $pin"
+                }
+                dict lappend timed "$pin cell_$rise_fall $related" [format %.5f $delay]
+            }
+            dict lappend timed "$pin ${rise_fall}_transition" \
+                [format %.5f [get_property $port slew_max_$rise_fall]]
+        }
+    }
+}
+
+set rewritten {}
+set related   ""
+foreach line $written {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group pin]} {
+        set related ""
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*(cell_(rise|fall)|(rise|fall)_transition)\(} $line -> table]} {
+    } elseif {[dict exists $pins $pin] && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
+        set key [expr {[string match cell_* $table] ? "$pin $table $related" : "$pin $table"}]
+        if {![dict exists $timed $key]} {
+            error "$model: no timed values for the $table table of $pin"
+        }
+        set line [format {%svalues("%s");} $indent [join [dict get $timed $key] ,]]
+    }
+    lappend rewritten $line
+}
 set handle [open $model w]
-puts -nonewline $handle [join $written \n]
+puts -nonewline $handle [join $rewritten \n]
 close $handle
