@@ -142,11 +142,19 @@ clock driver's delay to every arc. write_timing_model also leaves the
 constraints' derates out. A top derates a model's delay arcs as it derates
 its own cells, but none of its check arcs, so every setup and hold
 constraint is written again as the derated timer reads it, and the
-clock-to-output and through arcs stay nominal. The top's models are built on
-the partitions' models of the same corner. No shift-mode timing model is
-written. The SDC views are the constraints as the timer read them, with the
-reference pins of the port delays resolved, so they need none of the
-project's Tcl. The kit's extraction rules have one corner, so the three SPEF
+clock-to-output and through arcs stay nominal. write_timing_model times a
+delay arc to the output of the pin's driver into a lumped load, which leaves
+the partition's own net from that driver to the pin out of the arc and out
+of its transition. Every delay and transition table of an output is
+therefore timed again on the netlist and the SPEF view, nominal, at each of
+the table's load points less the pin's own capacitance, because a top adds
+that capacitance to its load before it reads the table. The timer keeps a
+net's parasitics reduced for the load that it first timed the net with, so
+the session reads the SPEF again for each load point. The top's models are
+built on the partitions' models of the same corner. No shift-mode timing
+model is written. The SDC views are the constraints as the timer read them,
+with the reference pins of the port delays resolved, so they need none of
+the project's Tcl. The kit's extraction rules have one corner, so the three SPEF
 views of a level hold the same extraction.
 
 The views rest on the runs and inputs below. The hand-off folder was last
@@ -172,11 +180,11 @@ because every level contains the kit's SRAMs, whose only model is typical.
 A timing model holds one delay for each arc, the late one. The kit gives
 every cell input a capacitance range, and an early path is timed on the low
 end of it, so a partition's early clock-to-output is shorter than its
-view's arc: by up to 21.3 ps at SS, 14.6 ps at TT and 10.9 ps at FF in
-tuba_gen, and by 17.6, 12.6 and 9.6 ps in tuba_interp. Hold at the
-partitions' outputs read on the views is optimistic by up to that much, and
-should be taken from flat timing, as the project's flat-timing script gives
-it.
+view's arc: on the views of route-10 eco and route-15 eco by up to
+21.5 ps at SS, 14.7 ps at TT and 11.0 ps at FF in tuba_gen, and by 17.8,
+13.3 and 10.8 ps in tuba_interp. Hold at the partitions' outputs read on
+the views is optimistic by up to that much, and should be taken from flat
+timing, as the project's flat-timing script gives it.
 
 The kit's SRAMs have no layout, so their cells are empty in every GDS. No
 view carries power. The IR drop figures rest on the specification's macro
@@ -206,8 +214,12 @@ figures compared are listed below.
                     time, largest over the registers
    clock-to-output  late arrival at the output from the clock pin, at the        no
                     constraints' load of 3 fF
-   through          late delay from an input to an output, at 3 fF               no
+   through          late delay from an input to an output, at the constraints'   no
+                    load (25 fF at a feedthrough output)
    ===============  ===========================================================  =======
+
+A view's delay table is read at the netlist's load plus the pin's own
+capacitance in the view, as a top reads it.
 
 The check fails on an arc that the view has and the netlist does not time,
 on a netlist path that has no arc in the view, on an arc of another kind, on
@@ -215,28 +227,33 @@ a driven net without parasitics and on a session that does not finish.
 Through arcs are taken from every input whose fan-out reaches an output, so
 feedthroughs are compared pin by pin.
 
-The tolerance is 2.0 ps either way. The constraints come from the same timer
-on the same SPEF as the view writer's, and agree within 0.05 ps. The delay
-arcs differ for two reasons that the model brings with it. The view's table
-is read at 3 fF between its load points of 2.88 and 5.76 fF, and
-write_timing_model leaves the partition's own output net, from the pin
-buffer to the pin, out of the arc. Together they make the views up to 1.1 ps
-short (tuba_gen gsmp_row[4] at SS). The tolerance covers that with a
-margin and is a quarter of the hold uncertainty. An output driven over a
-longer net inside the partition fails the check, because its view leaves
-that net out. The views written before the writer read its SPEF back were up
-to 178.1 ps off. ``make check-views-bad`` runs the check on tuba_gen's views
-with one hold arc of the fast view 3.0 ps short, and passes only when the
+The tolerance is 2.0 ps either way and is a quarter of the hold
+uncertainty. The constraints come from the same timer on the same SPEF as
+the view writer's, and agree within 0.05 ps. The delay tables are timed on
+the same netlist and SPEF at their own load points, so a delay arc differs
+from the netlist only where the check reads the table between two points.
+The largest such difference is -0.7 ps (tuba_interp ft_east_out[163], fall,
+TT). The timer's delay through that lane's repeater steps by 0.8 ps where
+the total load crosses 23.04 fF, a load point of the BUFx12f's own table,
+and the view's line from 23.04 to 46.08 fF passes under the step. Views
+written before the delay tables were timed again left the output net out of
+every delay arc and were read at the external load alone. Those views were
+up to 1.1 ps short on route-9 eco-3 and route-11 eco-3 and up to 2.7 ps
+short at the feedthrough outputs of route-15 eco, where the check failed.
+The views written before the writer read its SPEF back were up to 178.1 ps
+off. ``make check-views-bad`` runs the check on tuba_gen's views with one
+hold arc of the fast view 3.0 ps short, and passes only when the
 check fails on that arc alone.
 
-The table below is the check's result on the views that ``make handoff``
-built from the final databases of route-9 eco-3 and route-11 eco-3
-(build/scripts/check_views.log). Each row gives the arc of its port group
-whose difference is largest, and differences under 0.05 ps are shown as
-0.0. The figures rest on the typical-only SRAM models and are estimates,
-while the differences compare like with like.
+The table below is the check's result on the views of route-10 eco and
+route-15 eco, written by the view writer of section 5 from those final
+databases in a build folder of its own, as the feedthrough view arcs record
+in runs/ describes (build/scripts/check_views.log). Each row gives the arc of
+its port group whose difference is largest, and differences under 0.05 ps
+are shown as 0.0. The figures rest on the typical-only SRAM models and are
+estimates, while the differences compare like with like.
 
-.. table:: View timing check on route-9 eco-3 and route-11 eco-3 (ps)
+.. table:: View timing check on route-10 eco and route-15 eco (ps)
 
    ===========  ============  ======  ===============  =========  =========  ==========
    Level        Port group    Corner  Arc                   View    Netlist  Difference
@@ -253,101 +270,107 @@ while the differences compare like with like.
    tuba_gen     gen_go        SS      hold                  45.8       45.8         0.0
    tuba_gen     gen_go        TT      hold                  55.5       55.5         0.0
    tuba_gen     gen_go        FF      hold                  63.1       63.1         0.0
-   tuba_gen     gsmp_col      SS      clock-to-output      378.6      378.9        -0.2
-   tuba_gen     gsmp_col      TT      clock-to-output      283.5      283.7        -0.2
-   tuba_gen     gsmp_col      FF      clock-to-output      209.5      209.6        -0.2
-   tuba_gen     gsmp_last     SS      clock-to-output      333.2      333.5        -0.2
-   tuba_gen     gsmp_last     TT      clock-to-output      253.1      253.3        -0.2
-   tuba_gen     gsmp_last     FF      clock-to-output      209.2      209.4        -0.2
-   tuba_gen     gsmp_logamp   SS      clock-to-output      311.9      312.1        -0.2
-   tuba_gen     gsmp_logamp   TT      clock-to-output      240.3      240.5        -0.2
-   tuba_gen     gsmp_logamp   FF      clock-to-output      201.1      201.3        -0.2
-   tuba_gen     gsmp_phase    SS      clock-to-output      318.4      318.6        -0.3
-   tuba_gen     gsmp_phase    TT      clock-to-output      244.8      245.1        -0.2
-   tuba_gen     gsmp_phase    FF      clock-to-output      205.2      205.4        -0.2
-   tuba_gen     gsmp_row      SS      clock-to-output      330.5      331.6        -1.1
-   tuba_gen     gsmp_row      TT      clock-to-output      251.5      252.3        -0.8
-   tuba_gen     gsmp_row      FF      clock-to-output      208.0      208.6        -0.7
-   tuba_gen     gsmp_valid    SS      clock-to-output      323.6      324.5        -0.9
-   tuba_gen     gsmp_valid    TT      clock-to-output      247.1      247.8        -0.7
-   tuba_gen     gsmp_valid    FF      clock-to-output      204.9      205.4        -0.5
+   tuba_gen     gsmp_col      SS      clock-to-output      332.8      332.8         0.0
+   tuba_gen     gsmp_col      TT      clock-to-output      248.5      248.5         0.0
+   tuba_gen     gsmp_col      FF      clock-to-output      210.0      210.0         0.0
+   tuba_gen     gsmp_last     SS      clock-to-output      332.7      332.7         0.0
+   tuba_gen     gsmp_last     TT      clock-to-output      253.4      253.5         0.0
+   tuba_gen     gsmp_last     FF      clock-to-output      209.7      209.8         0.0
+   tuba_gen     gsmp_logamp   SS      clock-to-output      314.2      314.2         0.0
+   tuba_gen     gsmp_logamp   TT      clock-to-output      242.6      242.6         0.0
+   tuba_gen     gsmp_logamp   FF      clock-to-output      203.3      203.3         0.0
+   tuba_gen     gsmp_phase    SS      clock-to-output      317.8      317.8         0.0
+   tuba_gen     gsmp_phase    TT      clock-to-output      245.3      245.4         0.0
+   tuba_gen     gsmp_phase    FF      clock-to-output      205.4      205.5         0.0
+   tuba_gen     gsmp_row      SS      clock-to-output      329.8      329.9         0.0
+   tuba_gen     gsmp_row      TT      clock-to-output      252.3      252.3         0.0
+   tuba_gen     gsmp_row      FF      clock-to-output      212.6      212.7         0.0
+   tuba_gen     gsmp_valid    SS      clock-to-output      323.3      323.3         0.0
+   tuba_gen     gsmp_valid    TT      clock-to-output      248.0      248.1         0.0
+   tuba_gen     gsmp_valid    FF      clock-to-output      206.2      206.2         0.0
    tuba_gen     rst_n         SS      hold                 139.5      139.5         0.0
    tuba_gen     rst_n         TT      hold                 113.1      113.1         0.0
    tuba_gen     rst_n         FF      hold                 109.2      109.2         0.0
    tuba_gen     scan_in       SS      hold                  84.0       84.0         0.0
    tuba_gen     scan_in       TT      hold                  87.7       87.7         0.0
    tuba_gen     scan_in       FF      hold                  94.3       94.3         0.0
-   tuba_gen     scan_out      SS      clock-to-output      388.9      389.1        -0.3
-   tuba_gen     scan_out      TT      clock-to-output      293.7      293.9        -0.2
-   tuba_gen     scan_out      FF      clock-to-output      241.4      241.6        -0.2
-   tuba_interp  coef_elem     SS      clock-to-output      307.5      307.8        -0.3
-   tuba_interp  coef_elem     TT      clock-to-output      231.4      231.6        -0.2
-   tuba_interp  coef_elem     FF      clock-to-output      187.3      187.5        -0.2
-   tuba_interp  coef_i        SS      clock-to-output      323.1      323.4        -0.3
-   tuba_interp  coef_i        TT      clock-to-output      244.9      245.2        -0.3
-   tuba_interp  coef_i        FF      clock-to-output      200.7      200.9        -0.2
-   tuba_interp  coef_q        SS      clock-to-output      300.6      300.9        -0.4
-   tuba_interp  coef_q        TT      clock-to-output      224.0      224.3        -0.3
-   tuba_interp  coef_q        FF      clock-to-output      181.0      181.2        -0.3
-   tuba_interp  coef_valid    SS      clock-to-output      329.4      329.7        -0.3
-   tuba_interp  coef_valid    TT      clock-to-output      246.4      246.6        -0.2
-   tuba_interp  coef_valid    FF      clock-to-output      197.5      197.7        -0.2
-   tuba_interp  dr_col        SS      hold                  87.1       87.1         0.0
-   tuba_interp  dr_col        TT      hold                 100.2      100.2         0.0
-   tuba_interp  dr_col        FF      hold                  95.9       95.9         0.0
-   tuba_interp  dr_newest     SS      hold                  69.7       69.7         0.0
-   tuba_interp  dr_newest     TT      hold                  76.6       76.6         0.0
-   tuba_interp  dr_newest     FF      hold                  95.6       95.6         0.0
-   tuba_interp  dr_row        SS      hold                  91.5       91.5         0.0
-   tuba_interp  dr_row        TT      hold                  89.8       89.8         0.0
-   tuba_interp  dr_row        FF      hold                  80.4       80.4         0.0
-   tuba_interp  dr_valid      SS      hold                 103.1      103.1         0.0
-   tuba_interp  dr_valid      TT      hold                  97.4       97.4         0.0
-   tuba_interp  dr_valid      FF      hold                  98.7       98.7         0.0
-   tuba_interp  icfg_col      SS      hold                 112.4      112.4         0.0
-   tuba_interp  icfg_col      TT      hold                 105.8      105.8         0.0
-   tuba_interp  icfg_col      FF      hold                  84.5       84.5         0.0
-   tuba_interp  icfg_elem     SS      hold                  97.9       97.9         0.0
-   tuba_interp  icfg_elem     TT      hold                 101.8      101.8         0.0
-   tuba_interp  icfg_elem     FF      hold                  99.9       99.9         0.0
-   tuba_interp  icfg_inst     SS      hold                 105.3      105.3         0.0
-   tuba_interp  icfg_inst     TT      hold                 102.7      102.7         0.0
-   tuba_interp  icfg_inst     FF      hold                 103.2      103.2         0.0
-   tuba_interp  icfg_row      SS      hold                 112.0      112.0         0.0
-   tuba_interp  icfg_row      TT      hold                  85.1       85.1         0.0
-   tuba_interp  icfg_row      FF      hold                  92.5       92.5         0.0
-   tuba_interp  icfg_valid    SS      hold                  90.1       90.1         0.0
-   tuba_interp  icfg_valid    TT      hold                  88.5       88.5         0.0
-   tuba_interp  icfg_valid    FF      hold                  87.8       87.8         0.0
-   tuba_interp  inst_id       SS      hold                 103.4      103.4         0.0
-   tuba_interp  inst_id       TT      hold                  97.4       97.4         0.0
-   tuba_interp  inst_id       FF      hold                  98.6       98.6         0.0
-   tuba_interp  ist_underrun  SS      clock-to-output      341.3      342.2        -0.9
-   tuba_interp  ist_underrun  TT      clock-to-output      258.5      259.1        -0.7
-   tuba_interp  ist_underrun  FF      clock-to-output      211.4      211.9        -0.5
-   tuba_interp  rst_n         SS      hold                  43.4       43.4         0.0
-   tuba_interp  rst_n         TT      hold                  66.6       66.6         0.0
-   tuba_interp  rst_n         FF      hold                  70.5       70.5         0.0
-   tuba_interp  scan_in       SS      hold                 121.1      121.1         0.0
-   tuba_interp  scan_in       TT      hold                 108.3      108.3         0.0
-   tuba_interp  scan_in       FF      hold                  93.8       93.8         0.0
-   tuba_interp  scan_out      SS      clock-to-output      345.9      346.7        -0.7
-   tuba_interp  scan_out      TT      clock-to-output      263.2      263.7        -0.5
-   tuba_interp  scan_out      FF      clock-to-output      216.1      216.5        -0.4
-   tuba_interp  tw_addr       SS      hold                 126.1      126.1         0.0
-   tuba_interp  tw_addr       TT      hold                 100.5      100.5         0.0
-   tuba_interp  tw_addr       FF      hold                 105.2      105.2         0.0
-   tuba_interp  tw_bank       SS      hold                  46.4       46.4         0.0
-   tuba_interp  tw_bank       TT      hold                  54.4       54.4         0.0
-   tuba_interp  tw_bank       FF      hold                  59.1       59.1         0.0
-   tuba_interp  tw_data       SS      hold                  96.5       96.5         0.0
-   tuba_interp  tw_data       TT      hold                  96.2       96.2         0.0
-   tuba_interp  tw_data       FF      hold                 100.3      100.3         0.0
-   tuba_interp  tw_slot       SS      hold                 147.9      147.9         0.0
-   tuba_interp  tw_slot       TT      hold                 100.2      100.2         0.0
-   tuba_interp  tw_slot       FF      hold                  98.9       98.9         0.0
-   tuba_interp  tw_valid      SS      hold                 131.1      131.1         0.0
-   tuba_interp  tw_valid      TT      hold                  95.6       95.6         0.0
-   tuba_interp  tw_valid      FF      hold                  85.2       85.2         0.0
+   tuba_gen     scan_out      SS      clock-to-output      386.1      386.2         0.0
+   tuba_gen     scan_out      TT      clock-to-output      294.8      294.8         0.0
+   tuba_gen     scan_out      FF      clock-to-output      243.7      243.7         0.0
+   tuba_interp  coef_elem     SS      clock-to-output      307.7      307.8         0.0
+   tuba_interp  coef_elem     TT      clock-to-output      232.2      232.2         0.0
+   tuba_interp  coef_elem     FF      clock-to-output      189.4      189.4         0.0
+   tuba_interp  coef_i        SS      clock-to-output      321.7      321.7         0.0
+   tuba_interp  coef_i        TT      clock-to-output      244.2      244.2         0.0
+   tuba_interp  coef_i        FF      clock-to-output      200.1      200.1         0.0
+   tuba_interp  coef_q        SS      clock-to-output      339.4      339.4         0.0
+   tuba_interp  coef_q        TT      clock-to-output      231.8      231.8         0.0
+   tuba_interp  coef_q        FF      clock-to-output      190.2      190.2         0.0
+   tuba_interp  coef_valid    SS      clock-to-output      331.8      331.8         0.0
+   tuba_interp  coef_valid    TT      clock-to-output      252.9      252.9         0.0
+   tuba_interp  coef_valid    FF      clock-to-output      208.8      208.8         0.0
+   tuba_interp  dr_col        SS      hold                  77.0       77.0         0.0
+   tuba_interp  dr_col        TT      hold                  85.2       85.2         0.0
+   tuba_interp  dr_col        FF      hold                 109.5      109.5         0.0
+   tuba_interp  dr_newest     SS      hold                  98.4       98.4         0.0
+   tuba_interp  dr_newest     TT      hold                  91.2       91.2         0.0
+   tuba_interp  dr_newest     FF      hold                  89.3       89.3         0.0
+   tuba_interp  dr_row        SS      hold                  97.1       97.1         0.0
+   tuba_interp  dr_row        TT      hold                 110.7      110.7         0.0
+   tuba_interp  dr_row        FF      hold                 105.7      105.7         0.0
+   tuba_interp  dr_valid      SS      hold                  77.7       77.7         0.0
+   tuba_interp  dr_valid      TT      hold                  85.9       85.9         0.0
+   tuba_interp  dr_valid      FF      hold                  84.5       84.5         0.0
+   tuba_interp  ft_east_out   SS      through               26.8       27.4        -0.6
+   tuba_interp  ft_east_out   TT      through               19.4       20.1        -0.7
+   tuba_interp  ft_east_out   FF      through               15.6       16.2        -0.6
+   tuba_interp  ft_west_out   SS      through               26.9       26.8        +0.2
+   tuba_interp  ft_west_out   TT      through               20.0       19.8        +0.2
+   tuba_interp  ft_west_out   FF      through               15.9       15.7        +0.2
+   tuba_interp  icfg_col      SS      hold                 126.7      126.7         0.0
+   tuba_interp  icfg_col      TT      hold                 106.1      106.1         0.0
+   tuba_interp  icfg_col      FF      hold                 101.2      101.2         0.0
+   tuba_interp  icfg_elem     SS      hold                 127.0      127.0         0.0
+   tuba_interp  icfg_elem     TT      hold                 119.9      119.9         0.0
+   tuba_interp  icfg_elem     FF      hold                 119.7      119.7         0.0
+   tuba_interp  icfg_inst     SS      hold                 130.8      130.8         0.0
+   tuba_interp  icfg_inst     TT      hold                 121.4      121.4         0.0
+   tuba_interp  icfg_inst     FF      hold                 114.8      114.8         0.0
+   tuba_interp  icfg_row      SS      hold                 129.3      129.3         0.0
+   tuba_interp  icfg_row      TT      hold                 119.5      119.5         0.0
+   tuba_interp  icfg_row      FF      hold                 114.8      114.8         0.0
+   tuba_interp  icfg_valid    SS      hold                 101.4      101.4         0.0
+   tuba_interp  icfg_valid    TT      hold                  99.8       99.8         0.0
+   tuba_interp  icfg_valid    FF      hold                 102.5      102.5         0.0
+   tuba_interp  inst_id       SS      hold                 110.7      110.7         0.0
+   tuba_interp  inst_id       TT      hold                 107.3      107.3         0.0
+   tuba_interp  inst_id       FF      hold                 108.5      108.5         0.0
+   tuba_interp  ist_underrun  SS      clock-to-output      353.5      353.5         0.0
+   tuba_interp  ist_underrun  TT      clock-to-output      273.2      273.3         0.0
+   tuba_interp  ist_underrun  FF      clock-to-output      228.1      228.1         0.0
+   tuba_interp  rst_n         SS      hold                  52.8       52.8         0.0
+   tuba_interp  rst_n         TT      hold                  73.0       73.0         0.0
+   tuba_interp  rst_n         FF      hold                  83.3       83.3         0.0
+   tuba_interp  scan_in       SS      hold                  84.3       84.3         0.0
+   tuba_interp  scan_in       TT      hold                  80.6       80.6         0.0
+   tuba_interp  scan_in       FF      hold                  79.6       79.6         0.0
+   tuba_interp  scan_out      SS      clock-to-output      369.1      369.1         0.0
+   tuba_interp  scan_out      TT      clock-to-output      279.7      279.7         0.0
+   tuba_interp  scan_out      FF      clock-to-output      228.5      228.5         0.0
+   tuba_interp  tw_addr       SS      hold                 112.3      112.3         0.0
+   tuba_interp  tw_addr       TT      hold                 111.8      111.8         0.0
+   tuba_interp  tw_addr       FF      hold                 103.9      103.9         0.0
+   tuba_interp  tw_bank       SS      hold                  74.2       74.2         0.0
+   tuba_interp  tw_bank       TT      hold                  70.0       70.0         0.0
+   tuba_interp  tw_bank       FF      hold                  70.9       70.9         0.0
+   tuba_interp  tw_data       SS      hold                 126.3      126.3         0.0
+   tuba_interp  tw_data       TT      hold                 111.8      111.8         0.0
+   tuba_interp  tw_data       FF      hold                  90.1       90.1         0.0
+   tuba_interp  tw_slot       SS      hold                  85.4       85.4         0.0
+   tuba_interp  tw_slot       TT      hold                  76.3       76.3         0.0
+   tuba_interp  tw_slot       FF      hold                  78.3       78.3         0.0
+   tuba_interp  tw_valid      SS      hold                  62.7       62.7         0.0
+   tuba_interp  tw_valid      TT      hold                  66.3       66.3         0.0
+   tuba_interp  tw_valid      FF      hold                  69.5       69.5         0.0
    ===========  ============  ======  ===============  =========  =========  ==========
 

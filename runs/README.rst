@@ -133,10 +133,12 @@ place-22), 2026-12-26-interp-feedthrough.rst (interpolator
 feedthrough), 2026-12-26-feedthrough-pins.rst (groute-13, the pins moved
 out of the band's strap rows) and 2026-12-26-strip-feedthrough.rst (the strip on an
 interpolator with feedthrough lanes, on early views; its runs are numbered
-from groute-22, apart from place-22) and 2026-12-26-band-capacity.rst (the
+from groute-22, apart from place-22), 2026-12-26-band-capacity.rst (the
 lanes' rows open at M5: the interpolator from groute-14, the generator's
-route-10 on the same flow, and the strip from groute-26). A flat row is scripts/flat_timing.tcl
-on the netlists of every level, and a flat TT row gives its setup and hold
+route-10 on the same flow, and the strip from groute-26) and
+2026-12-26-feedthrough-view-arcs.rst (the partitions' delay arcs timed again
+with their output nets, views stage only). A flat row is
+scripts/flat_timing.tcl on the netlists of every level, and a flat TT row gives its setup and hold
 at TT. The flow's figures of every tuba_sfg run above up to route-20 eco-4
 rest on partition views that were timed without parasitics (hand-off view
 timing); the flat rows and the sign-off row on rebuilt views do not.
