@@ -157,6 +157,8 @@ after they are within 1.1 ps (ft_east_out[163], rise, the same step).
   partition views, and completed. Its delay arcs read 0.1 to 4.7 ps longer
   than the hand-off's at 2.88 fF (scan_out[6], fall, the most).
 - The partitions' views were built before the writer dropped the
-  exceptions at the outputs and were not built again after it.
+  exceptions at the outputs. tuba_interp's slow view, written again with
+  that change, is the same file byte for byte. Its other corners and
+  tuba_gen's views were not written again.
 - The hand-off folder itself was not rebuilt, and flat timing and
   sign-off were not run on the new views.
