@@ -210,6 +210,7 @@ proc carry_parasitics {moves spef file} {
     foreach corner {slow fast} {
         read_spef -corner $corner $file
     }
+    set ::eco_spef $file
     return [dict size $changes]
 }
 

@@ -6,16 +6,9 @@
 # whose pins were added, resized or moved lose their wires, and the router
 # lays those again around every untouched route.
 set block [ord::get_db_block]
-
-# Without an estimate, the resizer times every net that it makes on pin loads
-# alone (EST-0027), so a new buffer may be left driving 200 um. A level may
-# have new nets estimated from their placement (eco_estimate_new_nets), while
-# the routed nets keep the extraction read after it.
-if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
-    estimate_parasitics -placement
-}
+set eco_spef $build_dir/5_eco${eco_tag}_before.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
+    read_spef -corner $corner $eco_spef
 }
 
 # A threshold swap keeps the layout, so it does not count as a change here.
@@ -251,6 +244,18 @@ if {[info exists eco_keep_across]} {
         }
     }
     puts "eco: [llength $kept] nets across $eco_keep_across kept from slew repair"
+}
+# Without an estimate, the resizer times every net that it makes on pin loads
+# alone (EST-0027), so a new buffer may be left driving 200 um. A level may
+# have new nets estimated from their placement (eco_estimate_new_nets), while
+# the routed nets keep the extraction, read again after the estimate. Both
+# come right before the repair, because an estimate made before the balance's
+# and the sweep's changes stops the resizer (EST-0104, route-29).
+if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco_spef
+    }
 }
 repair_design -slew_margin $eco_slew_margin
 foreach net $kept {
