@@ -25,7 +25,10 @@ GDS_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/fin
 # for their clock insertion, in flat timing with its own.
 ECO_tuba_sfg    := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
 
-FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl
+# Every stage reads the level's functional constraints when it opens its
+# database, so they count among each stage's inputs.
+FLOW_BASE := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/$$*/setup.tcl \
+             constraints/$$*.func.sdc
 flow_env   = LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$*)) TMPDIR=/tmp
 view_env   = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(or $(FLOW_THREADS),$(FLOW_THREADS_$(1))) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 openroad  := openroad -no_init -exit
@@ -55,7 +58,7 @@ FORCE:
 $(FLOW_BUILD)/%/synth.inputs: $$(RTL_$$*) flow/lib/synth.tcl flow/lib/platform.tcl FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/floorplan.inputs: $(FLOW_BUILD)/%/synth.v $(FLOW_BASE) \
-                                  flow/$$*/floorplan.tcl constraints/$$*.func.sdc FORCE
+                                  flow/$$*/floorplan.tcl FORCE
 	$(call stamp,$(VIEWS_$*))
 $(FLOW_BUILD)/%/global.inputs: $(FLOW_BUILD)/%/2_floorplan.odb flow/lib/global.tcl $(FLOW_BASE) FORCE
 	$(stamp)
