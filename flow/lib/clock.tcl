@@ -29,6 +29,10 @@ if {[info procs build_clock_trunk] ne ""} {
         -sink_clustering_enable -sink_clustering_size $cluster_size -dont_use_dummy_load \
         -sink_clustering_max_diameter $cluster_diameter
 }
+# A level may mend the built tree (mend_clock_tree in its clock file).
+if {[info procs mend_clock_tree] ne ""} {
+    mend_clock_tree
+}
 set_propagated_clock [all_clocks]
 attach_macro_clocks $sram_pins
 
@@ -38,6 +42,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info procs refresh_port_reference] ne ""} {
+    refresh_port_reference placement
+}
 report_stage tree
 report_clock_latency_spread
 

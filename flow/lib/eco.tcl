@@ -267,6 +267,11 @@ write_verilog $build_dir/5_eco${eco_tag}_before.v
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
 }
+# A level may read its port budgets' reference again on the extraction
+# (refresh_port_reference in its clock file).
+if {[info procs refresh_port_reference] ne ""} {
+    refresh_port_reference $build_dir/5_eco${eco_tag}_before.spef
+}
 report_stage $eco_source
 
 set chosen [swap_for_setup {}]

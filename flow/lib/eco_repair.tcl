@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_eco${eco_tag}_before.spef
 }
+if {[info procs refresh_port_reference] ne ""} {
+    refresh_port_reference $build_dir/5_eco${eco_tag}_before.spef
+}
 
 # A threshold swap keeps the layout, so it does not count as a change here.
 proc footprint {master} {
@@ -243,6 +246,51 @@ if {[info exists eco_keep_across]} {
     puts "eco: [llength $kept] nets across $eco_keep_across kept from slew repair"
 }
 repair_design -slew_margin $eco_slew_margin
+
+# repair_design left nets whose far loads alone are over its target
+# (route-15: net1740, from the BUFx2 place1740 over 77 um, 316.5 ps at
+# place1739/A and 193.1 ps at the driver, and 326.3 ps at sign-off). A level
+# may ask (eco_load_slew_sizing) that the buffer driving such a load be given
+# the next drive, up to three rounds.
+proc size_for_load_slew {margin} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}
+    # Every input of the kit's standard cells has a 320 ps limit. SRAM pins
+    # are left to repair_design.
+    set target [expr {320.0 * (1.0 - $margin / 100.0)}]
+    set sized {}
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+            if {[get_property $pin slew_max] <= $target} continue
+            if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] $cell
+            }
+        }
+        set changes 0
+        dict for {name cell} $drivers {
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7_75t_\S+)$} $master -> size flavour]} continue
+            set index [lsearch -exact $sizes $size]
+            if {$index < 0 || $index + 1 >= [llength $sizes]} continue
+            set bigger [lindex $sizes [expr {$index + 1}]]$flavour
+            replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+            dict set sized $name $bigger
+            incr changes
+        }
+        if {$changes == 0} break
+    }
+    dict for {name master} $sized {
+        puts "eco: $name sized to $master for its loads' slew"
+    }
+    return [dict size $sized]
+}
+if {[info exists eco_load_slew_sizing] && $eco_load_slew_sizing} {
+    puts "eco: [size_for_load_slew $eco_slew_margin] buffers sized for their loads' slew"
+}
 foreach net $kept {
     $net setDoNotTouch 0
 }

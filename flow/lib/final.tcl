@@ -41,6 +41,11 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final.spef
 }
+# A level may read its port budgets' reference again on the extraction
+# (refresh_port_reference in its clock file).
+if {[info procs refresh_port_reference] ne ""} {
+    refresh_port_reference $build_dir/final.spef
+}
 report_stage final
 report_vt_mix
 report_clock_latency_spread

@@ -36,6 +36,11 @@ proc repair_with_scan_free {} {
 }
 
 estimate_parasitics -placement
+# A level may read its port budgets' reference again on the stage's
+# parasitics (refresh_port_reference in its clock file).
+if {[info procs refresh_port_reference] ne ""} {
+    refresh_port_reference placement
+}
 repair_with_scan_free
 detailed_placement -max_displacement $repair_displacement
 check_placement -verbose
@@ -58,6 +63,9 @@ if {[info exists layer_adjustments]} {
 global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+if {[info procs refresh_port_reference] ne ""} {
+    refresh_port_reference global_routing
+}
 report_stage groute
 
 # ------------------------------------------------------------------------------
@@ -81,6 +89,9 @@ if {![info exists groute_repair] || $groute_repair} {
     space_crossings
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
     estimate_parasitics -global_routing
+    if {[info procs refresh_port_reference] ne ""} {
+        refresh_port_reference global_routing
+    }
 }
 report_stage 5_groute
 report_vt_mix
