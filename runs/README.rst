@@ -114,6 +114,8 @@ estimates.
    route-27 eco        tuba_sfg     sign-off   -69.1      n/a         -22.5     0         0    86.9%        band capacity (whole run)
    route-27 eco        tuba_sfg     flat       -69.1      -461.8      -45.9     n/a       n/a  86.9%        band capacity (hold at SS; port registers 101.5 ps from the mean)
    groute-28           tuba_sfg     groute     -61.8      -499.8      -14.0     0         n/a  86.9%        band capacity (a pad at every partition pin)
+   groute-16           tuba_interp  groute     -0.8       -1.5        -5.2      0         n/a  54.0%        interpolator clock (tree mended, reference on parasitics)
+   route-16            tuba_interp  route      -4.1       -13.7       +4.7      0         5    54.0%        interpolator clock (ECO stage not finished)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -127,7 +129,8 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 2026-12-25-interpolator-band-ir.rst (the interpolator's supply drop under
 the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
-the schedule of make signoff), 2026-12-26-one-round-balance.rst (one round
+the schedule of make signoff), 2026-12-26-interp-clock.rst (the interpolator's port reference, tree
+mending and load slew), 2026-12-26-one-round-balance.rst (one round
 balance, with the trial placement of the generator's reset split as
 place-22), 2026-12-26-interp-feedthrough.rst (interpolator
 feedthrough), 2026-12-26-feedthrough-pins.rst (groute-13, the pins moved
