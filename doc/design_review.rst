@@ -109,13 +109,15 @@ cycle. The findings are listed below.
      - minor
      - Spacing stated as the channel pitch. The 254 um hop is estimated at
        about 110 ps at SS and the 760 um hop at about 470 ps.
-     - signoff slack and the bus plan check on the routed top. On route-20
-       eco-3 the longest broadcast path, from the broadcast register to
-       station 3 over three hops, meets setup by 20.8 ps at SS, and every
-       hop runs on M6 in the band within its limit (longest 288 um for a
-       span of 256 um). Closed for timing. The hops' far ends still miss
-       the slew limit (0.533 ns against 0.32 ns at SS), which is listed in
-       signoff/pending
+     - signoff slack and electrical, flat timing and the bus plan check on
+       the routed top. With the feedthrough, route-29 (the flow's ECO
+       stage, clock balance included) meets the broadcast path to station
+       3, over six half hops and three copies, by 93.4 ps at SS in flat
+       timing. Every half hop runs on M6 within its limit (longest 133 um
+       for 127 um), and sign-off's one slew pin is not a half-hop far end
+       (route-20 eco-3: 283 pins, up to 0.533 ns). Closed for timing and
+       slew. The bus plan check still fails on lanes that change track
+       over a copy (signoff/pending, bus_plan)
    * - R11
      - Port-register spread at FF, with far north-edge registers matched to
        west-edge ones by buffers, estimated at about 51 ps against the
@@ -124,13 +126,14 @@ cycle. The findings are listed below.
      - None, because no failure was shown. The flow places port registers at
        their pins.
      - the project's flat timing and the sign-off clock checks at every
-       corner. Sign-off puts the port registers within 12.2 ps of their
-       mean at FF on route-20 eco-3 (limit 44.45 ps), within 8.3 ps on
-       tuba_gen (route-9 eco-3) and within 25.6 ps on tuba_interp
-       (route-11 eco-3). Flat timing across both levels on route-20 eco-3
-       puts port registers up to 68.0 ps from the mean of all registers at
-       FF (67.2 ps at SS), because the partitions' registers arrive 25 to
-       60 ps after the top's. Open, listed in signoff/pending
+       corner. On route-29 sign-off puts the strip's port registers within
+       21.2 ps of their mean at SS (limit 44.45 ps), and tuba_gen's within
+       its limit on route-10 eco, while tuba_interp's reach 46.6 ps on
+       route-15 eco (signoff/pending). Flat timing on route-29 puts them up
+       to 53.9, 49.4 and 46.4 ps from the strip's mean at SS, TT and FF,
+       the interpolator's own spread (u_interp1: 759.8 to 834.5 ps at SS
+       against the mean of 780.6 ps). Open in flat timing, listed in
+       signoff/pending
 
 2 Findings after the review
 ===========================
@@ -279,10 +282,10 @@ what the design now does and the run or check that covers each.
        routed netlist.
      - signoff slack (hold at FF) and clocks (port registers within 44.45
        ps) on the routed top, and flat timing's branch means. Sign-off on
-       route-20 eco-3 passes both: hold at FF by 1.9 ps (3.8 ps from the
-       broadcast register to station 0), port registers within 12.2 ps.
-       Flat timing's level means at the port registers still spread 64.9
-       ps at SS and 55.5 ps at FF. Open in flat timing
+       route-29 passes both: hold at FF by 4.5 ps, port registers within
+       21.2 ps at SS. Flat timing's level means at the port registers
+       spread 19.3 ps at SS (route-20 eco-3: 64.9 ps), and it meets hold at
+       SS, TT and FF. Closed
    * - R21
      - Leaf skew, pad delay and partition insertion scale differently from
        SS to FF (1.42, 1.92 and 1.77), so pads chosen for SS and FF together
@@ -314,11 +317,10 @@ what the design now does and the run or check that covers each.
        values formed from registers, and the 40 reply registers, with the
        select's gates and the cells that feed them (164 cells), are kept in
        the generator's south channel beside the west pins.
-     - signoff slack on the routed top. On route-20 eco-3 setup at SS is
-       met by 3.0 ps on the west inputs (scn_data[19]) and by 60.7 ps from
-       rpl_ready. Flat timing, whose mean arrival takes in the partitions'
-       later registers, reads -46.4 ps on the same inputs. Open in flat
-       timing, listed in signoff/pending
+     - signoff slack on the routed top, and flat timing. On route-29
+       sign-off meets setup at SS by 1.0 ps and flat timing by 3.3 ps, the
+       west inputs and rpl_ready included, where flat timing on route-20
+       eco-3 read -46.4 ps on the west inputs. Closed
    * - R24
      - 214 lanes share 180 rows of the band, and two BUFx12f repeaters per
        row were taken to need 2.6 um of a 2.2 um column pair.
@@ -355,10 +357,11 @@ what the design now does and the run or check that covers each.
      - None needed. The top's M5 straps, 1.35 um apart, run through the
        tree strip under the interpolators up to the M6 pair at 6.8 to
        8.1 um, which spans the strip.
-     - signoff ir on the routed top. On route-20 eco-3 the worst tree strip
-       cell under an interpolator (clk_tree_1_0) drops 1.1 mV on VDD and
-       0.9 mV on VSS, and the strip's worst drop is 1.80% against 2%.
-       Closed
+     - signoff ir on the routed top. On route-28 the worst tree strip cell
+       (clk_tree_2_0) drops 1.8 mV on VDD and 0.9 mV on VSS, and the
+       strip's worst drop is 1.50% on VDD (bus_repeater_0_east_113) and
+       1.46% on VSS against 2% (route-20 eco-3: 1.80%); route-29 reads
+       1.44% and 1.41%. Closed
    * - R28
      - Under the bus band an interpolator's cells are fed along its own M5
        pins from the top's M6 crossings outside the band, and neither the

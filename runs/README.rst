@@ -116,6 +116,16 @@ estimates.
    groute-28           tuba_sfg     groute     -61.8      -499.8      -14.0     0         n/a  86.9%        band capacity (a pad at every partition pin)
    groute-16           tuba_interp  groute     -0.8       -1.5        -5.2      0         n/a  54.0%        interpolator clock (tree mended, reference on parasitics)
    route-16            tuba_interp  route      -4.1       -13.7       +4.7      0         5    54.0%        interpolator clock (ECO stage not finished)
+   route-28            tuba_sfg     final      -64.1      -226.7      -4.2      0         0    86.9%        strip ECO stage (the flow's ECO stage with its balance)
+   route-28            tuba_sfg     sign-off   -64.1      n/a         -4.2      0         0    86.9%        strip ECO stage (whole run, FAIL)
+   route-28            tuba_sfg     flat       -64.1      -226.7      -4.2      n/a       n/a  86.9%        strip ECO stage (hold at FF; port registers 64.0 ps from the mean)
+   place-29            tuba_sfg     placement  -48.6      -96.3       +0.4      n/a       n/a  86.9%        strip ECO stage (the global placer's buffers out)
+   cts-29              tuba_sfg     tree       -10.3      -22.9       -14.2     n/a       n/a  86.9%        strip ECO stage
+   groute-29           tuba_sfg     groute     -17.6      -58.6       -10.7     0         n/a  86.9%        strip ECO stage
+   route-29            tuba_sfg     route      -15.2      -41.1       -22.4     0         0    86.9%        strip ECO stage
+   route-29            tuba_sfg     final      -10.5      -21.0       +6.1      0         0    86.9%        strip ECO stage (ECO stage from a script)
+   route-29            tuba_sfg     sign-off   +1.0       n/a         +4.5      0         0    86.9%        strip ECO stage (whole run, OPEN)
+   route-29            tuba_sfg     flat       +3.3       0           +3.5      n/a       n/a  86.9%        strip ECO stage (hold at SS; port registers 53.9 ps from the mean)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -140,7 +150,8 @@ from groute-22, apart from place-22), 2026-12-26-band-capacity.rst (the
 lanes' rows open at M5: the interpolator from groute-14, the generator's
 route-10 on the same flow, and the strip from groute-26) and
 2026-12-26-feedthrough-view-arcs.rst (the partitions' delay arcs timed again
-with their output nets, views stage only). A flat row is
+with their output nets, views stage only) and 2026-12-26-strip-eco-stage.rst
+(the strip through the flow's ECO stage: route-28 and route-29). A flat row is
 scripts/flat_timing.tcl on the netlists of every level, and a flat TT row gives its setup and hold
 at TT. The flow's figures of every tuba_sfg run above up to route-20 eco-4
 rest on partition views that were timed without parasitics (hand-off view

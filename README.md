@@ -11,7 +11,7 @@ SRAMs and about 128,000 cells after synthesis.
 ![Placed strip](doc/layout.png)
 
 The picture (scripts/strip_picture.py) shows every level from its final
-database: the top routed through its ECO stage (route-27 eco), the generator
+database: the top routed through its ECO stage (route-29), the generator
 (route-10 eco) and the interpolator (route-15 eco). From west to east: the
 generator, the top logic region and its stations (orange), and four
 interpolators, each with its twelve banks along the south edge, its logic
@@ -19,28 +19,35 @@ above the bank row and its feedthrough repeaters in a column near the middle.
 
 ## Targets and results
 
-**Signed off:** tuba_gen, SIGNOFF PASS on route-10 eco, a whole run with
-this commit's flow, which rebuilt it from synthesis (runs/signoff.csv).
+**Signed off:** tuba_gen, SIGNOFF PASS on route-10 eco (runs/signoff.csv).
 **Not signed off:** tuba_interp and the strip (tuba_sfg).
 
-- **tuba_interp** holds a feedthrough repeater for every lane of the bus
-  band, and at this commit keeps its own M5 out of the lanes' rows, so that
-  its abstract leaves those rows open and the top's global router sees every
-  M6 track over it (runs/, band capacity record). Its whole run on route-15
-  eco ends SIGNOFF OPEN: 24 checks pass; hold at FF (-5.6 ps), the clock's
-  port skew at SS (46.6 ps of 44.45), one clock pin at TT (71.3 ps of 60) and
-  two pins' slew at SS (326.3 ps of 320) are listed. route-11 eco-3, before
-  the feedthrough, passed all four.
-- **The strip** on those views routed with no router marker and no half-hop
-  far end over the slew limit (route-27; route-20 had 272 by the same script,
-  the reason for the feedthrough). Its ECO stage stopped at the clock
-  balance, because the tree had left the interpolators' pins without a pad.
-  This commit's flow puts a pad there (route-28, run from the tree stage,
-  had not reached the ECO stage at this commit). The strip's figures below
-  come from route-27 eco, the ECO stage run outside the flow with the balance
-  left out: setup -69.1 ps at SS, hold -22.5 ps at FF, 59 slew pins at SS
-  (none a half-hop far end), and flat timing fails, mostly on the clock that
-  the balance would have set.
+- **The strip** (route-29, on the views of route-10 eco and route-15 eco)
+  meets setup and hold at sign-off in both modes at SS, TT and FF (setup
+  +1.0 ps at SS, hold +4.5 ps at FF), and its clocks, equivalence and
+  structure checks pass. One pin stays over the slew limit (output4614/A, a
+  scan output's buffer at the west pins, 334.7 ps at SS), and its levels
+  check is open on tuba_interp. Flat timing across both levels meets setup
+  and hold at SS (+3.3 and +3.5 ps), but the interpolators' port registers
+  stand up to 53.9 ps from the strip's mean against 44.45 ps. The bus plan
+  still fails on lanes that change M6 track over a copy. route-29 is the
+  first strip run with the global placer's kept buffers taken out before
+  placement repair, and with the ECO stage's new nets estimated from their
+  placement (runs/, strip ECO stage record).
+- **tuba_interp** on route-15 eco ends SIGNOFF OPEN on four items: hold at
+  FF (-5.6 ps), the clock's port skew at SS (46.6 ps of 44.45), one clock
+  pin at TT (71.3 ps of 60) and two pins' slew at SS (326.3 ps of 320). Each
+  is diagnosed, and this commit's flow mends the tree, reads the port
+  reference on each stage's parasitics and sizes buffers for their loads'
+  slew (runs/, interpolator clock record). route-16,
+  built with them from the tree stage, reads port registers within 25.4 ps
+  of the mean at SS and hold +4.7 ps at FF on its route stage's extraction.
+  It was in its ECO stage at this commit, so it has no sign-off figure, and
+  the strip has not been built on its views.
+- The partitions' results come from builds made before this commit's flow.
+  Its changes to the shared stage files are taken up only by the levels
+  whose settings ask for them, but they change every level's stage inputs,
+  so a build from this commit runs every stage again.
 
 The table gives the specification's targets against the latest measured
 figures, and each figure names the run that made it. Every open item is
@@ -48,25 +55,25 @@ listed in signoff/pending with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +9.3 ps (estimates: typical-only SRAM views); tuba_sfg -69.1 ps (u_gain.u_rotator, 8 endpoints) | signoff on route-10 eco, route-15 eco and route-27 eco |
-| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp -5.6 ps at FF (36 endpoints); tuba_sfg -19.5, -20.2 and -22.5 ps at SS, TT and FF (rpl_ready to u_reply), -24.3 ps in shift mode | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +9.3 ps (estimates: typical-only SRAM views); tuba_sfg +1.0 ps | signoff on route-10 eco, route-15 eco and route-29 |
+| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp -5.6 ps at FF (36 endpoints); tuba_sfg +22.0, +13.1 and +4.5 ps at SS, TT and FF, both modes | signoff on route-10 eco, route-15 eco and route-29 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
-| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the feedthrough simulation on the final netlists of route-15 eco and route-27 eco |
+| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the feedthrough simulation on the final netlists of route-15 eco and route-29 |
 | Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
-| SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 10.6% top | vt_share.tcl on route-15 eco, route-10 eco and route-27 eco |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.54% VDD, 1.50% VSS (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-27 eco |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-10 eco, route-15 eco and route-27 eco |
-| Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp two pins at 326.3 and 323.5 ps at SS; top 59 pins at SS, 54 at TT, 91 at FF, none a half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-10 eco, route-15 eco and route-27 eco |
-| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 130 um for 128 um); 768 of 1,574 half hops and ties change M6 track over a copy by a short M5 jog near its pins | bus_plan on route-27 eco |
+| SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 9.8% top | vt_share.tcl on route-15 eco, route-10 eco and route-29 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.44% VDD, 1.41% VSS (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-29 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-10 eco, route-15 eco and route-29 |
+| Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp two pins at 326.3 and 323.5 ps at SS; top one pin (output4614/A) at 334.7, 329.4 and 326.9 ps, no half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-10 eco, route-15 eco and route-29 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 133 um for 127 um); 768 of 1,574 half hops and ties reach their lane's track only by an M5 jog before the copy's pin | bus_plan on route-29 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 16,890 | signoff on route-15 eco, route-10 eco and route-27 eco |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-27 |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-29 |
 | Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-10 eco, route-15 eco |
 | Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-10 eco, route-15 eco |
-| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-27 eco |
+| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-29 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | fails: setup -69.1 ps and hold -45.9 ps at SS, hold -38.9 ps at TT, +0.1 ps at FF; port registers up to 101.5, 75.5 and 59.2 ps from the mean; broadcast to station 3 -59.2 ps at SS, its clock 120 ps early at station 3 | flat_timing.tcl on route-27 eco (no clock balance in its ECO stage) |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (27 checks); tuba_interp SIGNOFF OPEN (24 pass; slack, clocks, electrical open); tuba_sfg SIGNOFF FAIL, 23 checks pass: slack and record fail, electrical and levels are open, and equiv and rtl failed on the stations' scan enables until the comparison held them, after which a run of those two checks alone passed | signoff on route-10 eco, route-15 eco and route-27 eco |
+| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +3.3, +124.3 and +178.0 ps and hold +3.5, +4.7 and +6.1 ps at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread; broadcast to station 3 +93.4 ps at SS | flat_timing.tcl on route-29 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (27 checks); tuba_interp SIGNOFF OPEN (24 pass; slack, clocks, electrical open); tuba_sfg SIGNOFF OPEN, 26 checks pass: electrical (one slew pin and the port_buffers tool item), levels (tuba_interp) and record are open, and nothing fails | signoff on route-10 eco, route-15 eco and route-29 |
 
 Run names refer to runs/README.rst.
 
@@ -76,21 +83,21 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:slack:setup/func/SS | route-27 eco: -69.1 ps at SS on u_gain.u_rotator (24 cells in 16 um of channel 0, already SLVT; -115.1 ps at placement, met in a 2-thread trial) |
-| tuba_sfg:slack:hold/*/SS, TT, FF | route-27 eco: -19.5, -20.2 and -22.5 ps (rpl_ready to u_reply.rpl_data[16]), -24.3 ps in shift mode (scan_in[10]); its ECO stage added no hold buffer |
-| tuba_sfg:electrical:slew/* | route-27 eco: 59 pins at SS, 54 at TT, 91 at FF; none a half-hop far end (route-20 eco-3: 283, the far ends up to 533 ps); 51 are station scan enables at 320 to 332 ps, worst output4625/A at 514.2 ps |
-| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports); `make partition-ports` stands in and passes on route-27 eco |
-| strip_clock_balance | the flow's ECO stage stops on route-27 (no pad at the interpolators' clock pins); fixed in the clock file, route-28 not yet through its ECO stage |
-| flat_timing | route-27 eco (no clock balance): setup -69.1 ps, hold -45.9 ps at SS; port registers up to 101.5 ps from the mean; broadcast to station 3 -59.2 ps at SS with station 3 clocked 120 ps early |
-| bus_plan | route-27 eco: all wires over the interpolators on M6, hops within limits, but 768 of 1,574 half hops change M6 track over a copy by an M5 jog |
-| strip_scan_lanes | netlist joins fixed; station scan enables at up to 332 ps at SS; scan lanes' half hops not measured in shift mode |
-| feedthrough_routing | tuba_interp route-15 and the strip's route-27 route with no marker, but neither level with the feedthrough is signed off |
-| tuba_interp:slack:hold/*/FF | route-15 eco: -5.6 ps at FF, 36 endpoints (flow: +9.0 ps) |
-| tuba_interp:clocks:port_skew/func/SS/core_clk | route-15 eco: 46.6 ps of 44.45 at SS (route-11 eco-3: 26.0 ps), not diagnosed |
-| tuba_interp:clocks:slew/*/TT | route-15 eco: one clock pin at 71.3 ps of 60 at TT, on a leaf that joins a west-edge register 86 um from its buffer |
-| tuba_interp:electrical:slew/*/SS | route-15 eco: two pins at 326.3 and 323.5 ps at SS |
-| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; with rst_n at the 200 ps budget it meets setup by 33.1 ps at SS on route-9 eco-3, only through placement repair |
-| flow_stamps | stages after the floorplan do not count the SDC among their inputs |
+| tuba_sfg:electrical:slew/* | route-29: one pin, output4614/A (a scan output's buffer at the west pins), at 334.7, 329.4 and 326.9 ps at SS, TT and FF; no half-hop far end (route-20 eco-3: 283 pins, up to 533 ps) |
+| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in the whole runs on route-28 and route-29 with signoff 1.6d; `make partition-ports` stands in and passes on route-29 |
+| tuba_sfg:record:* | route-29's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,322.4 against 3,476.4 um2, wire length 358,450 against 322,420 um, 6 timing exceptions against 4; not recorded, because its ECO stage ran from a script |
+| flat_timing | route-29: setup and hold met at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread on route-15 eco |
+| bus_plan | route-29: all wires over the interpolators on M6 and hops within limits, but 768 of 1,574 half hops reach their lane's track only by an M5 jog before the copy's pin |
+| strip_scan_lanes | netlist joins fixed; no station scan enable over the slew limit on route-28 and route-29; scan lanes' half hops not measured in shift mode |
+| feedthrough_routing | tuba_interp route-15 and the strip's route-29 route with no marker on the feedthrough pins, but neither level with the feedthrough is signed off |
+| tuba_interp:slack:hold/*/FF | route-15 eco: -5.6 ps at FF, 36 endpoints; cause: the port reference chosen before the parasitics |
+| tuba_interp:clocks:port_skew/func/SS/core_clk | route-15 eco: 46.6 ps of 44.45 at SS; cause: one west branch driving 18 leaves, clock wires on M3 and M4 estimated as M5 |
+| tuba_interp:clocks:slew/*/TT | route-15 eco: one clock pin at 71.3 ps of 60 at TT, a west-edge register 86 um from its leaf buffer |
+| tuba_interp:electrical:slew/*/SS | route-15 eco: two pins at 326.3 and 323.5 ps at SS, behind a BUFx2 whose far loads repair_design left |
+| view_input_slew | the partitions' views are written at 0 ps input slew, about 3.5 ps optimistic for each lane crossing at SS |
+| flow_port_reference | tuba_gen and the strip choose their port reference before their parasitics; route-29's flow read -10.5 ps where sign-off reads +1.0 ps |
+| slew_far_loads | the strip's ECO stage does not size drivers for their far loads' slew; route-29's one slew pin not checked for this cause |
+| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; its top part reads 199.4 ps against the 200 ps budget in flat timing on route-29 |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
 ## RTL freeze
@@ -148,8 +155,8 @@ the project's own stands in. One item is open so: sign-off's port_buffers
 item reads each partition as a Liberty cell, so it counts the 152
 coefficient ports, which tuba_interp drives through a BUFx2 at each of its
 own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2, in
-the whole runs on route-20 eco-1 and eco-3 and in the whole run on route-27
-eco, gives the same 152 ports. `make partition-ports`
+the whole runs on route-20 eco-1 and eco-3 and in the whole runs on route-27
+eco, route-28 and route-29, gives the same 152 ports. `make partition-ports`
 (scripts/partition_port_buffers.py) checks instead that each such top port's
 net holds only the partition's pin and that a buffer alone drives that pin
 inside the partition.
