@@ -190,8 +190,10 @@ sign-off reads the same paths with its own reference.
    mean, flat timing
    ===========================  ================  ================  ================
 
-The one slew pin is output4614/A, the buffer of a scan output at the west
-pins. Static IR drop reads 1.44% on VDD and 1.41% on VSS, and the port
+The one slew pin is output4614/A, scan_out[4]'s buffer at the west pins.
+Its driver is wire7585, a BUFx16f that the ECO stage's slew repair placed at
+x 218.6 um, 214 um east and 36 um north of the pin, so the run across the
+generator still has no repeater in the channel under it. Static IR drop reads 1.44% on VDD and 1.41% on VSS, and the port
 registers stand within 21.2 ps of their mean at SS. drc (on 429 of 2,142
 windows), lvs, routing and the mutants pass. levels is open on tuba_interp
 (route-15 eco, SIGNOFF OPEN), and record on the figures that differ from

@@ -83,7 +83,7 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:electrical:slew/* | route-29: one pin, output4614/A (a scan output's buffer at the west pins), at 334.7, 329.4 and 326.9 ps at SS, TT and FF; no half-hop far end (route-20 eco-3: 283 pins, up to 533 ps) |
+| tuba_sfg:electrical:slew/* | route-29: one pin, output4614/A (scan_out[4]'s buffer at the west pins), at 334.7, 329.4 and 326.9 ps at SS, TT and FF, behind a BUFx16f that the ECO stage placed 250 um east of it; no half-hop far end (route-20 eco-3: 283 pins, up to 533 ps) |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in the whole runs on route-28 and route-29 with signoff 1.6d; `make partition-ports` stands in and passes on route-29 |
 | tuba_sfg:record:* | route-29's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,322.4 against 3,476.4 um2, wire length 358,450 against 322,420 um, 6 timing exceptions against 4; not recorded, because its ECO stage ran from a script |
 | flat_timing | route-29: setup and hold met at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread on route-15 eco |
@@ -96,7 +96,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_interp:electrical:slew/*/SS | route-15 eco: two pins at 326.3 and 323.5 ps at SS, behind a BUFx2 whose far loads repair_design left |
 | view_input_slew | the partitions' views are written at 0 ps input slew, about 3.5 ps optimistic for each lane crossing at SS |
 | flow_port_reference | tuba_gen and the strip choose their port reference before their parasitics; route-29's flow read -10.5 ps where sign-off reads +1.0 ps |
-| slew_far_loads | the strip's ECO stage does not size drivers for their far loads' slew; route-29's one slew pin not checked for this cause |
+| slew_far_loads | the strip's ECO stage does not size drivers for their far loads' slew (tuba_interp's does) |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; its top part reads 199.4 ps against the 200 ps budget in flat timing on route-29 |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
