@@ -37,7 +37,9 @@ foreach instance [$block getInsts] {
 if {![info exists eco_hold_margin]} {
     set eco_hold_margin [expr {$hold_margin - 3.0}]
 }
-set eco_slew_margin 10
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 10
+}
 
 # A level's eco_settings.tcl, read by eco.tcl, may ask that buffers,
 # inverters and ties that drive nothing go before repair (eco_sweep_dangling),
@@ -260,7 +262,16 @@ if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
         read_spef -corner $corner $eco_spef
     }
 }
-repair_design -slew_margin $eco_slew_margin
+# A level may also bound the length of a wire that the repair leaves
+# (eco_max_wire_length, in um), where its long nets route slower than the
+# estimate that the repair times them with (route-29: output4614/A at
+# 334.7 ps at SS behind a 250 um wire across the generator). The slew
+# margin may be set by the level too.
+set design_args {}
+if {[info exists eco_max_wire_length]} {
+    lappend design_args -max_wire_length $eco_max_wire_length
+}
+repair_design -slew_margin $eco_slew_margin {*}$design_args
 
 # repair_design left nets whose far loads alone are over its target
 # (route-15: net1740, from the BUFx2 place1740 over 77 um, 316.5 ps at
