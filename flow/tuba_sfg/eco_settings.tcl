@@ -85,3 +85,12 @@ set eco_hold_margin 10.0
 # The gain rotator's product path is 24 cells deep and already SLVT, and its
 # flops are LVT: the SLVT scan flop's clock to QN is about 18% shorter at SS.
 set eco_swap_registers 1
+
+# route-29's slew repair left the scan output's wire from channel 0 to its
+# port buffer 250 um long (output4614/A, 334.7 ps at SS at sign-off): the
+# repair times new nets by an estimate, and these run across the generator
+# through its south channel. Its wires are bounded to 150 um, which splits
+# the six nets of route-29 over 230 um (its longest legal hops, from a
+# channel repeater to a feedthrough pin, are about 127 um and are kept from
+# repair in any case).
+set eco_max_wire_length 150
