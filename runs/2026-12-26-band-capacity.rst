@@ -315,7 +315,7 @@ Of the 59 slew pins at SS, 51 are the scan enables of the cells of stations
 buffer, and 8 are top logic. The scan shift simulation traced and flushed
 all 12 chains of the strip and both of each partition, the four-state
 reset check passed, the partition port check passed (152 ports), and the
-feedthrough simulation passed its 12 runs on the final netlists.
+feedthrough simulation passed its 12 runs on the RTL.
 
 Flat timing's broadcast check reads -59.2 ps at SS to station 3
 (u_broadcast.tw_data[58] to g_lane[3].u_station.tw_data[58]). The data

@@ -223,8 +223,9 @@ same folder):
    scan-shift       PASS     every chain of the three levels
    flat-timing      FAIL     port registers only (table above); both planted
                              cases caught
-   feedthrough      PASS     12 runs on the final netlists, every output equal
-                             to its input, broadcast latency 3 cycles, skew 0
+   feedthrough      PASS     12 runs on the RTL (not on the netlists), every
+                             output equal to its input, broadcast latency 3
+                             cycles, skew 0
    ===============  =======  ===================================================
 
 7 Stage times
