@@ -94,3 +94,7 @@ set eco_swap_registers 1
 # channel repeater to a feedthrough pin, are about 127 um and are kept from
 # repair in any case).
 set eco_max_wire_length 150
+
+# Buffers whose far loads alone are over the slew target are sized up, as in
+# tuba_interp (route-15: place1739/A at 326.3 ps at SS behind a BUFx2).
+set eco_load_slew_sizing 1
