@@ -55,12 +55,20 @@ scan-shift:
 
 # The strip bench's runs with a monitor on every copy's feedthrough ports,
 # and on a copy with two lanes swapped and one tied, which must fail.
-.PHONY: feedthrough feedthrough-bad
+.PHONY: feedthrough feedthrough-bad feedthrough-netlist feedthrough-netlist-bad
 feedthrough:
 	bash scripts/feedthrough.sh
 
 feedthrough-bad:
 	bash tests/cases/feedthrough_bad.sh
+
+# The same runs on the final netlists of every level, which must all exist.
+feedthrough-netlist:
+	FEEDTHROUGH_WORK=build/sim/feedthrough_netlist bash scripts/feedthrough.sh \
+	    $(foreach level,$(LEVELS),$(level)=build/$(level)/final.v)
+
+feedthrough-netlist-bad:
+	bash tests/cases/feedthrough_netlist_bad.sh
 
 # These need the final databases, netlists and parasitics of every level. Each
 # log goes to build/scripts, and its verdict and table are printed.

@@ -6,7 +6,7 @@
 # A FILE stands in for the RTL file of the same name, and a LEVEL=NETLIST
 # pair for the RTL of that level. FEEDTHROUGH_RUNS lists the runs to make by
 # number (1 to 12, as designs/tuba_sfg.json orders them), FEEDTHROUGH_WORK
-# names the work folder.
+# names the work folder and FEEDTHROUGH_TIMEOUT bounds each run in seconds.
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="${FEEDTHROUGH_WORK:-$root/build/sim/feedthrough}"
@@ -125,15 +125,32 @@ done
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
+# Peak memory is read where GNU time is installed.
+meter() {
+    rm -f "$1"
+    metered=()
+    if [ -x /usr/bin/time ]; then
+        metered=(/usr/bin/time -f %M -o "$1")
+    fi
+}
+
+peak() {
+    awk '/^[0-9]+$/ { if ($1 > peak) peak = $1 } END { if (peak) printf ", %d MB peak", peak / 1024 }' "$@" 2> /dev/null
+}
+
 # The bench's main process is one coroutine of about 45 MB of C++, which GCC
 # did not finish optimising in 40 minutes, so the bench is compiled at -O0.
 rm -rf "$work/obj"
-timeout 1200 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+built=$SECONDS
+meter "$work/verilator.rss"
+timeout 1200 "${metered[@]}" verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module feedthrough_tb --prefix Vfeedthrough -o feedthrough --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
     -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
     || { grep -E "%Error" "$work/build.log" | head -20; fail "verilator did not build the bench, see $work/build.log"; }
-timeout 1800 make -s -C "$work/obj" -f Vfeedthrough.mk -j 2 OPT_FAST=-O0 OPT_GLOBAL=-O1 >> "$work/build.log" 2>&1 \
+meter "$work/compiler.rss"
+timeout 1800 "${metered[@]}" make -s -C "$work/obj" -f Vfeedthrough.mk -j 2 OPT_FAST=-O0 OPT_GLOBAL=-O1 >> "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "the bench did not compile, see $work/build.log"; }
+echo "feedthrough: bench built in $((SECONDS - built)) s$(peak "$work/verilator.rss" "$work/compiler.rss")"
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -149,6 +166,8 @@ period="${runs[0]}"
 runs=("${runs[@]:1}")
 [ ${#runs[@]} -gt 0 ] || fail "no runs in designs/tuba_sfg.json"
 selected="${FEEDTHROUGH_RUNS:-$(seq -s ' ' 1 ${#runs[@]})}"
+run_timeout="${FEEDTHROUGH_TIMEOUT:-600}"
+[ "$selected" = "$(seq -s ' ' 1 ${#runs[@]})" ] || echo "feedthrough: runs $selected of 1 to ${#runs[@]} only"
 
 cd "$root"
 failed=0
@@ -158,21 +177,24 @@ for number in $selected; do
     [ -n "$plusargs" ] || fail "no run $number"
     name="$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/ /,/g')"
     log="$work/run_$number.log"
+    started=$SECONDS
+    meter "$work/run_$number.rss"
     # shellcheck disable=SC2086
-    timeout 600 "$work/obj/feedthrough" +verilator+seed+1 $plusargs "+period_ns=$period" > "$log" 2>&1
+    timeout "$run_timeout" "${metered[@]}" "$work/obj/feedthrough" +verilator+seed+1 $plusargs "+period_ns=$period" > "$log" 2>&1
     status=$?
+    usage="$((SECONDS - started)) s$(peak "$work/run_$number.rss")"
     summary="$(grep "^feedthrough: cycles judged" "$log" | tail -1)"
     verdict="$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)"
     grep "^ERROR edge .*feedthrough:" "$log" | head -8
     made=$((made + 1))
     if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$summary" ] || ! [[ "$summary" == *"faulty samples 0" ]]; then
-        echo "feedthrough: $name FAIL (${verdict:-no verdict}, status $status), see $log"
+        echo "feedthrough: $name FAIL (${verdict:-no verdict}, status $status, $usage), see $log"
         failed=$((failed + 1))
     else
-        echo "feedthrough: $name PASS"
+        echo "feedthrough: $name PASS ($usage)"
     fi
     [ -n "$summary" ] && echo "    ${summary#feedthrough: }"
-    grep -E "^FIGURE broadcast_(latency|skew)_cycles" "$log" | sed 's/^/    /'
+    grep -E "^FIGURE (tile_write|drift_lane|broadcast)_" "$log" | sed 's/^/    /'
 done
 
 [ $failed -eq 0 ] || fail "$failed of $made runs"
