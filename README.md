@@ -135,6 +135,7 @@ them (specification, sections 6.1 to 6.4). The broadcast latency stays
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, read back, with the partitions' Liberty views held to their netlists and SPEF (`make check-views`, and `make check-views-bad` on a planted view) |
 | `make signoff` | every level to GDS and the `signoff` command on each, then the project's own scripts, as parallel jobs on at most 15 cores: the partitions side by side, their sign-off beside the strip's flow, the scripts beside the strip's sign-off; an estimated 5.6 hours (run record "Flow time") |
 | `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels at SS, TT and FF with the feedthrough lanes and the broadcast path (and `make flat-timing-bad`, on a planted slow lane), the bus plan against the routed top, and a buffer behind each top port that a partition drives |
+| `make feedthrough-netlist` | the strip bench's twelve runs with a monitor on every copy's feedthrough ports, on the final netlist of every level (it fails when one is missing), with each run's tile-write, drift and broadcast latency and skew; `make feedthrough-netlist-bad` passes only when it fails on a netlist with two lanes swapped and one tied |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
 | `make feeds` | rewrites the interpolator's supply feed points for static IR drop, at the top's M6 crossings, from the top's floorplan |
 
