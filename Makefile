@@ -227,6 +227,7 @@ signoff-scripts: handoff
 	$(MAKE) four-state || touch $(SIGNOFF_FAILED)/four-state
 	$(MAKE) scan-shift || touch $(SIGNOFF_FAILED)/scan-shift
 	$(MAKE) feedthrough || touch $(SIGNOFF_FAILED)/feedthrough
+	$(MAKE) feedthrough-netlist || touch $(SIGNOFF_FAILED)/feedthrough-netlist
 	$(MAKE) vt-share || touch $(SIGNOFF_FAILED)/vt-share
 	$(MAKE) flat-timing || touch $(SIGNOFF_FAILED)/flat-timing
 	$(MAKE) bus-plan || touch $(SIGNOFF_FAILED)/bus-plan
