@@ -59,7 +59,7 @@ listed in signoff/pending with its figure, as below.
 | Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp -5.6 ps at FF (36 endpoints); tuba_sfg +22.0, +13.1 and +4.5 ps at SS, TT and FF, both modes | signoff on route-10 eco, route-15 eco and route-29 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
-| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the feedthrough simulation on the RTL, run with route-29's checks, and on tuba_interp's netlist of route-12 eco-1 in all four copies; not yet on the final netlists |
+| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the strip bench with the feedthrough monitors, 12 runs on the RTL and 12 on route-29's final netlists (partitions as route-15 eco and route-10 eco), tile writes, drift and broadcast all 3 cycles with skew 0 in every instance |
 | Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
 | SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 9.8% top | vt_share.tcl on route-15 eco, route-10 eco and route-29 |
 | Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.44% VDD, 1.41% VSS (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-29 |
