@@ -233,10 +233,40 @@ proc gather_far_sinks {} {
     puts "clock: $moved registers moved to a nearer leaf"
 }
 
+# The tree builder gives the top nets of every tree a wire rule of double
+# spacing. The 24 element clock gates, their root buffers and the 48 buffers
+# below them stand in one cluster of about 22 by 6 um inside the lanes' rows,
+# so their top nets cross the M5 strap pairs there on M3 and M4, between the
+# supply via stacks at every rail. No M3 track between a pair's two stacks
+# keeps 36 nm from both, and the rule halves the M4 tracks across a pair.
+# route-16 kept three markers there from its 8th pass to its 16th, so the
+# nets below a clock gate keep the default rule.
+proc clear_gated_rules {} {
+    set cleared 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets] > 0} {
+            set net  [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+            $net setNonDefaultRule NULL
+            incr cleared
+            foreach iterm [$net getITerms] {
+                set buffer [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+                lappend nets [[$buffer findITerm Y] getNet]
+            }
+        }
+    }
+    puts "clock: $cleared nets below clock gates keep the default wire rule"
+}
+
 proc mend_clock_tree {} {
     global clock_wire_layers
     set_wire_rc -clock -layers $clock_wire_layers
     set_propagated_clock [all_clocks]
+    clear_gated_rules
     gather_far_sinks
     hoist_late_branches
 }
