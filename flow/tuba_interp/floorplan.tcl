@@ -126,6 +126,27 @@ add_pdn_connect -grid banks -layers {M4 M5}
 pdngen
 
 # ------------------------------------------------------------------------------
+# Bank pins
+# ------------------------------------------------------------------------------
+# A bank's signal and clock pins are 24 nm squares on M4 at its edge, inside
+# its own M4 obstruction, and are reached along M4 from the channel. A V4
+# that lands on one from the M5 track above hangs its M4 enclosure (46 nm)
+# into the obstruction, and route-16 kept two such shorts (banks 8 and 10)
+# through all 16 passes. V4 is blocked over each pin. M5 stays open there,
+# because the abstract takes every M5 blockage for the strip's.
+set v4 [[ord::get_db_tech] findLayer V4]
+set pin_blockages 0
+foreach entry $banks {
+    foreach iterm [[$block findInst [lindex $entry 1]] getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        odb::dbObstruction_create $block $v4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr pin_blockages
+    }
+}
+puts "floorplan: V4 blocked over $pin_blockages bank pins"
+
+# ------------------------------------------------------------------------------
 # Feedthroughs
 # ------------------------------------------------------------------------------
 # Each lane crosses the partition under one M6 track of the top's bus band,
