@@ -151,9 +151,11 @@ lanes' rows open at M5: the interpolator from groute-14, the generator's
 route-10 on the same flow, and the strip from groute-26),
 2026-12-26-feedthrough-view-arcs.rst (the partitions' delay arcs timed again
 with their output nets, views stage only), 2026-12-26-strip-eco-stage.rst
-(the strip through the flow's ECO stage: route-28 and route-29) and
+(the strip through the flow's ECO stage: route-28 and route-29),
 2026-12-26-strip-netlist-bench.rst (the strip bench with the feedthrough
-monitors on route-29's final netlists). A flat row is
+monitors on route-29's final netlists) and
+2026-12-26-interp-route-markers.rst (the causes of route-16's five lasting
+router markers, checked at the floorplan and tree stages only). A flat row is
 scripts/flat_timing.tcl on the netlists of every level, and a flat TT row gives its setup and hold
 at TT. The flow's figures of every tuba_sfg run above up to route-20 eco-4
 rest on partition views that were timed without parasitics (hand-off view

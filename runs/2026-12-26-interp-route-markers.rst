@@ -1,0 +1,151 @@
+==============================================
+Interpolator: route-16's five lasting markers
+==============================================
+
+route-16 of tuba_interp reached 6 markers in its 8th pass and kept 5 of them
+through the 16th. Its detailed route took 73.5 minutes at 7 threads
+(route-15 took 44.7 and ended clean after 9 passes). Both builds of
+route-16 list the same five markers. This record finds their causes on
+copies of route-16's databases (route, tree and floorplan, and a DEF of the
+route) and gives the two fixes. No detailed route was run with them.
+
+1 Markers
+=========
+
+The route report lists these markers:
+
+.. table:: route-16 markers after 16 passes
+
+   ===  =============  =====  ===============================================================  =========================
+   No.  Type           Layer  Objects                                                          Box (um)
+   ===  =============  =====  ===============================================================  =========================
+   1    Metal Spacing  M3     u_element_table.entry[22].entry_clk, VDD                         22.014 to 22.047, 109.08
+   2    Metal Spacing  M3     u_element_table.entry[22].entry_clk, VDD                         22.014 to 22.047, 109.62
+   3    Short          M4     clknet_0_u_element_table.entry[16].entry_clk, VDD                22.040 to 22.144, 108.00
+   4    Short          M4     bank_macro[10].u_sram.u_macro, bank_macro[10].u_sram.address[2]  219.781 to 219.806, 79.26
+   5    Short          M4     bank_macro[8].u_sram.u_macro, channel_fanout_net_132             179.173 to 179.184, 71.20
+   ===  =============  =====  ===============================================================  =========================
+
+2 Causes
+========
+
+2.1 Clock gate nets across a strap pair (markers 1 to 3)
+--------------------------------------------------------
+
+The M5 straps form VSS and VDD pairs (21.84 to 21.96 and 22.032 to
+22.152 um, then every 5.4 um), and every rail under them carries a
+via stack to M5 with M3 and M4 pads. The pads of one pair leave 102 nm of
+M3 between them (21.945 to 22.047 um). The 24 element clock gates, their
+root buffers and the 48 buffers below them stand in one cluster from x 12.7
+to 35 um and y 104 to 110.2 um, inside the lanes' rows, where M5 is blocked
+and the clock has been routed on M3 and M4 since route-15 (route-11,
+routed in 25.5 minutes, had its clock on M4 and M5). The tree builder gives
+the gate output nets and the root buffer output nets (48 nets, 0.8 to 23.7
+um long) a rule of double spacing: 36 nm on M3 and 48 nm on M4.
+
+- Markers 1 and 2: clkbuf_0_u_element_table.entry[22].entry_clk stands at
+  x 22.032 um, with its input under the VDD strap. The net leaves it on M3
+  at x 22.005 um, the one track between the pair's pads, and runs up to
+  110.028 um past the VDD rails at 109.08 and 109.62 um. The wire's edge is
+  33 nm from the VDD pads, which meets the default 18 nm but not the rule's
+  36 nm, and no M3 track between the pads meets 36 nm on both sides.
+- Marker 3: clknet_0_u_element_table.entry[16].entry_clk crosses the pair
+  on M4 at y 108.012 um, over the VDD rail's pad. Between 103.5 and 110.5
+  um, 19 wires with the rule and 17 without cross this pair on M4. Counted
+  from the pads' spacing alone, 42 M4 wires of the default rule can cross a
+  pair in 12 rows, and 19 with the double spacing.
+
+2.2 Vias onto bank pins (markers 4 and 5)
+-----------------------------------------
+
+Each bank pin is a 24 nm square on M4 at the bank's edge, inside the bank's
+own M4 obstruction. The router's pin access found 3,204 planar access
+points on the banks and no via access point. Both nets came down on M5 over
+the bank's edge instead and landed on the pin with a V4, whose M4 enclosure
+is 46 nm wide. At bank 10
+the V4 stands at x 219.804 um on a pin from 219.806 to 219.830 um, and at
+bank 8 at 179.196 um on a pin from 179.184 to 179.208 um, so the enclosure
+reaches 25 and 11 nm into the obstruction. A V4 on such a pin always does,
+whatever the track. Of route-16's 44,894 V4 cuts, these two are the only
+ones on a bank pin. route-12 left the same class at bank 10 (address[1]),
+and the ECO stage already closes M5 over the pins of a marked net while it
+lays it again.
+
+3 Fixes
+=======
+
+- Tree stage (tuba_interp clock file): the nets below each clock gate get
+  the default rule back once the tree is built. The main tree keeps its 8
+  nets with the rule.
+- Floorplan (tuba_interp floorplan file): V4 is blocked over each signal and
+  clock pin of the banks (3,204 blockages, each the size of its pin). The
+  pins keep their planar access. M5 is not blocked there, because the
+  abstract cuts its M5 obstruction around every M5 blockage of the level.
+
+4 Checks
+========
+
+These checks were run at 2 threads:
+
+.. table:: Checks of the fixes
+
+   ========================================  ==========================================================
+   Run                                       Result
+   ========================================  ==========================================================
+   tree stage on route-16's 3_place.odb      same log, cells, places and nets as route-16's tree stage,
+                                             "clock: 48 nets below clock gates keep the default wire
+                                             rule", 8 nets keep a rule
+   floorplan stage                           same pins, places and blockages as route-16's floorplan,
+                                             with 3,204 V4 blockages added
+   make check-tuba_interp                    all passed; global placement -22.5 ps, as route-16
+   route-16's V4 cuts on the new blockages   2 of 44,894 (the two shorts)
+   small case, one bank and one buffer       V4 blockages where the router had put its two V4s moved
+                                             both 240 nm east
+   ========================================  ==========================================================
+
+The route-16 geometry shows that the clock nets' routes are legal without
+the rule (33 nm against 18 nm on M3). It does not show that the router
+resolves the cluster without markers, and in the small case the router
+kept its planar access through an M4 blockage rather than land on the pin,
+so the bank markers were not reproduced there.
+
+5 The ECO stage
+===============
+
+route-16's ECO stage (run twice on the same database, with the same log)
+lays 90 nets again, 4 of them for the markers, and then routes the
+whole partition. Its detailed route counted the markers below, and its
+report after pass 16 is the same in both builds.
+
+.. table:: ECO stage detailed route of route-16
+
+   ====================  =======  ==========
+   Pass                  Markers  Wall (min)
+   ====================  =======  ==========
+   0 to 3                47       18.0
+   4 to 6 (guides)       21       7.5
+   7 (stubborn tiles)    6        16.0
+   8 to 9                4        10.3
+   10 to 11              2        7.5
+   12 to 16              2        15.1
+   ====================  =======  ==========
+
+The router writes no list of the 21 markers of passes 5 and 6 (16 shorts
+and 5 spacings, 6 on M2 and V2, 7 on M3 and 8 on M4). It cleared all but
+two of them by pass 11, so those 19 were not lasting. The two that it kept
+to pass 16 are the clock classes of markers 2 and 3: an M3 spacing of 3 nm
+between u_element_table.entry[22].entry_clk and the VDD pad at 109.62 um,
+now on the pad's east side (22.137 to 22.140 um), and marker 3 at the same
+place. The bank markers did not return, because the stage closes M5 over
+the pins of the marked nets while it lays them again. Its first marker pass
+then laid 35 nets again and started another whole route, whose end was not
+awaited.
+
+6 Expected gain
+===============
+
+Without the five markers, route-16's route would have ended after its 9th
+pass, at about 58 of its 73.5 minutes, and the ECO route after its 11th, at
+about 60 of its 74.4 minutes, with no marker pass after it. These are
+estimates from the two logs, because the causes also change the routes
+before those passes. Neither stage was run with the fixes.
