@@ -309,7 +309,9 @@ one row along the south edge as six facing pairs, west to east macros 0 and 1,
 2 and 3, up to 10 and 11. In each pair the west macro is placed MY and the
 east macro R0, so their pins face a pin channel of at least 6 um between them.
 A pair holds one slot and one row parity, so its two macros share the row part
-of the read address.
+of the read address. The macro pins are reached along M4 from the channel.
+V4 is blocked over every macro pin, because a via onto one from M5 reaches
+into the macro's own M4 obstruction.
 
 The pin channel holds the read select and read register of both macros and
 the write fan-out of tw data, address and enables. Each pair registers its

@@ -461,7 +461,8 @@ layers that the top uses over them.
    tuba_interp  M1 to M5        M6 over it carries the top's bus band only,
                                 which drops to the feedthrough pins with V5;
                                 its clock nets use M3 to M5, since its M5 is
-                                blocked over the lanes' rows
+                                blocked over the lanes' rows, and those below
+                                its clock gates keep the default wire rule
    tuba_gen     M1 to M6        M7 above it carries the top's supply straps
    tuba_sfg     M1 to M7        M8 and M9 carry power only
    ===========  ==============  ==============================================
