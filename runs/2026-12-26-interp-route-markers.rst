@@ -98,6 +98,7 @@ These checks were run at 2 threads:
    floorplan stage                           same pins, places and blockages as route-16's floorplan,
                                              with 3,204 V4 blockages added
    make check-tuba_interp                    all passed; global placement -22.5 ps, as route-16
+   abstract LEF of the new floorplan         the same file as from route-16's floorplan
    route-16's V4 cuts on the new blockages   2 of 44,894 (the two shorts)
    small case, one bank and one buffer       V4 blockages where the router had put its two V4s moved
                                              both 240 nm east
