@@ -249,9 +249,11 @@ proc clear_gated_rules {} {
         while {[llength $nets] > 0} {
             set net  [lindex $nets 0]
             set nets [lrange $nets 1 end]
-            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
-            $net setNonDefaultRule NULL
-            incr cleared
+            if {$net eq "NULL"} continue
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+                incr cleared
+            }
             foreach iterm [$net getITerms] {
                 set buffer [$iterm getInst]
                 if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
