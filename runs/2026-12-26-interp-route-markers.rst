@@ -150,3 +150,61 @@ pass, at about 58 of its 73.5 minutes, and the ECO route after its 11th, at
 about 60 of its 74.4 minutes, with no marker pass after it. These are
 estimates from the two logs, because the causes also change the routes
 before those passes. Neither stage was run with the fixes.
+
+7 route-18
+==========
+
+route-18 was built from the floorplan with both fixes, at 7 threads, in
+66 minutes from synthesis to views. Up to the route stage it reads as
+route-16, with "clock: 48 nets below clock gates keep the default wire
+rule" in the tree stage and 3,204 V4 blockages in the floorplan. The
+detailed route took 17.7 minutes, against 73.5, and reached 24 markers in
+its third pass where route-16 had 90. The clock-gate markers are gone.
+Five markers stay from the fifth pass to the sixteenth, all on M4 at two
+bank pins that route-16 had routed clean: bank_macro[2].u_sram.address[1]
+at (57.35, 79.64) um, and channel_fanout_net_60 at bank 8 at (179.07,
+39.52) um, where the wire reaches the pin along M4 and ends in the bank's
+obstruction and against its VSS pin. So the V4 blockage moved the bank pin
+class to two other pins rather than removing it.
+
+.. table:: Route and ECO stages of route-16 and route-18
+
+   ===============================  ===============  ===============
+   Figure                           route-16         route-18
+   ===============================  ===============  ===============
+   Route stage (min)                73.5             17.7
+   Route markers, passes 3 and 16   90, 5            24, 5
+   ECO stage apply step (min)       over 142 (a)     36.8
+   ECO markers, after each pass     5, 2, 5 (a)      3, 7, 11
+   Final stage setup / hold (ps)    n/a              +1.1 / +9.0
+   ===============================  ===============  ===============
+
+(a) route-17, the same databases as route-16 through the route stage
+(their files are equal), whose ECO stage was stopped in its third marker
+pass.
+
+The ECO stage's marker passes lay only the two marked nets again, and each
+pass ends with more markers at the same two pins (3, 7 and 11). The whole
+sign-off run on route-18 ends SIGNOFF FAIL with 23 checks passing:
+
+.. table:: Sign-off on route-18
+
+   ===========  ======  ============================================================
+   Check        Result  Figure
+   ===========  ======  ============================================================
+   slack        FAIL    setup -0.9 ps at SS (tw_data[104], 3 endpoints), hold +9.0 ps
+                        at FF, +11.8 and +13.6 ps at SS and TT
+   clocks       PASS    port registers within 26.4, 28.3 and 29.4 ps of the mean at
+                        SS, TT and FF, clock slew 51.6 ps at TT (the pending rows
+                        of route-15 are left over)
+   electrical   PASS    worst slew 306.4 ps at SS (the pending row is left over)
+   routing      FAIL    four markers at the two bank pins
+   lvs          FAIL    one short, VSS to channel_fanout_net_60
+   drc, ir      PASS    ir 0.81%
+   record       PASS    within 2% of the recorded figures
+   ===========  ======  ============================================================
+
+The clock and slew fixes of the interpolator clock record therefore hold on
+a signed-off extraction. What is left is the bank pin class and a setup
+miss of 0.9 ps on one input, which the flow's final stage read at +1.1 ps.
+Neither was worked on further in this record.
