@@ -175,7 +175,7 @@ class to two other pins rather than removing it.
    Route stage (min)                73.5             17.7
    Route markers, passes 3 and 16   90, 5            24, 5
    ECO stage apply step (min)       over 142 (a)     36.8
-   ECO markers, after each pass     5, 2, 5 (a)      3, 7, 11
+   ECO markers, after each pass     2, 5 (a)         3, 7, 11
    Final stage setup / hold (ps)    n/a              +1.1 / +9.0
    ===============================  ===============  ===============
 
