@@ -333,7 +333,50 @@ partition and runs its router at 4.8 to 5.6 of 6 threads), but a new pin
 changes placement and routing, so it would need new recorded runs and is
 not proposed.
 
-8 Not run or not checked
+8 Partition builds of the feedthrough flow
+==========================================
+
+Both partitions were built again from the floorplan once every stage
+counted the level's constraints among its inputs, side by side at their
+pinned thread counts, with the stages' own wall-time lines. tuba_gen's
+route-11 gave the same final database as route-10 (equal checksums, so its
+layout was not streamed again), and its whole sign-off run passed in 20.3
+minutes at 6 cores. tuba_interp's route-17 gave route-16's databases
+through the route stage, and its ECO stage was stopped after 142 minutes in
+its third marker pass. route-18 carries the fixes of the interpolator route
+markers record.
+
+.. table:: Wall time per stage of the partition builds (minutes)
+
+   ========================  ===========  ===========  ===========
+   Stage                     tuba_gen     tuba_interp  tuba_interp
+                             route-11     route-17     route-18
+                             6 threads    7 threads    7 threads
+   ========================  ===========  ===========  ===========
+   floorplan                 0.5          0.4          0.4
+   global                    2.9          1.2          1.3
+   place                     1.0          0.5          0.4
+   cts                       3.2          1.5          1.3
+   groute                    3.8          2.6          1.9
+   route                     29.4         74.8         17.7
+   eco plan and insertion    1.6          0.8          1.2
+   eco apply                 18.5         over 142     36.8
+   eco opens and reopen      0.3          n/a          0.1
+   final                     1.1          n/a          0.8
+   gds                       reused       n/a          0.1
+   views                     7.1          n/a          3.8
+   **flow, synth to views**  **about 70** n/a          **66.1**
+   sign-off run              20.3 (-j 6)  n/a          15.8 (-j 6)
+   ========================  ===========  ===========  ===========
+
+The two partitions now take about 70 minutes side by side, where section 6
+planned with the longer tuba_gen at 78. route-18's ECO stage still spends
+most of its 36.8 minutes in two marker passes, each a whole router call,
+for the markers at two bank pins. The strip was not built on these
+partitions, so the strip's part of the schedule is still section 6's
+estimate.
+
+9 Not run or not checked
 ========================
 
 - ``make signoff`` was not run. Its schedule is an estimate from the stage

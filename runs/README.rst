@@ -126,6 +126,13 @@ estimates.
    route-29            tuba_sfg     final      -10.5      -21.0       +6.1      0         0    86.9%        strip ECO stage (ECO stage from a script)
    route-29            tuba_sfg     sign-off   +1.0       n/a         +4.5      0         0    86.9%        strip ECO stage (whole run, OPEN)
    route-29            tuba_sfg     flat       +3.3       0           +3.5      n/a       n/a  86.9%        strip ECO stage (hold at SS; port registers 53.9 ps from the mean)
+   route-11            tuba_gen     final      +5.8       0           +8.7      0         0    53.2%        flow time (the same databases as route-10)
+   route-11            tuba_gen     sign-off   +5.8       n/a         +9.4      0         0    53.2%        flow time (whole run, PASS)
+   route-17            tuba_interp  route      -4.1       -13.7       +4.7      0         5    54.0%        flow time (the same databases as route-16; ECO stage stopped)
+   groute-18           tuba_interp  groute     -1.5       -2.2        -3.4      0         n/a  54.0%        interpolator route markers
+   route-18            tuba_interp  route      -3.5       -8.3        +5.0      0         5    54.0%        interpolator route markers
+   route-18            tuba_interp  final      +1.1       0           +9.0      0         11   54.0%        interpolator route markers
+   route-18            tuba_interp  sign-off   -0.9       n/a         +9.0      0         4    54.0%        interpolator route markers (whole run, FAIL)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
