@@ -19,7 +19,7 @@ above the bank row and its feedthrough repeaters in a column near the middle.
 
 ## Targets and results
 
-**Signed off:** tuba_gen, SIGNOFF PASS on route-10 eco (runs/signoff.csv).
+**Signed off:** tuba_gen, SIGNOFF PASS on route-11, built with this commit's flow (the same databases as route-10 eco).
 **Not signed off:** tuba_interp and the strip (tuba_sfg).
 
 - **The strip** (route-29, on the views of route-10 eco and route-15 eco)
@@ -34,20 +34,17 @@ above the bank row and its feedthrough repeaters in a column near the middle.
   first strip run with the global placer's kept buffers taken out before
   placement repair, and with the ECO stage's new nets estimated from their
   placement (runs/, strip ECO stage record).
-- **tuba_interp** on route-15 eco ends SIGNOFF OPEN on four items: hold at
-  FF (-5.6 ps), the clock's port skew at SS (46.6 ps of 44.45), one clock
-  pin at TT (71.3 ps of 60) and two pins' slew at SS (326.3 ps of 320). Each
-  is diagnosed, and this commit's flow mends the tree, reads the port
-  reference on each stage's parasitics and sizes buffers for their loads'
-  slew (runs/, interpolator clock record). route-16,
-  built with them from the tree stage, reads port registers within 25.4 ps
-  of the mean at SS and hold +4.7 ps at FF on its route stage's extraction.
-  It was in its ECO stage at this commit, so it has no sign-off figure, and
-  the strip has not been built on its views.
-- The partitions' results come from builds made before this commit's flow.
-  Its changes to the shared stage files are taken up only by the levels
-  whose settings ask for them, but they change every level's stage inputs,
-  so a build from this commit runs every stage again.
+- **tuba_interp** on route-18, built with this commit's flow, ends SIGNOFF
+  FAIL with 23 checks passing. Its clock, hold and slew misses of route-15
+  eco are closed (port registers within 26.4 ps of the mean at SS, clock
+  slew 51.6 ps, hold +9.0 ps at FF, worst slew 306.4 ps). It fails on four
+  router markers and one short at two bank pins, and on setup at SS by
+  0.9 ps (tw_data[104], 3 endpoints). Its route stage takes 17.7 minutes,
+  where route-16 took 73.5 (runs/, interpolator route markers record).
+- **The strip** was not built on route-18, nor with this commit's strip
+  settings (M5 closed over each copy's band outside the pin strip, the slew
+  repair's wires bounded to 150 um, drivers sized for their far loads'
+  slew). Its figures are route-29's.
 
 The table gives the specification's targets against the latest measured
 figures, and each figure names the run that made it. Every open item is
@@ -55,16 +52,16 @@ listed in signoff/pending with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +9.3 ps (estimates: typical-only SRAM views); tuba_sfg +1.0 ps | signoff on route-10 eco, route-15 eco and route-29 |
-| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp -5.6 ps at FF (36 endpoints); tuba_sfg +22.0, +13.1 and +4.5 ps at SS, TT and FF, both modes | signoff on route-10 eco, route-15 eco and route-29 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp -0.9 ps (3 endpoints; estimates: typical-only SRAM views); tuba_sfg +1.0 ps | signoff on route-11, route-18 and route-29 |
+| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +11.8, +13.6 and +9.0 ps at SS, TT and FF; tuba_sfg +22.0, +13.1 and +4.5 ps at SS, TT and FF, both modes | signoff on route-11, route-18 and route-29 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the strip bench with the feedthrough monitors, 12 runs on the RTL and 12 on route-29's final netlists (partitions as route-15 eco and route-10 eco), tile writes, drift and broadcast all 3 cycles with skew 0 in every instance |
 | Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
 | SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 9.8% top | vt_share.tcl on route-15 eco, route-10 eco and route-29 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.44% VDD, 1.41% VSS (estimates: SRAM power as stated) | signoff on route-10 eco, route-15 eco and route-29 |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-10 eco, route-15 eco and route-29 |
-| Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp two pins at 326.3 and 323.5 ps at SS; top one pin (output4614/A) at 334.7, 329.4 and 326.9 ps, no half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-10 eco, route-15 eco and route-29 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.44% VDD, 1.41% VSS (estimates: SRAM power as stated) | signoff on route-11, route-18 and route-29 |
+| DRC, LVS | clean | tuba_gen clean, no router marker; tuba_interp drc clean, four router markers and one short (lvs) at two bank pins; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-11, route-18 and route-29 |
+| Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp met (306.4 ps at worst); top one pin (output4614/A) at 334.7, 329.4 and 326.9 ps, no half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-11, route-18 and route-29 |
 | Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 133 um for 127 um); 768 of 1,574 half hops and ties reach their lane's track only by an M5 jog before the copy's pin | bus_plan on route-29 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 16,890 | signoff on route-15 eco, route-10 eco and route-27 eco |
 | Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-29 |
@@ -73,7 +70,7 @@ listed in signoff/pending with its figure, as below.
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-29 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
 | Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +3.3, +124.3 and +178.0 ps and hold +3.5, +4.7 and +6.1 ps at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread; broadcast to station 3 +93.4 ps at SS | flat_timing.tcl on route-29 |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (27 checks); tuba_interp SIGNOFF OPEN (24 pass; slack, clocks, electrical open); tuba_sfg SIGNOFF OPEN, 26 checks pass: electrical (one slew pin and the port_buffers tool item), levels (tuba_interp) and record are open, and nothing fails | signoff on route-10 eco, route-15 eco and route-29 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp SIGNOFF FAIL (23 pass; routing, lvs and slack fail on the bank pins and 0.9 ps of setup, and clocks and electrical only on their left-over pending rows); tuba_sfg SIGNOFF OPEN on route-29, 26 checks pass: electrical (one slew pin and the port_buffers tool item), levels (tuba_interp) and record are open, and nothing fails | signoff on route-11, route-18 and route-29 |
 
 Run names refer to runs/README.rst.
 
@@ -83,21 +80,23 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:electrical:slew/* | route-29: one pin, output4614/A (scan_out[4]'s buffer at the west pins), at 334.7, 329.4 and 326.9 ps at SS, TT and FF, behind a BUFx16f that the ECO stage placed 250 um east of it; no half-hop far end (route-20 eco-3: 283 pins, up to 533 ps) |
+| tuba_sfg:electrical:slew/* | route-29: one pin, output4614/A (scan_out[4]'s buffer at the west pins), at 334.7, 329.4 and 326.9 ps at SS, TT and FF, behind a BUFx16f that the ECO stage placed 250 um east of it; no half-hop far end (route-20 eco-3: 283 pins, up to 533 ps); the strip's ECO stage now bounds its slew repair's wires to 150 um, not yet built |
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in the whole runs on route-28 and route-29 with signoff 1.6d; `make partition-ports` stands in and passes on route-29 |
 | tuba_sfg:record:* | route-29's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,322.4 against 3,476.4 um2, wire length 358,450 against 322,420 um, 6 timing exceptions against 4; not recorded, because its ECO stage ran from a script |
 | flat_timing | route-29: setup and hold met at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread on route-15 eco |
 | bus_plan | route-29: all wires over the interpolators on M6 and hops within limits, but 768 of 1,574 half hops reach their lane's track only by an M5 jog before the copy's pin |
 | strip_scan_lanes | netlist joins fixed; no station scan enable over the slew limit on route-28 and route-29; scan lanes' half hops not measured in shift mode |
-| feedthrough_routing | tuba_interp route-15 and the strip's route-29 route with no marker on the feedthrough pins, but neither level with the feedthrough is signed off |
-| tuba_interp:slack:hold/*/FF | route-15 eco: -5.6 ps at FF, 36 endpoints; cause: the port reference chosen before the parasitics |
-| tuba_interp:clocks:port_skew/func/SS/core_clk | route-15 eco: 46.6 ps of 44.45 at SS; cause: one west branch driving 18 leaves, clock wires on M3 and M4 estimated as M5 |
-| tuba_interp:clocks:slew/*/TT | route-15 eco: one clock pin at 71.3 ps of 60 at TT, a west-edge register 86 um from its leaf buffer |
-| tuba_interp:electrical:slew/*/SS | route-15 eco: two pins at 326.3 and 323.5 ps at SS, behind a BUFx2 whose far loads repair_design left |
+| feedthrough_routing | tuba_interp route-15 and route-18 and the strip's route-29 route with no marker on the feedthrough pins, but neither level with the feedthrough is signed off |
+| tuba_interp:slack:setup/func/SS | route-18: -0.9 ps at SS, tw_data[104] to u_input.tile_data[104], 3 endpoints; the flow's final stage read +1.1 ps |
+| tuba_interp:routing:rules/*/M4, tuba_interp:routing:shorts, tuba_interp:lvs:shorts | route-18: four router markers and one short (VSS to channel_fanout_net_60) at two bank pins, where the router reaches the pin along M4 and ends in the bank's obstruction |
 | view_input_slew | the partitions' views are written at 0 ps input slew, about 3.5 ps optimistic for each lane crossing at SS |
 | flow_port_reference | tuba_gen and the strip choose their port reference before their parasitics; route-29's flow read -10.5 ps where sign-off reads +1.0 ps |
-| slew_far_loads | the strip's ECO stage does not size drivers for their far loads' slew (tuba_interp's does) |
+| slew_far_loads | the strip's settings now size drivers for their far loads' slew, as tuba_interp's do, but no strip was built with them |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; its top part reads 199.4 ps against the 200 ps budget in flat timing on route-29 |
+| abstract_m5_blockages | the view writer opens the abstract's M5 over every M5 blockage that a level adds, wherever it lies (right today) |
+| tree_wire_rule | the tree builder's default double-spacing rule on the top nets of every tree is chosen by no flow file; tuba_interp clears it below its clock gates |
+| eco_marker_passes | every marker pass of the ECO stage is a whole router call; route-17's stage was stopped after 142 minutes |
+| feedthrough_gate_toggle | at gate level the monitors' lanes-toggled count follows the random start state, not the workload |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
 ## RTL freeze
