@@ -884,22 +884,6 @@ for {set index 0} {$index < 4} {incr index} {
 }
 puts [format "floorplan: bus band from %.2f to %.2f um" $band_bottom $band_top]
 
-# The partition's abstract leaves M5 open over the lanes' rows, and on
-# route-28 the router ran 763 half hops on a neighbouring M6 track across a
-# copy and stepped onto the lane's track by an M5 jog just before the pin.
-# M5 over each copy's band is closed but for its pin strip, so that a lane
-# changes track in the channel and crosses the copy on its own track.
-set strip_margin 0.1
-for {set index 0} {$index < 4} {incr index} {
-    set box [[$block findInst u_interp$index] getBBox]
-    set columns [lmap entry [lsearch -all -inline -index 0 -glob $ft_pins "u_interp$index *"] {lrange $entry 1 3}]
-    set strip_west [expr {[tcl::mathfunc::min {*}[lmap column $columns {lindex $column 0}]] / double($dbu) - $strip_margin}]
-    set strip_east [expr {[tcl::mathfunc::max {*}[lmap column $columns {lindex $column 2}]] / double($dbu) + $strip_margin}]
-    keep_out M5 [expr {[$box xMin] / double($dbu)}] $band_bottom $strip_west $band_top
-    keep_out M5 $strip_east $band_bottom [expr {[$box xMax] / double($dbu)}] $band_top
-    puts [format "floorplan: u_interp%d M5 closed over the band outside %.3f to %.3f um" $index $strip_west $strip_east]
-}
-
 # ------------------------------------------------------------------------------
 # Reply registers beside the west pins
 # ------------------------------------------------------------------------------
