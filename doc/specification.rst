@@ -746,10 +746,7 @@ band or, 90 um out of its way, in the tree strip. Such a hop would be some
 180 um longer than its span, which the bus plan check fails. A global
 routing cell of 0.57 um spans 8.9 M6 tracks, 6.7 at the top's common layer
 adjustment of 0.25. M6 takes no adjustment at the top, so global routing
-sees every track of the band. Over each copy the top also closes M5 in the
-band, but for the pin strip and 0.1 um beside it, by routing blockages of its
-own, which the global router does not take off M6. A lane can then change
-track only in a channel, and it crosses every copy on its own track.
+sees every track of the band.
 
 Each bit has one lane, an M6 track in one row of the band. Its repeaters in
 every channel and its feedthrough pins in every copy stand in that row and
