@@ -1,0 +1,52 @@
+==============================
+Bus lanes off their M6 tracks
+==============================
+
+The bus plan check fails route-29 on 768 of its 1,574 half hops and ties,
+which run over a copy on an M6 track that is not their lane's. Every other
+part of the plan holds (every wire over the interpolators on M6 in the
+band, every hop within its length limit). This record reads the routes,
+tries two remedies and gives their figures. Both remedies were tried by
+laying the lanes again on route-29's ECO database (5_eco.odb), not by a
+new build: a script removes the wires of the 1,574 nets that reach a
+feedthrough pin, adds the remedy's blockages, and runs the global router
+incrementally and the detailed router (16 passes at most) before the check
+reads the result.
+
+1 Routes
+========
+
+A hop in channel 0 joins its repeater to the station logic beside it and
+to the copy's feedthrough input. The router climbs to M6 beside the station
+cells, on whichever track lies nearest their pins, and keeps that track
+across the copy. It steps onto the lane's track just before the pin. On
+the rerouted database of section 2, bus_hop_0_east_0 (lane track at
+95.056 um) reads::
+
+   M6 238.268 95.168 362.016 95.200      across u_interp0, 128 nm off
+   via VIA67 362.000 95.184
+   via VIA67 362.000 95.056              M7 jog 1.2 um before the pin
+   M6 361.984 95.040 363.196 95.072      on the lane's track
+   pin u_interp0/ft_east_in[0] 363.168 94.984 363.192 95.128
+
+and bus_hop_0_east_1 (lane track at 95.248 um) runs on 95.440 um and steps
+down by an M5 jog at x 363.372 um, inside the pin strip. Nothing in the
+band makes one M6 track dearer than another, so the router has no reason
+to change track in the channel.
+
+2 Remedies
+==========
+
+.. table:: Half hops and ties off their track over a copy
+
+   ==============================================  ===========  =======  ============
+   Run                                             Off track    Markers  Wall time
+   ==============================================  ===========  =======  ============
+   route-29, as built                              768 of 1574  0        n/a
+   M5 closed over each copy's band outside its     774 of 1574  0        61.6 min
+   pin strip (0.1 um beside it), lanes rerouted                          (4 threads)
+   ==============================================  ===========  =======  ============
+
+The M5 closure does not help, because the router jogs on M7 instead, or on
+M5 inside the pin strip. It was taken out of the strip's floorplan and the
+specification.
