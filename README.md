@@ -84,7 +84,7 @@ Each item of signoff/pending is listed below with its figure.
 | tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in the whole runs on route-28 and route-29 with signoff 1.6d; `make partition-ports` stands in and passes on route-29 |
 | tuba_sfg:record:* | route-29's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,322.4 against 3,476.4 um2, wire length 358,450 against 322,420 um, 6 timing exceptions against 4; not recorded, because its ECO stage ran from a script |
 | flat_timing | route-29: setup and hold met at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread on route-15 eco |
-| bus_plan | route-29: all wires over the interpolators on M6 and hops within limits, but 768 of 1,574 half hops reach their lane's track only by an M5 jog before the copy's pin |
+| bus_plan | route-29: all wires over the interpolators on M6 and hops within limits, but 768 of 1,574 half hops reach their lane's track only by a jog before the copy's pin; M5 closed over the copies' band left 774 (attempt 1 of 3) |
 | strip_scan_lanes | netlist joins fixed; no station scan enable over the slew limit on route-28 and route-29; scan lanes' half hops not measured in shift mode |
 | feedthrough_routing | tuba_interp route-15 and route-18 and the strip's route-29 route with no marker on the feedthrough pins, but neither level with the feedthrough is signed off |
 | tuba_interp:slack:setup/func/SS | route-18: -0.9 ps at SS, tw_data[104] to u_input.tile_data[104], 3 endpoints; the flow's final stage read +1.1 ps |
