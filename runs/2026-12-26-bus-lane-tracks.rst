@@ -45,8 +45,22 @@ to change track in the channel.
    route-29, as built                              768 of 1574  0        n/a
    M5 closed over each copy's band outside its     774 of 1574  0        61.6 min
    pin strip (0.1 um beside it), lanes rerouted                          (4 threads)
+   M6 blocked over each copy on every band track   not read     16,467   stopped after
+   without a lane (490 tracks, 1,960 blockages)                 after    29 min
+                                                                pass 0   (6 threads)
    ==============================================  ===========  =======  ============
 
 The M5 closure does not help, because the router jogs on M7 instead, or on
 M5 inside the pin strip. It was taken out of the strip's floorplan and the
 specification.
+
+The second trial blocked every M6 track of the band that carries no lane,
+one wire wide, over each copy, so that a lane could cross a copy only on
+its own track. Its first pass ended with 16,467 markers, where the M5
+closure's had ended with 304 in its first 60%, and it was stopped. Those
+blockages include the tracks 64 nm from each lane, 32 nm from its wire,
+which is the likely cause, but the router writes its report only at its
+end, so the markers were not read. A third trial would block only the
+tracks at least 128 nm from every lane, which the off-track hops use. The
+rerouting of the lanes without any remedy, which would show what the
+reroute alone gives, was not finished.
