@@ -42,9 +42,9 @@ above the bank row and its feedthrough repeaters in a column near the middle.
   0.9 ps (tw_data[104], 3 endpoints). Its route stage takes 17.7 minutes,
   where route-16 took 73.5 (runs/, interpolator route markers record).
 - **The strip** was not built on route-18, nor with this commit's strip
-  settings (M5 closed over each copy's band outside the pin strip, the slew
-  repair's wires bounded to 150 um, drivers sized for their far loads'
-  slew). Its figures are route-29's.
+  settings (the slew repair's wires bounded to 150 um, drivers sized for
+  their far loads' slew). Its figures below are route-29's, on the views of
+  route-10 eco and route-15 eco.
 
 The table gives the specification's targets against the latest measured
 figures, and each figure names the run that made it. Every open item is
