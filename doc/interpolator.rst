@@ -310,8 +310,10 @@ one row along the south edge as six facing pairs, west to east macros 0 and 1,
 east macro R0, so their pins face a pin channel of at least 6 um between them.
 A pair holds one slot and one row parity, so its two macros share the row part
 of the read address. The macro pins are reached along M4 from the channel.
-V4 is blocked over every macro pin, because a via onto one from M5 reaches
-into the macro's own M4 obstruction.
+V4 is blocked along each macro's pin edge, from the pins to 100 nm outside
+it, because a via onto a pin from M5, or onto M4 on the first M5 track
+outside the edge, brings its M4 enclosure into or within 7 nm of the macro's
+own M4 obstruction.
 
 The pin channel holds the read select and read register of both macros and
 the write fan-out of tw data, address and enables. Each pair registers its

@@ -179,9 +179,9 @@ proc faster_cell {master} {
 }
 
 # The swaps aim 5 ps past zero, because sign-off's extraction reads a few
-# picoseconds off the flow's.
+# picoseconds off the flow's. A level may aim further (eco_setup_margin).
 proc swap_for_setup {chosen} {
-    set setup_margin 5.0
+    set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 5.0}]
     set swapped 0
     set hold_floor [expr {min(0.0, [worst_slack -min])}]
     for {set round 0} {$round < 12} {incr round} {

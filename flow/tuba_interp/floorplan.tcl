@@ -132,19 +132,41 @@ pdngen
 # its own M4 obstruction, and are reached along M4 from the channel. A V4
 # that lands on one from the M5 track above hangs its M4 enclosure (46 nm)
 # into the obstruction, and route-16 kept two such shorts (banks 8 and 10)
-# through all 16 passes. V4 is blocked over each pin. M5 stays open there,
-# because the abstract takes every M5 blockage for the strip's.
+# through all 16 passes. With V4 blocked over each pin only, route-18 kept
+# the same class on the first M5 track outside the edge: a V4 at 30 nm from
+# the edge, where the enclosure comes 7 nm from the obstruction and the VSS
+# pin (banks 2 and 8, through all 16 passes). The obstruction counts as wide
+# metal, which needs 72 nm. So V4 is blocked along the whole pin edge, from
+# the pins' inner side to 100 nm outside, which leaves the first M5 track
+# with a V4 at 126 nm from the edge and its enclosure 103 nm from it. The
+# pins keep their planar access, and M5 stays open there, because the
+# abstract takes every M5 blockage for the strip's.
 set v4 [[ord::get_db_tech] findLayer V4]
+set v4_reach [expr {round(0.100 * $dbu)}]
 set pin_blockages 0
 foreach entry $banks {
-    foreach iterm [[$block findInst [lindex $entry 1]] getITerms] {
+    set inst [$block findInst [lindex $entry 1]]
+    set bank_box [$inst getBBox]
+    set pin_boxes {}
+    foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set box [$iterm getBBox]
-        odb::dbObstruction_create $block $v4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        incr pin_blockages
+        lappend pin_boxes [$iterm getBBox]
     }
+    set x_min [tcl::mathfunc::min {*}[lmap box $pin_boxes {$box xMin}]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $pin_boxes {$box xMax}]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $pin_boxes {$box yMin}]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $pin_boxes {$box yMax}]]
+    if {$x_max == [$bank_box xMax]} {
+        set x_max [expr {$x_max + $v4_reach}]
+    } elseif {$x_min == [$bank_box xMin]} {
+        set x_min [expr {$x_min - $v4_reach}]
+    } else {
+        error "floorplan: the pins of [$inst getName] are not on its east or west edge"
+    }
+    odb::dbObstruction_create $block $v4 $x_min [expr {$y_min - $v4_reach}] $x_max [expr {$y_max + $v4_reach}]
+    incr pin_blockages
 }
-puts "floorplan: V4 blocked over $pin_blockages bank pins"
+puts "floorplan: V4 blocked along the pin edges of $pin_blockages banks"
 
 # ------------------------------------------------------------------------------
 # Feedthroughs
