@@ -19,14 +19,25 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
 
     # The level's own wires are kept out of its feedthrough strip by routing
     # blockages on its top layer. The obstruction of that layer is cut around
-    # them, or the top's router finds no access to the pins inside.
+    # them, or the top's router finds no access to the pins inside. Blockages
+    # over a macro keep the level's wires off the macro and stay covered.
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
     set xs {}
     set ys {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] ne $top_routing_layer} continue
+        set over_macro 0
+        foreach macro $macros {
+            if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] &&
+                [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} { set over_macro 1 }
+        }
+        if {$over_macro} continue
         lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
         lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
     }

@@ -142,6 +142,7 @@ pdngen
 # pins keep their planar access, and M5 stays open there, because the
 # abstract takes every M5 blockage for the strip's.
 set v4 [[ord::get_db_tech] findLayer V4]
+set m5_layer [[ord::get_db_tech] findLayer M5]
 set v4_reach [expr {round(0.100 * $dbu)}]
 set pin_blockages 0
 foreach entry $banks {
@@ -164,9 +165,17 @@ foreach entry $banks {
         error "floorplan: the pins of [$inst getName] are not on its east or west edge"
     }
     odb::dbObstruction_create $block $v4 $x_min [expr {$y_min - $v4_reach}] $x_max [expr {$y_max + $v4_reach}]
+    # M5 over a bank has no way down, since the bank obstructs M1 to M4, but
+    # the global router counts its tracks: on route-19 it led the verticals of
+    # bank_macro[2].u_sram.address[1] and channel_fanout_net_60 down the
+    # routing cell that straddles the bank's edge, and the detailed router
+    # then dropped them to M4 inside the obstruction or through the V4
+    # blockage. M5 is blocked over each bank; the abstract leaves blockages
+    # over macros out of its strip opening.
+    odb::dbObstruction_create $block $m5_layer [$bank_box xMin] [$bank_box yMin] [$bank_box xMax] [$bank_box yMax]
     incr pin_blockages
 }
-puts "floorplan: V4 blocked along the pin edges of $pin_blockages banks"
+puts "floorplan: V4 blocked along the pin edges of $pin_blockages banks, M5 over each"
 
 # ------------------------------------------------------------------------------
 # Feedthroughs
