@@ -168,8 +168,12 @@ proc faster_cell {master} {
             set name [string range $master 0 end-[string length $from]]$to
             set register [expr {[info exists ::eco_swap_registers] && $::eco_swap_registers
                                 && [string match SDFH* $name]}]
+            # A level may let the hold repair's delay cells, which no repair
+            # may add, take a faster threshold in place (eco_swap_hold_cells).
+            set hold_cell [expr {[info exists ::eco_swap_hold_cells] && $::eco_swap_hold_cells
+                                 && [string match HB* $name]}]
             foreach pattern $::dont_use_cells {
-                if {!$register && [string match $pattern $name]} { return "" }
+                if {!$register && !$hold_cell && [string match $pattern $name]} { return "" }
             }
             set cells [get_lib_cells -quiet */$name]
             if {[llength $cells] > 0} { return $name }

@@ -14,5 +14,10 @@ set eco_load_slew_sizing 1
 # sign-off -0.3 ps on the same path. The port budgets' reference register,
 # the one nearest the mean clock arrival, was another in each read, and the
 # stage's report times it 7.8 ps earlier than the final stage's. The hold
-# cells on that path leave 48 ps of hold at FF.
+# cells on that path leave 48 ps of hold at FF. Those two cells, HB4xp67 in
+# RVT, are in the list of cells that no repair may add, so the swaps passed
+# them over (route-20, and again with the swaps aimed 20 ps past zero, where
+# the stage read 9.9 ps on the path): the delay cells may take a faster
+# threshold in place.
 set eco_setup_margin 20.0
+set eco_swap_hold_cells 1
