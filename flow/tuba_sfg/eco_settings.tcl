@@ -98,3 +98,10 @@ set eco_max_wire_length 150
 # Buffers whose far loads alone are over the slew target are sized up, as in
 # tuba_interp (route-15: place1739/A at 326.3 ps at SS behind a BUFx2).
 set eco_load_slew_sizing 1
+
+# The swaps may give the hold repair's delay cells a faster threshold in
+# place. On route-30 the west inputs missed setup at SS by 12.3 ps
+# (scn_data[15] to u_ingress.beat_data[15], 10 endpoints), each behind two
+# HB4xp67 in RVT, which the swaps had passed over while the stage read
+# -17.1 ps.
+set eco_swap_hold_cells 1
