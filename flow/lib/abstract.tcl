@@ -45,6 +45,67 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
         set hole [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
                        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
         lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+
+        # The level's own wires and vias on that layer inside the opening stay
+        # obstructions where they reach past their net's pins along the pin.
+        # tuba_interp route-18 lands a V4 on ft_west_out[4] 84 nm past the
+        # pin's end, and the strip's route-30 put a V5 of another lane on
+        # that M5 with no marker: sign-off's lvs found the short.
+        set pin_boxes {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $top_routing_layer} continue
+                    dict lappend pin_boxes [[$bterm getNet] getName] \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set extras {}
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            set own [expr {[dict exists $pin_boxes [$net getName]] ? [dict get $pin_boxes [$net getName]] : {}}]
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $shape]} {
+                    set segment [$shape cget -shape]
+                    if {[$segment isVia]} {
+                        set via [$segment getTechVia]
+                        if {$via eq "NULL" || [[$via getTopLayer] getName] ne $top_routing_layer} continue
+                    } elseif {[[$segment getTechLayer] getName] ne $top_routing_layer} {
+                        continue
+                    }
+                    set box [list [$segment xMin] [$segment yMin] [$segment xMax] [$segment yMax]]
+                    lassign $box a b c d
+                    if {$c / double($dbu) <= $hole_x0 || $a / double($dbu) >= $hole_x1 ||
+                        $d / double($dbu) <= $hole_y0 || $b / double($dbu) >= $hole_y1} continue
+                    set pieces [list $box]
+                    foreach pin $own {
+                        lassign $pin px0 py0 px1 py1
+                        set kept {}
+                        foreach piece $pieces {
+                            lassign $piece a b c d
+                            if {$c <= $px0 || $a >= $px1 || $d <= $py0 || $b >= $py1} {
+                                lappend kept $piece
+                                continue
+                            }
+                            if {$b < $py0} { lappend kept [list $a $b $c $py0] }
+                            if {$d > $py1} { lappend kept [list $a $py1 $c $d] }
+                        }
+                        set pieces $kept
+                    }
+                    foreach piece $pieces {
+                        lappend extras [lmap v $piece {expr {$v / double($dbu)}}]
+                    }
+                }
+            }
+        }
+        set extras_written 0
         set handle [open $views/$design.lef]
         set lines [split [read $handle] \n]
         close $handle
@@ -71,6 +132,10 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
                         set cut_x1 [expr {min($x1, $hole_x1)}]
                         set pieces [list [list $x0 $y0 $hole_x0 $y1] [list $hole_x1 $y0 $x1 $y1] \
                             [list $cut_x0 $y0 $cut_x1 $hole_y0] [list $cut_x0 $hole_y1 $cut_x1 $y1]]
+                    }
+                    if {!$extras_written} {
+                        lappend pieces {*}$extras
+                        set extras_written 1
                     }
                     foreach piece $pieces {
                         lassign $piece a b c d
@@ -103,8 +168,13 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
         set handle [open $views/$design.lef w]
         puts -nonewline $handle [join $text \n]
         close $handle
+        if {[llength $extras] > 0 && !$extras_written} {
+            error "abstract: no $top_routing_layer obstruction to hold [llength $extras] pieces of the level's wires"
+        }
         puts [format "abstract: %s obstruction cut from %.3f %.3f to %.3f %.3f um around %d pins" \
             $top_routing_layer {*}$hole $inner]
+        puts "abstract: [llength $extras] pieces of the level's own wires in the opening kept as obstruction"
+
     }
     exit
 }
