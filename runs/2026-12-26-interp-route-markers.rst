@@ -208,3 +208,93 @@ The clock and slew fixes of the interpolator clock record therefore hold on
 a signed-off extraction. What is left is the bank pin class and a setup
 miss of 0.9 ps on one input, which the flow's final stage read at +1.1 ps.
 Neither was worked on further in this record.
+
+8 The bank edge (route-19 and route-20)
+=======================================
+
+route-19 (tuba_interp) blocked V4 along the whole pin edge of each bank,
+from the pins' inner side to 100 nm outside the edge, so that the first M5
+track outside the edge, 30 nm from it, takes no V4. Its stages up to the
+global route equal route-18's (same reports). Its detailed route reached 4
+markers in its twelfth pass and kept them to the sixteenth, on the same two
+nets:
+
+.. table:: route-19 markers after 16 passes
+
+   ==========  =====  ==========================================  =============================
+   Type        Layer  Objects                                     Box (um)
+   ==========  =====  ==========================================  =============================
+   Cut Short   V4     blockage, channel_fanout_net_522            179.280 to 179.304, 55.06
+   Cut Short   V4     blockage, channel_fanout_net_60             179.232 to 179.256, 39.50
+   Short       M4     bank 2, bank_macro[2].u_sram.address[1]     57.061 to 57.342, 80.21
+   Short       M4     VSS, bank_macro[2].u_sram.address[1]        57.061 to 57.294, 80.21
+   ==========  =====  ==========================================  =============================
+
+The router now put its V4 inside the blockage, or came down on M5 over the
+bank itself (address[1] at x 57.084 um, 258 nm inside bank 2) and ran M4
+through the bank's obstruction. The global route guides of
+tuba_interp's 5_groute.odb show why. Both nets' verticals are guided down
+the routing cell column from 178.98 to 179.55 um (bank 8's edge at 179.208
+um) and from 57.00 to 57.57 um (bank 2's edge at 57.342 um), on M5 and on
+M3, with the M4 guide to the pin in the same column. The global router
+counts the M5 tracks over the bank in that column, though M5 there has no
+way down, because the bank obstructs M1 to M4. Only 342 nm of each column
+lies in the channel. The ECO stage's marker passes raised the markers from
+4 to 5 and then 10, and the stage was stopped in its third pass.
+
+route-20 blocks M5 over each bank as well (12 blockages, the banks'
+outlines). The view writer, which cuts the abstract's M5 obstruction around
+the bounding box of the level's M5 blockages, now leaves blockages that lie
+over a macro out of it: route-20's abstract states the same opening (0 to
+244 um by 86.074 to 131.558 um, around 454 pins) as route-18's. Its LEF
+differs from route-18's only in the bloated obstructions' lower edge, at
+0.236 um against 0.247 um, which the V4 strip's extent sets. The stages up
+to the global route again equal route-18's. The detailed route ended
+clean after its fifth pass (6,567, 962, 577, 20 and 0 markers, 15.3
+minutes of router time at 7 threads), and the ECO stage had no marker
+before or after its one route (16.3 minutes).
+
+.. table:: Route and ECO stages of route-18 to route-20
+
+   ===============================  ==========  ==========  ==========
+   Figure                           route-18    route-19    route-20
+   ===============================  ==========  ==========  ==========
+   Route markers, last pass         5 (16)      4 (16)      0 (5)
+   Router time (min)                17.7        18.8        15.3
+   ECO stage markers                3, 7, 11    5, 10 (a)   0
+   ECO stage apply step (min)       36.8        stopped     16.3
+   Final stage setup / hold (ps)    +1.1 / 9.0  n/a         +1.5 / 9.0
+   ===============================  ==========  ==========  ==========
+
+(a) stopped in its third marker pass.
+
+The whole sign-off run on route-20 passed routing and lvs with nothing
+under their pending rows (routing 6 of 8 and lvs 7 of 8, the misses being
+the rows themselves), and ended with setup at SS open by 0.27 ps on
+tw_data[104] to u_input.tile_data[104] (2 of 6,784 endpoints, 0.41 ps in
+all). The remedy for that path is in section 9.
+
+9 The port path behind two delay cells (route-21)
+=================================================
+
+route-18's and route-20's one setup miss is an input port path: tw_data[104]
+through two HB4xp67 delay cells in RVT (106 ps each at SS) and the port
+buffer to its register, with 48 ps of hold at FF (route-18, sign-off's
+netlist and parasitics). The ECO stage's threshold swaps aim a margin past
+zero (5 ps), and on route-20, with the interpolator's margin at 10 ps,
+they ended at 10.0 ps in the stage's own timing. The final stage read
+1.5 ps on its extraction and sign-off -0.27 ps on the same path. The port
+budgets count from the register nearest the mean clock arrival, and each
+read chose another one: u_lane.point_5[1][9] at 207.9 ps in the ECO
+stage's report, u_address.column_1[11] at 215.7 ps in the final stage's,
+while sign-off counted route-18 from u_lane.digit_neg_5[0][1] at 217.9 ps.
+The stage's own timing of the port paths is therefore up to about 10 ps
+kinder than sign-off's. Why the ECO stage's report times its reference 11
+ps before the mean that the same extraction gives (219.1 ps at SS, read
+again on route-20's 5_route.odb and its extraction) was not found.
+
+With the margin at 20 ps the swaps still ended at 9.9 ps on the path,
+because the delay cells are in the list of cells that no repair may add,
+and the swaps passed them over. route-21 lets the swaps give the delay
+cells a faster threshold in place (eco_swap_hold_cells) and aims 20 ps
+past zero. Its ECO stage swapped 468 cells and read 20.1 ps.
