@@ -100,6 +100,11 @@ flat-timing:
 flat-timing-bad:
 	@bash tests/cases/bad_feedthrough.sh
 
+# Passes only when flat timing fails on a net left out of tuba_interp's SPEF.
+.PHONY: flat-timing-unannotated-bad
+flat-timing-unannotated-bad:
+	@bash tests/cases/flat_unannotated.sh
+
 bus-plan:
 	@mkdir -p build/scripts
 	@openroad -no_init -threads 2 -exit scripts/bus_plan.tcl > build/scripts/bus_plan.log 2>&1; \

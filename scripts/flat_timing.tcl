@@ -123,12 +123,29 @@ foreach {inst file} $spefs {
     }
 }
 
-# Annotation
-with_output_to_variable annotation { report_parasitic_annotation }
+# Annotation. A driver whose output joins no net has nothing to annotate: it
+# is counted and named apart, and does not fail the run.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "unreadable annotation report: $annotation"
 }
+set dangling {}
+set listed 0
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) partially} $line]} break
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    incr listed
+    set pin [get_pins -quiet $name]
+    # get_nets -of_objects answers with one empty object for such a pin.
+    if {[llength $pin] == 1 && [[lindex $pin 0] net] eq "NULL"} {
+        lappend dangling $name
+    }
+}
+if {$listed != $unannotated} {
+    fail "annotation report lists $listed of $unannotated unannotated drivers"
+}
+set unannotated [expr {$unannotated - [llength $dangling]}]
 if {$unannotated + $partial > 0} {
     lappend problems "$unannotated drivers unannotated, $partial partially"
 }
@@ -575,6 +592,9 @@ puts [format "flat_timing %s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1
     $result $corner $setup $setup_total $hold $hold_total $offset $bar]
 foreach problem $problems {
     puts "    $problem"
+}
+if {[llength $dangling] > 0} {
+    puts "    [llength $dangling] drivers join no net and are not annotated: [join $dangling {, }]"
 }
 
 # Flat against views

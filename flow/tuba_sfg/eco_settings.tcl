@@ -105,3 +105,10 @@ set eco_load_slew_sizing 1
 # HB4xp67 in RVT, which the swaps had passed over while the stage read
 # -17.1 ps.
 set eco_swap_hold_cells 1
+
+# The swaps aim 20 ps past zero. With the default 5 ps, route-30 eco-2's
+# swaps ended at 5.6 ps in the stage's own timing, the final stage read
+# -15.2 ps and sign-off -8.3 ps at SS (scn_data[59] to
+# u_ingress.beat_data[59], behind an RVT delay cell that the stage's timing
+# had left above the margin).
+set eco_setup_margin 20.0
