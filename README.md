@@ -19,32 +19,34 @@ above the bank row and its feedthrough repeaters in a column near the middle.
 
 ## Targets and results
 
-**Signed off:** tuba_gen, SIGNOFF PASS on route-11, built with this commit's flow (the same databases as route-10 eco).
-**Not signed off:** tuba_interp and the strip (tuba_sfg).
+**Signed off:** tuba_interp, SIGNOFF PASS on route-21 (28 checks), built with this commit's interpolator flow; tuba_gen, SIGNOFF PASS on route-11 (29 checks), built before this commit's changes to the shared ECO and view files, whose changes act only through settings and blockages that it does not have (below).
+**Not signed off:** the strip (tuba_sfg).
 
-- **The strip** (route-29, on the views of route-10 eco and route-15 eco)
-  meets setup and hold at sign-off in both modes at SS, TT and FF (setup
-  +1.0 ps at SS, hold +4.5 ps at FF), and its clocks, equivalence and
-  structure checks pass. One pin stays over the slew limit (output4614/A, a
-  scan output's buffer at the west pins, 334.7 ps at SS), and its levels
-  check is open on tuba_interp. Flat timing across both levels meets setup
-  and hold at SS (+3.3 and +3.5 ps), but the interpolators' port registers
-  stand up to 53.9 ps from the strip's mean against 44.45 ps. The bus plan
-  still fails on lanes that change M6 track over a copy. route-29 is the
-  first strip run with the global placer's kept buffers taken out before
-  placement repair, and with the ECO stage's new nets estimated from their
-  placement (runs/, strip ECO stage record).
-- **tuba_interp** on route-18, built with this commit's flow, ends SIGNOFF
-  FAIL with 23 checks passing. Its clock, hold and slew misses of route-15
-  eco are closed (port registers within 26.4 ps of the mean at SS, clock
-  slew 51.6 ps, hold +9.0 ps at FF, worst slew 306.4 ps). It fails on four
-  router markers and one short at two bank pins, and on setup at SS by
-  0.9 ps (tw_data[104], 3 endpoints). Its route stage takes 17.7 minutes,
-  where route-16 took 73.5 (runs/, interpolator route markers record).
-- **The strip** was not built on route-18, nor with this commit's strip
-  settings (the slew repair's wires bounded to 150 um, drivers sized for
-  their far loads' slew). Its figures below are route-29's, on the views of
-  route-10 eco and route-15 eco.
+- **tuba_interp** route-21 closes the bank-pin markers and the setup miss
+  of route-18: V4 is blocked along each bank's pin edge and M5 over each
+  bank, so that the global router no longer leads verticals down the
+  routing cell across a bank's edge, and the ECO stage's threshold swaps aim
+  20 ps past zero and may take the hold repair's delay cells to a faster
+  threshold. It routes clean in five passes and reads setup +21.3 ps at SS
+  and hold +9.0 ps at FF at sign-off (runs/, interpolator route markers
+  record).
+- **The strip** was last built as route-30, on tuba_interp route-18 and
+  tuba_gen route-11, and its ECO stage again as route-30 eco-2 (runs/,
+  strip route-30 record). Its slew pin of route-29 is gone, it routes clean
+  and flat timing meets setup and hold with the port registers within 37.8
+  ps of the mean. It misses setup at SS by 8.3 ps on one west input behind
+  an RVT delay cell, and sign-off's lvs finds one short at a feedthrough
+  pin, where tuba_interp route-18 runs its own M5 past the pin and the
+  abstract did not show it. This commit's abstract keeps such metal as
+  obstruction and the strip's swaps aim 20 ps past zero; the strip has not
+  been built with either, nor on route-21.
+- **tuba_gen** route-11 was built with the flow before this commit's
+  changes to the ECO stage's swaps and to the view writer. Both changes act
+  only through settings that tuba_gen does not set (eco_setup_margin,
+  eco_swap_hold_cells) or through top-layer blockages, of which tuba_gen has
+  none, so its results should not change. A rebuild of its ECO stage with
+  this commit's flow was started and ended when the machine ran out of
+  memory; it was not run again.
 
 The table gives the specification's targets against the latest measured
 figures, and each figure names the run that made it. Every open item is
@@ -52,25 +54,25 @@ listed in signoff/pending with its figure, as below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp -0.9 ps (3 endpoints; estimates: typical-only SRAM views); tuba_sfg +1.0 ps | signoff on route-11, route-18 and route-29 |
-| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +11.8, +13.6 and +9.0 ps at SS, TT and FF; tuba_sfg +22.0, +13.1 and +4.5 ps at SS, TT and FF, both modes | signoff on route-11, route-18 and route-29 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +21.3 ps (estimates: typical-only SRAM views); tuba_sfg -8.3 ps (1 endpoint, a west input) | signoff on route-11, route-21 and route-30 eco-2 |
+| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +14.9, +13.6 and +9.0 ps at SS, TT and FF; tuba_sfg +23.3, +16.2 and +8.9 ps at SS, TT and FF on route-30, both modes | signoff on route-11, route-21 and route-30 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
 | Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the strip bench with the feedthrough monitors, 12 runs on the RTL and 12 on route-29's final netlists (partitions as route-15 eco and route-10 eco), tile writes, drift and broadcast all 3 cycles with skew 0 in every instance |
 | Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
-| SLVT share | at most 25% of cells | 2.9% interpolator, 16.0% generator, 9.8% top | vt_share.tcl on route-15 eco, route-10 eco and route-29 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.78% VDD, 0.81% VSS, fed at the top's M6 crossings with two pairs in the band; top 1.44% VDD, 1.41% VSS (estimates: SRAM power as stated) | signoff on route-11, route-18 and route-29 |
-| DRC, LVS | clean | tuba_gen clean, no router marker; tuba_interp drc clean, four router markers and one short (lvs) at two bank pins; top: drc clean on the 429 of 2,142 windows that the command draws, lvs clean, no router marker | signoff on route-11, route-18 and route-29 |
-| Electrical (slew at SS, TT and FF) | the kit's 320 ps | tuba_gen met; tuba_interp met (306.4 ps at worst); top one pin (output4614/A) at 334.7, 329.4 and 326.9 ps, no half-hop far end (route-20 eco-3: 283 at SS, the far ends up to 533 ps) | signoff on route-11, route-18 and route-29 |
-| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 133 um for 127 um); 768 of 1,574 half hops and ties reach their lane's track only by an M5 jog before the copy's pin | bus_plan on route-29 |
+| SLVT share | at most 25% of cells | 3.3% interpolator, 16.0% generator, 10.4% top | vt_share.tcl on route-21, route-11 and route-30 eco-2 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.81% at worst, fed at the top's M6 crossings with two pairs in the band; top 1.43% at worst (estimates: SRAM power as stated) | signoff on route-11, route-21 and route-30 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, no router marker, one lvs short at a feedthrough pin (strip_pin_extension_short) | signoff on route-11, route-21, route-30 and route-30 eco-2 |
+| Electrical (slew at SS, TT and FF) | the kit's 320 ps | met at every level (route-29's pin output4614/A is gone); the strip's port_buffers item fails as a tool row | signoff on route-11, route-21, route-30 and route-30 eco-2 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 139 um for 123 um); 787 of 1,574 half hops and ties reach their lane's track only by a jog before the copy's pin; three remedies tried (bus lane tracks record) | bus_plan on route-30 eco-2 |
 | Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 16,890 | signoff on route-15 eco, route-10 eco and route-27 eco |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-29 |
-| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-10 eco, route-15 eco |
-| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3% (lines, branches) | signoff on route-10 eco, route-15 eco |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-30 |
+| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-11, route-21 |
+| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3%; strip bench 97.8% and 94.8% (lines, branches) | signoff on route-11, route-21, route-30 |
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-29 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +3.3, +124.3 and +178.0 ps and hold +3.5, +4.7 and +6.1 ps at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread; broadcast to station 3 +93.4 ps at SS | flat_timing.tcl on route-29 |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp SIGNOFF FAIL (23 pass; routing, lvs and slack fail on the bank pins and 0.9 ps of setup, and clocks and electrical only on their left-over pending rows); tuba_sfg SIGNOFF OPEN on route-29, 26 checks pass: electrical (one slew pin and the port_buffers tool item), levels (tuba_interp) and record are open, and nothing fails | signoff on route-11, route-18 and route-29 |
+| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +0.7 and +136.1 ps and hold +13.6 and +9.3 ps at SS and FF; port registers within 37.6 and 37.8 ps of the mean; setup +84.9 and hold +11.1 ps at TT, port registers within 38.0 ps; broadcast to station 3 +119.6 ps at SS | flat_timing.tcl on route-30 eco-2 (tuba_interp route-18) |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp **SIGNOFF PASS** (28 checks); tuba_sfg SIGNOFF FAIL on route-30 eco-2: slack (8.3 ps at SS), lvs (one short) and electrical (the port_buffers tool item and the left-over slew row, since removed) fail, and levels (tuba_interp route-18) | signoff on route-11, route-21 and route-30 eco-2 |
 
 Run names refer to runs/README.rst.
 
