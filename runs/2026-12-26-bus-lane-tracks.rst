@@ -48,6 +48,10 @@ to change track in the channel.
    M6 blocked over each copy on every band track   not read     16,467   stopped after
    without a lane (490 tracks, 1,960 blockages)                 after    29 min
                                                                 pass 0   (6 threads)
+   as above, with each copy's pin strip and 0.5    not read     16,151   stopped in
+   um beside it left open (3,920 blockages)                     after    pass 1 after
+                                                                pass 0   46 min
+                                                                         (4 threads)
    ==============================================  ===========  =======  ============
 
 The M5 closure does not help, because the router jogs on M7 instead, or on
@@ -64,3 +68,33 @@ end, so the markers were not read. A third trial would block only the
 tracks at least 128 nm from every lane, which the off-track hops use. The
 rerouting of the lanes without any remedy, which would show what the
 reroute alone gives, was not finished.
+
+3 The third remedy
+==================
+
+Blocking only the band tracks at least 128 nm from every lane, as section 2
+proposed, would not reach the off-track hops. Of the band's 717 M6 tracks,
+227 carry a lane and 409 of the other 490 lie within 128 nm of one, since
+the lanes take mostly every other track or every third. Only 81 tracks a
+copy would be blocked, and the hops of section 1 run on free tracks that
+such blockages leave open: bus_hop_0_east_0 runs on 95.184 um, 128 nm from
+its own lane but 64 nm from bus_hop_0_east_1's at 95.248 um.
+
+The third trial kept the second's blockages but left each copy's pin strip
+open, from 0.5 um west of its west pin column to 0.5 um east of its east
+one, on the view that the second trial's markers lay where each lane drops
+from M6 to its pin with a V5. It laid the same 1,574 nets again on
+route-29's ECO database, with the detailed router at 4 threads. Its first
+pass went through 450, 2,437, 4,347, 5,415 and 11,731 markers at 10% to
+50% and ended with 16,151, against the second trial's 16,467 and the M5
+closure's 304 in its first 60%. Its second pass stood at 16,006 and
+14,858 markers at 10% and 20% when it was stopped, after 46 minutes. The
+router had not written its report, so the markers were not read.
+
+So the pin strip is not where most of the second trial's markers lie, and
+what the M6 blockages beside the lanes break was not found. Of the three
+remedies the best figure stays route-29's own, 768 of 1,574 half hops and
+ties off their track, against 774 with the M5 closure. The first pass of
+the third trial ran beside other runs, and its time is no measure of the
+router's.
+

@@ -348,26 +348,26 @@ markers record.
 
 .. table:: Wall time per stage of the partition builds (minutes)
 
-   ========================  ===========  ===========  ===========
-   Stage                     tuba_gen     tuba_interp  tuba_interp
-                             route-11     route-17     route-18
-                             6 threads    7 threads    7 threads
-   ========================  ===========  ===========  ===========
-   floorplan                 0.5          0.4          0.4
-   global                    2.9          1.2          1.3
-   place                     1.0          0.5          0.4
-   cts                       3.2          1.5          1.3
-   groute                    3.8          2.6          1.9
-   route                     29.4         74.8         17.7
-   eco plan and insertion    1.6          0.8          1.2
-   eco apply                 18.5         over 142     36.8
-   eco opens and reopen      0.3          n/a          0.1
-   final                     1.1          n/a          0.8
-   gds                       reused       n/a          0.1
-   views                     7.1          n/a          3.8
-   **flow, synth to views**  **about 70** n/a          **66.1**
-   sign-off run              20.3 (-j 6)  n/a          15.8 (-j 6)
-   ========================  ===========  ===========  ===========
+   ========================  ============  ===========  ===========
+   Stage                     tuba_gen      tuba_interp  tuba_interp
+                             route-11      route-17     route-18
+                             6 threads     7 threads    7 threads
+   ========================  ============  ===========  ===========
+   floorplan                 0.5           0.4          0.4
+   global                    2.9           1.2          1.3
+   place                     1.0           0.5          0.4
+   cts                       3.2           1.5          1.3
+   groute                    3.8           2.6          1.9
+   route                     29.4          74.8         17.7
+   eco plan and insertion    1.6           0.8          1.2
+   eco apply                 18.5          over 142     36.8
+   eco opens and reopen      0.3           n/a          0.1
+   final                     1.1           n/a          0.8
+   gds                       reused        n/a          0.1
+   views                     7.1           n/a          3.8
+   **flow, synth to views**  **about 70**  n/a          **66.1**
+   sign-off run              20.3 (-j 6)   n/a          15.8 (-j 6)
+   ========================  ============  ===========  ===========
 
 The two partitions now take about 70 minutes side by side, where section 6
 planned with the longer tuba_gen at 78. route-18's ECO stage still spends
@@ -389,3 +389,33 @@ estimate.
   the cause of cut 2 is not shown.
 - Whether the estimator updates the strip's pad nets without a whole
   estimate (cut 4) was not tried.
+
+10 Builds of tuba_interp route-19 to route-21 and the strip's route-30
+======================================================================
+
+From their logs (session wall times), with other runs beside them:
+
+.. table:: Stage times of the later builds (minutes)
+
+   ==========================  ==============  ==============  ==============
+   Stage                       tuba_interp     tuba_interp     tuba_sfg
+                               route-20,       route-21,       route-30,
+                               7 threads       7 threads       8 threads
+   ==========================  ==============  ==============  ==============
+   floorplan to global route   8.1             the same files  21.1
+   route                       30.2 (a)        the same file   44.3
+   ECO stage                   16.3 (apply)    21.0            44.1
+   final, stream and views     about 5         6.7             about 3
+   synthesis to views          62.4            27.4 (b)        121 (c)
+   whole sign-off run          22 (-j 6)       22 (-j 6)       74 (-j 8)
+   ==========================  ==============  ==============  ==============
+
+(a) 15.3 minutes of router time; the session was held stopped for 13.8
+minutes while another build's ECO router ran, for memory. (b) From the ECO
+stage on, on route-20's routed database. (c) Floorplan to hand-off, with
+make handoff's checks.
+
+The strip's route and ECO stage took 44.3 and 41.6 minutes (apply step),
+against 80.2 and 67.4 for route-29 in section 2. These runs overlapped one
+another, so their times are upper bounds for the schedule of section 6,
+which they would shorten; the schedule was not run.

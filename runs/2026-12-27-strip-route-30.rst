@@ -98,6 +98,11 @@ and hold +9.3 ps.
    ================  ======  ========================================================
    Check             Result  Figure
    ================  ======  ========================================================
+   whole run         FAIL    24 checks pass; lvs, slack, electrical and levels fail,
+                             record is open; hold +23.3, +16.4 and +9.3 ps at SS, TT
+                             and FF, port registers within 21.2 ps, ir 1.43%, drc
+                             clean on the windows drawn, no router marker
+   lvs               FAIL    the same short as route-30's
    slack             FAIL    setup -8.3 ps at SS, scn_data[59] to
                              u_ingress.beat_data[59], 1 endpoint, behind one HB4xp67
                              in RVT that the stage's timing left above its 5 ps margin

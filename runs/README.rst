@@ -133,6 +133,17 @@ estimates.
    route-18            tuba_interp  route      -3.5       -8.3        +5.0      0         5    54.0%        interpolator route markers
    route-18            tuba_interp  final      +1.1       0           +9.0      0         11   54.0%        interpolator route markers
    route-18            tuba_interp  sign-off   -0.9       n/a         +9.0      0         4    54.0%        interpolator route markers (whole run, FAIL)
+   route-19            tuba_interp  route      n/a        n/a         n/a       0         4    54.0%        interpolator route markers (V4 along the bank edges)
+   route-20            tuba_interp  final      +1.5       0           +9.0      0         0    54.0%        interpolator route markers (M5 over the banks)
+   route-20            tuba_interp  sign-off   -0.3       n/a         n/a       0         0    54.0%        interpolator route markers (whole run, FAIL)
+   route-21            tuba_interp  final      +21.3      0           +9.0      0         0    54.0%        interpolator route markers (swaps 20 ps, delay cells)
+   route-21            tuba_interp  sign-off   +21.3      n/a         +9.0      0         0    54.0%        interpolator route markers (whole run, PASS)
+   route-30            tuba_sfg     final      -21.1      -248.1      +8.9      0         0    86.9%        strip route-30 (tuba_interp route-18 views)
+   route-30            tuba_sfg     sign-off   -12.3      n/a         +8.9      0         0    86.9%        strip route-30 (whole run, FAIL)
+   route-30 eco-2      tuba_sfg     final      -15.2      -20.9       +9.3      0         0    86.9%        strip route-30 (ECO stage again, delay cell swaps)
+   route-30 eco-2      tuba_sfg     sign-off   -8.3       n/a         +9.3      0         0    86.9%        strip route-30 (whole run, FAIL)
+   route-30 eco-2      tuba_sfg     flat       +0.7       0           +13.6     n/a       n/a  86.9%        strip route-30 (hold at SS; port registers 37.6 ps from the mean)
+   route-30 eco-2      tuba_sfg     flat TT    +84.9      0           +11.1     n/a       n/a  86.9%        strip route-30 (port registers 38.0 ps from the mean)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -162,7 +173,9 @@ with their output nets, views stage only), 2026-12-26-strip-eco-stage.rst
 2026-12-26-strip-netlist-bench.rst (the strip bench with the feedthrough
 monitors on route-29's final netlists) and
 2026-12-26-interp-route-markers.rst (the causes of route-16's five lasting
-router markers, checked at the floorplan and tree stages only). A flat row is
+router markers, and the builds route-18 to route-21 with their fixes) and
+2026-12-27-strip-route-30.rst (the strip on tuba_interp route-18, route-30
+and its ECO stage again as route-30 eco-2). A flat row is
 scripts/flat_timing.tcl on the netlists of every level, and a flat TT row gives its setup and hold
 at TT. The flow's figures of every tuba_sfg run above up to route-20 eco-4
 rest on partition views that were timed without parasitics (hand-off view

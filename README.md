@@ -72,7 +72,7 @@ listed in signoff/pending with its figure, as below.
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-29 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh |
 | Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +0.7 and +136.1 ps and hold +13.6 and +9.3 ps at SS and FF; port registers within 37.6 and 37.8 ps of the mean; setup +84.9 and hold +11.1 ps at TT, port registers within 38.0 ps; broadcast to station 3 +119.6 ps at SS | flat_timing.tcl on route-30 eco-2 (tuba_interp route-18) |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp **SIGNOFF PASS** (28 checks); tuba_sfg SIGNOFF FAIL on route-30 eco-2: slack (8.3 ps at SS), lvs (one short) and electrical (the port_buffers tool item and the left-over slew row, since removed) fail, and levels (tuba_interp route-18) | signoff on route-11, route-21 and route-30 eco-2 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp **SIGNOFF PASS** (28 checks); tuba_sfg SIGNOFF FAIL on route-30 eco-2, 24 checks pass: slack (8.3 ps at SS), lvs (one short), electrical (the port_buffers tool item and the left-over slew row, since removed) and levels (tuba_interp route-18) fail, and record is open | signoff on route-11, route-21 and route-30 eco-2 |
 
 Run names refer to runs/README.rst.
 
@@ -82,22 +82,23 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:electrical:slew/* | route-29: one pin, output4614/A (scan_out[4]'s buffer at the west pins), at 334.7, 329.4 and 326.9 ps at SS, TT and FF, behind a BUFx16f that the ECO stage placed 250 um east of it; no half-hop far end (route-20 eco-3: 283 pins, up to 533 ps); the strip's ECO stage now bounds its slew repair's wires to 150 um, not yet built |
-| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in the whole runs on route-28 and route-29 with signoff 1.6d; `make partition-ports` stands in and passes on route-29 |
-| tuba_sfg:record:* | route-29's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,322.4 against 3,476.4 um2, wire length 358,450 against 322,420 um, 6 timing exceptions against 4; not recorded, because its ECO stage ran from a script |
-| flat_timing | route-29: setup and hold met at SS, TT and FF; port registers up to 53.9, 49.4 and 46.4 ps from the mean, the interpolators' own spread on route-15 eco |
-| bus_plan | route-29: all wires over the interpolators on M6 and hops within limits, but 768 of 1,574 half hops reach their lane's track only by a jog before the copy's pin; M5 closed over the copies' band left 774 (attempt 1 of 3) |
-| strip_scan_lanes | netlist joins fixed; no station scan enable over the slew limit on route-28 and route-29; scan lanes' half hops not measured in shift mode |
-| feedthrough_routing | tuba_interp route-15 and route-18 and the strip's route-29 route with no marker on the feedthrough pins, but neither level with the feedthrough is signed off |
-| tuba_interp:slack:setup/func/SS | route-18: -0.9 ps at SS, tw_data[104] to u_input.tile_data[104], 3 endpoints; the flow's final stage read +1.1 ps |
-| tuba_interp:routing:rules/*/M4, tuba_interp:routing:shorts, tuba_interp:lvs:shorts | route-18: four router markers and one short (VSS to channel_fanout_net_60) at two bank pins, where the router reaches the pin along M4 and ends in the bank's obstruction |
+| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in every whole run up to route-30 eco-2 with signoff 1.6d; `make partition-ports` stands in and passes on route-30 eco-2 |
+| tuba_sfg:record:* | route-30's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,338.8 against 3,476.4 um2, wire length 359,993 against 322,420 um, 6 timing exceptions against 4 |
+| strip_port_setup | route-30 eco-2 misses setup at SS by 8.3 ps on one west input (scn_data[59]) behind an RVT delay cell; the strip's swaps now aim 20 ps past zero, not yet built |
+| strip_pin_extension_short | route-30 and route-30 eco-2: one lvs short (west_crossing[33] to west_lane[13]) where tuba_interp route-18 runs its own M5 past a feedthrough pin; this commit's abstract keeps such metal as obstruction, not yet built at the strip |
+| flat_timing | route-30 eco-2 passes at SS, TT and FF (port registers within 37.6, 38.0 and 37.8 ps of the mean), on tuba_interp route-18; not yet on a strip built on route-21 |
+| bus_plan | route-30 eco-2: all wires over the interpolators on M6 and hops within limits, but 787 of 1,574 half hops reach their lane's track only by a jog before the copy's pin; three remedies tried, the best figure stays route-29's 768 |
+| feedthrough_routing | tuba_interp route-21 routes clean and is signed off; the strip routes with no marker on the feedthrough pins but is not signed off |
+| eco_port_timing | the ECO stage times port paths up to 10 ps (tuba_interp) and 20 ps (strip) kinder than sign-off; cause not found; both levels' swaps aim 20 ps past zero |
+| partition_dangling_buffers | two BUFx2 in each partition drive nothing (behind the tied scan_out bits); flat timing lists them apart |
+| strip_scan_lanes | netlist joins fixed; no station scan enable over the slew limit on route-28 to route-30; scan lanes' half hops not measured in shift mode |
 | view_input_slew | the partitions' views are written at 0 ps input slew, about 3.5 ps optimistic for each lane crossing at SS |
 | flow_port_reference | tuba_gen and the strip choose their port reference before their parasitics; route-29's flow read -10.5 ps where sign-off reads +1.0 ps |
-| slew_far_loads | the strip's settings now size drivers for their far loads' slew, as tuba_interp's do, but no strip was built with them |
+| slew_far_loads | repair_design leaves far loads over the slew target; the ECO stage's driver sizing covers it at tuba_interp and the strip, and no pin is over the limit on route-21 or route-30 |
 | gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; its top part reads 199.4 ps against the 200 ps budget in flat timing on route-29 |
-| abstract_m5_blockages | the view writer opens the abstract's M5 over every M5 blockage that a level adds, wherever it lies (right today) |
+| abstract_m5_blockages | the view writer opens the abstract over the bounding box of a level's top-layer blockages outside its macros, wherever they lie (right today) |
 | tree_wire_rule | the tree builder's default double-spacing rule on the top nets of every tree is chosen by no flow file; tuba_interp clears it below its clock gates |
-| eco_marker_passes | every marker pass of the ECO stage is a whole router call; route-17's stage was stopped after 142 minutes |
+| eco_marker_passes | every marker pass of the ECO stage is a whole router call; route-17's stage was stopped after 142 minutes, and route-19's marker passes raised 4 markers to 10 |
 | feedthrough_gate_toggle | at gate level the monitors' lanes-toggled count follows the random start state, not the workload |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
@@ -158,7 +159,8 @@ item reads each partition as a Liberty cell, so it counts the 152
 coefficient ports, which tuba_interp drives through a BUFx2 at each of its
 own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2, in
 the whole runs on route-20 eco-1 and eco-3 and in the whole runs on route-27
-eco, route-28 and route-29, gives the same 152 ports. `make partition-ports`
+eco, route-28, route-29, route-30 and route-30 eco-2, gives the same 152
+ports. `make partition-ports`
 (scripts/partition_port_buffers.py) checks instead that each such top port's
 net holds only the partition's pin and that a buffer alone drives that pin
 inside the partition.
