@@ -11,7 +11,8 @@ on route-30's routed database with the flow of commit 3a1a16f, which lets
 the swaps give the hold repair's delay cells a faster threshold. Both were
 signed off by whole runs, and the project's scripts ran on route-30 eco-2.
 Neither is the strip of the interpolator that is signed off (route-21),
-whose abstract differs (section 4).
+whose abstract differs (section 4). Section 5 runs tuba_gen's last stages
+again on this flow.
 
 1 Flow
 ======
@@ -142,3 +143,13 @@ from route-18's: its obstruction starts at 0.236 um, and it keeps 93
 pieces of the partition's own M5 and V4 enclosures in the band as
 obstructions, among them the one of section 2. The strip's ECO margin of 20
 ps and the strip bench on route-30's netlists were not run. 
+5 tuba_gen on this flow
+=======================
+
+The changes to the ECO stage's swaps (eco_setup_margin,
+eco_swap_hold_cells) and to the view writer change the inputs of tuba_gen's
+ECO, final and view stages. They were run again on route-11's routed
+database at 6 threads (28.7 minutes from the ECO stage to the views). The
+final database, GDS, netlist, SPEF, LEF and the three Liberty views have
+the same sha256 sums as route-11's, so route-11's whole sign-off run
+(SIGNOFF PASS, 29 checks) holds for them.

@@ -19,7 +19,7 @@ above the bank row and its feedthrough repeaters in a column near the middle.
 
 ## Targets and results
 
-**Signed off:** tuba_interp, SIGNOFF PASS on route-21 (28 checks), built with this commit's interpolator flow; tuba_gen, SIGNOFF PASS on route-11 (29 checks), built before this commit's changes to the shared ECO and view files, whose changes act only through settings and blockages that it does not have (below).
+**Signed off:** tuba_interp, SIGNOFF PASS on route-21 (28 checks), built with this commit's interpolator flow; tuba_gen, SIGNOFF PASS on route-11 (29 checks), whose ECO stage, final stage and views, built again with this commit's flow, are the same files (below).
 **Not signed off:** the strip (tuba_sfg).
 
 - **tuba_interp** route-21 closes the bank-pin markers and the setup miss
@@ -40,13 +40,11 @@ above the bank row and its feedthrough repeaters in a column near the middle.
   abstract did not show it. This commit's abstract keeps such metal as
   obstruction and the strip's swaps aim 20 ps past zero; the strip has not
   been built with either, nor on route-21.
-- **tuba_gen** route-11 was built with the flow before this commit's
-  changes to the ECO stage's swaps and to the view writer. Both changes act
-  only through settings that tuba_gen does not set (eco_setup_margin,
-  eco_swap_hold_cells) or through top-layer blockages, of which tuba_gen has
-  none, so its results should not change. A rebuild of its ECO stage with
-  this commit's flow was started and ended when the machine ran out of
-  memory; it was not run again.
+- **tuba_gen** route-11's ECO stage, final stage and views were built
+  again with this commit's changes to the ECO stage's swaps and to the view
+  writer, which act only through settings and blockages that tuba_gen does
+  not have. Its final database, GDS, netlist, SPEF, LEF and Liberty views
+  are the same files as before (sha256), so its sign-off run stands.
 
 The table gives the specification's targets against the latest measured
 figures, and each figure names the run that made it. Every open item is
