@@ -38,8 +38,8 @@ name      = "ft_*"                       # unregistered feedthrough: 89 ps insid
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.386]
 output_ns = [0.0, 0.387]
-driver    = "BUFx8_ASAP7_75t_L"            # for the BUFx12f channel repeater: no driver above drive 8
-load_ff   = 25
+driver    = "INVxp33_ASAP7_75t_R"          # the weakest inverter, whose input edge the SDC sets for each corner: at least the half hop's far-end slew at the pin
+load_ff   = 38                           # a half hop with the pin and the tap at its far end
 
 [[timing.port]]
 name      = "*"                          # registered boundary: 65% of the period to the top
