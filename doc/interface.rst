@@ -13,7 +13,7 @@ partition ports, with the cycle counts that a testbench needs.
 
 A cycle is one period of core_clk. Edge k is the k-th rising edge. A transfer
 on a valid/ready stream happens at an edge where valid and ready are both
-high before it.
+high before it. scn_valid may fall and scn_data change before a transfer.
 
 2 Strip ports
 =============
@@ -57,9 +57,10 @@ pipeline of reset registers, so every partition sees the same reset three
 cycles after the pin.
 
 scn_ready and rpl_valid are low after the first edge that samples rst_n low.
-No transfer takes place at an edge that samples rst_n low, whatever scn_ready
-showed before it, so the sequencer must treat its own beat at that edge as
-not sent. The coefficient streams are driven by the interpolators, which see
+No scenario beat is transferred at an edge that samples rst_n low, whatever
+scn_ready showed before it, so the sequencer must treat its own beat at that
+edge as not sent. A reply word with rpl_valid and rpl_ready high before that
+edge is delivered. The coefficient streams are driven by the interpolators, which see
 the reset three edges after the pin, so every coefK_valid is low after the
 fourth edge that samples rst_n low. scn_ready rises three cycles after the
 first edge that samples rst_n high, when every partition has left reset.
@@ -165,8 +166,9 @@ The registers are read with READ. They are 32 bits wide.
    0x00     ID               0x7553_0001
    0x01     STATUS           bit 0 run, bit 1 window readable, bits 3:2
                              committed segments (0 to 2, saturating), bits 5:4
-                             newest slot, bits 7:6 write slot, bits 11:8
-                             underrun of instances 3 to 0
+                             newest slot (0 until the first commit after a
+                             reset or start), bits 7:6 write slot, bits 11:8
+                             underrun of instances 3 to 0, bits 31:12 are 0
    0x02     CYCLE            free-running cycle counter, cleared by reset
    0x03     COMMITS          segments committed since reset
    0x04     START_STAMP      CYCLE at the first point of the newest segment
@@ -206,14 +208,22 @@ since the last start or reset: at 3 the window lags. While the window lags,
 the write slot is the slot that Y lies in, so PATTERN and COMMIT are refused
 with BUSY until Y crosses into the next segment. A COMMIT counts from the
 edge after it is accepted, so a PATTERN or COMMIT right behind the COMMIT that
-makes the window lag is refused too. The generator never writes
-that slot then, because its next segment is granted only when Y crosses.
+makes the window lag is refused too. A PATTERN or COMMIT header accepted at
+edge a is judged on the window after edge a, with the commits on their way.
+These are the COMMITs accepted before it and a generator segment whose last
+word has entered the broadcast register. The lag ends one edge after Y enters
+the next segment. The generator never writes that slot then, because its next
+segment is granted only when Y crosses.
 
 The lanes act on a window that is three edges old. To keep a lane from
 reading the new write slot in the cycle that a PATTERN word is written into
-it, scn_ready is low for two cycles after a COMMIT is decoded. The first
-PATTERN word after a COMMIT then enters the broadcast register at least three
-cycles after the commit.
+it, scn_ready is held low after every packet that can move the write slot.
+For a COMMIT accepted at edge a and carried out, and for a RUN accepted at
+edge a that starts or stops the generator, scn_ready is low after edges a + 2
+and a + 3. A stop can move the write slot through the last word of a
+generator segment (section 6.2). The first PATTERN word after such a packet
+enters the broadcast register at least four edges after the edge at which
+the write slot moves.
 
 6.2 Generator run
 -----------------
@@ -224,9 +234,10 @@ committed, not readable), the row and column positions and the segment
 bookkeeping. RUN with bit 0 clear stops the generator at once. Words of an
 unfinished segment that are already in the write slot stay there, and the
 segment is not committed. Points that the generator had in flight are
-dropped. No generator word enters the broadcast register after the edge at
-which the stop is accepted, and the generator reads its table only while it
-runs, so a PATTERN, TABLE_WRITE or SEED_WRITE may follow a stop at once.
+dropped. No generator word enters the broadcast register after edge a + 1,
+for a stop accepted at edge a. A segment whose last word enters at a + 1 is
+committed. The generator reads its table only while it runs, so a PATTERN,
+TABLE_WRITE or SEED_WRITE may follow a stop at once.
 
 While the generator runs, the top grants it one segment at a time on gen_go.
 Segment k after a start is granted once the drift row position has crossed
@@ -331,7 +342,7 @@ accepted, so the order between two packets is always the stream's order.
    PATTERN or COMMIT while running             refused with BUSY, no word written
    PATTERN into a slot that lanes read         refused with BUSY: the write slot is read
                                                only while the window lags
-   PATTERN right after COMMIT                  held by scn_ready for two cycles
+   PATTERN right after COMMIT or RUN           held by scn_ready for two cycles
                                                (section 6.1), then written
    RUN start while running, or stop while      no effect, answered OK
    stopped
@@ -348,8 +359,9 @@ accepted, so the order between two packets is always the stream's order.
    UNDERRUN_CLR and a clamped read at one      the bit stays set
    edge
    A packet in the cycles of a reset           no transfer: scn_ready is low (section 3).
-                                               A configuration in flight when reset is
-                                               asserted is lost without a reply
+                                               A tile word or TABLE_WRITE accepted before
+                                               the first edge that samples rst_n low may
+                                               still be written, without a reply
    A generator point after a stop              dropped; the unfinished segment is not
                                                committed
    ==========================================  ===========================================

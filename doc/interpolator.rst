@@ -11,7 +11,7 @@ is placed four times in the strip (u_interp0 to u_interp3). Every cycle the
 lane takes the next element in round-robin order, adds the element's offsets
 to the broadcast drift position, reads the four neighbouring points from four
 parity banks in one cycle, and emits one bilinearly interpolated coefficient
-eight cycles later. With ELEMENTS = 16 each element is updated every 16
+eight cycles later. ELEMENTS is 24, so each element is updated every 24
 cycles.
 
 The partition contains the following units. The port list and the coefficient
@@ -193,7 +193,7 @@ address logic lies on this path.
 5 Element table
 ===============
 
-The table holds ELEMENTS entries (tuba_pkg, 16) of a 14-bit row offset and a
+The table holds ELEMENTS entries (tuba_pkg, 24) of a 14-bit row offset and a
 14-bit column offset, both in 6.8 format. A reset clears every entry to zero.
 An icfg write is taken when icfg_inst equals inst_id, as registered by the
 input register.

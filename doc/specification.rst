@@ -60,8 +60,9 @@ The units of each level are listed below in the order of the data flow.
    ======================  =============================================================
 
 The sizing parameter is ELEMENTS, the number of array elements served by one
-interpolator. It is planned at 16 and may be set from 12 to 24. It sizes the
-element table and the round-robin counter. The element index port is five bits
+interpolator. It may be set from 12 to 24, and it is 24 (tuba_pkg), so each
+element is updated every 24 cycles. It sizes the element table and the
+round-robin counter. The element index port is five bits
 wide for every legal value, so the interface does not change with ELEMENTS.
 
 2 Data flow
@@ -295,8 +296,9 @@ streams stay invalid until two segments have been committed after a start.
 
 Because the parser is cleared, the first beat accepted after a reset is taken
 as a header. A packet that was partly received when the reset came is lost
-without a reply. A reset in mid-traffic drops every point, word and
-coefficient in flight.
+without a reply. A reset in mid-traffic drops every point and coefficient in
+flight. A tile word or TABLE_WRITE accepted before the first edge that
+samples rst_n low may still be written, without a reply.
 
 5 Floorplan
 ===========

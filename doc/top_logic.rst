@@ -85,8 +85,9 @@ An ELEM_WRITE is refused with RANGE when the element is ELEMENTS or more, or
 the row offset is above 11,520. Element 31 is therefore refused as well, so
 only UNDERRUN_CLR clears the underrun bits. UNDERRUN_CLR sends four icfg
 writes of element 31, to instances 0 to 3 in that order, in cycles in which no
-ELEM_WRITE is sent. Element writes and clears touch different state, so their
-order is free.
+ELEM_WRITE is sent. An UNDERRUN_CLR decoded while clears are pending restarts
+the four writes from instance 0. Element writes and clears touch different
+state, so their order is free.
 
 2.2 Reply queue
 ---------------
@@ -139,11 +140,22 @@ last start or reset. The count is 1 or more once the window is readable,
 because Y never enters the write slot. At 3 the drift still lies in
 the oldest stored segment, so the window top is the middle slot and the lanes
 read the oldest and the middle segment. The parser then answers PATTERN and
-COMMIT with BUSY. A COMMIT reaches the window two edges after it is decoded,
-so the parser also refuses a PATTERN or COMMIT decoded while a COMMIT that
-brings the count to 3 is on its way. After a COMMIT is decoded, scn_ready is
-held low for two cycles, so that the first PATTERN word of the new write slot
-enters the broadcast register three cycles after the commit does.
+COMMIT with BUSY. A COMMIT reaches the window two edges after it is decoded.
+On its way it stands first in the parser's commit register and then as the
+token in the broadcast register, which also carries the generator's commit
+tokens. The parser adds every commit on its way to the count, so it also
+refuses a PATTERN or COMMIT decoded while the commits on their way bring the
+count to 3.
+
+Every packet that can move the write slot holds scn_ready low for two
+cycles, so that the first PATTERN word of the new write slot is written after
+the lanes' last read of that slot. For a COMMIT, a RUN start or a RUN stop
+accepted at edge a, the parser's register holds it after a + 1, and
+scn_ready is low after a + 2 and a + 3. A COMMIT or a start moves the write
+slot at a + 3. A stop moves it at a + 2 when the last word of a generator
+segment enters the broadcast register at a + 1. The first PATTERN word then
+enters the broadcast register at least four edges after the write slot
+moves.
 
 A tile word takes the write slot that holds when it enters the broadcast
 register. A segment's first word enters it at least seven cycles after the
@@ -162,8 +174,8 @@ thousands of cycles later, so no point of a new run is lost.
 
 A stop clears every point in the gain converter and the gather at once, and no
 generator word enters the broadcast register after the edge at which the run
-flag falls. Words already broadcast stay in the write slot, and the segment is
-not committed.
+flag falls. Words already broadcast stay in the write slot. A segment whose
+last word enters at that edge is committed, and an unfinished one is not.
 
 3.3 Grants
 ----------
@@ -173,7 +185,8 @@ crosses afterwards (48, 96 or 144 rows, taken modulo 144) grants one more.
 Grants are sent on gen_go as one-cycle pulses with at least one idle cycle
 between them, from a count of the grants that are owed. Boundaries are
 thousands of cycles apart, so the count never passes 3. It is cleared while
-the generator is stopped.
+the generator is stopped. A crossing at edge c sends its grant on gen_go after
+edge c + 2, when no other grant is owed.
 
 4 Drift
 =======

@@ -167,6 +167,25 @@ def error_figures(points=1 << 20, seed=1):
     return float(np.abs(error).max()), float(np.sqrt(np.mean(error ** 2)))
 
 
+def largest_error_every_input(low=-8192, high=8192, rows=16):
+    """Largest error in output LSB over every phase of every log-amplitude
+    from low to high - 1, the range that the generator presents."""
+    every_phase = np.arange(65536, dtype=np.int64)
+    largest = 0.0
+    for first in range(low, high, rows):
+        logamp = np.repeat(np.arange(first, min(first + rows, high), dtype=np.int64), 65536)
+        phase = np.tile(every_phase, logamp.size // 65536)
+        i_out, q_out = convert_array(phase, logamp)
+        i_ref, q_ref = reference(phase, logamp)
+        largest = max(largest, float(np.abs(i_out - i_ref).max()), float(np.abs(q_out - q_ref).max()))
+    return largest
+
+
 if __name__ == "__main__":
-    largest, rms = error_figures()
-    print(f"gain converter error: max {largest:.3f} LSB, rms {rms:.3f} LSB")
+    import sys
+
+    if sys.argv[1:] == ["--every"]:
+        print(f"gain converter error over every generator input: max {largest_error_every_input():.4f} LSB")
+    else:
+        largest, rms = error_figures()
+        print(f"gain converter error: max {largest:.3f} LSB, rms {rms:.3f} LSB")

@@ -12,33 +12,39 @@ module sfg_ingress (
 
     input  logic        reply_space,
     input  logic        commit,
+    input  logic        start,
+    input  logic        stop,
 
     output logic        beat_valid,
     output logic [63:0] beat_data
 );
 
     logic transfer;
-    logic commit_hold;
+    logic slot_move;
+    logic slot_hold;
 
     assign transfer = scn_valid & scn_ready;
 
-    // Ready drops for two cycles after a COMMIT is decoded. The lanes act on
-    // a window that is three edges old, so the first PATTERN word of the new
-    // write slot must reach the broadcast register three cycles after the
-    // commit does, or a lane may still read that slot in the cycle it is
-    // written.
+    // Every event that moves the write slot holds ready low for two cycles,
+    // so that the first PATTERN word of the new write slot is written after
+    // the lanes' last read of that slot, whose window is three edges old. A
+    // COMMIT or a RUN start moves the slot two edges after the parser's
+    // register. A stop may let a last generator commit token through, which
+    // moves the slot one edge after the parser's register.
+    assign slot_move = commit | start | stop;
+
     always_ff @(posedge clk) begin
         if (!top_rst_n) begin
-            commit_hold <= 1'b0;
+            slot_hold <= 1'b0;
         end else begin
-            commit_hold <= commit;
+            slot_hold <= slot_move;
         end
     end
 
     // Ready falls at the first edge that samples the pin low, three cycles
     // before the pipelined reset reaches the logic behind it.
     always_ff @(posedge clk) begin
-        scn_ready <= rst_n & top_rst_n & reply_space & ~commit & ~commit_hold;
+        scn_ready <= rst_n & top_rst_n & reply_space & ~slot_move & ~slot_hold;
     end
 
     always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module sfg_parser
     input  logic [63:0]  beat_data,
     input  logic         lagging,
     input  logic         lag_next,
+    input  logic         lag_second,
     input  logic         commit_in_flight,
 
     output logic         run,
@@ -64,12 +65,17 @@ module sfg_parser
     // ------------------------------------------------------------------------
     // Window check
     // ------------------------------------------------------------------------
-    // A COMMIT reaches the window two edges after it is decoded, so a PATTERN
-    // or COMMIT right behind it is checked against the window that it will
-    // leave.
+    // A COMMIT reaches the window three edges after it is accepted: it stands
+    // in the commit register, then as the token in the broadcast register
+    // (commit_in_flight), which also carries a generator's commit token. A
+    // PATTERN or COMMIT is checked against the window that every commit on
+    // its way will leave: refused where the count of commits less crossings
+    // stands at 3, or reaches 3 with the commits on their way.
     logic window_closed;
 
-    assign window_closed = lagging | (lag_next & (commit | commit_in_flight));
+    assign window_closed = lagging
+                         | (lag_next & (commit | commit_in_flight))
+                         | (lag_second & commit & commit_in_flight);
 
     // ------------------------------------------------------------------------
     // Packet state

@@ -19,6 +19,7 @@ module sfg_window (
     output logic       readable,
     output logic       lagging,
     output logic       lag_next,
+    output logic       lag_second,
     output logic [1:0] window_top,
 
     output logic       points_open,
@@ -65,6 +66,7 @@ module sfg_window (
 
     assign lagging    = lead == 2'd3;
     assign lag_next   = lead == 2'd2;
+    assign lag_second = lead == 2'd1;
     assign window_top = !lagging ? newest_slot : (newest_slot == 2'd0) ? 2'd2 : newest_slot - 2'd1;
 
     // ------------------------------------------------------------------------

@@ -55,8 +55,11 @@ module tuba_sfg (
     // ------------------------------------------------------------------------
     logic        reply_space;
     logic        commit;
+    logic        start;
+    logic        stop;
     logic        lagging;
     logic        lag_next;
+    logic        lag_second;
     logic        window_commit;
     logic [1:0]  window_top;
     logic        beat_valid;
@@ -74,6 +77,8 @@ module tuba_sfg (
         .scn_ready   (scn_ready),
         .reply_space (reply_space),
         .commit      (commit),
+        .start       (start),
+        .stop        (stop),
         .beat_valid  (beat_valid),
         .beat_data   (beat_data)
     );
@@ -96,8 +101,6 @@ module tuba_sfg (
     // Parser
     // ------------------------------------------------------------------------
     logic        run;
-    logic        start;
-    logic        stop;
     logic [63:0] argument;
     logic [63:0] pattern_low;
     logic        velocity_load;
@@ -121,6 +124,7 @@ module tuba_sfg (
         .beat_data       (beat_data),
         .lagging         (lagging),
         .lag_next        (lag_next),
+        .lag_second      (lag_second),
         .commit_in_flight (window_commit),
         .run             (run),
         .start           (start),
@@ -205,6 +209,7 @@ module tuba_sfg (
         .readable         (readable),
         .lagging          (lagging),
         .lag_next         (lag_next),
+        .lag_second       (lag_second),
         .window_top       (window_top),
         .points_open      (points_open),
         .gen_go           (gen_go)
