@@ -47,20 +47,18 @@ foreach port [all_outputs] {
 # the top's clock trunk.
 #
 # The through inputs take the half hop's far-end slew: 160, 150 and 145 ps at
-# SS, TT and FF (specification, section 7.1). Sign-off takes a driving cell on
-# every input, so they are driven from the weakest inverter,
-# INVxp33_ASAP7_75t_R, whose own input edge is set for each corner so that a
-# pin loaded by a BUFx12f input alone (2.3 to 2.7 fF) gets at least that slew
-# on both edges: 200, 300 and 400 ps give 170, 158 and 154 ps falling (228,
-# 189 and 178 ps rising). A session with several corners takes the slow
-# corner's edge.
-set feed_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) :
-                     [info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
-set feed_edge [dict get {slow 200 typical 300 fast 400} $feed_role]
+# SS, TT and FF. Sign-off takes a driving cell on every input, so they are
+# driven from the weakest inverter, INVxp33_ASAP7_75t_R, whose own input edges
+# are set for each corner so that a pin loaded by a BUFx12f input alone gets
+# at least that slew on both edges. A session with several corners takes the
+# slow corner's edges.
+set feed_role  [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) :
+                      [info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+set feed_edges [dict get {slow {400 270} typical {500 370} fast {600 480}} $feed_role]
 if {![info exists ::timing_model] || !$::timing_model} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-    set_driving_cell -lib_cell INVxp33_ASAP7_75t_R -pin Y \
-        -input_transition_rise $feed_edge -input_transition_fall $feed_edge $feed_inputs
+    set_driving_cell -lib_cell INVxp33_ASAP7_75t_R -pin Y -input_transition_rise [lindex $feed_edges 0] \
+        -input_transition_fall [lindex $feed_edges 1] $feed_inputs
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 3 $outputs

@@ -215,7 +215,7 @@ figures compared are listed below.
    clock-to-output  late arrival at the output from the clock pin, at the        no
                     constraints' load of 3 fF
    through          late delay from an input to an output, at the constraints'   no
-                    load (25 fF at a feedthrough output)
+                    load (38 fF at a feedthrough output)
    ===============  ===========================================================  =======
 
 A view's delay table is read at the netlist's load plus the pin's own

@@ -1038,10 +1038,11 @@ Inside the partition the through ports get the rest of the period around
 89 ps (10%), split in two: an input delay of 0.386 ns and an output delay of
 0.387 ns, whose sum is 0.889 - 0.027 - 0.089 = 0.773 ns. Their outputs are
 loaded with 38 fF, a half hop with the pin and the tap at its far end. Their
-inputs get no driving cell but an input transition equal to the half hop's
-far-end slew, 0.16 ns at SS, 0.15 ns at TT and 0.145 ns at FF, because a
-BUFx12f as driver would give them about 12 ps and hide 18 to 28 ps of the
-buffer's delay. The partition's own check, with the half hop lumped at the
+inputs get at least the half hop's far-end slew, 0.16 ns at SS, 0.15 ns at TT
+and 0.145 ns at FF, because a BUFx12f as driver would give them about 12 ps
+and hide 18 to 28 ps of the buffer's delay. Sign-off takes a driving cell on
+every input, so the slew comes from the weakest inverter with an input edge
+set for each corner (interpolator chapter, section 8.2). The partition's own check, with the half hop lumped at the
 output pin, is then expected to read about 63 ps at SS. Flat timing counts
 the same buffer at about 45 ps and the wire beyond it separately, as in the
 table above. The partition cannot tell where along the path its copy stands,
