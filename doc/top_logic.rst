@@ -350,20 +350,24 @@ stages are listed below, for a point sampled at gsmp at edge g.
 5.4 Accuracy
 ------------
 
-model/gain.py is the bit-accurate model of the converter. Its error against
-double precision, with the same clamp, was measured over 1,048,576 points:
-every log-amplitude with a random phase, every phase at the largest and at a
-middle log-amplitude, and the rest at random. The figures are listed below in
-units of the output LSB (2^-13).
+Every output lies within 1 LSB (2^-13) of 8,192 e^L (cos 2 pi phase, sin 2 pi
+phase), with L the clamped log-amplitude in neper, for every input that the
+generator can present (log-amplitude -8,192 to 8,191, every phase). model/gain.py
+is the bit-accurate model of the converter, and its error against double
+precision was measured as listed below. The exhaustive sweep is run by
+``python3 model/gain.py --every``.
 
 .. table:: Converter error
 
-   ==============  ===========
-   Figure          Value
-   ==============  ===========
-   Largest error   0.955 LSB
-   RMS error       0.310 LSB
-   ==============  ===========
+   ==================================================  ===========  ===========
+   Inputs                                              Largest      RMS
+   ==================================================  ===========  ===========
+   Log-amplitude -8,192 to 8,191, every phase          0.978 LSB
+   1,048,576 points: every log-amplitude of the        0.955 LSB    0.310 LSB
+   16-bit range with a random phase, every phase at
+   the largest and at a middle log-amplitude, the
+   rest at random
+   ==================================================  ===========  ===========
 
 Rounding to 13 fraction bits alone accounts for 0.5 LSB of the largest error
 and 0.29 LSB of the RMS error.
