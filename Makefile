@@ -72,7 +72,7 @@ feedthrough-netlist-bad:
 
 # These need the final databases, netlists and parasitics of every level. Each
 # log goes to build/scripts, and its verdict and table are printed.
-.PHONY: vt-share flat-timing flat-timing-bad bus-plan bus-plan-bad feed-slew feed-slew-bad
+.PHONY: vt-share flat-timing flat-timing-bad bus-plan bus-plan-bad feed-ports feed-ports-bad
 
 vt-share:
 	@mkdir -p build/scripts
@@ -82,21 +82,22 @@ vt-share:
 	    sed -n '/^vt_share /,$$p' build/scripts/vt_share_$$level.log; \
 	done; exit $$status
 
-# tuba_interp's through inputs against the half hop's slew, and with a
-# planted fast edge, which the check must catch.
-feed-slew:
+# tuba_interp's through inputs: sign-off's driver against the half hop's slew,
+# with a planted fast edge that the check must catch, and the through paths
+# under the specified slew alone.
+feed-ports:
 	@mkdir -p build/scripts
-	@status=0; for corner in slow typical fast; do \
-	    CORNER=$$corner VIEW_DIR=build/tuba_interp/views sta -no_init -threads 2 -exit scripts/feed_slew.tcl \
-	        > build/scripts/feed_slew_$$corner.log 2>&1 || status=1; \
-	    grep '^feed_slew ' build/scripts/feed_slew_$$corner.log || echo "feed_slew: no verdict at $$corner"; \
-	done; \
-	bash tests/cases/feed_slew_bad.sh > build/scripts/feed_slew_bad.out 2>&1 || status=1; \
-	tail -1 build/scripts/feed_slew_bad.out; exit $$status
+	@status=0; for corner in slow typical fast; do for part in slew through; do \
+	    PART=$$part CORNER=$$corner VIEW_DIR=build/tuba_interp/views sta -no_init -threads 2 -exit \
+	        scripts/feed_ports.tcl > build/scripts/feed_ports_$${corner}_$$part.log 2>&1 || status=1; \
+	    grep '^feed_ports ' build/scripts/feed_ports_$${corner}_$$part.log || echo "feed_ports: no verdict, $$corner $$part"; \
+	done; done; \
+	bash tests/cases/feed_ports_bad.sh > build/scripts/feed_ports_bad.out 2>&1 || status=1; \
+	tail -1 build/scripts/feed_ports_bad.out; exit $$status
 
-# Passes only when the slew check fails on 0 ps input edges.
-feed-slew-bad:
-	@bash tests/cases/feed_slew_bad.sh
+# Passes only when the slew part fails on 0 ps input edges.
+feed-ports-bad:
+	@bash tests/cases/feed_ports_bad.sh
 
 # The port budgets are also checked on parasitics with a planted slow net,
 # and the feedthrough lanes with a planted slow buffer, which they must catch.
@@ -250,7 +251,7 @@ signoff-scripts: handoff
 	$(MAKE) feedthrough || touch $(SIGNOFF_FAILED)/feedthrough
 	$(MAKE) feedthrough-netlist || touch $(SIGNOFF_FAILED)/feedthrough-netlist
 	$(MAKE) vt-share || touch $(SIGNOFF_FAILED)/vt-share
-	$(MAKE) feed-slew || touch $(SIGNOFF_FAILED)/feed-slew
+	$(MAKE) feed-ports || touch $(SIGNOFF_FAILED)/feed-ports
 	$(MAKE) flat-timing || touch $(SIGNOFF_FAILED)/flat-timing
 	$(MAKE) bus-plan || touch $(SIGNOFF_FAILED)/bus-plan
 	$(MAKE) partition-ports || touch $(SIGNOFF_FAILED)/partition-ports

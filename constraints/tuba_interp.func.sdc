@@ -46,22 +46,34 @@ foreach port [all_outputs] {
 # The timing model is written without drivers, because write_timing_model adds
 # the clock driver's delay to every arc. The clock pin is driven by a leaf of
 # the top's clock trunk.
-#
-# The through inputs take the half hop's far-end slew: 160, 150 and 145 ps at
-# SS, TT and FF. Sign-off takes a driving cell on every input, so they are
-# driven from the weakest inverter, INVxp33_ASAP7_75t_R, whose own input edges
-# are set for each corner so that a pin loaded by a BUFx12f input alone gets
-# at least that slew on both edges. A session with several corners takes the
-# slow corner's edges.
-set feed_role  [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) :
-                      [info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
-set feed_edges [dict get {slow {400 270} typical {500 370} fast {600 480}} $feed_role]
 if {![info exists ::timing_model] || !$::timing_model} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset
-    set_driving_cell -lib_cell INVxp33_ASAP7_75t_R -pin Y -input_transition_rise [lindex $feed_edges 0] \
-        -input_transition_fall [lindex $feed_edges 1] $feed_inputs
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+
+# The through inputs take the half hop's far-end slew, 160, 150 and 145 ps at
+# SS, TT and FF, and no driver, because the input delay already holds the
+# channel repeater outside. A session with both corners takes the SS slew for
+# max paths and the FF slew for min paths.
+#
+# Sign-off takes no input without a driving cell. Its sessions drive the
+# through inputs from the weakest inverter, with input edges set for each
+# corner so that a pin loaded by a BUFx12f input alone gets at least the slew
+# above on both edges. The inverter's own delay then adds to every through
+# path.
+set feed_slews {slow 160 typical 150 fast 145}
+if {![info exists ::timing_model] || !$::timing_model} {
+    if {[info exists ::env(SIGNOFF_ROLE)]} {
+        set feed_edges [dict get {slow {400 270} typical {500 370} fast {600 480}} $::env(SIGNOFF_ROLE)]
+        set_driving_cell -lib_cell INVxp33_ASAP7_75t_R -pin Y -input_transition_rise [lindex $feed_edges 0] \
+            -input_transition_fall [lindex $feed_edges 1] $feed_inputs
+    } elseif {[info exists ::env(VIEW_CORNER)]} {
+        set_input_transition [dict get $feed_slews $::env(VIEW_CORNER)] $feed_inputs
+    } else {
+        set_input_transition -max [dict get $feed_slews slow] $feed_inputs
+        set_input_transition -min [dict get $feed_slews fast] $feed_inputs
+    }
 }
 set_load 3 $outputs
 # A through output drives a half hop with the pin and the tap at its far end

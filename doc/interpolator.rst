@@ -289,22 +289,29 @@ leave a through path 889 - 27 - 2 x 578 = -294 ps.
                                                and the tap at its far end
    Input transition, SS, TT and FF             0.16, 0.15 and 0.145 ns, the half
                                                hop's far-end slew
-   Driving cell                                INVxp33_ASAP7_75t_R
-   Its input edges, rising and falling         400 and 270 ps at SS, 500 and
-                                               370 ps at TT, 600 and 480 ps at FF
+   Driving cell                                none
+   Driving cell at sign-off                    INVxp33_ASAP7_75t_R, with input
+                                               edges (rising and falling) of 400
+                                               and 270 ps at SS, 500 and 370 ps
+                                               at TT, 600 and 480 ps at FF
    ==========================================  ===================================
 
 The through path runs from the input pin over its wire and the buffer, which
 drives the outside load, to the output pin. The inputs get the half hop's
-far-end slew, because a BUFx12f as driver would give them about 12 ps of slew
-and hide 18 to 28 ps of the buffer's delay. Sign-off takes a driving cell on
-every input, so the constraints drive the through inputs from the weakest
-inverter with input edges chosen for each corner. Into a pin loaded by a
-BUFx12f input alone it gives 161 and 163 ps at SS, 151 and 150 ps at TT and
-147 and 145 ps at FF (falling and rising), at least the transition above, and
-the pin's wire adds to that. A session with both corners loaded (the flow)
-takes the SS edges. make feed-slew reads the slew at every through input of
-the routed partition at each corner. With these values the through path is expected at about
+far-end slew and no driving cell, because the input delay already holds the
+channel repeater and a BUFx12f as driver would give them about 12 ps of slew
+and hide 18 to 28 ps of the buffer's delay. A session with both corners loaded
+(the flow) takes the SS slew for max paths and the FF slew for min paths.
+
+Sign-off takes no input without a driving cell, so in its sessions the
+constraints drive the through inputs from the weakest inverter, with input
+edges chosen for each corner. Into a pin loaded by a BUFx12f input alone it
+gives 161 and 163 ps at SS, 151 and 150 ps at TT and 147 and 145 ps at FF
+(falling and rising), at least the transition above, and the pin's wire adds
+to that. The inverter's own delay then adds to every through path at
+sign-off. make feed-ports reads the slew of that driver at every through input
+of the routed partition, and times the through paths under the specified
+transition alone, at each corner. With these values the through path is expected at about
 63 ps at SS. The
 partition's delays are its share only. The whole path across three copies is
 held to the specification's budget (section 7.1) by flat timing on the strip.

@@ -1040,9 +1040,10 @@ Inside the partition the through ports get the rest of the period around
 loaded with 38 fF, a half hop with the pin and the tap at its far end. Their
 inputs get at least the half hop's far-end slew, 0.16 ns at SS, 0.15 ns at TT
 and 0.145 ns at FF, because a BUFx12f as driver would give them about 12 ps
-and hide 18 to 28 ps of the buffer's delay. Sign-off takes a driving cell on
-every input, so the slew comes from the weakest inverter with an input edge
-set for each corner (interpolator chapter, section 8.2). The partition's own check, with the half hop lumped at the
+and hide 18 to 28 ps of the buffer's delay. Sign-off takes no input without a
+driving cell, so there the slew comes from the weakest inverter with input
+edges set for each corner, whose own delay adds to the through path
+(interpolator chapter, section 8.2). The partition's own check, with the half hop lumped at the
 output pin, is then expected to read about 63 ps at SS. Flat timing counts
 the same buffer at about 45 ps and the wire beyond it separately, as in the
 table above. The partition cannot tell where along the path its copy stands,
