@@ -1719,12 +1719,14 @@ module tuba_sfg_tb;
     endfunction
 
     // A write at edge w meets the reads of the lanes whose drift registers
-    // hold the windows of model edges w - 6 to w - 4.
+    // hold the windows of model edges w - 7 to w - 4. The macros sample the
+    // reads of edge w itself from the drift register of edge w - 3, which
+    // holds the window of model edge w - 7.
     function automatic void check_write_slots(longint model_edge);
         int index;
         int definite;
         while (slot_checks.size() > 0 && slot_checks[0].last_edge - 4 <= model_edge) begin
-            for (longint edge_number = slot_checks[0].first_edge - 6; edge_number <= slot_checks[0].last_edge - 4;
+            for (longint edge_number = slot_checks[0].first_edge - 7; edge_number <= slot_checks[0].last_edge - 4;
                  edge_number++) begin
                 index = int'(edge_number % HISTORY);
                 if (edge_number < model_start || !history[index].valid || history[index].edge_number != edge_number)
@@ -1905,6 +1907,7 @@ module tuba_sfg_tb;
             end
             OP_RUN: begin
                 if (header[0] && !run_flag) begin
+                    slot_move_accepts.push_back(accept);
                     run_flag                = 1;
                     start_epoch++;
                     window_event.kind       = EVENT_CLEAR;
@@ -1931,6 +1934,7 @@ module tuba_sfg_tb;
                     run_queue.push_back(change);
                 end
                 else if (!header[0] && run_flag) begin
+                    slot_move_accepts.push_back(accept);
                     run_flag                = 0;
                     stop_epoch              = start_epoch;
                     stop_queue.push_back(accept);
@@ -1988,10 +1992,10 @@ module tuba_sfg_tb;
                 end
             end
             OP_COMMIT: begin
-                last_commit_accept = accept;
                 if (run_flag || packet_lags(header_edge, accept))
                     status = STATUS_BUSY;
                 else begin
+                    slot_move_accepts.push_back(accept);
                     window_event.kind   = EVENT_COMMIT;
                     window_event.accept = accept;
                     window_event.epoch  = start_epoch;
@@ -2009,6 +2013,8 @@ module tuba_sfg_tb;
             default: status = STATUS_UNKNOWN;
         endcase
         expect_reply(opcode, tag, status, words, int'(header[7:0]), accept);
+        if (record_traffic)
+            packet_records.push_back('{opcode: opcode, tag: tag, header: header_edge, accept: accept});
     endfunction
 
     // ========================================================================
@@ -2039,7 +2045,7 @@ module tuba_sfg_tb;
     bit          ready_seen;
     int          ready_streak;
     longint      last_read_accept;
-    longint      last_commit_accept;
+    longint      slot_move_accepts [$];
     longint      last_stop_accept;
     longint      first_pattern_after_stop;
     bit          elem_locked;
@@ -2052,6 +2058,35 @@ module tuba_sfg_tb;
     longint      accepted_packets;
     longint      last_accept_edge;
 
+    // packets and reply words of a directed sequence, found by tag
+    typedef struct {
+        logic [7:0] opcode;
+        logic [7:0] tag;
+        longint     header;
+        longint     accept;
+    } packet_record_t;
+
+    bit             record_traffic;
+    packet_record_t packet_records [$];
+    logic [31:0]    reply_records  [$];
+
+    function automatic packet_record_t packet_record(logic [7:0] tag);
+        packet_record_t missing;
+        foreach (packet_records[index])
+            if (packet_records[index].tag == tag)
+                return packet_records[index];
+        missing = '{opcode: 8'h00, tag: tag, header: NEVER, accept: NEVER};
+        fail($sformatf("bench: no packet with tag %h recorded", tag));
+        return missing;
+    endfunction
+
+    function automatic logic [31:0] reply_record(logic [7:0] opcode, logic [7:0] tag);
+        foreach (reply_records[index])
+            if (reply_records[index][31:16] == {opcode, tag})
+                return reply_records[index];
+        return 'x;
+    endfunction
+
     function automatic void receive_reply(logic [31:0] word, longint reply_edge);
         reply_t      expected;
         read_check_t check;
@@ -2061,6 +2096,8 @@ module tuba_sfg_tb;
         end
         expected = reply_queue.pop_front();
         checked_replies++;
+        if (record_traffic && !expected.is_value)
+            reply_records.push_back(word);
         if (reply_edge < expected.accept + REPLY_DEPTH)
             fail($sformatf("reply %h at edge %0d for a packet accepted at %0d", word, reply_edge, expected.accept));
         if (!expected.is_value) begin
@@ -2087,6 +2124,7 @@ module tuba_sfg_tb;
     // values after edge t, and the reset rules
     task automatic monitor_outputs(longint t);
         bit     quiet;
+        bit     slot_hold;
         longint turn_count;
         if (!reset_seen)
             return;
@@ -2115,10 +2153,21 @@ module tuba_sfg_tb;
             fail($sformatf("scn_ready still low %0d edges after the first edge that sampled rst_n high (edge %0d)",
                            READY_AFTER_RESET, reset_high_edge));
 
-        // With rpl_ready high the reply queue fills only by READ bursts, and a
-        // COMMIT holds scn_ready low for two cycles after it is decoded.
+        // A COMMIT carried out, or a RUN that starts or stops the generator,
+        // accepted at edge a holds scn_ready low after edges a + 2 and a + 3.
+        // Otherwise, with rpl_ready high, only a READ burst lowers it.
+        while (slot_move_accepts.size() > 0 && slot_move_accepts[0] + 3 < t)
+            void'(slot_move_accepts.pop_front());
+        slot_hold = 0;
+        foreach (slot_move_accepts[index])
+            if (t >= slot_move_accepts[index] + 2 && t <= slot_move_accepts[index] + 3) begin
+                slot_hold = 1;
+                if (scn_ready !== 1'b0)
+                    fail($sformatf("scn_ready high after edge %0d, within the hold of the packet accepted at edge %0d",
+                                   t, slot_move_accepts[index]));
+            end
         if (rst_n && ready_streak >= 8 && t >= reset_high_edge + READY_AFTER_RESET && t >= last_read_accept + 8 &&
-            !(t > last_commit_accept && t <= last_commit_accept + 3) && scn_ready !== 1'b1)
+            !slot_hold && scn_ready !== 1'b1)
             fail("scn_ready low while rpl_ready has been high for 8 cycles");
 
         // reply held by the bench must stay
@@ -2994,6 +3043,11 @@ module tuba_sfg_tb;
         wait_cycles(SETTLE_CYCLES + MODEL_LAG + 3 * elements);
         require(lag_refusals == refusals + 1, "PATTERN right behind a lagging commit not refused");
         require(window.total == 5, "five commits expected");
+
+        // the window sequences of commit_flight and start_hold
+        commit_flight_sequence(0);
+        commit_flight_sequence(1);
+        start_hold_sequence();
         finish_run();
     endtask
 
@@ -3428,7 +3482,9 @@ module tuba_sfg_tb;
         wait_idle();
         $display("stop accepted at edge %0d, first PATTERN %0d edges later, %0d words of the third segment written before it",
                  last_stop_accept, first_pattern_after_stop - last_stop_accept, words_before - 2 * SEGMENT_WORDS);
-        require(first_pattern_after_stop == last_stop_accept + 3, "PATTERN not accepted right behind the stop");
+        // The header and first beat follow the stop at once, and the last beat
+        // waits out the stop's two cycles of scn_ready low.
+        require(first_pattern_after_stop == last_stop_accept + 5, "PATTERN not accepted right behind the stop");
         require(words_before > 2 * SEGMENT_WORDS, "no word of the third segment written before the stop");
         require(window.total == 2, "the unfinished third segment was committed");
 
@@ -3585,6 +3641,166 @@ module tuba_sfg_tb;
     endtask
 
     // ========================================================================
+    // Window sequences
+    // ========================================================================
+    // Each sequence starts from a reset and fills its own slots, so a run can
+    // end with them.
+    function automatic void record_start();
+        packet_records.delete();
+        reply_records.delete();
+        record_traffic = 1;
+    endfunction
+
+    // A PATTERN or COMMIT behind two COMMITs in flight
+    task automatic commit_flight_sequence(bit pattern_third);
+        logic [7:0]     tags [3];
+        logic [7:0]     third_opcode;
+        string          third_name;
+        packet_record_t commits [2];
+        packet_record_t third;
+        longint         refusals;
+        longint         words_before;
+
+        start_run(20);
+
+        // every lane on rows 0 and 1 and columns 0 to 2 of slot 0
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < elements; element++)
+                send_element(lane, element, 0, random_range(0, 511));
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        wait_idle();
+        wait_cycles(SETTLE_CYCLES);
+
+        // The second COMMIT brings the count to 3 with Y in slot 0. The third
+        // packet is decoded while neither COMMIT has reached the window yet.
+        third_opcode = pattern_third ? OP_PATTERN : OP_COMMIT;
+        third_name   = pattern_third ? "PATTERN" : "COMMIT";
+        refusals     = lag_refusals;
+        words_before = tile_words;
+        record_start();
+        send_commit();
+        tags[0] = next_tag;
+        send_commit();
+        tags[1] = next_tag;
+        if (pattern_third)
+            send_pattern(0, 0, random_data());
+        else
+            send_commit();
+        tags[2] = next_tag;
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+        record_traffic = 0;
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG);
+
+        commits[0] = packet_record(tags[0]);
+        commits[1] = packet_record(tags[1]);
+        third      = packet_record(tags[2]);
+        $display("COMMIT accepted at edges %0d and %0d, %s header at edge %0d", commits[0].accept, commits[1].accept,
+                 third_name, third.header);
+        require(commits[1].accept == commits[0].accept + 1 && third.header == commits[0].accept + 2,
+                "bench: the two COMMITs and the third header not accepted at three successive edges");
+        require(reply_record(OP_COMMIT, tags[0]) === {OP_COMMIT, tags[0], STATUS_OK, 8'd0},
+                $sformatf("first COMMIT answered %h", reply_record(OP_COMMIT, tags[0])));
+        require(reply_record(OP_COMMIT, tags[1]) === {OP_COMMIT, tags[1], STATUS_OK, 8'd0},
+                $sformatf("second COMMIT answered %h", reply_record(OP_COMMIT, tags[1])));
+        require(reply_record(third_opcode, tags[2]) === {third_opcode, tags[2], STATUS_BUSY, 8'd0},
+                $sformatf("%s behind two COMMITs in flight answered %h, expected BUSY", third_name,
+                          reply_record(third_opcode, tags[2])));
+        require(lag_refusals == refusals + 1, "third packet not refused by the bench's window");
+        require(read_log.size() >= 2 && read_log[$ - 1].address == REG_STATUS && read_log[$ - 1].value === 32'h0000_002a,
+                $sformatf("STATUS read %h, expected 0000002a (newest slot 2, write slot 0)", read_log[$ - 1].value));
+        require(read_log[$].address == REG_COMMITS && read_log[$].value === 32'd3,
+                $sformatf("COMMITS read %0d, expected 3", read_log[$].value));
+        require(tile_words == words_before, $sformatf("%0d words written behind the COMMITs", tile_words - words_before));
+
+        // the lagging window read from slots 0 and 1
+        wait_cycles(1000);
+        send_read(REG_STATUS);
+        wait_idle();
+        wait_cycles(MODEL_LAG + 2 * READ_SLACK + 4);
+    endtask
+
+    // A PATTERN right behind a RUN start and stop
+    task automatic start_hold_sequence();
+        logic [7:0]     tags [3];
+        packet_record_t start;
+        packet_record_t stop;
+        packet_record_t pattern;
+        longint         words_before;
+        longint         timed_before;
+
+        start_run(20);
+
+        // every lane on rows 0 and 1 of slot 0, so all four banks are read
+        for (int lane = 0; lane < INSTANCES; lane++)
+            for (int element = 0; element < elements; element++)
+                send_element(lane, element, 0, random_range(0, COLUMN_SPAN - 1));
+        fill_slot();
+        commit_slot();
+        fill_slot();
+        commit_slot();
+        wait_valid(200);
+        wait_cycles(1000);
+
+        // The start clears the window three edges after it is accepted, and
+        // the lanes read slot 0 with the old window for seven edges more.
+        words_before = tile_words;
+        timed_before = pattern_words_timed;
+        record_start();
+        send_run(1);
+        tags[0] = next_tag;
+        send_run(0);
+        tags[1] = next_tag;
+        send_pattern(random_range(0, 3), random_range(0, 191), random_data());
+        tags[2] = next_tag;
+        send_read(REG_STATUS);
+        send_read(REG_COMMITS);
+        wait_idle();
+        record_traffic = 0;
+        wait_cycles(SETTLE_CYCLES + MODEL_LAG);
+
+        start   = packet_record(tags[0]);
+        stop    = packet_record(tags[1]);
+        pattern = packet_record(tags[2]);
+        $display("RUN start accepted at edge %0d, stop at %0d, PATTERN header at %0d and last beat at %0d",
+                 start.accept, stop.accept, pattern.header, pattern.accept);
+        require(stop.accept == start.accept + 1 && pattern.header == start.accept + 2,
+                "bench: start, stop and the PATTERN header not accepted at three successive edges");
+        require(reply_record(OP_RUN, tags[0]) === {OP_RUN, tags[0], STATUS_OK, 8'd0},
+                $sformatf("RUN start answered %h", reply_record(OP_RUN, tags[0])));
+        require(reply_record(OP_RUN, tags[1]) === {OP_RUN, tags[1], STATUS_OK, 8'd0},
+                $sformatf("RUN stop answered %h", reply_record(OP_RUN, tags[1])));
+        require(reply_record(OP_PATTERN, tags[2]) === {OP_PATTERN, tags[2], STATUS_OK, 8'd0},
+                $sformatf("PATTERN behind the start and stop answered %h", reply_record(OP_PATTERN, tags[2])));
+        require(tile_words == words_before + 1 && pattern_words_timed == timed_before + 1,
+                $sformatf("%0d words written after the start, expected the PATTERN word alone",
+                          tile_words - words_before));
+        require(read_log.size() >= 2 && read_log[$ - 1].address == REG_STATUS && read_log[$ - 1].value === 32'h0,
+                $sformatf("STATUS read %h, expected 00000000 (stopped, window cleared)", read_log[$ - 1].value));
+        require(read_log[$].address == REG_COMMITS && read_log[$].value === 32'd2,
+                $sformatf("COMMITS read %0d, expected 2", read_log[$].value));
+    endtask
+
+    // ========================================================================
+    // Runs: the window sequences alone
+    // ========================================================================
+    // Odd seeds send a COMMIT as the third packet, even seeds a PATTERN.
+    task automatic run_commit_flight();
+        minimum_checks = 4000;
+        commit_flight_sequence(seed % 2 == 0);
+        finish_run();
+    endtask
+
+    task automatic run_start_hold();
+        minimum_checks = 4000;
+        start_hold_sequence();
+        finish_run();
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     string   test_name;
@@ -3609,7 +3825,7 @@ module tuba_sfg_tb;
         reset_at_drive       = 0;
         ready_streak         = 0;
         last_read_accept     = 0;
-        last_commit_accept   = -10;
+        record_traffic       = 0;
         reset_marked_cycles  = RESET_MIN;
         present_lost_beat    = 0;
         lost_beats           = 0;
@@ -3696,6 +3912,8 @@ module tuba_sfg_tb;
             "stop":          run_stop();
             "grants":        run_grants();
             "saturation":    run_saturation();
+            "commit_flight": run_commit_flight();
+            "start_hold":    run_start_hold();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();
