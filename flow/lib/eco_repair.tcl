@@ -597,6 +597,37 @@ proc marker_neighbourhood {report} {
 # (route-16: 69 markers to 4 in the first pass, all M3 spacing to the
 # supply via pads at station 0). A level may ask for fewer
 # (eco_marker_passes).
+#
+# A cut marker against an obstruction (a V4 next to the V4 blockage along an
+# SRAM's pin edge) is not mended by laying its net again on the same guide:
+# on route-22 the via came back 6 nm from the blockage in every pass. For
+# the remaining passes the cut layer is closed over such a marker, 100 nm
+# across the track and 250 nm along it, so that the via moves to another
+# track.
+proc cut_marker_covers {report} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set across 0.100
+    set along  0.250
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set covers {}
+    set sources ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+                $line -> x0 y0 x1 y1 name]} continue
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT" || ![string match *obstruction* $sources]} continue
+        lappend covers [odb::dbObstruction_create $block $layer \
+            [expr {round(($x0 - $across) * $dbu)}] [expr {round(($y0 - $along) * $dbu)}] \
+            [expr {round(($x1 + $across) * $dbu)}] [expr {round(($y1 + $along) * $dbu)}]]
+    }
+    return $covers
+}
+
 set marker_passes [expr {[info exists eco_marker_passes] ? $eco_marker_passes : 2}]
 for {set pass 2} {$pass <= 1 + $marker_passes} {incr pass} {
     set handle [open $build_dir/eco_drc.rpt]
@@ -604,6 +635,11 @@ for {set pass 2} {$pass <= 1 + $marker_passes} {incr pass} {
     close $handle
     if {$left == 0} break
     file copy -force $build_dir/eco_drc.rpt $build_dir/eco_drc_pass[expr {$pass - 1}].rpt
+    set covers [cut_marker_covers $build_dir/eco_drc.rpt]
+    if {[llength $covers] > 0} {
+        puts "eco: pass $pass closes the cut layer over [llength $covers] cut markers at obstructions"
+        lappend pin_covers {*}$covers
+    }
     set nets [marker_neighbourhood $build_dir/eco_drc.rpt]
     foreach net $nets {
         set wire [$net getWire]
