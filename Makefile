@@ -88,7 +88,7 @@ vt-share:
 feed-ports:
 	@mkdir -p build/scripts
 	@status=0; for corner in slow typical fast; do for part in slew through; do \
-	    PART=$$part CORNER=$$corner VIEW_DIR=build/tuba_interp/views sta -no_init -threads 2 -exit \
+	    PART=$$part CORNER=$$corner sta -no_init -threads 2 -exit \
 	        scripts/feed_ports.tcl > build/scripts/feed_ports_$${corner}_$$part.log 2>&1 || status=1; \
 	    grep '^feed_ports ' build/scripts/feed_ports_$${corner}_$$part.log || echo "feed_ports: no verdict, $$corner $$part"; \
 	done; done; \

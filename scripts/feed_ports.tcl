@@ -4,7 +4,7 @@
 
 set corner $::env(CORNER)
 set part   $::env(PART)
-set folder $::env(VIEW_DIR)
+set build  [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/tuba_interp"}]
 set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/tuba_interp.func.sdc"}]
 set wanted [dict get {slow 160 typical 150 fast 145} $corner]
 
@@ -31,7 +31,7 @@ source flow/lib/platform.tcl
 foreach lib [concat [corner_libs [dict get {slow SS typical TT fast FF} $corner]] $macro_libs] {
     read_liberty $lib
 }
-read_verilog [need $folder/tuba_interp.v]
+read_verilog [need $build/final.v]
 link_design tuba_interp
 set ::clock_tree_built 1
 
@@ -48,7 +48,7 @@ if {$part eq "slew"} {
 }
 read_sdc [need $sdc]
 set_propagated_clock [all_clocks]
-read_spef [need $folder/tuba_interp_$corner.spef]
+read_spef [need $build/views/tuba_interp_$corner.spef]
 
 set ports [get_ports -quiet {ft_east_in[*] ft_west_in[*]}]
 if {[llength $ports] == 0} {

@@ -16,7 +16,7 @@ if ! grep -q '^ *set feed_edges {0 0}$' "$bad/tuba_interp.func.sdc"; then
     exit 1
 fi
 
-if SDC="$bad/tuba_interp.func.sdc" PART=slew CORNER=slow VIEW_DIR=build/tuba_interp/views \
+if SDC="$bad/tuba_interp.func.sdc" PART=slew CORNER=slow \
        sta -no_init -threads 2 -exit scripts/feed_ports.tcl > "$bad/feed_ports.log" 2>&1; then
     echo "feed_ports_bad: the check passed with 0 ps input edges"
     exit 1
