@@ -578,7 +578,12 @@ The findings on the sections are listed below.
        hop's far-end slew as input transition (0.16, 0.15 and 0.145 ns at
        SS, TT and FF) and the outputs a half hop's 38 fF (interpolator
        chapter, section 8.2).
-     - signoff sdc and slack on tuba_interp. Not yet run with these values
+     - signoff sdc and slack on tuba_interp route-22, and make feed-ports.
+       Sign-off takes no input without a driving cell, so its sessions drive
+       the through inputs from INVxp33_ASAP7_75t_R, which gives at least
+       170.8, 157.0 and 149.2 ps at SS, TT and FF. Its own delay adds to the
+       path, and sign-off reads the through paths at -108.1 ps at SS. Under
+       the transition alone they keep +23.2 ps at SS (signoff/pending)
    * - F7
      - The pin rule was set per row, but the M6 tracks run evenly across
        the rows, so the last lane of one row and the first of the next can

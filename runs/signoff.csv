@@ -43,18 +43,18 @@ tuba_interp,bench_tile_write_latency_interp1_cycles,3
 tuba_interp,bench_tile_write_latency_interp2_cycles,3
 tuba_interp,bench_tile_write_latency_interp3_cycles,3
 tuba_interp,bench_tile_write_skew_cycles,0
-tuba_interp,cell_area_um2,3167.87
+tuba_interp,cell_area_um2,3172.55
 tuba_interp,core_area_um2,36427.5
 tuba_interp,die_area_um2,36600
 tuba_interp,excepted_endpoints,0
 tuba_interp,exceptions,2
-tuba_interp,hold_slack_ns,0.008953
+tuba_interp,hold_slack_ns,0.011519
 tuba_interp,period_ns,0.889
-tuba_interp,power_mw,87.9412
-tuba_interp,setup_slack_ns,0.021291
+tuba_interp,power_mw,88.1933
+tuba_interp,setup_slack_ns,-0.108143
 tuba_interp,synth_cells,17601
 tuba_interp,timed_endpoints,14104
-tuba_interp,wire_length_um,241579
+tuba_interp,wire_length_um,242240
 tuba_sfg,bench_broadcast_latency_cycles,3
 tuba_sfg,bench_broadcast_skew_cycles,0
 tuba_sfg,bench_coefficient_idle_cycles,0

@@ -5,8 +5,9 @@ emulator, in ASAP7 at 1.125 GHz. A generator partition (tuba_gen) synthesizes
 a frozen random pattern of phase and log-amplitude in 64 x 64-point tiles, the
 top logic turns it into 16-bit I/Q gain and broadcasts it, and four copies of
 an interpolator partition (tuba_interp) each emit one bilinearly interpolated
-coefficient per cycle to the convolver array above them. The strip holds 54
-SRAMs and about 128,000 cells after synthesis.
+coefficient per cycle to the convolver array above them. Each interpolator
+serves 24 array elements (ELEMENTS = 24), so each element is updated every 24
+cycles. The strip holds 54 SRAMs and about 128,000 cells after synthesis.
 
 ![Placed strip](doc/layout.png)
 
