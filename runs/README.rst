@@ -144,6 +144,15 @@ estimates.
    route-30 eco-2      tuba_sfg     sign-off   -8.3       n/a         +9.3      0         0    86.9%        strip route-30 (whole run, FAIL)
    route-30 eco-2      tuba_sfg     flat       +0.7       0           +13.6     n/a       n/a  86.9%        strip route-30 (hold at SS; port registers 37.6 ps from the mean)
    route-30 eco-2      tuba_sfg     flat TT    +84.9      0           +11.1     n/a       n/a  86.9%        strip route-30 (port registers 38.0 ps from the mean)
+   groute-22           tuba_interp  groute     0.0        0           -3.4      0         n/a  54.0%        window and through ports (specified transition)
+   route-22            tuba_interp  route      n/a        n/a         n/a       0         1    54.0%        window and through ports (V4 at the blockage)
+   route-22            tuba_interp  final      +16.9      0           +12.1     0         0    54.0%        window and through ports (cut blockages dropped)
+   route-22            tuba_interp  sign-off   -108.1     n/a         +11.5     0         0    54.0%        window and through ports (through paths behind the driver; registers +16.9)
+   route-11            tuba_gen     sign-off   +5.8       n/a         +9.4      0         0    53.2%        window and through ports (built again, PASS)
+   groute-31           tuba_sfg     groute     -38.5      -291.7      -10.2     0         n/a  86.9%        window and through ports
+   route-31            tuba_sfg     final      +16.9      0           +7.1      0         0    86.9%        window and through ports
+   route-31            tuba_sfg     sign-off   +20.2      n/a         +7.1      0         0    86.9%        window and through ports (one clock net left unrouted)
+   route-31            tuba_sfg     flat       +5.8       0           +3.4      n/a       n/a  86.9%        window and through ports (hold at SS; TT -5.8)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -156,6 +165,8 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 (route-20), 2026-12-25-clock-balance-eco.rst (clock balance ECO),
 2026-12-25-interpolator-band-ir.rst (the interpolator's supply drop under
 the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
+2026-12-27-window-and-through-ports.rst (the segment window mend, the
+specified through ports, tuba_interp route-22 and the strip's route-31),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
 the schedule of make signoff), 2026-12-26-interp-clock.rst (the interpolator's port reference, tree
 mending and load slew), 2026-12-26-one-round-balance.rst (one round

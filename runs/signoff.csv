@@ -71,15 +71,15 @@ tuba_sfg,bench_tile_write_latency_interp1_cycles,3
 tuba_sfg,bench_tile_write_latency_interp2_cycles,3
 tuba_sfg,bench_tile_write_latency_interp3_cycles,3
 tuba_sfg,bench_tile_write_skew_cycles,0
-tuba_sfg,cell_area_um2,3476.41
+tuba_sfg,cell_area_um2,3346.81
 tuba_sfg,core_area_um2,202303
 tuba_sfg,die_area_um2,202986
 tuba_sfg,excepted_endpoints,12
-tuba_sfg,exceptions,4
-tuba_sfg,hold_slack_ns,0.001937
+tuba_sfg,exceptions,6
+tuba_sfg,hold_slack_ns,0.007096
 tuba_sfg,period_ns,0.889
-tuba_sfg,power_mw,434.107
-tuba_sfg,setup_slack_ns,0.002964
-tuba_sfg,synth_cells,16890
-tuba_sfg,timed_endpoints,17278
-tuba_sfg,wire_length_um,322415
+tuba_sfg,power_mw,436.975
+tuba_sfg,setup_slack_ns,0.020176
+tuba_sfg,synth_cells,17037
+tuba_sfg,timed_endpoints,17282
+tuba_sfg,wire_length_um,357825

@@ -12,68 +12,64 @@ cycles. The strip holds 54 SRAMs and about 128,000 cells after synthesis.
 ![Placed strip](doc/layout.png)
 
 The picture (scripts/strip_picture.py) shows every level from its final
-database: the top routed through its ECO stage (route-29), the generator
-(route-10 eco) and the interpolator (route-15 eco). From west to east: the
-generator, the top logic region and its stations (orange), and four
-interpolators, each with its twelve banks along the south edge, its logic
-above the bank row and its feedthrough repeaters in a column near the middle.
+database: the strip route-31, the generator route-11 and the interpolator
+route-22. From west to east: the generator, the top logic region and its
+stations (orange), and four interpolators, each with its twelve banks along
+the south edge, its logic above the bank row and its feedthrough repeaters in
+a column near the middle.
 
 ## Targets and results
 
-**Signed off:** tuba_interp, SIGNOFF PASS on route-21 (28 checks), built with this commit's interpolator flow; tuba_gen, SIGNOFF PASS on route-11 (29 checks), whose ECO stage, final stage and views, built again with this commit's flow, are the same files (below).
-**Not signed off:** the strip (tuba_sfg).
+**Signed off:** tuba_gen, SIGNOFF PASS on route-11 (29 checks), built again from synthesis at this commit.
+**Not signed off:** tuba_interp route-22, whose only open items are its through paths as sign-off times them behind a driving cell (below); the strip (tuba_sfg) route-31, with one clock net that its ECO stage left unrouted.
 
-- **tuba_interp** route-21 closes the bank-pin markers and the setup miss
-  of route-18: V4 is blocked along each bank's pin edge and M5 over each
-  bank, so that the global router no longer leads verticals down the
-  routing cell across a bank's edge, and the ECO stage's threshold swaps aim
-  20 ps past zero and may take the hold repair's delay cells to a faster
-  threshold. It routes clean in five passes and reads setup +21.3 ps at SS
-  and hold +9.0 ps at FF at sign-off (runs/, interpolator route markers
-  record).
-- **The strip** was last built as route-30, on tuba_interp route-18 and
-  tuba_gen route-11, and its ECO stage again as route-30 eco-2 (runs/,
-  strip route-30 record). Its slew pin of route-29 is gone, it routes clean
-  and flat timing meets setup and hold with the port registers within 37.8
-  ps of the mean. It misses setup at SS by 8.3 ps on one west input behind
-  an RVT delay cell, and sign-off's lvs finds one short at a feedthrough
-  pin, where tuba_interp route-18 runs its own M5 past the pin and the
-  abstract did not show it. This commit's abstract keeps such metal as
-  obstruction and the strip's swaps aim 20 ps past zero; the strip has not
-  been built with either, nor on route-21.
-- **tuba_gen** route-11's ECO stage, final stage and views were built
-  again with this commit's changes to the ECO stage's swaps and to the view
-  writer, which act only through settings and blockages that tuba_gen does
-  not have. Its final database, GDS, netlist, SPEF, LEF and Liberty views
-  are the same files as before (sha256), so its sign-off run stands.
+- **Segment window.** The parser now counts every commit on its way, so a
+  PATTERN or COMMIT behind two COMMITs in flight is answered BUSY, and
+  scn_ready is held low after edges a + 2 and a + 3 for a COMMIT, a RUN
+  start or a RUN stop accepted at edge a, so that no PATTERN word reaches a
+  slot that the lanes still read (interface specification, section 6.1).
+  The strip bench's pattern run ends with both cases (commit_flight and
+  start_hold), which fail on the RTL before the change and pass after it.
+- **tuba_interp** route-22 gives the through inputs the specified 160, 150
+  and 145 ps of transition at SS, TT and FF and the outputs 38 fF. Sign-off
+  takes no input without a driving cell, so in its sessions the inputs are
+  driven from INVxp33_ASAP7_75t_R, which gives at least 170.8, 157.0 and
+  149.2 ps at the pins. That inverter's own delay then stands on every
+  through path, and sign-off reads them at -108.1 ps at SS. Under the
+  specified transition alone they keep +23.2 ps (`make feed-ports`). Every
+  other check passes, with setup +16.9 ps and hold +11.5 ps on the register
+  paths.
+- **The strip** route-31 was built from its floorplan on tuba_interp
+  route-22 and tuba_gen route-11. Setup now meets at sign-off (+20.2 ps at SS, where route-30 eco-2 missed by 8.3 ps on a west input), drc is clean, and lvs finds no short at the feedthrough pins, since the abstract now shows tuba_interp's own metal past its pins. Its ECO stage left one net of the clock balance's pad chains, clknet_pad_284, with no wire: sign-off's parasitics, routing and lvs checks find it open, and flat timing counts its driver as unannotated. The stage's open check reads only nets that the extraction writes, so it did not see the net (strip_unrouted_clock_net).
+- **tuba_gen** route-11 was built again from synthesis with the same flow
+  inputs and gives the same sign-off figures (setup +5.8 ps, hold +9.4 ps).
 
 The table gives the specification's targets against the latest measured
-figures, and each figure names the run that made it. Every open item is
-listed in signoff/pending with its figure, as below.
+figures, and each figure names the run that made it. Run names refer to
+runs/README.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +21.3 ps (estimates: typical-only SRAM views); tuba_sfg -8.3 ps (1 endpoint, a west input) | signoff on route-11, route-21 and route-30 eco-2 |
-| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +9.4 ps; tuba_interp +14.9, +13.6 and +9.0 ps at SS, TT and FF; tuba_sfg +23.3, +16.2 and +8.9 ps at SS, TT and FF on route-30, both modes | signoff on route-11, route-21 and route-30 |
+| Clock core_clk, setup at SS | 889 ps, 5% OCV, 27 ps uncertainty | tuba_gen +5.8 ps; tuba_interp +16.9 ps on the register paths (estimates: typical-only SRAM views), -108.1 ps on the through paths behind sign-off's driver; tuba_sfg +20.2 ps | signoff on route-11, route-22 and route-31 |
+| Through paths of tuba_interp | 89 ps inside at 160, 150 and 145 ps input transition and 38 fF | +23.2, +37.1 and +46.5 ps at SS, TT and FF under the transition alone (65.8 ps from pin to pin at SS); sign-off's driver gives at least 170.8, 157.0 and 149.2 ps at the pins and reads -108.1, -86.9 and -65.0 ps | feed-ports and signoff on route-22 |
+| Hold at SS, TT and FF | met with 8 ps uncertainty | tuba_gen +17.4, +13.7 and +9.4 ps; tuba_interp +13.6, +15.3 and +11.5 ps; tuba_sfg +22.4, +16.1 and +7.1 ps at SS, TT and FF, both modes | signoff on route-11, route-22 and route-31 |
 | Segment production period | at most 8,192 cycles | 8,192 | bench +test=workload |
 | Coefficient idle cycles | 0 | 0 | bench +test=workload |
-| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the strip bench with the feedthrough monitors, 12 runs on the RTL and 12 on route-29's final netlists (partitions as route-15 eco and route-10 eco), tile writes, drift and broadcast all 3 cycles with skew 0 in every instance |
-| Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-15, route-10 |
-| SLVT share | at most 25% of cells | 3.3% interpolator, 16.0% generator, 10.4% top | vt_share.tcl on route-21, route-11 and route-30 eco-2 |
-| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62% VDD, 0.53% VSS; tuba_interp 0.81% at worst, fed at the top's M6 crossings with two pairs in the band; top 1.43% at worst (estimates: SRAM power as stated) | signoff on route-11, route-21 and route-30 |
-| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the 429 of 2,142 windows that the command draws, no router marker, one lvs short at a feedthrough pin (strip_pin_extension_short) | signoff on route-11, route-21, route-30 and route-30 eco-2 |
-| Electrical (slew at SS, TT and FF) | the kit's 320 ps | met at every level (route-29's pin output4614/A is gone); the strip's port_buffers item fails as a tool row | signoff on route-11, route-21, route-30 and route-30 eco-2 |
-| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 139 um for 123 um); 787 of 1,574 half hops and ties reach their lane's track only by a jog before the copy's pin; three remedies tried (bus lane tracks record) | bus_plan on route-30 eco-2 |
-| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 16,890 | signoff on route-15 eco, route-10 eco and route-27 eco |
-| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-30 |
-| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-11, route-21 |
-| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3%; strip bench 97.8% and 94.8% (lines, branches) | signoff on route-11, route-21, route-30 |
-| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-10 eco, route-15 eco and route-29 |
-| Four-state reset | no control output unknown | pass | four_state_reset.sh |
-| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +0.7 and +136.1 ps and hold +13.6 and +9.3 ps at SS and FF; port registers within 37.6 and 37.8 ps of the mean; setup +84.9 and hold +11.1 ps at TT, port registers within 38.0 ps; broadcast to station 3 +119.6 ps at SS | flat_timing.tcl on route-30 eco-2 (tuba_interp route-18) |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp **SIGNOFF PASS** (28 checks); tuba_sfg SIGNOFF FAIL on route-30 eco-2, 24 checks pass: slack (8.3 ps at SS), lvs (one short), electrical (the port_buffers tool item and the left-over slew row, since removed) and levels (tuba_interp route-18) fail, and record is open | signoff on route-11, route-21 and route-30 eco-2 |
-
-Run names refer to runs/README.rst.
+| Broadcast latency, skew (tile writes at the SRAM pins, drift at each lane) | at most 6 cycles, 0 | 3, 0 in all four instances | bench: tile writes in every run, drift step in +test=workload; the strip's gate-level bench (signoff gatesim on route-31, 24 items) |
+| Utilization at floorplan | 52% interpolator, 54% generator | 54.0%, 53.2% | route-22, route-11 |
+| SLVT share | at most 25% of cells | 3.4% interpolator, 16.0% generator, 10.4% top | vt_share.tcl on route-22, route-11 and route-31 |
+| Static IR drop | 1% per partition, 2% top | tuba_gen 0.62%; tuba_interp 0.92% VDD and 0.89% VSS, fed at the top's M6 crossings; top 1.44% VDD and 1.42% VSS (estimates: SRAM power as stated) | signoff on route-11, route-22 and route-31 |
+| DRC, LVS | clean | tuba_gen and tuba_interp clean, no router marker; top: drc clean on the windows that the command draws, no router marker, no short, and one open, clknet_pad_284 (strip_unrouted_clock_net) | signoff on route-11, route-22 and route-31 |
+| Electrical (slew at SS, TT and FF) | the kit's 320 ps | met at both partitions; top met, with the port_buffers tool item (152 ports) open as before | signoff on route-11, route-22 and route-31 |
+| Bus plan | every bus wire over an interpolator on M6 in the band, on its lane's track, hops at most 1.1 times their span plus 10 um | every wire over the interpolators on M6 and every hop within its limit (longest 138 um for 121 um); 791 of 1,574 half hops and ties reach their lane's track only by a jog before the copy's pin; three remedies tried (bus lane tracks record) | bus_plan on route-31 |
+| Cells after synthesis | at most 36,000 / 50,000 / 20,000 | 17,601 / 44,349 / 17,037 | signoff on route-22, route-11 and route-31 |
+| Strip outline | about 1,185 x 162 um | 1,253 x 162 um | route-31 |
+| Mutants | 26 of 30, 14 of 20 in control | tuba_gen 30 of 30 and 17 of 20, tuba_interp 29 of 30 and 20 of 20 (survivors, which change no specified output, listed in signoff/pending) | signoff on route-11, route-22 |
+| Coverage | 90% of lines and branches | tuba_gen 98.4% and 97.3%; tuba_interp 99.1% and 97.3%; strip bench 97.8% and 94.8% (lines, branches) | signoff on route-11, route-22; the strip's bench at this commit (`make function`) |
+| Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-11, route-22 and route-31 |
+| Four-state reset | no control output unknown | pass | four_state_reset.sh at this commit |
+| Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +5.8 and +198.0 ps and hold +3.4 and +0.3 ps at SS and FF; port registers within 43.1, 36.8 and 34.4 ps of the mean at SS, TT and FF; at TT hold -5.8 ps on scn_data[55] to u_ingress.beat_data[55]; the check fails at every corner on the unannotated driver of clknet_pad_284, and at SS also on u_gen's rst_n top part (208.8 ps over 200 ps) | flat_timing.tcl on route-31 (tuba_interp route-22, tuba_gen route-11) |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp SIGNOFF FAIL with 27 checks passing, slack open on the through paths (three tool rows) and record failed only on its own row for the setup figure, which the run's --record made stale and which is removed; tuba_sfg SIGNOFF FAIL on route-31 with 24 checks passing: routing, lvs and parasitics fail on the open clock net, levels on tuba_interp's report, electrical is open on the port_buffers tool row, and the run's --record wrote route-31's figures to runs/signoff.csv | signoff on route-11, route-22 and route-31 |
 
 ## Open items
 
@@ -81,23 +77,23 @@ Each item of signoff/pending is listed below with its figure.
 
 | Item | Figure |
 |---|---|
-| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in every whole run up to route-30 eco-2 with signoff 1.6d; `make partition-ports` stands in and passes on route-30 eco-2 |
-| tuba_sfg:record:* | route-30's figures differ from runs/signoff.csv (route-20 eco-3's): cell area 3,338.8 against 3,476.4 um2, wire length 359,993 against 322,420 um, 6 timing exceptions against 4 |
-| strip_port_setup | route-30 eco-2 misses setup at SS by 8.3 ps on one west input (scn_data[59]) behind an RVT delay cell; the strip's swaps now aim 20 ps past zero, not yet built |
-| strip_pin_extension_short | route-30 and route-30 eco-2: one lvs short (west_crossing[33] to west_lane[13]) where tuba_interp route-18 runs its own M5 past a feedthrough pin; this commit's abstract keeps such metal as obstruction, not yet built at the strip |
-| flat_timing | route-30 eco-2 passes at SS, TT and FF (port registers within 37.6, 38.0 and 37.8 ps of the mean), on tuba_interp route-18; not yet on a strip built on route-21 |
-| bus_plan | route-30 eco-2: all wires over the interpolators on M6 and hops within limits, but 787 of 1,574 half hops reach their lane's track only by a jog before the copy's pin; three remedies tried, the best figure stays route-29's 768 |
-| feedthrough_routing | tuba_interp route-21 routes clean and is signed off; the strip routes with no marker on the feedthrough pins but is not signed off |
-| eco_port_timing | the ECO stage times port paths up to 10 ps (tuba_interp) and 20 ps (strip) kinder than sign-off; cause not found; both levels' swaps aim 20 ps past zero |
+| tuba_interp:slack:output_setup/func/SS, TT, FF | tool: sign-off takes no input without a driving cell, and the inverter that gives the through inputs at least the specified slew adds its own delay (about 131 ps at SS) to every through path: -108.1, -86.9 and -65.0 ps on route-22, all 227 through endpoints; under the specified transition alone +23.2, +37.1 and +46.5 ps (`make feed-ports`) |
+| tuba_sfg:parasitics:SS, TT, FF, tuba_sfg:routing:opens, tuba_sfg:lvs:opens, strip_unrouted_clock_net | route-31's ECO stage left clknet_pad_284 (clk_pad_284/Y to clk_pad_285/A, in a pad chain of the clock balance) with no wire; its open check reads only nets that the extraction writes, so the net was not laid again |
+| tuba_sfg:levels:tuba_interp | tuba_interp is not signed off (its through-path rows) |
+| tuba_sfg:electrical:port_buffers | tool: the check cannot see the buffer inside tuba_interp at each coefficient port (152 ports), the same in every whole run up to route-31 with signoff 1.6d; `make partition-ports` stands in |
+| flat_timing | route-31 fails at SS, TT and FF: hold -5.8 ps at TT on scn_data[55], one unannotated driver (clk_pad_284/Y) at every corner, and u_gen's rst_n top part at SS; port registers within 43.1, 36.8 and 34.4 ps of the mean |
+| bus_plan | route-31: all wires over the interpolators on M6 and hops within limits, but 791 of 1,574 half hops reach their lane's track only by a jog before the copy's pin; three remedies tried, the best figure stays route-29's 768 |
+| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; its top part reads 208.8 ps against the 200 ps budget in flat timing on route-31 |
+| feedthrough_routing | both levels route with no marker, open or short on the feedthrough pins; neither is signed off |
+| view_input_slew | the partitions' views are written at 0 ps input slew, so at the specified 160 ps edge a top that times on them is about 30 ps optimistic for each lane crossing at SS (65.8 against 35.9 ps, derated) |
+| eco_port_timing | the ECO stage times port paths up to 10 ps (tuba_interp) and 20 ps (strip) kinder than sign-off; cause not found; route-31 reads +20.1 ps in the stage and +20.2 ps at sign-off |
 | partition_dangling_buffers | two BUFx2 in each partition drive nothing (behind the tied scan_out bits); flat timing lists them apart |
 | strip_scan_lanes | netlist joins fixed; no station scan enable over the slew limit on route-28 to route-30; scan lanes' half hops not measured in shift mode |
-| view_input_slew | the partitions' views are written at 0 ps input slew, about 3.5 ps optimistic for each lane crossing at SS |
 | flow_port_reference | tuba_gen and the strip choose their port reference before their parasitics; route-29's flow read -10.5 ps where sign-off reads +1.0 ps |
-| slew_far_loads | repair_design leaves far loads over the slew target; the ECO stage's driver sizing covers it at tuba_interp and the strip, and no pin is over the limit on route-21 or route-30 |
-| gen_reset_increment | the generator's 32-bit key increment is reached from rst_n; its top part reads 199.4 ps against the 200 ps budget in flat timing on route-29 |
+| slew_far_loads | repair_design leaves far loads over the slew target; the ECO stage's driver sizing covers it, and no pin is over the limit on route-22 or route-31 |
 | abstract_m5_blockages | the view writer opens the abstract over the bounding box of a level's top-layer blockages outside its macros, wherever they lie (right today) |
 | tree_wire_rule | the tree builder's default double-spacing rule on the top nets of every tree is chosen by no flow file; tuba_interp clears it below its clock gates |
-| eco_marker_passes | every marker pass of the ECO stage is a whole router call; route-17's stage was stopped after 142 minutes, and route-19's marker passes raised 4 markers to 10 |
+| eco_marker_passes | every marker pass of the ECO stage is a whole router call; route-17's stage was stopped after 142 minutes |
 | feedthrough_gate_toggle | at gate level the monitors' lanes-toggled count follows the random start state, not the workload |
 | gen_mutant_survivors, interp_mutant_survivors | 3 control survivors in tuba_gen and 1 in tuba_interp, each shown to change no specified output |
 
@@ -108,7 +104,11 @@ a cycle). From there an RTL change needs a reason from a report, a review or
 a failing test, and CI runs coverage. The outline of each level at freeze is
 given below and in the specification's floorplan section.
 
-The RTL has changed once since freeze, for a report. The whole sign-off run
+The RTL has changed twice since freeze. The second change mends the segment
+window for two inputs of the interface that the bench did not send: a
+PATTERN or COMMIT behind two COMMITs in flight, and a PATTERN right behind
+RUN start and stop (section "Targets and results"). The first was for a
+report. The whole sign-off run
 on route-20 eco-3 read up to 0.533 ns of slew at the far ends of the bus
 hops over the interpolators, on 283 pins at SS against the kit's 320 ps,
 with a BUFx12f already driving each 254 um hop. So every copy of
@@ -135,7 +135,7 @@ them (specification, sections 6.1 to 6.4). The broadcast latency stays
 | `make views` | both partitions to GDS, with their LEF and a Liberty view for each corner |
 | `make handoff` (also `make`) | every level to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, read back, with the partitions' Liberty views held to their netlists and SPEF (`make check-views`, and `make check-views-bad` on a planted view) |
 | `make signoff` | every level to GDS and the `signoff` command on each, then the project's own scripts, as parallel jobs on at most 15 cores: the partitions side by side, their sign-off beside the strip's flow, the scripts beside the strip's sign-off; an estimated 5.6 hours (run record "Flow time") |
-| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels at SS, TT and FF with the feedthrough lanes and the broadcast path (and `make flat-timing-bad`, on a planted slow lane), the bus plan against the routed top, and a buffer behind each top port that a partition drives |
+| `make four-state`, `scan-shift`, `vt-share`, `flat-timing`, `bus-plan`, `partition-ports`, `feed-ports` | the project's own checks: reset without unknowns, scan shift through every chain, SLVT share, flat timing across both levels at SS, TT and FF with the feedthrough lanes and the broadcast path (and `make flat-timing-bad`, on a planted slow lane), the bus plan against the routed top, a buffer behind each top port that a partition drives, and tuba_interp's through inputs: the slew that sign-off's driver gives them and the through paths under the specified transition alone (and `make feed-ports-bad`, on a planted fast edge) |
 | `make feedthrough-netlist` | the strip bench's twelve runs with a monitor on every copy's feedthrough ports, on the final netlist of every level (it fails when one is missing), with each run's tile-write, drift and broadcast latency and skew; `make feedthrough-netlist-bad` passes only when it fails on a netlist with two lanes swapped and one tied |
 | `make bumps` | rewrites the bump feed points for static IR drop from the top's floorplan |
 | `make feeds` | rewrites the interpolator's supply feed points for static IR drop, at the top's M6 crossings, from the top's floorplan |
@@ -153,12 +153,18 @@ $FLOW_HOME. .ci/run installs what a package manager can provide.
 
 Where the command cannot serve the design, its item stays open in
 signoff/pending with a reason that starts with 'tool:', and a small check of
-the project's own stands in. One item is open so: sign-off's port_buffers
+the project's own stands in. Two items are open so. Sign-off takes no input
+of a partition without a driving cell, where the specification gives
+tuba_interp's through inputs a transition and no driver. Its sessions drive
+them from INVxp33_ASAP7_75t_R with input edges that give at least the
+specified slew, and that inverter's own delay then stands on every through
+path (three slack rows). `make feed-ports` reads the slew and times the
+through paths under the specified transition alone. Sign-off's port_buffers
 item reads each partition as a Liberty cell, so it counts the 152
 coefficient ports, which tuba_interp drives through a BUFx2 at each of its
 own ports, as meeting logic; signoff 1.6d, run again on route-17 eco-2, in
 the whole runs on route-20 eco-1 and eco-3 and in the whole runs on route-27
-eco, route-28, route-29, route-30 and route-30 eco-2, gives the same 152
+eco, route-28, route-29, route-30, route-30 eco-2 and route-31, gives the same 152
 ports. `make partition-ports`
 (scripts/partition_port_buffers.py) checks instead that each such top port's
 net holds only the partition's pin and that a buffer alone drives that pin
