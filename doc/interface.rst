@@ -210,8 +210,9 @@ with BUSY until Y crosses into the next segment. A COMMIT counts from the
 edge after it is accepted, so a PATTERN or COMMIT right behind the COMMIT that
 makes the window lag is refused too. A PATTERN or COMMIT header accepted at
 edge a is judged on the window after edge a, with the commits on their way.
-These are the COMMITs accepted before it and a generator segment whose last
-word has entered the broadcast register. The lag ends one edge after Y enters
+These are the COMMITs accepted before it that have not reached the window
+yet, and a generator segment whose last word has entered the broadcast
+register but not yet been committed. The lag ends one edge after Y enters
 the next segment. The generator never writes that slot then, because its next
 segment is granted only when Y crosses.
 
