@@ -134,7 +134,8 @@ Sign-off (whole run, signoff 1.6d, -j 6, then again with --record):
                        removed
    ==========  ======  ============================================================
 
-Both runs passed 27 checks. Hold was +13.6, +15.3 and +11.5 ps at SS, TT
+Both runs passed 27 checks, and a third run after the row was removed read
+SIGNOFF OPEN with 28 checks passing and slack open. Hold was +13.6, +15.3 and +11.5 ps at SS, TT
 and FF, port registers within 29.8 ps of the mean, IR drop 0.92%, mutants
 29 of 30 and 20 of 20, coverage 99.1% of lines and 97.3% of branches.
 

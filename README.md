@@ -21,7 +21,7 @@ a column near the middle.
 ## Targets and results
 
 **Signed off:** tuba_gen, SIGNOFF PASS on route-11 (29 checks), built again from synthesis at this commit.
-**Not signed off:** tuba_interp route-22, whose only open items are its through paths as sign-off times them behind a driving cell (below); the strip (tuba_sfg) route-31, with one clock net that its ECO stage left unrouted.
+**Not signed off:** tuba_interp route-22 (SIGNOFF OPEN), whose only open items are its through paths as sign-off times them behind a driving cell (below); the strip (tuba_sfg) route-31, with one clock net that its ECO stage left unrouted.
 
 - **Segment window.** The parser now counts every commit on its way, so a
   PATTERN or COMMIT behind two COMMITs in flight is answered BUSY, and
@@ -69,7 +69,7 @@ runs/README.rst.
 | Scan chains | every chain shifts | 2 chains in each partition, 12 at the strip, all shift | scan_shift.sh on the final netlists of route-11, route-22 and route-31 |
 | Four-state reset | no control output unknown | pass | four_state_reset.sh at this commit |
 | Flat timing | setup and hold met at SS and FF; port registers within 44.45 ps of the mean | setup +5.8 and +198.0 ps and hold +3.4 and +0.3 ps at SS and FF; port registers within 43.1, 36.8 and 34.4 ps of the mean at SS, TT and FF; at TT hold -5.8 ps on scn_data[55] to u_ingress.beat_data[55]; the check fails at every corner on the unannotated driver of clknet_pad_284, and at SS also on u_gen's rst_n top part (208.8 ps over 200 ps) | flat_timing.tcl on route-31 (tuba_interp route-22, tuba_gen route-11) |
-| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp SIGNOFF FAIL with 27 checks passing, slack open on the through paths (three tool rows) and record failed only on its own row for the setup figure, which the run's --record made stale and which is removed; tuba_sfg SIGNOFF FAIL on route-31 with 24 checks passing: routing, lvs and parasitics fail on the open clock net, levels on tuba_interp's report, electrical is open on the port_buffers tool row, and the run's --record wrote route-31's figures to runs/signoff.csv | signoff on route-11, route-22 and route-31 |
+| Whole sign-off run | SIGNOFF PASS at every level | tuba_gen **SIGNOFF PASS** (29 checks); tuba_interp SIGNOFF OPEN on route-22 (28 checks pass, slack open on the through paths, three tool rows; an earlier run with --record wrote its figures); tuba_sfg SIGNOFF FAIL on route-31 with 24 checks passing: routing, lvs and parasitics fail on the open clock net, levels on tuba_interp's report (the FAIL of the run with --record, before the OPEN run), electrical is open on the port_buffers tool row, and the run's --record wrote route-31's figures to runs/signoff.csv | signoff on route-11, route-22 and route-31 |
 
 ## Open items
 
