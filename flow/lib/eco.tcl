@@ -96,6 +96,55 @@ if {$::env(ECO_STEP) eq "insertion"} {
 }
 
 # ------------------------------------------------------------------------------
+# Nets without a wire or a global route
+# ------------------------------------------------------------------------------
+# Signal nets with two pins or more
+proc routed_signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Names of those with no wire
+proc bare_nets {} {
+    set names {}
+    foreach net [routed_signal_nets] {
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# The incremental global router lays only the nets whose pins change after
+# global_route -start_incremental, so a net made earlier in the session has
+# no guide, and the detailed router gives it no wire. Called after
+# -start_incremental, this joins one pin of each net without guides again,
+# which puts the net on the router's list, and returns the nets' names.
+proc guide_bare_nets {} {
+    set names {}
+    foreach net [routed_signal_nets] {
+        if {[llength [$net getGuides]] > 0} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] > 0} {
+            set iterm [lindex $iterms 0]
+            $iterm disconnect
+            $iterm connect $net
+        } else {
+            set bterm [lindex [$net getBTerms] 0]
+            $bterm disconnect
+            $bterm connect $net
+        }
+        lappend names [$net getName]
+    }
+    return $names
+}
+
+# ------------------------------------------------------------------------------
 # Opens left by the router
 # ------------------------------------------------------------------------------
 # The router repairs its markers by laying again any wire in a marked tile,
@@ -104,18 +153,28 @@ if {$::env(ECO_STEP) eq "insertion"} {
 # gather and gave 61 false hold misses at FF. So the stage's result is
 # extracted in a session of its own (extraction drops the router's patches),
 # each net whose resistor network leaves a pin unjoined is listed, and a
-# last session lays those nets again along their guides.
+# last session lays those nets again along their guides. Extraction writes
+# no entry for a net without a wire, so the database's signal nets with two
+# pins or more and no wire are listed as well; the last session gives any
+# of them without guides a global route first, and stops if one is still
+# without a wire.
 set opens_list $build_dir/eco_opens.txt
 if {$::env(ECO_STEP) eq "opens"} {
     read_db $build_dir/5_eco.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/5_eco_check.spef
-    set names [exec python3 $flow_dir/lib/spef_opens.py $build_dir/5_eco_check.spef]
+    set names [lsearch -all -inline -not [split [exec python3 $flow_dir/lib/spef_opens.py $build_dir/5_eco_check.spef] \n] {}]
+    set bare [bare_nets]
+    foreach name $bare {
+        if {$name ni $names && [string map {\\ {}} $name] ni $names} {
+            lappend names $name
+        }
+    }
     set handle [open $opens_list w]
-    puts -nonewline $handle $names
+    puts -nonewline $handle [join $names \n]
     close $handle
-    puts "eco opens: [llength [split [string trim $names] \n]] nets: [string map {\n { }} $names]"
+    puts "eco opens: [llength $names] nets ([llength $bare] with no wire): [join $names { }]"
     exit
 }
 if {$::env(ECO_STEP) eq "reopen"} {
@@ -128,11 +187,31 @@ if {$::env(ECO_STEP) eq "reopen"} {
     }
     open_stage 5_eco
     set block [ord::get_db_block]
+    set nets {}
     foreach name $names {
-        set net [$block findNet [string map {\\ {}} $name]]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
         if {$net eq "NULL"} {
             error "eco reopen: no net $name"
         }
+        lappend nets $net
+    }
+    # A net without guides gets a global route first.
+    set unguided [lmap net $nets {
+        if {[llength [$net getGuides]] > 0} continue
+        set net
+    }]
+    if {[llength $unguided] > 0} {
+        set clock_bottom [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]
+        set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom-$top_routing_layer
+        global_route -start_incremental
+        set guided [guide_bare_nets]
+        global_route -end_incremental
+        puts "eco reopen: [llength $guided] nets without guides given a global route: [join $guided { }]"
+    }
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -147,6 +226,10 @@ if {$::env(ECO_STEP) eq "reopen"} {
         -droute_end_iter 1 \
         -output_drc $build_dir/eco_reopen_drc.rpt -verbose 1
     count_markers $build_dir/eco_reopen_drc.rpt "eco reopen: [llength $names] nets laid again,"
+    set bare [bare_nets]
+    if {[llength $bare] > 0} {
+        error "eco reopen: [llength $bare] nets still have no wire: [join $bare { }]"
+    }
     save_stage 5_eco
     exit
 }

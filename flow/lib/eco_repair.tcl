@@ -169,6 +169,9 @@ remove_fillers
 set clock_bottom [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom-$top_routing_layer
 global_route -start_incremental
+# Nets made above, by the clock balance or the port buffers, have no guides.
+set guided [guide_bare_nets]
+puts "eco: [llength $guided] nets without guides put on the incremental route's list: [join $guided { }]"
 set scan_ports [get_ports -quiet scan_en]
 if {[info exists scan_enable_pins]} {
     lappend scan_ports {*}[get_pins $scan_enable_pins]
