@@ -144,6 +144,52 @@ proc guide_bare_nets {} {
     return $names
 }
 
+# The incremental router gives no guide to a net whose pins lie in one or
+# two neighbouring cells of its grid (two pads of a chain side by side). Called
+# after global_route -end_incremental, this gives each net still without
+# guides a guide on M1 to M3 over the grid cells that hold its pins, as the
+# full global route does for such a net, and returns the nets' names.
+proc guide_local_nets {} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set grid  [$block getGCellGrid]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set die   [$block getDieArea]
+    set names {}
+    foreach net [routed_signal_nets] {
+        if {[llength [$net getGuides]] > 0} continue
+        set box ""
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            if {$box eq ""} {
+                set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                    [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+            }
+        }
+        if {$box eq "" || [llength [$net getBTerms]] > 0} {
+            error "eco: [$net getName] has no guide and is not a net between cells"
+        }
+        lassign $box x0 y0 x1 y1
+        set gx0 [$die xMin]; set gx1 [$die xMax]
+        foreach x $xs { if {$x <= $x0} { set gx0 $x } }
+        foreach x [lreverse $xs] { if {$x >= $x1} { set gx1 $x } }
+        set gy0 [$die yMin]; set gy1 [$die yMax]
+        foreach y $ys { if {$y <= $y0} { set gy0 $y } }
+        foreach y [lreverse $ys] { if {$y >= $y1} { set gy1 $y } }
+        set rect [odb::Rect x $gx0 $gy0 $gx1 $gy1]
+        foreach {layer via term} {M1 M2 1  M2 M2 0  M2 M3 0  M3 M3 0} {
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+            $guide setIsConnectedToTerm $term
+        }
+        lappend names [$net getName]
+    }
+    return $names
+}
+
 # ------------------------------------------------------------------------------
 # Opens left by the router
 # ------------------------------------------------------------------------------
@@ -210,6 +256,8 @@ if {$::env(ECO_STEP) eq "reopen"} {
         set guided [guide_bare_nets]
         global_route -end_incremental
         puts "eco reopen: [llength $guided] nets without guides given a global route: [join $guided { }]"
+        set local [guide_local_nets]
+        puts "eco reopen: [llength $local] nets guided over their pins' grid cells: [join $local { }]"
     }
     foreach net $nets {
         set wire [$net getWire]

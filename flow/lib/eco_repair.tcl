@@ -539,6 +539,8 @@ puts "eco: $added cells added, $changed resized or moved, [dict size $touched] n
 # ------------------------------------------------------------------------------
 place_fill
 global_route -end_incremental
+set local [guide_local_nets]
+puts "eco: [llength $local] nets guided over their pins' grid cells: [join $local { }]"
 count_markers $eco_markers "eco before"
 detailed_route \
     -droute_end_iter 16 \
