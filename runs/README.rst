@@ -153,6 +153,9 @@ estimates.
    route-31            tuba_sfg     final      +16.9      0           +7.1      0         0    86.9%        window and through ports
    route-31            tuba_sfg     sign-off   +20.2      n/a         +7.1      0         0    86.9%        window and through ports (one clock net left unrouted)
    route-31            tuba_sfg     flat       +5.8       0           +3.4      n/a       n/a  86.9%        window and through ports (hold at SS; TT -5.8)
+   route-32            tuba_sfg     final      +15.5      0           +7.1      0         0    86.9%        strip route-32 (ECO and final stages again)
+   route-32            tuba_sfg     sign-off   +20.2      n/a         +7.1      0         0    86.9%        strip route-32 (whole run, no open net)
+   route-32            tuba_sfg     flat       +5.8       0           +3.4      n/a       n/a  86.9%        strip route-32 (hold at SS; TT -5.7)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -167,6 +170,8 @@ runs, 2026-12-24-first-routed-pass.rst, 2026-12-24-partition-closure.rst,
 the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 2026-12-27-window-and-through-ports.rst (the segment window mend, the
 specified through ports, tuba_interp route-22 and the strip's route-31),
+2026-12-27-strip-route-32.rst (the ECO stage's nets without guides or
+wire, and the strip's route-32),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
 the schedule of make signoff), 2026-12-26-interp-clock.rst (the interpolator's port reference, tree
 mending and load slew), 2026-12-26-one-round-balance.rst (one round

@@ -76,10 +76,10 @@ tuba_sfg,core_area_um2,202303
 tuba_sfg,die_area_um2,202986
 tuba_sfg,excepted_endpoints,12
 tuba_sfg,exceptions,6
-tuba_sfg,hold_slack_ns,0.007096
+tuba_sfg,hold_slack_ns,0.007095
 tuba_sfg,period_ns,0.889
 tuba_sfg,power_mw,436.975
-tuba_sfg,setup_slack_ns,0.020176
+tuba_sfg,setup_slack_ns,0.020151
 tuba_sfg,synth_cells,17037
 tuba_sfg,timed_endpoints,17282
-tuba_sfg,wire_length_um,357825
+tuba_sfg,wire_length_um,357823
