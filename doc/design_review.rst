@@ -379,7 +379,8 @@ what the design now does and the run or check that covers each.
        pin it read 0.49%. With the two pairs in the band (feed points from
        the strip's floorplan of groute-23) the same database reads 0.77% on
        VDD and 0.83% on VSS, worst at the bank row's top edge. Closed for
-       route-11 eco-3; not yet run on a partition with its feedthrough
+       route-11 eco-3. route-22, with its feedthrough, reads 0.92% on VDD
+       and 0.89% on VSS
    * - R29
      - The strap pairs are repeated from a pair at the interpolators' pin
        middle, so a partner strap could land in the tree strip or the band.
@@ -406,9 +407,9 @@ timing sections of the specification, the partition ports of the interface
 specification and the feedthrough and floorplan sections of the interpolator
 chapter. The sections were fixed in turn (F1 to F10).
 
-No build with the feedthrough has been timed or signed off yet. Each row
-names the check or run that will cover it, and none of them has been run
-with the feedthrough. The findings on the amended plan are listed below.
+Each row names the check or run that covers it, with its result on the
+builds with the feedthrough: tuba_interp route-22, tuba_gen route-11 and the
+strip's route-32. The findings on the amended plan are listed below.
 
 .. list-table:: Review of the amended plan
    :header-rows: 1
@@ -429,8 +430,8 @@ with the feedthrough. The findings on the amended plan are listed below.
        partition's own M5 is kept out of the strip by a routing blockage,
        open only around each pin.
      - signoff routing on the strip (no open on a feedthrough pin) and a
-       top detailed route with no marker on those pins. Not yet run with
-       the feedthrough
+       top detailed route with no marker on those pins. route-32: no open,
+       short or violation, and its routes end with no marker
    * - D2
      - The scan links are plain nets that the electrical repair buffers, and
        the ECO stage keeps the drivers of the nets across the
@@ -440,8 +441,9 @@ with the feedthrough. The findings on the amended plan are listed below.
      - serious
      - Every scan lane gets a BUFx12f in every channel that it passes, like
        the bus lanes.
-     - signoff electrical on the strip at SS, TT and FF. Not yet run with
-       the feedthrough
+     - signoff electrical on the strip at SS, TT and FF. route-32: slew
+       and capacitance met in both modes (worst slew 285.9 ps at SS); only
+       the port_buffers tool item is open
    * - D3
      - The partition's sign-off configuration gives every port 578 ps
        outside. A through port would then either fail the sdc check or
@@ -450,8 +452,8 @@ with the feedthrough. The findings on the amended plan are listed below.
      - The through ports have an entry of their own, ahead of the
        registered ports' entry, with 0.386 ns in and 0.387 ns out, which
        leaves 89 ps inside.
-     - signoff sdc and slack on tuba_interp. Not yet run with the
-       feedthrough
+     - signoff sdc and slack on tuba_interp. route-22: sdc passes, and the
+       through paths miss behind sign-off's driving cell (F6)
    * - D4
      - A broadcast lane crosses three copies in one cycle, so giving each
        half hop the rest of the period after one through path overstated
@@ -464,7 +466,7 @@ with the feedthrough. The findings on the amended plan are listed below.
        flat timing, and the through outputs carry a half hop's load. F2 and
        F5 later corrected the figures.
      - flat timing on the routed strip at SS and signoff slack on the
-       strip. Not yet run with the feedthrough
+       strip. route-32: flat setup +5.8 ps at SS, sign-off setup +20.2 ps
    * - D5
      - The port counts come from the widest crossing, so u_interp1 and
        u_interp2 have unused status and scan inputs besides all of
@@ -472,8 +474,8 @@ with the feedthrough. The findings on the amended plan are listed below.
      - moderate
      - Every feedthrough input that the top does not drive is tied low at
        the top, 5 in u_interp1, 10 in u_interp2 and 227 in u_interp3.
-     - signoff structure and lvs on the strip, and the four-state run. Not
-       yet run with the feedthrough
+     - signoff structure and lvs on the strip, and the four-state run.
+       route-32: both pass, and the four-state run passes on the RTL
    * - D6
      - Two lanes that share a band row on adjacent M6 tracks, 64 nm apart,
        would have their pins on one M5 track, and their V5 cuts would
@@ -482,8 +484,8 @@ with the feedthrough. The findings on the amended plan are listed below.
      - The two lanes of a row stand at least 128 nm apart, or their pins
        stand in different M5 columns. F7 later made the rule hold for
        every M5 track.
-     - signoff drc and routing on tuba_interp and on the strip. Not yet
-       run with the feedthrough
+     - signoff drc and routing on tuba_interp and on the strip. route-22
+       and route-32: both pass
 
 The findings on the sections are listed below.
 
@@ -509,7 +511,7 @@ The findings on the sections are listed below.
        and 6.1).
      - the floorplan check on tuba_interp (feedthrough pins on M5, in
        their columns, on their tracks) and signoff routing on the strip.
-       Not yet run with these rows
+       Both pass (the floorplan check in CI, routing on route-32)
    * - F2
      - With the documents' M6 figures (11.86 ohm and 0.176 fF per um), a
        straight 254 um hop driven by a BUFx12f reaches about 190 ps at SS,
@@ -527,8 +529,9 @@ The findings on the sections are listed below.
        latency of 4 cycles within the bound of 6 (specification, sections
        6.3 and 7.1).
      - signoff electrical (slew at SS, TT and FF) and flat timing on the
-       routed strip, and the bus plan check (hop detour). Not yet run with
-       the feedthrough
+       routed strip, and the bus plan check (hop detour). route-32: slew
+       met, flat setup +5.8 ps at SS, and every hop within its detour limit
+       (longest 138 um for 121 um)
    * - F3
      - With every input pin in the west column and every output pin in the
        east one, a westbound lane that arrives from the east passes its own
@@ -538,8 +541,8 @@ The findings on the sections are listed below.
      - moderate
      - Westbound lanes enter at the east column and leave at the west one.
      - the floorplan check on tuba_interp (pin column by direction) and
-       signoff lvs and routing on the strip. Not yet run with the
-       feedthrough
+       signoff lvs and routing on the strip. All pass, with no short at the
+       feedthrough pins on route-32
    * - F4
      - The scan_en lane in channel k (k = 1 to 3) drives about 215 loads,
        the SE pins of station k's flops (1.02 fF each), its clock gate and
@@ -552,8 +555,8 @@ The findings on the sections are listed below.
        follows ft_east_out[211] of u_interp2. Channels 1 to 3 hold 226, 221
        and 4 repeaters (specification, section 6.2).
      - signoff electrical on the strip in the shift mode at SS, TT and FF,
-       and the scan shift run through every chain. Not yet run with the
-       feedthrough
+       and the scan shift run through every chain. route-32: both pass
+       (12 chains at the strip)
    * - F5
      - The whole-path table left out the 5% variation (about 30 ps on the
        data) and the wire from the broadcast register to channel 0's
@@ -566,8 +569,8 @@ The findings on the sections are listed below.
        variation on the clock and the data, the register stage read from
        route-20 eco-3 and the half hops at F2's figures. It comes to
        865 ps, 24 ps within the period (specification, section 7.1).
-     - flat timing on the routed strip at SS (paths to station 3). Not yet
-       run with the feedthrough
+     - flat timing on the routed strip at SS (paths to station 3).
+       route-32: setup +5.8 ps at SS
    * - F6
      - The partition's through-port check drove the inputs from a BUFx12f,
        about 12 ps of slew (36 ps into 25 fF), where a half hop gives
@@ -596,7 +599,7 @@ The findings on the sections are listed below.
        alternate between a column's two M5 tracks, so pins on one M5 track
        stand at least 256 nm apart.
      - the floorplan check on tuba_interp and signoff drc on tuba_interp
-       and on the strip. Not yet run with the feedthrough
+       and on the strip. All pass (route-22, route-32)
    * - F8
      - The interface specification said that a tied status lane reads 0 at
        the station west of the copy, and also that the outputs of such
@@ -622,8 +625,8 @@ The findings on the sections are listed below.
      - The table carries planned counts with the feedthrough, 17,095 a copy
        and up to 242 tie cells in the top, 130,037 for the strip, each
        within its limit (specification, section 1).
-     - signoff size at the next synthesis of each level. Not yet run with
-       the feedthrough
+     - signoff size at each level. 17,601 cells at tuba_interp and 17,037
+       at the strip after synthesis (route-22, route-32)
 
 The reviewers also recomputed the following and found them sound:
 
