@@ -42,6 +42,18 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# The port reference register is chosen again once the parasitics are read,
+# because the constraints, read first, see a clock without wires. On route-32
+# at TT the first choice had its clock 20.3 ps before the mean arrival. The
+# parasitics are read again after it, since the ports' loads are set again.
+proc choose_reference {} {
+    array unset ::clock_arrival::chosen
+    read_constraints
+    if {[array size ::clock_arrival::chosen] != 1} {
+        fail "[array size ::clock_arrival::chosen] port reference registers chosen, not one"
+    }
+}
+
 proc slacks {} {
     return [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
@@ -67,6 +79,8 @@ if {[info exists ::env(FLAT_VIEWS)]} {
     read_verilog [need $root/tuba_sfg/$stem.v]
     link_design tuba_sfg
     read_constraints
+    read_spef [need $root/tuba_sfg/$stem.spef]
+    choose_reference
     read_spef [need $root/tuba_sfg/$stem.spef]
     puts "views: [slacks]"
     exit
@@ -100,28 +114,35 @@ if {[llength $unlinked] > 0} {
 # count from takes in the partitions' registers here.
 read_constraints
 
+# Top and partition parasitics, read again once the port reference is
+# chosen on them
+set spefs [list "" $root/tuba_sfg/$stem.spef]
+foreach {inst level} $partitions {
+    lappend spefs $inst $root/$level/$stem.spef
+}
+proc read_parasitics {} {
+    foreach {inst file} $::spefs {
+        if {![file readable $file]} {
+            if {"no parasitics $file" ni $::problems} {
+                lappend ::problems "no parasitics $file"
+            }
+        } elseif {$inst eq ""} {
+            read_spef $file
+        } else {
+            read_spef -path $inst $file
+        }
+    }
+}
+read_parasitics
+choose_reference
+read_parasitics
+
 # The partitions' own constraints derate their typical-only SRAMs twice as
 # much as the rest, and the top's constraints can't, because at the top the
 # SRAMs are hidden in the views.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
-
-# Top and partition parasitics
-set spefs [list "" $root/tuba_sfg/$stem.spef]
-foreach {inst level} $partitions {
-    lappend spefs $inst $root/$level/$stem.spef
-}
-foreach {inst file} $spefs {
-    if {![file readable $file]} {
-        if {"no parasitics $file" ni $problems} {
-            lappend problems "no parasitics $file"
-        }
-    } elseif {$inst eq ""} {
-        read_spef $file
-    } else {
-        read_spef -path $inst $file
-    }
-}
+set reference [lindex [split [lindex [array names ::clock_arrival::chosen] 0] ,] 1]
 
 # Annotation. A driver whose output joins no net has nothing to annotate: it
 # is counted and named apart, and does not fail the run.
@@ -660,6 +681,9 @@ foreach level {top u_gen u_interp0 u_interp1 u_interp2 u_interp3} {
 }
 puts [format "    mean arrival %.1f ps over %d registers; at port registers the level means spread %.1f ps, all span %.1f ps" \
     $mean [dict size $arrivals] $means_spread [expr {$port_max - $port_min}]]
+if {[dict exists $arrivals [file dirname $reference]]} {
+    puts [format "    port reference %s at %.1f ps" $reference [dict get $arrivals [file dirname $reference]]]
+}
 if {$result eq "FAIL"} {
     exit 1
 }
