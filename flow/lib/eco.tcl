@@ -369,6 +369,44 @@ proc swap_for_setup {chosen} {
     return $chosen
 }
 
+# A level may name partition pins whose part outside the partition has a
+# budget tighter than the slack through them shows (eco_fast_pin_drivers).
+# The register that launches each such pin, and the buffers and inverters
+# between it and the pin, take the fastest threshold.
+proc swap_pin_drivers {chosen} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $::eco_fast_pin_drivers {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq ""} break
+                set master [[$driver getMaster] getName]
+                set fastest $master
+                while {[set faster [faster_cell $fastest]] ne ""} {
+                    set fastest $faster
+                }
+                if {$fastest ne $master} {
+                    $driver swapMaster [[ord::get_db] findMaster $fastest]
+                    dict set chosen [$driver getName] $fastest
+                    puts "eco: [$driver getName] before [$inst getName]/$pin made $fastest"
+                }
+                if {[[$driver getMaster] isSequential] || ![regexp {^(BUF|INV)} $master]} break
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return $chosen
+}
+
 # ------------------------------------------------------------------------------
 # Applying the swaps
 # ------------------------------------------------------------------------------
@@ -414,6 +452,9 @@ if {[info procs refresh_port_reference] ne ""} {
 report_stage $eco_source
 
 set chosen [swap_for_setup {}]
+if {[info exists eco_fast_pin_drivers]} {
+    set chosen [swap_pin_drivers $chosen]
+}
 report_stage 5_eco$eco_tag
 report_vt_mix
 

@@ -112,3 +112,11 @@ set eco_swap_hold_cells 1
 # u_ingress.beat_data[59], behind an RVT delay cell that the stage's timing
 # had left above the margin).
 set eco_setup_margin 20.0
+
+# tuba_gen's and tuba_interp's constraints leave the top 200 ps of the period
+# for rst_n, far less than the slack through the pin shows. On route-32 the
+# top's part of u_gen/rst_n read 208.8 ps at SS in flat timing, behind an LVT
+# reset register and an RVT INVx1, and that of u_interp1/rst_n 195.0 ps. With
+# the register and the inverters SLVT, flat timing on the same layout read
+# 172.0 and 181.6 ps.
+set eco_fast_pin_drivers rst_n
