@@ -129,11 +129,8 @@ cycle. The findings are listed below.
        corner. On route-29 sign-off puts the strip's port registers within
        21.2 ps of their mean at SS (limit 44.45 ps), and tuba_gen's within
        its limit on route-10 eco, while tuba_interp's reach 46.6 ps on
-       route-15 eco (signoff/pending). Flat timing on route-29 puts them up
-       to 53.9, 49.4 and 46.4 ps from the strip's mean at SS, TT and FF,
-       the interpolator's own spread (u_interp1: 759.8 to 834.5 ps at SS
-       against the mean of 780.6 ps). Open in flat timing, listed in
-       signoff/pending
+       route-15 eco. Flat timing on route-33 puts them within 43.3, 37.0
+       and 34.4 ps of the strip's mean at SS, TT and FF
 
 2 Findings after the review
 ===========================
@@ -409,7 +406,7 @@ chapter. The sections were fixed in turn (F1 to F10).
 
 Each row names the check or run that covers it, with its result on the
 builds with the feedthrough: tuba_interp route-22, tuba_gen route-11 and the
-strip's route-32. The findings on the amended plan are listed below.
+strip's route-33. The findings on the amended plan are listed below.
 
 .. list-table:: Review of the amended plan
    :header-rows: 1
@@ -430,7 +427,7 @@ strip's route-32. The findings on the amended plan are listed below.
        partition's own M5 is kept out of the strip by a routing blockage,
        open only around each pin.
      - signoff routing on the strip (no open on a feedthrough pin) and a
-       top detailed route with no marker on those pins. route-32: no open,
+       top detailed route with no marker on those pins. route-33: no open,
        short or violation, and its routes end with no marker
    * - D2
      - The scan links are plain nets that the electrical repair buffers, and
@@ -441,7 +438,7 @@ strip's route-32. The findings on the amended plan are listed below.
      - serious
      - Every scan lane gets a BUFx12f in every channel that it passes, like
        the bus lanes.
-     - signoff electrical on the strip at SS, TT and FF. route-32: slew
+     - signoff electrical on the strip at SS, TT and FF. route-33: slew
        and capacitance met in both modes (worst slew 285.9 ps at SS); only
        the port_buffers tool item is open
    * - D3
@@ -466,7 +463,7 @@ strip's route-32. The findings on the amended plan are listed below.
        flat timing, and the through outputs carry a half hop's load. F2 and
        F5 later corrected the figures.
      - flat timing on the routed strip at SS and signoff slack on the
-       strip. route-32: flat setup +5.8 ps at SS, sign-off setup +20.2 ps
+       strip. route-33: flat setup +5.8 ps at SS, sign-off setup +20.2 ps
    * - D5
      - The port counts come from the widest crossing, so u_interp1 and
        u_interp2 have unused status and scan inputs besides all of
@@ -475,7 +472,7 @@ strip's route-32. The findings on the amended plan are listed below.
      - Every feedthrough input that the top does not drive is tied low at
        the top, 5 in u_interp1, 10 in u_interp2 and 227 in u_interp3.
      - signoff structure and lvs on the strip, and the four-state run.
-       route-32: both pass, and the four-state run passes on the RTL
+       route-33: both pass, and the four-state run passes on the RTL
    * - D6
      - Two lanes that share a band row on adjacent M6 tracks, 64 nm apart,
        would have their pins on one M5 track, and their V5 cuts would
@@ -485,7 +482,7 @@ strip's route-32. The findings on the amended plan are listed below.
        stand in different M5 columns. F7 later made the rule hold for
        every M5 track.
      - signoff drc and routing on tuba_interp and on the strip. route-22
-       and route-32: both pass
+       and route-33: both pass
 
 The findings on the sections are listed below.
 
@@ -511,7 +508,7 @@ The findings on the sections are listed below.
        and 6.1).
      - the floorplan check on tuba_interp (feedthrough pins on M5, in
        their columns, on their tracks) and signoff routing on the strip.
-       Both pass (the floorplan check in CI, routing on route-32)
+       Both pass (the floorplan check in CI, routing on route-33)
    * - F2
      - With the documents' M6 figures (11.86 ohm and 0.176 fF per um), a
        straight 254 um hop driven by a BUFx12f reaches about 190 ps at SS,
@@ -529,7 +526,7 @@ The findings on the sections are listed below.
        latency of 4 cycles within the bound of 6 (specification, sections
        6.3 and 7.1).
      - signoff electrical (slew at SS, TT and FF) and flat timing on the
-       routed strip, and the bus plan check (hop detour). route-32: slew
+       routed strip, and the bus plan check (hop detour). route-33: slew
        met, flat setup +5.8 ps at SS, and every hop within its detour limit
        (longest 138 um for 121 um)
    * - F3
@@ -542,7 +539,7 @@ The findings on the sections are listed below.
      - Westbound lanes enter at the east column and leave at the west one.
      - the floorplan check on tuba_interp (pin column by direction) and
        signoff lvs and routing on the strip. All pass, with no short at the
-       feedthrough pins on route-32
+       feedthrough pins on route-33
    * - F4
      - The scan_en lane in channel k (k = 1 to 3) drives about 215 loads,
        the SE pins of station k's flops (1.02 fF each), its clock gate and
@@ -555,7 +552,7 @@ The findings on the sections are listed below.
        follows ft_east_out[211] of u_interp2. Channels 1 to 3 hold 226, 221
        and 4 repeaters (specification, section 6.2).
      - signoff electrical on the strip in the shift mode at SS, TT and FF,
-       and the scan shift run through every chain. route-32: both pass
+       and the scan shift run through every chain. route-33: both pass
        (12 chains at the strip)
    * - F5
      - The whole-path table left out the 5% variation (about 30 ps on the
@@ -570,7 +567,7 @@ The findings on the sections are listed below.
        route-20 eco-3 and the half hops at F2's figures. It comes to
        865 ps, 24 ps within the period (specification, section 7.1).
      - flat timing on the routed strip at SS (paths to station 3).
-       route-32: setup +5.8 ps at SS
+       route-33: setup +5.8 ps at SS
    * - F6
      - The partition's through-port check drove the inputs from a BUFx12f,
        about 12 ps of slew (36 ps into 25 fF), where a half hop gives
@@ -599,7 +596,7 @@ The findings on the sections are listed below.
        alternate between a column's two M5 tracks, so pins on one M5 track
        stand at least 256 nm apart.
      - the floorplan check on tuba_interp and signoff drc on tuba_interp
-       and on the strip. All pass (route-22, route-32)
+       and on the strip. All pass (route-22, route-33)
    * - F8
      - The interface specification said that a tied status lane reads 0 at
        the station west of the copy, and also that the outputs of such
@@ -626,7 +623,7 @@ The findings on the sections are listed below.
        and up to 242 tie cells in the top, 130,037 for the strip, each
        within its limit (specification, section 1).
      - signoff size at each level. 17,601 cells at tuba_interp and 17,037
-       at the strip after synthesis (route-22, route-32)
+       at the strip after synthesis (route-22, route-33)
 
 The reviewers also recomputed the following and found them sound:
 

@@ -156,6 +156,10 @@ estimates.
    route-32            tuba_sfg     final      +15.5      0           +7.1      0         0    86.9%        strip route-32 (ECO and final stages again)
    route-32            tuba_sfg     sign-off   +20.2      n/a         +7.1      0         0    86.9%        strip route-32 (whole run, no open net)
    route-32            tuba_sfg     flat       +5.8       0           +3.4      n/a       n/a  86.9%        strip route-32 (hold at SS; TT -5.7)
+   route-32            tuba_sfg     flat       +5.8       0           +11.6     n/a       n/a  86.9%        strip route-33 (reference on parasitics; TT +7.9; rst_n 208.8 ps)
+   route-33            tuba_sfg     final      +15.5      0           +7.1      0         0    86.9%        strip route-33 (ECO and final stages again, reset drivers SLVT)
+   route-33            tuba_sfg     sign-off   +20.2      n/a         +7.1      0         0    86.9%        strip route-33 (whole run, OPEN)
+   route-33            tuba_sfg     flat       +5.8       0           +11.6     n/a       n/a  86.9%        strip route-33 (hold at SS; TT +7.9; rst_n 172.0 ps; PASS)
    ==================  ===========  =========  =========  ==========  ========  ========  ===  ===========  ======================================
 
 Hold at placement is reported before any hold repair. The records are
@@ -172,6 +176,8 @@ the bus band), 2026-12-25-view-timing.rst (hand-off view timing),
 specified through ports, tuba_interp route-22 and the strip's route-31),
 2026-12-27-strip-route-32.rst (the ECO stage's nets without guides or
 wire, and the strip's route-32),
+2026-12-27-strip-route-33.rst (flat timing's port reference on the
+parasitics, the reset pin drivers, and the strip's route-33),
 2026-12-26-flow-time.rst (flow time, the stage times of the last builds and
 the schedule of make signoff), 2026-12-26-interp-clock.rst (the interpolator's port reference, tree
 mending and load slew), 2026-12-26-one-round-balance.rst (one round

@@ -78,7 +78,7 @@ tuba_sfg,excepted_endpoints,12
 tuba_sfg,exceptions,6
 tuba_sfg,hold_slack_ns,0.007095
 tuba_sfg,period_ns,0.889
-tuba_sfg,power_mw,436.975
+tuba_sfg,power_mw,436.976
 tuba_sfg,setup_slack_ns,0.020151
 tuba_sfg,synth_cells,17037
 tuba_sfg,timed_endpoints,17282
